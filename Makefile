@@ -1,0 +1,142 @@
+# Ibaneta-LQ build
+
+SHELL := /bin/bash
+TOP := ibaneta_lq
+BUILD := build
+FLOW_DIR := $(BUILD)/flow
+LOG_DIR := $(FLOW_DIR)/logs
+VIEW_DIR := $(BUILD)/views
+THREADS ?= 4
+PYTHON ?= python3
+
+# Sizing parameter, empty for the RTL's own default
+ENTRIES_PER_THREAD ?=
+
+SDC := constraints/ibaneta_lq.sdc
+SIGNOFF_CONFIG := signoff/ibaneta_lq.toml
+
+# Kit views
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT,\
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIB := $(KIT_LIB)/fakeregfile_32x46.lib
+
+# Design sources, as listed in design.json
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+
+include tools/tools.mk
+
+# Settings that every layout stage reads
+export FLOW_DIR
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := $(SDC)
+export SIGNOFF_MODE := flow
+
+.PHONY: all synth floorplan place cts route finish gds views signoff ci early equiv model bench clean counts
+.DELETE_ON_ERROR:
+
+all: finish
+
+$(LOG_DIR):
+	mkdir -p $@
+
+# Synthesis
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.v: design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk | $(LOG_DIR)
+	@test -n "$(RTL_FILES)" || { echo "error: no RTL files in design.json"; exit 1; }
+	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log; exit $${PIPESTATUS[0]}
+
+counts: $(FLOW_DIR)/1_synth.v
+	$(PYTHON) scripts/cell_count.py $< --json $(FLOW_DIR)/reports/synth_counts.json
+	$(PYTHON) scripts/vt_share.py $<
+
+# Floorplan, scan flops, pins and power grid
+floorplan: $(FLOW_DIR)/2_4_pdn.odb
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/settings.tcl | $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/2_1_floorplan.log flow/floorplan.tcl
+
+$(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_insert.tcl flow/settings.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/2_2_scan.log flow/scan_insert.tcl
+
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_scan.odb flow/pins.tcl flow/settings.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/2_3_pins.log flow/pins.tcl
+
+$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl flow/settings.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/2_4_pdn.log flow/pdn.tcl
+
+# Placement, with the scan chains stitched after global placement
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_4_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC)
+	$(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
+
+# Clock tree
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/settings.tcl $(SDC)
+	$(PNR_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
+
+# Routing
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/settings.tcl $(SDC)
+	$(PNR_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
+
+# Fill, final netlist and DEF
+finish: $(FLOW_DIR)/6_final.def
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb flow/finish.tcl flow/settings.tcl $(SDC)
+	$(PNR_RUN) -log $(LOG_DIR)/6_final.log flow/finish.tcl
+
+# GDS, merged with the kit's cell layouts
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/6_final.def $@
+
+# Hand-off views
+views: $(FLOW_DIR)/6_final.gds flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	$(PNR_RUN) -log $(LOG_DIR)/7_views.log flow/views.tcl
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(FLOW_DIR)/3_place.v
+	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(BUILD)/equiv
+
+$(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
+	$(PNR_RUN) -log $(LOG_DIR)/3_place_netlist.log flow/write_netlist.tcl
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# Protocol models
+model:
+	bash model/run_models.sh
+
+# Testbench, every run
+bench:
+	$(PYTHON) tb/run_bench.py
+
+# Continuous integration
+ci:
+	bash scripts/ci_checks.sh
+
+# Full sign-off from a clean tree
+signoff:
+	$(MAKE) clean
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(PYTHON) scripts/cell_count.py $(FLOW_DIR)/1_synth.v
+	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v
+
+clean:
+	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/bench

@@ -1,0 +1,114 @@
+# Ibaneta-LQ constraints
+
+# Select the mode
+# Sign-off sets SIGNOFF_MODE to func or shift. The implementation flow sets it to flow, which times the functional
+# clocks with scan_en left free, so that placement and repair also see the shift paths.
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+    error "ibaneta_lq.sdc: unknown mode '$mode' (func, shift or flow)"
+}
+
+set func_period 1111
+set shift_period 10000
+set register_port_period 10000
+
+# Core clock
+if {$mode eq "shift"} {
+    set core_period $shift_period
+} else {
+    set core_period $func_period
+}
+create_clock -name clk -period $core_period [get_ports clk]
+
+# Register port clock
+create_clock -name rp_clk -period $register_port_period [get_ports rp_clk]
+
+# Uncertainty
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable
+if {$mode eq "func"} {
+    # Hold scan_en low in functional mode, so that only the functional paths of the scan flops are timed.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Hold scan_en high in shift mode, so that the chains are timed and the clock gates pass the clock.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Register file macro
+# The macro has a typical view only, so it gets 10% at every corner in place of the 5% of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set register_port_reference [at_mean_arrival rp_clk]
+
+# West: writebacks and the re-read
+set west_ports {wb0_* wb1_* wb2_* rrq_* rrs_*}
+set west_inputs [get_ports -filter "direction == input" $west_ports]
+set west_outputs [get_ports -filter "direction == output" $west_ports]
+set_input_delay {*}$core_reference -max 445 $west_inputs
+set_input_delay {*}$core_reference -min 0 $west_inputs
+set_output_delay {*}$core_reference -max 445 $west_outputs
+set_output_delay {*}$core_reference -min 0 $west_outputs
+
+# North: stores and snoops
+set north_ports {st0_* st1_* sn_*}
+set north_inputs [get_ports -filter "direction == input" $north_ports]
+set north_outputs [get_ports -filter "direction == output" $north_ports]
+set_input_delay {*}$core_reference -max 500 $north_inputs
+set_input_delay {*}$core_reference -min 0 $north_inputs
+set_output_delay {*}$core_reference -max 500 $north_outputs
+set_output_delay {*}$core_reference -min 0 $north_outputs
+
+# South: rename, retirement, flushes, credits and clears
+set south_ports {al0_* al1_* rt0_* rt1_* fl0_* fl1_* cr0_* cr1_* cl0_* cl1_*}
+set south_inputs [get_ports -filter "direction == input" $south_ports]
+set south_outputs [get_ports -filter "direction == output" $south_ports]
+set_input_delay {*}$core_reference -max 555 $south_inputs
+set_input_delay {*}$core_reference -min 0 $south_inputs
+set_output_delay {*}$core_reference -max 555 $south_outputs
+set_output_delay {*}$core_reference -min 0 $south_outputs
+
+# East: register port
+set register_port_inputs [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set register_port_outputs [get_ports {rp_ack rp_rdata*}]
+set_input_delay {*}$register_port_reference -max 5000 $register_port_inputs
+set_input_delay {*}$register_port_reference -min 0 $register_port_inputs
+set_output_delay {*}$register_port_reference -max 5000 $register_port_outputs
+set_output_delay {*}$register_port_reference -min 0 $register_port_outputs
+
+# East: scan
+# Chain 7 holds the rp_clk flops and the other chains the clk flops. A scan port gets half of its clock period.
+set core_scan_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_reference -max [expr {$core_period / 2}] $core_scan_ports
+set_input_delay {*}$core_reference -min 0 $core_scan_ports
+set_output_delay {*}$core_reference -max [expr {$core_period / 2}] $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_input_delay {*}$register_port_reference -max [expr {$register_port_period / 2}] [get_ports {scan_in[7]}]
+set_input_delay {*}$register_port_reference -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_port_reference -max [expr {$register_port_period / 2}] [get_ports {scan_out[7]}]
+set_output_delay {*}$register_port_reference -min 0 [get_ports {scan_out[7]}]
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_reference -max [expr {$core_period / 2}] [get_ports scan_en]
+    set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+}
