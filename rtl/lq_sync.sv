@@ -1,0 +1,17 @@
+// Two-flop synchronizer
+
+module lq_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+
+  // Carry no reset so that nothing but the crossing signal reaches the first stage
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    data_out <= first_stage;
+  end
+
+endmodule
