@@ -36,8 +36,13 @@ set ::SIGNOFF_MODE flow
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the clock gates
-# A gate whose enable synthesis finds constant would otherwise be removed with its test enable.
-set clock_gates [get_cells -hierarchical -quiet -filter "ref_name == lq_clock_gate" *]
+# The wrapper instances are found by their latch, since flattened module instances answer only to their names. A gate
+# whose enable synthesis finds constant would otherwise be removed with its test enable.
+set clock_gates {}
+foreach latch [get_cells -hierarchical -quiet *.enable_latched*] {
+    regsub {\.enable_latched.*$} [get_full_name $latch] {} instance
+    lappend clock_gates [get_cells $instance]
+}
 if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
