@@ -112,3 +112,42 @@ if {$mode eq "flow"} {
     set_input_delay {*}$core_reference -max [expr {$core_period / 2}] [get_ports scan_en]
     set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 }
+
+# Resets
+# rst_n and rp_rst_n are asserted asynchronously and released through the reset synchronizers, whose first stage may
+# go metastable on release. Bound the wire from the pin to the synchronizers to one core cycle and leave removal to
+# the synchronizers.
+set crossing_bound $func_period
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n rp_rst_n}]
+set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
+
+# Register port request into clk
+# request_q is sampled by the two-flop synchronizer in the clk domain. Bound the wire to one core cycle so that a
+# request reaches the first stage within the cycle in which it is seen, and leave hold to the synchronizer.
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_cells u_register_port.request_q*] -to [get_pins u_register_port.u_request_sync.first_stage*/D]
+set_false_path -hold \
+    -from [get_cells u_register_port.request_q*] -to [get_pins u_register_port.u_request_sync.first_stage*/D]
+
+# Register port acknowledge into rp_clk
+# ack_q is sampled by the two-flop synchronizer in the rp_clk domain, bounded in the same way.
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from [get_cells u_register_port.ack_q*] -to [get_pins u_register_port.u_ack_sync.first_stage*/D]
+set_false_path -hold \
+    -from [get_cells u_register_port.ack_q*] -to [get_pins u_register_port.u_ack_sync.first_stage*/D]
+
+# Register port address, write and write data into clk
+# These rp_clk registers load at the same edge as request_q and hold still while the request is high, and the clk
+# side reads them only after the request has passed its synchronizer. Bound them like the request, so that they settle
+# no later than the request reaches its first stage.
+set register_port_command [get_cells {u_register_port.write_q* u_register_port.address_q* u_register_port.write_data_q*}]
+set_max_delay -ignore_clock_latency $crossing_bound -from $register_port_command -to [get_clocks clk]
+set_false_path -hold -from $register_port_command -to [get_clocks clk]
+
+# Register port read data into rp_clk
+# read_data_q is loaded before ack_q rises and holds still until the request falls, and rdata_q loads it only after
+# the acknowledge has passed its synchronizer. Bound it like the acknowledge.
+set register_port_read_data [get_cells u_register_port.read_data_q*]
+set_max_delay -ignore_clock_latency $crossing_bound \
+    -from $register_port_read_data -to [get_pins u_register_port.rdata_q*/D]
+set_false_path -hold -from $register_port_read_data -to [get_pins u_register_port.rdata_q*/D]

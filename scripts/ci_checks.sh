@@ -1,0 +1,77 @@
+#!/bin/bash
+# Continuous integration checks
+set -uo pipefail
+
+THREADS=${THREADS:-4}
+CONFIG=signoff/ibaneta_lq.toml
+passed=0
+failed=0
+failures=()
+
+run_check() {
+    local name=$1
+    shift
+    echo "ci: running $name"
+    local start=$SECONDS
+    if "$@"; then
+        echo "ci: $name passed ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "ci: $name FAILED ($((SECONDS - start)) s)"
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# Run sign-off and judge its last line
+# SIGNOFF OPEN and PARTIAL pass, FAIL and ERROR fail, and so does a run that prints no verdict.
+signoff_run() {
+    local log=$1
+    shift
+    mkdir -p "$(dirname "$log")"
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
+    echo "ci: verdict '$verdict', exit $status"
+    [ "$status" -eq 0 ] && [[ "$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+}
+
+# Reject an SLVT-heavy netlist
+slvt_case_fails() {
+    if python3 scripts/vt_share.py tests/cases/slvt_heavy.v; then
+        echo "ci: vt_share.py accepted a netlist with 75% SLVT"
+        return 1
+    fi
+    return 0
+}
+
+mkdir -p build/ci
+
+# Sources, testbench and lock
+run_check "sign-off lock, design and bench" \
+    signoff_run build/ci/function.log $CONFIG --only lock,design,bench --out build/signoff/ci_function -j "$THREADS"
+
+# Flow through global placement
+run_check "synthesis" make synth THREADS="$THREADS"
+run_check "cell count" make counts
+run_check "SLVT share script rejects a bad netlist" slvt_case_fails
+run_check "floorplan and placement" make place THREADS="$THREADS"
+run_check "placement checks" make place-checks THREADS="$THREADS"
+
+# Equivalence of the placed netlist with the RTL
+run_check "equivalence" make equiv THREADS="$THREADS"
+
+# Constraints and taps on the placed design
+run_check "sign-off early" \
+    signoff_run build/ci/early.log $CONFIG --early build/flow/3_place.def --out build/signoff/ci_early -j "$THREADS"
+
+# Floorplan and scan targets
+run_check "floorplan and scan check" make floorplan-check
+
+echo
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,45 @@
+# Ibaneta-LQ sign-off configuration
+
+include = "signoff/ibaneta_lq.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# Functional mode, scan_en held low
+[[mode]]
+name = "func"
+sdc = ["constraints/ibaneta_lq.sdc"]
+
+# Scan shift at 100 MHz, scan_en held high
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibaneta_lq.sdc"]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Register file
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+model = ["models/fakeregfile_32x46.v"]
+
+# Scan flops and chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan step swaps every flop but the reset synchronizers for its scan twin after the floorplan, and stitches the chains after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rp_rst_n"]
+reason = "outside pins, asserted asynchronously and released through the reset synchronizers"
