@@ -1,0 +1,222 @@
+========================
+Ibaneta-LQ design review
+========================
+
+The plan was reviewed before any design work, with concrete cases worked
+through it step by step. Every finding below was shown with a failing case,
+and the plan was then fixed. Tests marked "planned" do not exist yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Thread 1 stores X = 1, then Y = 1. Thread 0 loads Y (A, older), then
+       X (B). Both store checks come before B executes, B reads X = 0, both
+       stores reach the L1 without a snoop, A reads Y = 1, and both loads
+       retire. Total store order is broken, because a sibling store marked
+       loads at its check, before its data were visible.
+     - serious
+     - Store checks search their own thread only. The L1 presents every
+       store write on ``sn_`` with ``sn_local`` = 1 and the storing thread,
+       which marks the other thread's loads.
+     - Bench run test=directed, message-passing case with B's writeback
+       before, between and after the two writes (planned). Bench run
+       test=random against the total-store-order checker (planned).
+   * - R2
+     - A (head) and B are executed and unmarked. A snoop to B's line is
+       accepted at R-1 or R-2, after ``rt`` ready was loaded, so B retires at
+       R without a re-read.
+     - serious
+     - ``rt`` ready comes from registered marks, store hits, the clear
+       register and the writeback age. A load retires no earlier than four
+       cycles after its writeback, and a search accepted at or before R-4 is
+       honoured. The re-read starts at the first edge at which ``rt`` valid
+       meets a marked load.
+     - Bench run test=directed, snoop and local store swept from R-6 to R-1
+       against one- and two-load retirements with mismatching ``rrs_data``,
+       and an assertion that a marked load never transfers on ``rt``
+       (planned). Pipeline ordering model (planned).
+   * - R3
+     - A store accepted at E hits a younger load L. The clear is sampled at
+       E+4 or later when ``cl`` ready is low, while the reorder buffer
+       retires the store and L together at E+4.
+     - serious
+     - A load named by a registered store hit or by the clear register is
+       held back until the flush. ``cl`` ready never waits on retirement. The
+       reorder buffer retires a store no earlier than four cycles after its
+       check.
+     - Bench run test=random with a reorder buffer that retires at the
+       earliest allowed edge, ``cl`` ready held low for 1 to 6 cycles, and a
+       scoreboard rule that no load retires after a store that hit it
+       (planned).
+   * - R4
+     - The kit's simulation model of ``fakeregfile_32x46`` does not parse,
+       ORs each write into the old word, ignores the mask and starts unknown.
+       From the second lap every bank word reads back two loads ORed, and a
+       marked load is re-read at the wrong line.
+     - serious
+     - The project has its own model of the macro (overwrite, mask honoured,
+       unknown on a read of a word written at the same edge) behind the
+       memory wrapper, named in the sign-off configuration.
+     - Bench run test=random, more than 200 loads a thread with a marked
+       load in every bank on the second lap, with and without the gating
+       override (planned).
+   * - R5
+     - B reads X = 0 and a local store to X is presented. B's writeback is
+       held on ``wb2``, A (older) reads the newer data and retires, and B is
+       accepted as the oldest, so it is not marked and retires.
+     - serious
+     - A writeback with ``snooped`` set is always marked.
+     - Bench run test=directed, port 2 held through this sequence (planned).
+       Bench run test=random biased toward bank conflicts (planned).
+   * - R6
+     - Load L at {0,15} waits on a miss. A flush to {0,10} and new
+       allocations give a new load the same position, and it writes back.
+       L's late writeback then overwrites its fields, so a later store to the
+       new load's line misses it. A late re-read response after an
+       uncorrectable-ECC clear lands the same way.
+     - serious
+     - A 2-bit flush generation is carried in every tag on ``wb``, ``rrq``,
+       ``rrs`` and ``cl``, and the queue drops a mismatch. The load pipe and
+       the L1 cancel flushed work. A flush cancels a held clear or a re-read
+       whose load it frees.
+     - Bench run test=directed, this sequence, with a scoreboard check that
+       every entry's fields equal its own load's writeback (planned).
+   * - R7
+     - With a synchronizer that also asserts synchronously, every ready stays
+       high for up to three ``clk`` edges after ``rst_n`` falls (30 ns on
+       ``rp_clk``), so transfers are accepted and then lost.
+     - serious
+     - Reset synchronizers assert asynchronously and release synchronously,
+       off the scan chains, and their output gates every ready, output valid
+       and ``rp_ack``.
+     - Bench run test=resets, each reset alone with every valid held high and
+       the reset falling mid-cycle, an assertion that no transfer completes
+       while the pin reset is low, and an access in the first cycle after
+       each reset ends (planned).
+   * - R8
+     - The ``clk`` side raises its acknowledge, ``rst_n`` falls 0.5 ns later,
+       and ``rp_ack`` rises 20 ns later while ``rst_n`` is still low,
+       returning reset data.
+     - serious
+     - ``rst_n`` clears asynchronously a flag in the ``rp_clk`` domain that
+       holds ``rp_ack`` low until both domains are out of reset. The
+       ``rp_clk`` read-data register is not reset.
+     - Bench run test=resets, ``rst_n`` asserted 0.5 ns after the
+       acknowledge, with pulses of 5 ns and 40 ns, in mid-transfer (planned).
+   * - R9
+     - Ports 0 and 1 write thread 0 bank 0 every cycle, and port 2's
+       buffered word loses every time under lowest-port-first.
+     - serious
+     - A buffered word writes before any new word for its bank, so no port
+       waits more than two cycles.
+     - Bench run test=directed, three-port conflict pattern with an
+       assertion on the longest wait (planned).
+   * - R10
+     - A west strip at about 29% density and macro channels at about 6% leave
+       the two slices, with most of the cells, at about 63% (68% in a
+       132.5 um core).
+     - minor
+     - The west strip and the channels are sized to their cells, the slices
+       get the rest, and every region is held to 55% at global placement.
+     - Flow run to global placement: density by region from the floorplan
+       check, and global-route overflow in the slices (planned).
+   * - R11
+     - At 128 entries a thread, 24 macros in three columns of eight need
+       166 um against a core of about 149 um.
+     - minor
+     - The macro arrangement follows the bank count, found by query (four
+       columns of six at 128 entries).
+     - Flow run of the floorplan at 64 and 128 entries with no illegal macro
+       (planned).
+   * - R12
+     - A load whose bytes cross into the next line is compared on its first
+       line only, so a store to the second line is missed.
+     - minor
+     - Such a load sets split and is hit by every search that applies to it.
+       A store that crosses a line is checked once for each line.
+     - Bench run test=directed, a line-crossing load with a store to each
+       line (planned).
+   * - R13
+     - A compare in the cycle after acceptance, with a bypass against the
+       three writebacks accepted at the same edge, was estimated near 1.15 ns
+       with RVT cells at the slow corner. It is repeated in all 192 entries,
+       so meeting it with SLVT cells would break the 28% share.
+     - minor
+     - A broadcast stage at E+1 removes the bypass and gives the compare a
+       whole cycle. The clear is still sampled at E+4.
+     - Flow run to global placement: timing at the slow corner, and the SLVT
+       share of the synthesized netlist (planned).
+
+Second review
+=============
+
+A second pass over the fixed plan found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 16 20 26
+
+   * - Case
+     - Failing case and fix
+     - Outcome
+     - Where
+     - Covered by
+   * - 1
+     - The L1 rule bounded the snoop on one side only, so a load could read
+       the old data after the snoop had been accepted, and neither the search
+       nor the snooped flag saw it. The rule now has both bounds: the snoop is
+       accepted no later than the edge from which a load can read the new
+       data, and no load reads the old data from that edge on.
+     - Fixed in the specification
+     - Integration notes, section "Snoop timing"
+     - The testbench L1 changes its data at the acceptance edge. Bench run
+       test=directed, a load that reads in the gap, which the rule forbids,
+       shown as a documented failure (planned).
+   * - 2
+     - Three ports write one bank at W and port 2 writes the same bank again
+       at W+1. The crossbar did not say where a losing word goes when its
+       port's buffer is full. Now a losing word moves to the buffer when it
+       is empty or drains in that cycle, and otherwise stays in the input
+       register, and ready is high only when the buffer will be empty.
+     - Fixed in design
+     - Specification, section "Bank crossbar"
+     - Bench run test=directed, this pattern: no word lost, the re-read
+       returns the right line and data, and an assertion that a word waits at
+       most two cycles (planned).
+   * - 3
+     - A pair retirement with only the second load marked. The re-read
+       started only for a marked head, so the pair waited for ever. Now the
+       re-read starts for the oldest marked load that the waiting request
+       covers.
+     - Fixed in design
+     - Interface, section "Retire check and re-read"
+     - Bench run test=directed, pair retirement with only the second load
+       marked: the re-read happens and the pair then retires or clears
+       (planned).
+   * - 4
+     - A line that the L1 evicts gets no more snoops, so another core can
+       write it while an executed load holds the old data unmarked. The L1
+       now presents every line that it loses on ``sn_`` with ``sn_local`` =
+       0, and the load pipe counts these for the snooped flag.
+     - Fixed in the specification
+     - Integration notes, section "Evictions"
+     - Bench run test=directed, an eviction presented as a snoop marks the
+       load (planned).
+   * - 5
+     - A split load whose first line is the last line of a 4 KB page would
+       need the next page's translation to be re-read. Its re-read result is
+       now a mismatch whatever data return.
+     - Fixed in design
+     - Interface, section "Retire check and re-read"
+     - Bench run test=directed, such a load marked and cleared with cause 1
+       even when the data match (planned).

@@ -1,0 +1,686 @@
+====================
+Ibaneta-LQ interface
+====================
+
+Every data port of Ibaneta-LQ is a valid/ready port on ``clk``. A transfer
+happens at a rising edge of ``clk`` at which valid and ready are both high.
+The register port is the exception. It uses a four-phase handshake on
+``rp_clk``.
+
+Every output is driven from a flop, and the only logic after that flop is the
+gate of its domain's reset. Ready therefore never depends on valid in the
+same cycle, and no path runs from an input to an output. A sender holds valid
+and its fields stable until the transfer. The queue withdraws only a re-read
+request, and only when a flush frees its load.
+
+The numbers here are given for ``ENTRIES_PER_THREAD`` = 96. Written as
+``N`` below, it can also be 64 or 128.
+
+Formats
+=======
+
+Positions and tags
+------------------
+
+A position ``pos[7:0]`` is ``{wrap, index[6:0]}`` with index 0 to N-1. The
+position after index N-1 is index 0 with the wrap bit inverted. A thread's
+queue is empty when head equals tail, and full when the indices are equal and
+the wrap bits differ.
+
+A tag ``tag[9:0]`` is ``{gen[1:0], wrap, index[6:0]}``. ``gen`` is the
+thread's flush generation when the load was allocated. It starts at 0 and
+advances by 1 (modulo 4) at every flush of the thread.
+
+Load bytes
+----------
+
+A load covers ``2^size`` bytes from byte ``offset[5:0]`` of its 64-byte line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Rule
+   * - ``chunk``
+     - ``offset[5:3]``
+   * - ``mask[7:0]``
+     - Bits ``offset[2:0]`` to ``offset[2:0] + 2^size - 1``. Bits beyond 7
+       are dropped.
+   * - ``wide``
+     - ``offset[2:0] + 2^size > 8``: the bytes cross an 8-byte chunk.
+   * - ``split``
+     - ``offset[5:0] + 2^size > 64``: the bytes cross the line.
+
+For example, a 4-byte load at offset 6 has chunk 0, mask ``8'b1100_0000``,
+and is wide but not split.
+
+ECC code
+--------
+
+``wbP_ecc`` is an extended Hamming (72,64) code that the load pipe computes
+over ``wbP_data``. Codeword positions 1 to 71 hold ``ecc[k]`` at position
+``2^k`` (k = 0 to 6) and ``data[0]`` to ``data[63]`` at the other positions
+(3, 5, 6, 7, 9 and so on) in increasing order. ``ecc[k]`` is the XOR of the
+data bits whose position has bit k set. ``ecc[7]`` is the XOR of
+``data[63:0]`` and ``ecc[6:0]``.
+
+At a re-read the stored word is decoded. The syndrome ``s[6:0]`` is the
+recomputed ``ecc[6:0]`` XOR the stored one, and ``p`` is the XOR of all 72
+stored bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - p
+     - Outcome
+   * - 0
+     - 0
+     - Clean.
+   * - any
+     - 1
+     - Single error at position s (``ecc[7]`` when s is 0), corrected and
+       counted.
+   * - not 0
+     - 0
+     - Double error, uncorrectable.
+
+Ports
+=====
+
+``P`` is a writeback port (0 to 2), ``S`` a store port (0 or 1) and ``T`` a
+thread (0 or 1).
+
+West edge
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Bits
+     - Meaning
+   * - ``wbP_valid``
+     - in
+     - 1
+     - Writeback of one load.
+   * - ``wbP_ready``
+     - out
+     - 1
+     - Registered. High when the port's buffer will be empty.
+   * - ``wbP_thread``
+     - in
+     - 1
+     - Thread of the load.
+   * - ``wbP_tag``
+     - in
+     - 10
+     - Tag that rename gave the load.
+   * - ``wbP_line``
+     - in
+     - 46
+     - Line address.
+   * - ``wbP_data``
+     - in
+     - 64
+     - Data that the load read.
+   * - ``wbP_ecc``
+     - in
+     - 8
+     - Check bits of ``wbP_data``.
+   * - ``wbP_offset``
+     - in
+     - 6
+     - Byte offset in the line.
+   * - ``wbP_size``
+     - in
+     - 2
+     - ``2^size`` bytes.
+   * - ``wbP_rob``
+     - in
+     - 9
+     - Reorder-buffer index, returned on ``rrq``.
+   * - ``wbP_snooped``
+     - in
+     - 1
+     - A snoop or a local store to the load's line was presented after the
+       data read and before this writeback was accepted.
+   * - ``rrq_valid``
+     - out
+     - 1
+     - Re-read request.
+   * - ``rrq_ready``
+     - in
+     - 1
+     - The L1 takes the request.
+   * - ``rrq_thread``, ``rrq_tag``
+     - out
+     - 1, 10
+     - Thread and tag of the load.
+   * - ``rrq_line``, ``rrq_offset``, ``rrq_size``, ``rrq_rob``
+     - out
+     - 46, 6, 2, 9
+     - The load's fields as written back.
+   * - ``rrs_valid``
+     - in
+     - 1
+     - Re-read response.
+   * - ``rrs_ready``
+     - out
+     - 1
+     - Registered. High whenever the domain is out of reset.
+   * - ``rrs_thread``, ``rrs_tag``
+     - in
+     - 1, 10
+     - Thread and tag of the request answered.
+   * - ``rrs_data``
+     - in
+     - 64
+     - Data that the load reads now.
+
+North edge
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Bits
+     - Meaning
+   * - ``stS_valid``
+     - in
+     - 1
+     - Check of one store at its execution.
+   * - ``stS_ready``
+     - out
+     - 1
+     - Registered. High whenever the domain is out of reset.
+   * - ``stS_thread``
+     - in
+     - 1
+     - Thread of the store.
+   * - ``stS_pos``
+     - in
+     - 8
+     - Position of the first load younger than the store.
+   * - ``stS_line``
+     - in
+     - 12
+     - ``line[11:0]`` of the store.
+   * - ``stS_chunk``, ``stS_mask``
+     - in
+     - 3, 8
+     - Chunk and byte mask of the store.
+   * - ``stS_wide``
+     - in
+     - 1
+     - The store crosses an 8-byte chunk.
+   * - ``sn_valid``
+     - in
+     - 1
+     - Snoop, or a store being written into the L1.
+   * - ``sn_ready``
+     - out
+     - 1
+     - Registered. High whenever the domain is out of reset.
+   * - ``sn_line``
+     - in
+     - 12
+     - ``line[11:0]``.
+   * - ``sn_local``
+     - in
+     - 1
+     - 0 for an outside snoop or an eviction, 1 for a store of ``sn_thread``
+       written into the L1.
+   * - ``sn_thread``
+     - in
+     - 1
+     - Storing thread when ``sn_local`` is 1.
+
+South edge
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Bits
+     - Meaning
+   * - ``alT_valid``, ``alT_two``
+     - in
+     - 1, 1
+     - Allocate one load, or two when ``two`` is high.
+   * - ``alT_ready``
+     - out
+     - 1
+     - Registered. High whenever the domain is out of reset.
+   * - ``rtT_valid``, ``rtT_two``
+     - in
+     - 1, 1
+     - Retire one load from the head, or two when ``two`` is high.
+   * - ``rtT_ready``
+     - out
+     - 1
+     - Registered. High when every load that would retire may retire.
+   * - ``flT_valid``
+     - in
+     - 1
+     - Flush.
+   * - ``flT_ready``
+     - out
+     - 1
+     - Registered. High whenever the domain is out of reset.
+   * - ``flT_pos``
+     - in
+     - 8
+     - First position to free.
+   * - ``crT_count``
+     - out
+     - 8
+     - Entries freed at the previous edge.
+   * - ``clT_valid``
+     - out
+     - 1
+     - Machine clear.
+   * - ``clT_ready``
+     - in
+     - 1
+     - The reorder buffer takes the clear.
+   * - ``clT_tag``
+     - out
+     - 10
+     - Tag of the load that must be flushed and executed again.
+   * - ``clT_cause``
+     - out
+     - 2
+     - 0 store hit, 1 re-read mismatch, 2 uncorrectable ECC error. 3 is not
+       used.
+
+East edge
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Bits
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Core clock and its reset, low active, asynchronous assertion.
+   * - ``rp_clk``, ``rp_rst_n``
+     - in
+     - 1, 1
+     - Register port clock and its reset, likewise.
+   * - ``rp_req``, ``rp_write``
+     - in
+     - 1, 1
+     - Request, and write (1) or read (0).
+   * - ``rp_addr``, ``rp_wdata``
+     - in
+     - 6, 32
+     - Register number and write data.
+   * - ``rp_ack``
+     - out
+     - 1
+     - Acknowledge.
+   * - ``rp_rdata``
+     - out
+     - 32
+     - Read data, valid while ``rp_ack`` is high after a read.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift. Must be low in functional operation.
+   * - ``scan_in``
+     - in
+     - 8
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     - Chain outputs. Low in the RTL, driven by the chains in the netlist.
+
+Operation at the ports
+======================
+
+Allocation and credits
+----------------------
+
+Rename allocates loads at the tail. At an edge where ``alT_valid`` and
+``alT_ready`` are high, one entry (two when ``alT_two`` is high) is allocated
+at the tail with the thread's current generation, and the tail advances.
+Rename keeps its own copies of the tail and the generation and gives each
+load its tag. It starts with N credits for each thread and spends one for
+each load.
+
+``crT_count`` returns one credit for every entry that the queue freed at the
+previous edge, by retirement or by a flush, and is 0 in every other cycle.
+
+Flush
+-----
+
+At an edge where ``flT_valid`` and ``flT_ready`` are high, the entries from
+``flT_pos`` to the tail are freed, the tail is set to ``flT_pos``, and the
+generation advances. The generation advances even when nothing is freed. The
+flush also cancels the thread's clear if it names a freed load, and the
+thread's re-read if its load is freed. ``flT_pos`` must lie between the head
+(after any retirement at the same edge) and the tail.
+
+Writeback
+---------
+
+At an edge W where ``wbP_valid`` and ``wbP_ready`` are high, the writeback is
+accepted. It is kept when the entry at the tag's index in ``wbP_thread``'s
+queue is allocated, its tag equals ``wbP_tag``, and no flush at W frees it.
+Otherwise it is dropped without any effect. A kept writeback sets executed
+and writes the compare fields at W+1, writes the 135 payload bits into the
+entry's bank after at most two cycles of waiting for the bank, and sets marked when ``wbP_snooped`` is high,
+even if the load is the oldest by then.
+
+``wbP_ready`` is low while the port's buffer holds a word that lost its bank
+to another port. With writebacks to three different banks, all three ports
+accept every cycle.
+
+Store and snoop checks
+----------------------
+
+``stS_ready`` and ``sn_ready`` are high whenever the domain is out of reset,
+so one check on each store port and one snoop are accepted every cycle. An
+executed entry is hit as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search
+     - Entries searched
+     - Hit when
+     - Effect
+   * - Store (``stS_``)
+     - ``stS_thread`` only, from ``stS_pos`` to the tail
+     - Split, or ``line[11:0]`` equal and one of these: the load is wide,
+       the store is wide, or the chunks are equal and the masks overlap
+     - Candidate for a clear with cause 0.
+   * - Snoop, ``sn_local`` = 0
+     - Both threads
+     - ``line[11:0]`` equal, or split
+     - Marked, unless the entry is its thread's head when the mark is
+       written (E+2).
+   * - Snoop, ``sn_local`` = 1
+     - The thread other than ``sn_thread``
+     - ``line[11:0]`` equal, or split
+     - Marked, unless the entry is its thread's head when the mark is
+       written (E+2).
+
+A store that crosses a line is checked once for each line. With the store
+check disabled (``CTRL[0]`` = 0) a store hits nothing, and with the snoop
+check disabled (``CTRL[1]`` = 0) a snoop marks nothing.
+
+Clears
+------
+
+For each thread the candidates are the oldest store hit of both store ports
+and a re-read result of mismatch or uncorrectable error. The oldest candidate
+is loaded into the clear register, and ``clT_valid`` rises. A held clear
+(valid high, ready low) is replaced only by a candidate that names an older
+load. A candidate that names the same load or a younger one is dropped,
+because the flush that the held clear causes also covers it. A load named by a
+registered store hit or by the clear register does not retire before the
+flush.
+
+A store accepted at E raises ``clT_valid`` from E+3 at the earliest, and the
+reorder buffer can sample it at E+4. Every transfer on ``clT`` adds one to
+the counter of its thread and cause.
+
+Retirement
+----------
+
+At an edge R where ``rtT_valid`` and ``rtT_ready`` are high, one load (two
+when ``rtT_two`` is high) retires from the head, and its entries are freed.
+``rtT_ready`` is registered. Its next value is computed from registered state
+and, when no transfer happens at the current edge, from the waiting request.
+It is low when any load that the request would retire
+
+- is not allocated or not executed,
+- is marked,
+- is named by a registered store hit or by the clear register, or
+- was written back fewer than four cycles before (a writeback at W allows
+  retirement at W+4 at the earliest).
+
+A search accepted at or before R-4 is therefore honoured by a retirement at
+R.
+
+Retire check and re-read
+------------------------
+
+When ``rtT_valid`` is seen at R with a marked load among the loads that the
+request covers (the head, and the next load when ``rtT_two`` is high), the
+oldest marked one is re-read. ``rrq_valid`` rises at R+3, and an L1 that is
+ready takes the request at R+4. The request carries the load's thread, tag,
+line, offset, size and rob as they were written back. When both threads
+have a request waiting, the older one goes first (thread 0 on a tie).
+``rrq_valid`` falls without a transfer when a flush frees the load before
+the L1 takes it.
+
+A response on ``rrs`` is used when its thread has a re-read in flight with
+the same tag. Every other response is dropped. The stored data are decoded
+and compared with ``rrs_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Outcome
+   * - Equal (after correcting a single-bit error)
+     - The mark is cleared, and the load can retire.
+   * - Different
+     - Clear with cause 1.
+   * - Uncorrectable stored word
+     - Clear with cause 2.
+   * - Split load with ``line[5:0]`` = ``6'h3f``
+     - Clear with cause 1, whatever data return.
+
+After a match the check repeats while a covered load is still marked. With
+the re-read disabled (``CTRL[2]`` = 0), a marked load that would retire
+raises a clear with cause 1 and no request is sent.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Design
+     - Bound
+   * - Store accepted to clear sampled, without contention
+     - 4 cycles
+     - 5 cycles
+   * - Marked load's retirement seen to re-read request taken, any bank
+     - 4 cycles
+     - 5 cycles
+   * - Writebacks to distinct banks
+     - 3 a cycle
+     - 3 a cycle
+   * - Store checks
+     - 2 a cycle
+     - 2 a cycle
+   * - Snoops
+     - 1 a cycle
+     - 1 a cycle
+
+Register port
+=============
+
+A register access is a four-phase handshake:
+
+1. ``rp_req`` rises, with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable.
+2. The block performs the access and raises ``rp_ack``. After a read,
+   ``rp_rdata`` is valid from this point.
+3. ``rp_req`` falls.
+4. ``rp_ack`` falls.
+
+The inputs must stay stable from step 1 to step 3. An access takes a few
+cycles of each clock because ``rp_req`` and the acknowledge are each
+synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0
+     - ``CTRL``
+     - read, write
+     - ``0x7``
+     - [0] store check enable, [1] snoop check enable, [2] re-read enable,
+       [3] clock-gating override. Other bits read 0.
+   * - 1
+     - ``STATUS``
+     - read only
+     - ``0x30000``
+     - [7:0] thread 0 occupancy, [15:8] thread 1 occupancy, [16] thread 0
+       idle, [17] thread 1 idle.
+   * - 2
+     - ``CLEARS_T0_STORE``
+     - read, write clears
+     - 0
+     - Clears of thread 0 with cause 0.
+   * - 3
+     - ``CLEARS_T0_REREAD``
+     - read, write clears
+     - 0
+     - Clears of thread 0 with cause 1.
+   * - 4
+     - ``CLEARS_T0_ECC``
+     - read, write clears
+     - 0
+     - Clears of thread 0 with cause 2.
+   * - 5
+     - ``CLEARS_T1_STORE``
+     - read, write clears
+     - 0
+     - Clears of thread 1 with cause 0.
+   * - 6
+     - ``CLEARS_T1_REREAD``
+     - read, write clears
+     - 0
+     - Clears of thread 1 with cause 1.
+   * - 7
+     - ``CLEARS_T1_ECC``
+     - read, write clears
+     - 0
+     - Clears of thread 1 with cause 2.
+   * - 8
+     - ``ECC_CORRECTED``
+     - read, write clears
+     - 0
+     - Single-bit errors corrected at a re-read.
+   * - 9 to 63
+     -
+     - read 0
+     -
+     - Writes are ignored.
+
+The counters are 32 bits wide and wrap. Any write to a counter clears it,
+whatever the data. Writes to ``STATUS`` are ignored.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests at one edge or on one resource
+     - Outcome
+   * - Writeback and a flush that frees its entry, at the same edge
+     - The writeback is dropped.
+   * - Writeback after its entry was flushed and reallocated
+     - Dropped, because the generation in its tag differs.
+   * - Allocation and flush of one thread, at the same edge
+     - The flush is applied first. The allocation lands at the new tail with
+       the new generation.
+   * - Retirement and flush of one thread, at the same edge
+     - Both are applied. ``crT_count`` in the next cycle is the sum.
+   * - Search accepted at E and a writeback of a covered load
+     - A writeback accepted at or before E is seen. One accepted after E is
+       not seen by this search.
+   * - Hits of both store ports in one thread
+     - The clear names the oldest load among them. Which port hit, and
+       whether the hits came at the same edge, does not matter.
+   * - Store hit and snoop mark on one entry
+     - Both apply.
+   * - Held clear and a newer candidate
+     - The held clear is replaced only by a candidate that names an older
+       load. Otherwise it stays until ``clT_ready`` is high.
+   * - Clear transfer and a flush that frees its load, at the same edge
+     - The transfer completes, because valid and ready were high at the
+       edge. The reorder buffer drops it by its generation.
+   * - Re-read and a flush that frees its load
+     - The re-read is cancelled. A request not yet taken is withdrawn, and a
+       later response is dropped.
+   * - Re-read response and a flush that frees its load, at the same edge
+     - The response is dropped.
+   * - Writebacks to one bank at one edge
+     - The bank writes one word a cycle: buffered words first (oldest, then
+       lowest port), then new words (lowest port). Nothing is lost, and a
+       word that arrives at a free port waits at most two cycles.
+   * - Re-read of an entry whose word is still buffered
+     - The read waits until the word is written.
+   * - Register write and a counter increment, at the same edge
+     - The write wins, and the counter reads 0.
+   * - ``STATUS`` read and a change of occupancy
+     - The value is sampled in the ``clk`` cycle in which the access is
+       performed. The order is free.
+   * - Register access and a reset of ``clk``
+     - ``rp_ack`` stays low until both domains are out of reset. The access
+       is then performed on the reset registers, and the handshake completes.
+   * - Register access and a reset of ``rp_clk``
+     - The handshake is abandoned, and ``rp_ack`` is low. A write is
+       performed if the ``clk`` side saw the request before the reset, and
+       is lost otherwise, so the order is free. Repeat the access after the
+       reset to be sure of the outcome.
+
+Resets
+======
+
+A port accepts nothing from the moment its domain's reset is asserted at the
+pin until the first edge at which its ready is high again after the reset
+has ended. Readies, output valids and ``rp_ack`` are forced low through the
+reset synchronizer's asynchronous path. In the layout this path is bounded to
+1.0 ns, so a transfer is certain to be refused at every edge that comes at
+least 1.0 ns after the pin falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Both queues are emptied (head, tail and generation 0), every mark,
+       hit, clear and re-read is discarded, ``CTRL`` returns to ``0x7`` and
+       the counters to 0. Every ``clk`` ready and output valid is low and
+       ``crT_count`` is 0. ``rp_ack`` is held low by a flag that ``rst_n``
+       clears asynchronously in the ``rp_clk`` domain. A register request
+       pending during the reset completes after both domains are out of
+       reset. Rename restarts with N credits for each thread.
+   * - ``rp_rst_n`` alone
+     - Only the ``rp_clk`` flops are reset. ``rp_ack`` is low, and
+       ``rp_rdata`` keeps its value because its flops are not reset. The
+       ``clk`` side returns to idle once it sees the request low. The queue
+       and the registers are not affected.
+   * - Both
+     - As for ``rst_n``, and the register port starts idle.
+
+The synchronizer releases its domain two edges after the pin rises, and the
+ready flops are loaded at the following edge. After ``rst_n`` rises, the
+queue accepts a transfer at the first edge at which the port's ready is high.
+No control output is unknown after reset.

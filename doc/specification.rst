@@ -1,0 +1,719 @@
+========================
+Ibaneta-LQ specification
+========================
+
+Ibaneta-LQ is the load ordering queue of a two-thread core. It holds every
+load from allocation to retirement, checks every store and snoop against the
+loads that have already executed, and raises a machine clear when a load has
+read its data out of order. The block is one flat ASAP7 hard macro clocked at
+900 MHz, with 18 register-file macros and about 48,000 standard cells. One
+copy is placed in each core.
+
+You will find the ports, the registers and the outcome of every collision in
+the Ibaneta-LQ interface document. The rules that the load pipe, rename, the
+reorder buffer and the L1 must keep are in the Ibaneta-LQ integration notes.
+
+Sizes
+=====
+
+The parameter ``ENTRIES_PER_THREAD`` sets the depth of each thread's queue to
+64, 96 or 128 entries. The planned value is 96. The final value is the one
+whose first synthesis comes nearest 48,000 cells. Function is never added or
+removed to reach that size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - At 96 entries
+   * - Banks per thread
+     - ``ENTRIES_PER_THREAD`` / 32
+     - 3
+   * - Banks
+     - 2 x banks per thread
+     - 6
+   * - Register-file macros
+     - 3 per bank
+     - 18
+   * - Entries searched every cycle
+     - 2 x ``ENTRIES_PER_THREAD``
+     - 192
+   * - Macro columns
+     - banks / 2, six macros a column
+     - 3
+
+Entry index ``i`` of a thread is stored in bank ``i mod (banks per thread)``
+of that thread, at word ``i / (banks per thread)``. The formats of positions,
+tags and byte masks are given in the interface document.
+
+Structure
+=========
+
+The thread-specific logic is split between the threads, as the load reorder
+queue of the POWER5 core is ("Characterization of simultaneous multithreading
+(SMT) efficiency in POWER5", section "POWER5 SMT design and performance").
+Each thread has its own circular queue, compare slice and oldest-hit select.
+The datapath and the register port are shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_thread[t]``
+     - ``lq_thread``
+     - Head, tail, flush generation and occupancy. Allocation, flush,
+       retirement, credits, ``rt`` ready, re-read start and the clear
+       register.
+   * - ``u_slice[t]``
+     - ``lq_compare_slice``
+     - Broadcast registers, the thread's entries in flops, the compare
+       logic, the hit registers and the marks.
+   * - ``u_select[t]``
+     - ``lq_oldest_select``
+     - The oldest hit relative to the head.
+   * - ``u_datapath``
+     - ``lq_datapath``
+     - West input registers and one-word buffers, the bank crossbar, the
+       banks, the read path, the SEC-DED decoder, the re-read compare and
+       the ``rrq`` and ``rrs`` ports.
+   * - ``u_register_port``
+     - ``lq_register_port``
+     - The ``rp_clk`` capture registers, the synchronizers, the registers
+       and the counters.
+   * - ``u_gating``
+     - ``lq_clock_control``
+     - The gate enables of every subunit.
+   * - ``u_rst_sync``, ``u_rp_rst_sync``
+     - ``lq_reset_sync``
+     - The reset synchronizers of ``clk`` and ``rp_clk``.
+
+Bank ``b`` of thread ``t`` is ``u_datapath.g_thread[t].g_bank[b].u_bank``
+(``lq_bank``). It contains the three ``lq_regfile`` wrappers ``u_line``,
+``u_data_low`` and ``u_data_high``, and each of these contains one macro named
+``u_macro``. The floorplan script reads the thread, bank and field of every
+macro from these names, so they must not change.
+
+Memories, clock gates and synchronizers are always instantiated through their
+wrappers: ``lq_regfile``, ``lq_clock_gate``, ``lq_sync`` (two-flop data
+synchronizer) and ``lq_reset_sync``.
+
+Entry state
+-----------
+
+Each entry keeps its compare fields and its state in flops. The 135 payload
+bits of the writeback go to the entry's bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - allocated
+     - 1
+     - Set at allocation, cleared by retirement or by a flush.
+   * - executed
+     - 1
+     - Set in the cycle after an accepted writeback is kept.
+   * - marked
+     - 1
+     - Set by a snoop hit or by a writeback with ``snooped`` set. Cleared by a
+       matching re-read.
+   * - wide
+     - 1
+     - The load's bytes cross an 8-byte chunk.
+   * - split
+     - 1
+     - The load's bytes cross a 64-byte line.
+   * - gen
+     - 2
+     - The thread's flush generation at allocation.
+   * - line
+     - 12
+     - ``line[11:0]`` of the writeback.
+   * - chunk
+     - 3
+     - ``offset[5:3]``.
+   * - mask
+     - 8
+     - Byte mask within the chunk, from ``offset[2:0]`` and ``size``.
+
+Besides these 30 bits, each entry has a writeback age that counts the four
+cycles after its writeback, and a registered store-hit bit for each store
+port.
+
+Pipeline
+========
+
+Search
+------
+
+Every cycle the two store ports and the snoop port search all entries of both
+threads in parallel. A search that is accepted at edge E passes these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Store and snoop
+     - Writeback accepted at the same edge
+   * - E
+     - North input registers are loaded.
+     - West input registers are loaded.
+   * - E+1
+     - Broadcast registers are loaded, one copy for each thread slice, with
+       the store's range decoded against the thread's head into one bit for
+       each entry.
+     - Compare fields are written and executed is set.
+   * - E+2
+     - Compare results are registered and marks are written.
+     -
+   * - E+3
+     - The oldest hit of each thread is selected and loaded into the clear
+       register at the south edge.
+     -
+   * - E+4
+     - The reorder buffer samples the clear.
+     -
+
+A search accepted at E therefore sees every writeback accepted at or before
+E. There is no bypass from a writeback into a search, because the broadcast
+stage at E+1 gives the compare a whole cycle in all 192 entries. The hit
+rules are given in the interface document. Hits on entries that were freed or
+reallocated after E are dropped at the select.
+
+For each thread the clear names the oldest load among the hits of both store
+ports and a re-read mismatch. A held clear is replaced only by one that names
+an older load. The store-to-clear latency is 4 cycles (``cl`` valid from E+3,
+sampled at E+4), against the bound of 5 cycles.
+
+Retirement
+----------
+
+Retirement takes up to two loads a thread a cycle from the head. ``rt`` ready
+is a flop, loaded from registered state only. Its next value is low when any
+load that would retire is not executed, is marked, is named by a registered
+store hit or by the clear register, or was written back fewer than four
+cycles before. A search accepted at or before R-4 is therefore honoured by a
+retirement at R, and a load written back at W retires no earlier than W+4.
+These bounds can only be tightened with the ordering models rerun.
+
+Retire check
+------------
+
+When ``rt`` valid is seen at edge R with a marked load among the loads that
+the waiting request covers, the oldest marked one of them is re-read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - R
+     - ``rt`` valid is seen with a marked load, and ``rt`` ready is low.
+   * - R+1
+     - The bank read is decided and registered.
+   * - R+2
+     - The entry's three macros are read.
+   * - R+3
+     - The ``rrq`` register at the west edge is loaded.
+   * - R+4
+     - The L1 takes the request.
+
+The retirement-to-request latency is 4 cycles from every bank, against the
+bound of 5 cycles. A word that is still held in a port register or buffer
+delays the read until it is written. One re-read a thread is in flight at a
+time, and the ``rrq`` register serves the older request first (thread 0 on a
+tie).
+
+The response data are compared with the stored data after SEC-DED
+correction. A match clears the mark, and the load can then retire. A mismatch
+or an uncorrectable error raises a clear, and the flush that follows
+withdraws the retire request. A split load whose first line is the last line
+of a 4 KB page gives a mismatch whatever data return, because the L1 does not
+re-read across a page.
+
+Bank crossbar
+-------------
+
+Each writeback port has its input register and a one-word buffer. Each bank
+takes one write a cycle. Buffered words write first (the oldest, then the
+lowest port), and then new words from the input registers (lowest port
+first). A new word that loses moves to its port's buffer if the buffer is
+empty or drains in this cycle, and otherwise stays in the input register.
+``wb`` ready of a port is registered and high only when its buffer will be
+empty at the start of the next cycle. No word is lost, and a word that
+arrives at a free port waits at most two cycles for its bank.
+
+Memories
+========
+
+A bank is three ``fakeregfile_32x46`` macros from the kit: one read and one
+write port, 32 words of 46 bits, 6.08 x 16.8 um, every signal pin on the
+left edge on M4, and typical Liberty only. Write masks are tied high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Contents
+   * - ``u_line``
+     - 45:0
+     - ``line[45:0]``
+   * - ``u_data_low``
+     - 45:0
+     - ``data[45:0]``
+   * - ``u_data_high``
+     - 17:0
+     - ``data[63:46]``
+   * -
+     - 25:18
+     - ``ecc[7:0]``
+   * -
+     - 31:26
+     - ``offset[5:0]``
+   * -
+     - 33:32
+     - ``size[1:0]``
+   * -
+     - 42:34
+     - ``rob[8:0]``
+   * -
+     - 45:43
+     - written as zero
+
+The kit's simulation model of this macro cannot be used, so the project has
+its own (``models/fakeregfile_32x46.v``). It overwrites the addressed word
+with the masked bits, registers read data on ``rclk`` when ``ren_in`` is
+high and holds them otherwise, gives unknown data on a read of a word written
+at the same edge, and starts with every word unknown. The sign-off
+configuration names this model.
+
+Figures that depend on the macro's timing or power rest on its typical-only
+view and are estimates.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Reset
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - ``rst_n``
+   * - ``rp_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - ``rp_rst_n``
+
+In ``shift`` mode ``scan_en`` is high. Uncertainty is 33 ps for setup and
+8 ps for hold in both modes. Setup is timed at the slow corner (SS, 0.63 V,
+100 C) and hold at the slow and fast corners, with 5% on-chip variation.
+
+Resets
+------
+
+Each reset reaches its domain through ``lq_reset_sync``, which asserts
+asynchronously and releases synchronously after two edges of its clock. It is
+built from the kit's asynchronous-reset flop and kept off the scan chains.
+The logic behind it resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The synchronizer output also gates every ready, output
+valid and ``rp_ack`` of its domain after their flops, so a port stops
+accepting as soon as its reset is asserted at the pin.
+
+Register port crossing
+----------------------
+
+The register port uses a four-phase handshake across the two clocks.
+``rp_req``, ``rp_write``, ``rp_addr`` and ``rp_wdata`` are captured in
+``rp_clk`` flops at the east edge. ``req`` is synchronized into ``clk``,
+where the registers live, and the acknowledge is synchronized back. The read
+data are held in a ``clk`` register and captured into ``rp_clk`` flops (not
+reset) once the synchronized acknowledge is seen. The address, write flag and
+data are stable for at least two cycles of the capturing clock before the
+synchronized control that qualifies them is seen.
+
+``rst_n`` also clears asynchronously a flag in the ``rp_clk`` domain that
+holds ``rp_ack`` low until both domains are out of reset. The flag is set
+again synchronously to ``rp_clk``.
+
+Timing exceptions
+-----------------
+
+Every exception is one of the following. There are no multicycle or false
+paths inside one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Constraint
+     - Reason
+   * - ``rp_clk`` capture flops to the first ``req`` synchronizer flop, and
+       the ``clk`` acknowledge flop to the first ``ack`` synchronizer flop
+     - Maximum delay 1.0 ns without clock latency, no hold check
+     - Synchronizer inputs. The bound keeps the wire short so that the
+       synchronizer keeps its full resolution time.
+   * - Qualified buses: ``rp_clk`` address, write flag and data to ``clk``
+       registers, and the ``clk`` read-data register to the ``rp_clk``
+       read-data flops
+     - Maximum delay 1.0 ns without clock latency, no hold check
+     - The bus is stable for two cycles of the capturing clock before its
+       synchronized qualifier is seen.
+   * - ``rst_n`` and ``rp_rst_n`` to the asynchronous pins of their
+       synchronizers, and through them to the gated readies, valids and
+       ``rp_ack``
+     - Maximum delay 1.0 ns, no hold check
+     - Assertion is asynchronous. Release is synchronized, and the
+       synchronizer output is timed as ordinary data into the domain's
+       synchronous resets.
+
+Clock gating
+============
+
+Clocks are gated by whole subunit under hardware control, as the POWER5 chip
+does ("Functional verification of the POWER5 microprocessor and POWER5
+multiprocessor systems", section "Power savings"). Every enable comes from
+registered state. A subunit that is too large for one gate has one gate for
+each group of its registers, all driven by the same enable, and each gate is
+placed next to the registers that it feeds, not at the clock root. Gated and
+free-running flops then see insertion delays within the skew target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subunit
+     - Clock runs when
+   * - Compare slice of thread t, with its broadcast registers
+     - The thread is not idle, or a store, snoop or writeback for it is in the
+       pipe.
+   * - Bank write clock (one for each bank)
+     - The bank writes in this cycle.
+   * - Bank read clock (one for each bank)
+     - The bank is read in this cycle.
+   * - Store pipe
+     - A store is in the pipe.
+   * - Snoop pipe
+     - A snoop is in the pipe.
+   * - Retire check
+     - A re-read is in flight.
+   * - Counters
+     - A counter counts or is written.
+
+A thread is idle when its queue is empty and nothing is in flight for it, and
+an idle thread then stops its slice and its banks. The gating override
+(``CTRL[3]``) opens every gate. Gates use the kit's ICG (``ICGx1_ASAP7_75t_R``)
+behind ``lq_clock_gate``, with the test enable on ``scan_en``. Gating never
+changes what is seen at the ports, and the testbench compares the outputs
+cycle by cycle with and without the override.
+
+The idle ratio is standard-cell power with the queue empty and the clock
+running, divided by standard-cell power on the sustained workload, both on
+the final netlist. It must be at most 15%.
+
+Scan
+====
+
+Every flop except the reset synchronizers is a mux-D scan flop
+(``SDFHx1_ASAP7_75t_R`` and its sizes). The flops are swapped for their scan
+twins after the floorplan, and the chains are stitched by location after the
+first global placement. ``scan_out`` is tied low in the RTL and is driven by
+the chains only in the netlist.
+
+There are eight chains, each in one clock domain. The ``rp_clk`` flops (about
+80) form chain 7, and the ``clk`` flops are shared out over chains 0 to 6 at
+about 1,000 flops each (estimate from 7,000 flops). At the 10 ns shift clock,
+a full load takes about 10 us. No chain ends on the first stage of a
+synchronizer. The ASAP7 scan flop has only a QN output, so each stage
+inverts, and the shift test expects the inverted pattern where the number of
+stages is odd.
+
+Floorplan
+=========
+
+The core is sized from the trial netlist at 46% utilization, with macros
+counted as placed area. Until the first synthesis count arrives, the figures
+below rest on the architecture estimate of 7,000 scan flops and 41,000 other
+cells, and they are marked as estimates.
+
+.. list-table:: Outline at 96 entries (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - Scan flops
+     - 7,000
+     - 0.3645
+     - 2,552
+   * - Other cells
+     - 41,000
+     - 0.09
+     - 3,690
+   * - Macros
+     - 18
+     - 102.1
+     - 1,839
+   * - Total
+     -
+     -
+     - 8,081
+
+At 46% the core needs 17,567 um2, which is 132.5 um square. Rounded up to a
+whole even number of rows (0.27 um) this is 492 rows, so the core is
+132.84 um square (2,460 sites of 0.054 um) at 45.8% utilization. A margin of
+2.5 um on each side gives a die of 137.84 um square.
+
+Regions
+-------
+
+The design runs west to east. Writebacks and re-reads enter at the west edge,
+the banks stand in columns east of them, and the two compare slices fill the
+east part of the core. Searches enter at the north end of the slices and
+hits leave at the south end toward the select and the clear registers.
+
+.. code-block:: text
+
+                     north: st0 st1 sn
+     +--------+------------------+--------------------------+
+     | west   | macro columns    | store and snoop input    |
+     | strip  | 3 x 6, pins west +-------------+------------+  east:
+     | wb     |                  | thread 0    | thread 1   |  clk rst_n
+     | rrq    | channel, macro,  | compare     | compare    |  rp_clk rp_*
+     | rrs    | channel, macro,  | slice       | slice      |  scan_*
+     | xbar   | channel, macro   |             |            |  register block,
+     | ECC    |                  +-------------+------------+  gating control
+     |        |                  | select, allocation, retirement, clear |
+     +--------+------------------+--------------------------+
+                     south: al rt fl cr cl
+
+The west strip contains the writeback registers and buffers, the re-read
+registers, the crossbar, the ECC decoder and the re-read compare. It is only
+as wide as those cells need at 50% density: about 700 um2 of cells (estimate)
+gives 10.5 um.
+
+Each macro column is an 8 um channel on the pin side followed by the
+6.08 um macros, so the column pitch is 14.08 um. The channel contains the
+2 um halos, the pin escape, the part of the crossbar that serves the column,
+and the hold buffers. Within a column the macros are stacked 4 um apart
+(two halos), and each bank's three macros are adjacent. Six macros need
+6 x 16.8 + 5 x 4 = 120.8 um, or 124.8 um with the outer halos, which fits
+the 132.84 um core. Every macro is placed in R0 so that its pins face west.
+The floorplan script finds the macros and the bank count by query from the
+netlist. At 128 entries it places four columns of six, because three columns
+of eight would need 166 um.
+
+.. list-table:: Regions at 96 entries (estimate)
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Placeable area (um2)
+     - Cells (um2)
+     - Density
+   * - West strip
+     - 10.5
+     - 1,395
+     - 700
+     - 50%
+   * - Macro columns (channels and the rows above and below)
+     - 44.24
+     - 2,100
+     - 400
+     - 19%
+   * - Compare slices, select and register block
+     - 78.1
+     - 10,375
+     - 5,140
+     - 50%
+
+No region may exceed 55% cell density at global placement, even though the
+whole core starts at 46%. The project's floorplan check reports the density
+of each region. If the first synthesis puts more than 5,700 um2 of cells into
+the slices, the slices would exceed 55%, and the floorplan must be reworked
+rather than the limit relaxed.
+
+Pins
+----
+
+Signals use M1 to M7. Pins on the west and east edges are on M4 and M6, and
+pins on the north and south edges are on M5 and M7. The pins of one port are
+kept together, in the order of the ports below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Signal pins
+   * - West
+     - ``wb0_``, ``wb1_``, ``wb2_``, ``rrq_``, ``rrs_``
+     - 600
+   * - North
+     - ``st0_``, ``st1_``, ``sn_``
+     - 86
+   * - South
+     - ``al0_``, ``al1_``, ``rt0_``, ``rt1_``, ``fl0_``, ``fl1_``, ``cr0_``,
+       ``cr1_``, ``cl0_``, ``cl1_``
+     - 76
+   * - East
+     - ``clk``, ``rst_n``, ``rp_clk``, ``rp_rst_n``, ``rp_``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 93
+
+The west edge is the crowded one. Its 600 pins on two layers along about
+130 um leave about 0.43 um between pins of one layer, which is 9 M4 tracks or
+6 M6 tracks.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of each net (um)
+   * - M1, M2
+     - Rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - Vertical straps over the cells
+     - 0.12
+     - 5.4
+   * - M5
+     - Vertical straps over the macros, across their M4 supply pins
+     - 0.12
+     - 2.4
+   * - M6
+     - Horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - Vertical straps that join M6 to M8
+     - 0.544
+     - 10.8
+   * - M8
+     - Horizontal straps, the block's supply pins
+     - 1.6
+     - 20
+
+The parent's M9 grid crosses the M8 straps every 40 um for each net, and
+these crossings are the feed points of the drop analysis. To keep the macros
+near a feed point, one M9 line of each net should cross the macro columns:
+at 96 entries, VDD lines at 25 um plus multiples of 40 um from the west die
+edge and VSS lines at 5 um plus multiples of 40 um. The static drop must
+stay within 2.5% of the supply on each net (17.5 mV at 0.7 V), with 2 mW in
+every macro. Because the block sits inside the core, this 2.5% is its own
+share, and the drop above it in the parent adds to it.
+
+The drop is estimated below from 36 mW in the macros and about 15 mW in the
+standard cells (estimate), which is 73 mA on each net. The layer resistances
+are those of the kit's RC table (M5 0.46, M6 0.38 and M7 0.40 ohm a square).
+The kit gives none for M8, so M7's is used.
+
+.. list-table:: Static drop on one net (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Drop (mV)
+   * - M8 and M6 along the rows, between feed points over the macro columns
+     - 5
+   * - Via stacks from M8 to M5
+     - 1
+   * - M5 straps over a macro (2.86 mA, two or three straps, M6 every 5.4 um)
+     - 1
+   * - Rails between M5 straps
+     - 0.2
+   * - Total, against the limit of 17.5
+     - 7.2
+
+Timing targets
+==============
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. Inputs have
+a minimum delay of 0. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
+with 4 fF. What is left inside the block for each edge is the period less
+the setup uncertainty and the outside delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Outside delay (ps)
+     - Inside budget (ps)
+   * - West
+     - 445
+     - 633
+   * - North
+     - 500
+     - 578
+   * - South
+     - 555
+     - 523
+   * - East (``rp_``, against ``rp_clk``)
+     - 5,000
+     - 4,967
+
+Every output is driven from a flop, gated only by its domain's reset, so no
+path runs from an input to an output except the reset assertion path. Most
+inputs go straight into a flop at their edge. The inputs that are used in the
+cycle in which they arrive are the tightest port paths, and all of them are
+at the south and west edges: ``rt`` valid and two (next ``rt`` ready),
+``cl`` ready (the clear register), ``al`` valid and two (the tail), ``fl``
+valid and pos (the tail and the freed entries), and ``rrq`` ready (the
+re-read register). Each must fit its inside budget, including the wire to
+its flops.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Reason
+   * - Skew of ``clk`` over every register and macro clock pin
+     - at most 30 ps at every corner
+     - Keeps the port registers within 30 ps of the mean arrival, and
+       keeps gated and free-running flops close enough that the 8 ps hold
+       margin is not used up between them.
+   * - Insertion delay of ``clk``
+     - at most 150 ps at the slow corner
+     - With 5% variation on the unshared part of the tree, this costs at
+       most about 15 ps of the period.
+
+Internal paths therefore have about 1,111 - 33 - 30 - 15 = 1,033 ps for
+logic and setup at the slow corner.
+
+Hold
+----
+
+Every path must hold with 8 ps uncertainty at the slow and fast corners. The
+macro inputs need 50 ps of hold, plus 10% because the macro has a typical
+view only. With a flop clock-to-output of about 20 ps at the fast corner,
+each of the 58 used input pins of a macro needs about 45 ps of added delay.
+That is about 1,000 pins and about 2,000 hold buffers (estimate), which are
+placed in the channels beside the pins.
+
+Threshold voltages
+------------------
+
+Synthesis uses LVT and RVT cells only. Timing repair may use SLVT cells, but
+the SLVT share must stay at or below 28% of the cells.
