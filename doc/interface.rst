@@ -378,7 +378,8 @@ Writeback
 At an edge W where ``wbP_valid`` and ``wbP_ready`` are high, the writeback is
 accepted. It is kept when the entry at the tag's index in ``wbP_thread``'s
 queue is allocated, its tag equals ``wbP_tag``, and no flush at W frees it.
-Otherwise it is dropped without any effect. A kept writeback sets executed
+Otherwise it is dropped and changes no entry, although it still takes its
+bank's write slot in the next cycle. A kept writeback sets executed
 and writes the compare fields at W+1, writes the 135 payload bits into the
 entry's bank after at most two cycles of waiting for the bank, and sets marked when ``wbP_snooped`` is high,
 even if the load is the oldest by then.
@@ -429,9 +430,10 @@ and a re-read result of mismatch or uncorrectable error. The oldest candidate
 is loaded into the clear register, and ``clT_valid`` rises. A held clear
 (valid high, ready low) is replaced only by a candidate that names an older
 load. A candidate that names the same load or a younger one is dropped,
-because the flush that the held clear causes also covers it. A load named by a
-registered store hit or by the clear register does not retire before the
-flush.
+because the flush that the held clear causes also covers it. After a clear
+has transferred, candidates that name its load or a younger one are dropped
+until the flush arrives. A load named by a registered store hit or by the
+clear register does not retire before the flush.
 
 A store accepted at E raises ``clT_valid`` from E+3 at the earliest, and the
 reorder buffer can sample it at E+4. Every transfer on ``clT`` adds one to
@@ -444,7 +446,9 @@ At an edge R where ``rtT_valid`` and ``rtT_ready`` are high, one load (two
 when ``rtT_two`` is high) retires from the head, and its entries are freed.
 ``rtT_ready`` is registered. Its next value is computed from registered state
 and, when no transfer happens at the current edge, from the waiting request.
-It is low when any load that the request would retire
+With no request waiting, or right after a transfer, a request for two loads
+is assumed, so a lone load can see ready rise only after its request for one
+has been presented. Ready is low when any load that the request would retire
 
 - is not allocated or not executed,
 - is marked,
@@ -464,8 +468,10 @@ oldest marked one is re-read. ``rrq_valid`` rises at R+3, and an L1 that is
 ready takes the request at R+4. The request carries the load's thread, tag,
 line, offset, size and rob as they were written back. When both threads
 have a request waiting, the older one goes first (thread 0 on a tie).
-``rrq_valid`` falls without a transfer when a flush frees the load before
-the L1 takes it.
+
+When a flush at F frees the load of a waiting request, ``rrq_valid`` stays
+high until F+1 and then falls without a transfer. An L1 that takes the
+request at F+1 gets a response dropped, because the re-read is cancelled.
 
 A response on ``rrs`` is used when its thread has a re-read in flight with
 the same tag. Every other response is dropped. The stored data are decoded
@@ -481,7 +487,7 @@ and compared with ``rrs_data``.
    * - Different
      - Clear with cause 1.
    * - Uncorrectable stored word
-     - Clear with cause 2.
+     - Clear with cause 2, whatever else applies.
    * - Split load with ``line[5:0]`` = ``6'h3f``
      - Clear with cause 1, whatever data return.
 
@@ -583,7 +589,8 @@ synchronized.
      - ``ECC_CORRECTED``
      - read, write clears
      - 0
-     - Single-bit errors corrected at a re-read.
+     - Single-bit errors corrected at a re-read, counted when the stored
+       word is read, even if a flush then cancels the re-read.
    * - 9 to 63
      -
      - read 0
@@ -625,8 +632,8 @@ Where requests meet
      - The transfer completes, because valid and ready were high at the
        edge. The reorder buffer drops it by its generation.
    * - Re-read and a flush that frees its load
-     - The re-read is cancelled. A request not yet taken is withdrawn, and a
-       later response is dropped.
+     - The re-read is cancelled. A request not yet taken is withdrawn one
+       cycle after the flush, and every later response is dropped.
    * - Re-read response and a flush that frees its load, at the same edge
      - The response is dropped.
    * - Writebacks to one bank at one edge
@@ -656,8 +663,8 @@ A port accepts nothing from the moment its domain's reset is asserted at the
 pin until the first edge at which its ready is high again after the reset
 has ended. Readies, output valids and ``rp_ack`` are forced low through the
 reset synchronizer's asynchronous path. In the layout this path is bounded to
-1.0 ns, so a transfer is certain to be refused at every edge that comes at
-least 1.0 ns after the pin falls.
+one core cycle (1.111 ns), so a transfer is certain to be refused at every
+edge that comes at least one cycle after the pin falls.
 
 .. list-table::
    :header-rows: 1

@@ -62,18 +62,21 @@ The datapath and the register port are shared.
    * - Instance
      - Module
      - Contents
-   * - ``u_thread[t]``
+   * - ``g_thread[t].u_thread``
      - ``lq_thread``
      - Head, tail, flush generation and occupancy. Allocation, flush,
        retirement, credits, ``rt`` ready, re-read start and the clear
        register.
-   * - ``u_slice[t]``
+   * - ``g_thread[t].u_slice``
      - ``lq_compare_slice``
      - Broadcast registers, the thread's entries in flops, the compare
        logic, the hit registers and the marks.
-   * - ``u_select[t]``
+   * - ``g_thread[t].u_select``
      - ``lq_oldest_select``
      - The oldest hit relative to the head.
+   * - ``u_search_input``
+     - ``lq_search_input``
+     - The north input registers of both store ports and the snoop port.
    * - ``u_datapath``
      - ``lq_datapath``
      - West input registers and one-word buffers, the bank crossbar, the
@@ -89,6 +92,10 @@ The datapath and the register port are shared.
    * - ``u_rst_sync``, ``u_rp_rst_sync``
      - ``lq_reset_sync``
      - The reset synchronizers of ``clk`` and ``rp_clk``.
+   * - ``u_rp_flag_sync``
+     - ``lq_reset_sync``
+     - The flag that holds ``rp_ack`` low while ``clk`` is in reset,
+       cleared by ``rst_n`` and released on ``rp_clk``.
 
 Bank ``b`` of thread ``t`` is ``u_datapath.g_thread[t].g_bank[b].u_bank``
 (``lq_bank``). It contains the three ``lq_regfile`` wrappers ``u_line``,
@@ -103,8 +110,8 @@ synchronizer) and ``lq_reset_sync``.
 Entry state
 -----------
 
-Each entry keeps its compare fields and its state in flops. The 135 payload
-bits of the writeback go to the entry's bank.
+Each entry keeps its compare fields and its state in 33 flops. The 135
+payload bits of the writeback go to the entry's bank.
 
 .. list-table::
    :header-rows: 1
@@ -114,14 +121,26 @@ bits of the writeback go to the entry's bank.
      - Meaning
    * - allocated
      - 1
-     - Set at allocation, cleared by retirement or by a flush.
+     - Set in the cycle after the allocation, together with gen. Cleared by
+       retirement or by a flush.
    * - executed
      - 1
      - Set in the cycle after an accepted writeback is kept.
+   * - settled
+     - 1
+     - Executed one cycle later. Only a settled entry can retire, which
+       gives the four-cycle writeback rule.
    * - marked
      - 1
      - Set by a snoop hit or by a writeback with ``snooped`` set. Cleared by a
        matching re-read.
+   * - doomed
+     - 1
+     - Set by a store hit or a failed re-read. The load is held until the
+       flush.
+   * - hit
+     - 1
+     - Registered store hit of either store port, read by the select.
    * - wide
      - 1
      - The load's bytes cross an 8-byte chunk.
@@ -140,10 +159,6 @@ bits of the writeback go to the entry's bank.
    * - mask
      - 8
      - Byte mask within the chunk, from ``offset[2:0]`` and ``size``.
-
-Besides these 30 bits, each entry has a writeback age that counts the four
-cycles after its writeback, and a registered store-hit bit for each store
-port.
 
 Pipeline
 ========
@@ -164,13 +179,12 @@ threads in parallel. A search that is accepted at edge E passes these stages.
      - North input registers are loaded.
      - West input registers are loaded.
    * - E+1
-     - Broadcast registers are loaded, one copy for each thread slice, with
-       the store's range decoded against the thread's head into one bit for
-       each entry.
+     - Broadcast registers are loaded, one copy for each thread slice.
      - Compare fields are written and executed is set.
    * - E+2
-     - Compare results are registered and marks are written.
-     -
+     - The store's range is decoded against the thread's head, every entry
+       is compared, and the results are registered. Marks are written.
+     - Settled is set.
    * - E+3
      - The oldest hit of each thread is selected and loaded into the clear
        register at the south edge.
@@ -343,8 +357,9 @@ data are stable for at least two cycles of the capturing clock before the
 synchronized control that qualifies them is seen.
 
 ``rst_n`` also clears asynchronously a flag in the ``rp_clk`` domain that
-holds ``rp_ack`` low until both domains are out of reset. The flag is set
-again synchronously to ``rp_clk``.
+holds ``rp_ack`` low until both domains are out of reset. The flag is a third
+``lq_reset_sync`` and is set again two ``rp_clk`` edges after ``rst_n``
+rises.
 
 Timing exceptions
 -----------------
@@ -360,19 +375,19 @@ paths inside one clock.
      - Reason
    * - ``rp_clk`` capture flops to the first ``req`` synchronizer flop, and
        the ``clk`` acknowledge flop to the first ``ack`` synchronizer flop
-     - Maximum delay 1.0 ns without clock latency, no hold check
+     - Maximum delay of one core cycle (1.111 ns) without clock latency, no hold check
      - Synchronizer inputs. The bound keeps the wire short so that the
        synchronizer keeps its full resolution time.
    * - Qualified buses: ``rp_clk`` address, write flag and data to ``clk``
        registers, and the ``clk`` read-data register to the ``rp_clk``
        read-data flops
-     - Maximum delay 1.0 ns without clock latency, no hold check
+     - Maximum delay of one core cycle (1.111 ns) without clock latency, no hold check
      - The bus is stable for two cycles of the capturing clock before its
        synchronized qualifier is seen.
    * - ``rst_n`` and ``rp_rst_n`` to the asynchronous pins of their
        synchronizers, and through them to the gated readies, valids and
        ``rp_ack``
-     - Maximum delay 1.0 ns, no hold check
+     - Maximum delay of one core cycle without clock latency, no hold check
      - Assertion is asynchronous. Release is synchronized, and the
        synchronizer output is timed as ordinary data into the domain's
        synchronous resets.
@@ -382,11 +397,11 @@ Clock gating
 
 Clocks are gated by whole subunit under hardware control, as the POWER5 chip
 does ("Functional verification of the POWER5 microprocessor and POWER5
-multiprocessor systems", section "Power savings"). Every enable comes from
-registered state. A subunit that is too large for one gate has one gate for
-each group of its registers, all driven by the same enable, and each gate is
-placed next to the registers that it feeds, not at the clock root. Gated and
-free-running flops then see insertion delays within the skew target.
+multiprocessor systems", section "Power savings"). Each subunit has its own
+gate, and the gate is placed beside the registers that it feeds, not at the
+clock root. The clock tree below each gate is balanced with the free-running
+flops, so gated and free-running flops see insertion delays within the skew
+target.
 
 .. list-table::
    :header-rows: 1
@@ -394,27 +409,37 @@ free-running flops then see insertion delays within the skew target.
    * - Subunit
      - Clock runs when
    * - Compare slice of thread t, with its broadcast registers
-     - The thread is not idle, or a store, snoop or writeback for it is in the
-       pipe.
+     - The thread's queue holds a load.
+   * - Store input registers, and snoop input registers (one gate each)
+     - Either queue holds a load.
+   * - Writeback port registers and buffer (one gate for each port)
+     - A writeback is presented, or the port holds or buffers a word.
    * - Bank write clock (one for each bank)
      - The bank writes in this cycle.
    * - Bank read clock (one for each bank)
      - The bank is read in this cycle.
-   * - Store pipe
-     - A store is in the pipe.
-   * - Snoop pipe
-     - A snoop is in the pipe.
-   * - Retire check
-     - A re-read is in flight.
+   * - Retire check of thread t
+     - The thread's queue holds a load, or a re-read is open.
+   * - Re-read registers of the datapath
+     - A re-read is starting or open, or a response is presented.
    * - Counters
-     - A counter counts or is written.
+     - A counter counts or a register is written.
 
-A thread is idle when its queue is empty and nothing is in flight for it, and
-an idle thread then stops its slice and its banks. The gating override
-(``CTRL[3]``) opens every gate. Gates use the kit's ICG (``ICGx1_ASAP7_75t_R``)
-behind ``lq_clock_gate``, with the test enable on ``scan_en``. Gating never
-changes what is seen at the ports, and the testbench compares the outputs
-cycle by cycle with and without the override.
+A search that arrives while both queues are empty is dropped, which cannot
+hide a hit because no load is executed. A thread is idle when its queue is
+empty and no re-read is open, and an idle thread stops its slice and its
+banks. The gating override (``CTRL[3]``) opens every gate. The gates of
+registers that have a reset are also open while their domain is in reset, so
+that the synchronous reset reaches the flops.
+
+Most enables come from registered state. The writeback port gates and the
+re-read gate also open on ``wbP_valid`` and ``rrs_valid``, so those inputs
+must reach the gate before the next rising edge.
+
+``lq_clock_gate`` is written as a latch that is open while ``clk`` is low,
+followed by an AND, with the test enable on ``scan_en``. Synthesis keeps each
+gate whole. Gating never changes what is seen at the ports, and the
+testbench compares the outputs cycle by cycle with and without the override.
 
 The idle ratio is standard-cell power with the queue empty and the clock
 running, divided by standard-cell power on the sustained workload, both on
@@ -423,14 +448,15 @@ the final netlist. It must be at most 15%.
 Scan
 ====
 
-Every flop except the reset synchronizers is a mux-D scan flop
-(``SDFHx1_ASAP7_75t_R`` and its sizes). The flops are swapped for their scan
-twins after the floorplan, and the chains are stitched by location after the
-first global placement. ``scan_out`` is tied low in the RTL and is driven by
-the chains only in the netlist.
+Every flop except those of the three reset synchronizers is a mux-D scan
+flop (``SDFHx1_ASAP7_75t_R`` and its sizes). The flops are swapped for their
+scan twins after the floorplan, and the chains are stitched by location after
+the first global placement. ``scan_out`` is tied low in the RTL and is driven
+by the chains only in the netlist. The latches of the clock gates are not on
+the chains.
 
-There are eight chains, each in one clock domain. The ``rp_clk`` flops (about
-80) form chain 7, and the ``clk`` flops are shared out over chains 0 to 6 at
+There are eight chains, each in one clock domain. The 47 ``rp_clk`` flops
+form chain 7, and the ``clk`` flops are shared out over chains 0 to 6 at
 about 1,000 flops each (estimate from 7,000 flops). At the 10 ns shift clock,
 a full load takes about 10 us. No chain ends on the first stage of a
 synchronizer. The ASAP7 scan flop has only a QN output, so each stage
@@ -674,11 +700,20 @@ Every output is driven from a flop, gated only by its domain's reset, so no
 path runs from an input to an output except the reset assertion path. Most
 inputs go straight into a flop at their edge. The inputs that are used in the
 cycle in which they arrive are the tightest port paths, and all of them are
-at the south and west edges: ``rt`` valid and two (next ``rt`` ready),
-``cl`` ready (the clear register), ``al`` valid and two (the tail), ``fl``
-valid and pos (the tail and the freed entries), and ``rrq`` ready (the
-re-read register). Each must fit its inside budget, including the wire to
-its flops.
+at the south and west edges:
+
+- ``rt`` valid and two: next ``rt`` ready, the head, and the freed entries
+  of the slice,
+- ``fl`` valid and pos: the tail, the credit count, and the freed entries of
+  the slice,
+- ``al`` valid and two: the tail,
+- ``cl`` ready: the clear register,
+- ``rrq`` ready: the re-read register,
+- ``wbP_valid`` and ``rrs_valid``: the enables of their clock gates.
+
+Each must fit its inside budget, including the wire to its flops. The
+``rt`` and ``fl`` paths cross the slice from the south edge, so they are the
+longest.
 
 Clock tree
 ----------
