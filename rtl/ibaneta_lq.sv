@@ -404,7 +404,6 @@ module ibaneta_lq #(
   // Per-thread queue
   for (genvar t = 0; t < 2; t++) begin : g_thread
     logic [7:0]          head;
-    logic [7:0]          tail;
     logic                retire_fire;
     logic                retire_two;
     logic                flush_fire;
@@ -449,7 +448,6 @@ module ibaneta_lq #(
       .cl_tag           (cl_tag[t]),
       .cl_cause         (cl_cause[t]),
       .head             (head),
-      .tail             (tail),
       .retire_fire      (retire_fire),
       .retire_two       (retire_two),
       .flush_fire       (flush_fire),
@@ -505,7 +503,6 @@ module ibaneta_lq #(
       .search_sn_local  (search_sn_local),
       .search_sn_thread (search_sn_thread),
       .head             (head),
-      .tail             (tail),
       .retire_fire      (retire_fire),
       .retire_two       (retire_two),
       .flush_fire       (flush_fire),

@@ -24,7 +24,6 @@ module lq_compare_slice #(
   input  logic                                search_sn_thread,
 
   input  logic [7:0]                          head,
-  input  logic [7:0]                          tail,
   input  logic                                retire_fire,
   input  logic                                retire_two,
   input  logic                                flush_fire,
@@ -68,6 +67,7 @@ module lq_compare_slice #(
   logic             bc_sn_valid;
   logic [11:0]      bc_sn_line;
 
+  logic [EPT-1:0]        allocated;
   logic [EPT-1:0]        executed;
   logic [EPT-1:0]        settled;
   logic [EPT-1:0]        wide;
@@ -95,24 +95,6 @@ module lq_compare_slice #(
   logic [2:0][7:0]       wb_mask;
   logic [2:0]            wb_wide;
   logic [2:0]            wb_split;
-  logic [7:0]            occupancy;
-
-  // Distance in positions from one position forward to another
-  function automatic logic [7:0] distance(input logic [7:0] to_pos, input logic [7:0] from_pos);
-    logic       behind;
-    logic       crossed;
-    logic [7:0] steps;
-    behind = to_pos[6:0] < from_pos[6:0];
-    crossed = to_pos[7] ^ from_pos[7] ^ behind;
-    steps = {1'b0, to_pos[6:0]} - {1'b0, from_pos[6:0]};
-    if (behind) begin
-      steps = steps + 8'(EPT);
-    end
-    if (crossed) begin
-      steps = steps + 8'(EPT);
-    end
-    return steps;
-  endfunction
 
   // Byte mask of a load within its chunk
   function automatic logic [7:0] byte_mask(input logic [2:0] first, input logic [1:0] size);
@@ -177,21 +159,24 @@ module lq_compare_slice #(
   end
 
   // Answer writeback notices
-  assign occupancy = distance(tail, head);
-
+  // The wrap bit of an allocated entry follows from its index and the head, so a tag from the other lap is dropped.
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       logic [1:0] gen_now;
-      logic       in_queue;
+      logic       allocated_now;
+      logic       wrap_now;
       wb_index[p] = wbq_tag[p][6:0];
       gen_now = 2'b00;
+      allocated_now = 1'b0;
       for (int i = 0; i < EPT; i++) begin
         if (wb_index[p] == 7'(i)) begin
           gen_now = pending_write[i] ? pending_gen : entry_gen[i];
+          allocated_now = allocated[i] | pending_write[i];
         end
       end
-      in_queue = distance(wbq_tag[p][7:0], head) < occupancy;
-      wbq_keep[p] = (wbq_thread[p] == 1'(THREAD)) & in_queue & (gen_now == wbq_tag[p][9:8]);
+      wrap_now = (wb_index[p] >= head[6:0]) ? head[7] : ~head[7];
+      wbq_keep[p] = (wbq_thread[p] == 1'(THREAD)) & allocated_now & (wrap_now == wbq_tag[p][7])
+                    & (gen_now == wbq_tag[p][9:8]);
       wb_write[p] = wbq_valid[p] & wbq_keep[p];
       wb_mask[p] = byte_mask(wbq_offset[p][2:0], wbq_size[p]);
       wb_wide[p] = (4'(wbq_offset[p][2:0]) + (4'd1 << wbq_size[p])) > 4'd8;
@@ -260,6 +245,7 @@ module lq_compare_slice #(
   // Update entry state
   always_ff @(posedge slice_clk) begin
     if (!rst_sync_n) begin
+      allocated <= '0;
       executed <= '0;
       settled <= '0;
       marked <= '0;
@@ -269,11 +255,13 @@ module lq_compare_slice #(
       for (int i = 0; i < EPT; i++) begin
         hit[i] <= any_store_hit[i] & ~free[i];
         if (free[i]) begin
+          allocated[i] <= 1'b0;
           executed[i] <= 1'b0;
           settled[i] <= 1'b0;
           marked[i] <= 1'b0;
           doomed[i] <= 1'b0;
         end else begin
+          allocated[i] <= allocated[i] | pending_write[i];
           settled[i] <= executed[i];
           doomed[i] <= doomed[i] | any_store_hit[i] | doom_set[i];
           marked[i] <= (marked[i] & ~mark_clear[i]) | (snoop_hit[i] & ~head_onehot[i]);

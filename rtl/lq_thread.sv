@@ -25,7 +25,6 @@ module lq_thread #(
   output logic [1:0]                         cl_cause,
 
   output logic [7:0]                         head,
-  output logic [7:0]                         tail,
   output logic                               retire_fire,
   output logic                               retire_two,
   output logic                               flush_fire,
@@ -218,7 +217,6 @@ module lq_thread #(
   end
 
   assign head = head_q;
-  assign tail = tail_q;
   assign empty = head_q == tail_q;
   assign occupancy = distance(tail_q, head_q);
   assign idle = empty & ~reread_busy;
