@@ -50,11 +50,11 @@ tags and byte masks are given in the interface document.
 Structure
 =========
 
-The thread-specific logic is split between the threads, as the load reorder
-queue of the POWER5 core is ("Characterization of simultaneous multithreading
-(SMT) efficiency in POWER5", section "POWER5 SMT design and performance").
-Each thread has its own circular queue, compare slice and oldest-hit select.
-The datapath and the register port are shared.
+Each thread has its own circular queue, compare slice and oldest-hit select,
+as the POWER5 core splits its load reorder queue between its threads
+("Characterization of simultaneous multithreading (SMT) efficiency in
+POWER5", section "POWER5 SMT design and performance"). The datapath and the
+register port are shared.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,8 @@ The datapath and the register port are shared.
        and the counters.
    * - ``u_gating``
      - ``lq_clock_control``
-     - The gate enables of every subunit.
+     - The gate enables of the slices, the search pipes and the retire
+       checks. The datapath and the counters make their own.
    * - ``u_rst_sync``, ``u_rp_rst_sync``
      - ``lq_reset_sync``
      - The reset synchronizers of ``clk`` and ``rp_clk``.
@@ -640,7 +641,10 @@ The parent's M9 grid crosses the M8 straps every 40 um for each net, and
 these crossings are the feed points of the drop analysis. To keep the macros
 near a feed point, one M9 line of each net should cross the macro columns:
 at 96 entries, VDD lines at 25 um plus multiples of 40 um from the west die
-edge and VSS lines at 5 um plus multiples of 40 um. The static drop must
+edge and VSS lines at 5 um plus multiples of 40 um. If the VSS lines stood
+20 um further east, the first macro column would hang 27 um from its nearest
+feed point, and the drop along the rows would roughly double to about 11 mV.
+The static drop must
 stay within 2.5% of the supply on each net (17.5 mV at 0.7 V), with 2 mW in
 every macro. Because the block sits inside the core, this 2.5% is its own
 share, and the drop above it in the parent adds to it.
