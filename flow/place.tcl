@@ -1,0 +1,73 @@
+# Placement
+
+source flow/settings.tcl
+source flow/scan_stitch.tcl
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_liberty $macro_lib
+
+# Pick the step to start from
+set steps {global stitch repair detail}
+set step_inputs {global 2_floorplan stitch 3_1_global repair 3_2_stitch detail 3_3_repair}
+set start [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "global"}]
+if {[lsearch -exact $steps $start] < 0} {
+  error "place: PLACE_FROM must be one of $steps"
+}
+proc runs_step {step} {
+  return [expr {[lsearch -exact $::steps $step] >= [lsearch -exact $::steps $::start]}]
+}
+read_db $flow_dir/[dict get $step_inputs $start].odb
+
+# Load constraints and wire models
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place globally
+if {[runs_step global]} {
+  global_placement -timing_driven -density $place_density
+  write_db $flow_dir/3_1_global.odb
+  write_def $flow_dir/3_1_global.def
+}
+
+# Stitch the scan chains by location
+if {[runs_step stitch]} {
+  stitch_scan_chains $flow_dir/scan_chains.txt
+  write_db $flow_dir/3_2_stitch.odb
+}
+
+# Repair at the slow corner
+if {[runs_step repair]} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup
+  write_db $flow_dir/3_3_repair.odb
+}
+
+# Legalize
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report placed timing
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
+set summary [open $report_dir/3_place_summary.rpt w]
+puts $summary "wns [sta::worst_slack -max]"
+puts $summary "tns [sta::total_negative_slack -max]"
+puts $summary "hold_wns [sta::worst_slack -min]"
+close $summary
+report_wns
+report_tns
+report_design_area
+
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+write_verilog $flow_dir/3_place.v
+
+# Judge routability
+global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt

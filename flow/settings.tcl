@@ -1,0 +1,100 @@
+# Flow settings
+
+# Paths and run control
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set_thread_count $thread_count
+set top_module ibaneta_lq
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) func
+}
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/ibaneta_lq.sdc"}]
+
+# Kit views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeregfile_32x46
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {RVT LVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# Floorplan
+set site asap7sc7p5t
+set core_utilization 0.46
+set core_margin 2.5
+set macro_halo 2.0
+set macro_gap 4.0
+set macros_per_column 6
+set channel_min_width 8.0
+set west_strip_density 0.50
+set region_max_density 55
+set south_band_fraction 0.20
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chain_count 8
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFLQNx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R
+  DFFLQNx2_ASAP7_75t_R SDFLx2_ASAP7_75t_R
+  DFFLQNx3_ASAP7_75t_R SDFLx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+  DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+  DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+set reset_sync_patterns {u_rst_sync.* u_rp_rst_sync.* *.u_*rst_sync.*}
+set scan_clocks {clk rp_clk}
+
+# Pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_edges {
+  left   {wb0_* wb1_* wb2_* rrq_* rrs_*}
+  top    {st0_* st1_* sn_*}
+  bottom {al0_* al1_* rt0_* rt1_* fl0_* fl1_* cr0_* cr1_* cl0_* cl1_*}
+  right  {clk rst_n rp_clk rp_rst_n rp_* scan_*}
+}
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set macro_m5_pitch 2.4
+set m8_strap_width 1.6
+set m8_strap_pitch 20.0
+set feed_pitch 40.0
+
+# Routing
+# M1 carries only the cells' own pins, so routing starts on M2.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.50
+set hold_buffers_per_input 5
