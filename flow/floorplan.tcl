@@ -195,11 +195,11 @@ puts [format "floorplan: west strip %.1f um2 of cells over %.2f um, channels %.2
 proc snap {value pitch origin} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
-set column_pitch [expr {$channel_width + $macro_width}]
+set column_pitch [expr {ceil(($channel_width + $macro_width) / $site_width) * $site_width}]
 set column_y0 [snap [expr {$core_y0 + ($core_height - $column_height) / 2.0}] $row_height $core_y0]
-set macro_x0 [expr {$core_x0 + $west_width}]
+set macro_x0 [snap [expr {$core_x0 + $west_width}] $site_width $core_x0]
 for {set column 0} {$column < $column_count} {incr column} {
-  set macro_x [snap [expr {$macro_x0 + $column * $column_pitch + $channel_width}] $site_width $core_x0]
+  set macro_x [expr {round(($macro_x0 + ($column + 1) * $column_pitch - $macro_width) * 1000) / 1000.0}]
   set slot 0
   for {set index 0} {$index < $banks_per_column} {incr index} {
     set position [expr {$index * $column_count + $column}]
