@@ -34,7 +34,7 @@ report, with ideal clocks and wire loads by fan-out and no repair, is worse::
 The worst groups at 96 are the bank read address from the re-read start (-169 ps, 45 macro pins), the flush inputs
 into the credit count and tail (-149 ps) and the entry field writes from the writeback index (-129 ps, 300 ends). At
 64 and 128 the worst end is the D pin of a bank read clock-gate latch from the same re-read start (-253 ps and
--617 ps), which grows with the bank count. These paths went to the RTL authors. The estimate's latest path at 128 is
+-617 ps), which grows with the bank count. These are the first paths to shorten in the RTL. The estimate's latest path at 128 is
 the synchronized reset gating cl1_valid after its flop.
 
 What was not checked
