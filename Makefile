@@ -37,7 +37,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
-.PHONY: all synth floorplan place cts route finish gds views signoff ci early equiv model bench clean counts
+.PHONY: all synth floorplan place place-checks floorplan-check cts route finish gds views signoff ci early equiv model bench clean counts
 .DELETE_ON_ERROR:
 
 all: finish
@@ -48,7 +48,7 @@ $(LOG_DIR):
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.v: design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk | $(LOG_DIR)
+$(FLOW_DIR)/1_synth.v: $(wildcard design.json) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk | $(LOG_DIR)
 	@test -n "$(RTL_FILES)" || { echo "error: no RTL files in design.json"; exit 1; }
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log; exit $${PIPESTATUS[0]}
 
@@ -57,7 +57,7 @@ counts: $(FLOW_DIR)/1_synth.v
 	$(PYTHON) scripts/vt_share.py $<
 
 # Floorplan, scan flops, pins and power grid
-floorplan: $(FLOW_DIR)/2_4_pdn.odb
+floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/settings.tcl | $(LOG_DIR)
 	$(PNR_RUN) -log $(LOG_DIR)/2_1_floorplan.log flow/floorplan.tcl
@@ -68,14 +68,24 @@ $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_insert.tcl flo
 $(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_scan.odb flow/pins.tcl flow/settings.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/2_3_pins.log flow/pins.tcl
 
-$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl flow/settings.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl flow/settings.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/2_4_pdn.log flow/pdn.tcl
 
 # Placement, with the scan chains stitched after global placement
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_4_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC)
 	$(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
+
+# Checks on the placed design
+# A constraint that names nothing only warns in the timer, so its log is searched for those warnings.
+place-checks: $(FLOW_DIR)/3_place.odb flow/check_place.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/3_place_checks.log flow/check_place.tcl
+	@if grep -E 'not found\.|does nothing|names nothing' $(LOG_DIR)/3_place_checks.log; then \
+		echo "place-checks: FAIL, constraints that match nothing"; exit 1; fi
+
+floorplan-check: $(FLOW_DIR)/3_place.odb
+	$(PYTHON) scripts/floorplan_check.py
 
 # Clock tree
 cts: $(FLOW_DIR)/4_cts.odb
@@ -112,7 +122,6 @@ equiv: $(FLOW_DIR)/3_place.v
 	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(BUILD)/equiv
 
 $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
-	$(PNR_RUN) -log $(LOG_DIR)/3_place_netlist.log flow/write_netlist.tcl
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.odb
