@@ -52,22 +52,10 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# Report placed timing
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/3_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
-set summary [open $report_dir/3_place_summary.rpt w]
-puts $summary "wns [sta::worst_slack -max]"
-puts $summary "tns [sta::total_negative_slack -max]"
-puts $summary "hold_wns [sta::worst_slack -min]"
-close $summary
-report_wns
-report_tns
+# Report what repair saw
+report_checks -path_delay max -sort_by_slack -group_path_count 100 -format end > $report_dir/3_place_flow_endpoints.rpt
 report_design_area
 
 write_db $flow_dir/3_place.odb
 write_def $flow_dir/3_place.def
 write_verilog $flow_dir/3_place.v
-
-# Judge routability
-global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt

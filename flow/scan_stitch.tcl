@@ -9,32 +9,13 @@ proc net_driver {net} {
   return ""
 }
 
+# Name the one clock that reaches a flop, as the timer sees it through the clock gates
 proc clock_source {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "INPUT"} {
-        return [$port getName]
-      }
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
-      set iterm [$inst findITerm A]
-    } else {
-      return ""
-    }
+  set clocks [get_property [sta::db_to_sta_pin $iterm] clocks]
+  if {[llength $clocks] != 1} {
+    return ""
   }
-  return ""
+  return [get_name [lindex $clocks 0]]
 }
 
 proc data_source {iterm} {

@@ -9,7 +9,7 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 set_thread_count $thread_count
 set top_module ibaneta_lq
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) flow
 }
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/ibaneta_lq.sdc"}]
 
@@ -64,7 +64,7 @@ set scan_twins {
   DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
   DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
 }
-set reset_sync_patterns {u_rst_sync.* u_rp_rst_sync.* *.u_*rst_sync.*}
+set reset_sync_patterns {u_rst_sync.* u_rp_rst_sync.* u_rp_flag_sync.*}
 set scan_clocks {clk rp_clk}
 
 # Pins

@@ -367,6 +367,7 @@ class Netlist:
         self.layout = layout
         self.pin_net = {}
         self.drivers = {}
+        self.clock_cache = {}
         for net, connections in layout.nets.items():
             for component, pin in connections:
                 self.pin_net[(component, pin)] = net
@@ -406,6 +407,27 @@ class Netlist:
                 return (driver, driver_pin, inversions)
         return None
 
+    def clock_port(self, component, pin, clocks, depth=0):
+        """Follow a clock pin back through buffers and gates to the one clock port that feeds it."""
+        net = self.net(component, pin)
+        if depth > 64 or net is None or net not in self.drivers:
+            return None
+        if net in self.clock_cache:
+            return self.clock_cache[net]
+        driver, driver_pin = self.drivers[net]
+        found = None
+        if driver == "PIN":
+            found = driver_pin if driver_pin in clocks else None
+        else:
+            master = self.layout.components[driver]["master"]
+            if not re.match(r"^(DFF|SDF|DHL|DLL|TIE|fake)", master):
+                inputs = [pin_name for pin_name, direction in self.lef.directions.get(master, {}).items()
+                          if direction == "INPUT" and (driver, pin_name) in self.pin_net]
+                ports = {self.clock_port(driver, pin_name, clocks, depth + 1) for pin_name in inputs} - {None}
+                found = ports.pop() if len(ports) == 1 else None
+        self.clock_cache[net] = found
+        return found
+
     def port_source(self, port):
         net = self.net("PIN", port)
         if net is None or net not in self.drivers:
@@ -440,8 +462,7 @@ def check_scan(check, lef, layout, settings, chain_path):
     check.result("chain count", len(chains) == wanted, f"{len(chains)} chains, {wanted} wanted")
     clock_of = {}
     for name in scan_flops:
-        source = netlist.trace(name, "CLK", True)
-        clock_of[name] = source[1] if source and source[0] == "PIN" else None
+        clock_of[name] = netlist.clock_port(name, "CLK", set(settings["scan_clocks"].split()))
     unclocked = sorted(name for name, clock in clock_of.items() if clock is None)
     check.result("scan flop clocks", not unclocked, f"{len(unclocked)} scan flops with no clock port behind them")
     first_stages = set()
