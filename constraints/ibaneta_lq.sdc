@@ -109,8 +109,13 @@ set_input_delay {*}$register_port_reference -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register_port_reference -max [expr {$register_port_period / 2}] [get_ports {scan_out[7]}]
 set_output_delay {*}$register_port_reference -min 0 [get_ports {scan_out[7]}]
 if {$mode eq "flow"} {
-    set_input_delay {*}$core_reference -max [expr {$core_period / 2}] [get_ports scan_en]
+    # Time scan_en against clk in the flow, where it is left free so that the shift paths get hold repair.
+    set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
     set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+    # Repair no hold on scan_en, which is static in every sign-off mode.
+    set_false_path -hold -from [get_ports scan_en]
+    # Bound scan_en into the rp_clk flops to one core cycle, in place of a path between two unrelated clocks.
+    set_max_delay -ignore_clock_latency $func_period -from [get_ports scan_en] -to [get_clocks rp_clk]
 }
 
 # Resets
