@@ -1,7 +1,7 @@
 // Ibaneta-LQ load ordering queue
 
 module ibaneta_lq #(
-  parameter int ENTRIES_PER_THREAD = 96
+  parameter int ENTRIES_PER_THREAD = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -160,6 +160,7 @@ module lq_compare_slice #(
 
   // Answer writeback notices
   // The wrap bit of an allocated entry follows from its index and the head, so a tag from the other lap is dropped.
+  // An entry allocated at the last edge is still being written, but no writeback can name it yet.
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       logic [1:0] gen_now;
@@ -170,8 +171,8 @@ module lq_compare_slice #(
       allocated_now = 1'b0;
       for (int i = 0; i < EPT; i++) begin
         if (wb_index[p] == 7'(i)) begin
-          gen_now = pending_write[i] ? pending_gen : entry_gen[i];
-          allocated_now = allocated[i] | pending_write[i];
+          gen_now = entry_gen[i];
+          allocated_now = allocated[i];
         end
       end
       wrap_now = (wb_index[p] >= head[6:0]) ? head[7] : ~head[7];

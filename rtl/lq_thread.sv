@@ -66,7 +66,9 @@ module lq_thread #(
   logic       retire_clk;
 
   logic [7:0] head_q;
-  logic [7:0] tail_q;
+  logic [7:0] tail_start_q;
+  logic [7:0] tail;
+  logic [7:0] tail_lap;
   logic [1:0] gen_q;
   logic       al_ready_q;
   logic       rt_ready_q;
@@ -92,7 +94,6 @@ module lq_thread #(
   logic       alloc_fire;
   logic [7:0] tail_base;
   logic [1:0] retire_count;
-  logic [1:0] alloc_count;
   logic [1:0] gen_next;
   logic [7:0] flush_count;
 
@@ -123,11 +124,12 @@ module lq_thread #(
   logic       fail_valid;
   logic [1:0] fail_cause;
   logic       pick_fail;
-  logic       new_valid;
   logic [7:0] new_pos;
   logic [1:0] new_gen;
   logic [1:0] new_cause;
   logic       cl_transfer;
+  logic       take_hit;
+  logic       take_fail;
   logic       take_new;
 
   // Position after a number of steps
@@ -184,41 +186,43 @@ module lq_thread #(
   assign cl_transfer = cl_valid & cl_ready;
 
   assign retire_count = retire_fire ? (rt_two ? 2'd2 : 2'd1) : 2'd0;
-  assign alloc_count = al_two ? 2'd2 : 2'd1;
   assign gen_next = gen_q + {1'b0, flush_fire};
-  assign tail_base = flush_fire ? fl_pos : tail_q;
-  assign flush_count = flush_fire ? distance(tail_q, fl_pos) : 8'd0;
+  assign tail_base = flush_fire ? fl_pos : tail;
+
+  // Count the entries that a flush frees
+  // The flush position lies between head and tail, so the count needs one subtraction and no wrap correction.
+  assign tail_lap = {1'b0, tail[6:0]} + 8'(EPT);
+  assign flush_count = ((tail[7] ^ fl_pos[7]) ? tail_lap : {1'b0, tail[6:0]}) - {1'b0, fl_pos[6:0]};
 
   // Advance head, tail and generation
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       head_q <= 8'd0;
-      tail_q <= 8'd0;
+      tail_start_q <= 8'd0;
       gen_q <= 2'd0;
       pending_valid <= 1'b0;
-      pending_index <= 7'd0;
       pending_two <= 1'b0;
       pending_gen <= 2'd0;
       cr_count_q <= 8'd0;
     end else begin
       head_q <= advance(head_q, retire_count);
       gen_q <= gen_next;
-      if (alloc_fire) begin
-        tail_q <= advance(tail_base, alloc_count);
-      end else begin
-        tail_q <= tail_base;
-      end
+      tail_start_q <= tail_base;
       pending_valid <= alloc_fire;
-      pending_index <= tail_base[6:0];
       pending_two <= al_two;
       pending_gen <= gen_next;
-      cr_count_q <= 8'(retire_count) + flush_count;
+      cr_count_q <= 8'(retire_count) + (flush_fire ? flush_count : 8'd0);
     end
   end
 
+  // Add last cycle's allocation to the tail
+  // The tail register holds where that allocation started, which keeps the adder off the south inputs.
+  assign tail = pending_valid ? advance(tail_start_q, pending_two ? 2'd2 : 2'd1) : tail_start_q;
+  assign pending_index = tail_start_q[6:0];
+
   assign head = head_q;
-  assign empty = head_q == tail_q;
-  assign occupancy = distance(tail_q, head_q);
+  assign empty = head_q == tail;
+  assign occupancy = distance(tail, head_q);
   assign idle = empty & ~reread_busy;
 
   // Look at the four oldest entries
@@ -351,16 +355,21 @@ module lq_thread #(
   assign fail_valid = doom_valid;
   assign fail_cause = local_fail_q ? 2'd1 : rr_result;
   assign pick_fail = fail_valid & (~candidate_valid | older(inflight_pos_q, candidate_pos));
-  assign new_valid = candidate_valid | fail_valid;
   assign new_pos = pick_fail ? inflight_pos_q : candidate_pos;
   assign new_gen = pick_fail ? inflight_gen_q : candidate_gen;
   assign new_cause = pick_fail ? fail_cause : 2'd0;
 
-  // Replace a held clear only by an older load, and skip loads younger than a clear already sent
-  assign take_new = new_valid
-                    & ~(flush_fire & ~older(new_pos, fl_pos))
-                    & ~(sent_valid_q & ~older(new_pos, sent_pos_q))
-                    & (~cl_valid_q | cl_transfer | older(new_pos, cl_pos_q));
+  // Replace a held or departing clear only by an older load, and skip loads younger than a clear already sent
+  // Each source is judged on its own and the choice comes last, which keeps the select off the comparators.
+  assign take_hit = candidate_valid
+                    & ~(flush_fire & ~older(candidate_pos, fl_pos))
+                    & ~(sent_valid_q & ~older(candidate_pos, sent_pos_q))
+                    & (~cl_valid_q | older(candidate_pos, cl_pos_q));
+  assign take_fail = fail_valid
+                     & ~(flush_fire & ~older(inflight_pos_q, fl_pos))
+                     & ~(sent_valid_q & ~older(inflight_pos_q, sent_pos_q))
+                     & (~cl_valid_q | older(inflight_pos_q, cl_pos_q));
+  assign take_new = pick_fail ? take_fail : take_hit;
 
   // Load the clear register
   always_ff @(posedge clk) begin
