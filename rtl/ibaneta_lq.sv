@@ -421,6 +421,8 @@ module ibaneta_lq #(
     logic [EPT-1:0]      doomed;
     logic [EPT-1:0][1:0] entry_gen;
     logic [EPT-1:0]      hit;
+    logic [EPT-1:0]      hit_upper;
+    logic                hit_head_wrap;
     logic                candidate_valid;
     logic [7:0]          candidate_pos;
     logic [1:0]          candidate_gen;
@@ -527,15 +529,18 @@ module ibaneta_lq #(
       .marked           (marked),
       .doomed           (doomed),
       .entry_gen        (entry_gen),
-      .hit              (hit)
+      .hit              (hit),
+      .hit_upper        (hit_upper),
+      .hit_head_wrap    (hit_head_wrap)
     );
 
     lq_oldest_select #(
       .ENTRIES_PER_THREAD (EPT)
     ) u_select (
       .hit             (hit),
+      .hit_upper       (hit_upper),
+      .hit_head_wrap   (hit_head_wrap),
       .entry_gen       (entry_gen),
-      .head            (head),
       .candidate_valid (candidate_valid),
       .candidate_pos   (candidate_pos),
       .candidate_gen   (candidate_gen)

@@ -51,7 +51,9 @@ module lq_compare_slice #(
   output logic [ENTRIES_PER_THREAD-1:0]       marked,
   output logic [ENTRIES_PER_THREAD-1:0]       doomed,
   output logic [ENTRIES_PER_THREAD-1:0][1:0]  entry_gen,
-  output logic [ENTRIES_PER_THREAD-1:0]       hit
+  output logic [ENTRIES_PER_THREAD-1:0]       hit,
+  output logic [ENTRIES_PER_THREAD-1:0]       hit_upper,
+  output logic                                hit_head_wrap
 );
 
   localparam int EPT = ENTRIES_PER_THREAD;
@@ -252,9 +254,13 @@ module lq_compare_slice #(
       marked <= '0;
       doomed <= '0;
       hit <= '0;
+      hit_upper <= '0;
+      hit_head_wrap <= 1'b0;
     end else begin
+      hit_head_wrap <= head[7];
       for (int i = 0; i < EPT; i++) begin
         hit[i] <= any_store_hit[i] & ~free[i];
+        hit_upper[i] <= any_store_hit[i] & ~free[i] & at_or_after_head[i];
         if (free[i]) begin
           allocated[i] <= 1'b0;
           executed[i] <= 1'b0;

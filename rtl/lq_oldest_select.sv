@@ -4,8 +4,9 @@ module lq_oldest_select #(
   parameter int ENTRIES_PER_THREAD = 96
 ) (
   input  logic [ENTRIES_PER_THREAD-1:0]      hit,
+  input  logic [ENTRIES_PER_THREAD-1:0]      hit_upper,
   input  logic [ENTRIES_PER_THREAD-1:0][1:0] entry_gen,
-  input  logic [7:0]                         head,
+  input  logic                               hit_head_wrap,
   output logic                               candidate_valid,
   output logic [7:0]                         candidate_pos,
   output logic [1:0]                         candidate_gen
@@ -15,7 +16,6 @@ module lq_oldest_select #(
   localparam int GROUP = 8;
   localparam int GROUPS = EPT / GROUP;
 
-  logic [EPT-1:0]              upper_hit;
   logic                        use_upper;
   logic [GROUPS-1:0]           group_any;
   logic [GROUPS-1:0]           upper_group_any;
@@ -27,14 +27,10 @@ module lq_oldest_select #(
   logic [6:0]                  index;
   logic [1:0]                  gen;
 
-  // Split hits at the head so the oldest is the lowest index of the upper part, else of the whole
-  always_comb begin
-    for (int i = 0; i < EPT; i++) begin
-      upper_hit[i] = hit[i] & (7'(i) >= head[6:0]);
-    end
-  end
-
-  // Find the first hit in every group of eight, with and without the upper mask
+  // Find the first hit in every group of eight, among all hits and among those at or after the head
+  // The oldest hit is the first one at or after the head, or else the first one of all. The slice splits the hits at
+  // the head of the compare cycle and keeps that head's wrap bit. Entries retired at the hit register's edge have
+  // their hits masked, so that older head still splits the remaining hits correctly.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic lower_seen;
@@ -43,9 +39,9 @@ module lq_oldest_select #(
       upper_seen = 1'b0;
       for (int b = 0; b < GROUP; b++) begin
         lower_first[g][b] = hit[g * GROUP + b] & ~lower_seen;
-        upper_first[g][b] = upper_hit[g * GROUP + b] & ~upper_seen;
+        upper_first[g][b] = hit_upper[g * GROUP + b] & ~upper_seen;
         lower_seen = lower_seen | hit[g * GROUP + b];
-        upper_seen = upper_seen | upper_hit[g * GROUP + b];
+        upper_seen = upper_seen | hit_upper[g * GROUP + b];
       end
       group_any[g] = lower_seen;
       upper_group_any[g] = upper_seen;
@@ -78,7 +74,7 @@ module lq_oldest_select #(
   end
 
   assign candidate_valid = |group_any;
-  assign candidate_pos = {use_upper ? head[7] : ~head[7], index};
+  assign candidate_pos = {use_upper ? hit_head_wrap : ~hit_head_wrap, index};
   assign candidate_gen = gen;
 
 endmodule
