@@ -152,12 +152,10 @@ crosses a line is presented once for each line.
 Chip integration
 ================
 
-The block's supply pins are its M8 straps. Place the block so that one M9
-line of each net of the core's grid crosses its macro columns (at 96 entries,
-VDD lines at 25 um plus multiples of 40 um from the west die edge and VSS
-lines at 5 um plus multiples of 40 um), because the drop analysis uses those
-crossings as the feed points. The block's static drop is held to 2.5% of the
-supply, and the drop in the core's grid adds to it.
+The block's supply pins are its M8 straps, and the core's M9 grid must cross
+them every 40 um for each net. The block's static drop is held to 2.5% of the
+supply wherever those M9 lines fall, and the drop in the core's grid adds to
+it.
 
 ``clk`` and ``rp_clk`` enter at the east edge. The insertion delay of
 ``clk`` is at most 150 ps at the slow corner, and you balance the block

@@ -13,8 +13,8 @@ same cycle, and no path runs from an input to an output. A sender holds valid
 and its fields stable until the transfer. The queue withdraws only a re-read
 request, and only when a flush frees its load.
 
-The numbers here are given for ``ENTRIES_PER_THREAD`` = 96. Written as
-``N`` below, it can also be 64 or 128.
+``ENTRIES_PER_THREAD`` is written as ``N`` below. It is 64 in this design,
+and 96 and 128 are also legal.
 
 Formats
 =======

@@ -6,7 +6,7 @@ Ibaneta-LQ is the load ordering queue of a two-thread core. It holds every
 load from allocation to retirement, checks every store and snoop against the
 loads that have already executed, and raises a machine clear when a load has
 read its data out of order. The block is one flat ASAP7 hard macro clocked at
-900 MHz, with 18 register-file macros and about 48,000 standard cells. One
+900 MHz, with 12 register-file macros and about 43,000 standard cells. One
 copy is placed in each core.
 
 You will find the ports, the registers and the outcome of every collision in
@@ -17,31 +17,32 @@ Sizes
 =====
 
 The parameter ``ENTRIES_PER_THREAD`` sets the depth of each thread's queue to
-64, 96 or 128 entries. The planned value is 96. The final value is the one
-whose first synthesis comes nearest 48,000 cells. Function is never added or
-removed to reach that size.
+64, 96 or 128 entries. The value is the one whose first synthesis comes
+nearest the planned 48,000 cells, and that is 64: the first synthesis gave
+42,695 cells at 64 entries, 60,652 at 96 and 82,226 at 128 (runs record
+"First synthesis"). Function is never added or removed to reach a size.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Rule
-     - At 96 entries
+     - At 64 entries
    * - Banks per thread
      - ``ENTRIES_PER_THREAD`` / 32
-     - 3
+     - 2
    * - Banks
      - 2 x banks per thread
-     - 6
+     - 4
    * - Register-file macros
      - 3 per bank
-     - 18
+     - 12
    * - Entries searched every cycle
      - 2 x ``ENTRIES_PER_THREAD``
-     - 192
+     - 128
    * - Macro columns
      - banks / 2, six macros a column
-     - 3
+     - 2
 
 Entry index ``i`` of a thread is stored in bank ``i mod (banks per thread)``
 of that thread, at word ``i / (banks per thread)``. The formats of positions,
@@ -196,7 +197,7 @@ threads in parallel. A search that is accepted at edge E passes these stages.
 
 A search accepted at E therefore sees every writeback accepted at or before
 E. There is no bypass from a writeback into a search, because the broadcast
-stage at E+1 gives the compare a whole cycle in all 192 entries. The hit
+stage at E+1 gives the compare a whole cycle in every entry. The hit
 rules are given in the interface document. Hits on entries that were freed or
 reallocated after E are dropped at the select.
 
@@ -457,9 +458,9 @@ by the chains only in the netlist. The latches of the clock gates are not on
 the chains.
 
 There are eight chains, each in one clock domain. The 47 ``rp_clk`` flops
-form chain 7, and the ``clk`` flops are shared out over chains 0 to 6 at
-about 1,000 flops each (estimate from 7,000 flops). At the 10 ns shift clock,
-a full load takes about 10 us. No chain ends on the first stage of a
+form chain 7, and the other flops of the first synthesis (about 6,160) are
+shared out over chains 0 to 6 at about 880 each. At the 10 ns shift clock, a
+full load takes about 9 us. No chain ends on the first stage of a
 synchronizer. The ASAP7 scan flop has only a QN output, so each stage
 inverts, and the shift test expects the inverted pattern where the number of
 stages is odd.
@@ -467,39 +468,33 @@ stages is odd.
 Floorplan
 =========
 
-The core is sized from the trial netlist at 46% utilization, with macros
-counted as placed area. Until the first synthesis count arrives, the figures
-below rest on the architecture estimate of 7,000 scan flops and 41,000 other
-cells, and they are marked as estimates.
+The core is sized from the netlist of the first synthesis (runs record "First
+synthesis") at 46% utilization, with the macros counted as placed area. Cell
+footprints are taken from the kit's LEF, and every flop is counted at the
+width of its scan twin.
 
-.. list-table:: Outline at 96 entries (estimate)
+.. list-table:: Outline at 64 entries, from the first synthesis
    :header-rows: 1
 
    * - Item
      - Count
-     - Area each (um2)
      - Area (um2)
-   * - Scan flops
-     - 7,000
-     - 0.3645
-     - 2,552
-   * - Other cells
-     - 41,000
-     - 0.09
-     - 3,690
+   * - Standard cells (6,208 of them flops)
+     - 42,683
+     - 6,163
    * - Macros
-     - 18
-     - 102.1
-     - 1,839
+     - 12
+     - 1,226
    * - Total
      -
-     -
-     - 8,081
+     - 7,389
 
-At 46% the core needs 17,567 um2, which is 132.5 um square. Rounded up to a
-whole even number of rows (0.27 um) this is 492 rows, so the core is
-132.84 um square (2,460 sites of 0.054 um) at 45.8% utilization. A margin of
-2.5 um on each side gives a die of 137.84 um square.
+At 46% the core needs 16,063 um2, which is 126.7 um square. Rounded up to a
+whole even number of rows (0.27 um) this is 470 rows, so the core is
+126.9 um square (2,350 sites of 0.054 um) at 45.9% utilization. A margin of
+2.5 um on each side gives a die of 131.9 um square. The hold buffers of the
+macro inputs are not in this netlist yet, and about 1,400 of them
+(estimate, 80 um2) will raise the utilization by about half a point.
 
 Regions
 -------
@@ -512,35 +507,39 @@ hits leave at the south end toward the select and the clear registers.
 .. code-block:: text
 
                      north: st0 st1 sn
-     +--------+------------------+--------------------------+
-     | west   | macro columns    | store and snoop input    |
-     | strip  | 3 x 6, pins west +-------------+------------+  east:
-     | wb     |                  | thread 0    | thread 1   |  clk rst_n
-     | rrq    | channel, macro,  | compare     | compare    |  rp_clk rp_*
-     | rrs    | channel, macro,  | slice       | slice      |  scan_*
-     | xbar   | channel, macro   |             |            |  register block,
-     | ECC    |                  +-------------+------------+  gating control
-     |        |                  | select, allocation, retirement, clear |
-     +--------+------------------+--------------------------+
+     +--------+---------------+-----------------------------+
+     | west   | macro columns | store and snoop input       |
+     | strip  | 2 x 6,        +--------------+--------------+  east:
+     | wb     | pins west     | thread 0     | thread 1     |  clk rst_n
+     | rrq    |               | compare      | compare      |  rp_clk rp_*
+     | rrs    | channel,      | slice        | slice        |  scan_*
+     | xbar   | macros,       |              |              |  register block,
+     | ECC    | channel,      +--------------+--------------+  gating control
+     |        | macros        | select, allocation, retirement, clear  |
+     +--------+---------------+-----------------------------+
                      south: al rt fl cr cl
 
 The west strip contains the writeback registers and buffers, the re-read
 registers, the crossbar, the ECC decoder and the re-read compare. It is only
-as wide as those cells need at 50% density: about 700 um2 of cells (estimate)
-gives 10.5 um.
+as wide as those cells need at 50% density.
 
 Each macro column is an 8 um channel on the pin side followed by the
 6.08 um macros, so the column pitch is 14.08 um. The channel contains the
 2 um halos, the pin escape, the part of the crossbar that serves the column,
 and the hold buffers. Within a column the macros are stacked 4 um apart
 (two halos), and each bank's three macros are adjacent. Six macros need
-6 x 16.8 + 5 x 4 = 120.8 um, or 124.8 um with the outer halos, which fits
-the 132.84 um core. Every macro is placed in R0 so that its pins face west.
-The floorplan script finds the macros and the bank count by query from the
-netlist. At 128 entries it places four columns of six, because three columns
-of eight would need 166 um.
+6 x 16.8 + 5 x 4 = 120.8 um, or 124.8 um with the outer halos, which leaves
+about 1 um of rows above and below the columns in the 126.9 um core. Every
+macro is placed in R0 so that its pins face west. The floorplan script finds
+the macros and the bank count by query from the netlist. It places two
+columns at 64 entries, three at 96 and four at 128. Three columns of eight at
+128 entries would need 166 um, more than that core has.
 
-.. list-table:: Regions at 96 entries (estimate)
+The cells of the first synthesis were shared out over the regions by tracing
+each gate back from the flops or macros that it feeds. The result is an
+estimate, because placement decides where each gate ends up.
+
+.. list-table:: Regions at 64 entries (estimate from the first synthesis)
    :header-rows: 1
 
    * - Region
@@ -549,26 +548,26 @@ of eight would need 166 um.
      - Cells (um2)
      - Density
    * - West strip
-     - 10.5
-     - 1,395
-     - 700
+     - 13.8
+     - 1,751
+     - 873
      - 50%
    * - Macro columns (channels and the rows above and below)
-     - 44.24
-     - 2,100
-     - 400
-     - 19%
+     - 30.16
+     - 1,311
+     - 20, and about 80 of hold buffers
+     - 8%
    * - Compare slices, select and register block
-     - 78.1
-     - 10,375
-     - 5,140
+     - 82.9
+     - 10,525
+     - 5,270
      - 50%
 
 No region may exceed 55% cell density at global placement, even though the
 whole core starts at 46%. The project's floorplan check reports the density
-of each region. If the first synthesis puts more than 5,700 um2 of cells into
-the slices, the slices would exceed 55%, and the floorplan must be reworked
-rather than the limit relaxed.
+of each region. The slices reach 55% at about 5,790 um2 of cells, so repair
+and later changes have about 500 um2 in hand before the floorplan has to be
+reworked.
 
 Pins
 ----
@@ -599,7 +598,7 @@ kept together, in the order of the ports below.
      - 93
 
 The west edge is the crowded one. Its 600 pins on two layers along about
-130 um leave about 0.43 um between pins of one layer, which is 9 M4 tracks or
+122 um leave about 0.4 um between pins of one layer, which is 8 M4 tracks or
 6 M6 tracks.
 
 Power grid
@@ -638,19 +637,18 @@ Power grid
      - 20
 
 The parent's M9 grid crosses the M8 straps every 40 um for each net, and
-these crossings are the feed points of the drop analysis. To keep the macros
-near a feed point, one M9 line of each net should cross the macro columns:
-at 96 entries, VDD lines at 25 um plus multiples of 40 um from the west die
-edge and VSS lines at 5 um plus multiples of 40 um. If the VSS lines stood
-20 um further east, the first macro column would hang 27 um from its nearest
-feed point, and the drop along the rows would roughly double to about 11 mV.
-The static drop must
-stay within 2.5% of the supply on each net (17.5 mV at 0.7 V), with 2 mW in
-every macro. Because the block sits inside the core, this 2.5% is its own
-share, and the drop above it in the parent adds to it.
+these crossings are the feed points of the drop analysis. The analysis places
+the VDD lines at 25 um plus multiples of 40 um from the west die edge and the
+VSS lines at 5 um plus multiples of 40 um, so that one line of each net
+crosses the macro columns (16.3 um to 46.5 um at 64 entries). Wherever the
+parent actually puts its lines, the drop along the rows stays between about
+3 mV and 8 mV, so the block does not constrain the parent's grid. The static
+drop must stay within 2.5% of the supply on each net (17.5 mV at 0.7 V), with
+2 mW in every macro. Because the block sits inside the core, this 2.5% is its
+own share, and the drop above it in the parent adds to it.
 
-The drop is estimated below from 36 mW in the macros and about 15 mW in the
-standard cells (estimate), which is 73 mA on each net. The layer resistances
+The drop is estimated below from 24 mW in the macros and about 13 mW in the
+standard cells (estimate), which is 53 mA on each net. The layer resistances
 are those of the kit's RC table (M5 0.46, M6 0.38 and M7 0.40 ohm a square).
 The kit gives none for M8, so M7's is used.
 
@@ -659,8 +657,9 @@ The kit gives none for M8, so M7's is used.
 
    * - Part
      - Drop (mV)
-   * - M8 and M6 along the rows, between feed points over the macro columns
-     - 5
+   * - M8 and M6 along the rows, worst span between feed points (8 at the
+       worst placement of the M9 lines)
+     - 4.6
    * - Via stacks from M8 to M5
      - 1
    * - M5 straps over a macro (2.86 mA, two or three straps, M6 every 5.4 um)
@@ -668,7 +667,7 @@ The kit gives none for M8, so M7's is used.
    * - Rails between M5 straps
      - 0.2
    * - Total, against the limit of 17.5
-     - 7.2
+     - 6.8 (10 at worst)
 
 Timing targets
 ==============
@@ -748,8 +747,8 @@ Every path must hold with 8 ps uncertainty at the slow and fast corners. The
 macro inputs need 50 ps of hold, plus 10% because the macro has a typical
 view only. With a flop clock-to-output of about 20 ps at the fast corner,
 each of the 58 used input pins of a macro needs about 45 ps of added delay.
-That is about 1,000 pins and about 2,000 hold buffers (estimate), which are
-placed in the channels beside the pins.
+That is 696 pins and about 1,400 hold buffers (estimate), which are placed
+in the channels beside the pins.
 
 Threshold voltages
 ------------------
