@@ -29,7 +29,7 @@ Tags and flushes
 ----------------
 
 Write every load back exactly once, with the tag that rename gave it, on any
-of the three ports. Cancel every load that a flush frees before its
+of the three ports, and no earlier than the edge after its allocation. Cancel every load that a flush frees before its
 writeback. The queue drops a writeback whose generation is stale, but the
 generation has only two bits, so a writeback that survives four flushes would
 land on an unrelated load.

@@ -612,6 +612,8 @@ Where requests meet
      - The writeback is dropped.
    * - Writeback after its entry was flushed and reallocated
      - Dropped, because the generation in its tag differs.
+   * - Writeback at the same edge as the allocation of its load
+     - Dropped, because the entry counts as allocated from the next edge.
    * - Allocation and flush of one thread, at the same edge
      - The flush is applied first. The allocation lands at the new tail with
        the new generation.

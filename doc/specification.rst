@@ -112,7 +112,7 @@ synchronizer) and ``lq_reset_sync``.
 Entry state
 -----------
 
-Each entry keeps its compare fields and its state in 33 flops. The 135
+Each entry keeps its compare fields and its state in 34 flops. The 135
 payload bits of the writeback go to the entry's bank.
 
 .. list-table::
@@ -141,8 +141,9 @@ payload bits of the writeback go to the entry's bank.
      - Set by a store hit or a failed re-read. The load is held until the
        flush.
    * - hit
-     - 1
-     - Registered store hit of either store port, read by the select.
+     - 2
+     - Registered store hit of either store port, once for every hit and once
+       for hits at or after the head, so that the select starts from flops.
    * - wide
      - 1
      - The load's bytes cross an 8-byte chunk.
