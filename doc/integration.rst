@@ -29,8 +29,8 @@ Tags and flushes
 ----------------
 
 Write every load back exactly once, with the tag that rename gave it, on any
-of the three ports, and no earlier than the edge after its allocation. Cancel every load that a flush frees before its
-writeback. The queue drops a writeback whose generation is stale, but the
+of the three ports, and no earlier than the edge after its allocation. Cancel
+every load that a flush frees before its writeback. The queue drops a writeback whose generation is stale, but the
 generation has only two bits, so a writeback that survives four flushes would
 land on an unrelated load.
 
@@ -67,9 +67,9 @@ retires at any particular edge. The queue holds back a load that is marked,
 that a store hit, or that was written back fewer than four cycles before.
 
 Retire a store no earlier than four cycles after its check was accepted on
-``stS_``. The queue honours at a retirement at R every search accepted at or
-before R-4, so this gap ensures that the store's hits are registered before
-any younger load can retire.
+``stS_``. A retirement at R honours every search accepted at or before R-4,
+so this gap ensures that the store's hits are registered before any younger
+load can retire.
 
 Clears
 ------
@@ -104,8 +104,9 @@ marks the other thread's executed loads to that line. Store checks on
 Snoop timing
 ------------
 
-A snoop, or a local store write, is accepted on ``sn_`` exactly at the edge
-at which loads change from the old data to the new, in both directions:
+Present a snoop, or a local store write, so that it is accepted on ``sn_``
+exactly at the edge at which loads change from the old data to the new. Both
+bounds matter:
 
 - It is accepted no later than the edge from which any load can read the new
   data. Otherwise an older load could read the new data and retire before
@@ -137,9 +138,10 @@ the last line of its page (``rrq_line[5:0]`` = ``6'h3f``) still gets an
 answer, but its data are ignored and the load is cleared, so the L1 never has
 to translate the next page.
 
-``rrq_valid`` can fall without a transfer when a flush frees the load. A
-response to a cancelled re-read is dropped by its tag, so you can either
-cancel an accepted re-read when its load is flushed or answer it.
+``rrq_valid`` can fall without a transfer one cycle after a flush frees the
+load, and the request can still be taken in that cycle. A response to a
+cancelled re-read is dropped, so you can either cancel an accepted re-read
+when its load is flushed or answer it.
 
 Store checks
 ============
