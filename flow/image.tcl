@@ -13,7 +13,7 @@ read_lef $platform_dir/lef/fakeregfile_32x46.lef
 read_def $flow_dir/3_place.def
 
 # Show cells, macros and pins without the supply wires
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image_file
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image_file
 if {![file exists $image_file]} {
   error "image: $image_file was not written"
 }

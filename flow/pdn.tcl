@@ -36,7 +36,34 @@ add_pdn_stripe -grid macro -layer M5 -width $m5_strap_width -spacing 0.072 -pitc
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 
-pdngen
+pdngen -feed_rail_ends
+
+# List the planned feed points
+# The core's M9 straps of each rail cross the M8 straps every feed_pitch, VSS half a pitch after VDD.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set feed_file [open $flow_dir/feed_points.txt w]
+puts $feed_file "# net layer x_um y_um, written by flow/pdn.tcl"
+foreach net_name {VDD VSS} first [list [expr {$feed_pitch / 4}] [expr {3 * $feed_pitch / 4}]] {
+  set count 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      for {set x [expr {[$core xMin] / double($dbu) + $first}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + $feed_pitch}]} {
+        if {$x > [$box xMin] / double($dbu)} {
+          puts $feed_file [format "%s M8 %.3f %.3f" $net_name $x $y]
+          incr count
+        }
+      }
+    }
+  }
+  puts "pdn: $count feed points on $net_name"
+}
+close $feed_file
 
 write_db $flow_dir/2_floorplan.odb
 write_def $flow_dir/2_floorplan.def

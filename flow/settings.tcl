@@ -87,7 +87,7 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set macro_m5_pitch 2.4
 set m8_strap_width 1.6
-set m8_strap_pitch 20.0
+set m8_strap_pitch 10.0
 set feed_pitch 40.0
 
 # Routing
