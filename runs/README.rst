@@ -11,4 +11,9 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 01_first_synthesis     synthesis   64           -0.253   -22.0    -         -    -                42,695 cells, 6,702
 01_first_synthesis     synthesis   96           -0.169   -36.2    -         -    -                60,652 cells, 9,581
 01_first_synthesis     synthesis   128          -0.617   -79.1    -         -    -                82,226 cells, 12,688
+02_region_blockages    floorplan   -            -        -        -         -    -                stand-in netlist
+03_first_placement_96  placement   96           0.000    0.000    -         -    0                11,263 um2
+04_grid_drop_estimate  grid        96           -        -        -         -    -                11,263 um2
+05_floorplan_64_128    floorplan   64, 96, 128  -        -        -         -    -                core 128.0 to 173.2 um
+06_placement_64        placement   64           0.000    0.000    -0.006    -    0                47,296 cells, 7,879
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
