@@ -74,8 +74,9 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl flow/settings
 # Placement, with the scan chains stitched after global placement
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/settings.tcl $(SDC)
 	$(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/3_place_report.log flow/place_report.tcl
 
 # Checks on the placed design
 # A constraint that names nothing only warns in the timer, so its log is searched for those warnings.
@@ -85,7 +86,8 @@ place-checks: $(FLOW_DIR)/3_place.odb flow/check_place.tcl
 		echo "place-checks: FAIL, constraints that match nothing"; exit 1; fi
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
-	$(PYTHON) scripts/floorplan_check.py
+	$(PYTHON) scripts/floorplan_check.py --floorplan $(FLOW_DIR)/2_floorplan.def \
+		--placed $(FLOW_DIR)/3_place.def --chains $(FLOW_DIR)/scan_chains.txt
 
 # Clock tree
 cts: $(FLOW_DIR)/4_cts.odb
@@ -111,11 +113,13 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/6_final.def $@
 
-# Hand-off views
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 views: $(FLOW_DIR)/6_final.gds flow/views.tcl
 	mkdir -p $(VIEW_DIR)
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
-	$(PNR_RUN) -log $(LOG_DIR)/7_views.log flow/views.tcl
+	for corner in typical slow fast; do \
+		VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PNR_RUN) -log $(LOG_DIR)/7_views_$$corner.log flow/views.tcl || exit 1; \
+	done
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/3_place.v

@@ -100,13 +100,13 @@ set_output_delay {*}$register_port_reference -min 0 $register_port_outputs
 # Chain 7 holds the rp_clk flops and the other chains the clk flops. A scan port gets half of its clock period.
 set core_scan_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_reference -max [expr {$core_period / 2}] $core_scan_ports
+set_input_delay {*}$core_reference -max [expr {$core_period / 2.0}] $core_scan_ports
 set_input_delay {*}$core_reference -min 0 $core_scan_ports
-set_output_delay {*}$core_reference -max [expr {$core_period / 2}] $core_scan_outputs
+set_output_delay {*}$core_reference -max [expr {$core_period / 2.0}] $core_scan_outputs
 set_output_delay {*}$core_reference -min 0 $core_scan_outputs
-set_input_delay {*}$register_port_reference -max [expr {$register_port_period / 2}] [get_ports {scan_in[7]}]
+set_input_delay {*}$register_port_reference -max [expr {$register_port_period / 2.0}] [get_ports {scan_in[7]}]
 set_input_delay {*}$register_port_reference -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$register_port_reference -max [expr {$register_port_period / 2}] [get_ports {scan_out[7]}]
+set_output_delay {*}$register_port_reference -max [expr {$register_port_period / 2.0}] [get_ports {scan_out[7]}]
 set_output_delay {*}$register_port_reference -min 0 [get_ports {scan_out[7]}]
 if {$mode eq "flow"} {
     # Time scan_en against clk in the flow, where it is left free so that the shift paths get hold repair.

@@ -25,6 +25,37 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Scan ports, half the period of the chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Functional ports during shift keep their functional budgets
+[[timing.port]]
+name = ["wb0_*", "wb1_*", "wb2_*", "rrq_*", "rrs_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["st0_*", "st1_*", "sn_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["al0_*", "al1_*", "rt0_*", "rt1_*", "fl0_*", "fl1_*", "cr0_*", "cr1_*", "cl0_*", "cl1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["rp_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # Register file
 [[macro]]
 name = "fakeregfile_32x46"
