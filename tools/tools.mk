@@ -21,7 +21,7 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 # Equivalence
-EQUIV_RUN = THREADS=$(THREADS) TOP=$(TOP) LIBS="$(SLOW_LIBS) $(MACRO_LIB)" RTL="$(RTL_FILES)" bash tools/equiv.sh
+EQUIV_RUN = STAGES=$(FLOW_DIR)/synth_stages THREADS=$(THREADS) TOP=$(TOP) LIBS="$(SLOW_LIBS) $(MACRO_LIB)" RTL="$(RTL_FILES)" bash tools/equiv.sh
 
 # Simulation, four-state
 SIM_RUN = poppy sim
