@@ -3,6 +3,7 @@
 set -uo pipefail
 
 THREADS=${THREADS:-4}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 CONFIG=signoff/ibaneta_lq.toml
 passed=0
 failed=0
@@ -49,8 +50,11 @@ slvt_case_fails() {
 mkdir -p build/ci
 
 # Sources, testbench and lock
-run_check "sign-off lock, design and bench" \
-    signoff_run build/ci/function.log $CONFIG --only lock,design,bench --out build/signoff/ci_function -j "$THREADS"
+# Start this run first and read its verdict at the end, since it needs nothing from the flow.
+echo "ci: starting sign-off lock, design and bench in the background"
+signoff_run build/ci/function.log $CONFIG --only lock,design,bench --out build/signoff/ci_function -j "$SIGNOFF_JOBS" \
+    > build/ci/function.out 2>&1 &
+function_job=$!
 
 # Flow through global placement
 run_check "synthesis" make synth THREADS="$THREADS"
@@ -64,10 +68,19 @@ run_check "equivalence" make equiv THREADS="$THREADS"
 
 # Constraints and taps on the placed design
 run_check "sign-off early" \
-    signoff_run build/ci/early.log $CONFIG --early build/flow/3_place.def --out build/signoff/ci_early -j "$THREADS"
+    signoff_run build/ci/early.log $CONFIG --early build/flow/3_place.def --out build/signoff/ci_early -j "$SIGNOFF_JOBS"
 
 # Floorplan and scan targets
 run_check "floorplan and scan check" make floorplan-check
+
+# Collect the background run
+function_verdict() {
+    wait "$function_job"
+    local status=$?
+    cat build/ci/function.out
+    return $status
+}
+run_check "sign-off lock, design and bench" function_verdict
 
 echo
 for name in "${failures[@]}"; do
