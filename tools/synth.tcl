@@ -36,9 +36,10 @@ set ::SIGNOFF_MODE flow
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the clock gates
-# The wrapper instances are found by their latch, since flattened module instances answer only to their names. A gate
-# whose enable synthesis finds constant would otherwise be removed with its test enable.
-set clock_gates {}
+# A gate whose enable synthesis finds constant would otherwise be removed with its test enable. Kit gate cells are
+# found by their cell, and a behavioural wrapper by its latch, since flattened module instances answer only to their
+# names.
+set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
 foreach latch [get_cells -hierarchical -quiet *.enable_latched*] {
     regsub {\.enable_latched.*$} [get_full_name $latch] {} instance
     lappend clock_gates [get_cells $instance]
