@@ -5,8 +5,10 @@ TOP := ibaneta_lq
 BUILD := build
 FLOW_DIR := $(BUILD)/flow
 LOG_DIR := $(FLOW_DIR)/logs
+STAMP_DIR := $(FLOW_DIR)/stamps
 VIEW_DIR := $(BUILD)/views
 THREADS ?= 4
+SIGNOFF_JOBS ?= 8
 PYTHON ?= python3
 
 # Sizing parameter, empty for the RTL's own default
@@ -37,7 +39,8 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
-.PHONY: all synth floorplan place place-checks floorplan-check cts route finish gds views signoff ci early equiv model bench clean counts
+.PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
+	finish gds views equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -45,10 +48,37 @@ all: finish
 $(LOG_DIR):
 	mkdir -p $@
 
+# Content stamps
+# A stage reruns when the content of its scripts or settings changes, not their dates, because a fresh checkout
+# gives every source a new date while the build folder is kept.
+stamp = @$(PYTHON) scripts/stamp.py $@ $(1) $(foreach setting,$(2),--setting $(setting))
+LAYOUT_COMMON := flow/settings.tcl tools/tools.mk
+
+$(STAMP_DIR)/1_synth: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,EPT=$(ENTRIES_PER_THREAD))
+$(STAMP_DIR)/2_1_floorplan: FORCE
+	$(call stamp,flow/floorplan.tcl $(LAYOUT_COMMON))
+$(STAMP_DIR)/2_2_scan: FORCE
+	$(call stamp,flow/scan_insert.tcl $(LAYOUT_COMMON))
+$(STAMP_DIR)/2_3_pins: FORCE
+	$(call stamp,flow/pins.tcl $(LAYOUT_COMMON))
+$(STAMP_DIR)/2_floorplan: FORCE
+	$(call stamp,flow/pdn.tcl $(LAYOUT_COMMON))
+$(STAMP_DIR)/3_place: FORCE
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC) $(LAYOUT_COMMON))
+$(STAMP_DIR)/4_cts: FORCE
+	$(call stamp,flow/cts.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
+$(STAMP_DIR)/5_route: FORCE
+	$(call stamp,flow/route.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
+$(STAMP_DIR)/6_final: FORCE
+	$(call stamp,flow/finish.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
+$(STAMP_DIR)/6_gds: FORCE
+	$(call stamp,flow/merge_gds.py)
+
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.v: $(wildcard design.json) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk | $(LOG_DIR)
+$(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/1_synth | $(LOG_DIR)
 	@test -n "$(RTL_FILES)" || { echo "error: no RTL files in design.json"; exit 1; }
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log; exit $${PIPESTATUS[0]}
 
@@ -59,77 +89,86 @@ counts: $(FLOW_DIR)/1_synth.v
 # Floorplan, scan flops, pins and power grid
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/settings.tcl | $(LOG_DIR)
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/2_1_floorplan
 	$(PNR_RUN) -log $(LOG_DIR)/2_1_floorplan.log flow/floorplan.tcl
 
-$(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_insert.tcl flow/settings.tcl
+$(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb $(STAMP_DIR)/2_2_scan
 	$(PNR_RUN) -log $(LOG_DIR)/2_2_scan.log flow/scan_insert.tcl
 
-$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_scan.odb flow/pins.tcl flow/settings.tcl
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_scan.odb $(STAMP_DIR)/2_3_pins
 	$(PNR_RUN) -log $(LOG_DIR)/2_3_pins.log flow/pins.tcl
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_3_pins.odb flow/pdn.tcl flow/settings.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_3_pins.odb $(STAMP_DIR)/2_floorplan
 	$(PNR_RUN) -log $(LOG_DIR)/2_4_pdn.log flow/pdn.tcl
+
+# Feed points of the grid for the drop analysis
+power-sources: $(FLOW_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/feed_points.txt signoff/ibaneta_lq.power.toml
 
 # Placement, with the scan chains stitched after global placement
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/settings.tcl $(SDC)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMP_DIR)/3_place
 	$(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/3_place_report.log flow/place_report.tcl
 
+$(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+
 # Checks on the placed design
 # A constraint that names nothing only warns in the timer, so its log is searched for those warnings.
-place-checks: $(FLOW_DIR)/3_place.odb flow/check_place.tcl
+place-checks: $(FLOW_DIR)/3_place.odb
 	$(PNR_RUN) -log $(LOG_DIR)/3_place_checks.log flow/check_place.tcl
 	@if grep -E 'not found\.|does nothing|names nothing' $(LOG_DIR)/3_place_checks.log; then \
 		echo "place-checks: FAIL, constraints that match nothing"; exit 1; fi
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	$(PYTHON) scripts/floorplan_check.py --floorplan $(FLOW_DIR)/2_floorplan.def \
-		--placed $(FLOW_DIR)/3_place.def --chains $(FLOW_DIR)/scan_chains.txt
+		--placed $(FLOW_DIR)/3_place.def --chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
+
+floorplan-check-bad:
+	$(PYTHON) scripts/floorplan_check.py --floorplan tests/cases/floorplan_bad/placed.def \
+		--placed tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/chains.txt \
+		--settings flow/settings.tcl --expect-fail
 
 # Clock tree
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/settings.tcl $(SDC)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(STAMP_DIR)/4_cts
 	$(PNR_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
 
 # Routing
 route: $(FLOW_DIR)/5_route.odb
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/settings.tcl $(SDC)
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/5_route
 	$(PNR_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
 
 # Fill, final netlist and DEF
 finish: $(FLOW_DIR)/6_final.def
 
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb flow/finish.tcl flow/settings.tcl $(SDC)
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb $(STAMP_DIR)/6_final
 	$(PNR_RUN) -log $(LOG_DIR)/6_final.log flow/finish.tcl
 
 # GDS, merged with the kit's cell layouts
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/6_gds
 	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/6_final.def $@
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-views: $(FLOW_DIR)/6_final.gds flow/views.tcl
+views: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	for corner in typical slow fast; do \
 		VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PNR_RUN) -log $(LOG_DIR)/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
 
-# Equivalence of the placed netlist with the RTL
-equiv: $(FLOW_DIR)/3_place.v
+# Equivalence of the placed scan netlist with the RTL
+equiv: $(FLOW_DIR)/3_place.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(BUILD)/equiv
-
-$(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
 # Protocol models
 model:
@@ -141,15 +180,17 @@ bench:
 
 # Continuous integration
 ci:
-	bash scripts/ci_checks.sh
+	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/ci_checks.sh
 
 # Full sign-off from a clean tree
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(PYTHON) scripts/cell_count.py $(FLOW_DIR)/1_synth.v
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v
 
 clean:
-	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/bench
+	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/bench $(BUILD)/ci
+
+FORCE:
