@@ -9,10 +9,12 @@ module lq_clock_gate (
 
   logic enable_latched;
 
-  // Hold the enable while the clock is high
+  // Written as a latch and an AND instead of the kit's ICG cell, because neither
+  // simulator has a model of that cell. The latch opens on the falling edge, where
+  // no register samples, so simulation and the netlist see the same value.
   always_latch begin
     if (!clk) begin
-      enable_latched = enable | test_enable;
+      enable_latched <= enable | test_enable;
     end
   end
 

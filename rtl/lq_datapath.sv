@@ -146,6 +146,8 @@ module lq_datapath #(
 
   logic [PORTS-1:0]                      buffer_valid;
   logic [PORTS-1:0][BANK_BITS-1:0]       buffer_bank;
+  logic [PORTS-1:0]                      buffer_thread;
+  logic [PORTS-1:0][6:0]                 buffer_index;
   logic [PORTS-1:0][4:0]                 buffer_word;
   logic [PORTS-1:0][WORD_BITS-1:0]       buffer_payload;
 
@@ -239,6 +241,8 @@ module lq_datapath #(
     logic [4:0]           word_q;
     logic [WORD_BITS-1:0] payload_q;
     logic [BANK_BITS-1:0] buffer_bank_q;
+    logic                 buffer_thread_q;
+    logic [6:0]           buffer_index_q;
     logic [4:0]           buffer_word_q;
     logic [WORD_BITS-1:0] buffer_payload_q;
 
@@ -253,6 +257,8 @@ module lq_datapath #(
       end
       if (buffer_load[p]) begin
         buffer_bank_q <= bank_q;
+        buffer_thread_q <= thread_q;
+        buffer_index_q <= tag_q[6:0];
         buffer_word_q <= word_q;
         buffer_payload_q <= payload_q;
       end
@@ -265,6 +271,8 @@ module lq_datapath #(
     assign port_word[p] = word_q;
     assign port_payload[p] = payload_q;
     assign buffer_bank[p] = buffer_bank_q;
+    assign buffer_thread[p] = buffer_thread_q;
+    assign buffer_index[p] = buffer_index_q;
     assign buffer_word[p] = buffer_word_q;
     assign buffer_payload[p] = buffer_payload_q;
   end
@@ -335,13 +343,14 @@ module lq_datapath #(
   // Retire check
 
   check_state_t [THREADS-1:0]            check_state;
+  logic [THREADS-1:0][6:0]               held_index;
   logic [THREADS-1:0][SELECT_BITS-1:0]   held_bank;
-  logic [THREADS-1:0][4:0]               held_word;
   logic [THREADS-1:0][9:0]               request_tag;
   logic [THREADS-1:0][63:0]              corrected_data;
   logic [THREADS-1:0]                    uncorrectable;
   logic [THREADS-1:0]                    page_crossing;
 
+  logic [THREADS-1:0][6:0]               issue_index;
   logic [THREADS-1:0][SELECT_BITS-1:0]   issue_bank;
   logic [THREADS-1:0][4:0]               issue_word;
   logic [THREADS-1:0]                    read_request;
@@ -369,18 +378,20 @@ module lq_datapath #(
   logic [THREADS-1:0]                    corrected_q;
   logic                                  check_clk;
 
-  // Find the bank word of each request and hold the read while the word is still in a port
+  // Find the bank word of each request, and hold the read while the entry is still in a port.
+  // The hold compares entry indexes so that it runs beside the bank decode, not after it.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      issue_bank[t] = rd_start[t] ? bank_of(rd_index[t]) : held_bank[t];
-      issue_word[t] = rd_start[t] ? word_of(rd_index[t]) : held_word[t];
+      issue_index[t] = rd_start[t] ? rd_index[t] : held_index[t];
+      issue_bank[t] = bank_of(issue_index[t]);
+      issue_word[t] = word_of(issue_index[t]);
       read_request[t] = (rd_start[t] | check_state[t] == CHECK_WAIT) & !rd_cancel[t];
       read_blocked[t] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        if (port_valid[p] && port_bank[p] == bank_id(t, issue_bank[t]) && port_word[p] == issue_word[t]) begin
+        if (port_valid[p] && port_thread[p] == 1'(t) && port_tag[p][6:0] == issue_index[t]) begin
           read_blocked[t] = 1'b1;
         end
-        if (buffer_valid[p] && buffer_bank[p] == bank_id(t, issue_bank[t]) && buffer_word[p] == issue_word[t]) begin
+        if (buffer_valid[p] && buffer_thread[p] == 1'(t) && buffer_index[p] == issue_index[t]) begin
           read_blocked[t] = 1'b1;
         end
       end
@@ -510,9 +521,11 @@ module lq_datapath #(
   always_ff @(posedge check_clk) begin
     for (int t = 0; t < THREADS; t++) begin
       if (rd_start[t]) begin
-        held_bank[t] <= bank_of(rd_index[t]);
-        held_word[t] <= word_of(rd_index[t]);
+        held_index[t] <= rd_index[t];
         request_tag[t] <= rd_tag[t];
+      end
+      if (read_issue[t]) begin
+        held_bank[t] <= issue_bank[t];
       end
       if (check_state[t] == CHECK_CAPTURE) begin
         corrected_data[t] <= decoded_data[t];
