@@ -82,12 +82,15 @@ puts "floorplan: $thread_count_seen threads, $banks_per_thread banks a thread, $
 set macro_master_obj [$db findMaster $macro_master]
 set macro_width [expr {double([$macro_master_obj getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master_obj getHeight]) / $dbu}]
-set site_obj [[lindex [$db getLibs] 0] findSite $site]
+set site_obj ""
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL" && $found ne ""} {
     set site_obj $found
   }
+}
+if {$site_obj eq ""} {
+  error "floorplan: no site $site in the LEFs"
 }
 set site_width [expr {double([$site_obj getWidth]) / $dbu}]
 set row_height [expr {double([$site_obj getHeight]) / $dbu}]
@@ -116,7 +119,7 @@ puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites, utilization %
   [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # Find the west strip cells
-# The strip holds every cell between the west ports or macro pins and the first register on the path.
+# The strip is sized for the cells between the macro pins and the first register on either side, those registers included.
 proc cone_cells {start_iterms direction} {
   set found [dict create]
   set queue $start_iterms
@@ -192,6 +195,7 @@ puts [format "floorplan: west strip %.1f um2 of cells over %.2f um, channels %.2
   $west_area $west_width $channel_width $hold_area]
 
 # Place the macro columns east of the west strip
+# Each column holds the same bank of both threads, thread 0 above thread 1, so every column serves both slices alike.
 proc snap {value pitch origin} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }

@@ -58,7 +58,7 @@ foreach {edge patterns} $pin_edges {
   }
 }
 
-# Keep pins out of the corners and off the macro channel ends
+# Place the pins clear of the corners
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
 
 write_db $flow_dir/2_3_pins.odb

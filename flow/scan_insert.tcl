@@ -33,7 +33,7 @@ if {$enable_net eq "NULL"} {
 }
 
 # Swap every flop for its scan twin
-# The scan flop has two more pins than its plain twin, so swapMaster refuses it: the cell is rebuilt under its own name.
+# The scan flop has two more pins than its plain twin and swapMaster refuses it, so the cell is rebuilt under its own name.
 set swapped 0
 set kept {}
 set missing {}

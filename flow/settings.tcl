@@ -42,6 +42,7 @@ set macro_halo 2.0
 set macro_gap 4.0
 set macros_per_column 6
 set channel_min_width 8.0
+set hold_buffers_per_input 5
 set west_strip_density 0.50
 set region_max_density 55
 set south_band_fraction 0.20
@@ -97,4 +98,3 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.50
-set hold_buffers_per_input 5

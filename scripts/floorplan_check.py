@@ -523,17 +523,16 @@ def main():
     parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if some check fails")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
-    lef = Lef()
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lef_files = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-    lef_files.append(os.path.join(platform, settings["macro_master"] + ".lef"))
-    for path in lef_files + arguments.lef:
-        print(f"floorplan_check: reading {path}", flush=True)
-        lef.read(path)
-
     check = Check()
     try:
+        settings = read_settings(arguments.settings)
+        lef = Lef()
+        platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+        lef_files = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+        lef_files.append(os.path.join(platform, settings["macro_master"] + ".lef"))
+        for path in lef_files + arguments.lef:
+            print(f"floorplan_check: reading {path}", flush=True)
+            lef.read(path)
         floorplan = Def(arguments.floorplan)
         print(f"floorplan_check: read {arguments.floorplan}, {len(floorplan.components)} components", flush=True)
         placed = Def(arguments.placed)
