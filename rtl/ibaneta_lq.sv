@@ -191,6 +191,7 @@ module ibaneta_lq #(
   logic [1:0][7:0] occupancy;
   logic [1:0]      idle;
   logic [1:0]      empty;
+  logic [1:0]      flush_pending;
   logic [1:0]      reread_busy;
 
   logic [1:0] slice_enable;
@@ -363,6 +364,7 @@ module ibaneta_lq #(
     .rst_sync_n     (rst_sync_n),
     .gate_override  (gate_override),
     .empty          (empty),
+    .flush_pending  (flush_pending),
     .reread_busy    (reread_busy),
     .slice_enable   (slice_enable),
     .store_enable   (store_enable),
@@ -406,8 +408,10 @@ module ibaneta_lq #(
     logic [7:0]          head;
     logic                retire_fire;
     logic                retire_two;
-    logic                flush_fire;
-    logic [7:0]          flush_pos;
+    logic                flush_taken;
+    logic [7:0]          flush_taken_pos;
+
+    assign flush_pending[t] = flush_taken;
     logic                pending_valid;
     logic [6:0]          pending_index;
     logic                pending_two;
@@ -452,8 +456,8 @@ module ibaneta_lq #(
       .head             (head),
       .retire_fire      (retire_fire),
       .retire_two       (retire_two),
-      .flush_fire       (flush_fire),
-      .flush_pos        (flush_pos),
+      .flush_taken      (flush_taken),
+      .flush_taken_pos  (flush_taken_pos),
       .pending_valid    (pending_valid),
       .pending_index    (pending_index),
       .pending_two      (pending_two),
@@ -507,8 +511,8 @@ module ibaneta_lq #(
       .head             (head),
       .retire_fire      (retire_fire),
       .retire_two       (retire_two),
-      .flush_fire       (flush_fire),
-      .flush_pos        (flush_pos),
+      .flush_taken      (flush_taken),
+      .flush_taken_pos  (flush_taken_pos),
       .pending_valid    (pending_valid),
       .pending_index    (pending_index),
       .pending_two      (pending_two),

@@ -26,8 +26,8 @@ module lq_compare_slice #(
   input  logic [7:0]                          head,
   input  logic                                retire_fire,
   input  logic                                retire_two,
-  input  logic                                flush_fire,
-  input  logic [7:0]                          flush_pos,
+  input  logic                                flush_taken,
+  input  logic [7:0]                          flush_taken_pos,
   input  logic                                pending_valid,
   input  logic [6:0]                          pending_index,
   input  logic                                pending_two,
@@ -98,6 +98,14 @@ module lq_compare_slice #(
   logic [2:0]            wb_wide;
   logic [2:0]            wb_split;
 
+  // Age order of two positions that are both in the queue
+  function automatic logic older(input logic [7:0] first, input logic [7:0] second);
+    if (first[7] == second[7]) begin
+      return first[6:0] < second[6:0];
+    end
+    return first[6:0] > second[6:0];
+  endfunction
+
   // Byte mask of a load within its chunk
   function automatic logic [7:0] byte_mask(input logic [2:0] first, input logic [1:0] size);
     logic [7:0] bytes;
@@ -120,20 +128,21 @@ module lq_compare_slice #(
     for (int i = 0; i < EPT; i++) begin
       at_or_after_head[i] = 7'(i) >= head[6:0];
       head_onehot[i] = 7'(i) == head[6:0];
-      before_flush_pos[i] = 7'(i) < flush_pos[6:0];
+      before_flush_pos[i] = 7'(i) < flush_taken_pos[6:0];
     end
   end
 
-  // Free retired entries and entries from the flush position on
-  // Entries outside the queue are cleared as well, which is harmless because they hold nothing.
+  // Free retired entries now and flushed entries one edge after the flush
+  // Entries outside the queue are cleared as well, which is harmless because they hold nothing. An entry allocated at
+  // the flush edge is in the flushed range, so its allocation is written over the clear.
   always_comb begin
     for (int i = 0; i < EPT; i++) begin
-      if (head[7] == flush_pos[7]) begin
+      if (head[7] == flush_taken_pos[7]) begin
         flush_keeps[i] = at_or_after_head[i] & before_flush_pos[i];
       end else begin
         flush_keeps[i] = at_or_after_head[i] | before_flush_pos[i];
       end
-      free[i] = (retire_fire & head_onehot[i]) | (flush_fire & ~flush_keeps[i]);
+      free[i] = (retire_fire & head_onehot[i]) | (flush_taken & ~flush_keeps[i]);
     end
     for (int i = 1; i < EPT; i++) begin
       free[i] = free[i] | (retire_fire & retire_two & head_onehot[i-1]);
@@ -168,6 +177,7 @@ module lq_compare_slice #(
       logic [1:0] gen_now;
       logic       allocated_now;
       logic       wrap_now;
+      logic       flushed_now;
       wb_index[p] = wbq_tag[p][6:0];
       gen_now = 2'b00;
       allocated_now = 1'b0;
@@ -178,8 +188,9 @@ module lq_compare_slice #(
         end
       end
       wrap_now = (wb_index[p] >= head[6:0]) ? head[7] : ~head[7];
+      flushed_now = flush_taken & ~older(wbq_tag[p][7:0], flush_taken_pos);
       wbq_keep[p] = (wbq_thread[p] == 1'(THREAD)) & allocated_now & (wrap_now == wbq_tag[p][7])
-                    & (gen_now == wbq_tag[p][9:8]);
+                    & (gen_now == wbq_tag[p][9:8]) & ~flushed_now;
       wb_write[p] = wbq_valid[p] & wbq_keep[p];
       wb_mask[p] = byte_mask(wbq_offset[p][2:0], wbq_size[p]);
       wb_wide[p] = (4'(wbq_offset[p][2:0]) + (4'd1 << wbq_size[p])) > 4'd8;
@@ -261,14 +272,13 @@ module lq_compare_slice #(
       for (int i = 0; i < EPT; i++) begin
         hit[i] <= any_store_hit[i] & ~free[i];
         hit_upper[i] <= any_store_hit[i] & ~free[i] & at_or_after_head[i];
+        allocated[i] <= pending_write[i] | (allocated[i] & ~free[i]);
         if (free[i]) begin
-          allocated[i] <= 1'b0;
           executed[i] <= 1'b0;
           settled[i] <= 1'b0;
           marked[i] <= 1'b0;
           doomed[i] <= 1'b0;
         end else begin
-          allocated[i] <= allocated[i] | pending_write[i];
           settled[i] <= executed[i];
           doomed[i] <= doomed[i] | any_store_hit[i] | doom_set[i];
           marked[i] <= (marked[i] & ~mark_clear[i]) | (snoop_hit[i] & ~head_onehot[i]);

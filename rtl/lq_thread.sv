@@ -27,8 +27,8 @@ module lq_thread #(
   output logic [7:0]                         head,
   output logic                               retire_fire,
   output logic                               retire_two,
-  output logic                               flush_fire,
-  output logic [7:0]                         flush_pos,
+  output logic                               flush_taken,
+  output logic [7:0]                         flush_taken_pos,
   output logic                               pending_valid,
   output logic [6:0]                         pending_index,
   output logic                               pending_two,
@@ -97,9 +97,11 @@ module lq_thread #(
   logic [1:0] gen_next;
   logic [7:0] flush_count;
 
+  logic       flush_fire;
   logic [7:0] head_plus_1;
-  logic [6:0] head_plus_2;
-  logic [6:0] head_plus_3;
+  logic [7:0] head_plus_2;
+  logic [7:0] head_plus_3;
+  logic [3:0] flushed_near_head;
   logic       ok_0;
   logic       ok_1;
   logic       ok_2;
@@ -142,16 +144,6 @@ module lq_thread #(
     return {pos[7], index[6:0]};
   endfunction
 
-  // Index after a number of steps
-  function automatic logic [6:0] advance_index(input logic [6:0] index, input logic [1:0] steps);
-    logic [7:0] sum;
-    sum = {1'b0, index} + {6'd0, steps};
-    if (sum >= 8'(EPT)) begin
-      sum = sum - 8'(EPT);
-    end
-    return sum[6:0];
-  endfunction
-
   // Distance in positions from one position forward to another
   function automatic logic [7:0] distance(input logic [7:0] to_pos, input logic [7:0] from_pos);
     logic       behind;
@@ -181,7 +173,6 @@ module lq_thread #(
   assign retire_fire = rt_valid & rt_ready;
   assign retire_two = rt_two;
   assign flush_fire = fl_valid & fl_ready;
-  assign flush_pos = fl_pos;
   assign alloc_fire = al_valid & al_ready;
   assign cl_transfer = cl_valid & cl_ready;
 
@@ -215,6 +206,20 @@ module lq_thread #(
     end
   end
 
+  // Hand the flush to the slice one edge later
+  // Head, tail, generation, credits, the clear and the re-read act on the flush at once. The slice clears its entries
+  // one edge later, so the flush position never decodes into every entry straight from the pins. Until then the
+  // flushed entries are masked here and in the writeback check.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      flush_taken <= 1'b0;
+      flush_taken_pos <= 8'd0;
+    end else begin
+      flush_taken <= flush_fire;
+      flush_taken_pos <= fl_pos;
+    end
+  end
+
   // Add last cycle's allocation to the tail
   // The tail register holds where that allocation started, which keeps the adder off the south inputs.
   assign tail = pending_valid ? advance(tail_start_q, pending_two ? 2'd2 : 2'd1) : tail_start_q;
@@ -227,8 +232,14 @@ module lq_thread #(
 
   // Look at the four oldest entries
   assign head_plus_1 = advance(head_q, 2'd1);
-  assign head_plus_2 = advance_index(head_q[6:0], 2'd2);
-  assign head_plus_3 = advance_index(head_q[6:0], 2'd3);
+  assign head_plus_2 = advance(head_q, 2'd2);
+  assign head_plus_3 = advance(head_q, 2'd3);
+
+  // Mask entries that the last flush freed but the slice still holds
+  assign flushed_near_head[0] = flush_taken & ~older(head_q, flush_taken_pos);
+  assign flushed_near_head[1] = flush_taken & ~older(head_plus_1, flush_taken_pos);
+  assign flushed_near_head[2] = flush_taken & ~older(head_plus_2, flush_taken_pos);
+  assign flushed_near_head[3] = flush_taken & ~older(head_plus_3, flush_taken_pos);
 
   always_comb begin
     ok_0 = 1'b0;
@@ -243,22 +254,22 @@ module lq_thread #(
     gen_1 = 2'd0;
     for (int i = 0; i < EPT; i++) begin
       if (head_q[6:0] == 7'(i)) begin
-        ok_0 = retirable[i];
-        marked_0 = marked[i];
+        ok_0 = retirable[i] & ~flushed_near_head[0];
+        marked_0 = marked[i] & ~flushed_near_head[0];
         doomed_0 = doomed[i];
         gen_0 = entry_gen[i];
       end
       if (head_plus_1[6:0] == 7'(i)) begin
-        ok_1 = retirable[i];
-        marked_1 = marked[i];
+        ok_1 = retirable[i] & ~flushed_near_head[1];
+        marked_1 = marked[i] & ~flushed_near_head[1];
         doomed_1 = doomed[i];
         gen_1 = entry_gen[i];
       end
-      if (head_plus_2 == 7'(i)) begin
-        ok_2 = retirable[i];
+      if (head_plus_2[6:0] == 7'(i)) begin
+        ok_2 = retirable[i] & ~flushed_near_head[2];
       end
-      if (head_plus_3 == 7'(i)) begin
-        ok_3 = retirable[i];
+      if (head_plus_3[6:0] == 7'(i)) begin
+        ok_3 = retirable[i] & ~flushed_near_head[3];
       end
     end
   end
@@ -363,6 +374,7 @@ module lq_thread #(
   // Each source is judged on its own and the choice comes last, which keeps the select off the comparators.
   assign take_hit = candidate_valid
                     & ~(flush_fire & ~older(candidate_pos, fl_pos))
+                    & ~(flush_taken & ~older(candidate_pos, flush_taken_pos))
                     & ~(sent_valid_q & ~older(candidate_pos, sent_pos_q))
                     & (~cl_valid_q | older(candidate_pos, cl_pos_q));
   assign take_fail = fail_valid
