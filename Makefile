@@ -29,7 +29,11 @@ SLOW_LIBS := $(foreach vt,RVT LVT,\
 MACRO_LIB := $(KIT_LIB)/fakeregfile_32x46.lib
 
 # Design sources, as listed in design.json
+# Synthesis and the equivalence check read a copy taken when synthesis starts, so that both see the same text
+# while the sources go on changing.
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SOURCE_COPY := $(FLOW_DIR)/sources
+RTL_COPY := $(addprefix $(SOURCE_COPY)/,$(RTL_FILES))
 
 include tools/tools.mk
 
@@ -80,6 +84,9 @@ synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/1_synth | $(LOG_DIR)
 	@test -n "$(RTL_FILES)" || { echo "error: no RTL files in design.json"; exit 1; }
+	rm -rf $(SOURCE_COPY)
+	mkdir -p $(SOURCE_COPY)
+	cp --parents $(RTL_FILES) $(SOURCE_COPY)/
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log; exit $${PIPESTATUS[0]}
 
 counts: $(FLOW_DIR)/1_synth.v
