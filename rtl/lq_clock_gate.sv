@@ -7,17 +7,11 @@ module lq_clock_gate (
   output logic gated_clk
 );
 
-  logic enable_latched;
-
-  // Written as a latch and an AND instead of the kit's ICG cell, because neither
-  // simulator has a model of that cell. The latch opens on the falling edge, where
-  // no register samples, so simulation and the netlist see the same value.
-  always_latch begin
-    if (!clk) begin
-      enable_latched <= enable | test_enable;
-    end
-  end
-
-  assign gated_clk = clk & enable_latched;
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
 
 endmodule

@@ -343,14 +343,10 @@ module lq_datapath #(
   // Retire check
 
   check_state_t [THREADS-1:0]            check_state;
-  logic [THREADS-1:0][6:0]               held_index;
-  logic [THREADS-1:0][SELECT_BITS-1:0]   held_bank;
-  logic [THREADS-1:0][9:0]               request_tag;
   logic [THREADS-1:0][63:0]              corrected_data;
   logic [THREADS-1:0]                    uncorrectable;
   logic [THREADS-1:0]                    page_crossing;
 
-  logic [THREADS-1:0][6:0]               issue_index;
   logic [THREADS-1:0][SELECT_BITS-1:0]   issue_bank;
   logic [THREADS-1:0][4:0]               issue_word;
   logic [THREADS-1:0]                    read_request;
@@ -379,19 +375,19 @@ module lq_datapath #(
   logic                                  check_clk;
 
   // Find the bank word of each request, and hold the read while the entry is still in a port.
-  // The hold compares entry indexes so that it runs beside the bank decode, not after it.
+  // The queue holds rd_index and rd_tag from rd_start until the result or the cancel, so the
+  // read address comes from its register and no copy is kept here.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      issue_index[t] = rd_start[t] ? rd_index[t] : held_index[t];
-      issue_bank[t] = bank_of(issue_index[t]);
-      issue_word[t] = word_of(issue_index[t]);
+      issue_bank[t] = bank_of(rd_index[t]);
+      issue_word[t] = word_of(rd_index[t]);
       read_request[t] = (rd_start[t] | check_state[t] == CHECK_WAIT) & !rd_cancel[t];
       read_blocked[t] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        if (port_valid[p] && port_thread[p] == 1'(t) && port_tag[p][6:0] == issue_index[t]) begin
+        if (port_valid[p] && port_thread[p] == 1'(t) && port_tag[p][6:0] == rd_index[t]) begin
           read_blocked[t] = 1'b1;
         end
-        if (buffer_valid[p] && buffer_thread[p] == 1'(t) && buffer_index[p] == issue_index[t]) begin
+        if (buffer_valid[p] && buffer_thread[p] == 1'(t) && buffer_index[p] == rd_index[t]) begin
           read_blocked[t] = 1'b1;
         end
       end
@@ -413,7 +409,7 @@ module lq_datapath #(
     for (int t = 0; t < THREADS; t++) begin
       thread_word[t] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (held_bank[t] == SELECT_BITS'(b)) begin
+        if (issue_bank[t] == SELECT_BITS'(b)) begin
           thread_word[t] = bank_read_word[t * BANKS + b];
         end
       end
@@ -449,7 +445,7 @@ module lq_datapath #(
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       response_match[t] = response_valid && response_thread == 1'(t) && check_state[t] == CHECK_SENT
-        && response_tag == request_tag[t] && !rd_cancel[t];
+        && response_tag == rd_tag[t] && !rd_cancel[t];
     end
   end
 
@@ -507,26 +503,19 @@ module lq_datapath #(
 
   assign rr_done = done_q;
   assign ecc_corrected = corrected_q;
-  assign rr_tag = request_tag;
+  assign rr_tag = rd_tag;
 
-  // One gate for the retire-check registers
+  // One gate for the retire-check registers. A response that arrives with no check in flight
+  // is dropped, so its data register need not load then.
   lq_clock_gate u_check_gate (
     .clk         (clk),
-    .enable      (check_state[0] != CHECK_IDLE || check_state[1] != CHECK_IDLE || rd_start != '0
-                  || rrs_valid || gate_override),
+    .enable      (check_state[0] != CHECK_IDLE || check_state[1] != CHECK_IDLE || gate_override),
     .test_enable (scan_en),
     .gated_clk   (check_clk)
   );
 
   always_ff @(posedge check_clk) begin
     for (int t = 0; t < THREADS; t++) begin
-      if (rd_start[t]) begin
-        held_index[t] <= rd_index[t];
-        request_tag[t] <= rd_tag[t];
-      end
-      if (read_issue[t]) begin
-        held_bank[t] <= issue_bank[t];
-      end
       if (check_state[t] == CHECK_CAPTURE) begin
         corrected_data[t] <= decoded_data[t];
         uncorrectable[t] <= double_error[t];
@@ -539,7 +528,7 @@ module lq_datapath #(
     end
     if (take[0] | take[1]) begin
       rrq_thread <= take[1];
-      rrq_tag <= request_tag[take[1]];
+      rrq_tag <= rd_tag[take[1]];
       rrq_line <= thread_word[take[1]][LINE_LOW +: 46];
       rrq_offset <= thread_word[take[1]][OFFSET_LOW +: 6];
       rrq_size <= thread_word[take[1]][SIZE_LOW +: 2];
