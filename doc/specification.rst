@@ -522,53 +522,49 @@ hits leave at the south end toward the select and the clear registers.
 
 The west strip contains the writeback registers and buffers, the re-read
 registers, the crossbar, the ECC decoder and the re-read compare. It is only
-as wide as those cells need at 50% density.
+as wide as those cells need at 50% density. The floorplan script counts the
+cells between the west ports or the macro pins and the first register on
+either side. In the first placement at 64 entries these took 1,130 um2, so the
+strip is 17.8 um wide.
 
 Each macro column is an 8 um channel on the pin side followed by the
 6.08 um macros, so the column pitch is 14.08 um. The channel contains the
 2 um halos, the pin escape, the part of the crossbar that serves the column,
 and the hold buffers. Within a column the macros are stacked 4 um apart
-(two halos), and each bank's three macros are adjacent. Six macros need
-6 x 16.8 + 5 x 4 = 120.8 um, or 124.8 um with the outer halos, which leaves
-about 1 um of rows above and below the columns in the 126.9 um core. Every
-macro is placed in R0 so that its pins face west. The floorplan script finds
-the macros and the bank count by query from the netlist. It places two
-columns at 64 entries, three at 96 and four at 128. Three columns of eight at
-128 entries would need 166 um, more than that core has.
+(two halos), each column holds the same bank of both threads, and each
+bank's three macros are adjacent. Six macros need 6 x 16.8 + 5 x 4 =
+120.8 um, or 124.8 um with the outer halos, which leaves about 1 um of rows
+above and below the columns in the 126.9 um core. Every macro is placed in R0
+so that its pins face west. The floorplan script finds the macros and the
+bank count by query from the netlist. It places two columns at 64 entries,
+three at 96 and four at 128. Three columns of eight at 128 entries would need
+166 um, more than that core has.
 
-The cells of the first synthesis were shared out over the regions by tracing
-each gate back from the flops or macros that it feeds. The result is an
-estimate, because placement decides where each gate ends up.
+East of the macros, the lowest fifth of the core height is the south band
+with the select, allocation, retirement and clear logic. The rest is split
+down the middle into the thread 0 and thread 1 slices.
 
-.. list-table:: Regions at 64 entries (estimate from the first synthesis)
+.. list-table:: Cell density by region at global placement, 64 entries (runs record "Placement at 64 entries")
    :header-rows: 1
 
    * - Region
-     - Width (um)
-     - Placeable area (um2)
-     - Cells (um2)
      - Density
    * - West strip
-     - 13.8
-     - 1,751
-     - 873
-     - 50%
-   * - Macro columns (channels and the rows above and below)
-     - 30.16
-     - 1,311
-     - 20, and about 80 of hold buffers
-     - 8%
-   * - Compare slices, select and register block
-     - 82.9
-     - 10,525
-     - 5,270
-     - 50%
+     - 47.3%
+   * - Macro columns
+     - 50.3%
+   * - South band
+     - 48.7%
+   * - Thread 0 slice
+     - 49.8%
+   * - Thread 1 slice
+     - 48.8%
 
 No region may exceed 55% cell density at global placement, even though the
 whole core starts at 46%. The project's floorplan check reports the density
-of each region. The slices reach 55% at about 5,790 um2 of cells, so repair
-and later changes have about 500 um2 in hand before the floorplan has to be
-reworked.
+of each region. In that run the cells grew to 47,296 (7,879 um2, 49.1% of the
+core) after timing repair, and every region stayed at least 4.7 points under
+the limit.
 
 Pins
 ----
@@ -635,18 +631,20 @@ Power grid
    * - M8
      - Horizontal straps, the block's supply pins
      - 1.6
-     - 20
+     - 10
+
+Short straps also feed the ends of the rails in the macro channels, which
+would otherwise run past their last M5 strap.
 
 The parent's M9 grid crosses the M8 straps every 40 um for each net, and
-these crossings are the feed points of the drop analysis. The analysis places
-the VDD lines at 25 um plus multiples of 40 um from the west die edge and the
-VSS lines at 5 um plus multiples of 40 um, so that one line of each net
-crosses the macro columns (16.3 um to 46.5 um at 64 entries). Wherever the
-parent actually puts its lines, the drop along the rows stays between about
-3 mV and 8 mV, so the block does not constrain the parent's grid. The static
-drop must stay within 2.5% of the supply on each net (17.5 mV at 0.7 V), with
-2 mW in every macro. Because the block sits inside the core, this 2.5% is its
-own share, and the drop above it in the parent adds to it.
+these crossings are the feed points of the drop analysis. The grid stage
+lists them, with the VDD lines 10 um and the VSS lines 30 um east of the west
+core edge and then every 40 um. Wherever the parent actually puts its lines,
+the drop along the rows changes by little, so the block does not constrain
+the parent's grid. The static drop must stay within 2.5% of the supply on
+each net (17.5 mV at 0.7 V), with 2 mW in every macro. Because the block sits
+inside the core, this 2.5% is its own share, and the drop above it in the
+parent adds to it.
 
 The drop is estimated below from 24 mW in the macros and about 13 mW in the
 standard cells (estimate), which is 53 mA on each net. The layer resistances
@@ -658,9 +656,9 @@ The kit gives none for M8, so M7's is used.
 
    * - Part
      - Drop (mV)
-   * - M8 and M6 along the rows, worst span between feed points (8 at the
-       worst placement of the M9 lines)
-     - 4.6
+   * - M8 and M6 along the rows, worst span between the listed feed points
+       (4.3 at the worst placement of the M9 lines)
+     - 3.1
    * - Via stacks from M8 to M5
      - 1
    * - M5 straps over a macro (2.86 mA, two or three straps, M6 every 5.4 um)
@@ -668,7 +666,15 @@ The kit gives none for M8, so M7's is used.
    * - Rails between M5 straps
      - 0.2
    * - Total, against the limit of 17.5
-     - 6.8 (10 at worst)
+     - 5.3
+
+An estimate in the place-and-route session on the placed 96-entry design
+(runs record "Power grid drop estimate", uniform activity and about 5 mW a
+macro) led to the short straps and the 10 um M8 pitch. With them, its worst
+macro pin dropped 2.9%, and its worst cells, the two slice clock-gate AND
+gates that drive about 3,200 clock pins each before the clock tree exists,
+dropped 8.7%. Neither is the sign-off figure, which comes from the drop
+analysis with the workload's activity.
 
 Timing targets
 ==============
