@@ -4,7 +4,8 @@ Ibaneta-LQ design review
 
 The plan was reviewed before any design work, with concrete cases worked
 through it step by step. Every finding below was shown with a failing case,
-and the plan was then fixed. Tests marked "planned" do not exist yet.
+and the plan was then fixed. Tests marked "planned" do not exist yet. Flow runs are named by their
+records in ``runs/``.
 
 First review
 ============
@@ -128,16 +129,17 @@ First review
      - minor
      - The west strip and the channels are sized to their cells, the slices
        get the rest, and every region is held to 55% at global placement.
-     - Flow run to global placement: density by region from the floorplan
-       check, and global-route overflow in the slices (planned).
+     - Flow run "Placement at 64 entries": regions at 47.3% to 50.3% in the
+       floorplan check, and no global-route overflow.
    * - R11
      - At 128 entries a thread, 24 macros in three columns of eight need
        166 um against a core of about 149 um.
      - minor
      - The macro arrangement follows the bank count, found by query (four
        columns of six at 128 entries).
-     - Flow run of the floorplan at 64 and 128 entries with no illegal macro
-       (planned).
+     - Flow run "Floorplan at 64 and 128 entries": two, three and four
+       columns at 64, 96 and 128 entries, every macro inside the core and
+       none overlapping.
    * - R12
      - A load whose bytes cross into the next line is compared on its first
        line only, so a store to the second line is missed.
@@ -154,8 +156,9 @@ First review
      - minor
      - A broadcast stage at E+1 removes the bypass and gives the compare a
        whole cycle. The clear is still sampled at E+4.
-     - Flow run to global placement: timing at the slow corner, and the SLVT
-       share of the synthesized netlist (planned).
+     - Flow run "Placement at 64 entries": setup met at the slow corner
+       with ideal clocks, the worst register end 40 ps to spare, and no SLVT
+       cell. Timing after the clock tree and routing is planned.
 
 Second review
 =============
