@@ -427,6 +427,9 @@ module ibaneta_lq #(
     logic [EPT-1:0]      hit;
     logic [EPT-1:0]      hit_upper;
     logic                hit_head_wrap;
+    logic [EPT/8-1:0]    hit_group;
+    logic [EPT/8-1:0]    hit_upper_group;
+    logic                hit_use_upper;
     logic                candidate_valid;
     logic [7:0]          candidate_pos;
     logic [1:0]          candidate_gen;
@@ -535,7 +538,10 @@ module ibaneta_lq #(
       .entry_gen        (entry_gen),
       .hit              (hit),
       .hit_upper        (hit_upper),
-      .hit_head_wrap    (hit_head_wrap)
+      .hit_head_wrap    (hit_head_wrap),
+      .hit_group        (hit_group),
+      .hit_upper_group  (hit_upper_group),
+      .hit_use_upper    (hit_use_upper)
     );
 
     lq_oldest_select #(
@@ -544,6 +550,9 @@ module ibaneta_lq #(
       .hit             (hit),
       .hit_upper       (hit_upper),
       .hit_head_wrap   (hit_head_wrap),
+      .hit_group       (hit_group),
+      .hit_upper_group (hit_upper_group),
+      .hit_use_upper   (hit_use_upper),
       .entry_gen       (entry_gen),
       .candidate_valid (candidate_valid),
       .candidate_pos   (candidate_pos),

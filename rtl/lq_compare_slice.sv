@@ -53,10 +53,15 @@ module lq_compare_slice #(
   output logic [ENTRIES_PER_THREAD-1:0][1:0]  entry_gen,
   output logic [ENTRIES_PER_THREAD-1:0]       hit,
   output logic [ENTRIES_PER_THREAD-1:0]       hit_upper,
-  output logic                                hit_head_wrap
+  output logic                                hit_head_wrap,
+  output logic [ENTRIES_PER_THREAD/8-1:0]     hit_group,
+  output logic [ENTRIES_PER_THREAD/8-1:0]     hit_upper_group,
+  output logic                                hit_use_upper
 );
 
   localparam int EPT = ENTRIES_PER_THREAD;
+  localparam int GROUP = 8;
+  localparam int GROUPS = EPT / GROUP;
 
   logic slice_clk;
 
@@ -88,6 +93,8 @@ module lq_compare_slice #(
   logic [1:0][EPT-1:0]   store_range;
   logic [1:0][EPT-1:0]   store_hit;
   logic [EPT-1:0]        any_store_hit;
+  logic [EPT-1:0]        hit_next;
+  logic [EPT-1:0]        hit_upper_next;
   logic [EPT-1:0]        snoop_hit;
   logic [EPT-1:0]        mark_clear;
   logic [EPT-1:0]        doom_set;
@@ -252,6 +259,8 @@ module lq_compare_slice #(
                           & (split[i] | (line_equal & (wide[i] | bc_st_wide[s] | overlap)));
       end
       any_store_hit[i] = store_hit[0][i] | store_hit[1][i];
+      hit_next[i] = any_store_hit[i] & ~free[i];
+      hit_upper_next[i] = hit_next[i] & at_or_after_head[i];
       snoop_hit[i] = bc_sn_valid & executed[i] & (split[i] | (line[i] == bc_sn_line));
     end
   end
@@ -267,11 +276,19 @@ module lq_compare_slice #(
       hit <= '0;
       hit_upper <= '0;
       hit_head_wrap <= 1'b0;
+      hit_group <= '0;
+      hit_upper_group <= '0;
+      hit_use_upper <= 1'b0;
     end else begin
       hit_head_wrap <= head[7];
+      hit_use_upper <= |hit_upper_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        hit_group[g] <= |hit_next[g * GROUP +: GROUP];
+        hit_upper_group[g] <= |hit_upper_next[g * GROUP +: GROUP];
+      end
       for (int i = 0; i < EPT; i++) begin
-        hit[i] <= any_store_hit[i] & ~free[i];
-        hit_upper[i] <= any_store_hit[i] & ~free[i] & at_or_after_head[i];
+        hit[i] <= hit_next[i];
+        hit_upper[i] <= hit_upper_next[i];
         allocated[i] <= pending_write[i] | (allocated[i] & ~free[i]);
         if (free[i]) begin
           executed[i] <= 1'b0;

@@ -5,6 +5,9 @@ module lq_oldest_select #(
 ) (
   input  logic [ENTRIES_PER_THREAD-1:0]      hit,
   input  logic [ENTRIES_PER_THREAD-1:0]      hit_upper,
+  input  logic [ENTRIES_PER_THREAD/8-1:0]    hit_group,
+  input  logic [ENTRIES_PER_THREAD/8-1:0]    hit_upper_group,
+  input  logic                               hit_use_upper,
   input  logic [ENTRIES_PER_THREAD-1:0][1:0] entry_gen,
   input  logic                               hit_head_wrap,
   output logic                               candidate_valid,
@@ -17,8 +20,6 @@ module lq_oldest_select #(
   localparam int GROUPS = EPT / GROUP;
 
   logic                        use_upper;
-  logic [GROUPS-1:0]           group_any;
-  logic [GROUPS-1:0]           upper_group_any;
   logic [GROUPS-1:0]           chosen_any;
   logic [GROUPS-1:0]           group_first;
   logic [GROUPS-1:0][GROUP-1:0] lower_first;
@@ -29,8 +30,8 @@ module lq_oldest_select #(
 
   // Find the first hit in every group of eight, among all hits and among those at or after the head
   // The oldest hit is the first one at or after the head, or else the first one of all. The slice splits the hits at
-  // the head of the compare cycle and keeps that head's wrap bit. Entries retired at the hit register's edge have
-  // their hits masked, so that older head still splits the remaining hits correctly.
+  // the head of the compare cycle, keeps that head's wrap bit and registers which groups hold hits. Entries retired at
+  // the hit register's edge have their hits masked, so that older head still splits the remaining hits correctly.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic lower_seen;
@@ -43,16 +44,14 @@ module lq_oldest_select #(
         lower_seen = lower_seen | hit[g * GROUP + b];
         upper_seen = upper_seen | hit_upper[g * GROUP + b];
       end
-      group_any[g] = lower_seen;
-      upper_group_any[g] = upper_seen;
     end
   end
 
   // Pick the first group
   always_comb begin
     logic seen;
-    use_upper = |upper_group_any;
-    chosen_any = use_upper ? upper_group_any : group_any;
+    use_upper = hit_use_upper;
+    chosen_any = use_upper ? hit_upper_group : hit_group;
     seen = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       group_first[g] = chosen_any[g] & ~seen;
@@ -73,7 +72,7 @@ module lq_oldest_select #(
     end
   end
 
-  assign candidate_valid = |group_any;
+  assign candidate_valid = |hit_group;
   assign candidate_pos = {use_upper ? hit_head_wrap : ~hit_head_wrap, index};
   assign candidate_gen = gen;
 
