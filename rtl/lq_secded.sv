@@ -9,44 +9,49 @@ module lq_secded (
 );
 
   // Codeword position of each data bit: 3, 5, 6, 7, 9, ... skipping powers of two
-  function automatic logic [6:0] position_of(input int data_index);
+  function automatic logic [63:0][6:0] data_positions();
+    logic [63:0][6:0] table_out;
     int count;
-    logic [6:0] found;
+    table_out = '0;
     count = 0;
-    found = '0;
     for (int position = 1; position < 72; position++) begin
       if ((position & (position - 1)) != 0) begin
-        if (count == data_index) begin
-          found = 7'(position);
-        end
+        table_out[count] = 7'(position);
         count++;
       end
     end
-    return found;
+    return table_out;
   endfunction
+
+  // Data bits covered by each check bit
+  function automatic logic [6:0][63:0] check_columns();
+    logic [63:0][6:0] positions;
+    logic [6:0][63:0] columns;
+    positions = data_positions();
+    for (int k = 0; k < 7; k++) begin
+      for (int i = 0; i < 64; i++) begin
+        columns[k][i] = positions[i][k];
+      end
+    end
+    return columns;
+  endfunction
+
+  localparam logic [63:0][6:0] POSITION = data_positions();
+  localparam logic [6:0][63:0] COLUMN = check_columns();
 
   logic [6:0] syndrome;
   logic       parity_error;
 
   // Recompute each check bit
-  always_comb begin
-    for (int k = 0; k < 7; k++) begin
-      syndrome[k] = check_in[k];
-      for (int i = 0; i < 64; i++) begin
-        if (position_of(i)[k]) begin
-          syndrome[k] = syndrome[k] ^ data_in[i];
-        end
-      end
-    end
+  for (genvar k = 0; k < 7; k++) begin : g_syndrome
+    assign syndrome[k] = check_in[k] ^ (^(data_in & COLUMN[k]));
   end
 
   assign parity_error = ^{data_in, check_in};
 
   // Flip the data bit that the syndrome names
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      data_out[i] = data_in[i] ^ (parity_error && syndrome == position_of(i));
-    end
+  for (genvar i = 0; i < 64; i++) begin : g_correct
+    assign data_out[i] = data_in[i] ^ (parity_error && syndrome == POSITION[i]);
   end
 
   assign single_error = parity_error;
