@@ -418,11 +418,11 @@ module ibaneta_lq #(
     logic [1:0]          pending_gen;
     logic                mark_clear_valid;
     logic [6:0]          mark_clear_index;
-    logic                doom_valid;
-    logic [6:0]          doom_index;
+    logic                hold_valid;
+    logic [6:0]          hold_index;
     logic [EPT-1:0]      retirable;
     logic [EPT-1:0]      marked;
-    logic [EPT-1:0]      doomed;
+    logic [EPT-1:0]      held;
     logic [EPT-1:0][1:0] entry_gen;
     logic [EPT-1:0]      hit;
     logic [EPT-1:0]      hit_upper;
@@ -467,11 +467,11 @@ module ibaneta_lq #(
       .pending_gen      (pending_gen),
       .mark_clear_valid (mark_clear_valid),
       .mark_clear_index (mark_clear_index),
-      .doom_valid       (doom_valid),
-      .doom_index       (doom_index),
+      .hold_valid       (hold_valid),
+      .hold_index       (hold_index),
       .retirable        (retirable),
       .marked           (marked),
-      .doomed           (doomed),
+      .held           (held),
       .entry_gen        (entry_gen),
       .candidate_valid  (candidate_valid),
       .candidate_pos    (candidate_pos),
@@ -530,11 +530,11 @@ module ibaneta_lq #(
       .wbq_keep         (keep_by_thread[t]),
       .mark_clear_valid (mark_clear_valid),
       .mark_clear_index (mark_clear_index),
-      .doom_valid       (doom_valid),
-      .doom_index       (doom_index),
+      .hold_valid       (hold_valid),
+      .hold_index       (hold_index),
       .retirable        (retirable),
       .marked           (marked),
-      .doomed           (doomed),
+      .held           (held),
       .entry_gen        (entry_gen),
       .hit              (hit),
       .hit_upper        (hit_upper),

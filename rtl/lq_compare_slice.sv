@@ -44,12 +44,12 @@ module lq_compare_slice #(
 
   input  logic                                mark_clear_valid,
   input  logic [6:0]                          mark_clear_index,
-  input  logic                                doom_valid,
-  input  logic [6:0]                          doom_index,
+  input  logic                                hold_valid,
+  input  logic [6:0]                          hold_index,
 
   output logic [ENTRIES_PER_THREAD-1:0]       retirable,
   output logic [ENTRIES_PER_THREAD-1:0]       marked,
-  output logic [ENTRIES_PER_THREAD-1:0]       doomed,
+  output logic [ENTRIES_PER_THREAD-1:0]       held,
   output logic [ENTRIES_PER_THREAD-1:0][1:0]  entry_gen,
   output logic [ENTRIES_PER_THREAD-1:0]       hit,
   output logic [ENTRIES_PER_THREAD-1:0]       hit_upper,
@@ -97,7 +97,7 @@ module lq_compare_slice #(
   logic [EPT-1:0]        hit_upper_next;
   logic [EPT-1:0]        snoop_hit;
   logic [EPT-1:0]        mark_clear;
-  logic [EPT-1:0]        doom_set;
+  logic [EPT-1:0]        hold_set;
 
   logic [2:0]            wb_write;
   logic [2:0][6:0]       wb_index;
@@ -172,7 +172,7 @@ module lq_compare_slice #(
   always_comb begin
     for (int i = 0; i < EPT; i++) begin
       mark_clear[i] = mark_clear_valid & (7'(i) == mark_clear_index);
-      doom_set[i] = doom_valid & (7'(i) == doom_index);
+      hold_set[i] = hold_valid & (7'(i) == hold_index);
     end
   end
 
@@ -272,7 +272,7 @@ module lq_compare_slice #(
       executed <= '0;
       settled <= '0;
       marked <= '0;
-      doomed <= '0;
+      held <= '0;
       hit <= '0;
       hit_upper <= '0;
       hit_head_wrap <= 1'b0;
@@ -294,10 +294,10 @@ module lq_compare_slice #(
           executed[i] <= 1'b0;
           settled[i] <= 1'b0;
           marked[i] <= 1'b0;
-          doomed[i] <= 1'b0;
+          held[i] <= 1'b0;
         end else begin
           settled[i] <= executed[i];
-          doomed[i] <= doomed[i] | any_store_hit[i] | doom_set[i];
+          held[i] <= held[i] | any_store_hit[i] | hold_set[i];
           marked[i] <= (marked[i] & ~mark_clear[i]) | (snoop_hit[i] & ~head_onehot[i]);
           for (int p = 0; p < 3; p++) begin
             if (wb_write[p] && wb_index[p] == 7'(i)) begin
@@ -328,6 +328,6 @@ module lq_compare_slice #(
     end
   end
 
-  assign retirable = settled & ~marked & ~doomed;
+  assign retirable = settled & ~marked & ~held;
 
 endmodule

@@ -35,12 +35,12 @@ module lq_thread #(
   output logic [1:0]                         pending_gen,
   output logic                               mark_clear_valid,
   output logic [6:0]                         mark_clear_index,
-  output logic                               doom_valid,
-  output logic [6:0]                         doom_index,
+  output logic                               hold_valid,
+  output logic [6:0]                         hold_index,
 
   input  logic [ENTRIES_PER_THREAD-1:0]      retirable,
   input  logic [ENTRIES_PER_THREAD-1:0]      marked,
-  input  logic [ENTRIES_PER_THREAD-1:0]      doomed,
+  input  logic [ENTRIES_PER_THREAD-1:0]      held,
   input  logic [ENTRIES_PER_THREAD-1:0][1:0] entry_gen,
   input  logic                               candidate_valid,
   input  logic [7:0]                         candidate_pos,
@@ -110,8 +110,8 @@ module lq_thread #(
 
   logic       marked_0;
   logic       marked_1;
-  logic       doomed_0;
-  logic       doomed_1;
+  logic       held_0;
+  logic       held_1;
   logic [1:0] gen_0;
   logic [1:0] gen_1;
   logic       target_first;
@@ -248,21 +248,21 @@ module lq_thread #(
     ok_3 = 1'b0;
     marked_0 = 1'b0;
     marked_1 = 1'b0;
-    doomed_0 = 1'b0;
-    doomed_1 = 1'b0;
+    held_0 = 1'b0;
+    held_1 = 1'b0;
     gen_0 = 2'd0;
     gen_1 = 2'd0;
     for (int i = 0; i < EPT; i++) begin
       if (head_q[6:0] == 7'(i)) begin
         ok_0 = retirable[i] & ~flushed_near_head[0];
         marked_0 = marked[i] & ~flushed_near_head[0];
-        doomed_0 = doomed[i];
+        held_0 = held[i];
         gen_0 = entry_gen[i];
       end
       if (head_plus_1[6:0] == 7'(i)) begin
         ok_1 = retirable[i] & ~flushed_near_head[1];
         marked_1 = marked[i] & ~flushed_near_head[1];
-        doomed_1 = doomed[i];
+        held_1 = held[i];
         gen_1 = entry_gen[i];
       end
       if (head_plus_2[6:0] == 7'(i)) begin
@@ -311,8 +311,8 @@ module lq_thread #(
   );
 
   // Choose the oldest marked load that the waiting request covers
-  assign target_first = marked_0 & ~doomed_0;
-  assign target_second = ~marked_0 & ~doomed_0 & rt_wait_two_q & marked_1 & ~doomed_1;
+  assign target_first = marked_0 & ~held_0;
+  assign target_second = ~marked_0 & ~held_0 & rt_wait_two_q & marked_1 & ~held_1;
   assign target_pos = target_first ? head_q : head_plus_1;
   assign target_gen = target_first ? gen_0 : gen_1;
   assign start = rt_wait_q & ~inflight_q & (target_first | target_second)
@@ -325,8 +325,8 @@ module lq_thread #(
 
   assign mark_clear_valid = done & (rr_result == 2'd0);
   assign mark_clear_index = inflight_pos_q[6:0];
-  assign doom_valid = reread_fail | local_fail_q;
-  assign doom_index = inflight_pos_q[6:0];
+  assign hold_valid = reread_fail | local_fail_q;
+  assign hold_index = inflight_pos_q[6:0];
 
   // Track the re-read in flight
   // With re-reads disabled the start becomes a local failure one cycle later, so the load is held as for a mismatch.
@@ -363,7 +363,7 @@ module lq_thread #(
   assign reread_busy = inflight_q | rd_start_q | rd_cancel_q;
 
   // Pick the older of the store hit and the re-read failure
-  assign fail_valid = doom_valid;
+  assign fail_valid = hold_valid;
   assign fail_cause = local_fail_q ? 2'd1 : rr_result;
   assign pick_fail = fail_valid & (~candidate_valid | older(inflight_pos_q, candidate_pos));
   assign new_pos = pick_fail ? inflight_pos_q : candidate_pos;
