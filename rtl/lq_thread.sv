@@ -315,7 +315,9 @@ module lq_thread #(
   assign target_second = ~marked_0 & ~held_0 & rt_wait_two_q & marked_1 & ~held_1;
   assign target_pos = target_first ? head_q : head_plus_1;
   assign target_gen = target_first ? gen_0 : gen_1;
-  assign start = rt_wait_q & ~inflight_q & (target_first | target_second)
+  // A request that transfers at this edge is no longer waiting, so a mark written since its ready was loaded starts
+  // nothing: that load is retired by then.
+  assign start = rt_wait_q & ~rt_ready & ~inflight_q & (target_first | target_second)
                  & ~(flush_fire & ~older(target_pos, fl_pos));
 
   // Judge the returned re-read
