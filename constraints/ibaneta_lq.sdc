@@ -109,9 +109,10 @@ set_input_delay {*}$register_port_reference -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register_port_reference -max [expr {$register_port_period / 2.0}] [get_ports {scan_out[7]}]
 set_output_delay {*}$register_port_reference -min 0 [get_ports {scan_out[7]}]
 if {$mode eq "flow"} {
-    # Time scan_en against clk in the flow, where it is left free so that the shift paths get hold repair.
-    set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
-    set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+    # Time scan_en against clk in the flow, where it is left free so that the shift paths get hold repair. It takes no
+    # reference pin, because it reaches the clock gates ahead of that register.
+    set_input_delay -clock clk -max 0 [get_ports scan_en]
+    set_input_delay -clock clk -min 0 [get_ports scan_en]
     # Repair no hold on scan_en, which is static in every sign-off mode.
     set_false_path -hold -from [get_ports scan_en]
     # Bound scan_en into the rp_clk flops to one core cycle, in place of a path between two unrelated clocks.
