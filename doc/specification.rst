@@ -124,7 +124,9 @@ payload bits of the writeback go to the entry's bank.
    * - allocated
      - 1
      - Set in the cycle after the allocation, together with gen. Cleared by
-       retirement or by a flush.
+       retirement, or one edge after a flush. Until then the flushed entries
+       are masked out of the writeback check, the retire check and the
+       select.
    * - executed
      - 1
      - Set in the cycle after an accepted writeback is kept.
@@ -136,10 +138,10 @@ payload bits of the writeback go to the entry's bank.
      - 1
      - Set by a snoop hit or by a writeback with ``snooped`` set. Cleared by a
        matching re-read.
-   * - doomed
+   * - held
      - 1
-     - Set by a store hit or a failed re-read. The load is held until the
-       flush.
+     - Set by a store hit or a failed re-read. The load is held back until
+       the flush.
    * - hit
      - 2
      - Registered store hit of either store port, once for every hit and once
@@ -412,7 +414,7 @@ target.
    * - Subunit
      - Clock runs when
    * - Compare slice of thread t, with its broadcast registers
-     - The thread's queue holds a load.
+     - The thread's queue holds a load, or a flush is being applied.
    * - Store input registers, and snoop input registers (one gate each)
      - Either queue holds a load.
    * - Writeback port registers and buffer (one gate for each port)
@@ -424,7 +426,7 @@ target.
    * - Retire check of thread t
      - The thread's queue holds a load, or a re-read is open.
    * - Re-read registers of the datapath
-     - A re-read is starting or open, or a response is presented.
+     - A re-read of either thread is open in the datapath.
    * - Counters
      - A counter counts or a register is written.
 
@@ -435,14 +437,15 @@ banks. The gating override (``CTRL[3]``) opens every gate. The gates of
 registers that have a reset are also open while their domain is in reset, so
 that the synchronous reset reaches the flops.
 
-Most enables come from registered state. The writeback port gates and the
-re-read gate also open on ``wbP_valid`` and ``rrs_valid``, so those inputs
-must reach the gate before the next rising edge.
+Most enables come from registered state. The writeback port gates also open
+on ``wbP_valid``, so that input must reach its gate before the next rising
+edge.
 
-``lq_clock_gate`` is written as a latch that is open while ``clk`` is low,
-followed by an AND, with the test enable on ``scan_en``. Synthesis keeps each
-gate whole. Gating never changes what is seen at the ports, and the
-testbench compares the outputs cycle by cycle with and without the override.
+``lq_clock_gate`` instantiates the kit's ICG (``ICGx1_ASAP7_75t_R``), with the
+test enable on ``scan_en``. The simulators use the project's own model of
+that cell (``models/ICGx1_ASAP7_75t_R.v``). Gating never changes what is seen
+at the ports, and the testbench compares the outputs cycle by cycle with and
+without the override.
 
 The idle ratio is standard-cell power with the queue empty and the clock
 running, divided by standard-cell power on the sustained workload, both on
@@ -455,8 +458,8 @@ Every flop except those of the three reset synchronizers is a mux-D scan
 flop (``SDFHx1_ASAP7_75t_R`` and its sizes). The flops are swapped for their
 scan twins after the floorplan, and the chains are stitched by location after
 the first global placement. ``scan_out`` is tied low in the RTL and is driven
-by the chains only in the netlist. The latches of the clock gates are not on
-the chains.
+by the chains only in the netlist. The clock gates are not on the chains,
+and their test enable keeps every gated clock running during shift.
 
 There are eight chains, each in one clock domain. The 47 ``rp_clk`` flops
 form chain 7, and the other flops of the first synthesis (about 6,160) are
@@ -719,7 +722,7 @@ at the south and west edges:
 - ``al`` valid and two: the tail,
 - ``cl`` ready: the clear register,
 - ``rrq`` ready: the re-read register,
-- ``wbP_valid`` and ``rrs_valid``: the enables of their clock gates.
+- ``wbP_valid``: the enable of its port's clock gate.
 
 Each must fit its inside budget, including the wire to its flops. The
 ``rt`` and ``fl`` paths cross the slice from the south edge, so they are the
