@@ -5,13 +5,6 @@
 module ibaneta_lq_tb;
   import lq_tb_pkg::*;
 
-  localparam int OP_POOL = 16384;
-  localparam int LINES = 24;
-  localparam int HISTORY = 24;
-  localparam int RECORD_CYCLES = 3000;
-  localparam int CLEAR_TIMEOUT = 120;
-  localparam int NEVER = -1000000;
-
   // Clocks, resets and scan
   logic clk = 1'b0;
   logic rp_clk = 1'b0;
@@ -200,10 +193,12 @@ module ibaneta_lq_tb;
     .rp_rdata(rp_rdata)
   );
 
+  // Environment
+  lq_env m;
+
   // Run selection
   string test_name = "random";
   int seed = 1;
-  bit trace_on = 1'b0;
   real clk_period_ns = 1.111;
   real clk_high_ns;
   real clk_low_ns;
@@ -229,1874 +224,6 @@ module ibaneta_lq_tb;
     end
   end
 
-  // Bench random numbers, restartable for the gating replay
-  logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
-
-  function automatic int unsigned random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[47:16];
-  endfunction
-
-  function automatic int random_below(int limit);
-    if (limit <= 1) return 0;
-    return int'(random_word() % limit);
-  endfunction
-
-  function automatic bit chance(int percent);
-    return random_below(100) < percent;
-  endfunction
-
-  function automatic void random_seed(int value);
-    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(value) * 64'hbf58_476d_1ce4_e5b9);
-    if (random_state == 0) random_state = 1;
-    repeat (4) void'(random_word());
-  endfunction
-
-  // Errors and progress
-  int error_count = 0;
-  int edge_count = 0;
-  string first_error = "";
-
-  function automatic void bench_error(string message);
-    error_count++;
-    if (error_count == 1) first_error = message;
-    if (error_count <= 25) $display("ERROR edge %0d t=%0t: %s", edge_count, $realtime, message);
-  endfunction
-
-  function automatic void progress(string message);
-    $display("[%0t] %s: %s", $realtime, test_name, message);
-  endfunction
-
-  // Knobs set by each run
-  bit auto_program = 1'b1;
-  bit auto_pipe = 1'b1;
-  bit auto_store = 1'b1;
-  bit auto_rob = 1'b1;
-  bit auto_write = 1'b1;
-  bit auto_remote = 1'b1;
-  bit auto_flush = 1'b0;
-  bit auto_cl_ready = 1'b1;
-  bit auto_rrq_ready = 1'b1;
-  bit workload_mode = 1'b0;
-  bit coalesce_writes = 1'b0;
-  bit quiet_after_window = 1'b0;
-  bit check_crossbar = 1'b0;
-  bit tso_expect_violation = 1'b0;
-  bit send_stale_responses = 1'b1;
-  int allocate_percent = 60;
-  int retire_percent = 70;
-  int pick_percent = 40;
-  int store_percent = 30;
-  int store_check_percent = 40;
-  int remote_percent = 8;
-  int eviction_percent = 3;
-  int unseen_percent = 3;
-  int flush_percent = 0;
-  int cl_hold_percent = 5;
-  int rrq_stall_percent = 20;
-  int miss_percent = 20;
-  int split_percent = 4;
-  int error_percent = 0;
-  int snoop_line_percent = 70;
-  int response_latency_min = 2;
-  int response_latency_max = 8;
-  int rob_limit = 200;
-  int pool_lines = 16;
-  int response_corrupt_percent = 0;
-  bit [1:0] thread_enable = 2'b11;
-
-  // Register view of the design
-  bit ctrl_store_check = 1'b1;
-  bit ctrl_snoop_check = 1'b1;
-  bit ctrl_reread = 1'b1;
-  bit ctrl_override = 1'b0;
-  longint clear_counter [2][3];
-  longint corrected_min = 0;
-  longint corrected_max = 0;
-
-  // Operations in program order
-  bit op_is_store [OP_POOL];
-  bit op_thread [OP_POOL];
-  logic [45:0] op_line [OP_POOL];
-  logic [5:0] op_offset [OP_POOL];
-  logic [1:0] op_size [OP_POOL];
-  logic [63:0] op_data [OP_POOL];
-  int op_index [OP_POOL];
-  int op_seq [OP_POOL];
-  logic [7:0] op_pos [OP_POOL];
-  int op_parts [OP_POOL];
-  int op_check_edge [OP_POOL][2];
-  int op_ready_edge [OP_POOL];
-  int op_state [OP_POOL];
-  bit [1:0] op_written [OP_POOL];
-  bit op_on_port [OP_POOL];
-  int op_error_bits [OP_POOL];
-  int next_op = 0;
-  int next_seq [2];
-
-  int program_queue [2][$];
-  int rob_ops [2][$];
-  int write_queue [2][$];
-
-  // Queue model, one slot per entry index
-  bit ld_live [2][ENTRIES];
-  int ld_op [2][ENTRIES];
-  int ld_serial [2][ENTRIES];
-  logic [9:0] ld_tag [2][ENTRIES];
-  int ld_phase [2][ENTRIES];
-  int ld_read_edge [2][ENTRIES];
-  int ld_present_edge [2][ENTRIES];
-  logic [63:0] ld_snapshot [2][ENTRIES];
-  bit ld_snooped_seen [2][ENTRIES];
-  int ld_wb_edge [2][ENTRIES];
-  logic [63:0] ld_true_data [2][ENTRIES];
-  logic [63:0] ld_wb_data [2][ENTRIES];
-  logic [7:0] ld_wb_ecc [2][ENTRIES];
-  bit ld_wb_snooped [2][ENTRIES];
-  bit ld_may_mark [2][ENTRIES];
-  int ld_must_reread [2][ENTRIES];
-  int ld_reread_ok [2][ENTRIES];
-  int ld_hit_edge [2][ENTRIES];
-  int ld_rr_cause [2][ENTRIES];
-  int ld_rr_edge [2][ENTRIES];
-  bit ld_rr_inflight [2][ENTRIES];
-  logic [9:0] ld_old_tag [2][ENTRIES];
-  int ld_freed_edge [2][ENTRIES];
-  bit ld_freed_by_flush [2][ENTRIES];
-  int ld_history_count [2][ENTRIES];
-  int ld_history_edge [2][ENTRIES][HISTORY];
-  logic [63:0] ld_history_view [2][ENTRIES][HISTORY];
-  int serial_counter = 0;
-
-  logic [7:0] head_pos [2];
-  logic [7:0] tail_pos [2];
-  logic [1:0] generation [2];
-  int credits [2];
-  int freed_now [2];
-  int expected_cr [2];
-  int tso_floor [2];
-  int last_retire_edge [2];
-
-  // Pending mark checks, resolved two edges after the snoop
-  int mark_check_edge [$];
-  int mark_check_thread [$];
-  int mark_check_index [$];
-  int mark_check_serial [$];
-
-  // Port slots
-  bit al_slot [2];
-  bit al_slot_two [2];
-  bit rt_slot [2];
-  bit rt_slot_two [2];
-  int rt_slot_edge [2];
-  bit fl_slot [2];
-  logic [7:0] fl_slot_pos [2];
-  int fl_slot_seq [2];
-  int fl_slot_edge [2];
-  int fl_driven_seq [2];
-  bit wb_slot [3];
-  int wb_slot_thread [3];
-  int wb_slot_index [3];
-  int wb_slot_serial [3];
-  bit wb_slot_frozen [3];
-  int wb_wait [3];
-  int wb_longest_wait = 0;
-  bit st_slot [2];
-  int st_slot_op [2];
-  int st_slot_part [2];
-  bit sn_slot = 1'b0;
-  int sn_slot_kind = 0;
-  int sn_slot_line = 0;
-  logic [11:0] sn_slot_line12 = '0;
-  bit sn_slot_local = 1'b0;
-  bit sn_slot_thread = 1'b0;
-  int sn_slot_ops [$];
-  int sn_slot_part = 0;
-  int sn_slot_offset = 0;
-  int sn_slot_length = 0;
-  logic [63:0] sn_slot_bytes = '0;
-  bit rrs_slot = 1'b0;
-  bit rrs_slot_thread = 1'b0;
-  logic [9:0] rrs_slot_tag = '0;
-  logic [63:0] rrs_slot_data = '0;
-  int rrs_slot_data_edge = 0;
-  int response_due [$];
-  bit response_thread [$];
-  logic [9:0] response_tag [$];
-  bit response_corrupt [$];
-  int cl_hold [2];
-  int rrq_hold = 0;
-
-  // Memory of the L1 model
-  logic [45:0] pool_line [LINES];
-  bit pool_present [LINES];
-  logic [7:0] memory [LINES][64];
-  int delayed_write_edge = NEVER;
-  int delayed_write_line = 0;
-  logic [63:0] delayed_write_bytes = '0;
-
-  // Statistics and figures
-  int count_wb = 0;
-  int count_st = 0;
-  int count_sn = 0;
-  int count_rt = 0;
-  int count_cl = 0;
-  int count_rrq = 0;
-  int count_fl = 0;
-  int count_al = 0;
-  int count_stale_wb = 0;
-  int count_tso_checked = 0;
-  int tso_violations_seen = 0;
-  int store_clear_largest = -1;
-  int reread_request_largest = -1;
-  bit measure_latency = 1'b0;
-  int last_progress_edge = 0;
-  bit in_reset = 1'b1;
-  int reset_release_edge = 0;
-  bit prev_rst_n = 1'b0;
-  bit prev_rp_rst_n = 1'b0;
-
-  // Gating replay record
-  bit record_on = 1'b0;
-  bit compare_on = 1'b0;
-  int record_index = 0;
-  logic [255:0] recorded [RECORD_CYCLES];
-  int compare_mismatches = 0;
-
-  // Addresses and the memory pool
-  function automatic logic [51:0] op_address(int op, int byte_index);
-    return {op_line[op], op_offset[op]} + 52'(byte_index);
-  endfunction
-
-  function automatic int op_bytes(int op);
-    return 1 << op_size[op];
-  endfunction
-
-  function automatic int find_line(logic [45:0] line);
-    for (int slot = 0; slot < pool_lines; slot++) begin
-      if (pool_line[slot] == line) return slot;
-    end
-    return -1;
-  endfunction
-
-  function automatic logic [7:0] memory_read(logic [51:0] address);
-    int slot;
-    slot = find_line(address[51:6]);
-    if (slot < 0) return 8'h00;
-    return memory[slot][address[5:0]];
-  endfunction
-
-  function automatic bit op_split(int op);
-    return crosses_line(op_offset[op], op_size[op]);
-  endfunction
-
-  function automatic bit op_wide(int op);
-    return crosses_chunk(op_offset[op], op_size[op]);
-  endfunction
-
-  function automatic bit op_touches(int op, logic [11:0] line_low);
-    logic [45:0] next_line;
-    next_line = op_line[op] + 46'd1;
-    if (op_line[op][11:0] == line_low) return 1'b1;
-    return op_split(op) && (next_line[11:0] == line_low);
-  endfunction
-
-  function automatic bit op_touches_slot(int op, int slot);
-    if (op_line[op] == pool_line[slot]) return 1'b1;
-    return op_split(op) && (op_line[op] + 46'd1 == pool_line[slot]);
-  endfunction
-
-  function automatic logic [9:0] slot_tag(int thread, int index);
-    return ld_tag[thread][index];
-  endfunction
-
-  function automatic logic [7:0] slot_pos(int thread, int index);
-    return ld_tag[thread][index][7:0];
-  endfunction
-
-  function automatic int occupancy(int thread);
-    return pos_distance(head_pos[thread], tail_pos[thread]);
-  endfunction
-
-  // Age of an entry, 0 for the head
-  function automatic int age_of(int thread, int index);
-    return pos_distance(head_pos[thread], slot_pos(thread, index));
-  endfunction
-
-  // Store byte that covers an address, if its part is still unwritten
-  function automatic bit store_covers(int store, logic [51:0] address, bit need_checked, int at_edge,
-                                      output logic [7:0] value);
-    logic [51:0] base;
-    int offset_in_store;
-    int part;
-    base = {op_line[store], op_offset[store]};
-    value = 8'h00;
-    if (address < base) return 1'b0;
-    if (address >= base + 52'(op_bytes(store))) return 1'b0;
-    offset_in_store = int'(address - base);
-    part = (address[51:6] != op_line[store]) ? 1 : 0;
-    if (op_written[store][part]) return 1'b0;
-    if (need_checked && (op_check_edge[store][part] == NEVER || op_check_edge[store][part] > at_edge)) return 1'b0;
-    value = op_data[store][8*offset_in_store +: 8];
-    return 1'b1;
-  endfunction
-
-  int rob_stores [2][$];
-
-  // Own-thread view: memory overlaid with every older store not yet written
-  function automatic logic [63:0] load_view(int thread, int op);
-    logic [63:0] view;
-    logic [7:0] value;
-    view = '0;
-    for (int byte_index = 0; byte_index < op_bytes(op); byte_index++) begin
-      logic [51:0] address;
-      address = op_address(op, byte_index);
-      view[8*byte_index +: 8] = memory_read(address);
-      foreach (write_queue[thread][k]) begin
-        if (store_covers(write_queue[thread][k], address, 1'b0, 0, value)) view[8*byte_index +: 8] = value;
-      end
-      foreach (rob_stores[thread][k]) begin
-        int store;
-        store = rob_stores[thread][k];
-        if (op_seq[store] < op_seq[op] && store_covers(store, address, 1'b0, 0, value)) begin
-          view[8*byte_index +: 8] = value;
-        end
-      end
-    end
-    return view;
-  endfunction
-
-  // Load pipe data: bytes read at the pick, then forwarding from checked older stores
-  function automatic logic [63:0] load_pipe_data(int thread, int index);
-    logic [63:0] data;
-    logic [7:0] value;
-    int op;
-    op = ld_op[thread][index];
-    data = ld_snapshot[thread][index];
-    for (int byte_index = 0; byte_index < op_bytes(op); byte_index++) begin
-      logic [51:0] address;
-      address = op_address(op, byte_index);
-      foreach (write_queue[thread][k]) begin
-        if (store_covers(write_queue[thread][k], address, 1'b1, edge_count, value)) data[8*byte_index +: 8] = value;
-      end
-      foreach (rob_stores[thread][k]) begin
-        int store;
-        store = rob_stores[thread][k];
-        if (op_seq[store] < op_seq[op] && store_covers(store, address, 1'b1, edge_count, value)) begin
-          data[8*byte_index +: 8] = value;
-        end
-      end
-    end
-    return data;
-  endfunction
-
-  function automatic logic [63:0] memory_bytes(int op);
-    logic [63:0] data;
-    data = '0;
-    for (int byte_index = 0; byte_index < op_bytes(op); byte_index++) begin
-      data[8*byte_index +: 8] = memory_read(op_address(op, byte_index));
-    end
-    return data;
-  endfunction
-
-  // TSO history of every load that has read, after a memory change at this edge
-  function automatic void history_update(int slot);
-    for (int thread = 0; thread < 2; thread++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        if (ld_live[thread][index] && ld_phase[thread][index] >= 1 && ld_read_edge[thread][index] < edge_count) begin
-          int op;
-          op = ld_op[thread][index];
-          if (op_touches_slot(op, slot)) history_push(thread, index, load_view(thread, op));
-        end
-      end
-    end
-  endfunction
-
-  function automatic void history_push(int thread, int index, logic [63:0] view);
-    int count;
-    count = ld_history_count[thread][index];
-    if (count > 0 && ld_history_view[thread][index][count-1] == view) return;
-    if (count > 0 && ld_history_edge[thread][index][count-1] == edge_count) begin
-      ld_history_view[thread][index][count-1] = view;
-      return;
-    end
-    if (count == HISTORY) begin
-      // Drop the oldest segment; this only makes the order check stricter.
-      for (int k = 1; k < HISTORY; k++) begin
-        ld_history_edge[thread][index][k-1] = ld_history_edge[thread][index][k];
-        ld_history_view[thread][index][k-1] = ld_history_view[thread][index][k];
-      end
-      count--;
-    end
-    ld_history_edge[thread][index][count] = edge_count;
-    ld_history_view[thread][index][count] = view;
-    ld_history_count[thread][index] = count + 1;
-  endfunction
-
-  // Write bytes into the L1 model and update the views of loads in flight
-  function automatic void memory_store_bytes(int store, int part);
-    int slot;
-    for (int byte_index = 0; byte_index < op_bytes(store); byte_index++) begin
-      logic [51:0] address;
-      address = op_address(store, byte_index);
-      if ((address[51:6] != op_line[store]) == (part == 1)) begin
-        slot = find_line(address[51:6]);
-        if (slot >= 0) memory[slot][address[5:0]] = op_data[store][8*byte_index +: 8];
-      end
-    end
-  endfunction
-
-  // Operations
-  function automatic int new_op(bit thread, bit is_store, logic [45:0] line, logic [5:0] offset, logic [1:0] size,
-                                logic [63:0] data);
-    int op;
-    op = next_op;
-    next_op = (next_op + 1) % OP_POOL;
-    if (op_state[op] != 9) bench_error($sformatf("operation pool overflow at op %0d", op));
-    op_is_store[op] = is_store;
-    op_thread[op] = thread;
-    op_line[op] = line;
-    op_offset[op] = offset;
-    op_size[op] = size;
-    op_data[op] = data;
-    op_index[op] = -1;
-    op_seq[op] = -1;
-    op_pos[op] = '0;
-    op_parts[op] = (is_store && crosses_line(offset, size)) ? 2 : 1;
-    op_check_edge[op][0] = NEVER;
-    op_check_edge[op][1] = NEVER;
-    op_ready_edge[op] = 0;
-    op_state[op] = 0;
-    op_written[op] = '0;
-    op_on_port[op] = 1'b0;
-    op_error_bits[op] = 0;
-    return op;
-  endfunction
-
-  function automatic int add_load(bit thread, logic [45:0] line, logic [5:0] offset, logic [1:0] size);
-    int op;
-    op = new_op(thread, 1'b0, line, offset, size, '0);
-    program_queue[thread].push_back(op);
-    return op;
-  endfunction
-
-  function automatic int add_store(bit thread, logic [45:0] line, logic [5:0] offset, logic [1:0] size,
-                                   logic [63:0] data);
-    int op;
-    op = new_op(thread, 1'b1, line, offset, size, data);
-    program_queue[thread].push_back(op);
-    return op;
-  endfunction
-
-  // Random program for one thread
-  function automatic void random_program_op(bit thread);
-    bit is_store;
-    int pair;
-    int slot;
-    logic [5:0] offset;
-    logic [1:0] size;
-    logic [63:0] data;
-    is_store = chance(store_percent);
-    size = 2'(random_below(4));
-    offset = 6'(random_below(64));
-    data = {random_word(), random_word()};
-    if (workload_mode) begin
-      offset = offset & ~6'((1 << size) - 1);
-      if (is_store) slot = pool_lines - 2 + int'(thread);
-      else slot = random_below(pool_lines - 4);
-      if (is_store) void'(add_store(thread, pool_line[slot], offset, size, data));
-      else void'(add_load(thread, pool_line[slot], offset, size));
-      return;
-    end
-    pair = random_below(pool_lines / 2);
-    slot = 2 * pair + (chance(50) ? 1 : 0);
-    if (crosses_line(offset, size) && (slot % 2 == 1 || !chance(split_percent * 8))) begin
-      offset = offset & ~6'((1 << size) - 1);
-    end else if (crosses_chunk(offset, size) && !chance(30)) begin
-      offset = offset & ~6'((1 << size) - 1);
-    end
-    if (is_store) void'(add_store(thread, pool_line[slot], offset, size, data));
-    else begin
-      int op;
-      op = add_load(thread, pool_line[slot], offset, size);
-      if (error_percent > 0 && chance(error_percent) && !op_split(op)) op_error_bits[op] = chance(50) ? 1 : 2;
-    end
-  endfunction
-
-  // Allocation, renaming and freeing
-  function automatic void rename_store(bit thread, int op);
-    op_seq[op] = next_seq[thread]++;
-    op_pos[op] = tail_pos[thread];
-    op_state[op] = 1;
-    op_check_edge[op][0] = NEVER;
-    op_check_edge[op][1] = NEVER;
-    op_written[op] = '0;
-    op_ready_edge[op] = edge_count + (workload_mode ? 0 : random_below(chance(30) ? 24 : 4));
-    rob_ops[thread].push_back(op);
-    rob_stores[thread].push_back(op);
-  endfunction
-
-  function automatic void allocate_load(bit thread, int op);
-    int index;
-    index = int'(tail_pos[thread][6:0]);
-    if (ld_live[thread][index]) bench_error($sformatf("bench allocated thread %0d entry %0d twice", thread, index));
-    ld_live[thread][index] = 1'b1;
-    ld_op[thread][index] = op;
-    ld_serial[thread][index] = ++serial_counter;
-    ld_tag[thread][index] = {generation[thread], tail_pos[thread]};
-    ld_phase[thread][index] = 0;
-    ld_read_edge[thread][index] = NEVER;
-    ld_present_edge[thread][index] = NEVER;
-    ld_snooped_seen[thread][index] = 1'b0;
-    ld_wb_edge[thread][index] = NEVER;
-    ld_wb_snooped[thread][index] = 1'b0;
-    ld_may_mark[thread][index] = 1'b0;
-    ld_must_reread[thread][index] = NEVER;
-    ld_reread_ok[thread][index] = NEVER;
-    ld_hit_edge[thread][index] = NEVER;
-    ld_rr_cause[thread][index] = 0;
-    ld_rr_edge[thread][index] = NEVER;
-    ld_rr_inflight[thread][index] = 1'b0;
-    ld_history_count[thread][index] = 0;
-    rt_seen_edge[thread][index] = NEVER;
-    timeout_reported[thread][index] = 1'b0;
-    op_index[op] = index;
-    op_seq[op] = next_seq[thread]++;
-    op_state[op] = 1;
-    rob_ops[thread].push_back(op);
-    tail_pos[thread] = pos_add(tail_pos[thread], 1);
-  endfunction
-
-  int rt_seen_edge [2][ENTRIES];
-  bit timeout_reported [2][ENTRIES];
-
-  function automatic void free_slot(bit thread, int index, bit by_flush);
-    ld_live[thread][index] = 1'b0;
-    ld_old_tag[thread][index] = ld_tag[thread][index];
-    ld_freed_edge[thread][index] = edge_count;
-    ld_freed_by_flush[thread][index] = by_flush;
-    ld_rr_inflight[thread][index] = 1'b0;
-    for (int port = 0; port < 3; port++) begin
-      if (wb_slot[port] && !wb_slot_frozen[port] && wb_slot_thread[port] == int'(thread) &&
-          wb_slot_index[port] == index && wb_slot_serial[port] == ld_serial[thread][index]) begin
-        wb_slot[port] = 1'b0;
-      end
-    end
-    if (by_flush) begin
-      for (int k = response_due.size() - 1; k >= 0; k--) begin
-        if (response_thread[k] == thread && response_tag[k] == ld_tag[thread][index] &&
-            !(send_stale_responses && chance(50))) begin
-          response_due.delete(k);
-          response_thread.delete(k);
-          response_tag.delete(k);
-          response_corrupt.delete(k);
-        end
-      end
-    end
-    freed_now[thread]++;
-  endfunction
-
-  function automatic void retire_store(bit thread, int op);
-    if (rob_stores[thread].size() == 0 || rob_stores[thread][0] != op) begin
-      bench_error($sformatf("bench store order broken in thread %0d", thread));
-    end else begin
-      void'(rob_stores[thread].pop_front());
-    end
-    op_state[op] = 2;
-    write_queue[thread].push_back(op);
-  endfunction
-
-  function automatic bit store_eligible(int op, int at_edge);
-    int last;
-    last = NEVER;
-    for (int part = 0; part < op_parts[op]; part++) begin
-      if (op_check_edge[op][part] == NEVER) return 1'b0;
-      if (op_check_edge[op][part] > last) last = op_check_edge[op][part];
-    end
-    return last + 4 <= at_edge;
-  endfunction
-
-  // Model reset, as the design sees a reset of clk
-  function automatic void model_reset();
-    for (int thread = 0; thread < 2; thread++) begin
-      foreach (program_queue[thread][k]) op_state[program_queue[thread][k]] = 9;
-      foreach (rob_ops[thread][k]) op_state[rob_ops[thread][k]] = 9;
-      foreach (write_queue[thread][k]) op_state[write_queue[thread][k]] = 9;
-      program_queue[thread].delete();
-      rob_ops[thread].delete();
-      rob_stores[thread].delete();
-      write_queue[thread].delete();
-      for (int index = 0; index < ENTRIES; index++) begin
-        ld_live[thread][index] = 1'b0;
-        ld_old_tag[thread][index] = 10'h3ff;
-        ld_freed_edge[thread][index] = NEVER;
-        ld_freed_by_flush[thread][index] = 1'b0;
-        ld_rr_inflight[thread][index] = 1'b0;
-      end
-      head_pos[thread] = '0;
-      tail_pos[thread] = '0;
-      generation[thread] = '0;
-      credits[thread] = ENTRIES;
-      freed_now[thread] = 0;
-      expected_cr[thread] = 0;
-      tso_floor[thread] = 0;
-      next_seq[thread] = 0;
-      al_slot[thread] = 1'b0;
-      rt_slot[thread] = 1'b0;
-      fl_slot[thread] = 1'b0;
-      st_slot[thread] = 1'b0;
-      cl_hold[thread] = 0;
-      last_retire_edge[thread] = edge_count;
-      for (int cause = 0; cause < 3; cause++) clear_counter[thread][cause] = 0;
-    end
-    for (int port = 0; port < 3; port++) begin
-      wb_slot[port] = 1'b0;
-      wb_slot_frozen[port] = 1'b0;
-      wb_wait[port] = 0;
-      crossbar_reset(port);
-    end
-    sn_slot = 1'b0;
-    sn_slot_ops.delete();
-    rrs_slot = 1'b0;
-    response_due.delete();
-    response_thread.delete();
-    response_tag.delete();
-    response_corrupt.delete();
-    mark_check_edge.delete();
-    mark_check_thread.delete();
-    mark_check_index.delete();
-    mark_check_serial.delete();
-    delayed_write_edge = NEVER;
-    ctrl_store_check = 1'b1;
-    ctrl_snoop_check = 1'b1;
-    ctrl_reread = 1'b1;
-    ctrl_override = 1'b0;
-    corrected_min = 0;
-    corrected_max = 0;
-  endfunction
-
-  // Memory pool: pairs of consecutive lines, one pair at a page end, one pair aliasing pair 0
-  function automatic void memory_init();
-    for (int pair = 0; pair < LINES / 2; pair++) begin
-      logic [45:0] base;
-      base = {random_word(), random_word()};
-      base[0] = 1'b0;
-      if (pair == 1) base[5:0] = 6'h3f;
-      if (pair == 2) base[11:0] = pool_line[0][11:0];
-      if (pair > 2 && base[11:0] == pool_line[0][11:0]) base[11] = ~base[11];
-      pool_line[2 * pair] = base;
-      pool_line[2 * pair + 1] = base + 46'd1;
-    end
-    for (int slot = 0; slot < LINES; slot++) begin
-      pool_present[slot] = 1'b1;
-      for (int offset = 0; offset < 64; offset++) memory[slot][offset] = 8'(random_word());
-    end
-  endfunction
-
-  function automatic void op_pool_init();
-    for (int op = 0; op < OP_POOL; op++) op_state[op] = 9;
-    next_op = 0;
-  endfunction
-
-  // Checks of one transfer each
-  function automatic void take_clear(bit thread, logic [9:0] tag, logic [1:0] cause);
-    int index;
-    int age;
-    bit reason;
-    index = int'(tag[6:0]);
-    if (index >= ENTRIES) begin
-      bench_error($sformatf("cl%0d names index %0d beyond the queue", thread, index));
-      return;
-    end
-    if (!ld_live[thread][index] || ld_tag[thread][index] != tag) begin
-      if (!(ld_old_tag[thread][index] == tag && ld_freed_by_flush[thread][index] &&
-            ld_freed_edge[thread][index] >= edge_count - 1)) begin
-        bench_error($sformatf("cl%0d tag %03h cause %0d names no load in the queue", thread, tag, cause));
-      end
-      return;
-    end
-    case (cause)
-      2'd0: reason = ld_hit_edge[thread][index] != NEVER;
-      2'd1: reason = ld_rr_cause[thread][index] == 1 || (!ctrl_reread && ld_may_mark[thread][index]);
-      2'd2: reason = ld_rr_cause[thread][index] == 2;
-      default: reason = 1'b0;
-    endcase
-    if (!reason) begin
-      bench_error($sformatf("cl%0d tag %03h cause %0d has no reason (hit %0d, re-read result %0d)", thread, tag,
-                            cause, ld_hit_edge[thread][index], ld_rr_cause[thread][index]));
-    end
-    age = age_of(thread, index);
-    for (int other = 0; other < ENTRIES; other++) begin
-      if (ld_live[thread][other] && age_of(thread, other) < age && ld_hit_edge[thread][other] != NEVER &&
-          ld_hit_edge[thread][other] + 4 <= edge_count) begin
-        bench_error($sformatf("cl%0d names tag %03h while older tag %03h has a store hit from edge %0d", thread, tag,
-                              ld_tag[thread][other], ld_hit_edge[thread][other]));
-      end
-    end
-    if (measure_latency && cause == 0 && ld_hit_edge[thread][index] != NEVER) begin
-      if (edge_count - ld_hit_edge[thread][index] > store_clear_largest) begin
-        store_clear_largest = edge_count - ld_hit_edge[thread][index];
-      end
-    end
-    if (cause < 3) clear_counter[thread][cause]++;
-    count_cl++;
-
-    // Flush from the named load, unless an older flush is already waiting
-    if (!fl_slot[thread] || fl_slot_seq[thread] > op_seq[ld_op[thread][index]]) begin
-      fl_slot[thread] = 1'b1;
-      fl_slot_pos[thread] = slot_pos(thread, index);
-      fl_slot_seq[thread] = op_seq[ld_op[thread][index]];
-      fl_slot_edge[thread] = edge_count + (auto_rob ? random_below(3) : 0);
-    end
-  endfunction
-
-  function automatic void take_reread_request();
-    int thread;
-    int index;
-    int op;
-    logic [63:0] corrected;
-    thread = int'(rrq_thread);
-    index = int'(rrq_tag[6:0]);
-    count_rrq++;
-    if (index >= ENTRIES || !ld_live[thread][index] || ld_tag[thread][index] != rrq_tag) begin
-      if (index < ENTRIES && ld_old_tag[thread][index] == rrq_tag && ld_freed_by_flush[thread][index] &&
-          ld_freed_edge[thread][index] >= edge_count - 2) begin
-        if (send_stale_responses) schedule_response(1'(thread), rrq_tag, 1'b0);
-        return;
-      end
-      bench_error($sformatf("rrq tag %03h thread %0d names no load in the queue (retired or stale)", rrq_tag,
-                            thread));
-      return;
-    end
-    op = ld_op[thread][index];
-    if (rrq_line !== op_line[op] || rrq_offset !== op_offset[op] || rrq_size !== op_size[op] ||
-        rrq_rob !== 9'(op_seq[op])) begin
-      bench_error($sformatf("rrq tag %03h fields line %012h offset %0d size %0d rob %03h, expected %012h %0d %0d %03h",
-                            rrq_tag, rrq_line, rrq_offset, rrq_size, rrq_rob, op_line[op], op_offset[op],
-                            op_size[op], 9'(op_seq[op])));
-    end
-    if (!ld_may_mark[thread][index]) begin
-      bench_error($sformatf("rrq tag %03h thread %0d for a load that no snoop could have marked", rrq_tag, thread));
-    end
-    if (!ctrl_reread) bench_error("rrq while re-reads are disabled");
-    if (age_of(thread, index) > 1) begin
-      bench_error($sformatf("rrq tag %03h for a load %0d places from the head", rrq_tag, age_of(thread, index)));
-    end
-    for (int other = 0; other < ENTRIES; other++) begin
-      if (other != index && ld_rr_inflight[thread][other]) begin
-        bench_error($sformatf("rrq tag %03h while tag %03h of thread %0d is still in flight", rrq_tag,
-                              ld_tag[thread][other], thread));
-      end
-    end
-    ld_rr_inflight[thread][index] = 1'b1;
-    if (ecc_decode(ld_wb_data[thread][index], ld_wb_ecc[thread][index], corrected) == 1) corrected_max++;
-    if (measure_latency && rt_seen_edge[thread][index] != NEVER) begin
-      if (edge_count - rt_seen_edge[thread][index] > reread_request_largest) begin
-        reread_request_largest = edge_count - rt_seen_edge[thread][index];
-      end
-      reread_banks_seen[thread][bank_of(index)] = 1'b1;
-    end
-    schedule_response(1'(thread), rrq_tag, chance(response_corrupt_percent));
-  endfunction
-
-  bit reread_banks_seen [2][BANKS];
-
-  function automatic void schedule_response(bit thread, logic [9:0] tag, bit corrupt);
-    response_due.push_back(edge_count + response_latency_min +
-                           random_below(response_latency_max - response_latency_min + 1));
-    response_thread.push_back(thread);
-    response_tag.push_back(tag);
-    response_corrupt.push_back(corrupt);
-  endfunction
-
-  // Order check: the load's data must be the view at some time no earlier than the previous load's
-  function automatic bit tso_check(bit thread, int index);
-    int count;
-    int floor;
-    count = ld_history_count[thread][index];
-    floor = tso_floor[thread];
-    for (int k = 0; k < count; k++) begin
-      if (ld_history_view[thread][index][k] == ld_true_data[thread][index]) begin
-        int start;
-        int finish;
-        start = ld_history_edge[thread][index][k] > floor ? ld_history_edge[thread][index][k] : floor;
-        finish = (k + 1 < count) ? ld_history_edge[thread][index][k+1] : 32'h7fffffff;
-        if (start < finish && start <= edge_count) begin
-          tso_floor[thread] = start;
-          return 1'b1;
-        end
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic void retire_one(bit thread);
-    int index;
-    int op;
-    index = int'(head_pos[thread][6:0]);
-    if (!ld_live[thread][index] || occupancy(thread) == 0) begin
-      bench_error($sformatf("rt%0d retired from an empty queue", thread));
-      return;
-    end
-    op = ld_op[thread][index];
-
-    // Retire the stores ahead of it in the ROB
-    while (rob_ops[thread].size() > 0 && op_is_store[rob_ops[thread][0]]) begin
-      if (!store_eligible(rob_ops[thread][0], edge_count)) begin
-        bench_error($sformatf("bench ROB retired thread %0d past a store not yet eligible", thread));
-      end
-      retire_store(thread, rob_ops[thread].pop_front());
-    end
-    if (rob_ops[thread].size() == 0 || rob_ops[thread][0] != op) begin
-      bench_error($sformatf("bench ROB out of step with the queue head in thread %0d", thread));
-    end else begin
-      void'(rob_ops[thread].pop_front());
-    end
-
-    if (ld_phase[thread][index] != 3) begin
-      bench_error($sformatf("rt%0d retired tag %03h that was never written back", thread, ld_tag[thread][index]));
-    end else if (ld_wb_edge[thread][index] > edge_count - 4) begin
-      bench_error($sformatf("rt%0d retired tag %03h at %0d, written back at %0d", thread, ld_tag[thread][index],
-                            edge_count, ld_wb_edge[thread][index]));
-    end
-    if (ld_hit_edge[thread][index] != NEVER) begin
-      bench_error($sformatf("rt%0d retired tag %03h that a store hit at edge %0d", thread, ld_tag[thread][index],
-                            ld_hit_edge[thread][index]));
-    end
-    if (ld_rr_cause[thread][index] != 0) begin
-      bench_error($sformatf("rt%0d retired tag %03h after a failing re-read", thread, ld_tag[thread][index]));
-    end
-    if (ld_must_reread[thread][index] != NEVER && ld_must_reread[thread][index] <= edge_count - 4 &&
-        ld_reread_ok[thread][index] < ld_must_reread[thread][index]) begin
-      bench_error($sformatf("rt%0d retired marked tag %03h without a re-read (marked at %0d)", thread,
-                            ld_tag[thread][index], ld_must_reread[thread][index]));
-    end
-    if (ld_phase[thread][index] == 3) begin
-      count_tso_checked++;
-      if (!tso_check(thread, index)) begin
-        tso_violations_seen++;
-        if (!tso_expect_violation) begin
-          bench_error($sformatf("order: rt%0d tag %03h line %012h offset %0d returned %016h, never the view after %0d",
-                                thread, ld_tag[thread][index], op_line[op], op_offset[op],
-                                ld_true_data[thread][index], tso_floor[thread]));
-        end
-      end
-    end
-    op_state[op] = 9;
-    free_slot(thread, index, 1'b0);
-    head_pos[thread] = pos_add(head_pos[thread], 1);
-  endfunction
-
-  function automatic void take_flush(bit thread, logic [7:0] position);
-    int count;
-    int boundary;
-    int kept [$];
-    int undone [$];
-    count = pos_distance(position, tail_pos[thread]);
-    if (pos_distance(head_pos[thread], position) > occupancy(thread)) begin
-      bench_error($sformatf("bench flushed thread %0d at %02h outside [%02h, %02h]", thread, position,
-                            head_pos[thread], tail_pos[thread]));
-      return;
-    end
-    for (int k = 0; k < count; k++) begin
-      int index;
-      index = int'(pos_add(position, k)[6:0]);
-      if (ld_live[thread][index]) begin
-        op_state[ld_op[thread][index]] = 0;
-        op_index[ld_op[thread][index]] = -1;
-        free_slot(thread, index, 1'b1);
-      end
-    end
-    tail_pos[thread] = position;
-    generation[thread] = generation[thread] + 2'd1;
-    count_fl++;
-
-    // Rewind the ROB: everything from the boundary is fetched again
-    boundary = fl_driven_seq[thread];
-    while (rob_ops[thread].size() > 0 && op_seq[rob_ops[thread][rob_ops[thread].size()-1]] >= boundary) begin
-      undone.push_front(rob_ops[thread].pop_back());
-    end
-    foreach (undone[k]) begin
-      int op;
-      op = undone[k];
-      if (op_is_store[op]) begin
-        for (int s = rob_stores[thread].size() - 1; s >= 0; s--) begin
-          if (rob_stores[thread][s] == op) rob_stores[thread].delete(s);
-        end
-        for (int port = 0; port < 2; port++) begin
-          if (st_slot[port] && st_slot_op[port] == op) st_slot[port] = 1'b0;
-        end
-        op_check_edge[op][0] = NEVER;
-        op_check_edge[op][1] = NEVER;
-      end
-      op_state[op] = 0;
-      op_index[op] = -1;
-      op_seq[op] = -1;
-    end
-    for (int k = undone.size() - 1; k >= 0; k--) program_queue[thread].push_front(undone[k]);
-
-    // Withdraw a retirement that covers a freed load
-    if (rt_slot[thread]) begin
-      int covered;
-      covered = rt_slot_two[thread] ? 2 : 1;
-      if (pos_distance(head_pos[thread], position) < covered) rt_slot[thread] = 1'b0;
-    end
-    fl_slot[thread] = 1'b0;
-  endfunction
-
-  function automatic void take_writeback(int port, bit thread, int index, int serial, bit frozen);
-    count_wb++;
-    if (frozen || !ld_live[thread][index] || ld_serial[thread][index] != serial) begin
-      count_stale_wb++;
-      return;
-    end
-    ld_phase[thread][index] = 3;
-    ld_wb_edge[thread][index] = edge_count;
-    ld_wb_data[thread][index] = wb_data[port];
-    ld_wb_ecc[thread][index] = wb_ecc[port];
-    ld_wb_snooped[thread][index] = wb_snooped[port];
-    ld_true_data[thread][index] = wb_true[port];
-    if (wb_snooped[port]) begin
-      ld_may_mark[thread][index] = 1'b1;
-      ld_must_reread[thread][index] = edge_count;
-    end
-  endfunction
-
-  logic [63:0] wb_true [3];
-
-  function automatic void take_snoop();
-    int slot;
-    count_sn++;
-    slot = sn_slot_line;
-    case (sn_slot_kind)
-      0: begin
-        for (int k = 0; k < sn_slot_length; k++) memory[slot][sn_slot_offset + k] = sn_slot_bytes[8*k +: 8];
-        pool_present[slot] = 1'b0;
-        history_update(slot);
-      end
-      1: pool_present[slot] = 1'b0;
-      2: begin
-        foreach (sn_slot_ops[k]) begin
-          int store;
-          store = sn_slot_ops[k];
-          memory_store_bytes(store, sn_slot_part);
-          op_written[store][sn_slot_part] = 1'b1;
-          if (op_written[store] == (op_parts[store] == 2 ? 2'b11 : 2'b01)) begin
-            op_state[store] = 9;
-            if (write_queue[sn_slot_thread].size() > 0 && write_queue[sn_slot_thread][0] == store) begin
-              void'(write_queue[sn_slot_thread].pop_front());
-            end else begin
-              bench_error("bench L1 wrote stores out of order");
-            end
-          end
-        end
-        pool_present[slot] = 1'b1;
-        history_update(slot);
-      end
-      4: begin
-        delayed_write_edge = edge_count + 3;
-        delayed_write_line = slot;
-        delayed_write_bytes = sn_slot_bytes;
-      end
-      default: ;
-    endcase
-
-    // Search of the queue and the load pipe's snooped flags
-    for (int thread = 0; thread < 2; thread++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        if (ld_live[thread][index] && op_touches(ld_op[thread][index], sn_line)) begin
-          if (ld_phase[thread][index] == 3) begin
-            if (ctrl_snoop_check && (!sn_local || thread != int'(sn_thread))) begin
-              ld_may_mark[thread][index] = 1'b1;
-              mark_check_edge.push_back(edge_count);
-              mark_check_thread.push_back(thread);
-              mark_check_index.push_back(index);
-              mark_check_serial.push_back(ld_serial[thread][index]);
-            end
-          end else if (ld_phase[thread][index] >= 1) begin
-            ld_snooped_seen[thread][index] = 1'b1;
-          end
-        end
-      end
-    end
-    sn_slot = 1'b0;
-    sn_slot_ops.delete();
-  endfunction
-
-  function automatic void take_store_check(int port);
-    int op;
-    int part;
-    int thread;
-    op = st_slot_op[port];
-    part = st_slot_part[port];
-    thread = int'(op_thread[op]);
-    count_st++;
-    st_slot[port] = 1'b0;
-    if (op_state[op] != 1) return;
-    op_check_edge[op][part] = edge_count;
-    if (!ctrl_store_check) return;
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (ld_live[thread][index] && ld_phase[thread][index] == 3 &&
-          pos_distance(st_pos[port], slot_pos(thread, index)) < pos_distance(st_pos[port], tail_pos[thread])) begin
-        int load;
-        bit hit;
-        load = ld_op[thread][index];
-        if (op_split(load)) hit = 1'b1;
-        else if (op_line[load][11:0] != st_line[port]) hit = 1'b0;
-        else if (op_wide(load) || st_wide[port]) hit = 1'b1;
-        else hit = (op_offset[load][5:3] == st_chunk[port]) &&
-                   ((byte_mask(op_offset[load], op_size[load]) & st_mask[port]) != 0);
-        if (hit && ld_hit_edge[thread][index] == NEVER) ld_hit_edge[thread][index] = edge_count;
-      end
-    end
-  endfunction
-
-  function automatic void take_response();
-    int thread;
-    int index;
-    int status;
-    logic [63:0] corrected;
-    int op;
-    thread = int'(rrs_slot_thread);
-    index = int'(rrs_slot_tag[6:0]);
-    rrs_slot = 1'b0;
-    if (index >= ENTRIES || !ld_live[thread][index] || ld_tag[thread][index] != rrs_slot_tag ||
-        !ld_rr_inflight[thread][index]) begin
-      return;
-    end
-    ld_rr_inflight[thread][index] = 1'b0;
-    op = ld_op[thread][index];
-    status = ecc_decode(ld_wb_data[thread][index], ld_wb_ecc[thread][index], corrected);
-    if (status == 2) begin
-      ld_rr_cause[thread][index] = 2;
-    end else if (op_split(op) && op_line[op][5:0] == 6'h3f) begin
-      ld_rr_cause[thread][index] = 1;
-    end else if (corrected != rrs_slot_data) begin
-      ld_rr_cause[thread][index] = 1;
-    end else begin
-      ld_reread_ok[thread][index] = rrs_slot_data_edge;
-      if (status == 1) corrected_min++;
-      return;
-    end
-    ld_rr_edge[thread][index] = edge_count;
-  endfunction
-
-  function automatic void take_allocation(bit thread, int count);
-    int allocated;
-    allocated = 0;
-    count_al += count;
-    while (allocated < count) begin
-      int op;
-      if (program_queue[thread].size() == 0) random_program_op(thread);
-      op = program_queue[thread].pop_front();
-      if (op_is_store[op]) rename_store(thread, op);
-      else begin
-        allocate_load(thread, op);
-        allocated++;
-      end
-    end
-    credits[thread] -= count;
-    if (credits[thread] < 0) bench_error($sformatf("bench rename overspent credits of thread %0d", thread));
-    if (occupancy(thread) > ENTRIES) bench_error($sformatf("bench overfilled thread %0d", thread));
-  endfunction
-
-  // Marks the design must have written, judged two edges after the snoop
-  function automatic void resolve_mark_checks();
-    while (mark_check_edge.size() > 0 && mark_check_edge[0] + 2 <= edge_count) begin
-      int thread;
-      int index;
-      thread = mark_check_thread[0];
-      index = mark_check_index[0];
-      if (ld_live[thread][index] && ld_serial[thread][index] == mark_check_serial[0] && age_of(thread, index) > 0) begin
-        if (ld_must_reread[thread][index] < mark_check_edge[0]) ld_must_reread[thread][index] = mark_check_edge[0];
-      end
-      void'(mark_check_edge.pop_front());
-      void'(mark_check_thread.pop_front());
-      void'(mark_check_index.pop_front());
-      void'(mark_check_serial.pop_front());
-    end
-  endfunction
-
-  function automatic void check_timeouts();
-    for (int thread = 0; thread < 2; thread++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        if (ld_live[thread][index] && !timeout_reported[thread][index]) begin
-          if (ld_hit_edge[thread][index] != NEVER && edge_count - ld_hit_edge[thread][index] > CLEAR_TIMEOUT) begin
-            bench_error($sformatf("no clear for thread %0d tag %03h hit by a store at edge %0d", thread,
-                                  ld_tag[thread][index], ld_hit_edge[thread][index]));
-            timeout_reported[thread][index] = 1'b1;
-          end
-          if (ld_rr_cause[thread][index] != 0 && edge_count - ld_rr_edge[thread][index] > CLEAR_TIMEOUT) begin
-            bench_error($sformatf("no clear for thread %0d tag %03h after re-read result %0d at edge %0d", thread,
-                                  ld_tag[thread][index], ld_rr_cause[thread][index], ld_rr_edge[thread][index]));
-            timeout_reported[thread][index] = 1'b1;
-          end
-        end
-      end
-    end
-  endfunction
-
-  // Memory changes that no snoop announces
-  function automatic void apply_memory_events();
-    if (delayed_write_edge == edge_count) begin
-      for (int k = 0; k < 8; k++) memory[delayed_write_line][k] = delayed_write_bytes[8*k +: 8];
-      history_update(delayed_write_line);
-      delayed_write_edge = NEVER;
-    end
-    if (auto_remote && !workload_mode && chance(unseen_percent)) begin
-      int slot;
-      slot = random_below(pool_lines);
-      if (!pool_present[slot]) begin
-        int offset;
-        offset = random_below(64);
-        memory[slot][offset] = 8'(random_word());
-        history_update(slot);
-      end
-    end
-  endfunction
-
-  // Crossbar reference: input register and one-word buffer per port
-  bit xbar_r_valid [3];
-  int xbar_r_bank [3];
-  int xbar_r_age [3];
-  bit xbar_b_valid [3];
-  int xbar_b_bank [3];
-  int xbar_b_age [3];
-  bit xbar_ready [3];
-
-  function automatic void crossbar_reset(int port);
-    xbar_r_valid[port] = 1'b0;
-    xbar_b_valid[port] = 1'b0;
-    xbar_ready[port] = 1'b1;
-  endfunction
-
-  // Advance one cycle: bank writes of the cycle that ends at this edge, then new words
-  function automatic void crossbar_step(bit [2:0] accepted, int accepted_bank [3]);
-    bit b_write [3];
-    bit r_write [3];
-    for (int port = 0; port < 3; port++) begin
-      b_write[port] = 1'b0;
-      r_write[port] = 1'b0;
-    end
-    for (int bank = 0; bank < 2 * BANKS; bank++) begin
-      int winner;
-      winner = -1;
-      for (int port = 0; port < 3; port++) begin
-        if (xbar_b_valid[port] && xbar_b_bank[port] == bank) begin
-          if (winner < 0 || xbar_b_age[port] < xbar_b_age[winner]) winner = port;
-        end
-      end
-      if (winner >= 0) b_write[winner] = 1'b1;
-      else begin
-        for (int port = 2; port >= 0; port--) begin
-          if (xbar_r_valid[port] && xbar_r_bank[port] == bank) winner = port;
-        end
-        if (winner >= 0) r_write[winner] = 1'b1;
-      end
-    end
-    for (int port = 0; port < 3; port++) begin
-      int written_age;
-      written_age = b_write[port] ? xbar_b_age[port] : xbar_r_age[port];
-      if (b_write[port] || r_write[port]) begin
-        if (edge_count - written_age - 1 > wb_longest_wait) wb_longest_wait = edge_count - written_age - 1;
-      end
-      if (b_write[port]) xbar_b_valid[port] = 1'b0;
-      if (xbar_r_valid[port] && !r_write[port]) begin
-        if (!xbar_b_valid[port]) begin
-          xbar_b_valid[port] = 1'b1;
-          xbar_b_bank[port] = xbar_r_bank[port];
-          xbar_b_age[port] = xbar_r_age[port];
-          xbar_r_valid[port] = 1'b0;
-        end
-      end else begin
-        xbar_r_valid[port] = 1'b0;
-      end
-      if (accepted[port]) begin
-        if (xbar_r_valid[port]) bench_error($sformatf("wb%0d accepted a word while its input register was full", port));
-        xbar_r_valid[port] = 1'b1;
-        xbar_r_bank[port] = accepted_bank[port];
-        xbar_r_age[port] = edge_count;
-      end
-    end
-  endfunction
-
-  // Output vector for the gating comparison
-  function automatic logic [255:0] output_vector();
-    return {wb_ready, rrq_valid, rrq_thread, rrq_tag, rrq_line, rrq_offset, rrq_size, rrq_rob, rrs_ready, st_ready,
-            sn_ready, al_ready, rt_ready, fl_ready, cr_count, cl_valid, cl_tag, cl_cause};
-  endfunction
-
-  // Level lines of the trace
-  logic [6:0] last_levels = '1;
-
-  function automatic void trace_levels();
-    logic [6:0] levels;
-    levels = {rt_valid[0], rt_two[0], rt_valid[1], rt_two[1], cl_ready[0], cl_ready[1], rrq_ready};
-    if (trace_on && levels != last_levels) begin
-      $display("TRACE %0d level rt0v=%0d rt0two=%0d rt1v=%0d rt1two=%0d cl0rdy=%0d cl1rdy=%0d rrqrdy=%0d", edge_count,
-               levels[6], levels[5], levels[4], levels[3], levels[2], levels[1], levels[0]);
-    end
-    last_levels = levels;
-  endfunction
-
-  // One rising edge of clk: sample, check, update the model, then drive the next cycle
-  task automatic env_edge();
-    bit [1:0] take_rt;
-    bit [1:0] take_fl;
-    bit [1:0] take_cl;
-    bit [1:0] take_al;
-    bit [2:0] take_wb;
-    bit [1:0] take_st;
-    bit take_sn;
-    bit take_rrq;
-    bit take_rrs;
-    int wb_thread_copy [3];
-    int wb_index_copy [3];
-    int wb_serial_copy [3];
-    bit wb_frozen_copy [3];
-    int accepted_bank [3];
-    bit rst_now;
-
-    edge_count++;
-    rst_now = rst_n;
-    if (trace_on && (rst_now != prev_rst_n || rp_rst_n != prev_rp_rst_n || edge_count == 1)) begin
-      $display("TRACE %0d rst clk=%0d rp=%0d", edge_count, rst_now, rp_rst_n);
-    end
-    prev_rp_rst_n = rp_rst_n;
-
-    // Reset: every ready and output valid of the domain must be low
-    if (rst_now !== 1'b1) begin
-      if (edge_count > 1) begin
-        if (wb_ready !== 3'b000 || rrq_valid !== 1'b0 || rrs_ready !== 1'b0 || st_ready !== 2'b00 ||
-            sn_ready !== 1'b0 || al_ready !== 2'b00 || rt_ready !== 2'b00 || fl_ready !== 2'b00 ||
-            cl_valid !== 2'b00) begin
-          bench_error($sformatf("port open while rst_n is low: wb %b rrq %b rrs %b st %b sn %b al %b rt %b fl %b cl %b",
-                                wb_ready, rrq_valid, rrs_ready, st_ready, sn_ready, al_ready, rt_ready, fl_ready,
-                                cl_valid));
-        end
-      end
-      in_reset = 1'b1;
-      prev_rst_n = 1'b0;
-      return;
-    end
-    if (in_reset) begin
-      model_reset();
-      in_reset = 1'b0;
-      reset_release_edge = edge_count;
-    end
-    prev_rst_n = 1'b1;
-
-    // Readies that must be open while out of reset
-    if (edge_count > reset_release_edge + 6) begin
-      if (al_ready !== 2'b11) bench_error($sformatf("al ready %b out of reset", al_ready));
-      if (fl_ready !== 2'b11) bench_error($sformatf("fl ready %b out of reset", fl_ready));
-    end
-
-    // Credits returned for the entries freed at the previous edge
-    for (int thread = 0; thread < 2; thread++) begin
-      if (cr_count[thread] !== 8'(expected_cr[thread])) begin
-        bench_error($sformatf("cr%0d_count %0d, expected %0d", thread, cr_count[thread], expected_cr[thread]));
-      end
-      if (trace_on && cr_count[thread] != 0) $display("TRACE %0d cr%0d count=%0d", edge_count, thread, cr_count[thread]);
-      if (!$isunknown(cr_count[thread])) credits[thread] += int'(cr_count[thread]);
-      freed_now[thread] = 0;
-    end
-
-    // Crossbar readiness against the reference
-    if (check_crossbar) begin
-      for (int port = 0; port < 3; port++) begin
-        if (wb_ready[port] !== !xbar_b_valid[port]) begin
-          bench_error($sformatf("wb%0d_ready %b, crossbar reference %b", port, wb_ready[port], !xbar_b_valid[port]));
-        end
-      end
-    end
-
-    // Record or compare every output for the gating replay
-    if (record_on && record_index < RECORD_CYCLES) begin
-      recorded[record_index] = output_vector();
-      record_index++;
-    end else if (compare_on && record_index < RECORD_CYCLES) begin
-      if (output_vector() !== recorded[record_index]) begin
-        compare_mismatches++;
-        if (compare_mismatches <= 5) begin
-          bench_error($sformatf("gating override changes outputs in cycle %0d: %h against %h", record_index,
-                                output_vector(), recorded[record_index]));
-        end
-      end
-      record_index++;
-    end
-
-    // Transfers at this edge
-    take_rt = rt_valid & rt_ready;
-    take_fl = fl_valid & fl_ready;
-    take_cl = cl_valid & cl_ready;
-    take_al = al_valid & al_ready;
-    take_wb = wb_valid & wb_ready;
-    take_st = st_valid & st_ready;
-    take_sn = sn_valid & sn_ready;
-    take_rrq = rrq_valid & rrq_ready;
-    take_rrs = rrs_valid & rrs_ready;
-    if ($isunknown({rt_ready, fl_ready, cl_valid, al_ready, wb_ready, st_ready, sn_ready, rrq_valid, rrs_ready})) begin
-      bench_error($sformatf("unknown ready or valid out of reset: rt %b fl %b cl %b al %b wb %b st %b sn %b rrq %b rrs %b",
-                            rt_ready, fl_ready, cl_valid, al_ready, wb_ready, st_ready, sn_ready, rrq_valid, rrs_ready));
-    end
-    for (int port = 0; port < 3; port++) begin
-      wb_thread_copy[port] = wb_slot_thread[port];
-      wb_index_copy[port] = wb_slot_index[port];
-      wb_serial_copy[port] = wb_slot_serial[port];
-      wb_frozen_copy[port] = wb_slot_frozen[port];
-      accepted_bank[port] = int'(wb_thread[port]) * BANKS + bank_of(int'(wb_tag[port][6:0]));
-      if (wb_valid[port] && !wb_ready[port]) wb_wait[port]++;
-      else wb_wait[port] = 0;
-    end
-    if (check_crossbar) crossbar_step(take_wb, accepted_bank);
-    if (take_cl != 0 || take_rt != 0) last_progress_edge = edge_count;
-
-    // Retirements, then flushes, then everything else
-    for (int thread = 0; thread < 2; thread++) begin
-      if (rt_valid[thread] && occupancy(thread) > 0) begin
-        int covered;
-        covered = rt_two[thread] ? 2 : 1;
-        for (int k = 0; k < covered && k < occupancy(thread); k++) begin
-          int index;
-          index = int'(pos_add(head_pos[thread], k)[6:0]);
-          if (ld_live[thread][index] && rt_seen_edge[thread][index] == NEVER && ld_may_mark[thread][index]) begin
-            rt_seen_edge[thread][index] = edge_count;
-          end
-        end
-      end
-      if (take_rt[thread]) begin
-        if (trace_on) $display("TRACE %0d rt%0d n=%0d", edge_count, thread, rt_two[thread] ? 2 : 1);
-        retire_one(1'(thread));
-        if (rt_two[thread]) retire_one(1'(thread));
-        count_rt += rt_two[thread] ? 2 : 1;
-        last_retire_edge[thread] = edge_count;
-        rt_slot[thread] = 1'b0;
-      end
-    end
-    for (int thread = 0; thread < 2; thread++) begin
-      if (take_fl[thread]) begin
-        if (trace_on) $display("TRACE %0d fl%0d pos=%02h", edge_count, thread, fl_pos[thread]);
-        take_flush(1'(thread), fl_pos[thread]);
-      end
-    end
-    for (int thread = 0; thread < 2; thread++) begin
-      if (take_cl[thread]) begin
-        if (trace_on) $display("TRACE %0d cl%0d tag=%03h cause=%0d", edge_count, thread, cl_tag[thread], cl_cause[thread]);
-        take_clear(1'(thread), cl_tag[thread], cl_cause[thread]);
-      end
-    end
-    if (take_rrq) begin
-      if (trace_on) begin
-        $display("TRACE %0d rrq thread=%0d tag=%03h line=%012h offset=%02h size=%0d rob=%03h", edge_count, rrq_thread,
-                 rrq_tag, rrq_line, rrq_offset, rrq_size, rrq_rob);
-      end
-      take_reread_request();
-    end
-    for (int port = 0; port < 3; port++) begin
-      if (take_wb[port]) begin
-        if (trace_on) begin
-          $display("TRACE %0d wb%0d thread=%0d tag=%03h line=%012h data=%016h ecc=%02h offset=%02h size=%0d rob=%03h snooped=%0d",
-                   edge_count, port, wb_thread[port], wb_tag[port], wb_line[port], wb_data[port], wb_ecc[port],
-                   wb_offset[port], wb_size[port], wb_rob[port], wb_snooped[port]);
-        end
-        take_writeback(port, 1'(wb_thread_copy[port]), wb_index_copy[port], wb_serial_copy[port], wb_frozen_copy[port]);
-        wb_slot[port] = 1'b0;
-        wb_slot_frozen[port] = 1'b0;
-      end
-    end
-    apply_memory_events();
-    if (take_sn) begin
-      if (trace_on) $display("TRACE %0d sn line=%03h local=%0d thread=%0d", edge_count, sn_line, sn_local, sn_thread);
-      take_snoop();
-    end
-    for (int port = 0; port < 2; port++) begin
-      if (take_st[port]) begin
-        if (trace_on) begin
-          $display("TRACE %0d st%0d thread=%0d pos=%02h line=%03h chunk=%0d mask=%02h wide=%0d", edge_count, port,
-                   st_thread[port], st_pos[port], st_line[port], st_chunk[port], st_mask[port], st_wide[port]);
-        end
-        take_store_check(port);
-      end
-    end
-    if (take_rrs) begin
-      if (trace_on) $display("TRACE %0d rrs thread=%0d tag=%03h data=%016h", edge_count, rrs_thread, rrs_tag, rrs_data);
-      take_response();
-    end
-    for (int thread = 0; thread < 2; thread++) begin
-      if (take_al[thread]) begin
-        int count;
-        logic [9:0] first_tag;
-        count = al_two[thread] ? 2 : 1;
-        first_tag = {generation[thread], tail_pos[thread]};
-        take_allocation(1'(thread), count);
-        al_slot[thread] = 1'b0;
-        if (trace_on) begin
-          if (count == 2) begin
-            $display("TRACE %0d al%0d n=2 tag0=%03h tag1=%03h", edge_count, thread, first_tag,
-                     {first_tag[9:8], pos_add(first_tag[7:0], 1)});
-          end else begin
-            $display("TRACE %0d al%0d n=1 tag0=%03h", edge_count, thread, first_tag);
-          end
-        end
-      end
-    end
-    resolve_mark_checks();
-    check_timeouts();
-    for (int thread = 0; thread < 2; thread++) expected_cr[thread] = freed_now[thread];
-
-    // Agents choose the next cycle's inputs
-    agents();
-  endtask
-
-  // Agents: ROB, rename, load pipe, store queue, L1 and clear readiness
-  bit rob_hold [2];
-  bit allow_two = 1'b1;
-  bit hold_valids_in_reset = 1'b0;
-  bit rrq_ready_level = 1'b1;
-  bit [1:0] cl_ready_level = 2'b11;
-  int ld_port_want [2][ENTRIES];
-
-  // Loads that the next retirement at 'at_edge' could take: 0, 1 or 2
-  function automatic int plan_retirement(bit thread, int at_edge);
-    int count;
-    count = 0;
-    foreach (rob_ops[thread][k]) begin
-      int op;
-      op = rob_ops[thread][k];
-      if (op_is_store[op]) begin
-        if (!store_eligible(op, at_edge)) return count;
-      end else begin
-        if (op_index[op] < 0 || ld_phase[thread][op_index[op]] != 3) return count;
-        count++;
-        if (count == 2 || !allow_two || !(workload_mode || chance(50))) return count;
-      end
-    end
-    return count;
-  endfunction
-
-  function automatic void random_flush(bit thread);
-    int first_allowed;
-    int choice;
-    int loads;
-    first_allowed = 0;
-    if (rt_slot[thread]) begin
-      loads = 0;
-      foreach (rob_ops[thread][k]) begin
-        if (!op_is_store[rob_ops[thread][k]]) begin
-          loads++;
-          if (loads == (rt_slot_two[thread] ? 2 : 1)) begin
-            first_allowed = k + 1;
-            break;
-          end
-        end
-      end
-    end
-    choice = first_allowed + random_below(rob_ops[thread].size() - first_allowed + 1);
-    fl_slot[thread] = 1'b1;
-    fl_slot_edge[thread] = edge_count;
-    fl_slot_pos[thread] = tail_pos[thread];
-    fl_slot_seq[thread] = next_seq[thread];
-    if (choice < rob_ops[thread].size()) begin
-      fl_slot_seq[thread] = op_seq[rob_ops[thread][choice]];
-      for (int k = choice; k < rob_ops[thread].size(); k++) begin
-        if (!op_is_store[rob_ops[thread][k]]) begin
-          fl_slot_pos[thread] = slot_pos(thread, op_index[rob_ops[thread][k]]);
-          break;
-        end
-      end
-    end
-  endfunction
-
-  function automatic void rob_agent();
-    for (int thread = 0; thread < 2; thread++) begin
-      while (rob_ops[thread].size() > 0 && op_is_store[rob_ops[thread][0]] &&
-             store_eligible(rob_ops[thread][0], edge_count)) begin
-        retire_store(1'(thread), rob_ops[thread].pop_front());
-      end
-      if (auto_rob && !rob_hold[thread] && !rt_slot[thread] && !fl_slot[thread] &&
-          (workload_mode || chance(retire_percent))) begin
-        int count;
-        count = plan_retirement(1'(thread), edge_count + 1);
-        if (count > 0) begin
-          rt_slot[thread] = 1'b1;
-          rt_slot_two[thread] = count == 2;
-          rt_slot_edge[thread] = edge_count + 1;
-        end
-      end
-      if (auto_flush && !fl_slot[thread] && chance(flush_percent)) random_flush(1'(thread));
-    end
-  endfunction
-
-  function automatic bit has_second_load(bit thread);
-    for (int k = 1; k < program_queue[thread].size(); k++) begin
-      if (!op_is_store[program_queue[thread][k]]) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic void rename_agent();
-    for (int thread = 0; thread < 2; thread++) begin
-      if (!thread_enable[thread]) continue;
-      if (auto_program) begin
-        while (program_queue[thread].size() < 8) random_program_op(1'(thread));
-      end
-      if (al_slot[thread]) continue;
-      while (program_queue[thread].size() > 0 && op_is_store[program_queue[thread][0]] &&
-             rob_ops[thread].size() < rob_limit) begin
-        rename_store(1'(thread), program_queue[thread].pop_front());
-      end
-      if (program_queue[thread].size() > 0 && !op_is_store[program_queue[thread][0]] && credits[thread] >= 1 &&
-          rob_ops[thread].size() < rob_limit && (workload_mode || !auto_program || chance(allocate_percent))) begin
-        al_slot[thread] = 1'b1;
-        al_slot_two[thread] = credits[thread] >= 2 && allow_two && has_second_load(1'(thread)) &&
-                              (workload_mode || !auto_program || chance(50));
-      end
-    end
-  endfunction
-
-  // Read the L1 for a load now; it may write back from 'latency' edges later
-  function automatic void pick_load(bit thread, int index, int latency, int port);
-    int op;
-    op = ld_op[thread][index];
-    ld_phase[thread][index] = 1;
-    ld_read_edge[thread][index] = edge_count;
-    ld_present_edge[thread][index] = edge_count + latency;
-    ld_port_want[thread][index] = port;
-    ld_snapshot[thread][index] = memory_bytes(op);
-    ld_snooped_seen[thread][index] = 1'b0;
-    ld_history_count[thread][index] = 0;
-    history_push(thread, index, load_view(thread, op));
-    for (int slot = 0; slot < pool_lines; slot++) begin
-      if (op_touches_slot(op, slot)) pool_present[slot] = 1'b1;
-    end
-  endfunction
-
-  function automatic void put_on_port(int port, bit thread, int index);
-    wb_slot[port] = 1'b1;
-    wb_slot_frozen[port] = 1'b0;
-    wb_slot_thread[port] = thread;
-    wb_slot_index[port] = index;
-    wb_slot_serial[port] = ld_serial[thread][index];
-    ld_phase[thread][index] = 2;
-  endfunction
-
-  function automatic void pipe_agent();
-    int candidate_thread [$];
-    int candidate_index [$];
-    bit bank_used [2*BANKS];
-    if (auto_pipe) begin
-      for (int thread = 0; thread < 2; thread++) begin
-        for (int index = 0; index < ENTRIES; index++) begin
-          if (ld_live[thread][index] && ld_phase[thread][index] == 0 && chance(pick_percent)) begin
-            int latency;
-            latency = workload_mode ? 1 : (chance(miss_percent) ? 4 + random_below(28) : random_below(3));
-            pick_load(1'(thread), index, latency, -1);
-          end
-        end
-      end
-    end
-    for (int bank = 0; bank < 2 * BANKS; bank++) bank_used[bank] = 1'b0;
-    for (int port = 0; port < 3; port++) begin
-      if (wb_slot[port]) bank_used[wb_slot_thread[port] * BANKS + bank_of(wb_slot_index[port])] = 1'b1;
-    end
-    for (int thread = 0; thread < 2; thread++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        if (ld_live[thread][index] && ld_phase[thread][index] == 1 && ld_present_edge[thread][index] <= edge_count) begin
-          candidate_thread.push_back(thread);
-          candidate_index.push_back(index);
-        end
-      end
-    end
-    for (int port = 0; port < 3; port++) begin
-      if (wb_slot[port]) continue;
-      for (int tries = 0; tries < candidate_thread.size(); tries++) begin
-        int pick;
-        int thread;
-        int index;
-        pick = workload_mode ? tries : random_below(candidate_thread.size());
-        thread = candidate_thread[pick];
-        index = candidate_index[pick];
-        if (ld_phase[thread][index] != 1) continue;
-        if (ld_port_want[thread][index] >= 0 && ld_port_want[thread][index] != port) continue;
-        if (workload_mode && bank_used[thread * BANKS + bank_of(index)]) continue;
-        bank_used[thread * BANKS + bank_of(index)] = 1'b1;
-        put_on_port(port, 1'(thread), index);
-        break;
-      end
-    end
-  endfunction
-
-  function automatic bit part_on_port(int op, int part);
-    for (int port = 0; port < 2; port++) begin
-      if (st_slot[port] && st_slot_op[port] == op && st_slot_part[port] == part) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic void put_store_on_port(int port, int op, int part);
-    st_slot[port] = 1'b1;
-    st_slot_op[port] = op;
-    st_slot_part[port] = part;
-  endfunction
-
-  function automatic void store_agent();
-    if (!auto_store) return;
-    for (int port = 0; port < 2; port++) begin
-      int first_thread;
-      if (st_slot[port] || !(workload_mode || chance(store_check_percent))) continue;
-      first_thread = random_below(2);
-      for (int turn = 0; turn < 2 && !st_slot[port]; turn++) begin
-        int thread;
-        thread = (first_thread + turn) % 2;
-        foreach (rob_stores[thread][k]) begin
-          int op;
-          op = rob_stores[thread][k];
-          if (op_state[op] != 1 || op_ready_edge[op] > edge_count) continue;
-          for (int part = 0; part < op_parts[op]; part++) begin
-            if (op_check_edge[op][part] == NEVER && !part_on_port(op, part)) begin
-              put_store_on_port(port, op, part);
-              break;
-            end
-          end
-          if (st_slot[port]) break;
-          if (!workload_mode && chance(30)) break;
-        end
-      end
-    end
-  endfunction
-
-  function automatic void start_local_write(bit thread);
-    int store;
-    int part;
-    logic [45:0] line;
-    store = write_queue[thread][0];
-    part = op_written[store][0] ? 1 : 0;
-    line = op_line[store] + 46'(part);
-    sn_slot = 1'b1;
-    sn_slot_kind = 2;
-    sn_slot_local = 1'b1;
-    sn_slot_thread = thread;
-    sn_slot_part = part;
-    sn_slot_line = find_line(line);
-    sn_slot_line12 = line[11:0];
-    sn_slot_ops.delete();
-    sn_slot_ops.push_back(store);
-    if (coalesce_writes && op_parts[store] == 1) begin
-      for (int k = 1; k < write_queue[thread].size(); k++) begin
-        int next;
-        next = write_queue[thread][k];
-        if (op_parts[next] != 1 || op_line[next] != line) break;
-        sn_slot_ops.push_back(next);
-      end
-    end
-  endfunction
-
-  function automatic void start_remote(int kind, int slot);
-    sn_slot = 1'b1;
-    sn_slot_kind = kind;
-    sn_slot_local = 1'b0;
-    sn_slot_thread = 1'(random_below(2));
-    sn_slot_line = slot;
-    sn_slot_line12 = pool_line[slot][11:0];
-    sn_slot_offset = random_below(57);
-    sn_slot_length = 1 + random_below(8);
-    sn_slot_bytes = {random_word(), random_word()};
-    sn_slot_ops.delete();
-  endfunction
-
-  function automatic void l1_agent();
-    if (auto_rrq_ready) begin
-      if (rrq_hold > 0) begin
-        rrq_hold--;
-        rrq_ready_level = 1'b0;
-      end else if (chance(rrq_stall_percent)) begin
-        rrq_hold = random_below(3);
-        rrq_ready_level = 1'b0;
-      end else begin
-        rrq_ready_level = 1'b1;
-      end
-    end
-
-    // Re-read responses, data taken when first presented
-    if (!rrs_slot && response_due.size() > 0 && response_due[0] <= edge_count) begin
-      int thread;
-      int index;
-      logic [9:0] tag;
-      bit corrupt;
-      thread = response_thread[0];
-      tag = response_tag[0];
-      corrupt = response_corrupt[0];
-      void'(response_due.pop_front());
-      void'(response_thread.pop_front());
-      void'(response_tag.pop_front());
-      void'(response_corrupt.pop_front());
-      index = int'(tag[6:0]);
-      rrs_slot = 1'b1;
-      rrs_slot_thread = 1'(thread);
-      rrs_slot_tag = tag;
-      rrs_slot_data_edge = edge_count;
-      if (index < ENTRIES && ld_live[thread][index] && ld_tag[thread][index] == tag) begin
-        rrs_slot_data = load_view(1'(thread), ld_op[thread][index]);
-      end else begin
-        rrs_slot_data = {random_word(), random_word()};
-        for (int other = 0; other < ENTRIES; other++) begin
-          if (ld_live[thread][other] && ld_tag[thread][other] == tag) rrs_slot = 1'b0;
-        end
-      end
-      if (corrupt) rrs_slot_data[7:0] = ~rrs_slot_data[7:0];
-    end
-
-    // Snoop port: local store writes, remote writes, evictions and snoops that miss
-    if (!sn_slot) begin
-      int first_thread;
-      first_thread = random_below(2);
-      if (auto_write) begin
-        for (int turn = 0; turn < 2 && !sn_slot; turn++) begin
-          int thread;
-          thread = (first_thread + turn) % 2;
-          if (write_queue[thread].size() > 0 && (workload_mode || chance(50))) start_local_write(1'(thread));
-        end
-      end
-      if (!sn_slot && auto_remote) begin
-        if (workload_mode) begin
-          if (chance(8)) start_remote(1, random_below(pool_lines - 4));
-          else begin
-            start_remote(3, 0);
-            sn_slot_line = -1;
-            sn_slot_line12 = miss_line12();
-          end
-        end else if (chance(remote_percent)) start_remote(0, random_below(pool_lines));
-        else if (chance(eviction_percent)) start_remote(1, random_below(pool_lines));
-      end
-    end
-  endfunction
-
-  // A snoop line that no pool line matches
-  function automatic logic [11:0] miss_line12();
-    logic [11:0] line;
-    bit clash;
-    do begin
-      line = 12'(random_word());
-      clash = 1'b0;
-      for (int slot = 0; slot < pool_lines; slot++) begin
-        if (pool_line[slot][11:0] == line) clash = 1'b1;
-      end
-    end while (clash);
-    return line;
-  endfunction
-
-  function automatic void cl_agent();
-    for (int thread = 0; thread < 2; thread++) begin
-      if (!auto_cl_ready) continue;
-      if (cl_hold[thread] > 0) begin
-        cl_hold[thread]--;
-        cl_ready_level[thread] = 1'b0;
-      end else if (chance(cl_hold_percent)) begin
-        cl_hold[thread] = random_below(6);
-        cl_ready_level[thread] = 1'b0;
-      end else begin
-        cl_ready_level[thread] = 1'b1;
-      end
-    end
-  endfunction
-
-  function automatic void agents();
-    rob_agent();
-    rename_agent();
-    pipe_agent();
-    store_agent();
-    l1_agent();
-    cl_agent();
-  endfunction
-
-  // Drive the inputs for the next cycle
-  task automatic drive();
-    for (int thread = 0; thread < 2; thread++) begin
-      al_valid[thread] = al_slot[thread];
-      al_two[thread] = al_slot_two[thread];
-      rt_valid[thread] = rt_slot[thread];
-      rt_two[thread] = rt_slot_two[thread];
-      fl_valid[thread] = fl_slot[thread] && fl_slot_edge[thread] <= edge_count;
-      fl_pos[thread] = fl_slot_pos[thread];
-      fl_driven_seq[thread] = fl_slot_seq[thread];
-      cl_ready[thread] = cl_ready_level[thread];
-    end
-    for (int port = 0; port < 3; port++) begin
-      wb_valid[port] = wb_slot[port];
-      if (wb_slot[port] && !wb_slot_frozen[port]) begin
-        int thread;
-        int index;
-        int op;
-        logic [63:0] data;
-        logic [63:0] flips;
-        thread = wb_slot_thread[port];
-        index = wb_slot_index[port];
-        op = ld_op[thread][index];
-        data = load_pipe_data(1'(thread), index);
-        flips = '0;
-        if (op_error_bits[op] >= 1) flips[op % 64] = 1'b1;
-        if (op_error_bits[op] >= 2) flips[(op + 17) % 64] = 1'b1;
-        wb_true[port] = data;
-        wb_thread[port] = 1'(thread);
-        wb_tag[port] = ld_tag[thread][index];
-        wb_line[port] = op_line[op];
-        wb_data[port] = data ^ flips;
-        wb_ecc[port] = ecc_encode(data);
-        wb_offset[port] = op_offset[op];
-        wb_size[port] = op_size[op];
-        wb_rob[port] = 9'(op_seq[op]);
-        wb_snooped[port] = ld_snooped_seen[thread][index];
-      end
-    end
-    for (int port = 0; port < 2; port++) begin
-      st_valid[port] = st_slot[port];
-      if (st_slot[port]) begin
-        int op;
-        int part;
-        logic [45:0] line;
-        op = st_slot_op[port];
-        part = st_slot_part[port];
-        line = op_line[op] + 46'(part);
-        st_thread[port] = op_thread[op];
-        st_pos[port] = op_pos[op];
-        st_line[port] = line[11:0];
-        if (part == 0) begin
-          st_chunk[port] = op_offset[op][5:3];
-          st_mask[port] = byte_mask(op_offset[op], op_size[op]);
-          st_wide[port] = op_wide(op);
-        end else begin
-          st_chunk[port] = 3'd0;
-          st_mask[port] = 8'((1 << (int'(op_offset[op]) + op_bytes(op) - 64)) - 1);
-          st_wide[port] = 1'b0;
-        end
-      end
-    end
-    sn_valid = sn_slot;
-    sn_line = sn_slot_line12;
-    sn_local = sn_slot_local;
-    sn_thread = sn_slot_thread;
-    rrs_valid = rrs_slot;
-    rrs_thread = rrs_slot_thread;
-    rrs_tag = rrs_slot_tag;
-    rrs_data = rrs_slot_data;
-    rrq_ready = rrq_ready_level;
-  endtask
-
-  task automatic drive_reset_levels();
-    al_valid = {2{hold_valids_in_reset}};
-    rt_valid = {2{hold_valids_in_reset}};
-    fl_valid = {2{hold_valids_in_reset}};
-    wb_valid = {3{hold_valids_in_reset}};
-    st_valid = {2{hold_valids_in_reset}};
-    sn_valid = hold_valids_in_reset;
-    rrs_valid = hold_valids_in_reset;
-    cl_ready = {2{hold_valids_in_reset}};
-    rrq_ready = hold_valids_in_reset;
-  endtask
-
   // Register port agent on rp_clk: four-phase handshake
   bit rp_cmd_pending = 1'b0;
   bit rp_cmd_write = 1'b0;
@@ -2114,10 +241,10 @@ module ibaneta_lq_tb;
   always @(posedge rp_clk) begin
     if (rp_ack === 1'b1 && rst_n !== 1'b1) begin
       rp_ack_rises_in_reset++;
-      bench_error("rp_ack high while rst_n is low");
+      m.bench_error("rp_ack high while rst_n is low");
     end
     if (rp_rst_n !== 1'b1) begin
-      if (rp_ack !== 1'b0) bench_error("rp_ack high while rp_rst_n is low");
+      if (rp_ack !== 1'b0) m.bench_error("rp_ack high while rp_rst_n is low");
       if (!rp_hold_req_in_reset) begin
         rp_req <= 1'b0;
         if (rp_state != 0) rp_state = 3;
@@ -2141,7 +268,7 @@ module ibaneta_lq_tb;
             rp_state = 2;
             rp_wait = 0;
           end else if (++rp_wait > rp_timeout) begin
-            bench_error($sformatf("no rp_ack for register %0d", rp_cmd_addr));
+            m.bench_error($sformatf("no rp_ack for register %0d", rp_cmd_addr));
             rp_req <= 1'b0;
             rp_state = 3;
           end
@@ -2151,7 +278,7 @@ module ibaneta_lq_tb;
             rp_cmd_done = 1'b1;
             rp_state = 0;
           end else if (++rp_wait > rp_timeout) begin
-            bench_error("rp_ack stays high after rp_req fell");
+            m.bench_error("rp_ack stays high after rp_req fell");
             rp_state = 0;
             rp_cmd_done = 1'b1;
           end
@@ -2178,33 +305,11 @@ module ibaneta_lq_tb;
     while (!rp_cmd_done) step();
     rp_cmd_pending = 1'b0;
     rdata = rp_cmd_rdata;
-    if (trace_on) begin
-      $display("TRACE %0d reg write=%0d addr=%02h wdata=%08h rdata=%08h", edge_count, write, address, wdata, rdata);
+    if (m.trace_on) begin
+      $display("TRACE %0d reg write=%0d addr=%02h wdata=%08h rdata=%08h", m.edge_count, write, address, wdata, rdata);
     end
-    if (write) register_written(address, wdata);
+    if (write) m.register_written(address, wdata);
   endtask
-
-  function automatic void register_written(int address, logic [31:0] wdata);
-    if (address == 0) begin
-      ctrl_store_check = wdata[0];
-      ctrl_snoop_check = wdata[1];
-      ctrl_reread = wdata[2];
-      ctrl_override = wdata[3];
-      if (trace_on) $display("TRACE %0d ctrl value=%01h", edge_count, wdata[3:0]);
-    end else if (address >= 2 && address <= 7) begin
-      clear_counter[(address - 2) / 3][(address - 2) % 3] = 0;
-    end else if (address == 8) begin
-      corrected_min = 0;
-      corrected_max = 0;
-    end
-  endfunction
-
-  function automatic logic [31:0] register_expected(int address);
-    if (address == 0) return {28'd0, ctrl_override, ctrl_reread, ctrl_snoop_check, ctrl_store_check};
-    if (address == 1) return {14'd0, occupancy(1) == 0, occupancy(0) == 0, 8'(occupancy(1)), 8'(occupancy(0))};
-    if (address >= 2 && address <= 7) return 32'(clear_counter[(address - 2) / 3][(address - 2) % 3]);
-    return 32'd0;
-  endfunction
 
   task automatic register_write(int address, logic [31:0] wdata);
     logic [31:0] rdata;
@@ -2215,27 +320,100 @@ module ibaneta_lq_tb;
     logic [31:0] rdata;
     register_access(1'b0, address, '0, rdata);
     if (address == 8) begin
-      if (rdata < 32'(corrected_min) || rdata > 32'(corrected_max)) begin
-        bench_error($sformatf("register 8 (corrected errors) reads %0d, expected %0d to %0d", rdata, corrected_min,
-                              corrected_max));
+      if (rdata < 32'(m.corrected_min) || rdata > 32'(m.corrected_max)) begin
+        m.bench_error($sformatf("register 8 (corrected errors) reads %0d, expected %0d to %0d", rdata, m.corrected_min,
+                              m.corrected_max));
       end
-    end else if (rdata !== register_expected(address)) begin
-      bench_error($sformatf("register %0d reads %08h, expected %08h", address, rdata, register_expected(address)));
+    end else if (rdata !== m.register_expected(address)) begin
+      m.bench_error($sformatf("register %0d reads %08h, expected %08h", address, rdata, m.register_expected(address)));
     end
   endtask
 
-  // Inputs change a fifth of a period after the edge, so no tool ordering at the edge matters
-  task automatic step(int count = 1);
-    repeat (count) begin
+  // The environment runs once per edge. Tests run a tenth of a period after the edge and the
+  // inputs change a fifth of a period after it, so no ordering of processes at the edge matters.
+  event cycle_done;
+
+  // Copies between the ports and the environment
+  function automatic void sample_ports();
+    m.wb_ready = wb_ready;
+    m.rrq_valid = rrq_valid;
+    m.rrq_thread = rrq_thread;
+    m.rrq_tag = rrq_tag;
+    m.rrq_line = rrq_line;
+    m.rrq_offset = rrq_offset;
+    m.rrq_size = rrq_size;
+    m.rrq_rob = rrq_rob;
+    m.rrs_ready = rrs_ready;
+    m.st_ready = st_ready;
+    m.sn_ready = sn_ready;
+    m.al_ready = al_ready;
+    m.rt_ready = rt_ready;
+    m.fl_ready = fl_ready;
+    m.cr_count = cr_count;
+    m.cl_valid = cl_valid;
+    m.cl_tag = cl_tag;
+    m.cl_cause = cl_cause;
+    m.rp_ack = rp_ack;
+    m.rp_rdata = rp_rdata;
+    m.rst_n = rst_n;
+    m.rp_rst_n = rp_rst_n;
+  endfunction
+
+  function automatic void apply_inputs();
+    wb_valid = m.wb_valid;
+    wb_thread = m.wb_thread;
+    wb_tag = m.wb_tag;
+    wb_line = m.wb_line;
+    wb_data = m.wb_data;
+    wb_ecc = m.wb_ecc;
+    wb_offset = m.wb_offset;
+    wb_size = m.wb_size;
+    wb_rob = m.wb_rob;
+    wb_snooped = m.wb_snooped;
+    rrq_ready = m.rrq_ready;
+    rrs_valid = m.rrs_valid;
+    rrs_thread = m.rrs_thread;
+    rrs_tag = m.rrs_tag;
+    rrs_data = m.rrs_data;
+    st_valid = m.st_valid;
+    st_thread = m.st_thread;
+    st_pos = m.st_pos;
+    st_line = m.st_line;
+    st_chunk = m.st_chunk;
+    st_mask = m.st_mask;
+    st_wide = m.st_wide;
+    sn_valid = m.sn_valid;
+    sn_line = m.sn_line;
+    sn_local = m.sn_local;
+    sn_thread = m.sn_thread;
+    al_valid = m.al_valid;
+    al_two = m.al_two;
+    rt_valid = m.rt_valid;
+    rt_two = m.rt_two;
+    fl_valid = m.fl_valid;
+    fl_pos = m.fl_pos;
+    cl_ready = m.cl_ready;
+  endfunction
+
+  task automatic env_loop();
+    forever begin
       @(posedge clk);
-      env_edge();
-      #(clk_period_ns * 0.2);
-      if (in_reset) drive_reset_levels();
+      sample_ports();
+      m.process_edge();
+      #(clk_period_ns * 0.1);
+      -> cycle_done;
+      #(clk_period_ns * 0.1);
+      if (m.in_reset) m.drive_reset_levels();
       else begin
-        drive();
-        trace_levels();
+        m.drive();
+        m.trace_levels();
       end
+      apply_inputs();
     end
+  endtask
+
+  task automatic step(int count = 1);
+    repeat (count) @(cycle_done);
   endtask
 
   // Reset both domains, release each in the middle of its own cycle
@@ -2251,35 +429,25 @@ module ibaneta_lq_tb;
     step(8);
   endtask
 
-  function automatic bit all_idle();
-    for (int thread = 0; thread < 2; thread++) begin
-      if (program_queue[thread].size() != 0 || rob_ops[thread].size() != 0 || write_queue[thread].size() != 0) return 0;
-      if (occupancy(thread) != 0 || al_slot[thread] || rt_slot[thread] || fl_slot[thread] || st_slot[thread]) return 0;
-      if (credits[thread] != ENTRIES) return 0;
-    end
-    if (wb_slot[0] || wb_slot[1] || wb_slot[2] || sn_slot || rrs_slot || response_due.size() != 0) return 0;
-    return 1;
-  endfunction
-
   // Stop new work and let everything in flight finish
   task automatic drain(int limit);
     int start;
-    auto_program = 1'b0;
-    auto_flush = 1'b0;
-    auto_remote = 1'b0;
-    auto_pipe = 1'b1;
-    auto_store = 1'b1;
-    auto_rob = 1'b1;
-    auto_write = 1'b1;
-    rob_hold[0] = 1'b0;
-    rob_hold[1] = 1'b0;
-    start = edge_count;
-    while (edge_count - start < limit && !all_idle()) step();
+    m.auto_program = 1'b0;
+    m.auto_flush = 1'b0;
+    m.auto_remote = 1'b0;
+    m.auto_pipe = 1'b1;
+    m.auto_store = 1'b1;
+    m.auto_rob = 1'b1;
+    m.auto_write = 1'b1;
+    m.rob_hold[0] = 1'b0;
+    m.rob_hold[1] = 1'b0;
+    start = m.edge_count;
+    while (m.edge_count - start < limit && !m.all_idle()) step();
     step(4);
-    if (!all_idle()) begin
-      bench_error($sformatf("traffic did not drain in %0d cycles: occupancy %0d/%0d, ROB %0d/%0d, credits %0d/%0d",
-                            limit, occupancy(0), occupancy(1), rob_ops[0].size(), rob_ops[1].size(), credits[0],
-                            credits[1]));
+    if (!m.all_idle()) begin
+      m.bench_error($sformatf("traffic did not drain in %0d cycles: occupancy %0d/%0d, ROB %0d/%0d, credits %0d/%0d",
+                            limit, m.occupancy(0), m.occupancy(1), m.rob_ops[0].size(), m.rob_ops[1].size(), m.credits[0],
+                            m.credits[1]));
     end
   endtask
 
@@ -2288,66 +456,1202 @@ module ibaneta_lq_tb;
   endtask
 
   task automatic finish_run();
-    progress($sformatf("edges %0d, al %0d wb %0d (stale %0d) st %0d sn %0d rt %0d cl %0d fl %0d rrq %0d, loads checked for order %0d",
-                       edge_count, count_al, count_wb, count_stale_wb, count_st, count_sn, count_rt, count_cl, count_fl,
-                       count_rrq, count_tso_checked));
-    if (error_count == 0) begin
+    m.progress($sformatf("edges %0d, al %0d wb %0d (stale %0d) st %0d sn %0d rt %0d cl %0d fl %0d rrq %0d, loads checked for order %0d",
+                       m.edge_count, m.count_al, m.count_wb, m.count_stale_wb, m.count_st, m.count_sn, m.count_rt, m.count_cl, m.count_fl,
+                       m.count_rrq, m.count_tso_checked));
+    if (m.error_count == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", m.error_count, m.first_error);
+      $fatal(1, "testbench found %0d errors", m.error_count);
     end
-    $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
-    $fatal(1, "testbench found %0d errors", error_count);
   endtask
 
   // Give up on a run that no longer retires
   task automatic run_traffic(int cycles);
     int start;
-    start = edge_count;
-    last_progress_edge = edge_count;
-    while (edge_count - start < cycles) begin
+    start = m.edge_count;
+    m.last_progress_edge = m.edge_count;
+    while (m.edge_count - start < cycles) begin
       step();
-      if (edge_count - last_progress_edge > 3000) begin
-        bench_error("no retirement or clear for 3000 cycles");
+      if (m.edge_count - m.last_progress_edge > 3000) begin
+        m.bench_error("no retirement or clear for 3000 cycles");
         finish_run();
       end
-      if (error_count > 25) finish_run();
-      if ((edge_count - start) % 2000 == 0) progress($sformatf("%0d of %0d cycles", edge_count - start, cycles));
+      if (m.error_count > 25) finish_run();
+      if ((m.edge_count - start) % 2000 == 0) m.progress($sformatf("%0d of %0d cycles", m.edge_count - start, cycles));
     end
+  endtask
+
+  // Directed control: the test places every transfer itself
+  task automatic directed_mode();
+    m.auto_program = 1'b0;
+    m.auto_pipe = 1'b0;
+    m.auto_store = 1'b0;
+    m.auto_rob = 1'b1;
+    m.auto_write = 1'b0;
+    m.auto_remote = 1'b0;
+    m.auto_flush = 1'b0;
+    m.auto_cl_ready = 1'b0;
+    m.auto_rrq_ready = 1'b0;
+    m.cl_ready_level = 2'b11;
+    m.rrq_ready_level = 1'b1;
+    m.retire_percent = 100;
+    m.two_percent = 100;
+    m.response_latency_min = 3;
+    m.response_latency_max = 3;
+    m.response_corrupt_percent = 0;
+    m.rob_hold[0] = 1'b0;
+    m.rob_hold[1] = 1'b0;
+  endtask
+
+  // Let the automatic m.agents finish whatever the directed part left behind
+  task automatic settle(int limit = 2000);
+    int saved_pick;
+    int saved_miss;
+    saved_pick = m.pick_percent;
+    saved_miss = m.miss_percent;
+    m.pick_percent = 100;
+    m.miss_percent = 0;
+    drain(limit);
+    m.pick_percent = saved_pick;
+    m.miss_percent = saved_miss;
+    directed_mode();
+  endtask
+
+  // Allocate a load and wait until rename has placed it
+  task automatic new_load(bit thread, int slot, logic [5:0] offset, logic [1:0] size, output int op);
+    int start;
+    op = m.add_load(thread, m.pool_line[slot], offset, size);
+    start = m.edge_count;
+    while (m.op_index[op] < 0 && m.edge_count - start < 50) step();
+    if (m.op_index[op] < 0) m.bench_error("load was never allocated");
+  endtask
+
+  task automatic new_store(bit thread, int slot, logic [5:0] offset, logic [1:0] size, logic [63:0] data,
+                           output int op);
+    int start;
+    op = m.add_store(thread, m.pool_line[slot], offset, size, data);
+    start = m.edge_count;
+    while (m.op_state[op] == 0 && m.edge_count - start < 50) step();
+    if (m.op_state[op] == 0) m.bench_error("store was never renamed");
+  endtask
+
+  // Read the L1 now; a later writeback returns this data
+  task automatic read_now(int op);
+    m.pick_load(m.op_thread[op], m.op_index[op], 1000000, -1);
+  endtask
+
+  // Present the load on a port from the next cycle, reading first if it has not
+  task automatic writeback_now(int op, int port);
+    if (m.ld_phase[m.op_thread[op]][m.op_index[op]] == 0) read_now(op);
+    m.put_on_port(port, m.op_thread[op], m.op_index[op]);
+  endtask
+
+  task automatic wait_executed(int op, int limit = 100);
+    int start;
+    start = m.edge_count;
+    while (m.op_index[op] >= 0 && m.ld_phase[m.op_thread[op]][m.op_index[op]] != 3 && m.edge_count - start < limit) step();
+    if (m.op_index[op] >= 0 && m.ld_phase[m.op_thread[op]][m.op_index[op]] != 3) m.bench_error("writeback never accepted");
+  endtask
+
+  task automatic check_store_now(int op, int port, int part = 0);
+    m.put_store_on_port(port, op, part);
+  endtask
+
+  task automatic wait_checked(int op, int limit = 100);
+    int start;
+    start = m.edge_count;
+    while (m.op_check_edge[op][m.op_parts[op] - 1] == NEVER && m.op_state[op] == 1 && m.edge_count - start < limit) step();
+    if (m.op_check_edge[op][m.op_parts[op] - 1] == NEVER) m.bench_error("store check never accepted");
+  endtask
+
+  task automatic wait_snoop_taken(int limit = 100);
+    int start;
+    start = m.edge_count;
+    while (m.sn_slot && m.edge_count - start < limit) step();
+    if (m.sn_slot) m.bench_error("snoop never accepted");
+  endtask
+
+  // Write the oldest retired store of a thread into the L1 model
+  task automatic write_store_now(bit thread);
+    int start;
+    start = m.edge_count;
+    while (m.write_queue[thread].size() == 0 && m.edge_count - start < 100) step();
+    if (m.write_queue[thread].size() == 0) begin
+      m.bench_error("no retired store to write");
+      return;
+    end
+    m.start_local_write(thread);
+    wait_snoop_taken();
+  endtask
+
+  task automatic snoop_now(int kind, int slot);
+    m.start_remote(kind, slot);
+    wait_snoop_taken();
+  endtask
+
+  task automatic wait_retired(int op, int limit = 200);
+    int start;
+    start = m.edge_count;
+    while (m.op_state[op] != 9 && m.edge_count - start < limit) step();
+    if (m.op_state[op] != 9) m.bench_error($sformatf("load op %0d never retired", op));
+  endtask
+
+  task automatic set_memory(int slot, int offset, logic [63:0] value);
+    for (int k = 0; k < 8; k++) m.memory[slot][offset + k] = value[8*k +: 8];
+  endtask
+
+  task automatic expect_clears(bit thread, int cause, int baseline, int count, string what);
+    if (m.clear_total[thread][cause] - baseline != count) begin
+      m.bench_error($sformatf("%s: %0d clears with cause %0d in thread %0d, expected %0d", what,
+                            m.clear_total[thread][cause] - baseline, cause, thread, count));
+    end else begin
+      m.progress($sformatf("%s: %0d clear(s) with cause %0d as expected", what, count, cause));
+    end
+  endtask
+
+  // Remote write of 'length' bytes from 'offset', presented on sn with local = 0
+  task automatic remote_write_now(int slot, int offset, logic [63:0] value, int length, bit delayed);
+    m.start_remote(delayed ? 4 : 0, slot);
+    m.sn_slot_offset = offset;
+    m.sn_slot_length = length;
+    m.sn_slot_bytes = value;
+    wait_snoop_taken();
+  endtask
+
+  task automatic wait_cycles_after(int op, int cycles);
+    int thread;
+    thread = m.op_thread[op];
+    while (m.edge_count < m.ld_wb_edge[thread][m.op_index[op]] + cycles) step();
+  endtask
+
+  // R1: thread 1 writes X then Y; thread 0 loads Y (A) then X (B)
+  task automatic message_passing(int variant);
+    int store_x;
+    int store_y;
+    int load_a;
+    int load_b;
+    int baseline;
+    string when;
+    when = variant == 0 ? "before" : (variant == 1 ? "between" : "after");
+    set_memory(6, 0, 64'd0);
+    set_memory(8, 0, 64'd0);
+    baseline = m.clear_total[0][1];
+    new_store(1, 6, 6'd0, 2'd3, 64'd1, store_x);
+    new_store(1, 8, 6'd0, 2'd3, 64'd1, store_y);
+    new_load(0, 8, 6'd0, 2'd3, load_a);
+    new_load(0, 6, 6'd0, 2'd3, load_b);
+    m.rob_hold[0] = 1'b1;
+    read_now(load_b);
+    step();
+    check_store_now(store_x, 0);
+    check_store_now(store_y, 1);
+    wait_checked(store_x);
+    wait_checked(store_y);
+    if (variant == 0) begin
+      writeback_now(load_b, 0);
+      wait_executed(load_b);
+    end
+    write_store_now(1'b1);
+    if (variant == 1) begin
+      writeback_now(load_b, 0);
+      wait_executed(load_b);
+    end
+    write_store_now(1'b1);
+    if (variant == 2) begin
+      writeback_now(load_b, 0);
+      wait_executed(load_b);
+    end
+    step();
+    writeback_now(load_a, 1);
+    wait_executed(load_a);
+    m.rob_hold[0] = 1'b0;
+    settle();
+    expect_clears(1'b0, 1, baseline, 1, $sformatf("R1 message passing, B written back %s the two stores", when));
+  endtask
+
+  // R5: B's snooped writeback waits on wb2 behind a bank conflict while A retires
+  task automatic snooped_becomes_oldest();
+    int store_x;
+    int load_a;
+    int load_b;
+    int filler [15];
+    int baseline;
+    int presented;
+    set_memory(10, 0, 64'd0);
+    baseline = m.clear_total[0][1];
+    new_store(1, 10, 6'd0, 2'd3, 64'h55, store_x);
+    new_load(0, 12, 6'd0, 2'd3, load_a);
+    new_load(0, 10, 6'd0, 2'd3, load_b);
+    for (int k = 0; k < 15; k++) new_load(0, 14, 6'(8 * (k % 8)), 2'd3, filler[k]);
+    m.rob_hold[0] = 1'b1;
+    read_now(load_b);
+    step();
+    check_store_now(store_x, 0);
+    wait_checked(store_x);
+    write_store_now(1'b1);
+    writeback_now(load_a, 0);
+    wait_executed(load_a);
+    m.rob_hold[0] = 1'b0;
+    wait_retired(load_a);
+    m.rob_hold[0] = 1'b1;
+
+    // Fill all three ports with B's bank, then offer B on wb2 behind them
+    writeback_now(filler[2], 0);
+    writeback_now(filler[5], 1);
+    writeback_now(filler[8], 2);
+    step();
+    writeback_now(load_b, 2);
+    writeback_now(filler[11], 0);
+    writeback_now(filler[14], 1);
+    presented = m.edge_count;
+    wait_executed(load_b);
+    if (m.ld_wb_edge[0][m.op_index[load_b]] <= presented + 1) begin
+      m.bench_error("R5: wb2 accepted B at once, the conflict did not hold it");
+    end
+    if (!m.ld_wb_snooped[0][m.op_index[load_b]]) m.bench_error("R5: B was written back without snooped");
+    m.rob_hold[0] = 1'b0;
+    settle();
+    expect_clears(1'b0, 1, baseline, 1, "R5 snooped writeback accepted as the oldest");
+  endtask
+
+  // R12: a load across two lines against a store to each line, and a store across two lines
+  task automatic line_crossing();
+    int store;
+    int load;
+    int baseline;
+    for (int target = 0; target < 2; target++) begin
+      baseline = m.clear_total[0][0];
+      new_store(0, 16 + target, 6'd8, 2'd2, 64'h1234_5678, store);
+      new_load(0, 16, 6'd60, 2'd3, load);
+      writeback_now(load, 0);
+      wait_executed(load);
+      step(2);
+      check_store_now(store, 1);
+      wait_checked(store);
+      settle();
+      expect_clears(1'b0, 0, baseline, 1, $sformatf("R12 split load, store to line %0d of 2", target + 1));
+    end
+    for (int target = 0; target < 2; target++) begin
+      baseline = m.clear_total[0][0];
+      new_store(0, 16, 6'd60, 2'd3, 64'h0102_0304_0506_0708, store);
+      new_load(0, 16 + target, target == 0 ? 6'd62 : 6'd1, 2'd0, load);
+      writeback_now(load, 0);
+      wait_executed(load);
+      step(2);
+      check_store_now(store, 0, 0);
+      check_store_now(store, 1, 1);
+      wait_checked(store);
+      settle();
+      expect_clears(1'b0, 0, baseline, 1, $sformatf("R12 store across two lines, load in line %0d", target + 1));
+    end
+  endtask
+
+  // Case 5: a split load that continues into another page clears even when the data match
+  task automatic page_crossing();
+    int load_a;
+    int load_b;
+    int baseline;
+    for (int page_end = 1; page_end >= 0; page_end--) begin
+      baseline = m.clear_total[0][1];
+      new_load(0, 12, 6'd0, 2'd3, load_a);
+      new_load(0, page_end ? 2 : 16, 6'd60, 2'd3, load_b);
+      m.op_force_snooped[load_b] = 1'b1;
+      m.rob_hold[0] = 1'b1;
+      writeback_now(load_a, 0);
+      writeback_now(load_b, 1);
+      wait_executed(load_b);
+      m.rob_hold[0] = 1'b0;
+      m.op_force_snooped[load_b] = 1'b0;
+      settle();
+      expect_clears(1'b0, 1, baseline, page_end, page_end ? "case 5 marked split load across a page"
+                                                        : "case 5 marked split load inside a page");
+    end
+  endtask
+
+  // Case 4: an eviction is a snoop with local = 0; a later unseen write makes the re-read differ
+  task automatic eviction_marks();
+    int load_a;
+    int load_b;
+    int baseline;
+    for (int written = 1; written >= 0; written--) begin
+      baseline = m.clear_total[0][1];
+      new_load(0, 18, 6'd0, 2'd3, load_a);
+      new_load(0, 20, 6'd16, 2'd3, load_b);
+      m.rob_hold[0] = 1'b1;
+      writeback_now(load_a, 0);
+      writeback_now(load_b, 1);
+      wait_executed(load_b);
+      snoop_now(1, 20);
+      step(2);
+      if (written) begin
+        m.memory[20][16] = ~m.memory[20][16];
+        m.history_update(20);
+      end
+      m.rob_hold[0] = 1'b0;
+      settle();
+      expect_clears(1'b0, 1, baseline, written, written ? "case 4 eviction, then an unseen remote write"
+                                                      : "case 4 eviction alone");
+    end
+  endtask
+
+  // Case 3: a pair retirement where only the second load is marked
+  task automatic pair_second_marked();
+    int load_a;
+    int load_b;
+    int baseline;
+    int requests;
+    for (int corrupt = 0; corrupt < 2; corrupt++) begin
+      baseline = m.clear_total[0][1];
+      requests = m.count_rrq;
+      new_load(0, 22, 6'd0, 2'd3, load_a);
+      new_load(0, 22, 6'd8, 2'd3, load_b);
+      m.op_force_snooped[load_b] = 1'b1;
+      m.rob_hold[0] = 1'b1;
+      writeback_now(load_a, 0);
+      writeback_now(load_b, 1);
+      wait_executed(load_b);
+      m.op_force_snooped[load_b] = 1'b0;
+      step(6);
+      m.response_corrupt_percent = corrupt ? 100 : 0;
+      m.rob_hold[0] = 1'b0;
+      settle();
+      m.response_corrupt_percent = 0;
+      if (m.count_rrq == requests) m.bench_error("case 3: no re-read for the marked second load of a pair");
+      expect_clears(1'b0, 1, baseline, corrupt, corrupt ? "case 3 pair, second marked, re-read differs"
+                                                      : "case 3 pair, second marked, re-read matches");
+    end
+  endtask
+
+  // Case 1: the L1 presents a snoop at the edge it changes the data; a gap lets an old value through
+  task automatic early_snoop(bit gap);
+    int load_a;
+    int load_b;
+    int violations;
+    set_memory(10, 0, 64'd0);
+    set_memory(12, 0, 64'd0);
+    violations = m.tso_violations_seen;
+    m.tso_expect_violation = gap;
+    new_load(0, 12, 6'd0, 2'd3, load_a);
+    new_load(0, 10, 6'd0, 2'd3, load_b);
+    m.rob_hold[0] = 1'b1;
+    remote_write_now(10, 0, 64'd1, 8, gap);
+    step();
+    writeback_now(load_b, 0);
+    wait_executed(load_b);
+    step(4);
+    remote_write_now(12, 0, 64'd1, 8, 1'b0);
+    step();
+    writeback_now(load_a, 1);
+    wait_executed(load_a);
+    m.rob_hold[0] = 1'b0;
+    settle();
+    m.tso_expect_violation = 1'b0;
+    if (gap) begin
+      if (m.tso_violations_seen == violations) m.bench_error("case 1: the order checker missed the early-snoop violation");
+      else m.progress("case 1 with a gap between snoop and data: the order checker reports the violation, as it must");
+    end else if (m.tso_violations_seen != violations) begin
+      m.bench_error("case 1: order violation although the snoop came with the data");
+    end else begin
+      m.progress("case 1 snoop at the edge of the data change: no violation");
+    end
+  endtask
+
+  task automatic run_ordering();
+    directed_mode();
+    m.pool_lines = LINES;
+    for (int variant = 0; variant < 3; variant++) message_passing(variant);
+    snooped_becomes_oldest();
+    line_crossing();
+    page_crossing();
+    eviction_marks();
+    pair_second_marked();
+    early_snoop(1'b0);
+    early_snoop(1'b1);
+    settle();
+  endtask
+
+  // R2: a snoop or sibling store accepted 'lead' edges before a one- or two-load retirement
+  task automatic retire_sweep_case(int kind, int pair, int lead);
+    int load_a;
+    int load_b;
+    int store;
+    int baseline;
+    int target;
+    int clears;
+    bit must;
+    baseline = m.clear_total[0][1];
+    if (kind == 1) begin
+      new_store(1, 6, 6'd0, 2'd3, {m.random_word(), m.random_word()}, store);
+      check_store_now(store, 0);
+      wait_checked(store);
+    end
+    new_load(0, 8, 6'd0, 2'd3, load_a);
+    new_load(0, 6, 6'd0, 2'd3, load_b);
+    m.rob_hold[0] = 1'b1;
+    writeback_now(load_a, 0);
+    writeback_now(load_b, 1);
+    wait_executed(load_a);
+    wait_executed(load_b);
+    step(6);
+    target = m.edge_count + 8;
+    while (m.edge_count < target - lead - 1) step();
+    if (kind == 0) begin
+      m.start_remote(0, 6);
+      m.sn_slot_offset = 0;
+      m.sn_slot_length = 8;
+    end else begin
+      m.start_local_write(1'b1);
+    end
+    step();
+    if (m.sn_slot) m.bench_error($sformatf("R2: snoop not accepted at R-%0d", lead));
+    while (m.edge_count < target - 1) step();
+    m.rt_slot[0] = 1'b1;
+    m.rt_slot_two[0] = pair == 2;
+    m.rt_slot_edge[0] = target;
+    m.rob_hold[0] = 1'b0;
+    m.response_corrupt_percent = 100;
+    settle();
+    m.response_corrupt_percent = 0;
+    clears = m.clear_total[0][1] - baseline;
+    must = (pair == 2) ? lead >= 4 : lead >= 3;
+    if ((must && clears != 1) || clears > 1) begin
+      m.bench_error($sformatf("R2 %s at R-%0d against a %0d-load retirement: %0d clears", kind ? "sibling store" : "snoop",
+                            lead, pair, clears));
+    end
+  endtask
+
+  // R3: a store hits a younger load and the ROB retires at the earliest edge while cl ready is low
+  task automatic store_hit_earliest(int hold);
+    int load_a;
+    int load_l;
+    int store;
+    int baseline;
+    int check_edge;
+    baseline = m.clear_total[0][0];
+    new_load(0, 8, 6'd0, 2'd3, load_a);
+    new_store(0, 6, 6'd0, 2'd3, {m.random_word(), m.random_word()}, store);
+    new_load(0, 6, 6'd4, 2'd2, load_l);
+    writeback_now(load_a, 0);
+    writeback_now(load_l, 1);
+    wait_executed(load_l);
+    step(5);
+    check_store_now(store, 0);
+    wait_checked(store);
+    check_edge = m.op_check_edge[store][0];
+    while (m.edge_count < check_edge + 3) step();
+    m.cl_ready_level[0] = 1'b0;
+    step(hold);
+    m.cl_ready_level[0] = 1'b1;
+    settle();
+    expect_clears(1'b0, 0, baseline, 1, $sformatf("R3 store hit with cl ready low for %0d cycles", hold));
+    if (m.last_clear_edge[0] - check_edge > hold + 5) begin
+      m.bench_error($sformatf("R3: clear taken %0d edges after the store with cl ready low for %0d", m.last_clear_edge[0] -
+                            check_edge, hold));
+    end
+  endtask
+
+  task automatic run_retire();
+    directed_mode();
+    m.pool_lines = LINES;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int pair = 1; pair <= 2; pair++) begin
+        for (int lead = 1; lead <= 6; lead++) retire_sweep_case(kind, pair, lead);
+        m.progress($sformatf("R2 sweep R-6..R-1, %s, %0d-load retirement done", kind ? "sibling store" : "snoop", pair));
+      end
+    end
+    for (int hold = 1; hold <= 6; hold++) store_hit_earliest(hold);
+    settle();
+  endtask
+
+  // R6: a late writeback of a flushed load, after or before the new load at its position
+  task automatic stale_writeback(bit stale_first);
+    int loads [16];
+    int fresh [6];
+    int store;
+    int index;
+    int baseline;
+    int port;
+    logic [9:0] old_tag;
+    logic [63:0] old_data;
+    baseline = m.clear_total[0][0];
+    for (int k = 0; k < 16; k++) new_load(0, k == 15 ? 18 : 22, 6'(8 * (k % 8)), 2'd3, loads[k]);
+    read_now(loads[15]);
+    index = m.op_index[loads[15]];
+    old_tag = m.ld_tag[0][index];
+    old_data = m.ld_snapshot[0][index];
+    for (int k = 0; k < 10; k++) writeback_now(loads[k], k % 3);
+    step(4);
+    m.fl_slot[0] = 1'b1;
+    m.fl_slot_pos[0] = m.slot_pos(0, m.op_index[loads[10]]);
+    m.fl_slot_seq[0] = m.op_seq[loads[10]];
+    m.fl_slot_edge[0] = m.edge_count;
+    m.rob_hold[0] = 1'b1;
+    while (m.fl_slot[0]) step();
+    while (m.program_queue[0].size() > 0) m.op_state[m.program_queue[0].pop_front()] = 9;
+    new_store(0, 18, 6'd0, 2'd3, 64'h7777, store);
+    for (int k = 0; k < 6; k++) new_load(0, 20, 6'(8 * k), 2'd3, fresh[k]);
+    if (m.op_index[fresh[5]] != index) m.bench_error("R6: the new load did not land on the flushed position");
+    m.op_force_snooped[fresh[5]] = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == (stale_first ? 0 : 1)) begin
+        port = 1;
+        m.wb_slot[port] = 1'b1;
+        m.wb_slot_frozen[port] = 1'b1;
+        m.wb_slot_thread[port] = 0;
+        m.wb_slot_index[port] = index;
+        m.wb_slot_serial[port] = -1;
+        m.wb_thread[port] = 1'b0;
+        m.wb_tag[port] = old_tag;
+        m.wb_line[port] = m.op_line[loads[15]];
+        m.wb_data[port] = old_data;
+        m.wb_ecc[port] = ecc_encode(old_data);
+        m.wb_offset[port] = m.op_offset[loads[15]];
+        m.wb_size[port] = m.op_size[loads[15]];
+        m.wb_rob[port] = 9'h1ff;
+        m.wb_snooped[port] = 1'b0;
+        while (m.wb_slot[port]) step();
+        step(2);
+        check_store_now(store, 0);
+        wait_checked(store);
+      end else begin
+        writeback_now(fresh[5], 0);
+        wait_executed(fresh[5]);
+      end
+    end
+    m.op_force_snooped[fresh[5]] = 1'b0;
+    for (int k = 0; k < 5; k++) writeback_now(fresh[k], 2);
+    m.rob_hold[0] = 1'b0;
+    settle();
+    expect_clears(1'b0, 0, baseline, 0, $sformatf("R6 stale writeback %s the new load's own", stale_first ? "before" : "after"));
+  endtask
+
+  // R6: a late re-read response with the old tag while the new load's own re-read is in flight
+  task automatic stale_response();
+    int load_m;
+    int index;
+    int requests;
+    int baseline_mismatch;
+    int baseline_ecc;
+    int start;
+    logic [9:0] old_tag;
+    baseline_mismatch = m.clear_total[0][1];
+    baseline_ecc = m.clear_total[0][2];
+    new_load(0, 12, 6'd0, 2'd3, load_m);
+    m.op_error_bits[load_m] = 2;
+    m.op_force_snooped[load_m] = 1'b1;
+    index = m.op_index[load_m];
+    old_tag = m.ld_tag[0][index];
+    writeback_now(load_m, 0);
+    wait_executed(load_m);
+    m.op_error_bits[load_m] = 0;
+    start = m.edge_count;
+    while (m.clear_total[0][2] == baseline_ecc && m.edge_count - start < 200) step();
+    while (m.op_index[load_m] < 0 && m.edge_count - start < 300) step();
+    if (m.op_index[load_m] != index) m.bench_error("R6: the flushed load did not return to its position");
+    m.response_latency_min = 14;
+    m.response_latency_max = 14;
+    requests = m.count_rrq;
+    writeback_now(load_m, 0);
+    while (m.count_rrq == requests && m.edge_count - start < 400) step();
+    m.op_force_snooped[load_m] = 1'b0;
+    m.response_due.push_front(m.edge_count);
+    m.response_thread.push_front(1'b0);
+    m.response_tag.push_front(old_tag);
+    m.response_corrupt.push_front(1'b1);
+    settle();
+    expect_clears(1'b0, 2, baseline_ecc, 1, "R6 uncorrectable clear before the stale response");
+    expect_clears(1'b0, 1, baseline_mismatch, 0, "R6 stale re-read response with the old generation");
+  endtask
+
+  // Flushes against every other request, with the queue near full
+  task automatic flush_irritator();
+    m.auto_program = 1'b1;
+    m.auto_pipe = 1'b1;
+    m.auto_store = 1'b1;
+    m.auto_rob = 1'b1;
+    m.auto_write = 1'b1;
+    m.auto_remote = 1'b1;
+    m.auto_flush = 1'b1;
+    m.auto_cl_ready = 1'b1;
+    m.auto_rrq_ready = 1'b1;
+    m.allocate_percent = 95;
+    m.retire_percent = 25;
+    m.two_percent = 50;
+    m.flush_percent = 6;
+    m.cl_hold_percent = 10;
+    m.rrq_stall_percent = 30;
+    m.remote_percent = 10;
+    m.pick_percent = 30;
+    m.pool_lines = 8;
+    m.response_latency_min = 2;
+    m.response_latency_max = 8;
+    for (int k = 0; k < 10; k++) m.flush_with[k] = 0;
+    run_traffic(5000);
+    drain(3000);
+    for (int k = 0; k < 10; k++) begin
+      m.progress($sformatf("flushes at the same edge as %s: %0d", m.flush_with_name[k], m.flush_with[k]));
+      if (m.flush_with[k] == 0) m.bench_error($sformatf("the irritator never met a flush with %s", m.flush_with_name[k]));
+    end
+    m.progress($sformatf("flushes with the queue within two entries of full: %0d", m.flush_at_full));
+    if (m.flush_at_full == 0) m.bench_error("the irritator never flushed a full queue");
+  endtask
+
+  task automatic run_flush();
+    directed_mode();
+    m.pool_lines = LINES;
+    stale_writeback(1'b0);
+    stale_writeback(1'b1);
+    stale_response();
+    flush_irritator();
+    check_counters();
+  endtask
+
+  // Fill both threads to the last entry, then empty them
+  task automatic fill_and_empty();
+    directed_mode();
+    m.auto_program = 1'b1;
+    m.auto_pipe = 1'b1;
+    m.store_percent = 0;
+    m.pick_percent = 100;
+    m.miss_percent = 0;
+    m.rob_hold[0] = 1'b1;
+    m.rob_hold[1] = 1'b1;
+    for (int k = 0; k < 500 && !(m.occupancy(0) == ENTRIES && m.occupancy(1) == ENTRIES); k++) step();
+    step(10);
+    if (m.occupancy(0) != ENTRIES || m.occupancy(1) != ENTRIES) m.bench_error("the queue never filled");
+    register_check(1);
+    m.progress($sformatf("both threads full at %0d entries, credits %0d and %0d", ENTRIES, m.credits[0], m.credits[1]));
+    drain(2000);
+    register_check(1);
+    m.progress("both threads empty again");
+  endtask
+
+  // R4: more than two laps a thread with a marked load in every bank on the second lap
+  task automatic wrap_laps(bit override);
+    int baseline [2];
+    int requests;
+    register_write(0, override ? 32'hf : 32'h7);
+    for (int thread = 0; thread < 2; thread++) begin
+      m.allocation_count[thread] = 0;
+      baseline[thread] = m.clear_total[thread][1];
+    end
+    requests = m.count_rrq;
+    m.mark_second_lap = 1'b1;
+    m.auto_program = 1'b1;
+    m.auto_pipe = 1'b1;
+    m.auto_store = 1'b1;
+    m.auto_rob = 1'b1;
+    m.auto_remote = 1'b0;
+    m.auto_flush = 1'b0;
+    m.store_percent = 0;
+    m.pick_percent = 50;
+    m.miss_percent = 10;
+    m.retire_percent = 60;
+    m.two_percent = 50;
+    for (int k = 0; k < 20000 && (m.allocation_count[0] < 4 * ENTRIES || m.allocation_count[1] < 4 * ENTRIES); k++) step();
+    m.mark_second_lap = 1'b0;
+    drain(3000);
+    directed_mode();
+    if (m.count_rrq - requests < 2 * 2 * BANKS) begin
+      m.bench_error($sformatf("R4: %0d re-reads on the second lap, expected at least %0d", m.count_rrq - requests, 4 * BANKS));
+    end
+    for (int thread = 0; thread < 2; thread++) begin
+      expect_clears(1'(thread), 1, baseline[thread], 0,
+                    $sformatf("R4 %0d loads past two laps, override %0d", m.allocation_count[thread], override));
+    end
+    register_write(0, 32'h7);
+  endtask
+
+  // R9 and case 2: three ports on one bank, then port 2 again at the next edge, then a sustained conflict
+  task automatic crossbar_conflicts();
+    int loads [$];
+    int bank_zero [$];
+    int next;
+    int baseline;
+    int op;
+    directed_mode();
+    for (int port = 0; port < 3; port++) m.crossbar_reset(port);
+    m.check_crossbar = 1'b1;
+    m.wb_longest_wait = 0;
+    baseline = m.clear_total[0][1];
+    for (int k = 0; k < 40; k++) begin
+      new_load(0, 12 + (k % 4), 6'(8 * (k % 8)), 2'd3, op);
+      m.op_force_snooped[op] = 1'b1;
+      loads.push_back(op);
+      if (m.op_index[op] % BANKS == 0) bank_zero.push_back(op);
+    end
+    m.rob_hold[0] = 1'b1;
+    writeback_now(bank_zero[0], 0);
+    writeback_now(bank_zero[1], 1);
+    writeback_now(bank_zero[2], 2);
+    step();
+    writeback_now(bank_zero[3], 2);
+    step();
+    next = 4;
+    for (int cycle = 0; cycle < 30 && next < bank_zero.size(); cycle++) begin
+      for (int port = 0; port < 3; port++) begin
+        if (!m.wb_slot[port] && next < bank_zero.size()) writeback_now(bank_zero[next++], port);
+      end
+      step();
+    end
+    foreach (loads[k]) begin
+      if (m.ld_phase[0][m.op_index[loads[k]]] == 0) writeback_now(loads[k], k % 3);
+      while (m.wb_slot[k % 3]) step();
+    end
+    step(6);
+    foreach (loads[k]) m.op_force_snooped[loads[k]] = 1'b0;
+    m.rob_hold[0] = 1'b0;
+    settle();
+    expect_clears(1'b0, 1, baseline, 0, "R9 and case 2: every word re-read after bank conflicts");
+    m.progress($sformatf("longest wait of a word for its bank: %0d cycles", m.wb_longest_wait));
+    if (m.wb_longest_wait > 2) m.bench_error($sformatf("R9: a word waited %0d cycles for its bank", m.wb_longest_wait));
+  endtask
+
+  task automatic run_capacity();
+    m.pool_lines = LINES;
+    fill_and_empty();
+    crossbar_conflicts();
+    wrap_laps(1'b0);
+    wrap_laps(1'b1);
+    m.check_crossbar = 1'b0;
+    check_counters();
+  endtask
+
+  // Every register across the crossing
+  task automatic registers_every_address();
+    logic [31:0] patterns [3] = '{32'hffff_ffff, 32'ha5a5_5a5a, 32'h0000_0000};
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int address = 0; address < 64; address++) begin
+        register_write(address, patterns[pass] ^ 32'(address));
+        register_check(address);
+      end
+    end
+    register_write(0, 32'h7);
+    for (int address = 0; address < 64; address++) register_check(address);
+    m.progress("every register written and read back three times");
+  endtask
+
+  // Single and double ECC errors on marked loads, data and check bits
+  task automatic ecc_case(bit thread, int kind);
+    int load;
+    int filler;
+    new_load(thread, 8, 6'd0, 2'd3, filler);
+    new_load(thread, 10, 6'd8, 2'd3, load);
+    m.op_error_bits[load] = kind;
+    m.op_force_snooped[load] = 1'b1;
+    m.rob_hold[thread] = 1'b1;
+    writeback_now(filler, 0);
+    writeback_now(load, 1);
+    wait_executed(load);
+    m.op_error_bits[load] = 0;
+    m.op_force_snooped[load] = 1'b0;
+    m.rob_hold[thread] = 1'b0;
+    settle();
+  endtask
+
+  task automatic ecc_errors();
+    int baseline [2];
+    for (int thread = 0; thread < 2; thread++) baseline[thread] = m.clear_total[thread][2];
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int kind = 1; kind <= 4; kind++) ecc_case(1'(thread), kind);
+    end
+    for (int thread = 0; thread < 2; thread++) begin
+      expect_clears(1'(thread), 2, baseline[thread], 2, "uncorrectable errors in data and in check bits");
+    end
+    m.progress($sformatf("corrected errors expected between %0d and %0d", m.corrected_min, m.corrected_max));
+    check_counters();
+  endtask
+
+  // Each check enable of CTRL switched off in turn
+  task automatic check_enables();
+    int store;
+    int load_a;
+    int load_b;
+    int baseline;
+    int requests;
+    register_write(0, 32'h6);
+    baseline = m.clear_total[0][0];
+    new_store(0, 6, 6'd0, 2'd3, 64'h99, store);
+    new_load(0, 6, 6'd0, 2'd3, load_b);
+    writeback_now(load_b, 0);
+    wait_executed(load_b);
+    step(2);
+    check_store_now(store, 0);
+    wait_checked(store);
+    settle();
+    expect_clears(1'b0, 0, baseline, 0, "store check disabled");
+
+    register_write(0, 32'h5);
+    requests = m.count_rrq;
+    new_load(0, 8, 6'd0, 2'd3, load_a);
+    new_load(0, 10, 6'd0, 2'd3, load_b);
+    m.rob_hold[0] = 1'b1;
+    writeback_now(load_a, 0);
+    writeback_now(load_b, 1);
+    wait_executed(load_b);
+    snoop_now(1, 10);
+    step(4);
+    m.rob_hold[0] = 1'b0;
+    settle();
+    if (m.count_rrq != requests) m.bench_error("snoop check disabled, yet a load was re-read");
+
+    register_write(0, 32'h3);
+    requests = m.count_rrq;
+    baseline = m.clear_total[0][1];
+    new_load(0, 8, 6'd0, 2'd3, load_a);
+    new_load(0, 10, 6'd0, 2'd3, load_b);
+    m.op_force_snooped[load_b] = 1'b1;
+    m.rob_hold[0] = 1'b1;
+    writeback_now(load_a, 0);
+    writeback_now(load_b, 1);
+    wait_executed(load_b);
+    m.op_force_snooped[load_b] = 1'b0;
+    m.rob_hold[0] = 1'b0;
+    settle();
+    if (m.count_rrq != requests) m.bench_error("re-read disabled, yet a re-read request was sent");
+    expect_clears(1'b0, 1, baseline, 1, "re-read disabled, marked load clears without a re-read");
+    register_write(0, 32'h7);
+    check_counters();
+  endtask
+
+  task automatic run_ecc_registers();
+    directed_mode();
+    m.pool_lines = LINES;
+    registers_every_address();
+    ecc_errors();
+    check_enables();
+  endtask
+
+  // Random traffic knobs shared by the traffic runs
+  task automatic traffic_mode();
+    m.auto_program = 1'b1;
+    m.auto_pipe = 1'b1;
+    m.auto_store = 1'b1;
+    m.auto_rob = 1'b1;
+    m.auto_write = 1'b1;
+    m.auto_remote = 1'b1;
+    m.auto_flush = 1'b1;
+    m.auto_cl_ready = 1'b1;
+    m.auto_rrq_ready = 1'b1;
+    m.rob_hold[0] = 1'b0;
+    m.rob_hold[1] = 1'b0;
+    m.allocate_percent = 60;
+    m.retire_percent = 70;
+    m.two_percent = 50;
+    m.pick_percent = 40;
+    m.store_percent = 30;
+    m.store_check_percent = 40;
+    m.remote_percent = 8;
+    m.eviction_percent = 3;
+    m.unseen_percent = 3;
+    m.flush_percent = 1;
+    m.cl_hold_percent = 5;
+    m.rrq_stall_percent = 20;
+    m.miss_percent = 20;
+    m.split_percent = 4;
+    m.error_percent = 2;
+    m.response_latency_min = 2;
+    m.response_latency_max = 8;
+    m.response_corrupt_percent = 0;
+    m.pool_lines = 16;
+  endtask
+
+  // R7: a reset of clk alone in mid-traffic, every valid held high, falling and rising mid-cycle
+  int first_ready_edge = NEVER;
+  int first_take_edge = NEVER;
+
+  task automatic reset_clk_alone();
+    int start;
+    traffic_mode();
+    run_traffic(600);
+    m.hold_valids_in_reset = 1'b1;
+    #(clk_period_ns * 0.33);
+    rst_n = 1'b0;
+    m.progress("rst_n asserted mid-cycle with every valid high");
+    step(6);
+    #(clk_period_ns * 0.45);
+    rst_n = 1'b1;
+    m.hold_valids_in_reset = 1'b0;
+    first_ready_edge = NEVER;
+    first_take_edge = NEVER;
+    start = m.edge_count;
+    while (first_take_edge == NEVER && m.edge_count - start < 20) begin
+      step();
+      if (first_ready_edge == NEVER && al_ready[0] === 1'b1) first_ready_edge = m.edge_count;
+      if (first_take_edge == NEVER && m.count_al != 0 && al_valid[0] && al_ready[0]) first_take_edge = m.edge_count;
+    end
+    if (first_take_edge == NEVER || first_take_edge != first_ready_edge) begin
+      m.bench_error($sformatf("R7: first allocation after reset at edge %0d, al ready first seen at %0d", first_take_edge,
+                            first_ready_edge));
+    end else begin
+      m.progress($sformatf("first allocation accepted at the first edge with al ready, %0d edges after release",
+                         first_take_edge - start));
+    end
+    run_traffic(600);
+    check_counters();
+  endtask
+
+  // R7: a reset of rp_clk alone with a read in flight; the queue keeps running
+  task automatic reset_rp_alone();
+    logic [31:0] rdata;
+    traffic_mode();
+    run_traffic(200);
+    rp_hold_req_in_reset = 1'b1;
+    rp_cmd_write = 1'b0;
+    rp_cmd_addr = 6'd0;
+    rp_cmd_done = 1'b0;
+    rp_cmd_pending = 1'b1;
+    wait (rp_req === 1'b1);
+    #3.3;
+    rp_rst_n = 1'b0;
+    m.progress("rp_rst_n asserted with a read of CTRL in flight");
+    #27.1;
+    rp_rst_n = 1'b1;
+    while (!rp_cmd_done) step();
+    rp_cmd_pending = 1'b0;
+    rp_hold_req_in_reset = 1'b0;
+    if (rp_cmd_rdata !== m.register_expected(0)) begin
+      m.bench_error($sformatf("R7: CTRL read across an rp reset returned %08h", rp_cmd_rdata));
+    end
+    register_access(1'b0, 0, '0, rdata);
+    if (rdata !== m.register_expected(0)) m.bench_error($sformatf("R7: first read after the rp reset returned %08h", rdata));
+    run_traffic(300);
+    drain(2000);
+  endtask
+
+  // R8: rst_n pulses of 5 ns and 40 ns swept across the clk-side acknowledge of a read
+  task automatic reset_across_acknowledge();
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int pulse = 0; pulse < 2; pulse++) begin
+        register_write(0, 32'hf);
+        rp_cmd_write = 1'b0;
+        rp_cmd_addr = 6'd0;
+        rp_cmd_done = 1'b0;
+        rp_cmd_pending = 1'b1;
+        wait (rp_req === 1'b1);
+        #(1.0 + 0.5 * offset);
+        rst_n = 1'b0;
+        #(pulse ? 40.0 : 5.0);
+        rst_n = 1'b1;
+        while (!rp_cmd_done) step();
+        rp_cmd_pending = 1'b0;
+        if (rp_cmd_rdata !== 32'hf && rp_cmd_rdata !== 32'h7) begin
+          m.bench_error($sformatf("R8: read of CTRL across a %0d ns reset returned %08h", pulse ? 40 : 5, rp_cmd_rdata));
+        end
+        step(4);
+      end
+    end
+    m.progress("rst_n swept across the acknowledge, 32 pulses, rp_ack never high in reset");
+    register_check(0);
+  endtask
+
+  task automatic run_reset();
+    reset_clk_alone();
+    drain(2000);
+    reset_rp_alone();
+    directed_mode();
+    reset_across_acknowledge();
+  endtask
+
+  // Same traffic with the gating override cleared, then set; outputs compared cycle by cycle
+  task automatic gating_pass(bit override);
+    directed_mode();
+    m.auto_rob = 1'b0;
+    reset_all();
+    register_write(0, override ? 32'hf : 32'h7);
+    step(10);
+    m.random_seed(seed + 101);
+    m.op_pool_init();
+    m.memory_init();
+    m.model_reset();
+    m.ctrl_override = override;
+    m.rrq_hold = 0;
+    traffic_mode();
+    m.record_index = 0;
+    m.record_on = !override;
+    m.compare_on = override;
+    run_traffic(RECORD_CYCLES);
+    m.record_on = 1'b0;
+    m.compare_on = 1'b0;
+    m.progress($sformatf("pass with override %0d: %0d cycles %s", override, m.record_index, override ? "compared" : "recorded"));
+    drain(3000);
+  endtask
+
+  task automatic run_gating();
+    gating_pass(1'b0);
+    gating_pass(1'b1);
+    if (m.compare_mismatches == 0) m.progress("outputs equal in every cycle with and without the override");
+  endtask
+
+  // Uncontended latencies, every bank of both threads
+  task automatic latency_store(bit thread, int bank);
+    int store;
+    int load;
+    int fillers [$];
+    directed_mode();
+    new_store(thread, 6, 6'd0, 2'd3, {m.random_word(), m.random_word()}, store);
+    new_load(thread, 6, 6'd0, 2'd3, load);
+    while (m.op_index[load] % BANKS != bank) begin
+      fillers.push_back(load);
+      new_load(thread, 6, 6'd0, 2'd3, load);
+    end
+    foreach (fillers[k]) m.op_line[fillers[k]] = m.pool_line[8];
+    foreach (fillers[k]) writeback_now(fillers[k], 2);
+    writeback_now(load, 0);
+    wait_executed(load);
+    step(3);
+    check_store_now(store, 1);
+    wait_checked(store);
+    settle();
+  endtask
+
+  task automatic latency_reread(bit thread, int bank);
+    int load;
+    int fillers [$];
+    new_load(thread, 10, 6'd0, 2'd3, load);
+    while (m.op_index[load] % BANKS != bank) begin
+      fillers.push_back(load);
+      new_load(thread, 10, 6'd0, 2'd3, load);
+    end
+    m.op_force_snooped[load] = 1'b1;
+    m.rob_hold[thread] = 1'b1;
+    foreach (fillers[k]) writeback_now(fillers[k], 2);
+    writeback_now(load, 0);
+    wait_executed(load);
+    m.op_force_snooped[load] = 1'b0;
+    step(8);
+    m.rob_hold[thread] = 1'b0;
+    settle();
+  endtask
+
+  task automatic run_latency();
+    directed_mode();
+    m.pool_lines = LINES;
+    m.measure_latency = 1'b1;
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        latency_store(1'(thread), bank);
+        latency_reread(1'(thread), bank);
+      end
+    end
+    m.measure_latency = 1'b0;
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (!m.reread_banks_seen[thread][bank]) m.bench_error($sformatf("no re-read measured in thread %0d bank %0d", thread, bank));
+      end
+    end
+    $display("FIGURE store_clear_cycles %0d", m.store_clear_largest);
+    $display("FIGURE reread_request_cycles %0d", m.reread_request_largest);
+    if (m.store_clear_largest < 0 || m.store_clear_largest > 5) m.bench_error("store to clear latency outside 1..5 cycles");
+    if (m.reread_request_largest < 0 || m.reread_request_largest > 5) m.bench_error("re-read request latency outside 1..5 cycles");
+  endtask
+
+  // Sustained workload: three writebacks to distinct banks, two store checks and one snoop a cycle
+  task automatic run_workload();
+    int window_start;
+    int writebacks;
+    int checks;
+    int snoops;
+    traffic_mode();
+    m.workload_mode = 1'b1;
+    m.coalesce_writes = 1'b1;
+    m.auto_flush = 1'b0;
+    m.error_percent = 0;
+    m.cl_hold_percent = 0;
+    m.rrq_stall_percent = 0;
+    m.pick_percent = 100;
+    m.store_percent = 40;
+    m.rob_limit = 160;
+    run_traffic(500);
+    writebacks = m.count_wb;
+    checks = m.count_st;
+    snoops = m.count_sn;
+    window_start = m.edge_count;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    run_traffic(1000);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    $display("FIGURE writebacks_per_kcycle %0d", m.count_wb - writebacks);
+    $display("FIGURE store_checks_per_kcycle %0d", m.count_st - checks);
+    $display("FIGURE snoops_per_kcycle %0d", m.count_sn - snoops);
+    m.progress($sformatf("window of %0d cycles", m.edge_count - window_start));
+    m.workload_mode = 1'b0;
+    drain(3000);
+  endtask
+
+  // Idle: queue empty, clock running, register port quiet
+  task automatic run_idle();
+    directed_mode();
+    register_check(1);
+    step(20);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    for (int k = 0; k < 2100; k++) begin
+      step();
+      if (rrq_valid !== 1'b0 || cl_valid !== 2'b00 || cr_count[0] !== 8'd0 || cr_count[1] !== 8'd0) begin
+        m.bench_error("output activity while idle");
+        break;
+      end
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    register_check(1);
   endtask
 
   // Runs
   task automatic run_random();
-    progress("random two-thread traffic");
-    auto_flush = 1'b1;
-    flush_percent = 1;
-    error_percent = 2;
+    m.progress("random two-thread traffic");
+    traffic_mode();
     run_traffic(6000);
-    progress("draining");
+    m.progress("draining");
     drain(3000);
     check_counters();
     register_check(1);
   endtask
 
+  // Random traffic biased toward bank conflicts, with the crossbar reference checked
+  task automatic run_conflict();
+    traffic_mode();
+    for (int port = 0; port < 3; port++) m.crossbar_reset(port);
+    m.check_crossbar = 1'b1;
+    m.pick_percent = 80;
+    m.miss_percent = 5;
+    m.allocate_percent = 90;
+    m.pool_lines = 8;
+    m.thread_enable = 2'b01;
+    run_traffic(1500);
+    m.thread_enable = 2'b11;
+    run_traffic(3000);
+    drain(3000);
+    m.check_crossbar = 1'b0;
+    m.progress($sformatf("longest wait of a word for its bank: %0d cycles", m.wb_longest_wait));
+    if (m.wb_longest_wait > 2) m.bench_error($sformatf("a word waited %0d cycles for its bank", m.wb_longest_wait));
+    check_counters();
+  endtask
+
   real watchdog_ns = 200000.0;
 
   initial begin
+    m = new();
     void'($value$plusargs("test=%s", test_name));
+    m.run_name = test_name;
     void'($value$plusargs("seed=%d", seed));
-    trace_on = $test$plusargs("trace");
+    m.trace_on = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;
-    random_seed(seed);
-    op_pool_init();
-    memory_init();
-    model_reset();
+    m.random_seed(seed);
+    m.op_pool_init();
+    m.memory_init();
+    m.model_reset();
     for (int thread = 0; thread < 2; thread++) begin
-      rob_hold[thread] = 1'b0;
-      for (int index = 0; index < ENTRIES; index++) ld_port_want[thread][index] = -1;
+      m.rob_hold[thread] = 1'b0;
+      for (int index = 0; index < ENTRIES; index++) m.ld_port_want[thread][index] = -1;
     end
-    progress($sformatf("seed %0d, clk period %0.3f ns, %0d entries per thread", seed, clk_period_ns, ENTRIES));
+    m.progress($sformatf("seed %0d, clk period %0.3f ns, %0d entries per thread", seed, clk_period_ns, ENTRIES));
     fork
       clock_loop();
+      env_loop();
       begin
         #(watchdog_ns);
         $display("BENCH FAIL watchdog expired at %0t", $realtime);
@@ -2357,7 +1661,18 @@ module ibaneta_lq_tb;
     reset_all();
     case (test_name)
       "random": run_random();
-      default: bench_error($sformatf("unknown run %s", test_name));
+      "ordering": run_ordering();
+      "retire": run_retire();
+      "flush": run_flush();
+      "capacity": run_capacity();
+      "ecc_registers": run_ecc_registers();
+      "reset": run_reset();
+      "gating": run_gating();
+      "latency": run_latency();
+      "workload": run_workload();
+      "idle": run_idle();
+      "conflict": run_conflict();
+      default: m.bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
   end

@@ -6,9 +6,17 @@ package lq_tb_pkg;
 
   // Must equal the design's default ENTRIES_PER_THREAD. The capacity run fills each
   // thread to this depth and reads STATUS, so a mismatch fails there.
-  localparam int ENTRIES = 96;
+  localparam int ENTRIES = 64;
   localparam int BANKS = ENTRIES / 32;
   localparam int POSITIONS = 2 * ENTRIES;
+
+  // Bench sizes
+  localparam int OP_POOL = 16384;
+  localparam int LINES = 24;
+  localparam int HISTORY = 24;
+  localparam int RECORD_CYCLES = 3000;
+  localparam int CLEAR_TIMEOUT = 120;
+  localparam int NEVER = -1000000;
 
   // Positions and tags
   function automatic int pos_linear(logic [7:0] position);
