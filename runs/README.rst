@@ -17,4 +17,5 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 05_floorplan_64_128    floorplan   64, 96, 128  -        -        -         -    -                core 128.0 to 173.2 um
 06_placement_64        placement   64           0.000    0.000    -0.006    -    0                47,296 cells, 7,879
 07_scan_shift_64       scan shift  64           -        -        -         -    -                8 chains, 6,318 flops
+08_flow_checks_64      placement   64           0.059    0.000    -0.006    -    -                8,097 um2, 49%
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
