@@ -4,8 +4,11 @@ Ibaneta-LQ design review
 
 The plan was reviewed before any design work, with concrete cases worked
 through it step by step. Every finding below was shown with a failing case,
-and the plan was then fixed. Tests marked "planned" do not exist yet. Flow runs are named by their
-records in ``runs/``.
+and the plan was then fixed. Tests marked "planned" do not exist yet. Flow
+runs are named by their records in ``runs/``, and bench runs by their
+plusargs. The bench runs exist but do not pass yet. The first full bench run
+passed none of the twelve in the bench runner's summary, and the failures
+are being sorted between the bench and the design.
 
 First review
 ============
@@ -29,9 +32,10 @@ First review
      - Store checks search their own thread only. The L1 presents every
        store write on ``sn_`` with ``sn_local`` = 1 and the storing thread,
        which marks the other thread's loads.
-     - Bench run test=directed, message-passing case with B's writeback
-       before, between and after the two writes (planned). Bench run
-       test=random against the total-store-order checker (planned).
+     - Bench run test=ordering, message-passing case with B's writeback
+       before, between and after the two writes. Bench run test=random
+       against the total-store-order checker. Messages ordering model
+       (planned).
    * - R2
      - A (head) and B are executed and unmarked. A snoop to B's line is
        accepted at R-1 or R-2, after ``rt`` ready was loaded, so B retires at
@@ -42,10 +46,10 @@ First review
        cycles after its writeback, and a search accepted at or before R-4 is
        honoured. The re-read starts at the first edge at which ``rt`` valid
        meets a marked load.
-     - Bench run test=directed, snoop and local store swept from R-6 to R-1
+     - Bench run test=retire, snoop and local store swept from R-6 to R-1
        against one- and two-load retirements with mismatching ``rrs_data``,
-       and an assertion that a marked load never transfers on ``rt``
-       (planned). Pipeline ordering model (planned).
+       with the bench's retirement check on every run. Pipeline ordering
+       model (planned).
    * - R3
      - A store accepted at E hits a younger load L. The clear is sampled at
        E+4 or later when ``cl`` ready is low, while the reorder buffer
@@ -55,10 +59,10 @@ First review
        held back until the flush. ``cl`` ready never waits on retirement. The
        reorder buffer retires a store no earlier than four cycles after its
        check.
-     - Bench run test=random with a reorder buffer that retires at the
-       earliest allowed edge, ``cl`` ready held low for 1 to 6 cycles, and a
-       scoreboard rule that no load retires after a store that hit it
-       (planned).
+     - Bench run test=retire with a reorder buffer that retires at the
+       earliest allowed edge and ``cl0_ready`` held low for 1 to 6 cycles,
+       with the bench's rule that no load retires after a store that hit
+       it.
    * - R4
      - The kit's simulation model of ``fakeregfile_32x46`` does not parse,
        ORs each write into the old word, ignores the mask and starts unknown.
@@ -68,17 +72,17 @@ First review
      - The project has its own model of the macro (overwrite, mask honoured,
        unknown on a read of a word written at the same edge) behind the
        memory wrapper, named in the sign-off configuration.
-     - Bench run test=random, more than 200 loads a thread with a marked
-       load in every bank on the second lap, with and without the gating
-       override (planned).
+     - Bench run test=capacity, more than four laps of positions a thread
+       with a marked load in every bank on the second lap, with the gating
+       override cleared and set.
    * - R5
      - B reads X = 0 and a local store to X is presented. B's writeback is
        held on ``wb2``, A (older) reads the newer data and retires, and B is
        accepted as the oldest, so it is not marked and retires.
      - serious
      - A writeback with ``snooped`` set is always marked.
-     - Bench run test=directed, port 2 held through this sequence (planned).
-       Bench run test=random biased toward bank conflicts (planned).
+     - Bench run test=ordering, port 2 held through this sequence. Bench run
+       test=conflict, random traffic biased toward bank conflicts.
    * - R6
      - Load L at {0,15} waits on a miss. A flush to {0,10} and new
        allocations give a new load the same position, and it writes back.
@@ -90,8 +94,10 @@ First review
        ``rrs`` and ``cl``, and the queue drops a mismatch. The load pipe and
        the L1 cancel flushed work. A flush cancels a held clear or a re-read
        whose load it frees.
-     - Bench run test=directed, this sequence, with a scoreboard check that
-       every entry's fields equal its own load's writeback (planned).
+     - Bench run test=flush, a late writeback before and after the new load
+       at its position and a late re-read response with the old generation,
+       with the bench's check that every re-read carries its own load's
+       fields.
    * - R7
      - With a synchronizer that also asserts synchronously, every ready stays
        high for up to three ``clk`` edges after ``rst_n`` falls (30 ns on
@@ -100,10 +106,10 @@ First review
      - Reset synchronizers assert asynchronously and release synchronously,
        off the scan chains, and their output gates every ready, output valid
        and ``rp_ack``.
-     - Bench run test=resets, each reset alone with every valid held high and
-       the reset falling mid-cycle, an assertion that no transfer completes
-       while the pin reset is low, and an access in the first cycle after
-       each reset ends (planned).
+     - Bench run test=reset, each reset alone in mid-traffic with every valid
+       held high and the reset asserted and released mid-cycle, the first
+       allocation at the first edge with ready, and the bench's reset check
+       on every run.
    * - R8
      - The ``clk`` side raises its acknowledge, ``rst_n`` falls 0.5 ns later,
        and ``rp_ack`` rises 20 ns later while ``rst_n`` is still low,
@@ -112,16 +118,17 @@ First review
      - ``rst_n`` clears asynchronously a flag in the ``rp_clk`` domain that
        holds ``rp_ack`` low until both domains are out of reset. The
        ``rp_clk`` read-data register is not reset.
-     - Bench run test=resets, ``rst_n`` asserted 0.5 ns after the
-       acknowledge, with pulses of 5 ns and 40 ns, in mid-transfer (planned).
+     - Bench run test=reset, ``rst_n`` pulses of 5 ns and 40 ns swept
+       across the acknowledge of a register read.
    * - R9
      - Ports 0 and 1 write thread 0 bank 0 every cycle, and port 2's
        buffered word loses every time under lowest-port-first.
      - serious
      - A buffered word writes before any new word for its bank, so no port
        waits more than two cycles.
-     - Bench run test=directed, three-port conflict pattern with an
-       assertion on the longest wait (planned).
+     - Bench run test=conflict, checked against a reference model of the
+       crossbar with the longest wait, and bench run test=capacity with
+       three-port conflicts on one bank.
    * - R10
      - A west strip at about 29% density and macro channels at about 6% leave
        the two slices, with most of the cells, at about 63% (68% in a
@@ -146,8 +153,8 @@ First review
      - minor
      - Such a load sets split and is hit by every search that applies to it.
        A store that crosses a line is checked once for each line.
-     - Bench run test=directed, a line-crossing load with a store to each
-       line (planned).
+     - Bench run test=ordering, a split load against a store to each line and
+       a store across two lines.
    * - R13
      - A compare in the cycle after acceptance, with a bypass against the
        three writebacks accepted at the same edge, was estimated near 1.15 ns
@@ -183,8 +190,8 @@ A second pass over the fixed plan found five more cases.
      - Fixed in the specification
      - Integration notes, section "Snoop timing"
      - The testbench L1 changes its data at the acceptance edge. Bench run
-       test=directed, a load that reads in the gap, which the rule forbids,
-       shown as a documented failure (planned).
+       test=ordering, a snoop at the data change, and a gap that lets an old
+       value through, which the order checker must catch.
    * - 2
      - Three ports write one bank at W and port 2 writes the same bank again
        at W+1. The crossbar did not say where a losing word goes when its
@@ -193,9 +200,9 @@ A second pass over the fixed plan found five more cases.
        register, and ready is high only when the buffer will be empty.
      - Fixed in design
      - Specification, section "Bank crossbar"
-     - Bench run test=directed, this pattern: no word lost, the re-read
-       returns the right line and data, and an assertion that a word waits at
-       most two cycles (planned).
+     - Bench run test=capacity, three-port conflicts on one bank with the
+       re-read fields checked, and bench run test=conflict with the longest
+       wait checked.
    * - 3
      - A pair retirement with only the second load marked. The re-read
        started only for a marked head, so the pair waited for ever. Now the
@@ -203,9 +210,7 @@ A second pass over the fixed plan found five more cases.
        covers.
      - Fixed in design
      - Interface, section "Retire check and re-read"
-     - Bench run test=directed, pair retirement with only the second load
-       marked: the re-read happens and the pair then retires or clears
-       (planned).
+     - Bench run test=ordering, a pair with only the second load marked.
    * - 4
      - A line that the L1 evicts gets no more snoops, so another core can
        write it while an executed load holds the old data unmarked. The L1
@@ -213,13 +218,12 @@ A second pass over the fixed plan found five more cases.
        0, and the load pipe counts these for the snooped flag.
      - Fixed in the specification
      - Integration notes, section "Evictions"
-     - Bench run test=directed, an eviction presented as a snoop marks the
-       load (planned).
+     - Bench run test=ordering, an eviction with and without a later write
+       that no snoop announces.
    * - 5
      - A split load whose first line is the last line of a 4 KB page would
        need the next page's translation to be re-read. Its re-read result is
        now a mismatch whatever data return.
      - Fixed in design
      - Interface, section "Retire check and re-read"
-     - Bench run test=directed, such a load marked and cleared with cause 1
-       even when the data match (planned).
+     - Bench run test=ordering, a page-crossing split load.
