@@ -152,7 +152,9 @@ module lq_datapath #(
   logic [PORTS-1:0][WORD_BITS-1:0]       buffer_payload;
 
   logic [PORTS-1:0]                      ready_q;
-  logic [2:0]                            buffer_order;
+  logic [3:0]                            stamp_count;
+  logic [PORTS-1:0][3:0]                 buffer_stamp;
+  logic [PORTS-1:0][3:0]                 buffer_age;
 
   logic [PORTS-1:0]                      accept;
   logic [PORTS-1:0]                      port_kept;
@@ -167,26 +169,22 @@ module lq_datapath #(
   assign wb_ready = ready_q & {PORTS{rst_sync_n}};
   assign accept = wb_valid & wb_ready;
 
-  // Order of the buffered words: bit 0 is buffer 0 before 1, bit 1 is 0 before 2, bit 2 is 1 before 2
-  function automatic logic buffer_first(input int first, input int second, input logic [2:0] order);
-    logic result;
-    result = 1'b0;
-    if (first == 0 && second == 1) result = order[0];
-    if (first == 1 && second == 0) result = !order[0];
-    if (first == 0 && second == 2) result = order[1];
-    if (first == 2 && second == 0) result = !order[1];
-    if (first == 1 && second == 2) result = order[2];
-    if (first == 2 && second == 1) result = !order[2];
-    return result;
-  endfunction
+  // Age of each buffered word since its acceptance. A word waits far fewer than 16 edges,
+  // so the four-bit difference never wraps.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      buffer_age[p] = stamp_count - buffer_stamp[p];
+    end
+  end
 
-  // Arbitrate each bank: buffered words by age, then new words by port
+  // Arbitrate each bank: buffered words oldest first, then words in the port registers by port
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       buffer_grant[p] = buffer_valid[p];
       port_grant[p] = port_valid[p];
       for (int q = 0; q < PORTS; q++) begin
-        if (q != p && buffer_valid[q] && buffer_bank[q] == buffer_bank[p] && buffer_first(q, p, buffer_order)) begin
+        if (q != p && buffer_valid[q] && buffer_bank[q] == buffer_bank[p]
+            && (buffer_age[q] > buffer_age[p] || (buffer_age[q] == buffer_age[p] && q < p))) begin
           buffer_grant[p] = 1'b0;
         end
         if (buffer_valid[q] && buffer_bank[q] == port_bank[p]) begin
@@ -213,15 +211,13 @@ module lq_datapath #(
       port_new <= '0;
       buffer_valid <= '0;
       ready_q <= '1;
-      buffer_order <= '1;
+      stamp_count <= '0;
     end else begin
       port_valid <= accept | port_hold;
       port_new <= accept;
       buffer_valid <= buffer_valid_next;
       ready_q <= ~buffer_valid_next;
-      buffer_order[0] <= buffer_load[1] | (buffer_order[0] & ~buffer_load[0]);
-      buffer_order[1] <= buffer_load[2] | (buffer_order[1] & ~buffer_load[0]);
-      buffer_order[2] <= buffer_load[2] | (buffer_order[2] & ~buffer_load[1]);
+      stamp_count <= stamp_count + 4'd1;
     end
   end
 
@@ -240,6 +236,8 @@ module lq_datapath #(
     logic [BANK_BITS-1:0] bank_q;
     logic [4:0]           word_q;
     logic [WORD_BITS-1:0] payload_q;
+    logic [3:0]           stamp_q;
+    logic [3:0]           buffer_stamp_q;
     logic [BANK_BITS-1:0] buffer_bank_q;
     logic                 buffer_thread_q;
     logic [6:0]           buffer_index_q;
@@ -250,6 +248,7 @@ module lq_datapath #(
       if (accept[p]) begin
         thread_q <= wb_thread[p];
         tag_q <= wb_tag[p];
+        stamp_q <= stamp_count;
         snooped_q <= wb_snooped[p];
         bank_q <= bank_id(int'(wb_thread[p]), bank_of(wb_tag[p][6:0]));
         word_q <= word_of(wb_tag[p][6:0]);
@@ -257,6 +256,7 @@ module lq_datapath #(
       end
       if (buffer_load[p]) begin
         buffer_bank_q <= bank_q;
+        buffer_stamp_q <= stamp_q;
         buffer_thread_q <= thread_q;
         buffer_index_q <= tag_q[6:0];
         buffer_word_q <= word_q;
@@ -270,6 +270,7 @@ module lq_datapath #(
     assign port_bank[p] = bank_q;
     assign port_word[p] = word_q;
     assign port_payload[p] = payload_q;
+    assign buffer_stamp[p] = buffer_stamp_q;
     assign buffer_bank[p] = buffer_bank_q;
     assign buffer_thread[p] = buffer_thread_q;
     assign buffer_index[p] = buffer_index_q;
