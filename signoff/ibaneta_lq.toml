@@ -1,13 +1,17 @@
 # Ibaneta-LQ sign-off configuration
 
-include = "signoff/ibaneta_lq.limits.toml"
+include = ["signoff/ibaneta_lq.limits.toml", "signoff/ibaneta_lq.power.toml"]
 design = "design.json"
 patience = 2
 
+# Flow folder, which a trial run may point elsewhere with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # Functional mode, scan_en held low
 [[mode]]
