@@ -94,11 +94,10 @@ module lq_datapath #(
   localparam int SIZE_LOW = 124;
   localparam int ROB_LOW = 126;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     CHECK_IDLE,
     CHECK_WAIT,
-    CHECK_CAPTURE,
-    CHECK_PENDING,
+    CHECK_READ,
     CHECK_SENT
   } check_state_t;
 
@@ -344,6 +343,7 @@ module lq_datapath #(
   // Retire check
 
   check_state_t [THREADS-1:0]            check_state;
+  logic [THREADS-1:0]                    capture;
   logic [THREADS-1:0][63:0]              corrected_data;
   logic [THREADS-1:0]                    uncorrectable;
   logic [THREADS-1:0]                    page_crossing;
@@ -432,7 +432,7 @@ module lq_datapath #(
   // Share the re-read request register, oldest request first and thread 0 on a tie
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      candidate[t] = (check_state[t] == CHECK_CAPTURE | check_state[t] == CHECK_PENDING) & !rd_cancel[t];
+      candidate[t] = check_state[t] == CHECK_READ && !rd_cancel[t];
     end
     rrq_free = !rrq_valid_q | rrq_ready | rd_cancel[rrq_thread];
     take[1] = rrq_free & candidate[1] & (!candidate[0] | thread1_first);
@@ -460,7 +460,9 @@ module lq_datapath #(
       response_valid <= 1'b0;
       done_q <= '0;
       corrected_q <= '0;
+      capture <= '0;
     end else begin
+      capture <= read_issue;
       for (int t = 0; t < THREADS; t++) begin
         if (rd_cancel[t]) begin
           check_state[t] <= CHECK_IDLE;
@@ -468,21 +470,20 @@ module lq_datapath #(
           case (check_state[t])
             CHECK_IDLE, CHECK_WAIT: begin
               if (read_issue[t]) begin
-                check_state[t] <= CHECK_CAPTURE;
+                check_state[t] <= CHECK_READ;
               end else if (read_request[t]) begin
                 check_state[t] <= CHECK_WAIT;
               end
             end
-            CHECK_CAPTURE, CHECK_PENDING: begin
-              check_state[t] <= take[t] ? CHECK_SENT : CHECK_PENDING;
+            CHECK_READ: begin
+              if (take[t]) begin
+                check_state[t] <= CHECK_SENT;
+              end
             end
             CHECK_SENT: begin
               if (response_match[t]) begin
                 check_state[t] <= CHECK_IDLE;
               end
-            end
-            default: begin
-              check_state[t] <= CHECK_IDLE;
             end
           endcase
         end
@@ -497,7 +498,7 @@ module lq_datapath #(
       response_valid <= rrs_valid & rrs_ready;
       done_q <= response_match;
       for (int t = 0; t < THREADS; t++) begin
-        corrected_q[t] <= check_state[t] == CHECK_CAPTURE && single_error[t];
+        corrected_q[t] <= capture[t] && single_error[t];
       end
     end
   end
@@ -517,7 +518,7 @@ module lq_datapath #(
 
   always_ff @(posedge check_clk) begin
     for (int t = 0; t < THREADS; t++) begin
-      if (check_state[t] == CHECK_CAPTURE) begin
+      if (capture[t]) begin
         corrected_data[t] <= decoded_data[t];
         uncorrectable[t] <= double_error[t];
         page_crossing[t] <= split_at_page_end[t];
