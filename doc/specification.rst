@@ -708,6 +708,14 @@ the setup uncertainty and the outside delay.
    * - East (``rp_``, against ``rp_clk``)
      - 5,000
      - 4,967
+   * - East (``scan_in``, ``scan_out``)
+     - half the period of the chain's clock
+     - half the period, less the uncertainty
+
+Chain 7 and its ports are timed against ``rp_clk`` and the other chains
+against ``clk``. The functional ports keep their budgets in the shift mode.
+``rst_n`` and ``rp_rst_n`` have no port budget, because they are
+asynchronous, and are bounded only by the exceptions above.
 
 Every output is driven from a flop, gated only by its domain's reset, so no
 path runs from an input to an output except the reset assertion path. Most
