@@ -44,6 +44,7 @@ module lq_compare_slice #(
 
   input  logic                                mark_clear_valid,
   input  logic [6:0]                          mark_clear_index,
+  output logic                                reread_marked,
   input  logic                                hold_valid,
   input  logic [6:0]                          hold_index,
 
@@ -97,6 +98,8 @@ module lq_compare_slice #(
   logic [EPT-1:0]        hit_upper_next;
   logic [EPT-1:0]        snoop_hit;
   logic [EPT-1:0]        mark_clear;
+  logic [EPT-1:0]        reread_entry;
+  logic [EPT-1:0]        mark_set;
   logic [EPT-1:0]        hold_set;
 
   logic [2:0]            wb_write;
@@ -171,7 +174,8 @@ module lq_compare_slice #(
   // Decode re-read results
   always_comb begin
     for (int i = 0; i < EPT; i++) begin
-      mark_clear[i] = mark_clear_valid & (7'(i) == mark_clear_index);
+      reread_entry[i] = 7'(i) == mark_clear_index;
+      mark_clear[i] = mark_clear_valid & reread_entry[i];
       hold_set[i] = hold_valid & (7'(i) == hold_index);
     end
   end
@@ -262,6 +266,7 @@ module lq_compare_slice #(
       hit_next[i] = any_store_hit[i] & ~free[i];
       hit_upper_next[i] = hit_next[i] & at_or_after_head[i];
       snoop_hit[i] = bc_sn_valid & executed[i] & (split[i] | (line[i] == bc_sn_line));
+      mark_set[i] = snoop_hit[i] & ~head_onehot[i];
     end
   end
 
@@ -298,7 +303,7 @@ module lq_compare_slice #(
         end else begin
           settled[i] <= executed[i];
           held[i] <= held[i] | any_store_hit[i] | hold_set[i];
-          marked[i] <= (marked[i] & ~mark_clear[i]) | (snoop_hit[i] & ~head_onehot[i]);
+          marked[i] <= (marked[i] & ~mark_clear[i]) | mark_set[i];
           for (int p = 0; p < 3; p++) begin
             if (wb_write[p] && wb_index[p] == 7'(i)) begin
               executed[i] <= 1'b1;
@@ -329,5 +334,8 @@ module lq_compare_slice #(
   end
 
   assign retirable = settled & ~marked & ~held;
+
+  // Report a new mark on the entry being re-read
+  assign reread_marked = |(mark_set & reread_entry);
 
 endmodule

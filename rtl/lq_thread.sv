@@ -35,6 +35,7 @@ module lq_thread #(
   output logic [1:0]                         pending_gen,
   output logic                               mark_clear_valid,
   output logic [6:0]                         mark_clear_index,
+  input  logic                               reread_marked,
   output logic                               hold_valid,
   output logic [6:0]                         hold_index,
 
@@ -90,6 +91,7 @@ module lq_thread #(
   logic [1:0] inflight_gen_q;
   logic       rd_start_q;
   logic       rd_cancel_q;
+  logic       remarked_q;
 
   logic       alloc_fire;
   logic [7:0] tail_base;
@@ -325,7 +327,9 @@ module lq_thread #(
   assign reread_fail = done & (rr_result != 2'd0);
   assign inflight_freed = inflight_q & flush_fire & ~older(inflight_pos_q, fl_pos);
 
-  assign mark_clear_valid = done & (rr_result == 2'd0);
+  // Keep the mark when a search marked the load again after the re-read started
+  // The L1 may have read its data before that search, so a match proves nothing about it and the load is re-read again.
+  assign mark_clear_valid = done & (rr_result == 2'd0) & ~remarked_q;
   assign mark_clear_index = inflight_pos_q[6:0];
   assign hold_valid = reread_fail | local_fail_q;
   assign hold_index = inflight_pos_q[6:0];
@@ -342,12 +346,14 @@ module lq_thread #(
       rd_cancel_q <= 1'b0;
       inflight_pos_q <= 8'd0;
       inflight_gen_q <= 2'd0;
+      remarked_q <= 1'b0;
     end else begin
       rt_wait_q <= rt_valid & ~rt_ready;
       rt_wait_two_q <= rt_two;
       rd_start_q <= start & ctrl_reread;
       local_fail_q <= start & ~ctrl_reread;
       rd_cancel_q <= inflight_freed & ~local_fail_q;
+      remarked_q <= ~start & (remarked_q | (inflight_q & reread_marked));
       if (start) begin
         inflight_q <= 1'b1;
         inflight_pos_q <= target_pos;
@@ -373,8 +379,11 @@ module lq_thread #(
   assign new_cause = pick_fail ? fail_cause : 2'd0;
 
   // Replace a held or departing clear only by an older load, and skip loads younger than a clear already sent
+  // A load hit less than four edges before its retirement may retire at this edge, so its hit is dropped here.
   // Each source is judged on its own and the choice comes last, which keeps the select off the comparators.
   assign take_hit = candidate_valid
+                    & ~(retire_fire & (candidate_pos == head_q))
+                    & ~(retire_fire & rt_two & (candidate_pos == head_plus_1))
                     & ~(flush_fire & ~older(candidate_pos, fl_pos))
                     & ~(flush_taken & ~older(candidate_pos, flush_taken_pos))
                     & ~(sent_valid_q & ~older(candidate_pos, sent_pos_q))
