@@ -31,6 +31,7 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/${top_module}.spef
+read_spef $view_dir/${top_module}.spef
 
 # Write the timing model
 write_timing_model -library_name ${top_module}_$tag $view_dir/${top_module}_$tag.lib
