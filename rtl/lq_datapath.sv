@@ -152,8 +152,12 @@ module lq_datapath #(
 
   logic [PORTS-1:0]                      ready_q;
   logic [3:0]                            stamp_count;
+  logic [PORTS-1:0][3:0]                 port_stamp;
   logic [PORTS-1:0][3:0]                 buffer_stamp;
+  logic [PORTS-1:0][3:0]                 port_age;
   logic [PORTS-1:0][3:0]                 buffer_age;
+  logic [2:0]                            buffer_order;
+  logic [2:0]                            buffer_order_next;
 
   logic [PORTS-1:0]                      accept;
   logic [PORTS-1:0]                      port_kept;
@@ -168,11 +172,44 @@ module lq_datapath #(
   assign wb_ready = ready_q & {PORTS{rst_sync_n}};
   assign accept = wb_valid & wb_ready;
 
-  // Age of each buffered word since its acceptance. A word waits far fewer than 16 edges,
+  // Age of each word since its acceptance. A word waits far fewer than 16 edges,
   // so the four-bit difference never wraps.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      port_age[p] = stamp_count - port_stamp[p];
       buffer_age[p] = stamp_count - buffer_stamp[p];
+    end
+  end
+
+  // Order of the buffered words, bit 0 for buffers 0 and 1, bit 1 for 0 and 2, bit 2 for 1 and 2.
+  // A set bit gives the lower port first. The order is worked out as words enter the buffers,
+  // which keeps the age compare off the arbitration path.
+  function automatic logic buffer_first(input int first, input int second, input logic [2:0] order);
+    logic result;
+    result = 1'b0;
+    if (first == 0 && second == 1) result = order[0];
+    if (first == 1 && second == 0) result = !order[0];
+    if (first == 0 && second == 2) result = order[1];
+    if (first == 2 && second == 0) result = !order[1];
+    if (first == 1 && second == 2) result = order[2];
+    if (first == 2 && second == 1) result = !order[2];
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int pair = 0; pair < 3; pair++) begin
+      int low;
+      int high;
+      low = pair == 2 ? 1 : 0;
+      high = pair == 0 ? 1 : 2;
+      buffer_order_next[pair] = buffer_order[pair];
+      if (buffer_load[low] && buffer_load[high]) begin
+        buffer_order_next[pair] = port_age[low] >= port_age[high];
+      end else if (buffer_load[high]) begin
+        buffer_order_next[pair] = buffer_age[low] >= port_age[high];
+      end else if (buffer_load[low]) begin
+        buffer_order_next[pair] = port_age[low] >= buffer_age[high];
+      end
     end
   end
 
@@ -182,8 +219,7 @@ module lq_datapath #(
       buffer_grant[p] = buffer_valid[p];
       port_grant[p] = port_valid[p];
       for (int q = 0; q < PORTS; q++) begin
-        if (q != p && buffer_valid[q] && buffer_bank[q] == buffer_bank[p]
-            && (buffer_age[q] > buffer_age[p] || (buffer_age[q] == buffer_age[p] && q < p))) begin
+        if (q != p && buffer_valid[q] && buffer_bank[q] == buffer_bank[p] && buffer_first(q, p, buffer_order)) begin
           buffer_grant[p] = 1'b0;
         end
         if (buffer_valid[q] && buffer_bank[q] == port_bank[p]) begin
@@ -211,12 +247,14 @@ module lq_datapath #(
       buffer_valid <= '0;
       ready_q <= '1;
       stamp_count <= '0;
+      buffer_order <= '1;
     end else begin
       port_valid <= accept | port_hold;
       port_new <= accept;
       buffer_valid <= buffer_valid_next;
       ready_q <= ~buffer_valid_next;
       stamp_count <= stamp_count + 4'd1;
+      buffer_order <= buffer_order_next;
     end
   end
 
@@ -269,6 +307,7 @@ module lq_datapath #(
     assign port_bank[p] = bank_q;
     assign port_word[p] = word_q;
     assign port_payload[p] = payload_q;
+    assign port_stamp[p] = stamp_q;
     assign buffer_stamp[p] = buffer_stamp_q;
     assign buffer_bank[p] = buffer_bank_q;
     assign buffer_thread[p] = buffer_thread_q;
@@ -344,6 +383,7 @@ module lq_datapath #(
 
   check_state_t [THREADS-1:0]            check_state;
   logic [THREADS-1:0]                    capture;
+  logic [THREADS-1:0][SELECT_BITS-1:0]   read_bank;
   logic [THREADS-1:0][63:0]              corrected_data;
   logic [THREADS-1:0]                    uncorrectable;
   logic [THREADS-1:0]                    page_crossing;
@@ -405,12 +445,21 @@ module lq_datapath #(
     end
   end
 
+  // Keep the bank of each read beside the output multiplexer, away from the queue's register
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < THREADS; t++) begin
+      if (read_issue[t]) begin
+        read_bank[t] <= issue_bank[t];
+      end
+    end
+  end
+
   // Select the word that each thread read
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       thread_word[t] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (issue_bank[t] == SELECT_BITS'(b)) begin
+        if (read_bank[t] == SELECT_BITS'(b)) begin
           thread_word[t] = bank_read_word[t * BANKS + b];
         end
       end
