@@ -483,7 +483,10 @@ and compared with ``rrs_data``.
    * - Result
      - Outcome
    * - Equal (after correcting a single-bit error)
-     - The mark is cleared, and the load can retire.
+     - The mark is cleared, and the load can retire. If a search marked the
+       load again after the re-read started, the mark stays and the load is
+       re-read again, because the L1 may have read its data before that
+       search.
    * - Different
      - Clear with cause 1.
    * - Uncorrectable stored word
@@ -627,6 +630,11 @@ Where requests meet
        whether the hits came at the same edge, does not matter.
    * - Store hit and snoop mark on one entry
      - Both apply.
+   * - Store hit on a load that retires at the edge at which the clear would
+       be loaded
+     - The hit is dropped and the load retires. This can only happen when the
+       reorder buffer retires the store earlier than the integration notes
+       allow.
    * - Held clear and a newer candidate
      - The held clear is replaced only by a candidate that names an older
        load. Otherwise it stays until ``clT_ready`` is high.
