@@ -379,10 +379,10 @@ At an edge W where ``wbP_valid`` and ``wbP_ready`` are high, the writeback is
 accepted. It is kept when the entry at the tag's index in ``wbP_thread``'s
 queue is allocated, its tag equals ``wbP_tag``, and no flush at W frees it.
 Otherwise it is dropped and changes no entry, although it still takes its
-bank's write slot in the next cycle. A kept writeback sets executed
-and writes the compare fields at W+1, writes the 135 payload bits into the
-entry's bank after at most two cycles of waiting for the bank, and sets marked when ``wbP_snooped`` is high,
-even if the load is the oldest by then.
+bank's write slot in the next cycle. A kept writeback sets executed and
+writes the compare fields at W+1, writes the 135 payload bits into the
+entry's bank after at most two cycles of waiting for the bank, and sets
+marked when ``wbP_snooped`` is high, even if the load is the oldest by then.
 
 ``wbP_ready`` is low while the port's buffer holds a word that lost its bank
 to another port. With writebacks to three different banks, all three ports
@@ -432,8 +432,8 @@ is loaded into the clear register, and ``clT_valid`` rises. A held clear
 load. A candidate that names the same load or a younger one is dropped,
 because the flush that the held clear causes also covers it. After a clear
 has transferred, candidates that name its load or a younger one are dropped
-until the flush arrives. A load named by a registered store hit or by the
-clear register does not retire before the flush.
+until the flush arrives. A load that a store hit, or whose re-read failed,
+does not retire before the flush.
 
 A store accepted at E raises ``clT_valid`` from E+3 at the earliest, and the
 reorder buffer can sample it at E+4. Every transfer on ``clT`` adds one to
@@ -452,7 +452,7 @@ has been presented. Ready is low when any load that the request would retire
 
 - is not allocated or not executed,
 - is marked,
-- is named by a registered store hit or by the clear register, or
+- was hit by a store or failed its re-read, or
 - was written back fewer than four cycles before (a writeback at W allows
   retirement at W+4 at the earliest).
 
