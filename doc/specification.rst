@@ -213,10 +213,10 @@ Retirement
 ----------
 
 Retirement takes up to two loads a thread a cycle from the head. ``rt`` ready
-is a flop, loaded from registered state only. Its next value is low when any
-load that would retire is not executed, is marked, is named by a registered
-store hit or by the clear register, or was written back fewer than four
-cycles before. A search accepted at or before R-4 is therefore honoured by a
+is a flop, loaded from registered state and the waiting request. Its next
+value is low when any load that would retire is not executed, is marked, is
+held (hit by a store or failed its re-read), or was written back fewer than
+four cycles before. A search accepted at or before R-4 is therefore honoured by a
 retirement at R, and a load written back at W retires no earlier than W+4.
 These bounds can only be tightened with the ordering models rerun.
 
