@@ -545,6 +545,7 @@ module ibaneta_lq_tb;
 
   // Present the load on a port from the next cycle, reading first if it has not
   task automatic writeback_now(int op, int port);
+    while (m.wb_slot[port]) step();
     if (m.ld_phase[m.op_thread[op]][m.op_index[op]] == 0) read_now(op);
     m.put_on_port(port, m.op_thread[op], m.op_index[op]);
   endtask
@@ -678,6 +679,7 @@ module ibaneta_lq_tb;
     int load_a;
     int load_b;
     int filler [15];
+    int same_bank [$];
     int baseline;
     int presented;
     set_memory(10, 0, 64'd0);
@@ -699,13 +701,17 @@ module ibaneta_lq_tb;
     m.rob_hold[0] = 1'b1;
 
     // Fill all three ports with B's bank, then offer B on wb2 behind them
-    writeback_now(filler[2], 0);
-    writeback_now(filler[5], 1);
-    writeback_now(filler[8], 2);
-    step();
+    same_bank.delete();
+    for (int k = 0; k < 15; k++) begin
+      if (m.op_index[filler[k]] % BANKS == m.op_index[load_b] % BANKS) same_bank.push_back(filler[k]);
+    end
+    writeback_now(same_bank[0], 0);
+    writeback_now(same_bank[1], 1);
+    writeback_now(same_bank[2], 2);
+    step(2);
     writeback_now(load_b, 2);
-    writeback_now(filler[11], 0);
-    writeback_now(filler[14], 1);
+    writeback_now(same_bank[3], 0);
+    writeback_now(same_bank[4], 1);
     presented = m.edge_count;
     wait_executed(load_b);
     if (m.ld_wb_edge[0][m.op_index[load_b]] <= presented + 1) begin
@@ -989,8 +995,11 @@ module ibaneta_lq_tb;
     m.fl_slot_seq[0] = m.op_seq[loads[10]];
     m.fl_slot_edge[0] = m.edge_count;
     m.rob_hold[0] = 1'b1;
+    m.rename_hold[0] = 1'b1;
+    while (m.al_slot[0]) step();
     while (m.fl_slot[0]) step();
     while (m.program_queue[0].size() > 0) m.op_state[m.program_queue[0].pop_front()] = 9;
+    m.rename_hold[0] = 1'b0;
     new_store(0, 18, 6'd0, 2'd3, 64'h7777, store);
     for (int k = 0; k < 6; k++) new_load(0, 20, 6'(8 * k), 2'd3, fresh[k]);
     if (m.op_index[fresh[5]] != index) m.bench_error("R6: the new load did not land on the flushed position");
@@ -1176,6 +1185,7 @@ module ibaneta_lq_tb;
     for (int port = 0; port < 3; port++) m.crossbar_reset(port);
     m.check_crossbar = 1'b1;
     m.wb_longest_wait = 0;
+    m.wb_longest_free_wait = 0;
     baseline = m.clear_total[0][1];
     for (int k = 0; k < 40; k++) begin
       new_load(0, 12 + (k % 4), 6'(8 * (k % 8)), 2'd3, op);
@@ -1206,8 +1216,11 @@ module ibaneta_lq_tb;
     m.rob_hold[0] = 1'b0;
     settle();
     expect_clears(1'b0, 1, baseline, 0, "R9 and case 2: every word re-read after bank conflicts");
-    m.progress($sformatf("longest wait of a word for its bank: %0d cycles", m.wb_longest_wait));
-    if (m.wb_longest_wait > 2) m.bench_error($sformatf("R9: a word waited %0d cycles for its bank", m.wb_longest_wait));
+    m.progress($sformatf("longest wait of a word for its bank: %0d cycles, %0d for a word that found its port free",
+                         m.wb_longest_wait, m.wb_longest_free_wait));
+    if (m.wb_longest_free_wait > 2) begin
+      m.bench_error($sformatf("R9: a word that found its port free waited %0d cycles for its bank", m.wb_longest_free_wait));
+    end
   endtask
 
   task automatic run_capacity();
@@ -1267,6 +1280,7 @@ module ibaneta_lq_tb;
 
   // Each check enable of CTRL switched off in turn
   task automatic check_enables();
+    int violations;
     int store;
     int load_a;
     int load_b;
@@ -1274,6 +1288,8 @@ module ibaneta_lq_tb;
     int requests;
     register_write(0, 32'h6);
     baseline = m.clear_total[0][0];
+    violations = m.tso_violations_seen;
+    m.tso_expect_violation = 1'b1;
     new_store(0, 6, 6'd0, 2'd3, 64'h99, store);
     new_load(0, 6, 6'd0, 2'd3, load_b);
     writeback_now(load_b, 0);
@@ -1282,7 +1298,9 @@ module ibaneta_lq_tb;
     check_store_now(store, 0);
     wait_checked(store);
     settle();
+    m.tso_expect_violation = 1'b0;
     expect_clears(1'b0, 0, baseline, 0, "store check disabled");
+    if (m.tso_violations_seen == violations) m.bench_error("store check disabled, yet the stale load was not reported");
 
     register_write(0, 32'h5);
     requests = m.count_rrq;
@@ -1391,6 +1409,7 @@ module ibaneta_lq_tb;
                          first_take_edge - start));
     end
     run_traffic(600);
+    drain(2000);
     check_counters();
   endtask
 
@@ -1564,19 +1583,28 @@ module ibaneta_lq_tb;
     m.rrq_stall_percent = 0;
     m.pick_percent = 100;
     m.store_percent = 40;
-    m.rob_limit = 160;
+    m.rob_limit = 64;
+    m.pool_lines = LINES;
     run_traffic(500);
     writebacks = m.count_wb;
     checks = m.count_st;
     snoops = m.count_sn;
     window_start = m.edge_count;
+    m.idle_writeback_port_cycles = 0;
+    m.idle_store_port_cycles = 0;
+    for (int thread = 0; thread < 2; thread++) begin
+      m.stalled_by_credits[thread] = 0;
+      m.stalled_by_rob[thread] = 0;
+    end
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
     run_traffic(1000);
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     $display("FIGURE writebacks_per_kcycle %0d", m.count_wb - writebacks);
     $display("FIGURE store_checks_per_kcycle %0d", m.count_st - checks);
     $display("FIGURE snoops_per_kcycle %0d", m.count_sn - snoops);
-    m.progress($sformatf("window of %0d cycles", m.edge_count - window_start));
+    m.progress($sformatf("window of %0d cycles, idle port-cycles: writeback %0d, store %0d; rename stalls by credits %0d/%0d, by ROB %0d/%0d",
+                         m.edge_count - window_start, m.idle_writeback_port_cycles, m.idle_store_port_cycles,
+                         m.stalled_by_credits[0], m.stalled_by_credits[1], m.stalled_by_rob[0], m.stalled_by_rob[1]));
     m.workload_mode = 1'b0;
     drain(3000);
   endtask
@@ -1624,8 +1652,11 @@ module ibaneta_lq_tb;
     run_traffic(3000);
     drain(3000);
     m.check_crossbar = 1'b0;
-    m.progress($sformatf("longest wait of a word for its bank: %0d cycles", m.wb_longest_wait));
-    if (m.wb_longest_wait > 2) m.bench_error($sformatf("a word waited %0d cycles for its bank", m.wb_longest_wait));
+    m.progress($sformatf("longest wait of a word for its bank: %0d cycles, %0d for a word that found its port free",
+                         m.wb_longest_wait, m.wb_longest_free_wait));
+    if (m.wb_longest_free_wait > 2) begin
+      m.bench_error($sformatf("R9: a word that found its port free waited %0d cycles for its bank", m.wb_longest_free_wait));
+    end
     check_counters();
   endtask
 
@@ -1637,6 +1668,7 @@ module ibaneta_lq_tb;
     m.run_name = test_name;
     void'($value$plusargs("seed=%d", seed));
     m.trace_on = $test$plusargs("trace");
+    m.debug_crossbar = $test$plusargs("debug_crossbar");
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;

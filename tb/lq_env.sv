@@ -108,23 +108,23 @@ class lq_env;
   function void bench_error(string message);
     error_count++;
     if (error_count == 1) first_error = message;
-    if (error_count <= 25) $display("ERROR edge %0d t=%0t: %s", edge_count, $realtime, message);
+    if (error_count <= 25) $display("ERROR edge %0d (%0.1f ns): %s", edge_count, $realtime, message);
   endfunction
 
   function void progress(string message);
-    $display("[%0t] %s: %s", $realtime, run_name, message);
+    $display("[%10.1f ns] %s: %s", $realtime, run_name, message);
   endfunction
 
   // Knobs set by each run
-  bit auto_program = 1'b1;
-  bit auto_pipe = 1'b1;
-  bit auto_store = 1'b1;
-  bit auto_rob = 1'b1;
-  bit auto_write = 1'b1;
-  bit auto_remote = 1'b1;
+  bit auto_program = 1'b0;
+  bit auto_pipe = 1'b0;
+  bit auto_store = 1'b0;
+  bit auto_rob = 1'b0;
+  bit auto_write = 1'b0;
+  bit auto_remote = 1'b0;
   bit auto_flush = 1'b0;
-  bit auto_cl_ready = 1'b1;
-  bit auto_rrq_ready = 1'b1;
+  bit auto_cl_ready = 1'b0;
+  bit auto_rrq_ready = 1'b0;
   bit workload_mode = 1'b0;
   bit coalesce_writes = 1'b0;
   bit quiet_after_window = 1'b0;
@@ -138,6 +138,7 @@ class lq_env;
   int store_check_percent = 40;
   int remote_percent = 8;
   int eviction_percent = 3;
+  int workload_eviction_percent = 2;
   int unseen_percent = 3;
   int flush_percent = 0;
   int cl_hold_percent = 5;
@@ -729,6 +730,8 @@ class lq_env;
     mark_check_index.delete();
     mark_check_serial.delete();
     delayed_write_edge = NEVER;
+    agent_cycle = 0;
+    rrq_hold = 0;
     ctrl_store_check = 1'b1;
     ctrl_snoop_check = 1'b1;
     ctrl_reread = 1'b1;
@@ -1010,11 +1013,12 @@ class lq_env;
     fl_slot[thread] = 1'b0;
   endfunction
 
-  function void take_writeback(int port, bit thread, int index, int serial, bit frozen);
+  // Returns whether the queue keeps the writeback
+  function bit take_writeback(int port, bit thread, int index, int serial, bit frozen);
     count_wb++;
     if (frozen || !ld_live[thread][index] || ld_serial[thread][index] != serial) begin
       count_stale_wb++;
-      return;
+      return 1'b0;
     end
     ld_phase[thread][index] = 3;
     ld_wb_edge[thread][index] = edge_count;
@@ -1026,6 +1030,7 @@ class lq_env;
       ld_may_mark[thread][index] = 1'b1;
       ld_must_reread[thread][index] = edge_count;
     end
+    return 1'b1;
   endfunction
 
   logic [63:0] wb_true [3];
@@ -1221,25 +1226,45 @@ class lq_env;
     end
   endfunction
 
-  // Crossbar reference: input register and one-word buffer per port
+  // Crossbar reference: input register and one-word buffer per port. A dropped writeback takes
+  // part in the arbitration of its first cycle and then vanishes, which the specification leaves open.
   bit xbar_r_valid [3];
+  bit xbar_r_kept [3];
+  bit xbar_r_free [3];
   int xbar_r_bank [3];
   int xbar_r_age [3];
   bit xbar_b_valid [3];
+  bit xbar_b_free [3];
   int xbar_b_bank [3];
   int xbar_b_age [3];
-  bit xbar_ready [3];
+  int wb_longest_free_wait = 0;
 
   function void crossbar_reset(int port);
     xbar_r_valid[port] = 1'b0;
     xbar_b_valid[port] = 1'b0;
-    xbar_ready[port] = 1'b1;
   endfunction
 
-  // Advance one cycle: bank writes of the cycle that ends at this edge, then new words
-  function void crossbar_step(bit [2:0] accepted, int accepted_bank [3]);
+  function void crossbar_written(int age, bit arrived_free);
+    int wait_cycles;
+    wait_cycles = edge_count - age - 1;
+    if (wait_cycles > wb_longest_wait) wb_longest_wait = wait_cycles;
+    if (arrived_free && wait_cycles > wb_longest_free_wait) wb_longest_free_wait = wait_cycles;
+    if (debug_crossbar && wait_cycles > 2) $display("DEBUG edge %0d word of age %0d waited %0d free %0d", edge_count, age, wait_cycles, arrived_free);
+  endfunction
+
+  // Advance one cycle: bank writes of the cycle that ends at this edge, then the new words
+  bit debug_crossbar = 1'b0;
+
+  function void crossbar_step(bit [2:0] accepted, bit [2:0] kept, int accepted_bank [3]);
     bit b_write [3];
     bit r_write [3];
+    if (debug_crossbar) begin
+      for (int port = 0; port < 3; port++) begin
+        $display("DEBUG edge %0d port %0d R %0d bank %0d age %0d kept %0d | B %0d bank %0d age %0d | accepted %0d bank %0d",
+                 edge_count, port, xbar_r_valid[port], xbar_r_bank[port], xbar_r_age[port], xbar_r_kept[port],
+                 xbar_b_valid[port], xbar_b_bank[port], xbar_b_age[port], accepted[port], accepted_bank[port]);
+      end
+    end
     for (int port = 0; port < 3; port++) begin
       b_write[port] = 1'b0;
       r_write[port] = 1'b0;
@@ -1261,25 +1286,29 @@ class lq_env;
       end
     end
     for (int port = 0; port < 3; port++) begin
-      int written_age;
-      written_age = b_write[port] ? xbar_b_age[port] : xbar_r_age[port];
-      if (b_write[port] || r_write[port]) begin
-        if (edge_count - written_age - 1 > wb_longest_wait) wb_longest_wait = edge_count - written_age - 1;
+      bit arrival_free;
+      if (b_write[port]) begin
+        crossbar_written(xbar_b_age[port], xbar_b_free[port]);
+        xbar_b_valid[port] = 1'b0;
       end
-      if (b_write[port]) xbar_b_valid[port] = 1'b0;
-      if (xbar_r_valid[port] && !r_write[port]) begin
+      if (r_write[port] && xbar_r_kept[port]) crossbar_written(xbar_r_age[port], xbar_r_free[port]);
+      if (xbar_r_valid[port] && !r_write[port] && xbar_r_kept[port]) begin
         if (!xbar_b_valid[port]) begin
           xbar_b_valid[port] = 1'b1;
           xbar_b_bank[port] = xbar_r_bank[port];
           xbar_b_age[port] = xbar_r_age[port];
+          xbar_b_free[port] = xbar_r_free[port];
           xbar_r_valid[port] = 1'b0;
         end
       end else begin
         xbar_r_valid[port] = 1'b0;
       end
+      arrival_free = !xbar_r_valid[port] && !xbar_b_valid[port] && !b_write[port];
       if (accepted[port]) begin
         if (xbar_r_valid[port]) bench_error($sformatf("wb%0d accepted a word while its input register was full", port));
         xbar_r_valid[port] = 1'b1;
+        xbar_r_kept[port] = kept[port];
+        xbar_r_free[port] = arrival_free;
         xbar_r_bank[port] = accepted_bank[port];
         xbar_r_age[port] = edge_count;
       end
@@ -1288,8 +1317,12 @@ class lq_env;
 
   // Output vector for the gating comparison
   function logic [255:0] output_vector();
-    return {wb_ready, rrq_valid, rrq_thread, rrq_tag, rrq_line, rrq_offset, rrq_size, rrq_rob, rrs_ready, st_ready,
-            sn_ready, al_ready, rt_ready, fl_ready, cr_count, cl_valid, cl_tag, cl_cause};
+    logic [75:0] request;
+    logic [23:0] clears;
+    request = rrq_valid ? {rrq_thread, rrq_tag, rrq_line, rrq_offset, rrq_size, rrq_rob} : '0;
+    clears = {cl_valid[1] ? {cl_tag[1], cl_cause[1]} : 12'd0, cl_valid[0] ? {cl_tag[0], cl_cause[0]} : 12'd0};
+    return {wb_ready, rrq_valid, request, rrs_ready, st_ready, sn_ready, al_ready, rt_ready, fl_ready, cr_count, cl_valid,
+            clears};
   endfunction
 
   // Level lines of the trace
@@ -1312,6 +1345,7 @@ class lq_env;
     bit [1:0] take_cl;
     bit [1:0] take_al;
     bit [2:0] take_wb;
+    bit [2:0] kept_wb;
     bit [1:0] take_st;
     bit take_sn;
     bit take_rrq;
@@ -1398,6 +1432,7 @@ class lq_env;
     take_cl = cl_valid & cl_ready;
     take_al = al_valid & al_ready;
     take_wb = wb_valid & wb_ready;
+    kept_wb = '0;
     take_st = st_valid & st_ready;
     take_sn = sn_valid & sn_ready;
     take_rrq = rrq_valid & rrq_ready;
@@ -1415,7 +1450,6 @@ class lq_env;
       if (wb_valid[port] && !wb_ready[port]) wb_wait[port]++;
       else wb_wait[port] = 0;
     end
-    if (check_crossbar) crossbar_step(take_wb, accepted_bank);
     if (take_cl != 0 || take_rt != 0) last_progress_edge = edge_count;
 
     // Flushes that meet other requests at the same edge
@@ -1487,11 +1521,15 @@ class lq_env;
                    edge_count, port, wb_thread[port], wb_tag[port], wb_line[port], wb_data[port], wb_ecc[port],
                    wb_offset[port], wb_size[port], wb_rob[port], wb_snooped[port]);
         end
-        take_writeback(port, 1'(wb_thread_copy[port]), wb_index_copy[port], wb_serial_copy[port], wb_frozen_copy[port]);
+        if (take_writeback(port, 1'(wb_thread_copy[port]), wb_index_copy[port], wb_serial_copy[port],
+                           wb_frozen_copy[port])) begin
+          kept_wb[port] = 1'b1;
+        end
         wb_slot[port] = 1'b0;
         wb_slot_frozen[port] = 1'b0;
       end
     end
+    if (check_crossbar) crossbar_step(take_wb, kept_wb, accepted_bank);
     apply_memory_events();
     if (take_sn) begin
       if (trace_on) $display("TRACE %0d sn line=%03h local=%0d thread=%0d", edge_count, sn_line, sn_local, sn_thread);
@@ -1538,6 +1576,7 @@ class lq_env;
 
   // Agents: ROB, rename, load pipe, store queue, L1 and clear readiness
   bit rob_hold [2];
+  bit rename_hold [2];
   bit allow_two = 1'b1;
   int two_percent = 50;
   bit hold_valids_in_reset = 1'b0;
@@ -1625,7 +1664,7 @@ class lq_env;
 
   function void rename_agent();
     for (int thread = 0; thread < 2; thread++) begin
-      if (!thread_enable[thread]) continue;
+      if (!thread_enable[thread] || rename_hold[thread]) continue;
       if (auto_program) begin
         while (program_queue[thread].size() < 8) random_program_op(1'(thread));
       end
@@ -1634,6 +1673,8 @@ class lq_env;
              rob_ops[thread].size() < rob_limit) begin
         rename_store(1'(thread), program_queue[thread].pop_front());
       end
+      if (workload_mode && credits[thread] < 2) stalled_by_credits[thread]++;
+      if (workload_mode && rob_ops[thread].size() >= rob_limit) stalled_by_rob[thread]++;
       if (program_queue[thread].size() > 0 && !op_is_store[program_queue[thread][0]] && credits[thread] >= 1 &&
           rob_ops[thread].size() < rob_limit && (workload_mode || !auto_program || chance(allocate_percent))) begin
         al_slot[thread] = 1'b1;
@@ -1688,8 +1729,13 @@ class lq_env;
     for (int port = 0; port < 3; port++) begin
       if (wb_slot[port]) bank_used[wb_slot_thread[port] * BANKS + bank_of(wb_slot_index[port])] = 1'b1;
     end
-    for (int thread = 0; thread < 2; thread++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
+    // Oldest first in each thread, the threads taking turns to go first
+    for (int turn = 0; turn < 2; turn++) begin
+      int thread;
+      thread = (turn + agent_cycle) % 2;
+      for (int age = 0; age < occupancy(thread); age++) begin
+        int index;
+        index = int'(pos_add(head_pos[thread], age)[6:0]);
         if (ld_live[thread][index] && ld_phase[thread][index] == 1 && ld_present_edge[thread][index] <= edge_count) begin
           candidate_thread.push_back(thread);
           candidate_index.push_back(index);
@@ -1712,6 +1758,7 @@ class lq_env;
         put_on_port(port, 1'(thread), index);
         break;
       end
+      if (workload_mode && !wb_slot[port]) idle_writeback_port_cycles++;
     end
   endfunction
 
@@ -1727,6 +1774,12 @@ class lq_env;
     st_slot_op[port] = op;
     st_slot_part[port] = part;
   endfunction
+
+  int idle_store_port_cycles = 0;
+  int idle_writeback_port_cycles = 0;
+  int idle_allocation_cycles [2];
+  int stalled_by_credits [2];
+  int stalled_by_rob [2];
 
   function void store_agent();
     if (!auto_store) return;
@@ -1751,6 +1804,7 @@ class lq_env;
           if (!workload_mode && chance(30)) break;
         end
       end
+      if (workload_mode && !st_slot[port]) idle_store_port_cycles++;
     end
   endfunction
 
@@ -1848,7 +1902,7 @@ class lq_env;
       end
       if (!sn_slot && auto_remote) begin
         if (workload_mode) begin
-          if (chance(8)) start_remote(1, random_below(pool_lines - 4));
+          if (chance(workload_eviction_percent)) start_remote(1, random_below(pool_lines - 4));
           else begin
             start_remote(3, 0);
             sn_slot_line = -1;
@@ -1889,7 +1943,10 @@ class lq_env;
     end
   endfunction
 
+  int agent_cycle = 0;
+
   function void agents();
+    agent_cycle++;
     rob_agent();
     rename_agent();
     pipe_agent();

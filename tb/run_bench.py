@@ -70,10 +70,12 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
-def build(top, files, jobs):
+def build(top, files, jobs, quick):
     obj = os.path.join(BUILD, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "-Mdir", obj, "-j", str(jobs)] + files
+    if quick:
+        command[1:1] = ["-CFLAGS", "-O0"]
     print("building the bench:", " ".join(command[:8]), "...", flush=True)
     start = time.time()
     with open(os.path.join(BUILD, "build.log"), "w") as log:
@@ -85,7 +87,8 @@ def build(top, files, jobs):
 
 
 def judge(output, returncode):
-    lines = [line for line in output.splitlines() if line.strip()]
+    # Lines that start with "- " are the simulator's own closing report
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
     if returncode != 0 or not lines or lines[-1].strip() != "BENCH PASS":
         return False
     return not any("BENCH FAIL" in line for line in lines)
@@ -126,6 +129,8 @@ def main():
                         help="run the selected run under the four-state simulator of tools/tools.mk")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--quick-build", action="store_true",
+                        help="compile the C++ without optimisation: faster to build, slower to run")
     args = parser.parse_args()
 
     os.makedirs(BUILD, exist_ok=True)
@@ -154,7 +159,7 @@ def main():
 
     binary = os.path.join(BUILD, "obj", "V" + top)
     if not args.no_build:
-        binary = build(top, files, args.jobs)
+        binary = build(top, files, args.jobs, args.quick_build)
     sys.exit(0 if run_all(binary, selected, args.trace) else 1)
 
 
