@@ -113,7 +113,6 @@ module lq_datapath #(
     return BANK_BITS'(thread * BANKS + int'(bank));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Writeback ports
 
   logic [PORTS-1:0]                      wb_valid;
@@ -319,7 +318,7 @@ module lq_datapath #(
   // Notice to the queue in the first cycle of each word
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      wbq_valid[p] = port_valid[p] & port_new[p];
+      wbq_valid[p] = port_new[p];
       wbq_thread[p] = port_thread[p];
       wbq_tag[p] = port_tag[p];
       wbq_line[p] = port_payload[p][LINE_LOW +: 12];
@@ -329,7 +328,6 @@ module lq_datapath #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Bank writes
 
   logic [BANK_COUNT-1:0]                 bank_write_enable;
@@ -378,7 +376,6 @@ module lq_datapath #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Retire check
 
   check_state_t [THREADS-1:0]            check_state;
