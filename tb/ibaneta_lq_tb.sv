@@ -8,8 +8,8 @@ module ibaneta_lq_tb;
   // Clocks, resets and scan
   logic clk = 1'b0;
   logic rp_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic rp_rst_n = 1'b0;
+  logic rst_n;
+  logic rp_rst_n;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
@@ -1168,7 +1168,7 @@ module ibaneta_lq_tb;
       m.bench_error($sformatf("R4: %0d re-reads on the second lap, expected at least %0d", m.count_rrq - requests, 4 * BANKS));
     end
     for (int thread = 0; thread < 2; thread++) begin
-      expect_clears(1'(thread), 1, baseline[thread], 0,
+      expect_clears(bit'(thread), 1, baseline[thread], 0,
                     $sformatf("R4 %0d loads past two laps, override %0d", m.allocation_count[thread], override));
     end
     register_write(0, 32'h7);
@@ -1269,10 +1269,10 @@ module ibaneta_lq_tb;
     int baseline [2];
     for (int thread = 0; thread < 2; thread++) baseline[thread] = m.clear_total[thread][2];
     for (int thread = 0; thread < 2; thread++) begin
-      for (int kind = 1; kind <= 4; kind++) ecc_case(1'(thread), kind);
+      for (int kind = 1; kind <= 4; kind++) ecc_case(bit'(thread), kind);
     end
     for (int thread = 0; thread < 2; thread++) begin
-      expect_clears(1'(thread), 2, baseline[thread], 2, "uncorrectable errors in data and in check bits");
+      expect_clears(bit'(thread), 2, baseline[thread], 2, "uncorrectable errors in data and in check bits");
     end
     m.progress($sformatf("corrected errors expected between %0d and %0d", m.corrected_min, m.corrected_max));
     check_counters();
@@ -1552,8 +1552,8 @@ module ibaneta_lq_tb;
     m.measure_latency = 1'b1;
     for (int thread = 0; thread < 2; thread++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        latency_store(1'(thread), bank);
-        latency_reread(1'(thread), bank);
+        latency_store(bit'(thread), bank);
+        latency_reread(bit'(thread), bank);
       end
     end
     m.measure_latency = 1'b0;
@@ -1662,7 +1662,10 @@ module ibaneta_lq_tb;
 
   real watchdog_ns = 200000.0;
 
+  // Assert both resets at time zero from unknown, so that four-state simulation sees the edge
   initial begin
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
     m = new();
     void'($value$plusargs("test=%s", test_name));
     m.run_name = test_name;

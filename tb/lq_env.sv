@@ -404,10 +404,10 @@ class lq_env;
       logic [51:0] address;
       address = op_address(op, byte_index);
       view[8*byte_index +: 8] = memory_read(address);
-      foreach (write_queue[thread][k]) begin
+      for (int k = 0; k < write_queue[thread].size(); k++) begin
         if (store_covers(write_queue[thread][k], address, 1'b0, 0, value)) view[8*byte_index +: 8] = value;
       end
-      foreach (rob_stores[thread][k]) begin
+      for (int k = 0; k < rob_stores[thread].size(); k++) begin
         int store;
         store = rob_stores[thread][k];
         if (op_seq[store] < op_seq[op] && store_covers(store, address, 1'b0, 0, value)) begin
@@ -428,10 +428,10 @@ class lq_env;
     for (int byte_index = 0; byte_index < op_bytes(op); byte_index++) begin
       logic [51:0] address;
       address = op_address(op, byte_index);
-      foreach (write_queue[thread][k]) begin
+      for (int k = 0; k < write_queue[thread].size(); k++) begin
         if (store_covers(write_queue[thread][k], address, 1'b1, edge_count, value)) data[8*byte_index +: 8] = value;
       end
-      foreach (rob_stores[thread][k]) begin
+      for (int k = 0; k < rob_stores[thread].size(); k++) begin
         int store;
         store = rob_stores[thread][k];
         if (op_seq[store] < op_seq[op] && store_covers(store, address, 1'b1, edge_count, value)) begin
@@ -682,9 +682,9 @@ class lq_env;
   // Model reset, as the design sees a reset of clk
   function void model_reset();
     for (int thread = 0; thread < 2; thread++) begin
-      foreach (program_queue[thread][k]) op_state[program_queue[thread][k]] = 9;
-      foreach (rob_ops[thread][k]) op_state[rob_ops[thread][k]] = 9;
-      foreach (write_queue[thread][k]) op_state[write_queue[thread][k]] = 9;
+      for (int k = 0; k < program_queue[thread].size(); k++) op_state[program_queue[thread][k]] = 9;
+      for (int k = 0; k < rob_ops[thread].size(); k++) op_state[rob_ops[thread][k]] = 9;
+      for (int k = 0; k < write_queue[thread].size(); k++) op_state[write_queue[thread][k]] = 9;
       program_queue[thread].delete();
       rob_ops[thread].delete();
       rob_stores[thread].delete();
@@ -830,7 +830,7 @@ class lq_env;
     if (index >= ENTRIES || !ld_live[thread][index] || ld_tag[thread][index] != rrq_tag) begin
       if (index < ENTRIES && ld_old_tag[thread][index] == rrq_tag && ld_freed_by_flush[thread][index] &&
           ld_freed_edge[thread][index] >= edge_count - 2) begin
-        if (send_stale_responses) schedule_response(1'(thread), rrq_tag, 1'b0);
+        if (send_stale_responses) schedule_response(bit'(thread), rrq_tag, 1'b0);
         return;
       end
       bench_error($sformatf("rrq tag %03h thread %0d names no load in the queue (retired or stale)", rrq_tag,
@@ -865,7 +865,7 @@ class lq_env;
       end
       reread_banks_seen[thread][bank_of(index)] = 1'b1;
     end
-    schedule_response(1'(thread), rrq_tag, chance(response_corrupt_percent));
+    schedule_response(bit'(thread), rrq_tag, chance(response_corrupt_percent));
   endfunction
 
   bit reread_banks_seen [2][BANKS];
@@ -1488,8 +1488,8 @@ class lq_env;
       end
       if (take_rt[thread]) begin
         if (trace_on) $display("TRACE %0d rt%0d n=%0d", edge_count, thread, rt_two[thread] ? 2 : 1);
-        retire_one(1'(thread));
-        if (rt_two[thread]) retire_one(1'(thread));
+        retire_one(bit'(thread));
+        if (rt_two[thread]) retire_one(bit'(thread));
         count_rt += rt_two[thread] ? 2 : 1;
         last_retire_edge[thread] = edge_count;
         rt_slot[thread] = 1'b0;
@@ -1498,13 +1498,13 @@ class lq_env;
     for (int thread = 0; thread < 2; thread++) begin
       if (take_fl[thread]) begin
         if (trace_on) $display("TRACE %0d fl%0d pos=%02h", edge_count, thread, fl_pos[thread]);
-        take_flush(1'(thread), fl_pos[thread]);
+        take_flush(bit'(thread), fl_pos[thread]);
       end
     end
     for (int thread = 0; thread < 2; thread++) begin
       if (take_cl[thread]) begin
         if (trace_on) $display("TRACE %0d cl%0d tag=%03h cause=%0d", edge_count, thread, cl_tag[thread], cl_cause[thread]);
-        take_clear(1'(thread), cl_tag[thread], cl_cause[thread]);
+        take_clear(bit'(thread), cl_tag[thread], cl_cause[thread]);
       end
     end
     if (take_rrq) begin
@@ -1521,7 +1521,7 @@ class lq_env;
                    edge_count, port, wb_thread[port], wb_tag[port], wb_line[port], wb_data[port], wb_ecc[port],
                    wb_offset[port], wb_size[port], wb_rob[port], wb_snooped[port]);
         end
-        if (take_writeback(port, 1'(wb_thread_copy[port]), wb_index_copy[port], wb_serial_copy[port],
+        if (take_writeback(port, bit'(wb_thread_copy[port]), wb_index_copy[port], wb_serial_copy[port],
                            wb_frozen_copy[port])) begin
           kept_wb[port] = 1'b1;
         end
@@ -1554,7 +1554,7 @@ class lq_env;
         logic [9:0] first_tag;
         count = al_two[thread] ? 2 : 1;
         first_tag = {generation[thread], tail_pos[thread]};
-        take_allocation(1'(thread), count);
+        take_allocation(bit'(thread), count);
         al_slot[thread] = 1'b0;
         if (trace_on) begin
           if (count == 2) begin
@@ -1588,7 +1588,7 @@ class lq_env;
   function int plan_retirement(bit thread, int at_edge);
     int count;
     count = 0;
-    foreach (rob_ops[thread][k]) begin
+    for (int k = 0; k < rob_ops[thread].size(); k++) begin
       int op;
       op = rob_ops[thread][k];
       if (op_is_store[op]) begin
@@ -1609,7 +1609,7 @@ class lq_env;
     first_allowed = 0;
     if (rt_slot[thread]) begin
       loads = 0;
-      foreach (rob_ops[thread][k]) begin
+      for (int k = 0; k < rob_ops[thread].size(); k++) begin
         if (!op_is_store[rob_ops[thread][k]]) begin
           loads++;
           if (loads == (rt_slot_two[thread] ? 2 : 1)) begin
@@ -1639,19 +1639,19 @@ class lq_env;
     for (int thread = 0; thread < 2; thread++) begin
       while (rob_ops[thread].size() > 0 && op_is_store[rob_ops[thread][0]] &&
              store_eligible(rob_ops[thread][0], edge_count)) begin
-        retire_store(1'(thread), rob_ops[thread].pop_front());
+        retire_store(bit'(thread), rob_ops[thread].pop_front());
       end
       if (auto_rob && !rob_hold[thread] && !rt_slot[thread] && !fl_slot[thread] &&
           (workload_mode || chance(retire_percent))) begin
         int count;
-        count = plan_retirement(1'(thread), edge_count + 1);
+        count = plan_retirement(bit'(thread), edge_count + 1);
         if (count > 0) begin
           rt_slot[thread] = 1'b1;
           rt_slot_two[thread] = count == 2;
           rt_slot_edge[thread] = edge_count + 1;
         end
       end
-      if (auto_flush && !fl_slot[thread] && chance(flush_percent)) random_flush(1'(thread));
+      if (auto_flush && !fl_slot[thread] && chance(flush_percent)) random_flush(bit'(thread));
     end
   endfunction
 
@@ -1666,19 +1666,19 @@ class lq_env;
     for (int thread = 0; thread < 2; thread++) begin
       if (!thread_enable[thread] || rename_hold[thread]) continue;
       if (auto_program) begin
-        while (program_queue[thread].size() < 8) random_program_op(1'(thread));
+        while (program_queue[thread].size() < 8) random_program_op(bit'(thread));
       end
       if (al_slot[thread]) continue;
       while (program_queue[thread].size() > 0 && op_is_store[program_queue[thread][0]] &&
              rob_ops[thread].size() < rob_limit) begin
-        rename_store(1'(thread), program_queue[thread].pop_front());
+        rename_store(bit'(thread), program_queue[thread].pop_front());
       end
       if (workload_mode && credits[thread] < 2) stalled_by_credits[thread]++;
       if (workload_mode && rob_ops[thread].size() >= rob_limit) stalled_by_rob[thread]++;
       if (program_queue[thread].size() > 0 && !op_is_store[program_queue[thread][0]] && credits[thread] >= 1 &&
           rob_ops[thread].size() < rob_limit && (workload_mode || !auto_program || chance(allocate_percent))) begin
         al_slot[thread] = 1'b1;
-        al_slot_two[thread] = credits[thread] >= 2 && allow_two && has_second_load(1'(thread)) &&
+        al_slot_two[thread] = credits[thread] >= 2 && allow_two && has_second_load(bit'(thread)) &&
                               (workload_mode || !auto_program || chance(50));
       end
     end
@@ -1720,7 +1720,7 @@ class lq_env;
           if (ld_live[thread][index] && ld_phase[thread][index] == 0 && chance(pick_percent)) begin
             int latency;
             latency = workload_mode ? 1 : (chance(miss_percent) ? 4 + random_below(28) : random_below(3));
-            pick_load(1'(thread), index, latency, -1);
+            pick_load(bit'(thread), index, latency, -1);
           end
         end
       end
@@ -1755,7 +1755,7 @@ class lq_env;
         if (ld_port_want[thread][index] >= 0 && ld_port_want[thread][index] != port) continue;
         if (workload_mode && bank_used[thread * BANKS + bank_of(index)]) continue;
         bank_used[thread * BANKS + bank_of(index)] = 1'b1;
-        put_on_port(port, 1'(thread), index);
+        put_on_port(port, bit'(thread), index);
         break;
       end
       if (workload_mode && !wb_slot[port]) idle_writeback_port_cycles++;
@@ -1790,7 +1790,7 @@ class lq_env;
       for (int turn = 0; turn < 2 && !st_slot[port]; turn++) begin
         int thread;
         thread = (first_thread + turn) % 2;
-        foreach (rob_stores[thread][k]) begin
+        for (int k = 0; k < rob_stores[thread].size(); k++) begin
           int op;
           op = rob_stores[thread][k];
           if (op_state[op] != 1 || op_ready_edge[op] > edge_count) continue;
@@ -1838,7 +1838,7 @@ class lq_env;
     sn_slot = 1'b1;
     sn_slot_kind = kind;
     sn_slot_local = 1'b0;
-    sn_slot_thread = 1'(random_below(2));
+    sn_slot_thread = bit'(random_below(2));
     sn_slot_line = slot;
     sn_slot_line12 = pool_line[slot][11:0];
     sn_slot_offset = random_below(57);
@@ -1875,11 +1875,11 @@ class lq_env;
       void'(response_corrupt.pop_front());
       index = int'(tag[6:0]);
       rrs_slot = 1'b1;
-      rrs_slot_thread = 1'(thread);
+      rrs_slot_thread = bit'(thread);
       rrs_slot_tag = tag;
       rrs_slot_data_edge = edge_count;
       if (index < ENTRIES && ld_live[thread][index] && ld_tag[thread][index] == tag) begin
-        rrs_slot_data = load_view(1'(thread), ld_op[thread][index]);
+        rrs_slot_data = load_view(bit'(thread), ld_op[thread][index]);
       end else begin
         rrs_slot_data = {random_word(), random_word()};
         for (int other = 0; other < ENTRIES; other++) begin
@@ -1897,7 +1897,7 @@ class lq_env;
         for (int turn = 0; turn < 2 && !sn_slot; turn++) begin
           int thread;
           thread = (first_thread + turn) % 2;
-          if (write_queue[thread].size() > 0 && (workload_mode || chance(50))) start_local_write(1'(thread));
+          if (write_queue[thread].size() > 0 && (workload_mode || chance(50))) start_local_write(bit'(thread));
         end
       end
       if (!sn_slot && auto_remote) begin
@@ -1979,14 +1979,14 @@ class lq_env;
         thread = wb_slot_thread[port];
         index = wb_slot_index[port];
         op = ld_op[thread][index];
-        data = load_pipe_data(1'(thread), index);
+        data = load_pipe_data(bit'(thread), index);
         flips = '0;
         check_flips = '0;
         if (op_error_bits[op] == 1 || op_error_bits[op] == 2 || op_error_bits[op] == 4) flips[op % 64] = 1'b1;
         if (op_error_bits[op] == 2) flips[(op + 17) % 64] = 1'b1;
         if (op_error_bits[op] >= 3) check_flips[op % 8] = 1'b1;
         wb_true[port] = data;
-        wb_thread[port] = 1'(thread);
+        wb_thread[port] = bit'(thread);
         wb_tag[port] = ld_tag[thread][index];
         wb_line[port] = op_line[op];
         wb_data[port] = data ^ flips;
