@@ -194,16 +194,85 @@ set west_width [expr {$west_area / $west_strip_density / $core_height}]
 puts [format "floorplan: west strip %.1f um2 of cells over %.2f um, channels %.2f um (%.0f um2 of hold buffers a column)" \
   $west_area $west_width $channel_width $hold_area]
 
+# Find the track grids that the macro pins must meet
+# Every signal pin of the register file is a small M4 square on its west edge. The router reaches such a pin only
+# along an M4 track, so each macro sits where its pin centres fall on M4 tracks, and on an M5 track in x for access
+# from above.
+proc track_grid {layer_name direction} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL" || $grid eq ""} {
+    error "floorplan: no track grid on $layer_name"
+  }
+  set tracks [expr {$direction eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+  if {[llength $tracks] < 3} {
+    error "floorplan: too few $direction tracks on $layer_name"
+  }
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach first [lrange $tracks 0 end-1] second [lrange $tracks 1 end] {
+    if {$second - $first != $pitch} {
+      error "floorplan: $direction tracks on $layer_name are not evenly spaced ($first, $second)"
+    }
+  }
+  return [list [lindex $tracks 0] $pitch]
+}
+lassign [track_grid M4 y] m4_origin m4_pitch
+lassign [track_grid M5 x] m5_origin m5_pitch
+puts "floorplan: M4 tracks at y = $m4_origin + ${m4_pitch}k, M5 tracks at x = $m5_origin + ${m5_pitch}k (dbu)"
+
+# Read the pin offsets of the macro
+set pin_offsets_y {}
+set pin_offsets_x {}
+foreach mterm [$macro_master_obj getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M4"} {
+        error "floorplan: pin [$mterm getName] of $macro_master is not on M4"
+      }
+      lappend pin_offsets_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend pin_offsets_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set residues_y [lsort -unique [lmap offset $pin_offsets_y {expr {$offset % $m4_pitch}}]]
+set residues_x [lsort -unique [lmap offset $pin_offsets_x {expr {$offset % $m5_pitch}}]]
+if {[llength $residues_y] != 1 || [llength $residues_x] != 1} {
+  error "floorplan: the pins of $macro_master do not share one M4 track phase ($residues_y) and M5 phase ($residues_x)"
+}
+set macro_phase_y [expr {($m4_origin - $residues_y) % $m4_pitch}]
+set macro_phase_x [expr {($m5_origin - $residues_x) % $m5_pitch}]
+puts "floorplan: [llength $pin_offsets_y] signal pin shapes, macro origin at y = $macro_phase_y and x = $macro_phase_x mod the track pitch"
+
+# Round a position up onto the macro's track phase
+proc on_track {value_um phase pitch} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set value [expr {round($value_um * $dbu)}]
+  set steps [expr {int(ceil(double($value - $phase) / $pitch))}]
+  return [expr {$phase + $steps * $pitch}]
+}
+
 # Place the macro columns east of the west strip
 # Each column holds the same bank of both threads, thread 0 above thread 1, so every column serves both slices alike.
+# The column and macro pitches are whole track pitches, so a macro keeps its track phase whatever its slot. Rounding
+# is always upward, so channels and gaps never shrink below their sizes.
 proc snap {value pitch origin} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
-set column_pitch [expr {ceil(($channel_width + $macro_width) / $site_width) * $site_width}]
-set column_y0 [snap [expr {$core_y0 + ($core_height - $column_height) / 2.0}] $row_height $core_y0]
+set column_pitch [expr {int(ceil(($channel_width + $macro_width) * $dbu / $m5_pitch)) * $m5_pitch}]
+set macro_pitch [expr {int(ceil(($macro_height + $macro_gap) * $dbu / $m4_pitch)) * $m4_pitch}]
+set column_height_placed [expr {double(($macros_per_column - 1) * $macro_pitch) / $dbu + $macro_height}]
+set column_y0 [on_track [expr {$core_y0 + ($core_height - $column_height_placed) / 2.0}] $macro_phase_y $m4_pitch]
 set macro_x0 [snap [expr {$core_x0 + $west_width}] $site_width $core_x0]
+set first_macro_x [on_track [expr {$macro_x0 + double($column_pitch) / $dbu - $macro_width}] $macro_phase_x $m5_pitch]
+puts [format "floorplan: column pitch %.3f um, macro pitch %.3f um, channel %.3f um, gap %.3f um" \
+  [expr {double($column_pitch) / $dbu}] [expr {double($macro_pitch) / $dbu}] \
+  [expr {double($first_macro_x) / $dbu - $macro_x0}] [expr {double($macro_pitch) / $dbu - $macro_height}]]
 for {set column 0} {$column < $column_count} {incr column} {
-  set macro_x [expr {round(($macro_x0 + ($column + 1) * $column_pitch - $macro_width) * 1000) / 1000.0}]
+  set macro_x [expr {$first_macro_x + $column * $column_pitch}]
   set slot 0
   for {set index 0} {$index < $banks_per_column} {incr index} {
     set position [expr {$index * $column_count + $column}]
@@ -214,14 +283,29 @@ for {set column 0} {$column < $column_count} {incr column} {
     foreach field {u_line u_data_low u_data_high} {
       set inst $bank_macro($thread,$bank,$field)
       set level [expr {$macros_per_column - 1 - $slot}]
-      set macro_y [expr {$column_y0 + $level * ($macro_height + $macro_gap)}]
-      place_macro -macro_name [$inst getName] -location [list $macro_x $macro_y] -orientation R0 -exact
+      set macro_y [expr {$column_y0 + $level * $macro_pitch}]
+      place_macro -macro_name [$inst getName] -location [list [expr {double($macro_x) / $dbu}] \
+        [expr {double($macro_y) / $dbu}]] -orientation R0 -exact
       $inst setPlacementStatus FIRM
       incr slot
     }
   }
 }
-set macro_x1 [expr {$macro_x + $macro_width + $macro_halo}]
+set macro_x1 [expr {double($macro_x) / $dbu + $macro_width + $macro_halo}]
+
+# Check that every macro signal pin lies on its tracks
+set off_track 0
+foreach inst $macros {
+  lassign [$inst getLocation] x y
+  if {($y - $macro_phase_y) % $m4_pitch != 0 || ($x - $macro_phase_x) % $m5_pitch != 0} {
+    puts "floorplan: [$inst getName] at ($x, $y) is off the track grid"
+    incr off_track
+  }
+}
+if {$off_track > 0} {
+  error "floorplan: $off_track macros off the track grid"
+}
+puts "floorplan: [llength $macros] macros placed with every signal pin on an M4 track"
 
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
