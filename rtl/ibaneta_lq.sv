@@ -418,7 +418,6 @@ module ibaneta_lq #(
     logic [1:0]          pending_gen;
     logic                mark_clear_valid;
     logic [6:0]          mark_clear_index;
-    logic                reread_marked;
     logic                hold_valid;
     logic [6:0]          hold_index;
     logic [EPT-1:0]      retirable;
@@ -468,7 +467,6 @@ module ibaneta_lq #(
       .pending_gen      (pending_gen),
       .mark_clear_valid (mark_clear_valid),
       .mark_clear_index (mark_clear_index),
-      .reread_marked    (reread_marked),
       .hold_valid       (hold_valid),
       .hold_index       (hold_index),
       .retirable        (retirable),
@@ -532,7 +530,6 @@ module ibaneta_lq #(
       .wbq_keep         (keep_by_thread[t]),
       .mark_clear_valid (mark_clear_valid),
       .mark_clear_index (mark_clear_index),
-      .reread_marked    (reread_marked),
       .hold_valid       (hold_valid),
       .hold_index       (hold_index),
       .retirable        (retirable),

@@ -44,7 +44,6 @@ module lq_compare_slice #(
 
   input  logic                                mark_clear_valid,
   input  logic [6:0]                          mark_clear_index,
-  output logic                                reread_marked,
   input  logic                                hold_valid,
   input  logic [6:0]                          hold_index,
 
@@ -98,7 +97,6 @@ module lq_compare_slice #(
   logic [EPT-1:0]        hit_upper_next;
   logic [EPT-1:0]        snoop_hit;
   logic [EPT-1:0]        mark_clear;
-  logic [EPT-1:0]        reread_entry;
   logic [EPT-1:0]        mark_set;
   logic [EPT-1:0]        hold_set;
 
@@ -174,8 +172,7 @@ module lq_compare_slice #(
   // Decode re-read results
   always_comb begin
     for (int i = 0; i < EPT; i++) begin
-      reread_entry[i] = 7'(i) == mark_clear_index;
-      mark_clear[i] = mark_clear_valid & reread_entry[i];
+      mark_clear[i] = mark_clear_valid & (7'(i) == mark_clear_index);
       hold_set[i] = hold_valid & (7'(i) == hold_index);
     end
   end
@@ -334,8 +331,5 @@ module lq_compare_slice #(
   end
 
   assign retirable = settled & ~marked & ~held;
-
-  // Report a new mark on the entry being re-read
-  assign reread_marked = |(mark_set & reread_entry);
 
 endmodule

@@ -35,7 +35,6 @@ module lq_thread #(
   output logic [1:0]                         pending_gen,
   output logic                               mark_clear_valid,
   output logic [6:0]                         mark_clear_index,
-  input  logic                               reread_marked,
   output logic                               hold_valid,
   output logic [6:0]                         hold_index,
 
@@ -91,7 +90,7 @@ module lq_thread #(
   logic [1:0] inflight_gen_q;
   logic       rd_start_q;
   logic       rd_cancel_q;
-  logic       remarked_q;
+  logic [3:0] reread_near_head;
 
   logic       alloc_fire;
   logic [7:0] tail_base;
@@ -243,6 +242,12 @@ module lq_thread #(
   assign flushed_near_head[2] = flush_taken & ~older(head_plus_2, flush_taken_pos);
   assign flushed_near_head[3] = flush_taken & ~older(head_plus_3, flush_taken_pos);
 
+  // Keep the load being re-read from retiring
+  assign reread_near_head[0] = inflight_q & (head_q == inflight_pos_q);
+  assign reread_near_head[1] = inflight_q & (head_plus_1 == inflight_pos_q);
+  assign reread_near_head[2] = inflight_q & (head_plus_2 == inflight_pos_q);
+  assign reread_near_head[3] = inflight_q & (head_plus_3 == inflight_pos_q);
+
   always_comb begin
     ok_0 = 1'b0;
     ok_1 = 1'b0;
@@ -256,22 +261,22 @@ module lq_thread #(
     gen_1 = 2'd0;
     for (int i = 0; i < EPT; i++) begin
       if (head_q[6:0] == 7'(i)) begin
-        ok_0 = retirable[i] & ~flushed_near_head[0];
+        ok_0 = retirable[i] & ~flushed_near_head[0] & ~reread_near_head[0];
         marked_0 = marked[i] & ~flushed_near_head[0];
         held_0 = held[i];
         gen_0 = entry_gen[i];
       end
       if (head_plus_1[6:0] == 7'(i)) begin
-        ok_1 = retirable[i] & ~flushed_near_head[1];
+        ok_1 = retirable[i] & ~flushed_near_head[1] & ~reread_near_head[1];
         marked_1 = marked[i] & ~flushed_near_head[1];
         held_1 = held[i];
         gen_1 = entry_gen[i];
       end
       if (head_plus_2[6:0] == 7'(i)) begin
-        ok_2 = retirable[i] & ~flushed_near_head[2];
+        ok_2 = retirable[i] & ~flushed_near_head[2] & ~reread_near_head[2];
       end
       if (head_plus_3[6:0] == 7'(i)) begin
-        ok_3 = retirable[i] & ~flushed_near_head[3];
+        ok_3 = retirable[i] & ~flushed_near_head[3] & ~reread_near_head[3];
       end
     end
   end
@@ -327,9 +332,10 @@ module lq_thread #(
   assign reread_fail = done & (rr_result != 2'd0);
   assign inflight_freed = inflight_q & flush_fire & ~older(inflight_pos_q, fl_pos);
 
-  // Keep the mark when a search marked the load again after the re-read started
-  // The L1 may have read its data before that search, so a match proves nothing about it and the load is re-read again.
-  assign mark_clear_valid = done & (rr_result == 2'd0) & ~remarked_q;
+  // Clear the mark one edge after the re-read starts
+  // A search that marks the load later sets the mark again, because the L1 may read its data before that search, so a
+  // matching response then leaves the load marked for another re-read. The load in flight is kept from retiring here.
+  assign mark_clear_valid = rd_start_q;
   assign mark_clear_index = inflight_pos_q[6:0];
   assign hold_valid = reread_fail | local_fail_q;
   assign hold_index = inflight_pos_q[6:0];
@@ -346,14 +352,12 @@ module lq_thread #(
       rd_cancel_q <= 1'b0;
       inflight_pos_q <= 8'd0;
       inflight_gen_q <= 2'd0;
-      remarked_q <= 1'b0;
     end else begin
       rt_wait_q <= rt_valid & ~rt_ready;
       rt_wait_two_q <= rt_two;
       rd_start_q <= start & ctrl_reread;
       local_fail_q <= start & ~ctrl_reread;
       rd_cancel_q <= inflight_freed & ~local_fail_q;
-      remarked_q <= ~start & (remarked_q | (inflight_q & reread_marked));
       if (start) begin
         inflight_q <= 1'b1;
         inflight_pos_q <= target_pos;
