@@ -171,8 +171,8 @@ module lq_datapath #(
   assign wb_ready = ready_q & {PORTS{rst_sync_n}};
   assign accept = wb_valid & wb_ready;
 
-  // Age of each word since its acceptance. A word waits far fewer than 16 edges,
-  // so the four-bit difference never wraps.
+  // Age of each word since its acceptance, counted in cycles in which a port is busy. A word
+  // waits far fewer than 16 edges, so the four-bit difference never wraps.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_age[p] = stamp_count - port_stamp[p];
@@ -252,7 +252,9 @@ module lq_datapath #(
       port_new <= accept;
       buffer_valid <= buffer_valid_next;
       ready_q <= ~buffer_valid_next;
-      stamp_count <= stamp_count + 4'd1;
+      if (wb_valid != '0 || port_valid != '0 || buffer_valid != '0) begin
+        stamp_count <= stamp_count + 4'd1;
+      end
       buffer_order <= buffer_order_next;
     end
   end
