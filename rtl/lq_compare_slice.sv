@@ -169,7 +169,7 @@ module lq_compare_slice #(
     pending_write[0] = pending_write[0] | (pending_valid & pending_two & (7'(EPT - 1) == pending_index));
   end
 
-  // Decode re-read results
+  // Decode the re-read mark clear and hold
   always_comb begin
     for (int i = 0; i < EPT; i++) begin
       mark_clear[i] = mark_clear_valid & (7'(i) == mark_clear_index);
