@@ -451,7 +451,7 @@ is assumed, so a lone load can see ready rise only after its request for one
 has been presented. Ready is low when any load that the request would retire
 
 - is not allocated or not executed,
-- is marked,
+- is marked, or is being re-read,
 - was hit by a store or failed its re-read, or
 - was written back fewer than four cycles before (a writeback at W allows
   retirement at W+4 at the earliest).
@@ -483,10 +483,10 @@ and compared with ``rrs_data``.
    * - Result
      - Outcome
    * - Equal (after correcting a single-bit error)
-     - The mark is cleared, and the load can retire. If a search marked the
-       load again after the re-read started, the mark stays and the load is
-       re-read again, because the L1 may have read its data before that
-       search.
+     - The load can retire. Its mark was cleared when the re-read started.
+       If a search marked the load again after that, the mark stays and the
+       load is re-read again, because the L1 may have read its data before
+       that search.
    * - Different
      - Clear with cause 1.
    * - Uncorrectable stored word

@@ -136,8 +136,8 @@ payload bits of the writeback go to the entry's bank.
        gives the four-cycle writeback rule.
    * - marked
      - 1
-     - Set by a snoop hit or by a writeback with ``snooped`` set. Cleared by a
-       matching re-read.
+     - Set by a snoop hit or by a writeback with ``snooped`` set. Cleared one
+       edge after its re-read starts, and set again by a later snoop hit.
    * - held
      - 1
      - Set by a store hit or a failed re-read. The load is held back until
@@ -214,9 +214,9 @@ Retirement
 
 Retirement takes up to two loads a thread a cycle from the head. ``rt`` ready
 is a flop, loaded from registered state and the waiting request. Its next
-value is low when any load that would retire is not executed, is marked, is
-held (hit by a store or failed its re-read), or was written back fewer than
-four cycles before. A search accepted at or before R-4 is therefore honoured by a
+value is low when any load that would retire is not executed, is marked or
+being re-read, is held (hit by a store or failed its re-read), or was written
+back fewer than four cycles before. A search accepted at or before R-4 is therefore honoured by a
 retirement at R, and a load written back at W retires no earlier than W+4.
 These bounds can only be tightened with the ordering models rerun.
 
@@ -249,7 +249,9 @@ time, and the ``rrq`` register serves the older request first (thread 0 on a
 tie).
 
 The response data are compared with the stored data after SEC-DED
-correction. A match clears the mark, and the load can then retire. A mismatch
+correction. The mark is cleared one edge after the re-read starts, so a
+search that marks the load during the re-read sets it again. A match then
+lets the load retire only if it has not been marked again. A mismatch
 or an uncorrectable error raises a clear, and the flush that follows
 withdraws the retire request. A split load whose first line is the last line
 of a 4 KB page gives a mismatch whatever data return, because the L1 does not
