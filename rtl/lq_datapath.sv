@@ -387,11 +387,11 @@ module lq_datapath #(
   logic [THREADS-1:0]                    uncorrectable;
   logic [THREADS-1:0]                    page_crossing;
 
-  logic [THREADS-1:0][SELECT_BITS-1:0]   issue_bank;
-  logic [THREADS-1:0][4:0]               issue_word;
+  logic [THREADS-1:0][SELECT_BITS-1:0]   target_bank;
+  logic [THREADS-1:0][4:0]               target_word;
   logic [THREADS-1:0]                    read_request;
   logic [THREADS-1:0]                    read_blocked;
-  logic [THREADS-1:0]                    read_issue;
+  logic [THREADS-1:0]                    read_launch;
   logic [THREADS-1:0][WORD_BITS-1:0]     thread_word;
   logic [THREADS-1:0][63:0]              decoded_data;
   logic [THREADS-1:0]                    single_error;
@@ -419,8 +419,8 @@ module lq_datapath #(
   // read address comes from its register and no copy is kept here.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      issue_bank[t] = bank_of(rd_index[t]);
-      issue_word[t] = word_of(rd_index[t]);
+      target_bank[t] = bank_of(rd_index[t]);
+      target_word[t] = word_of(rd_index[t]);
       read_request[t] = (rd_start[t] | check_state[t] == CHECK_WAIT) & !rd_cancel[t];
       read_blocked[t] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
@@ -431,15 +431,15 @@ module lq_datapath #(
           read_blocked[t] = 1'b1;
         end
       end
-      read_issue[t] = read_request[t] & !read_blocked[t];
+      read_launch[t] = read_request[t] & !read_blocked[t];
     end
   end
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_read_enable[t * BANKS + b] = read_issue[t] && issue_bank[t] == SELECT_BITS'(b);
-        bank_read_address[t * BANKS + b] = issue_word[t];
+        bank_read_enable[t * BANKS + b] = read_launch[t] && target_bank[t] == SELECT_BITS'(b);
+        bank_read_address[t * BANKS + b] = target_word[t];
       end
     end
   end
@@ -447,8 +447,8 @@ module lq_datapath #(
   // Keep the bank of each read beside the output multiplexer, away from the queue's register
   always_ff @(posedge clk) begin
     for (int t = 0; t < THREADS; t++) begin
-      if (read_issue[t]) begin
-        read_bank[t] <= issue_bank[t];
+      if (read_launch[t]) begin
+        read_bank[t] <= target_bank[t];
       end
     end
   end
@@ -510,14 +510,14 @@ module lq_datapath #(
       corrected_q <= '0;
       capture <= '0;
     end else begin
-      capture <= read_issue;
+      capture <= read_launch;
       for (int t = 0; t < THREADS; t++) begin
         if (rd_cancel[t]) begin
           check_state[t] <= CHECK_IDLE;
         end else begin
           case (check_state[t])
             CHECK_IDLE, CHECK_WAIT: begin
-              if (read_issue[t]) begin
+              if (read_launch[t]) begin
                 check_state[t] <= CHECK_READ;
               end else if (read_request[t]) begin
                 check_state[t] <= CHECK_WAIT;
