@@ -622,12 +622,6 @@ module ibaneta_lq_tb;
     wait_snoop_taken();
   endtask
 
-  task automatic wait_cycles_after(int op, int cycles);
-    int thread;
-    thread = m.op_thread[op];
-    while (m.edge_count < m.ld_wb_edge[thread][m.op_index[op]] + cycles) step();
-  endtask
-
   // R1: thread 1 writes X then Y; thread 0 loads Y (A) then X (B)
   task automatic message_passing(int variant);
     int store_x;

@@ -358,10 +358,6 @@ class lq_env;
     return op_split(op) && (op_line[op] + 46'd1 == pool_line[slot]);
   endfunction
 
-  function logic [9:0] slot_tag(int thread, int index);
-    return ld_tag[thread][index];
-  endfunction
-
   function logic [7:0] slot_pos(int thread, int index);
     return ld_tag[thread][index][7:0];
   endfunction
@@ -2073,10 +2069,6 @@ class lq_env;
     end
     if (wb_slot[0] || wb_slot[1] || wb_slot[2] || sn_slot || rrs_slot || response_due.size() != 0) return 0;
     return 1;
-  endfunction
-
-  function int op_slot(int op);
-    return op_index[op];
   endfunction
 
   int flush_with [10];
