@@ -859,6 +859,59 @@ module ibaneta_lq_tb;
     end
   endtask
 
+  // A load reads X, then its own thread's older store is checked, retired and written into the L1
+  // before the load's writeback: only snooped can mark it
+  task automatic own_store_before_writeback();
+    int store;
+    int load;
+    int baseline;
+    set_memory(14, 0, 64'd0);
+    baseline = m.clear_total[0][1];
+    new_store(0, 14, 6'd0, 2'd3, 64'd1, store);
+    new_load(0, 14, 6'd0, 2'd3, load);
+    read_now(load);
+    step();
+    check_store_now(store, 0);
+    wait_checked(store);
+    write_store_now(1'b0);
+    writeback_now(load, 1);
+    wait_executed(load);
+    if (!m.ld_wb_snooped[0][m.op_index[load]]) m.bench_error("own store written before the writeback, yet snooped was clear");
+    settle();
+    expect_clears(1'b0, 1, baseline, 1, "own older store written into the L1 between the read and the writeback");
+  endtask
+
+  // A snoop that marks a load while its re-read is in flight asks for a second re-read
+  task automatic snoop_during_reread();
+    int load_a;
+    int load_b;
+    int baseline;
+    int requests;
+    int start;
+    baseline = m.clear_total[0][1];
+    new_load(0, 18, 6'd0, 2'd3, load_a);
+    new_load(0, 20, 6'd8, 2'd3, load_b);
+    m.op_force_snooped[load_b] = 1'b1;
+    m.rob_hold[0] = 1'b1;
+    writeback_now(load_a, 0);
+    writeback_now(load_b, 1);
+    wait_executed(load_b);
+    m.op_force_snooped[load_b] = 1'b0;
+    step(6);
+    m.response_latency_min = 8;
+    m.response_latency_max = 8;
+    requests = m.count_rrq;
+    m.rob_hold[0] = 1'b0;
+    start = m.edge_count;
+    while (m.count_rrq == requests && m.edge_count - start < 50) step();
+    snoop_now(1, 20);
+    settle();
+    if (m.count_rrq - requests < 2) begin
+      m.bench_error($sformatf("snoop during a re-read: %0d re-read requests, expected a second one", m.count_rrq - requests));
+    end
+    expect_clears(1'b0, 1, baseline, 0, "snoop marks a load while its re-read is in flight");
+  endtask
+
   task automatic run_ordering();
     directed_mode();
     m.pool_lines = LINES;
@@ -870,6 +923,8 @@ module ibaneta_lq_tb;
     pair_second_marked();
     early_snoop(1'b0);
     early_snoop(1'b1);
+    own_store_before_writeback();
+    snoop_during_reread();
     settle();
   endtask
 
@@ -1031,6 +1086,15 @@ module ibaneta_lq_tb;
     expect_clears(1'b0, 0, baseline, 0, $sformatf("R6 stale writeback %s the new load's own", stale_first ? "before" : "after"));
   endtask
 
+  // A response with a tag of the L1's choosing, sent ahead of every other
+  task automatic inject_response(bit thread, logic [9:0] tag);
+    m.response_due.push_front(m.edge_count);
+    m.response_thread.push_front(thread);
+    m.response_tag.push_front(tag);
+    m.response_data.push_front({m.random_word(), m.random_word()});
+    m.response_data_edge.push_front(m.edge_count);
+  endtask
+
   // R6: a late re-read response with the old tag while the new load's own re-read is in flight
   task automatic stale_response();
     int load_m;
@@ -1060,13 +1124,47 @@ module ibaneta_lq_tb;
     writeback_now(load_m, 0);
     while (m.count_rrq == requests && m.edge_count - start < 400) step();
     m.op_force_snooped[load_m] = 1'b0;
-    m.response_due.push_front(m.edge_count);
-    m.response_thread.push_front(1'b0);
-    m.response_tag.push_front(old_tag);
-    m.response_corrupt.push_front(1'b1);
+    inject_response(1'b0, old_tag);
     settle();
     expect_clears(1'b0, 2, baseline_ecc, 1, "R6 uncorrectable clear before the stale response");
     expect_clears(1'b0, 1, baseline_mismatch, 0, "R6 stale re-read response with the old generation");
+  endtask
+
+  // A flush frees a load whose re-read request waits in the rrq register; its late response is dropped
+  task automatic cancel_waiting_reread();
+    int load_a;
+    int load_b;
+    int start;
+    logic [9:0] old_tag;
+    new_load(0, 18, 6'd0, 2'd3, load_a);
+    new_load(0, 20, 6'd8, 2'd3, load_b);
+    m.op_force_snooped[load_b] = 1'b1;
+    m.rob_hold[0] = 1'b1;
+    writeback_now(load_a, 0);
+    writeback_now(load_b, 1);
+    wait_executed(load_b);
+    m.op_force_snooped[load_b] = 1'b0;
+    step(6);
+    old_tag = m.ld_tag[0][m.op_index[load_b]];
+    m.rrq_ready_level = 1'b0;
+    m.rob_hold[0] = 1'b0;
+    start = m.edge_count;
+    while (rrq_valid !== 1'b1 && m.edge_count - start < 20) step();
+    if (rrq_valid !== 1'b1) m.bench_error("cancel case: no re-read request appeared");
+    m.rob_hold[0] = 1'b1;
+    m.fl_slot[0] = 1'b1;
+    m.fl_slot_pos[0] = old_tag[7:0];
+    m.fl_slot_seq[0] = m.op_seq[load_b];
+    m.fl_slot_edge[0] = m.edge_count;
+    while (m.fl_slot[0]) step();
+    step(3);
+    if (rrq_valid !== 1'b0) m.bench_error("cancel case: the re-read request stayed valid after the flush freed its load");
+    m.rrq_ready_level = 1'b1;
+    inject_response(1'b0, old_tag);
+    step(4);
+    m.rob_hold[0] = 1'b0;
+    settle();
+    m.progress("flush freed a load whose re-read waited in the rrq register; its request and late response were dropped");
   endtask
 
   // Flushes against every other request, with the queue near full
@@ -1108,6 +1206,7 @@ module ibaneta_lq_tb;
     stale_writeback(1'b0);
     stale_writeback(1'b1);
     stale_response();
+    cancel_waiting_reread();
     flush_irritator();
     check_counters();
   endtask
@@ -1217,9 +1316,33 @@ module ibaneta_lq_tb;
     end
   endtask
 
+  // The head's re-read starts while its word still waits in the crossbar behind two other ports
+  task automatic reread_buffered_word();
+    int loads [$];
+    int op;
+    int head_load;
+    int baseline;
+    baseline = m.clear_total[0][1];
+    for (int k = 0; k < 2 * BANKS + 1; k++) begin
+      new_load(0, 12, 6'(8 * k), 2'd3, op);
+      loads.push_back(op);
+    end
+    head_load = loads[0];
+    m.op_force_snooped[head_load] = 1'b1;
+    writeback_now(loads[BANKS], 0);
+    writeback_now(loads[2 * BANKS], 1);
+    writeback_now(head_load, 2);
+    wait_executed(head_load);
+    m.op_force_snooped[head_load] = 1'b0;
+    settle();
+    expect_clears(1'b0, 1, baseline, 0, "re-read of a head whose word waited in a port buffer");
+  endtask
+
   task automatic run_capacity();
     m.pool_lines = LINES;
     fill_and_empty();
+    directed_mode();
+    reread_buffered_word();
     crossbar_conflicts();
     wrap_laps(1'b0);
     wrap_laps(1'b1);
@@ -1257,6 +1380,36 @@ module ibaneta_lq_tb;
     m.op_force_snooped[load] = 1'b0;
     m.rob_hold[thread] = 1'b0;
     settle();
+  endtask
+
+  // Both threads ask for the one re-read register at the same edge while the L1 holds rrq ready low
+  task automatic both_threads_reread();
+    int loads [2];
+    int fillers [2];
+    for (int thread = 0; thread < 2; thread++) begin
+      new_load(bit'(thread), 8, 6'd0, 2'd3, fillers[thread]);
+      new_load(bit'(thread), 10, 6'd8, 2'd3, loads[thread]);
+      m.op_force_snooped[loads[thread]] = 1'b1;
+      m.op_error_bits[loads[thread]] = 1;
+      m.rob_hold[thread] = 1'b1;
+    end
+    for (int thread = 0; thread < 2; thread++) begin
+      writeback_now(fillers[thread], 0);
+      writeback_now(loads[thread], 1 + thread);
+    end
+    for (int thread = 0; thread < 2; thread++) wait_executed(loads[thread]);
+    for (int thread = 0; thread < 2; thread++) begin
+      m.op_force_snooped[loads[thread]] = 1'b0;
+      m.op_error_bits[loads[thread]] = 0;
+    end
+    step(6);
+    m.rrq_ready_level = 1'b0;
+    m.rob_hold[0] = 1'b0;
+    m.rob_hold[1] = 1'b0;
+    step(8);
+    m.rrq_ready_level = 1'b1;
+    settle();
+    check_counters();
   endtask
 
   task automatic ecc_errors();
@@ -1334,6 +1487,7 @@ module ibaneta_lq_tb;
     m.pool_lines = LINES;
     registers_every_address();
     ecc_errors();
+    both_threads_reread();
     check_enables();
   endtask
 

@@ -275,7 +275,8 @@ class lq_env;
   int response_due [$];
   bit response_thread [$];
   logic [9:0] response_tag [$];
-  bit response_corrupt [$];
+  logic [63:0] response_data [$];
+  int response_data_edge [$];
   int cl_hold [2];
   int rrq_hold = 0;
 
@@ -648,7 +649,8 @@ class lq_env;
           response_due.delete(k);
           response_thread.delete(k);
           response_tag.delete(k);
-          response_corrupt.delete(k);
+          response_data.delete(k);
+          response_data_edge.delete(k);
         end
       end
     end
@@ -720,7 +722,8 @@ class lq_env;
     response_due.delete();
     response_thread.delete();
     response_tag.delete();
-    response_corrupt.delete();
+    response_data.delete();
+    response_data_edge.delete();
     mark_check_edge.delete();
     mark_check_thread.delete();
     mark_check_index.delete();
@@ -866,12 +869,23 @@ class lq_env;
 
   bit reread_banks_seen [2][BANKS];
 
+  // The L1 reads the data when it takes the request, before this edge's snoop changes memory
   function void schedule_response(bit thread, logic [9:0] tag, bit corrupt);
+    int index;
+    logic [63:0] data;
+    index = int'(tag[6:0]);
+    if (index < ENTRIES && ld_live[thread][index] && ld_tag[thread][index] == tag) begin
+      data = load_view(thread, ld_op[thread][index]);
+    end else begin
+      data = {random_word(), random_word()};
+    end
+    if (corrupt) data[7:0] = ~data[7:0];
     response_due.push_back(edge_count + response_latency_min +
                            random_below(response_latency_max - response_latency_min + 1));
     response_thread.push_back(thread);
     response_tag.push_back(tag);
-    response_corrupt.push_back(corrupt);
+    response_data.push_back(data);
+    response_data_edge.push_back(edge_count - 1);
   endfunction
 
   // Order check: the load's data must be the view at some time no earlier than the previous load's
@@ -1856,33 +1870,22 @@ class lq_env;
       end
     end
 
-    // Re-read responses, data taken when first presented
+    // Re-read responses, in order
     if (!rrs_slot && response_due.size() > 0 && response_due[0] <= edge_count) begin
       int thread;
-      int index;
       logic [9:0] tag;
-      bit corrupt;
       thread = response_thread[0];
       tag = response_tag[0];
-      corrupt = response_corrupt[0];
-      void'(response_due.pop_front());
-      void'(response_thread.pop_front());
-      void'(response_tag.pop_front());
-      void'(response_corrupt.pop_front());
-      index = int'(tag[6:0]);
       rrs_slot = 1'b1;
       rrs_slot_thread = bit'(thread);
       rrs_slot_tag = tag;
-      rrs_slot_data_edge = edge_count;
-      if (index < ENTRIES && ld_live[thread][index] && ld_tag[thread][index] == tag) begin
-        rrs_slot_data = load_view(bit'(thread), ld_op[thread][index]);
-      end else begin
-        rrs_slot_data = {random_word(), random_word()};
-        for (int other = 0; other < ENTRIES; other++) begin
-          if (ld_live[thread][other] && ld_tag[thread][other] == tag) rrs_slot = 1'b0;
-        end
-      end
-      if (corrupt) rrs_slot_data[7:0] = ~rrs_slot_data[7:0];
+      rrs_slot_data = response_data[0];
+      rrs_slot_data_edge = response_data_edge[0];
+      void'(response_due.pop_front());
+      void'(response_thread.pop_front());
+      void'(response_tag.pop_front());
+      void'(response_data.pop_front());
+      void'(response_data_edge.pop_front());
     end
 
     // Snoop port: local store writes, remote writes, evictions and snoops that miss
