@@ -44,7 +44,7 @@ export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
 .PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	finish gds views equiv early signoff ci model bench clean FORCE
+	eco finish gds views equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -56,7 +56,7 @@ $(LOG_DIR):
 # A stage reruns when the content of its scripts or settings changes, not their dates, because a fresh checkout
 # gives every source a new date while the build folder is kept.
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) $(foreach setting,$(2),--setting $(setting))
-LAYOUT_COMMON := flow/settings.tcl tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl tools/tools.mk tools/layout_options.tcl
 
 $(STAMP_DIR)/1_synth: FORCE
 	$(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,EPT=$(ENTRIES_PER_THREAD))
@@ -71,11 +71,13 @@ $(STAMP_DIR)/2_floorplan: FORCE
 $(STAMP_DIR)/3_place: FORCE
 	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC) $(LAYOUT_COMMON))
 $(STAMP_DIR)/4_cts: FORCE
-	$(call stamp,flow/cts.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
+	$(call stamp,flow/cts.tcl flow/corners.tcl flow/clock_report.tcl $(SDC) $(LAYOUT_COMMON))
 $(STAMP_DIR)/5_route: FORCE
 	$(call stamp,flow/route.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
+$(STAMP_DIR)/5_eco: FORCE
+	$(call stamp,flow/eco.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
 $(STAMP_DIR)/6_final: FORCE
-	$(call stamp,flow/finish.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
+	$(call stamp,flow/finish.tcl flow/corners.tcl flow/clock_report.tcl $(SDC) $(LAYOUT_COMMON))
 $(STAMP_DIR)/6_gds: FORCE
 	$(call stamp,flow/merge_gds.py)
 
@@ -149,10 +151,16 @@ route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/5_route
 	$(PNR_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
 
+# Timing repair on the routed design
+eco: $(FLOW_DIR)/5_eco.odb
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMP_DIR)/5_eco
+	$(PNR_RUN) -log $(LOG_DIR)/5_3_eco.log flow/eco.tcl
+
 # Fill, final netlist and DEF
 finish: $(FLOW_DIR)/6_final.def
 
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb $(STAMP_DIR)/6_final
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_eco.odb $(STAMP_DIR)/6_final
 	$(PNR_RUN) -log $(LOG_DIR)/6_final.log flow/finish.tcl
 
 # GDS, merged with the kit's cell layouts
