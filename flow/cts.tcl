@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/clock_report.tcl
 read_db $flow_dir/3_place.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -13,10 +14,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # Build the tree
+# The register files stay on their bank gates while the tree is built, so that the builder balances the gated macro
+# branches with the flops. Taken off and hung back on after the tree, they sat on unbuffered bank-gate nets 600 ps
+# after the flops.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
@@ -26,21 +30,27 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Report the tree before repair
+file delete -force $report_dir/4_cts_clock.rpt
+report_clock_groups clk $report_dir/4_cts_clock.rpt
+
 # Repair setup at the slow corner and hold at both
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
 # Report
-report_clock_skew > $report_dir/4_cts_skew.rpt
+report_clock_groups clk $report_dir/4_cts_clock.rpt
+report_clock_latency -digits 1 > $report_dir/4_cts_latency.rpt
+report_clock_skew -digits 1 > $report_dir/4_cts_skew.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $report_dir/4_cts_hold.rpt
 set summary [open $report_dir/4_cts_summary.rpt w]
-puts $summary "wns [sta::worst_slack -max]"
-puts $summary "tns [sta::total_negative_slack -max]"
-puts $summary "hold_wns [sta::worst_slack -min]"
+puts $summary [format "setup_wns_ns %.4f" [expr {[sta::worst_slack -max] / 1000.0}]]
+puts $summary [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
+puts $summary [format "hold_wns_ns %.4f" [expr {[sta::worst_slack -min] / 1000.0}]]
 close $summary
 report_wns
 report_tns

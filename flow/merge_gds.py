@@ -2,6 +2,7 @@
 """GDS of the routed block"""
 
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -13,6 +14,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--top", default="ibaneta_lq")
+    parser.add_argument("--allow-empty", action="append", default=["fakeregfile_*"],
+                        help="cell name pattern that may stay empty (black box)")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -56,13 +59,17 @@ def main():
                 target.copy_tree(cell)
                 replaced.add(cell.name)
 
-    # The register file has no drawn layout in the kit, so its LEF abstract stays
-    missing = sorted(name for name in used - replaced if "_ASAP7_75t_" in name)
+    # Leave only the allowed black boxes without a layout
+    # The kit has no layout for the register file, so its cell stays empty and is judged at its pins.
+    empty = sorted(name for name in used - replaced if layout.cell(name).is_empty())
+    allowed = [name for name in empty if any(fnmatch.fnmatch(name, pattern) for pattern in arguments.allow_empty)]
+    missing = [name for name in empty if name not in allowed]
     if missing:
         print(f"merge_gds: no layout for {len(missing)} cells: {', '.join(missing[:20])}")
         return 1
-    abstracts = sorted(name for name in used - replaced if name.startswith("fakeregfile_"))
-    print(f"merge_gds: {len(replaced)} cell layouts merged, kept as abstracts: {', '.join(abstracts) or 'none'}")
+    for name in allowed:
+        layout.cell(name).clear()
+    print(f"merge_gds: {len(replaced)} cell layouts merged, left empty: {', '.join(allowed) or 'none'}")
 
     layout.write(arguments.output)
     print(f"merge_gds: wrote {arguments.output}")

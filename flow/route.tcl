@@ -9,31 +9,47 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Keep signals off M1 and above M7
-# M1 carries the cell pins and the rails, so routing starts on M2.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Keep signals on M2 to M7
+# M1 carries the cell pins and the rails, and M8 and above belong to the grid.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-# Route globally and repair on global-route parasitics
-global_route -congestion_report_file $report_dir/5_route_congestion.rpt
+# Route globally
+# Without -allow_congestion the router stops on any overflow, so detailed routing never starts on a congested plan.
+global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
+
+# Repair on global-route parasitics
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_final.rpt
+global_route -end_incremental -verbose -congestion_report_file $report_dir/5_1_congestion_final.rpt
+estimate_parasitics -global_routing
+
+# Report the global route
+set summary [open $report_dir/5_1_global_summary.rpt w]
+puts $summary [format "setup_wns_ns %.4f" [expr {[sta::worst_slack -max] / 1000.0}]]
+puts $summary [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
+puts $summary [format "hold_wns_ns %.4f" [expr {[sta::worst_slack -min] / 1000.0}]]
+close $summary
+write_db $flow_dir/5_1_global.odb
 
 # Route in detail
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -output_drc $report_dir/5_route_drc.rpt \
-  -save_guide_updates \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -output_drc $report_dir/5_2_route_drc.rpt \
   -verbose 1
 
+# Check antennas
+# The kit's technology LEF has no antenna rules and no diode cell, so this check is expected to find nothing, and no
+# repair is run.
+check_antennas -report_file $report_dir/5_2_antenna.rpt
+
 # Report
-set summary [open $report_dir/5_route_summary.rpt w]
+set summary [open $report_dir/5_2_route_summary.rpt w]
 puts $summary "drc_markers [detailed_route_num_drvs]"
 close $summary
 

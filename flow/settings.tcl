@@ -91,10 +91,29 @@ set m8_strap_width 1.6
 set m8_strap_pitch 10.0
 set feed_pitch 40.0
 
+# Placement
+set place_density 0.50
+
+# Clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 10
+
 # Routing
 # M1 carries only the cells' own pins, so routing starts on M2.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25
+set eco_hold_margin 5
 
-# Placement
-set place_density 0.50
+# Finishing
+set fill_cells {}
+foreach vt {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Options of the layout tool
+source tools/layout_options.tcl
