@@ -49,14 +49,24 @@ class Lef:
         self.size = {}
         self.directions = {}
         self.classes = {}
+        self.signal_pin_shapes = {}
+        self.layer_directions = {}
 
     def read(self, path):
         macro = None
         pin = None
+        use = None
+        layer = None
+        shapes = []
+        tech_layer = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
+            if macro is None and words[0] == "LAYER":
+                tech_layer = words[1]
+            elif macro is None and tech_layer and words[0] == "DIRECTION":
+                self.layer_directions[tech_layer] = words[1]
             if words[0] == "MACRO":
                 macro = words[1]
                 self.directions[macro] = {}
@@ -66,9 +76,19 @@ class Lef:
                 self.classes[macro] = words[1]
             elif macro and words[0] == "PIN":
                 pin = words[1]
+                use = "SIGNAL"
+                shapes = []
             elif macro and pin and words[0] == "DIRECTION":
                 self.directions[macro][pin] = words[1]
+            elif macro and pin and words[0] == "USE":
+                use = words[1].rstrip(";")
+            elif macro and pin and words[0] == "LAYER":
+                layer = words[1]
+            elif macro and pin and words[0] == "RECT":
+                shapes.append((layer, *[float(word) for word in words[1:5]]))
             elif macro and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                if use == "SIGNAL":
+                    self.signal_pin_shapes.setdefault(macro, []).extend(shapes)
                 pin = None
             elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
@@ -83,6 +103,7 @@ class Def:
         self.pins = {}
         self.nets = {}
         self.net_layers = set()
+        self.tracks = {}
         self.read(path)
 
     def read(self, path):
@@ -100,6 +121,8 @@ class Def:
                     self.die = [value / self.units for value in numbers[:4]]
                 elif words[0] == "ROW":
                     self.read_row(words)
+                elif words[0] == "TRACKS":
+                    self.tracks[(words[-2], words[1])] = (int(words[2]), int(words[6]))
                 elif words[0] in ("COMPONENTS", "PINS", "NETS"):
                     section = words[0]
                 continue
@@ -288,6 +311,36 @@ def check_macros(check, lef, layout, settings, row_height):
     check.result("macro channels", channel + 1e-6 >= float(settings["channel_min_width"]),
                  f"{channel:.2f} um between columns, at least {settings['channel_min_width']} um")
     return macros
+
+
+def check_macro_tracks(check, lef, layout, settings, macros):
+    """Every signal pin of a register file must sit on a track of its layer, or the router can't reach it."""
+    master = settings["macro_master"]
+    shapes = lef.signal_pin_shapes.get(master, [])
+    if not macros or not shapes:
+        check.result("macro pins on tracks", False, f"no macros or no signal pins of {master} to judge")
+        return
+    off_track = []
+    for name, entry in macros.items():
+        if entry["orient"] != "N":
+            off_track.append(name)
+            continue
+        for layer, x0, y0, x1, y1 in shapes:
+            horizontal = lef.layer_directions.get(layer) == "HORIZONTAL"
+            track = layout.tracks.get((layer, "Y" if horizontal else "X"))
+            if track is None:
+                off_track.append(name)
+                break
+            start, step = track
+            offset = (y0 + y1) / 2.0 if horizontal else (x0 + x1) / 2.0
+            origin = entry["y"] if horizontal else entry["x"]
+            centre = round((origin + offset) * layout.units)
+            if (centre - start) % step != 0:
+                off_track.append(name)
+                break
+    check.result("macro pins on tracks", not off_track,
+                 f"{len(macros) - len(off_track)} of {len(macros)} macros with every signal pin on a track"
+                 + (f", first off {off_track[0]}" if off_track else ""))
 
 
 def check_density(check, lef, layout, settings, macros, row_height):
@@ -528,7 +581,8 @@ def main():
         settings = read_settings(arguments.settings)
         lef = Lef()
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-        lef_files = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+        lef_files = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
+        lef_files += [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
         lef_files.append(os.path.join(platform, settings["macro_master"] + ".lef"))
         for path in lef_files + arguments.lef:
             print(f"floorplan_check: reading {path}", flush=True)
@@ -546,6 +600,7 @@ def main():
         unplaced = [name for name, entry in placed.components.items() if entry["x"] is None]
         check.result("cells placed", not unplaced, f"{len(placed.components) - len(unplaced)} of {len(placed.components)} placed")
         macros = check_macros(check, lef, placed, settings, row_height)
+        check_macro_tracks(check, lef, placed, settings, macros)
         check_density(check, lef, placed, settings, macros, row_height)
         check_pins(check, placed, settings)
         check_layers(check, placed, settings)
