@@ -43,6 +43,11 @@ off. A store check accepted at E sees only writebacks accepted at or before
 E. A store that executes while the writeback waits would otherwise be missed
 by both searches.
 
+When that search finds an executed older store of the load's own thread to
+the load's bytes whose value the load did not take, replay the load instead
+of writing it back. The queue never sees such a store again, because its
+check has already passed.
+
 The snooped flag
 ----------------
 
@@ -141,7 +146,9 @@ to translate the next page.
 ``rrq_valid`` can fall without a transfer one cycle after a flush frees the
 load, and the request can still be taken in that cycle. A response to a
 cancelled re-read is dropped, so you can either cancel an accepted re-read
-when its load is flushed or answer it.
+when its load is flushed or answer it. Answer it before its thread has been
+flushed four more times, because the generation in the tag then comes round
+again and the response could match a live load.
 
 Store checks
 ============
