@@ -417,7 +417,8 @@ module ibaneta_lq #(
     logic                pending_two;
     logic [1:0]          pending_gen;
     logic                mark_clear_valid;
-    logic [6:0]          mark_clear_index;
+    logic                reread_valid;
+    logic [6:0]          reread_index;
     logic                hold_valid;
     logic [6:0]          hold_index;
     logic [EPT-1:0]      retirable;
@@ -466,7 +467,8 @@ module ibaneta_lq #(
       .pending_two      (pending_two),
       .pending_gen      (pending_gen),
       .mark_clear_valid (mark_clear_valid),
-      .mark_clear_index (mark_clear_index),
+      .reread_valid     (reread_valid),
+      .reread_index     (reread_index),
       .hold_valid       (hold_valid),
       .hold_index       (hold_index),
       .retirable        (retirable),
@@ -529,11 +531,12 @@ module ibaneta_lq #(
       .wbq_snooped      (wbq_snooped),
       .wbq_keep         (keep_by_thread[t]),
       .mark_clear_valid (mark_clear_valid),
-      .mark_clear_index (mark_clear_index),
+      .reread_valid     (reread_valid),
+      .reread_index     (reread_index),
       .hold_valid       (hold_valid),
       .hold_index       (hold_index),
       .retirable        (retirable),
-      .marked           (marked),
+      .marked_now       (marked),
       .held           (held),
       .entry_gen        (entry_gen),
       .hit              (hit),

@@ -43,12 +43,13 @@ module lq_compare_slice #(
   output logic [2:0]                          wbq_keep,
 
   input  logic                                mark_clear_valid,
-  input  logic [6:0]                          mark_clear_index,
+  input  logic                                reread_valid,
+  input  logic [6:0]                          reread_index,
   input  logic                                hold_valid,
   input  logic [6:0]                          hold_index,
 
   output logic [ENTRIES_PER_THREAD-1:0]       retirable,
-  output logic [ENTRIES_PER_THREAD-1:0]       marked,
+  output logic [ENTRIES_PER_THREAD-1:0]       marked_now,
   output logic [ENTRIES_PER_THREAD-1:0]       held,
   output logic [ENTRIES_PER_THREAD-1:0][1:0]  entry_gen,
   output logic [ENTRIES_PER_THREAD-1:0]       hit,
@@ -87,6 +88,8 @@ module lq_compare_slice #(
   logic [EPT-1:0]        head_onehot;
   logic [EPT-1:0]        before_flush_pos;
   logic [EPT-1:0]        flush_keeps;
+  logic [EPT-1:0]        flushing;
+  logic [EPT-1:0]        marked;
   logic [EPT-1:0]        free;
   logic [EPT-1:0]        pending_write;
   logic [1:0][EPT-1:0]   before_store_pos;
@@ -97,6 +100,7 @@ module lq_compare_slice #(
   logic [EPT-1:0]        hit_upper_next;
   logic [EPT-1:0]        snoop_hit;
   logic [EPT-1:0]        mark_clear;
+  logic [EPT-1:0]        in_reread;
   logic [EPT-1:0]        mark_set;
   logic [EPT-1:0]        hold_set;
 
@@ -150,7 +154,8 @@ module lq_compare_slice #(
       end else begin
         flush_keeps[i] = at_or_after_head[i] | before_flush_pos[i];
       end
-      free[i] = (retire_fire & head_onehot[i]) | (flush_taken & ~flush_keeps[i]);
+      flushing[i] = flush_taken & ~flush_keeps[i];
+      free[i] = (retire_fire & head_onehot[i]) | flushing[i];
     end
     for (int i = 1; i < EPT; i++) begin
       free[i] = free[i] | (retire_fire & retire_two & head_onehot[i-1]);
@@ -172,7 +177,8 @@ module lq_compare_slice #(
   // Decode the re-read mark clear and hold
   always_comb begin
     for (int i = 0; i < EPT; i++) begin
-      mark_clear[i] = mark_clear_valid & (7'(i) == mark_clear_index);
+      in_reread[i] = reread_valid & (7'(i) == reread_index);
+      mark_clear[i] = mark_clear_valid & (7'(i) == reread_index);
       hold_set[i] = hold_valid & (7'(i) == hold_index);
     end
   end
@@ -330,6 +336,9 @@ module lq_compare_slice #(
     end
   end
 
-  assign retirable = settled & ~marked & ~held;
+  // Show the thread only entries that stay
+  // Entries that the last flush freed are cleared at this edge, and the load being re-read may not retire.
+  assign retirable = settled & ~marked & ~held & ~in_reread & ~flushing;
+  assign marked_now = marked & ~flushing;
 
 endmodule

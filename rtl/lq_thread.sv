@@ -34,7 +34,8 @@ module lq_thread #(
   output logic                               pending_two,
   output logic [1:0]                         pending_gen,
   output logic                               mark_clear_valid,
-  output logic [6:0]                         mark_clear_index,
+  output logic                               reread_valid,
+  output logic [6:0]                         reread_index,
   output logic                               hold_valid,
   output logic [6:0]                         hold_index,
 
@@ -90,7 +91,6 @@ module lq_thread #(
   logic [1:0] inflight_gen_q;
   logic       rd_start_q;
   logic       rd_cancel_q;
-  logic [3:0] reread_near_head;
 
   logic       alloc_fire;
   logic [7:0] tail_base;
@@ -100,9 +100,8 @@ module lq_thread #(
 
   logic       flush_fire;
   logic [7:0] head_plus_1;
-  logic [7:0] head_plus_2;
-  logic [7:0] head_plus_3;
-  logic [3:0] flushed_near_head;
+  logic [6:0] head_plus_2;
+  logic [6:0] head_plus_3;
   logic       ok_0;
   logic       ok_1;
   logic       ok_2;
@@ -143,6 +142,16 @@ module lq_thread #(
       return {~pos[7], 7'(index - 8'(EPT))};
     end
     return {pos[7], index[6:0]};
+  endfunction
+
+  // Index after a number of steps
+  function automatic logic [6:0] advance_index(input logic [6:0] index, input logic [1:0] steps);
+    logic [7:0] sum;
+    sum = {1'b0, index} + {6'd0, steps};
+    if (sum >= 8'(EPT)) begin
+      sum = sum - 8'(EPT);
+    end
+    return sum[6:0];
   endfunction
 
   // Distance in positions from one position forward to another
@@ -233,20 +242,8 @@ module lq_thread #(
 
   // Look at the four oldest entries
   assign head_plus_1 = advance(head_q, 2'd1);
-  assign head_plus_2 = advance(head_q, 2'd2);
-  assign head_plus_3 = advance(head_q, 2'd3);
-
-  // Mask entries that the last flush freed but the slice still holds
-  assign flushed_near_head[0] = flush_taken & ~older(head_q, flush_taken_pos);
-  assign flushed_near_head[1] = flush_taken & ~older(head_plus_1, flush_taken_pos);
-  assign flushed_near_head[2] = flush_taken & ~older(head_plus_2, flush_taken_pos);
-  assign flushed_near_head[3] = flush_taken & ~older(head_plus_3, flush_taken_pos);
-
-  // Keep the load being re-read from retiring
-  assign reread_near_head[0] = inflight_q & (head_q == inflight_pos_q);
-  assign reread_near_head[1] = inflight_q & (head_plus_1 == inflight_pos_q);
-  assign reread_near_head[2] = inflight_q & (head_plus_2 == inflight_pos_q);
-  assign reread_near_head[3] = inflight_q & (head_plus_3 == inflight_pos_q);
+  assign head_plus_2 = advance_index(head_q[6:0], 2'd2);
+  assign head_plus_3 = advance_index(head_q[6:0], 2'd3);
 
   always_comb begin
     ok_0 = 1'b0;
@@ -261,22 +258,22 @@ module lq_thread #(
     gen_1 = 2'd0;
     for (int i = 0; i < EPT; i++) begin
       if (head_q[6:0] == 7'(i)) begin
-        ok_0 = retirable[i] & ~flushed_near_head[0] & ~reread_near_head[0];
-        marked_0 = marked[i] & ~flushed_near_head[0];
+        ok_0 = retirable[i];
+        marked_0 = marked[i];
         held_0 = held[i];
         gen_0 = entry_gen[i];
       end
       if (head_plus_1[6:0] == 7'(i)) begin
-        ok_1 = retirable[i] & ~flushed_near_head[1] & ~reread_near_head[1];
-        marked_1 = marked[i] & ~flushed_near_head[1];
+        ok_1 = retirable[i];
+        marked_1 = marked[i];
         held_1 = held[i];
         gen_1 = entry_gen[i];
       end
-      if (head_plus_2[6:0] == 7'(i)) begin
-        ok_2 = retirable[i] & ~flushed_near_head[2] & ~reread_near_head[2];
+      if (head_plus_2 == 7'(i)) begin
+        ok_2 = retirable[i];
       end
-      if (head_plus_3[6:0] == 7'(i)) begin
-        ok_3 = retirable[i] & ~flushed_near_head[3] & ~reread_near_head[3];
+      if (head_plus_3 == 7'(i)) begin
+        ok_3 = retirable[i];
       end
     end
   end
@@ -334,9 +331,10 @@ module lq_thread #(
 
   // Clear the mark one edge after the re-read starts
   // A search that marks the load later sets the mark again, because the L1 may read its data before that search, so a
-  // matching response then leaves the load marked for another re-read. The load in flight is kept from retiring here.
+  // matching response then leaves the load marked for another re-read. The slice keeps the load in flight from retiring.
   assign mark_clear_valid = rd_start_q;
-  assign mark_clear_index = inflight_pos_q[6:0];
+  assign reread_valid = inflight_q;
+  assign reread_index = inflight_pos_q[6:0];
   assign hold_valid = reread_fail | local_fail_q;
   assign hold_index = inflight_pos_q[6:0];
 
