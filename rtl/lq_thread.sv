@@ -219,7 +219,7 @@ module lq_thread #(
   // Hand the flush to the slice one edge later
   // Head, tail, generation, credits, the clear and the re-read act on the flush at once. The slice clears its entries
   // one edge later, so the flush position never decodes into every entry straight from the pins. Until then the
-  // flushed entries are masked here and in the writeback check.
+  // slice hides the flushed entries from retirement and writebacks, and the clear select skips them.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       flush_taken <= 1'b0;
