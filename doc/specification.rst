@@ -540,7 +540,10 @@ and the hold buffers. Within a column the macros are stacked 4 um apart
 bank's three macros are adjacent. Six macros need 6 x 16.8 + 5 x 4 =
 120.8 um, or 124.8 um with the outer halos, which leaves about 1 um of rows
 above and below the columns in the 126.9 um core. Every macro is placed in R0
-so that its pins face west. The floorplan script finds the macros and the
+so that its pins face west, and at a position that puts the centres of its
+M4 pins on M4 tracks and on the M5 track phase, because the router reaches
+such a pin only along a track. The channels and the gaps are rounded up to
+whole track pitches for this (8.016 um and 4.032 um). The floorplan script finds the macros and the
 bank count by query from the netlist. It places two columns at 64 entries,
 three at 96 and four at 128. Three columns of eight at 128 entries would need
 166 um, more than that core has.
