@@ -123,6 +123,9 @@ def main():
     except (OSError, TraceError) as error:
         print(f"TRACE CHECK FAIL: {error}")
         return 2
+    except Exception as error:
+        print(f"TRACE CHECK FAIL: the model stopped with {type(error).__name__}: {error}")
+        return 2
 
     count = len(model.findings)
     print(f"checked {last} edges and {transfers} transfers at {arguments.entries} entries a thread")

@@ -255,15 +255,9 @@ class LoadQueueModel:
         self.check_credits(by_name)
         self.resolve_marks()
         self.check_missing_clears(by_name)
-
         for thread in range(THREADS):
             for fields in by_name.get(f"cl{thread}", []):
                 self.take_clear(thread, fields)
-        for fields in by_name.get("rrq", []):
-            self.take_reread_request(fields)
-        for fields in by_name.get("rrs", []):
-            self.take_reread_response(fields)
-
         for state in self.threads:
             state.freed = 0
         for thread in range(THREADS):
@@ -286,6 +280,10 @@ class LoadQueueModel:
                 self.store(fields)
         for fields in by_name.get("sn", []):
             self.snoop(fields)
+        for fields in by_name.get("rrq", []):
+            self.take_reread_request(fields)
+        for fields in by_name.get("rrs", []):
+            self.take_reread_response(fields)
 
         for fields in by_name.get("reg", []):
             self.register_access(fields)
@@ -333,13 +331,12 @@ class LoadQueueModel:
 
     def resolve_marks(self):
         keep = []
-        for thread, linear, tag, snoop_edge in self.pending_snoops:
+        for thread, linear, entry, snoop_edge in self.pending_snoops:
             state = self.threads[thread]
-            entry = state.slots.get(linear)
-            if entry is None or entry.tag != tag:
+            if state.slots.get(linear) is not entry:
                 continue
             if self.edge_number < snoop_edge + 2:
-                keep.append((thread, linear, tag, snoop_edge))
+                keep.append((thread, linear, entry, snoop_edge))
                 continue
             entry.pending_marks.remove(snoop_edge)
             if state.distance(linear) != 0:
@@ -572,7 +569,7 @@ class LoadQueueModel:
                     continue
                 if load.split or load.line12 == fields["line"]:
                     entry.pending_marks.append(self.edge_number)
-                    self.pending_snoops.append((thread, linear, entry.tag, self.edge_number))
+                    self.pending_snoops.append((thread, linear, entry, self.edge_number))
 
     # register port
 

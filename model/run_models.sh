@@ -63,7 +63,7 @@ run_model() {
   local status=$?
   local seconds=$((SECONDS - start))
   local states
-  states=$(grep -Eo '^[[:space:]]*[0-9]+ states' "$build/$name.log" | tail -1 | tr -d ' \t')
+  states=$(grep -Eo '[0-9]+ states,' "$build/$name.log" | tail -1 | tr -d ',')
 
   if [ "$status" -eq 124 ]; then
     echo "MODEL FAIL $name: no verdict within ${time_limit} s"
@@ -99,17 +99,19 @@ run_model lq_messages messages_late_snoop "$order_error" BUG_LATE_SNOOP=1
 run_model lq_messages messages_silent_eviction "$order_error" BUG_SILENT_EVICTION=1
 run_model lq_messages messages_no_snooped_mark "$order_error" BUG_NO_SNOOPED_MARK=1
 run_model lq_messages messages_snooped_sibling_only "$order_error" BUG_SNOOPED_SIBLING_ONLY=1
+run_model lq_messages messages_keep_late_messages "carries the tag of a live load" BUG_KEEP_LATE_MESSAGES=1
 
-# Pipeline with snoops, then with stores
-run_model lq_pipeline pipeline_snoops pass STORES=0 SNOOPS=2
-run_model lq_pipeline pipeline_stores pass STORES=2 SNOOPS=0
+# Pipeline with snoops, with stores, and with one of each
+run_model lq_pipeline pipeline_snoops pass ALLOCS=4 STORES=0 SNOOPS=2
+run_model lq_pipeline pipeline_stores pass ALLOCS=4 STORES=2 SNOOPS=0
 run_model lq_pipeline pipeline_mixed pass ALLOCS=3 STORES=1 SNOOPS=1
 
 # Pipeline variants, each of which must fail
-run_model lq_pipeline pipeline_pair_head_only "every load leaves the queue" BUG_PAIR_HEAD_ONLY=1 STORES=0 SNOOPS=1
-run_model lq_pipeline pipeline_mark_late "a load hit by a snoop at or before R-4 retires" BUG_MARK_LATE=1 STORES=0 SNOOPS=1
+snoop_error="a load hit by a snoop at or before R-4 retires"
+run_model lq_pipeline pipeline_pair_head_only "the queue does not empty" BUG_PAIR_HEAD_ONLY=1 STORES=0 SNOOPS=1
+run_model lq_pipeline pipeline_mark_late "$snoop_error" BUG_MARK_LATE=1 STORES=0 SNOOPS=1
 run_model lq_pipeline pipeline_no_gen_check "a load retires without its own writeback" BUG_NO_GEN_CHECK=1 STORES=0 SNOOPS=0
-run_model lq_pipeline pipeline_match_clears_mark "a load hit by a snoop at or before R-4 retires" BUG_MATCH_CLEARS_MARK=1 STORES=0 SNOOPS=2
+run_model lq_pipeline pipeline_match_clears_mark "$snoop_error" BUG_MATCH_CLEARS_MARK=1 STORES=0 SNOOPS=2
 
 echo "models: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

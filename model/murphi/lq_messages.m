@@ -8,6 +8,7 @@ const
   BUG_SILENT_EVICTION : 0;
   BUG_NO_SNOOPED_MARK : 0;
   BUG_SNOOPED_SIBLING_ONLY : 0;
+  BUG_KEEP_LATE_MESSAGES : 0;
 
 type
   thread_t : 0..1;
@@ -277,6 +278,17 @@ begin
     endif;
   endfor;
 
+  -- The load pipe and the L1 must drop a late message before the 2-bit
+  -- generation comes round to its tag again.
+  for j : slot_t do
+    if thread[t].stale_writeback[j].valid then
+      if thread[t].stale_writeback[j].gen = thread[t].gen & BUG_KEEP_LATE_MESSAGES = 0 then
+        thread[t].stale_writeback[j].valid := false;
+        undefine thread[t].stale_writeback[j].gen;
+      endif;
+    endif;
+  endfor;
+
   -- cancel a held clear and a re-read whose entry is freed
   if thread[t].clear_valid then
     if thread[t].clear_slot >= s then
@@ -296,6 +308,13 @@ begin
       undefine thread[t].reread_slot;
       undefine thread[t].reread_gen;
       undefine thread[t].reread_data;
+    endif;
+  endif;
+  if thread[t].stale_response.valid then
+    if thread[t].stale_response.gen = thread[t].gen & BUG_KEEP_LATE_MESSAGES = 0 then
+      thread[t].stale_response.valid := false;
+      undefine thread[t].stale_response.gen;
+      undefine thread[t].stale_response_slot;
     endif;
   endif;
 end;
