@@ -912,6 +912,42 @@ module ibaneta_lq_tb;
     expect_clears(1'b0, 1, baseline, 0, "snoop marks a load while its re-read is in flight");
   endtask
 
+  // Both loads of a pair marked: the head is re-read first, also when the pair straddles the last index
+  task automatic pair_both_marked(bit at_wrap);
+    int load_a;
+    int load_b;
+    int filler;
+    int requests;
+    if (at_wrap) begin
+      while (int'(m.tail_pos[0][6:0]) != ENTRIES - 1) begin
+        new_load(0, 12, 6'd0, 2'd3, filler);
+        writeback_now(filler, 0);
+      end
+      settle();
+    end
+    requests = m.count_rrq;
+    new_load(0, 22, 6'd0, 2'd3, load_a);
+    new_load(0, 22, 6'd8, 2'd3, load_b);
+    m.op_force_snooped[load_a] = 1'b1;
+    m.op_force_snooped[load_b] = 1'b1;
+    m.rob_hold[0] = 1'b1;
+    writeback_now(load_a, 0);
+    writeback_now(load_b, 1);
+    wait_executed(load_a);
+    wait_executed(load_b);
+    m.op_force_snooped[load_a] = 1'b0;
+    m.op_force_snooped[load_b] = 1'b0;
+    step(6);
+    m.rob_hold[0] = 1'b0;
+    settle();
+    if (m.count_rrq - requests != 2) begin
+      m.bench_error($sformatf("pair with both loads marked%s: %0d re-reads, expected 2", at_wrap ? " across the last index" : "",
+                              m.count_rrq - requests));
+    end else begin
+      m.progress($sformatf("pair with both loads marked%s: head re-read first", at_wrap ? " across the last index" : ""));
+    end
+  endtask
+
   task automatic run_ordering();
     directed_mode();
     m.pool_lines = LINES;
@@ -921,6 +957,8 @@ module ibaneta_lq_tb;
     page_crossing();
     eviction_marks();
     pair_second_marked();
+    pair_both_marked(1'b0);
+    pair_both_marked(1'b1);
     early_snoop(1'b0);
     early_snoop(1'b1);
     own_store_before_writeback();
@@ -1130,41 +1168,48 @@ module ibaneta_lq_tb;
     expect_clears(1'b0, 1, baseline_mismatch, 0, "R6 stale re-read response with the old generation");
   endtask
 
-  // A flush frees a load whose re-read request waits in the rrq register; its late response is dropped
-  task automatic cancel_waiting_reread();
+  // A flush frees a load whose re-read request waits in the rrq register; its late response is dropped.
+  // With both loads marked, the head's request waits and the flush frees the second before its turn.
+  task automatic cancel_waiting_reread(bit thread, bit both_marked);
     int load_a;
     int load_b;
     int start;
     logic [9:0] old_tag;
-    new_load(0, 18, 6'd0, 2'd3, load_a);
-    new_load(0, 20, 6'd8, 2'd3, load_b);
+    new_load(thread, 18, 6'd0, 2'd3, load_a);
+    new_load(thread, 20, 6'd8, 2'd3, load_b);
+    m.op_force_snooped[load_a] = both_marked;
     m.op_force_snooped[load_b] = 1'b1;
-    m.rob_hold[0] = 1'b1;
+    m.rob_hold[thread] = 1'b1;
     writeback_now(load_a, 0);
     writeback_now(load_b, 1);
+    wait_executed(load_a);
     wait_executed(load_b);
+    m.op_force_snooped[load_a] = 1'b0;
     m.op_force_snooped[load_b] = 1'b0;
     step(6);
-    old_tag = m.ld_tag[0][m.op_index[load_b]];
+    old_tag = m.ld_tag[thread][m.op_index[load_b]];
     m.rrq_ready_level = 1'b0;
-    m.rob_hold[0] = 1'b0;
+    m.rob_hold[thread] = 1'b0;
     start = m.edge_count;
     while (rrq_valid !== 1'b1 && m.edge_count - start < 20) step();
     if (rrq_valid !== 1'b1) m.bench_error("cancel case: no re-read request appeared");
-    m.rob_hold[0] = 1'b1;
-    m.fl_slot[0] = 1'b1;
-    m.fl_slot_pos[0] = old_tag[7:0];
-    m.fl_slot_seq[0] = m.op_seq[load_b];
-    m.fl_slot_edge[0] = m.edge_count;
-    while (m.fl_slot[0]) step();
+    m.rob_hold[thread] = 1'b1;
+    m.fl_slot[thread] = 1'b1;
+    m.fl_slot_pos[thread] = old_tag[7:0];
+    m.fl_slot_seq[thread] = m.op_seq[load_b];
+    m.fl_slot_edge[thread] = m.edge_count;
+    while (m.fl_slot[thread]) step();
     step(3);
-    if (rrq_valid !== 1'b0) m.bench_error("cancel case: the re-read request stayed valid after the flush freed its load");
+    if (!both_marked && rrq_valid !== 1'b0) begin
+      m.bench_error("cancel case: the re-read request stayed valid after the flush freed its load");
+    end
     m.rrq_ready_level = 1'b1;
-    inject_response(1'b0, old_tag);
+    inject_response(thread, old_tag);
     step(4);
-    m.rob_hold[0] = 1'b0;
+    m.rob_hold[thread] = 1'b0;
     settle();
-    m.progress("flush freed a load whose re-read waited in the rrq register; its request and late response were dropped");
+    m.progress($sformatf("thread %0d: flush freed a %s load whose re-read waited; nothing more was asked for it", thread,
+                         both_marked ? "second marked" : "marked"));
   endtask
 
   // Flushes against every other request, with the queue near full
@@ -1206,7 +1251,10 @@ module ibaneta_lq_tb;
     stale_writeback(1'b0);
     stale_writeback(1'b1);
     stale_response();
-    cancel_waiting_reread();
+    for (int thread = 0; thread < 2; thread++) begin
+      cancel_waiting_reread(bit'(thread), 1'b0);
+      cancel_waiting_reread(bit'(thread), 1'b1);
+    end
     flush_irritator();
     check_counters();
   endtask
@@ -1382,10 +1430,12 @@ module ibaneta_lq_tb;
     settle();
   endtask
 
-  // Both threads ask for the one re-read register at the same edge while the L1 holds rrq ready low
-  task automatic both_threads_reread();
+  // Both threads ask for the one re-read register while the L1 holds rrq ready low: at the same edge
+  // (thread 0 goes first), then thread 1 three edges earlier (the older request goes first)
+  task automatic both_threads_reread(int thread_one_lead);
     int loads [2];
     int fillers [2];
+    int expected_first;
     for (int thread = 0; thread < 2; thread++) begin
       new_load(bit'(thread), 8, 6'd0, 2'd3, fillers[thread]);
       new_load(bit'(thread), 10, 6'd8, 2'd3, loads[thread]);
@@ -1404,11 +1454,21 @@ module ibaneta_lq_tb;
     end
     step(6);
     m.rrq_ready_level = 1'b0;
-    m.rob_hold[0] = 1'b0;
+    m.rrq_thread_order.delete();
     m.rob_hold[1] = 1'b0;
+    step(thread_one_lead);
+    m.rob_hold[0] = 1'b0;
     step(8);
     m.rrq_ready_level = 1'b1;
     settle();
+    expected_first = thread_one_lead > 0 ? 1 : 0;
+    if (m.rrq_thread_order.size() < 2 || m.rrq_thread_order[0] != expected_first) begin
+      m.bench_error($sformatf("re-read register order with thread 1 %0d edges ahead: thread %0d went first", thread_one_lead,
+                              m.rrq_thread_order.size() > 0 ? m.rrq_thread_order[0] : -1));
+    end else begin
+      m.progress($sformatf("re-read requests of both threads, thread 1 %0d edges ahead: thread %0d first, as expected",
+                           thread_one_lead, expected_first));
+    end
     check_counters();
   endtask
 
@@ -1487,7 +1547,8 @@ module ibaneta_lq_tb;
     m.pool_lines = LINES;
     registers_every_address();
     ecc_errors();
-    both_threads_reread();
+    both_threads_reread(0);
+    both_threads_reread(3);
     check_enables();
   endtask
 
@@ -1699,6 +1760,9 @@ module ibaneta_lq_tb;
     m.pool_lines = LINES;
     m.measure_latency = 1'b1;
     for (int thread = 0; thread < 2; thread++) begin
+      for (int bank = 0; bank < BANKS; bank++) m.reread_banks_seen[thread][bank] = 1'b0;
+    end
+    for (int thread = 0; thread < 2; thread++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         latency_store(bit'(thread), bank);
         latency_reread(bit'(thread), bank);
@@ -1788,6 +1852,8 @@ module ibaneta_lq_tb;
   // Random traffic biased toward bank conflicts, with the crossbar reference checked
   task automatic run_conflict();
     traffic_mode();
+    m.wb_longest_wait = 0;
+    m.wb_longest_free_wait = 0;
     for (int port = 0; port < 3; port++) m.crossbar_reset(port);
     m.check_crossbar = 1'b1;
     m.pick_percent = 80;

@@ -7,13 +7,8 @@ import lq_tb_pkg::*;
 class lq_env;
 
   // Copies of the ports: outputs as sampled at the edge, inputs as driven
-  logic clk;
-  logic rp_clk;
   logic rst_n;
   logic rp_rst_n;
-  logic scan_en;
-  logic [7:0] scan_in;
-  logic [7:0] scan_out;
   logic [2:0] wb_valid;
   logic [2:0] wb_ready;
   logic [2:0] wb_thread;
@@ -127,7 +122,6 @@ class lq_env;
   bit auto_rrq_ready = 1'b0;
   bit workload_mode = 1'b0;
   bit coalesce_writes = 1'b0;
-  bit quiet_after_window = 1'b0;
   bit check_crossbar = 1'b0;
   bit tso_expect_violation = 1'b0;
   bit send_stale_responses = 1'b1;
@@ -146,7 +140,6 @@ class lq_env;
   int miss_percent = 20;
   int split_percent = 4;
   int error_percent = 0;
-  int snoop_line_percent = 70;
   int response_latency_min = 2;
   int response_latency_max = 8;
   int rob_limit = 200;
@@ -703,6 +696,7 @@ class lq_env;
       tso_floor[thread] = 0;
       next_seq[thread] = 0;
       al_slot[thread] = 1'b0;
+      rename_hold[thread] = 1'b0;
       rt_slot[thread] = 1'b0;
       fl_slot[thread] = 1'b0;
       st_slot[thread] = 1'b0;
@@ -850,6 +844,18 @@ class lq_env;
     if (age_of(thread, index) > 1) begin
       bench_error($sformatf("rrq tag %03h for a load %0d places from the head", rrq_tag, age_of(thread, index)));
     end
+
+    // The oldest marked load of a pair goes first
+    if (age_of(thread, index) == 1) begin
+      int head;
+      head = int'(head_pos[thread][6:0]);
+      if (ld_live[thread][head] && ld_must_reread[thread][head] != NEVER &&
+          ld_must_reread[thread][head] <= edge_count - 6 &&
+          ld_reread_ok[thread][head] < ld_must_reread[thread][head] && !ld_rr_inflight[thread][head]) begin
+        bench_error($sformatf("rrq tag %03h for the second load while the head %03h, marked at %0d, waits", rrq_tag,
+                              ld_tag[thread][head], ld_must_reread[thread][head]));
+      end
+    end
     for (int other = 0; other < ENTRIES; other++) begin
       if (other != index && ld_rr_inflight[thread][other]) begin
         bench_error($sformatf("rrq tag %03h while tag %03h of thread %0d is still in flight", rrq_tag,
@@ -857,6 +863,7 @@ class lq_env;
       end
     end
     ld_rr_inflight[thread][index] = 1'b1;
+    rrq_thread_order.push_back(thread);
     if (ecc_decode(ld_wb_data[thread][index], ld_wb_ecc[thread][index], corrected) == 1) corrected_max++;
     if (measure_latency && rt_seen_edge[thread][index] != NEVER) begin
       if (edge_count - rt_seen_edge[thread][index] > reread_request_largest) begin
@@ -868,6 +875,7 @@ class lq_env;
   endfunction
 
   bit reread_banks_seen [2][BANKS];
+  int rrq_thread_order [$];
 
   // The L1 reads the data when it takes the request, before this edge's snoop changes memory
   function void schedule_response(bit thread, logic [9:0] tag, bit corrupt);
@@ -1787,7 +1795,6 @@ class lq_env;
 
   int idle_store_port_cycles = 0;
   int idle_writeback_port_cycles = 0;
-  int idle_allocation_cycles [2];
   int stalled_by_credits [2];
   int stalled_by_rob [2];
 
