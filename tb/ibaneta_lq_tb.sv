@@ -196,6 +196,10 @@ module ibaneta_lq_tb;
   // Environment
   lq_env m;
 
+  function automatic string choose(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
   // Run selection
   string test_name = "random";
   int seed = 1;
@@ -630,7 +634,7 @@ module ibaneta_lq_tb;
     int load_b;
     int baseline;
     string when;
-    when = variant == 0 ? "before" : (variant == 1 ? "between" : "after");
+    when = choose(variant == 0, "before", choose(variant == 1, "between", "after"));
     set_memory(6, 0, 64'd0);
     set_memory(8, 0, 64'd0);
     baseline = m.clear_total[0][1];
@@ -766,8 +770,8 @@ module ibaneta_lq_tb;
       m.rob_hold[0] = 1'b0;
       m.op_force_snooped[load_b] = 1'b0;
       settle();
-      expect_clears(1'b0, 1, baseline, page_end, page_end ? "case 5 marked split load across a page"
-                                                        : "case 5 marked split load inside a page");
+      expect_clears(1'b0, 1, baseline, page_end, choose(page_end, "case 5 marked split load across a page",
+                                                        "case 5 marked split load inside a page"));
     end
   endtask
 
@@ -792,8 +796,8 @@ module ibaneta_lq_tb;
       end
       m.rob_hold[0] = 1'b0;
       settle();
-      expect_clears(1'b0, 1, baseline, written, written ? "case 4 eviction, then an unseen remote write"
-                                                      : "case 4 eviction alone");
+      expect_clears(1'b0, 1, baseline, written, choose(written, "case 4 eviction, then an unseen remote write",
+                                                      "case 4 eviction alone"));
     end
   endtask
 
@@ -820,8 +824,8 @@ module ibaneta_lq_tb;
       settle();
       m.response_corrupt_percent = 0;
       if (m.count_rrq == requests) m.bench_error("case 3: no re-read for the marked second load of a pair");
-      expect_clears(1'b0, 1, baseline, corrupt, corrupt ? "case 3 pair, second marked, re-read differs"
-                                                      : "case 3 pair, second marked, re-read matches");
+      expect_clears(1'b0, 1, baseline, corrupt, choose(corrupt, "case 3 pair, second marked, re-read differs",
+                                                      "case 3 pair, second marked, re-read matches"));
     end
   endtask
 
@@ -941,10 +945,10 @@ module ibaneta_lq_tb;
     m.rob_hold[0] = 1'b0;
     settle();
     if (m.count_rrq - requests != 2) begin
-      m.bench_error($sformatf("pair with both loads marked%s: %0d re-reads, expected 2", at_wrap ? " across the last index" : "",
+      m.bench_error($sformatf("pair with both loads marked%s: %0d re-reads, expected 2", choose(at_wrap, " across the last index", ""),
                               m.count_rrq - requests));
     end else begin
-      m.progress($sformatf("pair with both loads marked%s: head re-read first", at_wrap ? " across the last index" : ""));
+      m.progress($sformatf("pair with both loads marked%s: head re-read first", choose(at_wrap, " across the last index", "")));
     end
   endtask
 
@@ -1011,7 +1015,7 @@ module ibaneta_lq_tb;
     clears = m.clear_total[0][1] - baseline;
     must = (pair == 2) ? lead >= 4 : lead >= 3;
     if ((must && clears != 1) || clears > 1) begin
-      m.bench_error($sformatf("R2 %s at R-%0d against a %0d-load retirement: %0d clears", kind ? "sibling store" : "snoop",
+      m.bench_error($sformatf("R2 %s at R-%0d against a %0d-load retirement: %0d clears", choose(kind, "sibling store", "snoop"),
                             lead, pair, clears));
     end
   endtask
@@ -1052,7 +1056,7 @@ module ibaneta_lq_tb;
     for (int kind = 0; kind < 2; kind++) begin
       for (int pair = 1; pair <= 2; pair++) begin
         for (int lead = 1; lead <= 6; lead++) retire_sweep_case(kind, pair, lead);
-        m.progress($sformatf("R2 sweep R-6..R-1, %s, %0d-load retirement done", kind ? "sibling store" : "snoop", pair));
+        m.progress($sformatf("R2 sweep R-6..R-1, %s, %0d-load retirement done", choose(kind, "sibling store", "snoop"), pair));
       end
     end
     for (int hold = 1; hold <= 6; hold++) store_hit_earliest(hold);
@@ -1121,7 +1125,7 @@ module ibaneta_lq_tb;
     for (int k = 0; k < 5; k++) writeback_now(fresh[k], 2);
     m.rob_hold[0] = 1'b0;
     settle();
-    expect_clears(1'b0, 0, baseline, 0, $sformatf("R6 stale writeback %s the new load's own", stale_first ? "before" : "after"));
+    expect_clears(1'b0, 0, baseline, 0, $sformatf("R6 stale writeback %s the new load's own", choose(stale_first, "before", "after")));
   endtask
 
   // A response with a tag of the L1's choosing, sent ahead of every other
@@ -1209,7 +1213,7 @@ module ibaneta_lq_tb;
     m.rob_hold[thread] = 1'b0;
     settle();
     m.progress($sformatf("thread %0d: flush freed a %s load whose re-read waited; nothing more was asked for it", thread,
-                         both_marked ? "second marked" : "marked"));
+                         choose(both_marked, "second marked", "marked")));
   endtask
 
   // Flushes against every other request, with the queue near full
@@ -1704,7 +1708,7 @@ module ibaneta_lq_tb;
     run_traffic(RECORD_CYCLES);
     m.record_on = 1'b0;
     m.compare_on = 1'b0;
-    m.progress($sformatf("pass with override %0d: %0d cycles %s", override, m.record_index, override ? "compared" : "recorded"));
+    m.progress($sformatf("pass with override %0d: %0d cycles %s", override, m.record_index, choose(override, "compared", "recorded")));
     drain(3000);
   endtask
 
