@@ -269,6 +269,40 @@ empty or drains in this cycle, and otherwise stays in the input register.
 empty at the start of the next cycle. No word is lost, and a word that
 arrives at a free port waits at most two cycles for its bank.
 
+Ordering models
+---------------
+
+The ordering rules above are model-checked with two Murphi models, run with
+``make model`` outside CI. The message model has two threads with one or two
+loads and stores each, lines X and Y, a remote writer, evictions, local store
+writes on ``sn_``, marks, re-reads, clears and flushes with a new
+generation. It checks total store order, the data that each load returns,
+and that every load can still retire. The pipeline model has one thread of
+three entries, cycle by cycle, with the edges of the tables above, one store
+port, one snoop port and retirement of one or two loads. It checks that no
+load retires while a search accepted at or before R-4 still holds it, that
+clears name the oldest due load, and that the queue empties.
+
+These points had to be decided while the models were written, and the
+design follows them:
+
+- The snooped flag counts a transfer on ``sn_`` of either thread. With the
+  other thread's local stores only, a load that read its line before its own
+  older store reached the L1 could retire with the old value.
+- The load pipe replays a load whose writeback finds an executed older store
+  of its thread whose value it did not take.
+- A late writeback or re-read response is dropped by the load pipe or the L1
+  before its thread's 2-bit generation comes round to its tag again.
+- A mark written while a re-read is in flight survives a matching response.
+
+The message model applies the head rule when the snoop is accepted, while
+the queue applies it at E+2. That difference is argued, not checked: a load
+that becomes the head in between had its value confirmed by its own
+writeback or by a re-read that the L1 took before E. Neither model covers
+bank conflicts, ECC, two store ports searching at one edge, or a flush at the
+same edge as a search. The results of the last run are kept in the document
+"Ibaneta-LQ models of the queue", section "Results".
+
 Memories
 ========
 
