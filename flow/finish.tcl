@@ -5,6 +5,7 @@ source flow/corners.tcl
 source flow/clock_report.tcl
 read_db $flow_dir/5_eco.odb
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
@@ -20,7 +21,7 @@ write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 write_verilog $flow_dir/6_final.v
 
-# Extract and time the routed wires
+# Extract and time the functional mode on the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef

@@ -13,8 +13,10 @@ foreach vt {R L SL} {
 read_lef $platform_dir/lef/fakeregfile_32x46.lef
 read_def $image_def
 
-# Show cells, macros and pins without the supply wires
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image_file
+# Show cells, macros, pins and clock wires
+# Signal and supply wires are left out, because at this size they hide everything else.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} $image_file
 if {![file exists $image_file]} {
   error "image: $image_file was not written"
 }

@@ -40,8 +40,10 @@ if {[runs_step stitch]} {
 }
 
 # Repair at the slow corner
+# Every switching port gets a buffer of its own, so that the block's pins see one known cell.
 if {[runs_step repair]} {
   estimate_parasitics -placement
+  buffer_ports -inputs -outputs
   repair_design
   repair_timing -setup
   write_db $flow_dir/3_3_repair.odb

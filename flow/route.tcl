@@ -15,7 +15,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # Route globally
-# Without -allow_congestion the router stops on any overflow, so detailed routing never starts on a congested plan.
 global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
 
 # Repair on global-route parasitics

@@ -105,7 +105,7 @@ set hold_margin 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # Finishing
 set fill_cells {}
