@@ -44,7 +44,7 @@ export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
 .PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -197,13 +197,23 @@ bench:
 ci:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/ci_checks.sh
 
-# Full sign-off from a clean tree
+# Scan shift through every chain of the final netlist
+scan-shift: $(FLOW_DIR)/6_final.def
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
+		--work $(BUILD)/scan_shift --threads $(THREADS)
+
+# Full sign-off from a clean tree, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(PYTHON) scripts/cell_count.py $(FLOW_DIR)/1_synth.v
-	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(PYTHON) scripts/cell_count.py $(FLOW_DIR)/1_synth.v || status=1; \
+	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
+	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/bench $(BUILD)/ci

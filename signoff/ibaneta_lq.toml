@@ -78,3 +78,27 @@ reason = "the scan step swaps every flop but the reset synchronizers for its sca
 scheme = "reset"
 from = ["rst_n", "rp_rst_n"]
 reason = "outside pins, asserted asynchronously and released through the reset synchronizers"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_q", "u_register_port.ack_q"]
+reason = "four-phase handshake: the request goes into clk and the acknowledge back into rp_clk, each through a two-flop synchronizer"
+
+# Register port command, held while the request is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.write_q", "u_register_port.write_data_q", "u_register_port.address_q"]
+reason = "loaded in rp_clk at the edge that captures the request and held while it is high; the clk side uses them only once the request has passed its synchronizer"
+
+# Register port read data, held until the request falls
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data_q"]
+reason = "loaded in clk before the acknowledge rises and held until the next access; rdata_q loads it only once the acknowledge has passed its synchronizer"
+
+# Write data bits that no register takes
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata[4]", "rp_wdata[5]", "rp_wdata[6]", "rp_wdata[7]", "rp_wdata[8]", "rp_wdata[9]", "rp_wdata[10]", "rp_wdata[11]", "rp_wdata[12]", "rp_wdata[13]", "rp_wdata[14]", "rp_wdata[15]", "rp_wdata[16]", "rp_wdata[17]", "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "only the control register stores write data, in bits 3:0; every other register is cleared by any write, so bits 31:4 are read by nothing"
