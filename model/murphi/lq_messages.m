@@ -260,7 +260,7 @@ begin
 
   for j : slot_t do
     if j >= s & IsLoad(t, j) then
-      -- keep the writeback in flight: the queue must drop it by its tag
+      -- keep the writeback in flight, so the queue must drop it by its tag
       if thread[t].op[j].load_state = LD_READ then
         thread[t].stale_writeback[j].valid := true;
         thread[t].stale_writeback[j].gen := thread[t].op[j].gen;
