@@ -151,8 +151,8 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $register_port_command
 set_false_path -hold -from $register_port_command -to [get_clocks clk]
 
 # Register port read data into rp_clk
-# read_data_q is loaded before ack_q rises and holds still until the request falls, and rdata_q loads it only after
-# the acknowledge has passed its synchronizer. Bound it like the acknowledge.
+# read_data_q is loaded at the edge at which ack_q rises and holds still until the next access, and rdata_q loads it
+# only after the acknowledge has passed its synchronizer. Bound it like the acknowledge.
 set register_port_read_data [get_cells u_register_port.read_data_q*]
 set_max_delay -ignore_clock_latency $crossing_bound \
     -from $register_port_read_data -to [get_pins u_register_port.rdata_q*/D]
