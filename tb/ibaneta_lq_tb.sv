@@ -1363,7 +1363,7 @@ module ibaneta_lq_tb;
     expect_clears(1'b0, 1, baseline, 0, "R9 and case 2: every word re-read after bank conflicts");
     m.progress($sformatf("longest wait of a word for its bank: %0d cycles, %0d for a word that found its port free",
                          m.wb_longest_wait, m.wb_longest_free_wait));
-    if (m.wb_longest_free_wait > 2) begin
+    if (m.wb_longest_free_wait > FREE_PORT_WAIT) begin
       m.bench_error($sformatf("R9: a word that found its port free waited %0d cycles for its bank", m.wb_longest_free_wait));
     end
   endtask
@@ -1872,7 +1872,7 @@ module ibaneta_lq_tb;
     m.check_crossbar = 1'b0;
     m.progress($sformatf("longest wait of a word for its bank: %0d cycles, %0d for a word that found its port free",
                          m.wb_longest_wait, m.wb_longest_free_wait));
-    if (m.wb_longest_free_wait > 2) begin
+    if (m.wb_longest_free_wait > FREE_PORT_WAIT) begin
       m.bench_error($sformatf("R9: a word that found its port free waited %0d cycles for its bank", m.wb_longest_free_wait));
     end
     check_counters();

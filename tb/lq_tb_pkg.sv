@@ -8,6 +8,10 @@ package lq_tb_pkg;
   // thread to this depth and reads STATUS, so a mismatch fails there.
   localparam int ENTRIES = 64;
   localparam int BANKS = ENTRIES / 32;
+
+  // Longest wait of a word that enters a free writeback port: each other port can hold two older
+  // words for the bank, one buffered and one held in its input register, so 2 x (3 - 1).
+  localparam int FREE_PORT_WAIT = 4;
   localparam int POSITIONS = 2 * ENTRIES;
 
   // Bench sizes
