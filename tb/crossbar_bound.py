@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Worst wait of a writeback word for its bank, over every reachable state of the crossbar rule."""
 
+import argparse
 import itertools
 import sys
 from collections import deque
@@ -51,6 +52,9 @@ def canonical(state, edge):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--bound", type=int, default=4, help="cycles a word that entered a free port may wait")
+    args = parser.parse_args()
     start = ((None,) * PORTS, (None,) * PORTS)
     offers = list(itertools.product((None,) + BANKS, repeat=PORTS))
     seen = {canonical(start, 0)}
@@ -74,7 +78,11 @@ def main():
     print(f"{len(seen)} reachable states")
     print(f"longest wait of a word that entered a free port: {worst_free} cycles")
     print(f"longest wait of any word: {worst_any} cycles")
-    return 0 if worst_free <= 4 else 1
+    if worst_free > args.bound:
+        print(f"FAIL: above the bound of {args.bound} cycles")
+        return 1
+    print(f"PASS: within the bound of {args.bound} cycles")
+    return 0
 
 
 if __name__ == "__main__":
