@@ -110,12 +110,13 @@ module lq_compare_slice #(
   logic [2:0]            wb_wide;
   logic [2:0]            wb_split;
 
-  // Age order of two positions that are both in the queue
+  // Age order of two positions that are both in the queue, or of a queued position and the tail
+  // Equal indexes on different laps occur only for the head against the tail of a full queue, and the head is older.
   function automatic logic older(input logic [7:0] first, input logic [7:0] second);
     if (first[7] == second[7]) begin
       return first[6:0] < second[6:0];
     end
-    return first[6:0] > second[6:0];
+    return first[6:0] >= second[6:0];
   endfunction
 
   // Byte mask of a load within its chunk

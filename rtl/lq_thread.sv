@@ -171,12 +171,13 @@ module lq_thread #(
     return steps;
   endfunction
 
-  // Age order of two positions that are both in the queue
+  // Age order of two positions that are both in the queue, or of a queued position and the tail
+  // Equal indexes on different laps occur only for the head against the tail of a full queue, and the head is older.
   function automatic logic older(input logic [7:0] first, input logic [7:0] second);
     if (first[7] == second[7]) begin
       return first[6:0] < second[6:0];
     end
-    return first[6:0] > second[6:0];
+    return first[6:0] >= second[6:0];
   endfunction
 
   // Handshakes of this edge
