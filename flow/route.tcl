@@ -14,6 +14,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
+# Leave more of M6 and M7 to the global router
+# M6 is the only horizontal layer over the register files. At the common adjustment the west edges of the macro
+# columns overflowed on M6 by a few tracks, which the detailed router then found free.
+set_global_routing_layer_adjustment M6-M7 0.10
+
 # Route globally
 global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
 
