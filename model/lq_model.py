@@ -18,6 +18,12 @@ STORE_CLEAR_EDGES = 4
 REGISTER_WINDOW = 64
 # A load that waits this long with rt valid held is reported as stuck.
 STUCK_EDGES = 400
+# Generous bounds for what the trace cannot time exactly: a failed re-read
+# result is cleared from this many edges after its response, and a marked
+# load that waits with rt valid gets its re-read request within this many
+# edges at which rrq ready is high.
+FAILED_CLEAR_EDGES = 8
+REREAD_START_EDGES = 16
 
 
 # SEC-DED (72,64)
@@ -158,6 +164,7 @@ class ThreadState:
         self.rt_two = False
         self.cl_ready = False
         self.wait_start = None
+        self.reread_wait = 0
 
     # positions are kept linear, 0 .. 2 * entries - 1
     def span(self):
@@ -347,11 +354,18 @@ class LoadQueueModel:
     # clears
 
     def due_hits(self, state, edge):
-        """Live loads of a thread that a store accepted at or before edge hit, oldest first."""
+        """Live loads of a thread that need a clear by now, oldest first.
+
+        A store hit accepted at or before edge is due, and so is a failed
+        re-read whose response came FAILED_CLEAR_EDGES before the store bound.
+        """
         due = []
+        failed_edge = edge + STORE_CLEAR_EDGES - FAILED_CLEAR_EDGES
         for linear in state.live():
             entry = state.slots[linear]
             if any(hit <= edge for hit in entry.store_hits):
+                due.append((linear, entry))
+            elif entry.failed is not None and entry.failed[1] <= failed_edge:
                 due.append((linear, entry))
         return due
 
@@ -371,8 +385,12 @@ class LoadQueueModel:
                 continue
             for linear, entry in self.due_hits(state, self.edge_number - STORE_CLEAR_EDGES):
                 if not self.clear_outstanding(state, linear):
-                    self.report(f"thread {thread}: no clear for tag {entry.tag:x}, hit by a store "
-                                f"at edge {min(entry.store_hits)}, with cl{thread}_ready high")
+                    if entry.store_hits:
+                        reason = f"hit by a store at edge {min(entry.store_hits)}"
+                    else:
+                        reason = f"failed its re-read at edge {entry.failed[1]}"
+                    self.report(f"thread {thread}: no clear for tag {entry.tag:x}, {reason}, "
+                                f"with cl{thread}_ready high")
                 break
 
     def take_clear(self, thread, fields):
@@ -399,7 +417,7 @@ class LoadQueueModel:
         for older_linear, older in self.due_hits(state, self.edge_number - STORE_CLEAR_EDGES):
             if state.distance(older_linear) < state.distance(linear) and older.clear_sent is None:
                 self.report(f"cl{thread} names tag {tag:x}, but the older tag {older.tag:x} "
-                            f"was hit by a store at edge {min(older.store_hits)}")
+                            f"was due for a clear")
             break
         entry.clear_sent = self.edge_number
 
@@ -426,6 +444,7 @@ class LoadQueueModel:
                 self.report(f"rrq tag {fields['tag']:x} {name} {fields[name]:x}, expected {expected:x}")
         entry.reread_edge = self.edge_number
         entry.reread_done = False
+        state.reread_wait = 0
         _, status = ecc_decode(writeback.data, writeback.ecc)
         if status == "corrected":
             self.count_event(6)
@@ -450,6 +469,7 @@ class LoadQueueModel:
 
     def note_wait(self, thread):
         state = self.threads[thread]
+        self.note_reread_wait(thread)
         if not state.rt_valid:
             state.wait_start = None
             return
@@ -458,9 +478,36 @@ class LoadQueueModel:
         elif self.edge_number - state.wait_start == STUCK_EDGES:
             self.report(f"rt{thread} has waited {STUCK_EDGES} edges")
 
+    def note_reread_wait(self, thread):
+        """Count edges at which a waiting request covers a marked load with no re-read under way."""
+        state = self.threads[thread]
+        target = None
+        if state.rt_valid and self.reread_enable:
+            for offset in range(min(2 if state.rt_two else 1, state.count())):
+                entry = state.slots[state.at(offset)]
+                if entry.reread_edge is not None and not entry.reread_done:
+                    break
+                # a held load ahead leaves the pair to the flush that its clear causes
+                if entry.store_hits or entry.failed or entry.clear_sent is not None:
+                    break
+                if entry.writeback is None:
+                    continue
+                if entry.snooped_mark or entry.marks:
+                    target = entry
+                    break
+        if target is None:
+            state.reread_wait = 0
+            return
+        if self.rrq_ready:
+            state.reread_wait += 1
+        if state.reread_wait == REREAD_START_EDGES:
+            self.report(f"thread {thread}: no re-read request for the marked tag {target.tag:x} "
+                        f"while rt{thread} waits")
+
     def retire(self, thread, count):
         state = self.threads[thread]
         state.wait_start = None
+        state.reread_wait = 0
         if count > state.count():
             self.report(f"rt{thread} retires {count} loads with {state.count()} allocated")
             count = state.count()

@@ -218,6 +218,30 @@ class SnoopTest(unittest.TestCase):
         findings = Sequence().run(script)
         self.assertTrue(any("failed re-read" in text for text in findings), findings)
 
+    def test_marked_load_needs_a_reread_request(self):
+        print("missing re-read request")
+        script = {
+            1: [level(rt0=1, rt0two=1), ("al0", {"n": 2, "tag0": tag(0), "tag1": tag(1)})],
+            3: [writeback(0, tag(0), line=0x2000), ("wb1", writeback(0, tag(1), line=0x3040)[1])],
+            5: [("sn", {"line": 0x040, "local": 0, "thread": 0})],
+        }
+        findings = Sequence().run(script, last=40)
+        self.assertTrue(any("no re-read request for the marked tag 1" in text for text in findings), findings)
+        script[12] = [("rrq", {"thread": 0, "tag": tag(1), "line": 0x3040, "offset": 0, "size": 3, "rob": 1})]
+        self.assertEqual(Sequence().run(script, last=20), [])
+
+    def test_failed_reread_needs_a_clear(self):
+        print("missing clear after a failed re-read")
+        script = {
+            1: [level(), ("al0", {"n": 1, "tag0": tag(0)})],
+            3: [writeback(0, tag(0), data=0x77, snooped=1, line=0x1234)],
+            10: [("rrq", {"thread": 0, "tag": tag(0), "line": 0x1234, "offset": 0, "size": 3, "rob": 1})],
+            13: [("rrs", {"thread": 0, "tag": tag(0), "data": 0x78})],
+        }
+        findings = Sequence().run(script, last=30)
+        self.assertTrue(any("no clear for tag 0, failed its re-read at edge 13" in text for text in findings),
+                        findings)
+
     def test_reread_fields_are_checked(self):
         print("re-read request fields")
         script = {
