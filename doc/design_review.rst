@@ -124,8 +124,11 @@ First review
      - Ports 0 and 1 write thread 0 bank 0 every cycle, and port 2's
        buffered word loses every time under lowest-port-first.
      - serious
-     - A buffered word writes before any new word for its bank, so no port
-       waits more than two cycles.
+     - A buffered word writes before any new word for its bank, so no word is
+       starved. A word that enters a free port waits at most four cycles
+       (three in every reachable state). The bound of two cycles that was
+       first given was a wrong derivation, which the bench's wait check
+       showed.
      - Bench run test=conflict, checked against a reference model of the
        crossbar with the longest wait, and bench run test=capacity with
        three-port conflicts on one bank.
@@ -201,8 +204,9 @@ A second pass over the fixed plan found five more cases.
      - Fixed in design
      - Specification, section "Bank crossbar"
      - Bench run test=capacity, three-port conflicts on one bank with the
-       re-read fields checked, and bench run test=conflict with the longest
-       wait checked.
+       re-read fields checked, bench run test=conflict with the longest wait
+       checked against four cycles, and the testbench's crossbar bound
+       search over every reachable state.
    * - 3
      - A pair retirement with only the second load marked. The re-read
        started only for a marked head, so the pair waited for ever. Now the

@@ -381,7 +381,7 @@ queue is allocated, its tag equals ``wbP_tag``, and no flush at W frees it.
 Otherwise it is dropped and changes no entry, although it still takes its
 bank's write slot in the next cycle. A kept writeback sets executed and
 writes the compare fields at W+1, writes the 135 payload bits into the
-entry's bank after at most two cycles of waiting for the bank, and sets
+entry's bank after at most four cycles of waiting for the bank, and sets
 marked when ``wbP_snooped`` is high, even if the load is the oldest by then.
 
 ``wbP_ready`` is low while the port's buffer holds a word that lost its bank
@@ -649,7 +649,8 @@ Where requests meet
    * - Writebacks to one bank at one edge
      - The bank writes one word a cycle: buffered words first (oldest, then
        lowest port), then new words (lowest port). Nothing is lost, and a
-       word that arrives at a free port waits at most two cycles.
+       word that enters a free port waits at most four cycles (three in
+       every reachable case).
    * - Re-read of an entry whose word is still buffered
      - The read waits until the word is written.
    * - Register write and a counter increment, at the same edge

@@ -266,8 +266,12 @@ lowest port), and then new words from the input registers (lowest port
 first). A new word that loses moves to its port's buffer if the buffer is
 empty or drains in this cycle, and otherwise stays in the input register.
 ``wb`` ready of a port is registered and high only when its buffer will be
-empty at the start of the next cycle. No word is lost, and a word that
-arrives at a free port waits at most two cycles for its bank.
+empty at the start of the next cycle. No word is lost. Each other port can
+hold two older words for the same bank (one buffered, one held in its input
+register), so a word that enters a free port waits behind at most four
+words. A search of every reachable state of this rule (the testbench's
+crossbar bound search) finds three cycles as the longest wait that can
+actually occur.
 
 Ordering models
 ---------------
