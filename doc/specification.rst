@@ -297,15 +297,26 @@ design follows them:
   of its thread whose value it did not take.
 - A late writeback or re-read response is dropped by the load pipe or the L1
   before its thread's 2-bit generation comes round to its tag again.
-- A mark written while a re-read is in flight survives a matching response.
 
 The message model applies the head rule when the snoop is accepted, while
 the queue applies it at E+2. That difference is argued, not checked: a load
 that becomes the head in between had its value confirmed by its own
 writeback or by a re-read that the L1 took before E. Neither model covers
 bank conflicts, ECC, two store ports searching at one edge, or a flush at the
-same edge as a search. The results of the last run are kept in the document
-"Ibaneta-LQ models of the queue", section "Results".
+same edge as a search.
+
+In the run recorded in "Ibaneta-LQ models of the queue", section "Results",
+the message model and the three budgets of the pipeline model found no
+error, and each of the ten broken variants gave its counterexample. Three
+of the pipeline model's findings while it was written shaped the design:
+
+- A re-read starts only from the registered marks of a request that is
+  still waiting. Started from a mark written at the same edge, it ran for a
+  load that ready had already let retire.
+- A flush from an older load at the edge at which a clear is taken settles
+  that clear.
+- A mark written while a re-read is in flight survives a matching response,
+  because the L1 may have read its data before that search.
 
 Memories
 ========
