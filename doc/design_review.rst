@@ -6,9 +6,11 @@ The plan was reviewed before any design work, with concrete cases worked
 through it step by step. Every finding below was shown with a failing case,
 and the plan was then fixed. Tests marked "planned" do not exist yet. Flow
 runs are named by their records in ``runs/``, and bench runs by their
-plusargs. The bench runs exist but do not pass yet. The first full bench run
-passed none of the twelve in the bench runner's summary, and the failures
-are being sorted between the bench and the design.
+plusargs, and model runs by their names in "Ibaneta-LQ models of the queue",
+section "Results". In the trace check recorded there (commit 4cd7637), ten of
+the twelve bench runs passed and the reference model agreed with all twelve.
+The conflict and capacity runs failed on a crossbar wait bound of two
+cycles, which was a wrong derivation and is now four (see R9).
 
 First review
 ============
@@ -34,8 +36,9 @@ First review
        which marks the other thread's loads.
      - Bench run test=ordering, message-passing case with B's writeback
        before, between and after the two writes. Bench run test=random
-       against the total-store-order checker. Messages ordering model
-       (planned).
+       against the total-store-order checker. Model runs messages (no
+       error) and messages_sibling_at_check (the old rule's
+       counterexample).
    * - R2
      - A (head) and B are executed and unmarked. A snoop to B's line is
        accepted at R-1 or R-2, after ``rt`` ready was loaded, so B retires at
@@ -48,8 +51,9 @@ First review
        meets a marked load.
      - Bench run test=retire, snoop and local store swept from R-6 to R-1
        against one- and two-load retirements with mismatching ``rrs_data``,
-       with the bench's retirement check on every run. Pipeline ordering
-       model (planned).
+       with the bench's retirement check on every run. Model runs
+       pipeline_snoops and pipeline_mixed (no error) and pipeline_mark_late
+       (counterexample).
    * - R3
      - A store accepted at E hits a younger load L. The clear is sampled at
        E+4 or later when ``cl`` ready is low, while the reorder buffer
@@ -82,7 +86,8 @@ First review
      - serious
      - A writeback with ``snooped`` set is always marked.
      - Bench run test=ordering, port 2 held through this sequence. Bench run
-       test=conflict, random traffic biased toward bank conflicts.
+       test=conflict, random traffic biased toward bank conflicts. Model run
+       messages_no_snooped_mark (counterexample).
    * - R6
      - Load L at {0,15} waits on a miss. A flush to {0,10} and new
        allocations give a new load the same position, and it writes back.
@@ -97,7 +102,8 @@ First review
      - Bench run test=flush, a late writeback before and after the new load
        at its position and a late re-read response with the old generation,
        with the bench's check that every re-read carries its own load's
-       fields.
+       fields. Model runs pipeline_no_gen_check and
+       messages_keep_late_messages (counterexamples).
    * - R7
      - With a synchronizer that also asserts synchronously, every ready stays
        high for up to three ``clk`` edges after ``rst_n`` falls (30 ns on
@@ -194,7 +200,8 @@ A second pass over the fixed plan found five more cases.
      - Integration notes, section "Snoop timing"
      - The testbench L1 changes its data at the acceptance edge. Bench run
        test=ordering, a snoop at the data change, and a gap that lets an old
-       value through, which the order checker must catch.
+       value through, which the order checker must catch. Model run
+       messages_late_snoop (counterexample).
    * - 2
      - Three ports write one bank at W and port 2 writes the same bank again
        at W+1. The crossbar did not say where a losing word goes when its
@@ -215,6 +222,7 @@ A second pass over the fixed plan found five more cases.
      - Fixed in design
      - Interface, section "Retire check and re-read"
      - Bench run test=ordering, a pair with only the second load marked.
+       Model run pipeline_pair_head_only (counterexample).
    * - 4
      - A line that the L1 evicts gets no more snoops, so another core can
        write it while an executed load holds the old data unmarked. The L1
@@ -223,7 +231,8 @@ A second pass over the fixed plan found five more cases.
      - Fixed in the specification
      - Integration notes, section "Evictions"
      - Bench run test=ordering, an eviction with and without a later write
-       that no snoop announces.
+       that no snoop announces. Model run messages_silent_eviction
+       (counterexample).
    * - 5
      - A split load whose first line is the last line of a 4 KB page would
        need the next page's translation to be re-read. Its re-read result is
