@@ -197,7 +197,7 @@ A second pass over the fixed plan found five more cases.
        accepted no later than the edge from which a load can read the new
        data, and no load reads the old data from that edge on.
      - Fixed in the specification
-     - Integration notes, section "Snoop timing"
+     - Integration guide, section "Snoop timing"
      - The testbench L1 changes its data at the acceptance edge. Bench run
        test=ordering, a snoop at the data change, and a gap that lets an old
        value through, which the order checker must catch. Model run
@@ -229,7 +229,7 @@ A second pass over the fixed plan found five more cases.
        now presents every line that it loses on ``sn_`` with ``sn_local`` =
        0, and the load pipe counts these for the snooped flag.
      - Fixed in the specification
-     - Integration notes, section "Evictions"
+     - Integration guide, section "Evictions"
      - Bench run test=ordering, an eviction with and without a later write
        that no snoop announces. Model run messages_silent_eviction
        (counterexample).

@@ -1,5 +1,5 @@
 ============================
-Ibaneta-LQ integration notes
+Ibaneta-LQ integration guide
 ============================
 
 Ibaneta-LQ keeps total store order for the loads of both threads only if its

@@ -633,7 +633,7 @@ Where requests meet
    * - Store hit on a load that retires at the edge at which the clear would
        be loaded
      - The hit is dropped and the load retires. This can only happen when the
-       reorder buffer retires the store earlier than the integration notes
+       reorder buffer retires the store earlier than the integration guide
        allow.
    * - Held clear and a newer candidate
      - The held clear is replaced only by a candidate that names an older

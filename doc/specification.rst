@@ -11,7 +11,7 @@ copy is placed in each core.
 
 You will find the ports, the registers and the outcome of every collision in
 the Ibaneta-LQ interface document. The rules that the load pipe, rename, the
-reorder buffer and the L1 must keep are in the Ibaneta-LQ integration notes.
+reorder buffer and the L1 must keep are in the Ibaneta-LQ integration guide.
 
 Sizes
 =====
