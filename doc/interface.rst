@@ -634,7 +634,7 @@ Where requests meet
        be loaded
      - The hit is dropped and the load retires. This can only happen when the
        reorder buffer retires the store earlier than the integration guide
-       allow.
+       allows.
    * - Held clear and a newer candidate
      - The held clear is replaced only by a candidate that names an older
        load. Otherwise it stays until ``clT_ready`` is high.
