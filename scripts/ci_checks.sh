@@ -51,8 +51,8 @@ mkdir -p build/ci
 
 # Sources, testbench and lock
 # Start this run first and read its verdict at the end, since it needs nothing from the flow.
-echo "ci: starting sign-off lock, design and bench in the background"
-signoff_run build/ci/function.log $CONFIG --only lock,design,bench --out build/signoff/ci_function -j "$SIGNOFF_JOBS" \
+echo "ci: starting sign-off lock, design, bench and mutants in the background"
+signoff_run build/ci/function.log $CONFIG --only lock,design,bench,mutants --out build/signoff/ci_function -j "$SIGNOFF_JOBS" \
     > build/ci/function.out 2>&1 &
 function_job=$!
 
@@ -80,7 +80,7 @@ function_verdict() {
     cat build/ci/function.out
     return $status
 }
-run_check "sign-off lock, design and bench" function_verdict
+run_check "sign-off lock, design, bench and mutants" function_verdict
 
 echo
 for name in "${failures[@]}"; do
