@@ -44,7 +44,7 @@ export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
 .PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -202,6 +202,10 @@ scan-shift: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
 		--work $(BUILD)/scan_shift --threads $(THREADS)
 
+# Four-state simulation of the reset run, in which no control output may stay unknown
+four-state:
+	$(PYTHON) tb/run_bench.py --run reset --four-state
+
 # Full sign-off from a clean tree, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff:
@@ -213,6 +217,7 @@ signoff:
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
 	exit $$status
 
 clean:
