@@ -129,6 +129,7 @@ def main():
 
     count = len(model.findings)
     print(f"checked {last} edges and {transfers} transfers at {arguments.entries} entries a thread")
+    print("seen: " + ", ".join(f"{count} {name}" for name, count in model.checked.items()))
     if count:
         print(f"TRACE CHECK FAIL: {count} disagreements")
         return 1

@@ -207,6 +207,8 @@ class LoadQueueModel:
     def __init__(self, entries_per_thread=64):
         self.entries_per_thread = entries_per_thread
         self.findings = []
+        self.checked = {"retired loads": 0, "clears": 0, "re-read requests": 0, "re-read results": 0,
+                        "store hits": 0, "marks": 0, "register reads": 0}
         self.history = []
         self.in_reset = False
         self.edge_number = 0
@@ -349,6 +351,7 @@ class LoadQueueModel:
             if state.distance(linear) != 0:
                 entry.marks.append(snoop_edge)
                 entry.ever_marked = True
+                self.checked["marks"] += 1
         self.pending_snoops = keep
 
     # clears
@@ -398,6 +401,7 @@ class LoadQueueModel:
         tag = fields["tag"]
         cause = fields["cause"]
         linear, entry = state.entry_by_tag(tag)
+        self.checked["clears"] += 1
         if cause <= CAUSE_ECC:
             self.count_event(3 * thread + cause)
         if entry is None:
@@ -430,6 +434,7 @@ class LoadQueueModel:
         if entry is None:
             # a request withdrawn by a flush can still be taken one edge later
             return
+        self.checked["re-read requests"] += 1
         if entry.writeback is None:
             self.report(f"rrq tag {fields['tag']:x} for a load that is not written back")
             return
@@ -455,6 +460,7 @@ class LoadQueueModel:
         if entry is None or entry.reread_edge is None or entry.reread_done:
             return
         entry.reread_done = True
+        self.checked["re-read results"] += 1
         writeback = entry.writeback
         data, status = ecc_decode(writeback.data, writeback.ecc)
         if status == "uncorrectable":
@@ -519,6 +525,7 @@ class LoadQueueModel:
         state.freed += count
 
     def check_retirement(self, thread, entry):
+        self.checked["retired loads"] += 1
         edge = self.edge_number
         name = f"rt{thread} tag {entry.tag:x}"
         if entry.writeback is None:
@@ -602,6 +609,7 @@ class LoadQueueModel:
                     load.chunk == fields["chunk"] and load.mask & fields["mask"] != 0)
             if hit:
                 entry.store_hits.append(self.edge_number)
+                self.checked["store hits"] += 1
 
     def snoop(self, fields):
         if not self.snoop_check:
@@ -639,6 +647,7 @@ class LoadQueueModel:
                 self.counter_high[index] = len(recent)
             return
         value = fields["rdata"]
+        self.checked["register reads"] += 1
         if address == 0:
             allowed = {snapshot[4] for snapshot in self.history} | {self.ctrl}
             if value not in allowed:
