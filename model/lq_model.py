@@ -18,8 +18,8 @@ STORE_CLEAR_EDGES = 4
 REGISTER_WINDOW = 64
 # A load that waits this long with rt valid held is reported as stuck.
 STUCK_EDGES = 400
-# Generous bounds for what the trace cannot time exactly: a failed re-read
-# result is cleared from this many edges after its response, and a marked
+# The trace cannot time these exactly, so the bounds are generous. A failed
+# re-read is cleared from this many edges after its response, and a marked
 # load that waits with rt valid gets its re-read request within this many
 # edges at which rrq ready is high.
 FAILED_CLEAR_EDGES = 8
@@ -251,6 +251,7 @@ class LoadQueueModel:
         for name, fields in events:
             by_name.setdefault(name, []).append(fields)
 
+        # Apply resets
         for fields in by_name.get("rst", []):
             self.apply_reset(fields)
         if self.in_reset:
@@ -261,12 +262,15 @@ class LoadQueueModel:
                 self.apply_levels(fields)
             return
 
+        # Check what the registers before this edge owe
         self.check_credits(by_name)
         self.resolve_marks()
         self.check_missing_clears(by_name)
         for thread in range(THREADS):
             for fields in by_name.get(f"cl{thread}", []):
                 self.take_clear(thread, fields)
+
+        # Retire, flush and allocate
         for state in self.threads:
             state.freed = 0
         for thread in range(THREADS):
@@ -281,6 +285,8 @@ class LoadQueueModel:
         for thread in range(THREADS):
             for fields in by_name.get(f"al{thread}", []):
                 self.allocate(thread, fields)
+
+        # Apply writebacks, searches and re-read transfers
         for port in range(3):
             for fields in by_name.get(f"wb{port}", []):
                 self.writeback(fields)
@@ -294,6 +300,7 @@ class LoadQueueModel:
         for fields in by_name.get("rrs", []):
             self.take_reread_response(fields)
 
+        # Check register accesses and keep the values for later reads
         for fields in by_name.get("reg", []):
             self.register_access(fields)
         self.history.append((number, self.counter_low[:], self.counter_high[:],
@@ -303,6 +310,8 @@ class LoadQueueModel:
         for events in self.counter_events:
             while events and events[0] <= number - REGISTER_WINDOW:
                 events.pop(0)
+
+        # Take the levels for the following edges
         for fields in by_name.get("level", []):
             self.apply_levels(fields)
 
@@ -336,7 +345,7 @@ class LoadQueueModel:
                 self.report(f"cr{thread}_count is {count}, expected {state.freed} "
                             f"entries freed at edge {self.edge_number - 1}")
 
-    # marks: the head test is made at E+2 with the head of that edge
+    # marks, with the head test made at E+2 on the head of that edge
 
     def resolve_marks(self):
         keep = []
