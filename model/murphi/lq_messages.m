@@ -74,7 +74,7 @@ var
   pending_local : boolean;
   pending_thread : thread_t;
 
--- Program helpers
+-- Programs and their operations
 
 procedure SetOp(t : thread_t; s : slot_t; k : kind_t; a : addr_t);
 begin

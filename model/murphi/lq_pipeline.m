@@ -114,7 +114,7 @@ var
   chosen_west : 0..10;
   chosen_cl_ready : boolean;
 
--- Position helpers
+-- Position arithmetic
 
 -- Entries 0 and 2 load line 0 and entry 1 loads line 1, so a search can hit
 -- one neighbour and miss the other.
