@@ -18,6 +18,6 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 06_placement_64        placement   64           0.000    0.000    -0.006    -    0                47,296 cells, 7,879
 07_scan_shift_64       scan shift  64           -        -        -         -    -                8 chains, 6,318 flops
 08_flow_checks_64      placement   64           0.059    0.000    -0.006    -    -                8,097 um2, 49%
-09_route_64            routing     64           0.021    0.000    0.011     0    0                52,885 cells, 8,485
 09_first_signoff_64    sign-off    64           0.036    0.000    0.009     0    -                7,141 um2, 51%
+10_route_64            routing     64           0.021    0.000    0.011     0    0                52,885 cells, 8,485
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
