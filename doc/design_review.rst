@@ -10,7 +10,8 @@ plusargs, and model runs by their names in "Ibaneta-LQ models of the queue",
 section "Results". In the trace check recorded there (commit 4cd7637), ten of
 the twelve bench runs passed and the reference model agreed with all twelve.
 The conflict and capacity runs failed on a crossbar wait bound of two
-cycles, which was a wrong derivation and is now four (see R9).
+cycles, which was a wrong derivation and is now four (see R9). With that
+bound all twelve bench runs pass.
 
 First review
 ============
