@@ -1174,11 +1174,21 @@ module ibaneta_lq_tb;
 
   // A flush frees a load whose re-read request waits in the rrq register; its late response is dropped.
   // With both loads marked, the head's request waits and the flush frees the second before its turn.
-  task automatic cancel_waiting_reread(bit thread, bit both_marked);
+  // With the flush from the head, the waiting request belongs to a younger load than the flush names.
+  task automatic cancel_waiting_reread(bit thread, bit both_marked, bit from_head, bit at_wrap);
     int load_a;
     int load_b;
+    int filler;
     int start;
     logic [9:0] old_tag;
+    logic [9:0] head_tag;
+    if (at_wrap) begin
+      while (int'(m.tail_pos[thread][6:0]) != ENTRIES - 1) begin
+        new_load(thread, 12, 6'd0, 2'd3, filler);
+        writeback_now(filler, 0);
+      end
+      settle();
+    end
     new_load(thread, 18, 6'd0, 2'd3, load_a);
     new_load(thread, 20, 6'd8, 2'd3, load_b);
     m.op_force_snooped[load_a] = both_marked;
@@ -1192,6 +1202,7 @@ module ibaneta_lq_tb;
     m.op_force_snooped[load_b] = 1'b0;
     step(6);
     old_tag = m.ld_tag[thread][m.op_index[load_b]];
+    head_tag = m.ld_tag[thread][m.op_index[load_a]];
     m.rrq_ready_level = 1'b0;
     m.rob_hold[thread] = 1'b0;
     start = m.edge_count;
@@ -1199,12 +1210,12 @@ module ibaneta_lq_tb;
     if (rrq_valid !== 1'b1) m.bench_error("cancel case: no re-read request appeared");
     m.rob_hold[thread] = 1'b1;
     m.fl_slot[thread] = 1'b1;
-    m.fl_slot_pos[thread] = old_tag[7:0];
-    m.fl_slot_seq[thread] = m.op_seq[load_b];
+    m.fl_slot_pos[thread] = from_head ? head_tag[7:0] : old_tag[7:0];
+    m.fl_slot_seq[thread] = m.op_seq[from_head ? load_a : load_b];
     m.fl_slot_edge[thread] = m.edge_count;
     while (m.fl_slot[thread]) step();
     step(3);
-    if (!both_marked && rrq_valid !== 1'b0) begin
+    if ((from_head || !both_marked) && rrq_valid !== 1'b0) begin
       m.bench_error("cancel case: the re-read request stayed valid after the flush freed its load");
     end
     m.rrq_ready_level = 1'b1;
@@ -1212,8 +1223,9 @@ module ibaneta_lq_tb;
     step(4);
     m.rob_hold[thread] = 1'b0;
     settle();
-    m.progress($sformatf("thread %0d: flush freed a %s load whose re-read waited; nothing more was asked for it", thread,
-                         choose(both_marked, "second marked", "marked")));
+    m.progress($sformatf("thread %0d: flush from the %s freed a waiting re-read of a %s load%s", thread,
+                         choose(from_head, "head", "load itself"), choose(both_marked, "second marked", "marked"),
+                         choose(at_wrap, " across the last index", "")));
   endtask
 
   // Flushes against every other request, with the queue near full
@@ -1256,8 +1268,10 @@ module ibaneta_lq_tb;
     stale_writeback(1'b1);
     stale_response();
     for (int thread = 0; thread < 2; thread++) begin
-      cancel_waiting_reread(bit'(thread), 1'b0);
-      cancel_waiting_reread(bit'(thread), 1'b1);
+      cancel_waiting_reread(bit'(thread), 1'b0, 1'b0, 1'b0);
+      cancel_waiting_reread(bit'(thread), 1'b1, 1'b0, 1'b0);
+      cancel_waiting_reread(bit'(thread), 1'b0, 1'b1, 1'b0);
+      cancel_waiting_reread(bit'(thread), 1'b0, 1'b1, 1'b1);
     end
     flush_irritator();
     check_counters();
@@ -1846,8 +1860,36 @@ module ibaneta_lq_tb;
   task automatic run_random();
     m.progress("random two-thread traffic");
     traffic_mode();
-    run_traffic(6000);
+    run_traffic(5000);
     m.progress("draining");
+    drain(3000);
+    check_counters();
+    register_check(1);
+
+    // Many marks: remote writes, evictions, corrupted responses and ECC errors, rrq ready often low
+    m.progress("random traffic with many re-reads");
+    traffic_mode();
+    m.remote_percent = 20;
+    m.eviction_percent = 10;
+    m.unseen_percent = 6;
+    m.error_percent = 6;
+    m.response_corrupt_percent = 10;
+    m.rrq_stall_percent = 40;
+    m.response_latency_max = 16;
+    m.pool_lines = 8;
+    run_traffic(4000);
+    drain(3000);
+    check_counters();
+
+    // Queue near full, late retirement and frequent flushes, cl ready often low
+    m.progress("random traffic near full with frequent flushes");
+    traffic_mode();
+    m.allocate_percent = 95;
+    m.retire_percent = 30;
+    m.flush_percent = 5;
+    m.cl_hold_percent = 15;
+    m.miss_percent = 40;
+    run_traffic(4000);
     drain(3000);
     check_counters();
     register_check(1);
