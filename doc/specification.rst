@@ -779,16 +779,16 @@ at the south and west edges:
 
 - ``rt`` valid and two: next ``rt`` ready, the head, and the freed entries
   of the slice,
-- ``fl`` valid and pos: the tail, the credit count, and the freed entries of
-  the slice,
+- ``fl`` valid and pos: the tail, the credit count, and the cancelling of
+  a clear or a re-read (the slice frees the flushed entries one edge later,
+  from registers),
 - ``al`` valid and two: the tail,
 - ``cl`` ready: the clear register,
 - ``rrq`` ready: the re-read register,
 - ``wbP_valid``: the enable of its port's clock gate.
 
-Each must fit its inside budget, including the wire to its flops. The
-``rt`` and ``fl`` paths cross the slice from the south edge, so they are the
-longest.
+Each must fit its inside budget, including the wire to its flops. The ``rt``
+path crosses the slice from the south edge, so it is the longest.
 
 Clock tree
 ----------
