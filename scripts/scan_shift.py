@@ -93,18 +93,41 @@ def write_models(work, platform):
     return models
 
 
+def clock_gate_model(cell, ports):
+    """Latch and AND of the kit's clock gate, whose Liberty describes it only as a clock-gating cell."""
+    if set(ports) != {"CLK", "ENA", "SE", "GCLK"}:
+        raise ValueError(f"clock gate {cell} has pins {sorted(ports)}, not CLK, ENA, SE and GCLK")
+    return [
+        f"module {cell} (CLK, ENA, SE, GCLK);",
+        "  input CLK;",
+        "  input ENA;",
+        "  input SE;",
+        "  output GCLK;",
+        "  reg enable_latched;",
+        "  always @(CLK or ENA or SE)",
+        "    if (!CLK)",
+        "      enable_latched = ENA | SE;",
+        "  assign GCLK = CLK & enable_latched;",
+        "endmodule",
+        "",
+    ]
+
+
 def write_stubs(work, needed, models, lef_files):
-    """Empty models for cells with no Liberty function: physical cells and the register-file macro."""
+    """Models for cells with no Liberty function: clock gates, physical cells and the register-file macro."""
     have = set(re.findall(r"^module\s+(\w+)", open(models).read(), re.M))
     pins = {}
     for path in lef_files:
         pins.update(read_lef_pins(path))
     missing = sorted(needed - have)
-    lines = ["// Stubs written by scripts/scan_shift.py for cells that scan shifting never uses", ""]
+    lines = ["// Models written by scripts/scan_shift.py for cells whose Liberty gives no function", ""]
     for cell in missing:
         if cell not in pins:
             raise ValueError(f"no model and no LEF for cell {cell}")
         ports = pins[cell]
+        if re.match(r"^ICGx\w+_ASAP7_75t_\w+$", cell):
+            lines.extend(clock_gate_model(cell, ports))
+            continue
         lines.append(f"module {cell} ({', '.join(ports)});")
         for name, (direction, bit) in sorted(ports.items()):
             width = f"[{bit}:0] " if bit is not None else ""
@@ -116,7 +139,8 @@ def write_stubs(work, needed, models, lef_files):
     path = os.path.join(work, "stubs.v")
     with open(path, "w") as stream:
         stream.write("\n".join(lines))
-    log(f"stubs for {len(missing)} cells: {' '.join(missing)}")
+    gates = [cell for cell in missing if cell.startswith("ICG")]
+    log(f"clock gate models for {len(gates)} cells, stubs for {len(missing) - len(gates)}: {' '.join(missing)}")
     return path
 
 
