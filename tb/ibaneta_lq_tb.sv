@@ -1050,6 +1050,56 @@ module ibaneta_lq_tb;
     end
   endtask
 
+  // After a clear transfers, a flush from a younger load comes first, then a store hits a load between
+  // the two: no second clear may name it before the flush that frees the first
+  task automatic clear_then_younger_flush();
+    int loads [4];
+    int store_a;
+    int store_b;
+    int start;
+    int clear_edge;
+    int baseline;
+    baseline = m.clear_total[0][0];
+    m.rob_hold[0] = 1'b1;
+    new_load(0, 8, 6'd0, 2'd3, loads[0]);
+    new_store(0, 6, 6'd0, 2'd3, 64'h11, store_a);
+    new_load(0, 6, 6'd0, 2'd3, loads[1]);
+    new_store(0, 10, 6'd0, 2'd3, 64'h22, store_b);
+    new_load(0, 10, 6'd0, 2'd3, loads[2]);
+    new_load(0, 12, 6'd0, 2'd3, loads[3]);
+    for (int k = 0; k < 4; k++) writeback_now(loads[k], k % 3);
+    for (int k = 0; k < 4; k++) wait_executed(loads[k]);
+    step(2);
+    check_store_now(store_a, 0);
+    wait_checked(store_a);
+    start = m.edge_count;
+    while (m.clear_total[0][0] == baseline && m.edge_count - start < 20) step();
+    clear_edge = m.edge_count;
+
+    // Take the flush from the youngest load first
+    m.fl_slot[0] = 1'b1;
+    m.fl_slot_pos[0] = m.ld_tag[0][m.op_index[loads[3]]][7:0];
+    m.fl_slot_seq[0] = m.op_seq[loads[3]];
+    m.fl_slot_edge[0] = m.edge_count;
+    while (m.fl_slot[0]) step();
+    m.rename_hold[0] = 1'b1;
+    check_store_now(store_b, 1);
+    wait_checked(store_b);
+    step(10);
+    if (m.clear_total[0][0] != baseline + 1) m.bench_error("a clear followed the first before its flush");
+
+    // Now the flush from the first clear's load
+    m.fl_slot[0] = 1'b1;
+    m.fl_slot_pos[0] = m.ld_tag[0][m.op_index[loads[1]]][7:0];
+    m.fl_slot_seq[0] = m.op_seq[loads[1]];
+    m.fl_slot_edge[0] = m.edge_count;
+    while (m.fl_slot[0]) step();
+    m.rename_hold[0] = 1'b0;
+    m.rob_hold[0] = 1'b0;
+    settle();
+    m.progress($sformatf("clear at edge %0d, younger flush first, then a store hit between: no second clear", clear_edge));
+  endtask
+
   task automatic run_retire();
     directed_mode();
     m.pool_lines = LINES;
@@ -1060,6 +1110,7 @@ module ibaneta_lq_tb;
       end
     end
     for (int hold = 1; hold <= 6; hold++) store_hit_earliest(hold);
+    clear_then_younger_flush();
     settle();
   endtask
 

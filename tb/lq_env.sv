@@ -155,6 +155,13 @@ class lq_env;
   longint clear_counter [2][3];
   int clear_total [2][3];
   int last_clear_edge [2];
+  bit sent_clear_valid [2];
+  int sent_clear_index [2];
+  int sent_clear_serial [2];
+  int sent_clear_edge [2];
+  bit held_clear_valid [2];
+  int held_clear_index [2];
+  int held_clear_serial [2];
   longint corrected_min = 0;
   longint corrected_max = 0;
 
@@ -697,6 +704,8 @@ class lq_env;
       next_seq[thread] = 0;
       al_slot[thread] = 1'b0;
       rename_hold[thread] = 1'b0;
+      sent_clear_valid[thread] = 1'b0;
+      held_clear_valid[thread] = 1'b0;
       rt_slot[thread] = 1'b0;
       fl_slot[thread] = 1'b0;
       st_slot[thread] = 1'b0;
@@ -797,6 +806,19 @@ class lq_env;
                               ld_tag[thread][other], ld_hit_edge[thread][other]));
       end
     end
+    // After a clear has transferred, none may name its load or a younger one until a flush frees it
+    if (sent_clear_valid[thread] && ld_live[thread][sent_clear_index[thread]] &&
+        ld_serial[thread][sent_clear_index[thread]] == sent_clear_serial[thread]) begin
+      if (age >= age_of(thread, sent_clear_index[thread])) begin
+        bench_error($sformatf("cl%0d names tag %03h, not older than tag %03h whose clear transferred at edge %0d", thread,
+                              tag, ld_tag[thread][sent_clear_index[thread]], sent_clear_edge[thread]));
+      end
+    end
+    sent_clear_valid[thread] = 1'b1;
+    sent_clear_index[thread] = index;
+    sent_clear_serial[thread] = ld_serial[thread][index];
+    sent_clear_edge[thread] = edge_count;
+
     if (measure_latency && cause == 0 && ld_hit_edge[thread][index] != NEVER) begin
       if (edge_count - ld_hit_edge[thread][index] > store_clear_largest) begin
         store_clear_largest = edge_count - ld_hit_edge[thread][index];
@@ -1469,6 +1491,30 @@ class lq_env;
       else wb_wait[port] = 0;
     end
     if (take_cl != 0 || take_rt != 0) last_progress_edge = edge_count;
+
+    // A held clear is replaced only by one that names an older load
+    for (int thread = 0; thread < 2; thread++) begin
+      if (held_clear_valid[thread] && cl_valid[thread] === 1'b1 && ld_live[thread][held_clear_index[thread]] &&
+          ld_serial[thread][held_clear_index[thread]] == held_clear_serial[thread]) begin
+        int index;
+        index = int'(cl_tag[thread][6:0]);
+        if (index >= ENTRIES || !ld_live[thread][index] || ld_tag[thread][index] != cl_tag[thread] ||
+            age_of(thread, index) > age_of(thread, held_clear_index[thread])) begin
+          bench_error($sformatf("cl%0d held tag %03h, then shows tag %03h, which is not older", thread,
+                                ld_tag[thread][held_clear_index[thread]], cl_tag[thread]));
+        end
+      end
+      held_clear_valid[thread] = 1'b0;
+      if (cl_valid[thread] === 1'b1 && cl_ready[thread] !== 1'b1) begin
+        int index;
+        index = int'(cl_tag[thread][6:0]);
+        if (index < ENTRIES && ld_live[thread][index] && ld_tag[thread][index] == cl_tag[thread]) begin
+          held_clear_valid[thread] = 1'b1;
+          held_clear_index[thread] = index;
+          held_clear_serial[thread] = ld_serial[thread][index];
+        end
+      end
+    end
 
     // Flushes that meet other requests at the same edge
     for (int thread = 0; thread < 2; thread++) begin
