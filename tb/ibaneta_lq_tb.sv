@@ -1434,14 +1434,19 @@ module ibaneta_lq_tb;
   endtask
 
   // The head's re-read starts while its word still waits in the crossbar behind two other ports
-  task automatic reread_buffered_word();
+  task automatic reread_buffered_word(bit thread, int bank);
     int loads [$];
     int op;
     int head_load;
     int baseline;
-    baseline = m.clear_total[0][1];
+    while (int'(m.tail_pos[thread][6:0]) % BANKS != bank) begin
+      new_load(thread, 12, 6'd0, 2'd3, op);
+      writeback_now(op, 0);
+    end
+    settle();
+    baseline = m.clear_total[thread][1];
     for (int k = 0; k < 2 * BANKS + 1; k++) begin
-      new_load(0, 12, 6'(8 * k), 2'd3, op);
+      new_load(thread, 12, 6'(8 * k), 2'd3, op);
       loads.push_back(op);
     end
     head_load = loads[0];
@@ -1452,14 +1457,17 @@ module ibaneta_lq_tb;
     wait_executed(head_load);
     m.op_force_snooped[head_load] = 1'b0;
     settle();
-    expect_clears(1'b0, 1, baseline, 0, "re-read of a head whose word waited in a port buffer");
+    expect_clears(thread, 1, baseline, 0, $sformatf("thread %0d bank %0d: re-read of a head whose word waited in a port buffer",
+                                                    thread, bank));
   endtask
 
   task automatic run_capacity();
     m.pool_lines = LINES;
     fill_and_empty();
     directed_mode();
-    reread_buffered_word();
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int bank = 0; bank < BANKS; bank++) reread_buffered_word(bit'(thread), bank);
+    end
     crossbar_conflicts();
     wrap_laps(1'b0);
     wrap_laps(1'b1);
