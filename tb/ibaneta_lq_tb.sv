@@ -970,8 +970,8 @@ module ibaneta_lq_tb;
     settle();
   endtask
 
-  // R2: a snoop or sibling store accepted 'lead' edges before a one- or two-load retirement
-  task automatic retire_sweep_case(int kind, int pair, int lead);
+  // R2: a snoop or sibling store accepted some edges before a one- or two-load retirement
+  task automatic retire_sweep_case(int kind, int pair, int ahead);
     int load_a;
     int load_b;
     int store;
@@ -994,7 +994,7 @@ module ibaneta_lq_tb;
     wait_executed(load_b);
     step(6);
     target = m.edge_count + 8;
-    while (m.edge_count < target - lead - 1) step();
+    while (m.edge_count < target - ahead - 1) step();
     if (kind == 0) begin
       m.start_remote(0, 6);
       m.sn_slot_offset = 0;
@@ -1003,7 +1003,7 @@ module ibaneta_lq_tb;
       m.start_local_write(1'b1);
     end
     step();
-    if (m.sn_slot) m.bench_error($sformatf("R2: snoop not accepted at R-%0d", lead));
+    if (m.sn_slot) m.bench_error($sformatf("R2: snoop not accepted at R-%0d", ahead));
     while (m.edge_count < target - 1) step();
     m.rt_slot[0] = 1'b1;
     m.rt_slot_two[0] = pair == 2;
@@ -1013,10 +1013,10 @@ module ibaneta_lq_tb;
     settle();
     m.response_corrupt_percent = 0;
     clears = m.clear_total[0][1] - baseline;
-    must = (pair == 2) ? lead >= 4 : lead >= 3;
+    must = (pair == 2) ? ahead >= 4 : ahead >= 3;
     if ((must && clears != 1) || clears > 1) begin
       m.bench_error($sformatf("R2 %s at R-%0d against a %0d-load retirement: %0d clears", choose(kind, "sibling store", "snoop"),
-                            lead, pair, clears));
+                            ahead, pair, clears));
     end
   endtask
 
@@ -1105,7 +1105,7 @@ module ibaneta_lq_tb;
     m.pool_lines = LINES;
     for (int kind = 0; kind < 2; kind++) begin
       for (int pair = 1; pair <= 2; pair++) begin
-        for (int lead = 1; lead <= 6; lead++) retire_sweep_case(kind, pair, lead);
+        for (int ahead = 1; ahead <= 6; ahead++) retire_sweep_case(kind, pair, ahead);
         m.progress($sformatf("R2 sweep R-6..R-1, %s, %0d-load retirement done", choose(kind, "sibling store", "snoop"), pair));
       end
     end
@@ -1509,7 +1509,7 @@ module ibaneta_lq_tb;
 
   // Both threads ask for the one re-read register while the L1 holds rrq ready low: at the same edge
   // (thread 0 goes first), then thread 1 three edges earlier (the older request goes first)
-  task automatic both_threads_reread(int thread_one_lead);
+  task automatic both_threads_reread(int thread_one_ahead);
     int loads [2];
     int fillers [2];
     int expected_first;
@@ -1533,18 +1533,18 @@ module ibaneta_lq_tb;
     m.rrq_ready_level = 1'b0;
     m.rrq_thread_order.delete();
     m.rob_hold[1] = 1'b0;
-    step(thread_one_lead);
+    step(thread_one_ahead);
     m.rob_hold[0] = 1'b0;
     step(8);
     m.rrq_ready_level = 1'b1;
     settle();
-    expected_first = thread_one_lead > 0 ? 1 : 0;
+    expected_first = thread_one_ahead > 0 ? 1 : 0;
     if (m.rrq_thread_order.size() < 2 || m.rrq_thread_order[0] != expected_first) begin
-      m.bench_error($sformatf("re-read register order with thread 1 %0d edges ahead: thread %0d went first", thread_one_lead,
+      m.bench_error($sformatf("re-read register order with thread 1 %0d edges ahead: thread %0d went first", thread_one_ahead,
                               m.rrq_thread_order.size() > 0 ? m.rrq_thread_order[0] : -1));
     end else begin
       m.progress($sformatf("re-read requests of both threads, thread 1 %0d edges ahead: thread %0d first, as expected",
-                           thread_one_lead, expected_first));
+                           thread_one_ahead, expected_first));
     end
     check_counters();
   endtask
@@ -1629,7 +1629,7 @@ module ibaneta_lq_tb;
     check_enables();
   endtask
 
-  // Random traffic knobs shared by the traffic runs
+  // Random traffic knobs common to the traffic runs
   task automatic traffic_mode();
     m.auto_program = 1'b1;
     m.auto_pipe = 1'b1;

@@ -1,4 +1,4 @@
-// Ibaneta-LQ testbench helpers
+// Ibaneta-LQ testbench package
 
 `timescale 1ns/1ps
 
