@@ -15,12 +15,16 @@ FLOP = re.compile(r"^(DFF|SDF)")
 LATCH = re.compile(r"^(DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def classify(cells):
     counts = {"cells": 0, "buffers": 0, "ties": 0, "inverters": 0, "flops": 0,
-              "latches": 0, "clock_gates": 0, "macros": 0}
+              "latches": 0, "clock_gates": 0, "macros": 0, "physical": 0}
     for cell, number in cells.items():
+        if PHYSICAL.match(cell):
+            counts["physical"] += number
+            continue
         counts["cells"] += number
         if not STANDARD_CELL.search(cell):
             counts["macros"] += number

@@ -9,6 +9,7 @@ from collections import Counter
 from netlist_cells import NetlistError, main_guard, read_cells
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
@@ -22,12 +23,15 @@ def main():
     cells = read_cells(arguments.netlist)
 
     # Count standard cells by flavour
-    # Macros have no threshold flavour and are left out of the share.
+    # Macros have no threshold flavour, and fill, decap and tap cells carry no logic, so all three are left out.
     flavours = Counter()
     macros = 0
+    physical = 0
     for cell, number in cells.items():
         match = FLAVOUR.search(cell)
-        if match:
+        if PHYSICAL.match(cell):
+            physical += number
+        elif match:
             flavours[NAMES[match.group(1)]] += number
         else:
             macros += number
@@ -37,7 +41,7 @@ def main():
 
     for name in ("LVT", "RVT", "SLVT", "SRAM"):
         print(f"{name:5s} {flavours[name]:8d}  {100.0 * flavours[name] / total:6.2f}%")
-    print(f"macros {macros} (not counted)")
+    print(f"macros {macros}, fill, decap and tap cells {physical} (not counted)")
 
     share = 100.0 * flavours["SLVT"] / total
     if share > arguments.limit:
