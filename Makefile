@@ -220,7 +220,9 @@ signoff:
 	$(MAKE) four-state || status=1; \
 	exit $$status
 
+# Remove what this Makefile builds, and sign-off's own folders for the block
 clean:
-	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/bench $(BUILD)/ci
+	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/scan_shift $(BUILD)/ci
+	rm -rf $(BUILD)/signoff/$(TOP) $(BUILD)/signoff/early $(BUILD)/signoff/ci_function $(BUILD)/signoff/ci_early
 
 FORCE:
