@@ -86,7 +86,8 @@ routes of this run ended with no overflow::
 
 Detailed routing took 29 s and ended with no violation, 465,266 um of wire. The technology LEF has no antenna rules,
 so the antenna check found nothing and no repair ran. Of the 2,215 hold buffers, most stand in the west strip and
-the macro channels, in front of the macro inputs.
+the macro channels, in front of the macro inputs. The picture runs/layout.png shows the cells, macros and routed clock
+tree of this run, drawn by flow/image.tcl from its final DEF.
 
 Routed repair
 -------------
@@ -127,9 +128,28 @@ Hold buffers                  2,215
 SLVT cells                    0
 ============================  =================================
 
+Scan shift
+----------
+
+``scripts/scan_shift.py`` on this run's final netlist first failed seven of eight chains, every chain on ``clk``::
+
+    scan_shift: chain 0: 902 flops, 257 bits compared, 122 mismatches
+    1 passed, 7 failed
+
+The kit's clock-gate cells have no function in their Liberty, so the script had stubbed them with the gated clock
+tied low, and every flop behind a gate held still. It now writes a latch-and-AND model for each ICG cell, and all
+eight chains shift (``8 passed, 0 failed``). With the first chain declared one flop longer than listed, it fails that
+chain as it must.
+
+Sign-off
+--------
+
+The whole sign-off of a layout built from the same sources, with the same netlist and final DEF (same SHA-256), is
+the run record "Sign-off open on mutants alone". Every layout check passed there, among them slack, clocks, electrical,
+routing, drc, lvs and ir (2.05% drop).
+
 What was not checked
 --------------------
 
-The whole sign-off was not part of this run. The layout picture runs/layout.png shows the cells, macros and routed
-clock tree of this run, drawn by flow/image.tcl from its final DEF. The clock tree was not tried with larger clusters or a
+This run's own GDS was not put through the sign-off decks. The clock tree was not tried with larger clusters or a
 hand-built trunk, which might shorten it by a stage.
