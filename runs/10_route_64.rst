@@ -85,8 +85,8 @@ routes of this run ended with no overflow::
     [INFO GRT-9011] Tightest area (45.6, 123.3) (47.9, 125.6) um: 120% of what detailed routing can fill; 1.2% of the die is above 100%.
 
 Detailed routing took 29 s and ended with no violation, 465,266 um of wire. The technology LEF has no antenna rules,
-so the antenna check found nothing and no repair ran. Of the 2,215 hold buffers, most stand in the west strip and
-the macro channels, in front of the macro inputs. The picture runs/layout.png shows the cells, macros and routed clock
+so the antenna check found nothing and no repair ran. Of the 2,215 hold buffers, 1,112 stand in the west strip and
+729 in the macro columns and their channels, in front of the macro inputs, and 374 east of the macros. The picture runs/layout.png shows the cells, macros and routed clock
 tree of this run, drawn by flow/image.tcl from its final DEF.
 
 Routed repair
