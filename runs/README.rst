@@ -21,4 +21,5 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 09_first_signoff_64    sign-off    64           0.036    0.000    0.009     0    -                7,141 um2, 51%
 10_route_64            routing     64           0.021    0.000    0.011     0    0                52,885 cells, 8,485
 11_signoff_open_64     sign-off    64           0.029    0.000    0.005     0    -                7,155 um2, 51%
+12_signoff_clean       sign-off    64           0.029    0.000    0.005     0    -                7,155 um2, 51%
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
