@@ -47,12 +47,21 @@ slvt_case_fails() {
     return 0
 }
 
+# Reject an idle run that draws half the workload's cell power
+idle_case_fails() {
+    if python3 scripts/idle_ratio.py --reports tests/cases/idle_ratio_bad/workload.json tests/cases/idle_ratio_bad/idle.json; then
+        echo "ci: idle_ratio.py accepted an idle ratio of 50%"
+        return 1
+    fi
+    return 0
+}
+
 mkdir -p build/ci
 
 # Sources, testbench and lock
 # Start this run first and read its verdict at the end, since it needs nothing from the flow.
-echo "ci: starting sign-off lock, design, bench and mutants in the background"
-signoff_run build/ci/function.log $CONFIG --only lock,design,bench,mutants --out build/signoff/ci_function -j "$SIGNOFF_JOBS" \
+echo "ci: starting sign-off lock, design, bench, coverage and mutants in the background"
+signoff_run build/ci/function.log $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j "$SIGNOFF_JOBS" \
     > build/ci/function.out 2>&1 &
 function_job=$!
 
@@ -60,6 +69,8 @@ function_job=$!
 run_check "synthesis" make synth THREADS="$THREADS"
 run_check "cell count" make counts
 run_check "SLVT share script rejects a bad netlist" slvt_case_fails
+run_check "idle ratio script rejects a bad pair of reports" idle_case_fails
+run_check "reference model unit tests" python3 -m unittest discover -s model -p 'test_*.py'
 run_check "floorplan and placement" make place THREADS="$THREADS"
 run_check "placement checks" make place-checks THREADS="$THREADS"
 
@@ -80,7 +91,7 @@ function_verdict() {
     cat build/ci/function.out
     return $status
 }
-run_check "sign-off lock, design, bench and mutants" function_verdict
+run_check "sign-off lock, design, bench, coverage and mutants" function_verdict
 
 echo
 for name in "${failures[@]}"; do
