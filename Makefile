@@ -44,7 +44,7 @@ export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
 .PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state idle-ratio equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -202,6 +202,10 @@ scan-shift: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
 		--work $(BUILD)/scan_shift --threads $(THREADS)
 
+# Idle power of the standard cells against the sustained workload, on the final layout
+idle-ratio: $(FLOW_DIR)/6_final.gds
+	$(PYTHON) scripts/idle_ratio.py --flow $(FLOW_DIR) --out $(BUILD)/signoff/idle_ratio --jobs $(SIGNOFF_JOBS)
+
 # Four-state simulation of the reset run, in which no control output may stay unknown
 four-state:
 	$(PYTHON) tb/run_bench.py --run reset --four-state
@@ -218,6 +222,7 @@ signoff:
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) idle-ratio || status=1; \
 	exit $$status
 
 # Remove what this Makefile builds, and sign-off's own folders for the block
