@@ -22,4 +22,5 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 10_route_64            routing     64           0.021    0.000    0.011     0    0                52,885 cells, 8,485
 11_signoff_open_64     sign-off    64           0.029    0.000    0.005     0    -                7,155 um2, 51%
 12_signoff_clean       sign-off    64           0.029    0.000    0.005     0    -                7,155 um2, 51%
+13_rtl_freeze          RTL freeze  64           0.029    0.000    0.005     0    -                45,518 cells at 5b5d19e
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
