@@ -23,4 +23,5 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 11_signoff_open_64     sign-off    64           0.029    0.000    0.005     0    -                7,155 um2, 51%
 12_signoff_clean       sign-off    64           0.029    0.000    0.005     0    -                7,155 um2, 51%
 13_rtl_freeze          RTL freeze  64           0.029    0.000    0.005     0    -                45,518 cells at 5b5d19e
+14_idle_ratio          power       64           -        -        -         -    -                idle ratio 3.69%
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
