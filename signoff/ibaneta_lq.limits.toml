@@ -87,3 +87,10 @@ max = 5
 [[goal]]
 figure = "bench_reread_request_cycles"
 max = 5
+
+# outline at 46% starting utilization of the netlist frozen at RTL freeze (commit 5b5d19e):
+# core 129.5 um square plus 2.5 um margins, die 134.5 um square, 18,102.6 um2
+[[goal]]
+figure = "die_area_um2"
+min = 17900
+max = 18300
