@@ -6,8 +6,9 @@ Ibaneta-LQ is the load ordering queue of a two-thread core. It holds every
 load from allocation to retirement, checks every store and snoop against the
 loads that have already executed, and raises a machine clear when a load has
 read its data out of order. The block is one flat ASAP7 hard macro clocked at
-900 MHz, with 12 register-file macros and about 43,000 standard cells. One
-copy is placed in each core.
+900 MHz, with 12 register-file macros and about 45,500 standard cells after
+synthesis (45,518 in the synthesis of the frozen RTL, runs record "Sign-off
+from a clean checkout"). One copy is placed in each core.
 
 You will find the ports, the registers and the outcome of every collision in
 the Ibaneta-LQ interface document. The rules that the load pipe, rename, the
@@ -512,10 +513,11 @@ the first global placement. ``scan_out`` is tied low in the RTL and is driven
 by the chains only in the netlist. The clock gates are not on the chains,
 and their test enable keeps every gated clock running during shift.
 
-There are eight chains, each in one clock domain. The 47 ``rp_clk`` flops
-form chain 7, and the other flops of the first synthesis (about 6,160) are
-shared out over chains 0 to 6 at about 880 each. At the 10 ns shift clock, a
-full load takes about 9 us. No chain ends on the first stage of a
+There are eight chains, each in one clock domain. In the frozen netlist the
+47 ``rp_clk`` flops form chain 7, and the other 6,317 scan flops are shared
+out over chains 0 to 6 at 902 or 903 each (runs record "Sign-off from a clean
+checkout", 6,364 scan flops in all). At the 10 ns shift clock, a full load
+takes about 9 us. No chain ends on the first stage of a
 synchronizer. The ASAP7 scan flop has only a QN output, so each stage
 inverts, and the shift test expects the inverted pattern where the number of
 stages is odd.
@@ -523,33 +525,40 @@ stages is odd.
 Floorplan
 =========
 
-The core is sized from the netlist of the first synthesis (runs record "First
-synthesis") at 46% utilization, with the macros counted as placed area. Cell
-footprints are taken from the kit's LEF, and every flop is counted at the
-width of its scan twin.
+The core is sized from the frozen netlist (RTL freeze at commit 5b5d19e) at
+46% utilization, with the macros counted as placed area. Cell footprints are
+taken from the kit's LEF, and every flop is counted at the width of its scan
+twin. The floorplan script prints the outline, the strip, the pitches and
+the region boxes in its log, and the figures below are those of the layout
+that the sign-off from a clean checkout built.
 
-.. list-table:: Outline at 64 entries, from the first synthesis
+.. list-table:: Outline at 64 entries, from the frozen netlist (runs record "Sign-off from a clean checkout")
    :header-rows: 1
 
    * - Item
      - Count
      - Area (um2)
-   * - Standard cells (6,208 of them flops)
-     - 42,683
-     - 6,163
+   * - Standard cells (6,370 of them flops)
+     - 45,518
+     - 6,483.4
    * - Macros
      - 12
-     - 1,226
+     - 1,225.7
    * - Total
      -
-     - 7,389
+     - 7,709.1
 
-At 46% the core needs 16,063 um2, which is 126.7 um square. Rounded up to a
-whole even number of rows (0.27 um) this is 470 rows, so the core is
-126.9 um square (2,350 sites of 0.054 um) at 45.9% utilization. A margin of
-2.5 um on each side gives a die of 131.9 um square. The hold buffers of the
-macro inputs are not in this netlist yet, and about 1,400 of them
-(estimate, 80 um2) will raise the utilization by about half a point.
+At 46% the core needs 16,759 um2, which is 129.46 um square. Rounded up to
+whole rows of 0.27 um and whole sites of 0.054 um, this gives 480 rows of
+2,398 sites, so the core is 129.492 um wide and 129.600 um tall
+(16,782.2 um2) at 45.9% utilization. A margin of 2.5 um on each side gives a
+die of 134.492 x 134.600 um, which is 18,102.6 um2. The die area goal of
+17,900 to 18,300 um2 lies about 1% either side of this outline.
+
+The netlist holds no hold buffers yet. The routed layout of the same netlist
+has 2,215 of them (runs record "Clock tree and routing at 64 entries"), and
+its cells and macros fill 50.6% of the core after routing (runs record
+"Sign-off open on mutants alone").
 
 Regions
 -------
@@ -577,51 +586,70 @@ hits leave at the south end toward the select and the clear registers.
 The west strip contains the writeback registers and buffers, the re-read
 registers, the crossbar, the ECC decoder and the re-read compare. It is only
 as wide as those cells need at 50% density. The floorplan script counts the
-cells between the west ports or the macro pins and the first register on
-either side. In the first placement at 64 entries these took 1,130 um2, so the
-strip is 17.8 um wide.
+cells between the macro pins and the first register on either side, those
+registers included. In the frozen netlist these take 1,133.7 um2, so the
+strip is 1,133.7 / 0.5 / 129.6 = 17.50 um wide.
 
-Each macro column is an 8 um channel on the pin side followed by the
-6.08 um macros, so the column pitch is 14.08 um. The channel contains the
-2 um halos, the pin escape, the part of the crossbar that serves the column,
-and the hold buffers. Within a column the macros are stacked 4 um apart
-(two halos), each column holds the same bank of both threads, and each
-bank's three macros are adjacent. Six macros need 6 x 16.8 + 5 x 4 =
-120.8 um, or 124.8 um with the outer halos, which leaves about 1 um of rows
-above and below the columns in the 126.9 um core. Every macro is placed in R0
-so that its pins face west, and at a position that puts the centres of its
-M4 pins on M4 tracks and on the M5 track phase, because the router reaches
-such a pin only along a track. The channels and the gaps are rounded up to
-whole track pitches for this (8.016 um and 4.032 um). The floorplan script finds the macros and the
-bank count by query from the netlist. It places two columns at 64 entries,
-three at 96 and four at 128. Three columns of eight at 128 entries would need
-166 um, more than that core has.
+Each macro column is a channel of at least 8 um on the pin side followed by
+the 6.08 um macros. The channel contains the 2 um halos, the pin escape, the
+part of the crossbar that serves the column, and the hold buffers. Within a
+column the macros are stacked at least 4 um apart (two halos), each column
+holds the same bank of both threads, and each bank's three macros are
+adjacent. Every macro is placed in R0 so that its pins face west, and at a
+position that puts the centres of its M4 pins on M4 tracks and on the M5
+track phase, because the router reaches such a pin only along a track. The
+pitches are therefore rounded up to whole tracks: 14.112 um between columns
+(294 M5 tracks) and 20.832 um between macros (434 M4 tracks). This leaves a
+channel of 8.036 um in front of the first column and 8.032 um in front of the
+second, and gaps of 4.032 um. Six macros stand 5 x 20.832 + 16.8 = 120.96 um
+tall, or 124.96 um with the outer halos, which leaves about 2.3 um of rows
+above and below the columns in the 129.6 um core.
 
-East of the macros, the lowest fifth of the core height is the south band
-with the select, allocation, retirement and clear logic. The rest is split
-down the middle into the thread 0 and thread 1 slices.
+The floorplan script finds the macros and the bank count by query from the
+netlist. It places two columns at 64 entries, three at 96 and four at 128,
+each of six macros (runs record "Floorplan at 64 and 128 entries").
 
-.. list-table:: Cell density by region at global placement, 64 entries (runs record "Placement at 64 entries")
+East of the macros, the lowest fifth of the core height (96 rows) is the
+south band with the select, allocation, retirement and clear logic. The rest
+is split down the middle into the thread 0 and thread 1 slices. The table
+gives each region in die coordinates.
+
+.. list-table:: Regions at 64 entries, from the frozen netlist (layout of "Sign-off open on mutants alone", which "Sign-off from a clean checkout" rebuilt unchanged)
    :header-rows: 1
 
    * - Region
-     - Density
+     - x (um)
+     - y (um)
+     - Density after placement
    * - West strip
-     - 47.3%
+     - 2.54 to 20.03
+     - 2.70 to 132.30
+     - 48.0%
    * - Macro columns
-     - 50.3%
+     - 20.03 to 50.26
+     - 2.70 to 132.30
+     - 51.5%
    * - South band
-     - 48.7%
+     - 50.26 to 132.03
+     - 2.70 to 28.62
+     - 48.9%
    * - Thread 0 slice
+     - 50.26 to 91.15
+     - 28.62 to 132.30
      - 49.8%
    * - Thread 1 slice
-     - 48.8%
+     - 91.15 to 132.03
+     - 28.62 to 132.30
+     - 48.5%
 
 No region may exceed 55% cell density at global placement, even though the
 whole core starts at 46%. The project's floorplan check reports the density
-of each region. In that run the cells grew to 47,296 (7,879 um2, 49.1% of the
-core) after timing repair, and every region stayed at least 4.7 points under
-the limit.
+of each region, over the area that the macros and their halos leave free. It
+reads the placement after timing repair and legalization, which holds more
+cells than global placement, and there every region stays at least
+3.5 points under the limit. The first placement at 64 entries, on the RTL of
+commit 326a3d7, gave 47.3% to 50.3% (runs record "Placement at 64
+entries").
 
 Pins
 ----
@@ -649,11 +677,13 @@ kept together, in the order of the ports below.
    * - East
      - ``clk``, ``rst_n``, ``rp_clk``, ``rp_rst_n``, ``rp_``, ``scan_en``,
        ``scan_in``, ``scan_out``
-     - 93
+     - 94
 
-The west edge is the crowded one. Its 600 pins on two layers along about
-122 um leave about 0.4 um between pins of one layer, which is 8 M4 tracks or
-6 M6 tracks.
+The west edge is the crowded one. The pin placer packs its 600 pins into the
+middle 68 um of the 129.6 um edge (y = 36.4 to 104.6 um), 308 on M4 and 292
+on M6, with neighbouring pins of one layer on every second track (0.096 um on
+M4, 0.128 um on M6). Detailed routing reaches all of them with no violation
+(runs record "Clock tree and routing at 64 entries", the same layout).
 
 Power grid
 ==========
@@ -696,7 +726,9 @@ would otherwise run past their last M5 strap.
 The parent's M9 grid crosses the M8 straps every 40 um for each net, and
 these crossings are the feed points of the drop analysis. The grid stage
 lists them, with the VDD lines 10 um and the VSS lines 30 um east of the west
-core edge and then every 40 um. Wherever the parent actually puts its lines,
+core edge and then every 40 um. In the 129.5 um core that is three lines a
+net, which cross the net's 13 M8 straps at 39 feed points (runs record
+"Sign-off open on mutants alone"). Wherever the parent actually puts its lines,
 the drop along the rows changes by little, so the block does not constrain
 the parent's grid. The static drop must stay within 2.5% of the supply on
 each net (17.5 mV at 0.7 V), with 2 mW in every macro. Because the block sits
@@ -731,7 +763,10 @@ macro) led to the short straps and the 10 um M8 pitch. With them, its worst
 macro pin dropped 2.9%, and its worst cells, the two slice clock-gate AND
 gates that drive about 3,200 clock pins each before the clock tree exists,
 dropped 8.7%. Neither is the sign-off figure, which comes from the drop
-analysis with the workload's activity.
+analysis with the workload's activity. On the frozen netlist that analysis
+gives 2.05% (14.4 mV) against the limit of 2.5% (runs record "Sign-off open
+on mutants alone"). That is nearly three times the 5.3 mV of the estimate
+above, so the estimate is no guide to the margin.
 
 Timing targets
 ==============
@@ -820,7 +855,9 @@ macro inputs need 50 ps of hold, plus 10% because the macro has a typical
 view only. With a flop clock-to-output of about 20 ps at the fast corner,
 each of the 58 used input pins of a macro needs about 45 ps of added delay.
 That is 696 pins and about 1,400 hold buffers (estimate), which are placed
-in the channels beside the pins.
+in the channels beside the pins. The routed layout has 2,215 hold buffers in
+all: 729 in the macro columns and their channels, 1,112 in the west strip and
+374 east of the macros (runs record "Clock tree and routing at 64 entries").
 
 Threshold voltages
 ------------------
