@@ -11,7 +11,8 @@ section "Results". In the trace check recorded there (commit 4cd7637), ten of
 the twelve bench runs passed and the reference model agreed with all twelve.
 The conflict and capacity runs failed on a crossbar wait bound of two
 cycles, which was a wrong derivation and is now four (see R9). With that
-bound all twelve bench runs pass.
+bound all twelve bench runs pass on the frozen RTL (runs record "RTL
+freeze").
 
 First review
 ============
@@ -147,7 +148,10 @@ First review
      - The west strip and the channels are sized to their cells, the slices
        get the rest, and every region is held to 55% at global placement.
      - Flow run "Placement at 64 entries": regions at 47.3% to 50.3% in the
-       floorplan check, and no global-route overflow.
+       floorplan check, and no global-route overflow. On the frozen netlist
+       (layout of "Sign-off open on mutants alone") the floorplan check reads
+       48.0% to 51.5%, and both global routes end with no overflow (runs
+       record "Clock tree and routing at 64 entries").
    * - R11
      - At 128 entries a thread, 24 macros in three columns of eight need
        166 um against a core of about 149 um.
@@ -156,7 +160,9 @@ First review
        columns of six at 128 entries).
      - Flow run "Floorplan at 64 and 128 entries": two, three and four
        columns at 64, 96 and 128 entries, every macro inside the core and
-       none overlapping.
+       none overlapping. The 128-entry core came out 173.2 um, not the
+       149 um of the failing case, so three columns of eight would also have
+       fitted there.
    * - R12
      - A load whose bytes cross into the next line is compared on its first
        line only, so a store to the second line is missed.
@@ -175,7 +181,13 @@ First review
        whole cycle. The clear is still sampled at E+4.
      - Flow run "Placement at 64 entries": setup met at the slow corner
        with ideal clocks, the worst register end 40 ps to spare, and no SLVT
-       cell. Timing after the clock tree and routing is planned.
+       cell. Flow run "Sign-off open on mutants alone", on the routed layout
+       of the frozen RTL with extracted parasitics: setup met with 29 ps to
+       spare at the slow corner and hold with 5 ps at the fast corner, the
+       five worst ``clk`` paths end in a counter and in thread registers
+       behind ``fl1_pos`` and ``rt0_valid``, none in a compare slice, and the
+       final netlist has no SLVT cell. "Sign-off from a clean checkout"
+       repeats these figures.
 
 Second review
 =============
