@@ -169,13 +169,28 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/6_gds
 	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/6_final.def $@
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+# build.txt names the commit and the database that the views came from.
 views: $(FLOW_DIR)/6_final.gds
-	mkdir -p $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR) $(LOG_DIR) $(FLOW_DIR)/reports
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
-	for corner in typical slow fast; do \
-		VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PNR_RUN) -log $(LOG_DIR)/7_views_$$corner.log flow/views.tcl || exit 1; \
+	VIEW_DIR=$(VIEW_DIR) VIEW_STEP=layout $(PNR_RUN) -log $(LOG_DIR)/7_views_layout.log flow/views.tcl
+	for corner in slow typical fast; do \
+		VIEW_DIR=$(VIEW_DIR) VIEW_STEP=liberty VIEW_CORNER=$$corner \
+			$(PNR_RUN) -log $(LOG_DIR)/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	for mode in func shift; do \
+		VIEW_DIR=$(VIEW_DIR) VIEW_STEP=constraints VIEW_MODE=$$mode \
+			$(PNR_RUN) -log $(LOG_DIR)/7_views_$$mode.log flow/views.tcl || exit 1; \
+	done
+	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"; \
+		cd $(FLOW_DIR) && sha256sum 6_final.odb 6_final.def 6_final.gds; } > $(VIEW_DIR)/build.txt
+
+# Read the views as the integrator will, and compare the slow model with the block's own timing
+.PHONY: views-check
+views-check:
+	$(PYTHON) scripts/check_views.py --views $(VIEW_DIR) --def $(FLOW_DIR)/6_final.def \
+		--ports $(FLOW_DIR)/reports/7_views_ports_SS.json --latency $(FLOW_DIR)/reports/7_views_latency_SS.rpt
 
 # Equivalence of the placed scan netlist with the RTL
 equiv: $(FLOW_DIR)/3_place.odb
