@@ -274,6 +274,18 @@ words. A search of every reachable state of this rule (the testbench's
 crossbar bound search) finds three cycles as the longest wait that can
 actually occur.
 
+A writeback that the queue drops (its tag is stale, or a flush at the same
+edge frees its entry) is loaded into its input register like any other and
+takes part in the arbitration of its first cycle as a new word. It writes
+nothing and is discarded at the end of that cycle, whether it won or lost, so
+it never enters a buffer and never lowers its own port's ready. When it wins
+its bank, a new word for the same bank on a higher port loses exactly as it
+would to a kept word. It moves to its buffer, or stays in its input register
+while the buffer is full, and that port's ``wb`` ready follows. Buffered
+words still go first, so a dropped word never delays a buffered one. For its
+one cycle the dropped word also holds back a re-read of the entry with the
+same thread and index.
+
 Ordering models
 ---------------
 
