@@ -242,7 +242,13 @@ module ibaneta_lq_tb;
   int rp_ack_rises_in_reset = 0;
   logic rp_ack_previous = 1'b0;
 
+  int rp_releases = 0;
+  logic rp_rst_previous = 1'b0;
+
   always @(posedge rp_clk) begin
+    if (rp_rst_n === 1'b1 && rp_rst_previous !== 1'b1) rp_releases++;
+    rp_rst_previous = rp_rst_n;
+    if ($isunknown(rp_ack)) m.bench_error("rp_ack unknown at an edge of rp_clk");
     if (rp_ack === 1'b1 && rst_n !== 1'b1) begin
       rp_ack_rises_in_reset++;
       m.bench_error("rp_ack high while rst_n is low");
@@ -267,6 +273,7 @@ module ibaneta_lq_tb;
         end
         1: begin
           if (rp_ack === 1'b1) begin
+            if (!rp_cmd_write && $isunknown(rp_rdata)) m.bench_error($sformatf("rp_rdata unknown with rp_ack for register %0d", rp_cmd_addr));
             rp_cmd_rdata = rp_rdata;
             rp_req <= 1'b0;
             rp_state = 2;
@@ -324,9 +331,9 @@ module ibaneta_lq_tb;
     logic [31:0] rdata;
     register_access(1'b0, address, '0, rdata);
     if (address == 8) begin
-      if (rdata < 32'(m.corrected_min) || rdata > 32'(m.corrected_max)) begin
-        m.bench_error($sformatf("register 8 (corrected errors) reads %0d, expected %0d to %0d", rdata, m.corrected_min,
-                              m.corrected_max));
+      if (rdata < 32'(m.corrected_expected) || rdata > 32'(m.corrected_expected + m.corrected_undecided)) begin
+        m.bench_error($sformatf("register 8 (corrected errors) reads %0d, expected %0d%s", rdata, m.corrected_expected,
+                                m.corrected_undecided == 0 ? "" : $sformatf(" to %0d", m.corrected_expected + m.corrected_undecided)));
       end
     end else if (rdata !== m.register_expected(address)) begin
       m.bench_error($sformatf("register %0d reads %08h, expected %08h", address, rdata, m.register_expected(address)));
@@ -460,6 +467,13 @@ module ibaneta_lq_tb;
   endtask
 
   task automatic finish_run();
+    if (m.run_longest_free_wait > FREE_PORT_WAIT) begin
+      m.bench_error($sformatf("R9: a word that found its port free waited %0d cycles for its bank", m.run_longest_free_wait));
+    end
+    m.progress($sformatf("crossbar reference matched wbP_ready at every edge out of reset: %s; longest wait of a word that found its port free %0d cycles",
+                         m.crossbar_mismatches == 0 ? "yes" : "no", m.run_longest_free_wait));
+    m.progress($sformatf("re-read requests loaded %0d, flushes that leave the corrected count undecided %0d",
+                         m.count_rrq_loaded, m.undecided_events));
     m.progress($sformatf("edges %0d, al %0d wb %0d (stale %0d) st %0d sn %0d rt %0d cl %0d fl %0d rrq %0d, loads checked for order %0d",
                        m.edge_count, m.count_al, m.count_wb, m.count_stale_wb, m.count_st, m.count_sn, m.count_rt, m.count_cl, m.count_fl,
                        m.count_rrq, m.count_tso_checked));
@@ -791,7 +805,7 @@ module ibaneta_lq_tb;
       snoop_now(1, 20);
       step(2);
       if (written) begin
-        m.memory[20][16] = ~m.memory[20][16];
+        m.memory[20][16] = m.fresh_byte({m.pool_line[20], 6'd16}, ~m.memory[20][16]);
         m.history_update(20);
       end
       m.rob_hold[0] = 1'b0;
@@ -1244,6 +1258,8 @@ module ibaneta_lq_tb;
     new_load(thread, 20, 6'd8, 2'd3, load_b);
     m.op_force_snooped[load_a] = both_marked;
     m.op_force_snooped[load_b] = 1'b1;
+    m.op_error_bits[load_a] = 1;
+    m.op_error_bits[load_b] = 3;
     m.rob_hold[thread] = 1'b1;
     writeback_now(load_a, 0);
     writeback_now(load_b, 1);
@@ -1251,6 +1267,8 @@ module ibaneta_lq_tb;
     wait_executed(load_b);
     m.op_force_snooped[load_a] = 1'b0;
     m.op_force_snooped[load_b] = 1'b0;
+    m.op_error_bits[load_a] = 0;
+    m.op_error_bits[load_b] = 0;
     step(6);
     old_tag = m.ld_tag[thread][m.op_index[load_b]];
     head_tag = m.ld_tag[thread][m.op_index[load_a]];
@@ -1274,9 +1292,50 @@ module ibaneta_lq_tb;
     step(4);
     m.rob_hold[thread] = 1'b0;
     settle();
+    register_check(8);
     m.progress($sformatf("thread %0d: flush from the %s freed a waiting re-read of a %s load%s", thread,
                          choose(from_head, "head", "load itself"), choose(both_marked, "second marked", "marked"),
                          choose(at_wrap, " across the last index", "")));
+  endtask
+
+  // A single-bit error in a marked head whose re-read a flush cancels. A flush at R+1 stops the re-read
+  // before its read and nothing is counted. A flush at R+2 comes after the read, which counts, although
+  // no request reaches the rrq register; at R+3 the request is loaded and then withdrawn.
+  task automatic cancelled_corrected(bit thread, int flush_delay);
+    int load;
+    int index;
+    int requests;
+    new_load(thread, 18, 6'd0, 2'd3, load);
+    index = m.op_index[load];
+    m.op_error_bits[load] = 1;
+    m.op_force_snooped[load] = 1'b1;
+    m.rob_hold[thread] = 1'b1;
+    writeback_now(load, 0);
+    wait_executed(load);
+    step(8);
+    requests = m.count_rrq_loaded;
+    m.rt_slot[thread] = 1'b1;
+    m.rt_slot_two[thread] = 1'b0;
+    m.rt_slot_edge[thread] = m.edge_count + 1;
+    step(flush_delay);
+    m.fl_slot[thread] = 1'b1;
+    m.fl_slot_pos[thread] = m.ld_tag[thread][index][7:0];
+    m.fl_slot_seq[thread] = m.op_seq[load];
+    m.fl_slot_edge[thread] = m.edge_count;
+    m.settle_flushed_reread(thread, index, flush_delay == 2);
+    while (m.fl_slot[thread]) step();
+    m.op_error_bits[load] = 0;
+    m.op_force_snooped[load] = 1'b0;
+    step(4);
+    if ((m.count_rrq_loaded != requests) != (flush_delay >= 3)) begin
+      m.bench_error($sformatf("re-read cancelled at R+%0d: %0d requests reached the rrq register", flush_delay,
+                              m.count_rrq_loaded - requests));
+    end
+    m.rob_hold[thread] = 1'b0;
+    settle();
+    register_check(8);
+    m.progress($sformatf("thread %0d: flush at R+%0d of a re-read with a corrected error, count %s", thread, flush_delay,
+                         choose(flush_delay >= 2, "raised", "unchanged")));
   endtask
 
   // Flushes against every other request, with the queue near full
@@ -1318,6 +1377,11 @@ module ibaneta_lq_tb;
     stale_writeback(1'b0);
     stale_writeback(1'b1);
     stale_response();
+    for (int thread = 0; thread < 2; thread++) begin
+      cancelled_corrected(bit'(thread), 1);
+      cancelled_corrected(bit'(thread), 2);
+      cancelled_corrected(bit'(thread), 3);
+    end
     for (int thread = 0; thread < 2; thread++) begin
       cancel_waiting_reread(bit'(thread), 1'b0, 1'b0, 1'b0);
       cancel_waiting_reread(bit'(thread), 1'b1, 1'b0, 1'b0);
@@ -1392,8 +1456,6 @@ module ibaneta_lq_tb;
     int baseline;
     int op;
     directed_mode();
-    for (int port = 0; port < 3; port++) m.crossbar_reset(port);
-    m.check_crossbar = 1'b1;
     m.wb_longest_wait = 0;
     m.wb_longest_free_wait = 0;
     baseline = m.clear_total[0][1];
@@ -1471,7 +1533,6 @@ module ibaneta_lq_tb;
     crossbar_conflicts();
     wrap_laps(1'b0);
     wrap_laps(1'b1);
-    m.check_crossbar = 1'b0;
     check_counters();
   endtask
 
@@ -1558,7 +1619,7 @@ module ibaneta_lq_tb;
     for (int thread = 0; thread < 2; thread++) begin
       expect_clears(bit'(thread), 2, baseline[thread], 2, "uncorrectable errors in data and in check bits");
     end
-    m.progress($sformatf("corrected errors expected between %0d and %0d", m.corrected_min, m.corrected_max));
+    m.progress($sformatf("corrected errors expected: %0d", m.corrected_expected));
     check_counters();
   endtask
 
@@ -1753,12 +1814,39 @@ module ibaneta_lq_tb;
     register_check(0);
   endtask
 
+  // Both resets asserted in mid-traffic and released at the same instant
+  task automatic reset_both_together();
+    traffic_mode();
+    run_traffic(300);
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    m.progress("rst_n and rp_rst_n asserted together in mid-traffic");
+    step(24);
+    #(clk_period_ns * 0.29);
+    rst_n = 1'b1;
+    rp_rst_n = 1'b1;
+    step(10);
+    run_traffic(300);
+    drain(2000);
+    check_counters();
+  endtask
+
   task automatic run_reset();
     reset_clk_alone();
     drain(2000);
     reset_rp_alone();
+    reset_both_together();
     directed_mode();
     reset_across_acknowledge();
+
+    // Count the releases, the one at time zero included
+    if (m.clk_releases < 35 || rp_releases < 3) begin
+      m.bench_error($sformatf("reset run released rst_n %0d times and rp_rst_n %0d times, expected 35 and 3", m.clk_releases,
+                              rp_releases));
+    end
+    m.progress($sformatf("rst_n released %0d times, rp_rst_n %0d times (once together): control outputs known at every edge from the first after each release",
+                         m.clk_releases, rp_releases));
   endtask
 
   // Same traffic with the gating override cleared, then set; outputs compared cycle by cycle
@@ -1837,7 +1925,10 @@ module ibaneta_lq_tb;
     m.pool_lines = LINES;
     m.measure_latency = 1'b1;
     for (int thread = 0; thread < 2; thread++) begin
-      for (int bank = 0; bank < BANKS; bank++) m.reread_banks_seen[thread][bank] = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        m.store_clear_bank[thread][bank] = -1;
+        m.reread_request_bank[thread][bank] = -1;
+      end
     end
     for (int thread = 0; thread < 2; thread++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -1848,7 +1939,10 @@ module ibaneta_lq_tb;
     m.measure_latency = 1'b0;
     for (int thread = 0; thread < 2; thread++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (!m.reread_banks_seen[thread][bank]) m.bench_error($sformatf("no re-read measured in thread %0d bank %0d", thread, bank));
+        $display("LATENCY thread %0d bank %0d store_clear %0d reread_request %0d", thread, bank,
+                 m.store_clear_bank[thread][bank], m.reread_request_bank[thread][bank]);
+        if (m.store_clear_bank[thread][bank] < 0) m.bench_error($sformatf("no store clear measured in thread %0d bank %0d", thread, bank));
+        if (m.reread_request_bank[thread][bank] < 0) m.bench_error($sformatf("no re-read measured in thread %0d bank %0d", thread, bank));
       end
     end
     $display("FIGURE store_clear_cycles %0d", m.store_clear_largest);
@@ -1959,8 +2053,6 @@ module ibaneta_lq_tb;
     traffic_mode();
     m.wb_longest_wait = 0;
     m.wb_longest_free_wait = 0;
-    for (int port = 0; port < 3; port++) m.crossbar_reset(port);
-    m.check_crossbar = 1'b1;
     m.pick_percent = 80;
     m.miss_percent = 5;
     m.allocate_percent = 90;
@@ -1970,7 +2062,6 @@ module ibaneta_lq_tb;
     m.thread_enable = 2'b11;
     run_traffic(3000);
     drain(3000);
-    m.check_crossbar = 1'b0;
     m.progress($sformatf("longest wait of a word for its bank: %0d cycles, %0d for a word that found its port free",
                          m.wb_longest_wait, m.wb_longest_free_wait));
     if (m.wb_longest_free_wait > FREE_PORT_WAIT) begin

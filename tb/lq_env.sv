@@ -122,7 +122,7 @@ class lq_env;
   bit auto_rrq_ready = 1'b0;
   bit workload_mode = 1'b0;
   bit coalesce_writes = 1'b0;
-  bit check_crossbar = 1'b0;
+  bit check_crossbar = 1'b1;
   bit tso_expect_violation = 1'b0;
   bit send_stale_responses = 1'b1;
   int allocate_percent = 60;
@@ -162,8 +162,9 @@ class lq_env;
   bit held_clear_valid [2];
   int held_clear_index [2];
   int held_clear_serial [2];
-  longint corrected_min = 0;
-  longint corrected_max = 0;
+  longint corrected_expected = 0;
+  longint corrected_undecided = 0;
+  int undecided_events = 0;
 
   // Operations in program order
   bit op_is_store [OP_POOL];
@@ -302,6 +303,8 @@ class lq_env;
   int tso_violations_seen = 0;
   int store_clear_largest = -1;
   int reread_request_largest = -1;
+  int store_clear_bank [2][BANKS];
+  int reread_request_bank [2][BANKS];
   bit measure_latency = 1'b0;
   int last_progress_edge = 0;
   bit in_reset = 1'b1;
@@ -495,6 +498,34 @@ class lq_env;
     end
   endfunction
 
+  // Every write of the L1 model changes each byte it writes. A byte equal to the one it overwrites,
+  // or to the byte of a store not yet written there, is moved on to another value.
+  function bit store_byte_equal(int store, logic [51:0] address, logic [7:0] value);
+    logic [7:0] stored;
+    return store_covers(store, address, 1'b0, 0, stored) && stored == value;
+  endfunction
+
+  function bit byte_taken(logic [51:0] address, logic [7:0] value);
+    if (memory_read(address) == value) return 1'b1;
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int k = 0; k < program_queue[thread].size(); k++) begin
+        if (op_is_store[program_queue[thread][k]] && store_byte_equal(program_queue[thread][k], address, value)) return 1'b1;
+      end
+      for (int k = 0; k < rob_stores[thread].size(); k++) begin
+        if (store_byte_equal(rob_stores[thread][k], address, value)) return 1'b1;
+      end
+      for (int k = 0; k < write_queue[thread].size(); k++) begin
+        if (store_byte_equal(write_queue[thread][k], address, value)) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function logic [7:0] fresh_byte(logic [51:0] address, logic [7:0] value);
+    for (int tries = 0; tries < 256 && byte_taken(address, value); tries++) value = value + 8'd1;
+    return value;
+  endfunction
+
   // Operations
   function int new_op(bit thread, bit is_store, logic [45:0] line, logic [5:0] offset, logic [1:0] size,
                                 logic [63:0] data);
@@ -534,6 +565,9 @@ class lq_env;
                                    logic [63:0] data);
     int op;
     op = new_op(thread, 1'b1, line, offset, size, data);
+    for (int byte_index = 0; byte_index < op_bytes(op); byte_index++) begin
+      op_data[op][8*byte_index +: 8] = fresh_byte(op_address(op, byte_index), op_data[op][8*byte_index +: 8]);
+    end
     program_queue[thread].push_back(op);
     return op;
   endfunction
@@ -613,6 +647,9 @@ class lq_env;
     ld_rr_cause[thread][index] = 0;
     ld_rr_edge[thread][index] = NEVER;
     ld_rr_inflight[thread][index] = 1'b0;
+    ld_request_pending[thread][index] = 1'b0;
+    ld_read_possible_edge[thread][index] = NEVER;
+    ld_single_error[thread][index] = 1'b0;
     ld_history_count[thread][index] = 0;
     rt_seen_edge[thread][index] = NEVER;
     timeout_reported[thread][index] = 1'b0;
@@ -630,9 +667,73 @@ class lq_env;
   int rt_seen_edge [2][ENTRIES];
   bit timeout_reported [2][ENTRIES];
 
+  // Corrected-error count: a re-read counts when it reads its stored word, so every request
+  // that enters the rrq register counts. A flush can cancel a re-read after its read and before
+  // its request is loaded, which no port shows, so such a flush is counted as undecided.
+  int ld_read_possible_edge [2][ENTRIES];
+  bit ld_request_pending [2][ENTRIES];
+  bit rrq_previous_valid = 1'b0;
+  bit rrq_previous_thread = 1'b0;
+  logic [9:0] rrq_previous_tag = '0;
+  bit rrq_previous_taken = 1'b0;
+  int count_rrq_loaded = 0;
+
+  bit ld_single_error [2][ENTRIES];
+  bit ld_old_single_error [2][ENTRIES];
+
+  // Count a request as it enters the rrq register
+  function void note_reread_request(bit taken);
+    if (rrq_valid === 1'b1 && (!rrq_previous_valid || rrq_previous_taken || rrq_thread !== rrq_previous_thread ||
+                               rrq_tag !== rrq_previous_tag)) begin
+      int thread;
+      int index;
+      thread = int'(rrq_thread);
+      index = int'(rrq_tag[6:0]);
+      count_rrq_loaded++;
+
+      // With this re-read in flight no other load of the thread has a read outstanding
+      for (int other = 0; other < ENTRIES; other++) ld_read_possible_edge[thread][other] = NEVER;
+      if (index < ENTRIES && ld_live[thread][index] && ld_tag[thread][index] == rrq_tag) begin
+        if (ld_single_error[thread][index]) corrected_expected++;
+        ld_request_pending[thread][index] = 1'b1;
+      end else if (index < ENTRIES && ld_old_tag[thread][index] == rrq_tag) begin
+        if (ld_old_single_error[thread][index]) corrected_expected++;
+      end
+    end
+    rrq_previous_valid = rrq_valid === 1'b1;
+    rrq_previous_thread = rrq_thread;
+    rrq_previous_tag = rrq_tag;
+    rrq_previous_taken = taken;
+  endfunction
+
+  // One re-read a thread is in flight, so none starts while a request is pending
+  function bit request_pending(int thread);
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (ld_live[thread][index] && ld_request_pending[thread][index]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A flush may cancel a re-read whose word was read, with no request seen
+  function void note_flushed_reread(bit thread, int index);
+    if (!ld_single_error[thread][index] || ld_request_pending[thread][index]) return;
+    if (ld_read_possible_edge[thread][index] == NEVER || ld_read_possible_edge[thread][index] + 2 > edge_count) return;
+    corrected_undecided++;
+    undecided_events++;
+    progress($sformatf("flush at edge %0d may cancel a read re-read of thread %0d tag %03h: corrected count undecided by one",
+                       edge_count, thread, ld_tag[thread][index]));
+  endfunction
+
+  // A directed test that knows the outcome settles the flush itself
+  function void settle_flushed_reread(bit thread, int index, bit counted);
+    ld_read_possible_edge[thread][index] = NEVER;
+    if (counted) corrected_expected++;
+  endfunction
+
   function void free_slot(bit thread, int index, bit by_flush);
     ld_live[thread][index] = 1'b0;
     ld_old_tag[thread][index] = ld_tag[thread][index];
+    ld_old_single_error[thread][index] = ld_single_error[thread][index];
     ld_freed_edge[thread][index] = edge_count;
     ld_freed_by_flush[thread][index] = by_flush;
     ld_rr_inflight[thread][index] = 1'b0;
@@ -690,6 +791,8 @@ class lq_env;
       for (int index = 0; index < ENTRIES; index++) begin
         ld_live[thread][index] = 1'b0;
         ld_old_tag[thread][index] = 10'h3ff;
+        ld_old_single_error[thread][index] = 1'b0;
+        ld_single_error[thread][index] = 1'b0;
         ld_freed_edge[thread][index] = NEVER;
         ld_freed_by_flush[thread][index] = 1'b0;
         ld_rr_inflight[thread][index] = 1'b0;
@@ -719,6 +822,7 @@ class lq_env;
       wb_wait[port] = 0;
       crossbar_reset(port);
     end
+    crossbar_open = 1'b0;
     sn_slot = 1'b0;
     sn_slot_ops.delete();
     rrs_slot = 1'b0;
@@ -738,8 +842,10 @@ class lq_env;
     ctrl_snoop_check = 1'b1;
     ctrl_reread = 1'b1;
     ctrl_override = 1'b0;
-    corrected_min = 0;
-    corrected_max = 0;
+    corrected_expected = 0;
+    corrected_undecided = 0;
+    rrq_previous_valid = 1'b0;
+    rrq_previous_taken = 1'b0;
   endfunction
 
   // Memory pool: pairs of consecutive lines, one pair at a page end, one pair aliasing pair 0
@@ -820,9 +926,10 @@ class lq_env;
     sent_clear_edge[thread] = edge_count;
 
     if (measure_latency && cause == 0 && ld_hit_edge[thread][index] != NEVER) begin
-      if (edge_count - ld_hit_edge[thread][index] > store_clear_largest) begin
-        store_clear_largest = edge_count - ld_hit_edge[thread][index];
-      end
+      int latency;
+      latency = edge_count - ld_hit_edge[thread][index];
+      if (latency > store_clear_largest) store_clear_largest = latency;
+      if (latency > store_clear_bank[thread][bank_of(index)]) store_clear_bank[thread][bank_of(index)] = latency;
     end
 
     // Flush from the named load, unless an older flush is already waiting
@@ -838,7 +945,6 @@ class lq_env;
     int thread;
     int index;
     int op;
-    logic [63:0] corrected;
     thread = int'(rrq_thread);
     index = int'(rrq_tag[6:0]);
     count_rrq++;
@@ -886,17 +992,15 @@ class lq_env;
     end
     ld_rr_inflight[thread][index] = 1'b1;
     rrq_thread_order.push_back(thread);
-    if (ecc_decode(ld_wb_data[thread][index], ld_wb_ecc[thread][index], corrected) == 1) corrected_max++;
     if (measure_latency && rt_seen_edge[thread][index] != NEVER) begin
-      if (edge_count - rt_seen_edge[thread][index] > reread_request_largest) begin
-        reread_request_largest = edge_count - rt_seen_edge[thread][index];
-      end
-      reread_banks_seen[thread][bank_of(index)] = 1'b1;
+      int latency;
+      latency = edge_count - rt_seen_edge[thread][index];
+      if (latency > reread_request_largest) reread_request_largest = latency;
+      if (latency > reread_request_bank[thread][bank_of(index)]) reread_request_bank[thread][bank_of(index)] = latency;
     end
     schedule_response(bit'(thread), rrq_tag, chance(response_corrupt_percent));
   endfunction
 
-  bit reread_banks_seen [2][BANKS];
   int rrq_thread_order [$];
 
   // The L1 reads the data when it takes the request, before this edge's snoop changes memory
@@ -1013,6 +1117,7 @@ class lq_env;
       if (ld_live[thread][index]) begin
         op_state[ld_op[thread][index]] = 0;
         op_index[ld_op[thread][index]] = -1;
+        note_flushed_reread(thread, index);
         free_slot(thread, index, 1'b1);
       end
     end
@@ -1055,6 +1160,7 @@ class lq_env;
 
   // Returns whether the queue keeps the writeback
   function bit take_writeback(int port, bit thread, int index, int serial, bit frozen);
+    logic [63:0] corrected;
     count_wb++;
     if (frozen || !ld_live[thread][index] || ld_serial[thread][index] != serial) begin
       count_stale_wb++;
@@ -1066,6 +1172,7 @@ class lq_env;
     ld_wb_ecc[thread][index] = wb_ecc[port];
     ld_wb_snooped[thread][index] = wb_snooped[port];
     ld_true_data[thread][index] = wb_true[port];
+    ld_single_error[thread][index] = ecc_decode(wb_data[port], wb_ecc[port], corrected) == 1;
     if (wb_snooped[port]) begin
       ld_may_mark[thread][index] = 1'b1;
       ld_must_reread[thread][index] = edge_count;
@@ -1081,7 +1188,9 @@ class lq_env;
     slot = sn_slot_line;
     case (sn_slot_kind)
       0: begin
-        for (int k = 0; k < sn_slot_length; k++) memory[slot][sn_slot_offset + k] = sn_slot_bytes[8*k +: 8];
+        for (int k = 0; k < sn_slot_length; k++) begin
+          memory[slot][sn_slot_offset + k] = fresh_byte({pool_line[slot], 6'(sn_slot_offset + k)}, sn_slot_bytes[8*k +: 8]);
+        end
         pool_present[slot] = 1'b0;
         history_update(slot);
       end
@@ -1176,6 +1285,7 @@ class lq_env;
       return;
     end
     ld_rr_inflight[thread][index] = 1'b0;
+    ld_request_pending[thread][index] = 1'b0;
     op = ld_op[thread][index];
     status = ecc_decode(ld_wb_data[thread][index], ld_wb_ecc[thread][index], corrected);
     if (status == 2) begin
@@ -1186,7 +1296,6 @@ class lq_env;
       ld_rr_cause[thread][index] = 1;
     end else begin
       ld_reread_ok[thread][index] = rrs_slot_data_edge;
-      if (status == 1) corrected_min++;
       return;
     end
     ld_rr_edge[thread][index] = edge_count;
@@ -1250,7 +1359,9 @@ class lq_env;
   // Memory changes that no snoop announces
   function void apply_memory_events();
     if (delayed_write_edge == edge_count) begin
-      for (int k = 0; k < 8; k++) memory[delayed_write_line][k] = delayed_write_bytes[8*k +: 8];
+      for (int k = 0; k < 8; k++) begin
+        memory[delayed_write_line][k] = fresh_byte({pool_line[delayed_write_line], 6'(k)}, delayed_write_bytes[8*k +: 8]);
+      end
       history_update(delayed_write_line);
       delayed_write_edge = NEVER;
     end
@@ -1260,7 +1371,7 @@ class lq_env;
       if (!pool_present[slot]) begin
         int offset;
         offset = random_below(64);
-        memory[slot][offset] = 8'(random_word());
+        memory[slot][offset] = fresh_byte({pool_line[slot], 6'(offset)}, 8'(random_word()));
         history_update(slot);
       end
     end
@@ -1278,6 +1389,9 @@ class lq_env;
   int xbar_b_bank [3];
   int xbar_b_age [3];
   int wb_longest_free_wait = 0;
+  int crossbar_mismatches = 0;
+  int run_longest_free_wait = 0;
+  bit crossbar_open = 1'b0;
 
   function void crossbar_reset(int port);
     xbar_r_valid[port] = 1'b0;
@@ -1289,6 +1403,7 @@ class lq_env;
     wait_cycles = edge_count - age - 1;
     if (wait_cycles > wb_longest_wait) wb_longest_wait = wait_cycles;
     if (arrived_free && wait_cycles > wb_longest_free_wait) wb_longest_free_wait = wait_cycles;
+    if (arrived_free && wait_cycles > run_longest_free_wait) run_longest_free_wait = wait_cycles;
     if (debug_crossbar && wait_cycles > 2) $display("DEBUG edge %0d word of age %0d waited %0d free %0d", edge_count, age, wait_cycles, arrived_free);
   endfunction
 
@@ -1355,6 +1470,28 @@ class lq_env;
     end
   endfunction
 
+  // Every control output, and each field while its valid is high, from the first edge after release
+  int clk_releases = 0;
+
+  function void check_known_outputs();
+    if ($isunknown({rt_ready, fl_ready, cl_valid, al_ready, wb_ready, st_ready, sn_ready, rrq_valid, rrs_ready, cr_count,
+                    rp_ack})) begin
+      bench_error($sformatf("unknown control output %0d edges after rst_n release: rt %b fl %b cl %b al %b wb %b st %b sn %b rrq %b rrs %b cr0 %b cr1 %b rp_ack %b",
+                            edge_count - reset_release_edge, rt_ready, fl_ready, cl_valid, al_ready, wb_ready, st_ready,
+                            sn_ready, rrq_valid, rrs_ready, cr_count[0], cr_count[1], rp_ack));
+    end
+    if (rrq_valid === 1'b1 && $isunknown({rrq_thread, rrq_tag, rrq_line, rrq_offset, rrq_size, rrq_rob})) begin
+      bench_error($sformatf("unknown rrq field while rrq_valid is high: thread %b tag %b offset %b size %b rob %b", rrq_thread,
+                            rrq_tag, rrq_offset, rrq_size, rrq_rob));
+    end
+    for (int thread = 0; thread < 2; thread++) begin
+      if (cl_valid[thread] === 1'b1 && $isunknown({cl_tag[thread], cl_cause[thread]})) begin
+        bench_error($sformatf("unknown cl%0d field while cl%0d_valid is high: tag %b cause %b", thread, thread, cl_tag[thread],
+                              cl_cause[thread]));
+      end
+    end
+  endfunction
+
   // Output vector for the gating comparison
   function logic [255:0] output_vector();
     logic [75:0] request;
@@ -1409,10 +1546,10 @@ class lq_env;
       if (edge_count > 1) begin
         if (wb_ready !== 3'b000 || rrq_valid !== 1'b0 || rrs_ready !== 1'b0 || st_ready !== 2'b00 ||
             sn_ready !== 1'b0 || al_ready !== 2'b00 || rt_ready !== 2'b00 || fl_ready !== 2'b00 ||
-            cl_valid !== 2'b00) begin
-          bench_error($sformatf("port open while rst_n is low: wb %b rrq %b rrs %b st %b sn %b al %b rt %b fl %b cl %b",
+            cl_valid !== 2'b00 || cr_count !== 16'd0) begin
+          bench_error($sformatf("port open while rst_n is low: wb %b rrq %b rrs %b st %b sn %b al %b rt %b fl %b cl %b cr %h",
                                 wb_ready, rrq_valid, rrs_ready, st_ready, sn_ready, al_ready, rt_ready, fl_ready,
-                                cl_valid));
+                                cl_valid, cr_count));
         end
       end
       in_reset = 1'b1;
@@ -1423,8 +1560,10 @@ class lq_env;
       model_reset();
       in_reset = 1'b0;
       reset_release_edge = edge_count;
+      clk_releases++;
     end
     prev_rst_n = 1'b1;
+    check_known_outputs();
 
     // Readies that must be open while out of reset
     if (edge_count > reset_release_edge + 6) begin
@@ -1442,10 +1581,12 @@ class lq_env;
       freed_now[thread] = 0;
     end
 
-    // Crossbar readiness against the reference
-    if (check_crossbar) begin
+    // Crossbar readiness against the reference, once the readies have risen after reset
+    if (wb_ready === 3'b111) crossbar_open = 1'b1;
+    if (check_crossbar && (crossbar_open || edge_count > reset_release_edge + 6)) begin
       for (int port = 0; port < 3; port++) begin
         if (wb_ready[port] !== !xbar_b_valid[port]) begin
+          crossbar_mismatches++;
           bench_error($sformatf("wb%0d_ready %b, crossbar reference %b", port, wb_ready[port], !xbar_b_valid[port]));
         end
       end
@@ -1477,10 +1618,7 @@ class lq_env;
     take_sn = sn_valid & sn_ready;
     take_rrq = rrq_valid & rrq_ready;
     take_rrs = rrs_valid & rrs_ready;
-    if ($isunknown({rt_ready, fl_ready, cl_valid, al_ready, wb_ready, st_ready, sn_ready, rrq_valid, rrs_ready})) begin
-      bench_error($sformatf("unknown ready or valid out of reset: rt %b fl %b cl %b al %b wb %b st %b sn %b rrq %b rrs %b",
-                            rt_ready, fl_ready, cl_valid, al_ready, wb_ready, st_ready, sn_ready, rrq_valid, rrs_ready));
-    end
+    note_reread_request(take_rrq);
     for (int port = 0; port < 3; port++) begin
       wb_thread_copy[port] = wb_slot_thread[port];
       wb_index_copy[port] = wb_slot_index[port];
@@ -1547,6 +1685,12 @@ class lq_env;
           index = int'(pos_add(head_pos[thread], k)[6:0]);
           if (ld_live[thread][index] && rt_seen_edge[thread][index] == NEVER && ld_may_mark[thread][index]) begin
             rt_seen_edge[thread][index] = edge_count;
+          end
+          // A load held by a failed re-read, or by a store hit from two edges before, starts none
+          if (ld_live[thread][index] && ld_may_mark[thread][index] && rt_ready[thread] !== 1'b1 &&
+              ld_rr_cause[thread][index] == 0 && (ld_hit_edge[thread][index] == NEVER || ld_hit_edge[thread][index] + 2 > edge_count) &&
+              !request_pending(thread) && ld_read_possible_edge[thread][index] == NEVER) begin
+            ld_read_possible_edge[thread][index] = edge_count;
           end
         end
       end
@@ -2105,8 +2249,8 @@ class lq_env;
     end else if (address >= 2 && address <= 7) begin
       clear_counter[(address - 2) / 3][(address - 2) % 3] = 0;
     end else if (address == 8) begin
-      corrected_min = 0;
-      corrected_max = 0;
+      corrected_expected = 0;
+      corrected_undecided = 0;
     end
   endfunction
 

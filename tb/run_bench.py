@@ -6,6 +6,7 @@ import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -64,6 +65,23 @@ def simulator_command():
             if match:
                 return shlex.split(match.group(1))
     sys.exit("tools/tools.mk defines no SIM_RUN")
+
+
+def patched_copy(files, patch):
+    """Copy the design files into the build folder and apply a patch there; rtl/ is never touched."""
+    copy = os.path.join(BUILD, "patched")
+    shutil.rmtree(copy, ignore_errors=True)
+    for name in files:
+        target = os.path.join(copy, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(os.path.join(ROOT, name), target)
+    print(f"applying {patch} to a copy of the design in {copy}", flush=True)
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", copy, "-i", os.path.abspath(patch)],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    sys.stdout.write(result.stdout)
+    if result.returncode != 0:
+        sys.exit(f"the patch {patch} does not apply")
+    return [os.path.join(copy, name) for name in files]
 
 
 def run_name(plusargs):
@@ -129,10 +147,17 @@ def main():
                         help="run the selected run under the four-state simulator of tools/tools.mk")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--build-dir", help="build and log folder instead of build/bench")
+    parser.add_argument("--patch", help="with --four-state: run on a copy of the design with this patch applied")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="with --four-state: pass only if the bench reports an error and fails the run")
     parser.add_argument("--quick-build", action="store_true",
                         help="compile the C++ without optimisation: faster to build, slower to run")
     args = parser.parse_args()
 
+    global BUILD
+    if args.build_dir:
+        BUILD = os.path.abspath(args.build_dir)
     os.makedirs(BUILD, exist_ok=True)
     top, files = design_files()
     selected = RUNS
@@ -143,9 +168,16 @@ def main():
         if args.seed is not None:
             selected = [f"+test={args.run} +seed={args.seed}"]
 
+    if (args.patch or args.expect_fail) and not args.four_state:
+        sys.exit("--patch and --expect-fail need --four-state")
     if args.four_state:
         if len(selected) != 1:
             sys.exit("--four-state needs --run")
+        if args.patch:
+            with open(os.path.join(ROOT, "design.json")) as handle:
+                design_list = list(json.load(handle)["files"])
+            patched = patched_copy(design_list, args.patch)
+            files = [patched[design_list.index(name)] if name in design_list else name for name in files]
         file_list = os.path.join(BUILD, "bench.f")
         with open(file_list, "w") as handle:
             handle.write("\n".join(files) + "\n")
@@ -155,7 +187,20 @@ def main():
         print(" ".join(command), flush=True)
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         sys.stdout.write(result.stdout)
-        sys.exit(0 if judge(result.stdout, result.returncode) else 1)
+        passed = judge(result.stdout, result.returncode)
+        if not args.expect_fail:
+            sys.exit(0 if passed else 1)
+
+        # A compile error, a crash or a time-out is not the expected failure: the bench must have run and found an error
+        lines = result.stdout.splitlines()
+        found = any(line.startswith("ERROR edge") for line in lines) and any("BENCH FAIL" in line for line in lines)
+        started = any("entries per thread" in line for line in lines)
+        watchdog = any("watchdog expired" in line for line in lines)
+        if passed or not found or not started or watchdog:
+            print("expected a failure that the bench reports, but the run " + ("passed" if passed else "failed otherwise"))
+            sys.exit(1)
+        print("the run failed as expected")
+        sys.exit(0)
 
     binary = os.path.join(BUILD, "obj", "V" + top)
     if not args.no_build:
