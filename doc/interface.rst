@@ -475,12 +475,12 @@ request at F+1 gets a response dropped, because the re-read is cancelled.
 
 The re-read reads the load's stored word at R+2. While a word for the same
 entry still waits in a writeback port, the read is made at the edge after
-that word leaves the port instead. A
-single-bit error in that word is counted in ``ECC_CORRECTED`` at this read,
-whatever happens to the re-read afterwards. A flush that frees the load
-before the read edge (at R+1 without a bank wait) cancels the re-read with
-nothing counted. A flush at the read edge or later cancels it with the error
-counted, even when the request never reaches ``rrq``.
+that word leaves the port instead. A single-bit error in that word is
+counted in ``ECC_CORRECTED`` at this read, whatever happens to the re-read
+afterwards. A flush that frees the load before the read edge (at R+1
+without a bank wait) cancels the re-read with nothing counted. A flush at
+the read edge or later cancels it with the error counted, even when the
+request never reaches ``rrq``.
 
 A response on ``rrs`` is used when its thread has a re-read in flight with
 the same tag. Every other response is dropped. The stored data are decoded
