@@ -68,7 +68,7 @@ def simulator_command():
 
 
 def patched_copy(files, patch):
-    """Copy the design files into the build folder and apply a patch there; rtl/ is never touched."""
+    # Patch a copy in the build folder, so that rtl/ is never changed
     copy = os.path.join(BUILD, "patched")
     shutil.rmtree(copy, ignore_errors=True)
     for name in files:
@@ -191,7 +191,7 @@ def main():
         if not args.expect_fail:
             sys.exit(0 if passed else 1)
 
-        # A compile error, a crash or a time-out is not the expected failure: the bench must have run and found an error
+        # Count only a failure that the bench reports, not a compile error, a crash or a time-out
         lines = result.stdout.splitlines()
         found = any(line.startswith("ERROR edge") for line in lines) and any("BENCH FAIL" in line for line in lines)
         started = any("entries per thread" in line for line in lines)
