@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-EDGE_NAMES = {"west": "left", "east": "right", "north": "top", "south": "bottom"}
+EDGE_NAMES = ("west", "east", "north", "south")
 CORNERS = ("SS", "TT", "FF")
 TOLERANCE_UM = 0.0015
 
@@ -600,18 +600,21 @@ def compare_model(checks, liberty, report_path, latency_path, settings, ports, t
             predicted = model * derate + figure["driver"]
         difference = figure["value"] - predicted
         edge = ports.get(port, ("unknown",))[0]
-        rows.append((edge, figure["kind"], port, figure["value"], figure["driver"], model, predicted, difference))
+        rows.append((edge, figure["kind"], port, figure["value"], figure["driver"], model, predicted, difference,
+                     figure["clock"]))
         if abs(difference) > tolerance:
             problems.append(f"{port}: {figure['kind']} {figure['value']:.1f} ps in the block's own timing, "
                             f"{predicted:.1f} ps from the model")
 
-    # Print the two latest ports of each edge and check, and the spread of all
+    # Print the two largest figures of each edge, check and clock, and the spread of all
     print("check_views: edge   check   port                          own  driver    model  predicted  difference")
     for edge in EDGE_NAMES:
         for kind in ("setup", "output"):
-            chosen = sorted((row for row in rows if row[0] == edge and row[1] == kind), key=lambda row: -row[3])
-            for row in chosen[:2]:
-                print("check_views: {:6s} {:7s} {:24s} {:8.1f} {:7.1f} {:8.1f} {:10.1f} {:11.1f}".format(*row))
+            for clock in ("clk", "rp_clk"):
+                chosen = sorted((row for row in rows if row[0] == edge and row[1] == kind and row[8] == clock),
+                                key=lambda row: -row[3])
+                for row in chosen[:2]:
+                    print("check_views: {:6s} {:7s} {:24s} {:8.1f} {:7.1f} {:8.1f} {:10.1f} {:11.1f}".format(*row[:8]))
     for edge in [*EDGE_NAMES, "unknown"]:
         for kind in ("setup", "output"):
             values = [row[7] for row in rows if row[0] == edge and row[1] == kind]
