@@ -208,7 +208,8 @@ reallocated after E are dropped at the select.
 For each thread the clear names the oldest load among the hits of both store
 ports and a re-read mismatch. A held clear is replaced only by one that names
 an older load. The store-to-clear latency is 4 cycles (``cl`` valid from E+3,
-sampled at E+4), against the bound of 5 cycles.
+sampled at E+4), against the bound of 5 cycles. The latency run measures 4 in
+every bank of both threads ("Ibaneta-LQ measurements", section "Latency").
 
 Retirement
 ----------
@@ -244,7 +245,8 @@ the waiting request covers, the oldest marked one of them is re-read.
      - The L1 takes the request.
 
 The retirement-to-request latency is 4 cycles from every bank, against the
-bound of 5 cycles. A word that is still held in a port register or buffer
+bound of 5 cycles, and the latency run measures 4 in each ("Ibaneta-LQ
+measurements", section "Latency"). A word that is still held in a port register or buffer
 delays the read until it is written. One re-read a thread is in flight at a
 time, and the ``rrq`` register serves the older request first (thread 0 on a
 tie).

@@ -1,0 +1,180 @@
+=======================
+Ibaneta-LQ measurements
+=======================
+
+Every figure here was measured on the frozen RTL of commit 5b5d19e or on the
+routed layout built from it. The testbench counts latency and throughput in
+whole ``clk`` cycles on the RTL. Timing, power and drop come from sign-off on
+the final netlist, and the figures that rest on the register file's
+typical-only view are marked as estimates. The limits are the
+specification's.
+
+Latency
+=======
+
+The store-to-clear latency counts the edges from the edge E at which a store
+check is accepted on ``stS_`` to the edge at which the reorder buffer takes
+the clear of the load that it hits on ``clT_``, which is E+4 (specification,
+section "Search"). The retirement-to-request latency counts the edges from
+the first edge R at which ``rtT_valid`` is seen with a marked load among the
+loads that it covers to the edge at which the L1 takes the re-read on
+``rrq_``, which is R+4 (specification, section "Retire check").
+
+The latency run measures one store hit and one re-read in each bank of each
+thread, with no other traffic and with ``clT_ready`` and ``rrq_ready`` held
+high. It was run as ``python3 tb/run_bench.py --run latency`` in a clean
+export of commit f5fd8f1, the first commit whose bench prints a line for
+each bank, and you can repeat it with the same command.
+
+.. list-table:: ``+test=latency +seed=10`` at commit f5fd8f1
+   :header-rows: 1
+
+   * - Thread
+     - Bank
+     - Store to clear (cycles)
+     - Retirement to re-read request (cycles)
+   * - 0
+     - 0
+     - 4
+     - 4
+   * - 0
+     - 1
+     - 4
+     - 4
+   * - 1
+     - 0
+     - 4
+     - 4
+   * - 1
+     - 1
+     - 4
+     - 4
+
+The sign-off's bench run of the frozen RTL printed the same largest figures,
+4 and 4 cycles (runs record "Sign-off open on mutants alone").
+
+Throughput
+==========
+
+The workload run presents three writebacks to distinct banks, two store
+checks and one snoop in every cycle, and counts what the block accepts in a
+window of 1,000 cycles, from 579 ns to 1,690 ns. At commit f5fd8f1
+(``python3 tb/run_bench.py --run workload``) it printed::
+
+    FIGURE writebacks_per_kcycle 3000
+    FIGURE store_checks_per_kcycle 2000
+    FIGURE snoops_per_kcycle 1000
+
+No writeback or store port was idle in the window. The sign-off's bench run
+of the frozen RTL printed the same figures over the same window (runs record
+"Sign-off open on mutants alone").
+
+Idle power
+==========
+
+The idle ratio is the standard-cell power of an empty queue with the clock
+running, divided by the standard-cell power on the sustained workload.
+``scripts/idle_ratio.py`` runs sign-off's power check twice on the final
+netlist of the frozen RTL, with the parasitics extracted from its routed
+layout, at the typical corner. The activity of each is that of the bench run
+simulated on the final netlist without cell delays, counted over the run's
+window, so glitch power is left out. Standard-cell power is the total less
+the register files' power, which is 2 mW a macro plus what their
+typical-only Liberty states, so every power figure below is an estimate.
+The figures are those of the runs record "Idle power ratio", on the layout of
+"Sign-off from a clean checkout".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Window
+     - Standard cells
+     - Whole block
+   * - ``+test=workload +seed=11``
+     - 579 to 1,690 ns (1,000 cycles)
+     - 17.690 mW
+     - 65.098 mW
+   * - ``+test=idle +seed=12``
+     - 156 to 2,489 ns (2,100 cycles)
+     - 0.653 mW
+     - 26.200 mW
+
+The idle ratio is 0.653 / 17.690 = 3.69% (estimate). With the queue empty,
+every thread slice, bank, search pipe and retire check is behind a closed
+gate, so what remains is the clock tree up to the gates, the free-running
+registers and leakage.
+
+Against the limits
+==================
+
+"Sign-off" in the table is the whole sign-off of the frozen RTL, runs record
+"Sign-off open on mutants alone", whose figures are in ``runs/signoff.csv``.
+The sign-off from a clean checkout at commit 208d558 repeated each of them
+within the record check's tolerance of 2% (2% of the period for a slack),
+runs record "Sign-off from a clean checkout".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Setup: ``clk`` at 1.111 ns and ``rp_clk`` at 10 ns, 33 ps
+       uncertainty, outside delays of 445, 500, 555 and 5,000 ps
+     - no negative slack
+     - 29 ps at the slow corner (estimate)
+     - Sign-off
+   * - Hold, 8 ps uncertainty
+     - no negative slack at the slow and fast corners
+     - 5 ps at the fast corner, 37 ps at the slow corner (estimate)
+     - Sign-off
+   * - Skew of ``clk``
+     - at most 30 ps
+     - 18 ps (estimate)
+     - Sign-off
+   * - Insertion delay of ``clk``
+     - at most 150 ps at the slow corner
+     - 238 ps (estimate), missed and pending
+     - "Clock tree and routing at 64 entries", commit d6cfd6b
+   * - SLVT share
+     - at most 28% of the cells
+     - 0%
+     - "Sign-off from a clean checkout"
+   * - Store to clear, without contention
+     - at most 5 cycles
+     - 4 cycles in every bank of both threads
+     - ``+test=latency``, commit f5fd8f1
+   * - Retirement to re-read request, any bank
+     - at most 5 cycles
+     - 4 cycles in every bank of both threads
+     - ``+test=latency``, commit f5fd8f1
+   * - Writebacks, store checks and snoops per 1,000 cycles
+     - at least 3,000, 2,000 and 1,000
+     - 3,000, 2,000 and 1,000
+     - ``+test=workload``, commit f5fd8f1
+   * - Idle ratio of standard-cell power
+     - at most 15%
+     - 3.69% (estimate)
+     - "Idle power ratio"
+   * - Static drop, with 2 mW in every register file
+     - at most 2.5% on each net
+     - 2.05%, 14.4 mV (estimate)
+     - Sign-off
+   * - Die area
+     - 17,900 to 18,300 um2
+     - 18,102.6 um2
+     - Sign-off
+   * - Cells after synthesis
+     - at most 96,000
+     - 45,518
+     - Sign-off
+   * - Signal routing layers
+     - M1 to M7
+     - M2 to M7
+     - Sign-off
+
+The insertion delay is that of the latest register or macro clock pin at the
+slow corner, on the layout that the sign-off judged. It stays open, with its
+reason, in ``signoff/pending``.
