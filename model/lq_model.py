@@ -561,7 +561,12 @@ class LoadQueueModel:
             return
         freed = state.count() - state.distance(start)
         for offset in range(state.distance(start), state.count()):
-            state.slots.pop(state.at(offset), None)
+            entry = state.slots.pop(state.at(offset), None)
+            # A re-read that the flush cancels at or after its read edge counts a corrected error that no request shows
+            if (entry is not None and entry.writeback is not None and entry.reread_edge is None
+                    and state.rt_valid and entry.ever_marked
+                    and ecc_decode(entry.writeback.data, entry.writeback.ecc)[1] == "corrected"):
+                self.counter_high[6] += 1
         state.tail = start
         state.gen = (state.gen + 1) % 4
         state.freed += freed
