@@ -221,9 +221,11 @@ scan-shift: $(FLOW_DIR)/6_final.def
 idle-ratio: $(FLOW_DIR)/6_final.gds
 	$(PYTHON) scripts/idle_ratio.py --flow $(FLOW_DIR) --out $(BUILD)/signoff/idle_ratio --jobs $(SIGNOFF_JOBS)
 
-# Four-state simulation of the reset run, in which no control output may stay unknown
+# Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on a copy
+# whose clear valid flop has lost its reset, which must fail
 four-state:
 	$(PYTHON) tb/run_bench.py --run reset --four-state
+	$(PYTHON) tb/run_bench.py --run reset --four-state --patch tests/cases/reset_cl_valid.patch --expect-fail
 
 # Full sign-off from a clean tree, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
