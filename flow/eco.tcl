@@ -18,6 +18,11 @@ proc time_routed_wires {spef_file label} {
   write_spef $spef_file
   read_spef -corner slow $spef_file
   read_spef -corner fast $spef_file
+  # Read the SDC again on these wires, since its port budgets count from the register nearest the mean clock
+  # arrival. Chosen before extraction, that register came 6 ps after the mean at the fast corner, and input hold
+  # read 6 ps better than at sign-off.
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
   set summary [open $::report_dir/5_3_eco_summary.rpt a]
   puts $summary [format "%s setup_wns_ns %.4f setup_tns_ns %.3f hold_wns_ns %.4f" $label \
     [expr {[sta::worst_slack -max] / 1000.0}] [expr {[sta::total_negative_slack -max] / 1000.0}] \
