@@ -171,3 +171,240 @@ it.
 against its neighbours with that figure. Hold ``scan_en`` low in functional
 operation. ``rst_n`` and ``rp_rst_n`` can be asserted independently, and the
 outcome of each is given in the interface document.
+
+Hard macro hand-off
+===================
+
+You receive the block as a hard macro. ``make views`` writes its views from
+the final layout into ``build/views`` once ``make gds`` has run, and
+``make views-check`` reads them back as you will. The views are rebuilt from
+a checkout and are never committed. The figures in this section come from
+the views of the final database whose SHA-256 begins ``ce888e13``, written
+in a clone of commit 8073b4e (runs record "Hand-off views"). ``build.txt``
+in the views folder names the commit and the database of the views that you
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ibaneta_lq.gds``
+     - Layout, with the kit's cell layouts merged. The register-file macros
+       (``fakeregfile_32x46``) are empty cells, because the kit has no
+       layout for them.
+   * - ``ibaneta_lq.lef``
+     - Abstract: outline, pins, supply straps and obstructions.
+   * - ``ibaneta_lq_SS.lib``, ``ibaneta_lq_TT.lib``, ``ibaneta_lq_FF.lib``
+     - Timing models at the slow, typical and fast corners, in the
+       functional mode (``scan_en`` low). Each is written in a session
+       that holds only its own corner.
+   * - ``ibaneta_lq.v``
+     - Final netlist.
+   * - ``ibaneta_lq_nominal.spef``
+     - Parasitics of the block's nets. The kit's extraction rules hold a
+       single model, so this file serves every corner.
+   * - ``ibaneta_lq_func.sdc``, ``ibaneta_lq_shift.sdc``
+     - The block's constraints in each mode, as sign-off reads them, with
+       the port delays tied to a register clock pin of the block.
+
+Outline and pins
+----------------
+
+The outline is 134.492 um by 134.600 um, which is the die of the layout.
+The layout places that die at (0.038, 0.200) um, so the abstract's shapes are
+moved onto the origin and its ``FOREIGN`` statement puts the GDS cell at
+(-0.038, -0.200) um. If your GDS merge ignores that offset, the layout lands
+38 nm east and 200 nm north of the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Signal pins
+     - Span (um)
+     - Ports
+   * - West
+     - M4, M6
+     - 600
+     - 36.2 to 104.4
+     - ``wb0_``, ``wb1_``, ``wb2_``, ``rrq_``, ``rrs_``
+   * - North
+     - M5, M7
+     - 86
+     - 59.7 to 120.4
+     - ``sn_``, ``st0_``, ``st1_``
+   * - South
+     - M5, M7
+     - 76
+     - 62.3 to 81.9
+     - ``al0_``, ``al1_``, ``rt0_``, ``rt1_``, ``fl0_``, ``fl1_``,
+       ``cr0_``, ``cr1_``, ``cl0_``, ``cl1_``
+   * - East
+     - M4, M6
+     - 94
+     - 5.1 to 67.3
+     - ``clk``, ``rst_n``, ``rp_clk``, ``rp_rst_n``, ``rp_``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+
+Each span counts along its edge from the outline's south-west corner.
+``flow/floorplan.tcl`` sizes the die, and ``flow/pins.tcl`` puts each port on
+its edge (``pin_edges`` and the pin layers in ``flow/settings.tcl``), keeps
+the bits of every bus in index order, keeps the pins 5 um from the corners and
+lets the pin placer choose the positions. The buses of one edge interleave,
+so take each pin's position from the abstract.
+
+Supply and drop
+---------------
+
+``VDD`` and ``VSS`` are the block's M8 straps, 1.6 um wide and 10 um apart for
+each net, 13 of each, running from x = 2.5 um to 132.0 um. The ``VDD`` straps
+are centred at y = 7.1 um and every 10 um above, the ``VSS`` straps at
+y = 4.5 um and every 10 um above.
+
+Your M9 grid must cross the straps. The drop analysis fed the block where M9
+lines cross them, with ``VDD`` lines at x = 12.5, 52.5 and 92.5 um and
+``VSS`` lines at x = 32.5, 72.5 and 112.5 um, which is 39 points on each net.
+These are the points of ``signoff/ibaneta_lq.power.toml``, which
+``scripts/power_sources.py`` writes from the list of the grid stage, in the
+layout's coordinates (0.038 um and 0.200 um more than the abstract's). The
+block's share of the static drop is 2.5% of the supply on each net, and
+sign-off measured 2.05% (runs record "Sign-off open on mutants alone"). The
+drop in your grid down to the M9 crossings adds to it.
+
+Clocks and resets
+-----------------
+
+The clocks and resets enter at the east edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Centre, from the south corner (um)
+   * - ``clk``
+     - M4
+     - 51.900
+   * - ``rp_clk``
+     - M6
+     - 50.384
+   * - ``rst_n``
+     - M4
+     - 36.348
+   * - ``rp_rst_n``
+     - M6
+     - 34.768
+   * - ``scan_en``
+     - M4
+     - 67.260
+
+The insertion delay below is the clock tree path of each timing model, from
+the clock pin to the block's flops, at an input slew of 20 ps. It contains no
+derate, so your timer applies its own. Balance your tree against these
+figures. The slow corner exceeds the specification's 150 ps target for
+``clk``, which is listed as pending. The register files' clock pins are not
+part of the clock tree path. In the block's own timing at the slow corner, with
+derates and the assumed driver, the latest clock pin is a register file's, at
+238.3 ps.
+
+.. list-table:: Insertion delay from the timing models (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, earliest to latest flop
+     - ``rp_clk``, earliest to latest flop
+   * - Slow
+     - 188.8 to 221.4
+     - 99.9 to 105.1
+   * - Typical
+     - 143.0 to 168.7
+     - 77.9 to 82.3
+   * - Fast
+     - 117.3 to 139.5
+     - 64.9 to 69.0
+
+Port budgets
+------------
+
+The block assumes that ``BUFx4_ASAP7_75t_R`` drives every input and that
+every output drives 4 fF, as the specification's "Port budgets" sets out and
+sign-off applies. Your logic may take the outside delay below, which counts
+from the mean clock arrival at the block's registers. An input may change no
+earlier than that arrival (a minimum outside delay of 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay (ps)
+   * - West
+     - ``clk``
+     - 445
+   * - North
+     - ``clk``
+     - 500
+   * - South
+     - ``clk``
+     - 555
+   * - ``rp_``
+     - ``rp_clk``
+     - 5,000
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - half its period
+
+The timing models give the same paths as arcs. Their setup checks already
+contain the block's 5% derates and no clock uncertainty. Their clock-to-output
+and clock tree delays contain no derate. Each output pin carries the
+capacitance of the block's own wire to it (0.18 to 1.97 fF), which your timer
+adds to your load. The models hold ``scan_en`` low, so it has no arc and the
+scan ports have their functional arcs only. The shift constraints are in
+``ibaneta_lq_shift.sdc``.
+
+Scan
+----
+
+Hold ``scan_en`` high to shift, with both clocks at 10 ns or slower. The clock
+gates pass the clock while ``scan_en`` is high. Each chain is stitched in one
+clock domain, from ``build/flow/scan_chains.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 5
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - 902 each
+     - upright
+   * - 2, 4, 6
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - 903 each
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``rp_clk``
+     - 47
+     - inverted
+
+The scan flop has only a QN output, so every stage inverts its scan data,
+and a chain with an odd number of flops inverts the pattern that passes
+through it (the specification's "Scan").
+
+Keep-outs
+---------
+
+The abstract obstructs M1 to M8 and the threshold-voltage implant layers over
+the whole outline. Route over the block on M9 only, place none of your cells
+inside the outline, and reach each signal pin from outside the outline on the
+pin's own layer. The west edge carries 600 pins on M4 and M6 along 68 um, so
+leave the channel west of the block to their wires. The abstract has no
+antenna figures for its pins.

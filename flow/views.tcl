@@ -59,7 +59,8 @@ if {$step eq "layout"} {
     set indent [string range $line 0 [expr {[string length $line] - [string length [string trimleft $line]] - 1}]]
     switch -- [lindex $words 0] {
       SIZE {
-        set line [format "%sSIZE %s BY %s ;" $indent [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+        set line [format "%sSIZE %s BY %s ;" $indent \
+          [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
       }
       FOREIGN {
         set line [format "%sFOREIGN %s %s %s ;" $indent [lindex $words 1] \
