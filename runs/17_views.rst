@@ -179,6 +179,11 @@ them in the dates of the library and structure records. Every check passed with 
 
 ``make views`` alone takes about 80 seconds.
 
+A second clone, of commit 73dc9d2, whose routed repair reads the constraints again and adds hold buffers, gave
+another layout (database ``f75b4538``). Its views passed every check as well, with the same insertion delays and the
+block's own timing within -1.7 to 0.9 ps of the model's prediction at all 823 ports. The figures of this record and
+of the integration guide hold for both layouts.
+
 Not checked
 -----------
 
