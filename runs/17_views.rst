@@ -181,8 +181,9 @@ them in the dates of the library and structure records. Every check passed with 
 
 A second clone, of commit 73dc9d2, whose routed repair reads the constraints again and adds hold buffers, gave
 another layout (database ``f75b4538``). Its views passed every check as well, with the same insertion delays and the
-block's own timing within -1.7 to 0.9 ps of the model's prediction at all 823 ports. The figures of this record and
-of the integration guide hold for both layouts.
+block's own timing within -1.7 to 0.9 ps of the model's prediction at all 823 ports. Its port figures moved by up
+to 14 ps (``rrq_ready`` setup 323.6 ps against 309.4), so the port table above belongs to the first layout only,
+while the insertion delays that the integration guide gives hold for both.
 
 Not checked
 -----------
