@@ -170,10 +170,15 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/6_gds
 	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/6_final.def $@
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
-# build.txt names the commit and the database that the views came from.
+# The layout's die starts off the origin, so the GDS and the abstract are both moved to put its corner there. A
+# FOREIGN offset would do for the abstract alone, but readers differ in its sign. build.txt names the commit and the
+# database that the views came from.
 views: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(VIEW_DIR) $(LOG_DIR) $(FLOW_DIR)/reports
-	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		layout.top_cell().transform(db.DCplxTrans(-float(sys.argv[3]), -float(sys.argv[4]))); layout.write(sys.argv[2])' \
+		$(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds \
+		$$(awk '$$1 == "UNITS" {units = $$4} $$1 == "DIEAREA" {print $$3 / units, $$4 / units; exit}' $(FLOW_DIR)/6_final.def)
 	VIEW_DIR=$(VIEW_DIR) VIEW_STEP=layout $(PNR_RUN) -log $(LOG_DIR)/7_views_layout.log flow/views.tcl
 	for corner in slow typical fast; do \
 		VIEW_DIR=$(VIEW_DIR) VIEW_STEP=liberty VIEW_CORNER=$$corner \

@@ -38,8 +38,8 @@ if {$step eq "layout"} {
 
   # Write the abstract with its origin at the die's lower left corner
   # The floorplan's die starts off the origin, and the abstract writer sizes the macro from (0, 0), which leaves the
-  # west and south pins short of the outline. The shapes are moved onto the die, and FOREIGN carries the offset, so
-  # that the GDS, which keeps the layout's coordinates, still lands on them.
+  # west and south pins short of the outline. The shapes are moved onto the die, and the Makefile moves the GDS by the
+  # same offset.
   set lef_file $view_dir/${top_module}.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
   set block [ord::get_db_block]
@@ -61,10 +61,6 @@ if {$step eq "layout"} {
       SIZE {
         set line [format "%sSIZE %s BY %s ;" $indent \
           [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
-      }
-      FOREIGN {
-        set line [format "%sFOREIGN %s %s %s ;" $indent [lindex $words 1] \
-          [shift_microns 0 $die_x $dbu] [shift_microns 0 $die_y $dbu]]
       }
       RECT - POLYGON {
         set points {}

@@ -175,13 +175,14 @@ def pin_edge(shapes, width, height):
 
 
 def gds_labels(path, cell_name):
-    """{(label, layer number): [(x, y) in um]} on the label datatype of the GDS top cell"""
+    """{(label, layer number): [(x, y) in um]} of the GDS cell, and its bounding box in um"""
     import klayout.db as db
     layout = db.Layout()
     layout.read(path)
     top = layout.cell(cell_name)
     if top is None:
         raise ValueError(f"{path}: no cell {cell_name}")
+    box = top.dbbox()
     labels = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -189,7 +190,32 @@ def gds_labels(path, cell_name):
             text = shape.text
             labels.setdefault((text.string, info.layer), []).append(
                 (text.x * layout.dbu, text.y * layout.dbu))
-    return labels
+    return labels, (box.left, box.bottom, box.right, box.top)
+
+
+def merged_placement(lef_paths, gds_path, cell_name, place_at):
+    """bounding box in um of the block's GDS, placed through its abstract in a one-instance DEF"""
+    import tempfile
+    import klayout.db as db
+    units = 1000
+    with tempfile.TemporaryDirectory() as folder:
+        def_path = os.path.join(folder, "parent.def")
+        with open(def_path, "w") as handle:
+            handle.write(f"VERSION 5.8 ;\nDESIGN parent ;\nUNITS DISTANCE MICRONS {units} ;\n"
+                         f"DIEAREA ( 0 0 ) ( {400 * units} {400 * units} ) ;\nCOMPONENTS 1 ;\n"
+                         f"- block {cell_name} + PLACED ( {round(place_at[0] * units)} {round(place_at[1] * units)} ) N ;\n"
+                         "END COMPONENTS\nEND DESIGN\n")
+        options = db.LoadLayoutOptions()
+        options.lefdef_config.lef_files = lef_paths
+        options.lefdef_config.macro_layout_files = [gds_path]
+        layout = db.Layout()
+        layout.read(def_path, options)
+    found = [instance for instance in layout.top_cell().each_inst()
+             if layout.cell(instance.cell_index).name == cell_name]
+    if len(found) != 1:
+        raise ValueError(f"merge: {len(found)} instances of {cell_name} after reading the parent DEF")
+    box = found[0].dbbox()
+    return box.left, box.bottom, box.right, box.top
 
 
 # Liberty
@@ -326,11 +352,11 @@ def check_abstract(checks, lef, die, ports, edge_layers):
     problems = []
     if abs(lef.size[0] - width) > TOLERANCE_UM or abs(lef.size[1] - height) > TOLERANCE_UM:
         problems.append(f"SIZE {lef.size[0]} BY {lef.size[1]} differs from the die, {width:.3f} by {height:.3f}")
+    # Readers differ in the sign of a FOREIGN offset, so the GDS must start where the abstract does.
     offset = (lef.foreign[1], lef.foreign[2]) if lef.foreign else (0.0, 0.0)
-    if abs(offset[0] + die[0]) > TOLERANCE_UM or abs(offset[1] + die[1]) > TOLERANCE_UM:
-        problems.append(f"FOREIGN offset {offset} does not bring the layout's die corner "
-                        f"({die[0]:.3f}, {die[1]:.3f}) to the origin")
-    checks.result("size", problems, f"{width:.3f} x {height:.3f} um with the GDS at {offset}")
+    if offset != (0.0, 0.0):
+        problems.append(f"FOREIGN offset {offset}, which readers apply with either sign")
+    checks.result("size", problems, f"{width:.3f} x {height:.3f} um, FOREIGN at the origin")
 
     # Compare the signal pins with the interface
     signal_pins = {name: pin for name, pin in lef.pins.items() if pin["use"] == "SIGNAL"}
@@ -391,23 +417,37 @@ def check_abstract(checks, lef, die, ports, edge_layers):
     checks.result("obstruction", problems, f"obstructions over the whole outline on {blocked}")
 
 
-def check_gds(checks, lef, gds_path):
+def check_gds(checks, lef, lef_path, gds_path, tech_lef):
     print(f"check_views: reading {gds_path}")
-    labels = gds_labels(gds_path, lef.foreign[0] if lef.foreign else lef.name)
-    offset = (lef.foreign[1], lef.foreign[2]) if lef.foreign else (0.0, 0.0)
+    labels, extent = gds_labels(gds_path, lef.foreign[0] if lef.foreign else lef.name)
     problems = []
+    outline = (0.0, 0.0, *lef.size)
+    if any(abs(value - limit) > TOLERANCE_UM for value, limit in zip(extent, outline)):
+        problems.append(f"GDS extent ({extent[0]:.3f}, {extent[1]:.3f}) to ({extent[2]:.3f}, {extent[3]:.3f}), "
+                        f"abstract outline (0, 0) to ({lef.size[0]:.3f}, {lef.size[1]:.3f})")
     for name, pin in sorted(lef.pins.items()):
         inside = False
         for layer, box in pin["shapes"]:
             number = int(layer[1:]) * 10 if layer != "M1" else 19
             for x, y in labels.get((name, number), []):
-                if (box[0] - TOLERANCE_UM <= x + offset[0] <= box[2] + TOLERANCE_UM
-                        and box[1] - TOLERANCE_UM <= y + offset[1] <= box[3] + TOLERANCE_UM):
+                if (box[0] - TOLERANCE_UM <= x <= box[2] + TOLERANCE_UM
+                        and box[1] - TOLERANCE_UM <= y <= box[3] + TOLERANCE_UM):
                     inside = True
         if not inside:
             layers = " or ".join(sorted({layer for layer, box in pin["shapes"]}))
             problems.append(f"{name}: no GDS label on {layers} inside its abstract pin")
-    checks.result("gds", problems, f"every one of {len(lef.pins)} pins has its GDS label inside its abstract shape")
+    checks.result("gds", problems, f"GDS extent is the outline, and every one of {len(lef.pins)} pins has its GDS "
+                  "label inside its abstract shape")
+
+    # Place the block in a parent through the abstract, as a GDS merge does
+    place_at = (10.0, 20.0)
+    box = merged_placement([tech_lef, lef_path], gds_path, lef.name, place_at)
+    expected = (place_at[0], place_at[1], place_at[0] + lef.size[0], place_at[1] + lef.size[1])
+    problems = []
+    if any(abs(value - limit) > TOLERANCE_UM for value, limit in zip(box, expected)):
+        problems.append(f"placed at {place_at}, the GDS spans ({box[0]:.3f}, {box[1]:.3f}) to "
+                        f"({box[2]:.3f}, {box[3]:.3f}), not the outline's ({expected[2]:.3f}, {expected[3]:.3f})")
+    checks.result("merge", problems, f"placed at {place_at} through the abstract, the GDS covers the outline exactly")
 
 
 def check_liberty(checks, libraries, lef):
@@ -652,6 +692,8 @@ def main():
     parser.add_argument("--top", default="ibaneta_lq")
     parser.add_argument("--lef", help="abstract, in place of the one in --views")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die")
+    parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", ""),
+                                                           "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--specification", default="doc/specification.rst")
     parser.add_argument("--ports", help="port timing report of the views step (JSON)")
@@ -678,7 +720,7 @@ def main():
         check_abstract(checks, lef, die, ports, edge_layers)
 
         if not arguments.expect_fail:
-            check_gds(checks, lef, os.path.join(arguments.views, f"{arguments.top}.gds"))
+            check_gds(checks, lef, lef_path, os.path.join(arguments.views, f"{arguments.top}.gds"), arguments.tech_lef)
             libraries = {}
             for corner in CORNERS:
                 path = os.path.join(arguments.views, f"{arguments.top}_{corner}.lib")
