@@ -44,7 +44,7 @@ export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
 .PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state idle-ratio equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state idle-ratio hold-report equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -225,6 +225,12 @@ scan-shift: $(FLOW_DIR)/6_final.def
 # Idle power of the standard cells against the sustained workload, on the final layout
 idle-ratio: $(FLOW_DIR)/6_final.gds
 	$(PYTHON) scripts/idle_ratio.py --flow $(FLOW_DIR) --out $(BUILD)/signoff/idle_ratio --jobs $(SIGNOFF_JOBS)
+
+# Hold by class at the fast corner, one mode a session
+hold-report: $(FLOW_DIR)/6_final.def
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode $(PNR_RUN) -log $(LOG_DIR)/6_hold_$$mode.log flow/hold_report.tcl || exit 1; \
+	done
 
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on a copy
 # whose clear valid flop has lost its reset, which must fail

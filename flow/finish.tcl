@@ -28,6 +28,11 @@ write_spef $flow_dir/6_final.spef
 read_spef -corner slow $flow_dir/6_final.spef
 read_spef -corner fast $flow_dir/6_final.spef
 
+# Read the SDC again on the extracted wires
+# Its port budgets count from the register nearest the mean clock arrival, which the wires move.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # Report
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $report_dir/6_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $report_dir/6_final_hold.rpt

@@ -23,7 +23,11 @@ set_global_routing_layer_adjustment M6-M7 0.10
 global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
 
 # Repair on global-route parasitics
+# Read the SDC again on these wires, so that the port budgets count from the register nearest the mean clock arrival
+# on them.
 estimate_parasitics -global_routing
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
