@@ -179,10 +179,10 @@ You receive the block as a hard macro. ``make views`` writes its views from
 the final layout into ``build/views`` once ``make gds`` has run, and
 ``make views-check`` reads them back as you will. The views are rebuilt from
 a checkout and are never committed. The figures in this section come from
-the views of the final database whose SHA-256 begins ``ce888e13``, written
-in a clone of commit 8073b4e (runs record "Hand-off views"). ``build.txt``
-in the views folder names the commit and the database of the views that you
-hold.
+the views of the final database whose SHA-256 begins ``b8f1064e``, which the
+flow of commit f8466d2 built, written by the scripts of commit 0a23beb (runs
+record "Hand-off views"). ``build.txt`` in the views folder names the commit
+and the database of the views that you hold.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,8 @@ hold.
    * - File
      - Contents
    * - ``ibaneta_lq.gds``
-     - Layout, with the kit's cell layouts merged. The register-file macros
+     - Layout, with the kit's cell layouts merged, moved to put the die's
+       corner at the origin. The register-file macros
        (``fakeregfile_32x46``) are empty cells, because the kit has no
        layout for them.
    * - ``ibaneta_lq.lef``
@@ -212,10 +213,10 @@ Outline and pins
 ----------------
 
 The outline is 134.492 um by 134.600 um, which is the die of the layout.
-The layout places that die at (0.038, 0.200) um, so the abstract's shapes are
-moved onto the origin and its ``FOREIGN`` statement puts the GDS cell at
-(-0.038, -0.200) um. If your GDS merge ignores that offset, the layout lands
-38 nm east and 200 nm north of the abstract.
+The layout places that die at (0.038, 0.200) um, so the abstract and the GDS
+of the views are both moved to put its corner at the origin, and the
+abstract's ``FOREIGN`` statement has no offset. The block's DEF, the flow's
+own GDS and the feed points below keep the layout's coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +308,7 @@ figures. The slow corner exceeds the specification's 150 ps target for
 ``clk``, which is listed as pending. The register files' clock pins are not
 part of the clock tree path. In the block's own timing at the slow corner, with
 derates and the assumed driver, the latest clock pin is a register file's, at
-238.3 ps.
+237.9 ps.
 
 .. list-table:: Insertion delay from the timing models (ps)
    :header-rows: 1
@@ -316,14 +317,14 @@ derates and the assumed driver, the latest clock pin is a register file's, at
      - ``clk``, earliest to latest flop
      - ``rp_clk``, earliest to latest flop
    * - Slow
-     - 188.8 to 221.4
-     - 99.9 to 105.1
+     - 189.3 to 221.0
+     - 100.3 to 105.6
    * - Typical
-     - 143.0 to 168.7
-     - 77.9 to 82.3
+     - 143.6 to 167.7
+     - 78.3 to 82.8
    * - Fast
-     - 117.3 to 139.5
-     - 64.9 to 69.0
+     - 117.8 to 139.7
+     - 65.2 to 69.4
 
 Port budgets
 ------------
@@ -359,7 +360,7 @@ earlier than that arrival (a minimum outside delay of 0).
 The timing models give the same paths as arcs. Their setup checks already
 contain the block's 5% derates and no clock uncertainty. Their clock-to-output
 and clock tree delays contain no derate. Each output pin carries the
-capacitance of the block's own wire to it (0.18 to 1.97 fF), which your timer
+capacitance of the block's own wire to it (0.18 to 1.67 fF), which your timer
 adds to your load. The models hold ``scan_en`` low, so it has no arc and the
 scan ports have their functional arcs only. The shift constraints are in
 ``ibaneta_lq_shift.sdc``.
