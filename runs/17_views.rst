@@ -5,7 +5,7 @@ Hand-off views
 them back as the integrator will. The figures below come from the views of the final database in ``build/flow``
 whose SHA-256 begins ``b8f1064e``, which the flow of commit f8466d2 built (its stage stamps match that commit's
 scripts). The views were written by the scripts of commit 0a23beb, from a copy of that database. Two earlier layouts
-of the same session were checked as well, at the end of this record.
+were checked as well, at the end of this record.
 
 =====================================  ============================  ==========================================
 View                                   Session                       Source
@@ -28,14 +28,16 @@ Abstract outline
 Run on the abstract as the layout tool writes it, the check failed::
 
     check_views: die 134.492 x 134.600 um at (0.038, 0.200), abstract 134.530 x 134.800 um
-    check_views: size: FAIL, 2 problem(s)
+    check_views: size: FAIL, 1 problem(s)
       SIZE 134.53 BY 134.8 differs from the die, 134.492 by 134.600
-      FOREIGN offset (0.0, 0.0) does not bring the layout's die corner (0.038, 0.200) to the origin
     check_views: edge: FAIL, 676 problem(s)
       al0_ready: on no edge, the interface gives south
+    check_views: obstruction: FAIL, 7 problem(s)
+      M1: the obstructions leave part of the outline open
 
 The floorplan's die starts at (0.038, 0.200) um, and the abstract writer sizes the macro from the origin, so every
-west and south pin (676) stood 38 nm or 200 nm inside the outline, and the outline held a strip that the die does not.
+west and south pin (676) stood 38 nm or 200 nm inside the outline, and the outline held a strip along the west and
+south edges that the die does not, without obstructions.
 ``flow/views.tcl`` now moves every shape of the abstract by the die's corner and sizes it as the die.
 
 The first version left the GDS in the layout's coordinates and put the offset into ``FOREIGN`` (-0.038 -0.2), as the
@@ -156,8 +158,8 @@ tolerance of 3 ps::
 
 The insertion delay of ``clk`` differs for other reasons. The model's clock tree path runs to the flops, without
 derate or driver. The block's own timing applies the early derate of 0.95 to the earliest arrival and the late derate
-to the latest, adds the driver, and finds its latest clock pin at a register file (``rclk`` of a bank's line
-macro), which the model's path leaves out. On the layout ``ce888e13`` below, a trial without derates read 192.6 to
+to the latest, adds the driver, and finds its latest clock pin at a register file's ``rclk``, which the model's path
+leaves out. On the layout ``ce888e13`` below, a trial without derates read 192.6 to
 227.0 ps for the same pins, with the driver's 4.4 ps, which brings its earliest arrival to that model's 188.3 ps. The
 models give these insertion delays at a clock slew of 20 ps:
 
