@@ -215,8 +215,9 @@ Outline and pins
 The outline is 134.492 um by 134.600 um, which is the die of the layout.
 The layout places that die at (0.038, 0.200) um, so the abstract and the GDS
 of the views are both moved to put its corner at the origin, and the
-abstract's ``FOREIGN`` statement has no offset. The block's DEF, the flow's
-own GDS and the feed points below keep the layout's coordinates.
+abstract's ``FOREIGN`` statement has no offset. Every position in this
+section is in the abstract's coordinates. The block's DEF, the flow's own GDS
+and the feed point list of the drop analysis keep the layout's coordinates.
 
 .. list-table::
    :header-rows: 1
