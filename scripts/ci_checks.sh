@@ -56,6 +56,12 @@ idle_case_fails() {
     return 0
 }
 
+# Reject an abstract that misses the die, the interface's edges and layers, the supplies and the obstructions
+views_case_fails() {
+    python3 scripts/check_views.py --lef tests/cases/views_bad/ibaneta_lq.lef --def tests/cases/views_bad/die.def \
+        --expect-fail size,ports,edge,layer,supply,obstruction
+}
+
 mkdir -p build/ci
 
 # Sources, testbench and lock
@@ -70,6 +76,7 @@ run_check "synthesis" make synth THREADS="$THREADS"
 run_check "cell count" make counts
 run_check "SLVT share script rejects a bad netlist" slvt_case_fails
 run_check "idle ratio script rejects a bad pair of reports" idle_case_fails
+run_check "views check rejects a bad abstract" views_case_fails
 run_check "reference model unit tests" python3 -m unittest discover -s model -p 'test_*.py'
 run_check "four-state reset run" python3 tb/run_bench.py --run reset --four-state --build-dir build/ci/four_state
 run_check "four-state reset run fails without the clear valid reset" \
