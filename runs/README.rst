@@ -24,4 +24,7 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 12_signoff_clean       sign-off    64           0.029    0.000    0.005     0    -                7,155 um2, 51%
 13_rtl_freeze          RTL freeze  64           0.029    0.000    0.005     0    -                45,518 cells at 5b5d19e
 14_idle_ratio          power       64           -        -        -         -    -                idle ratio 3.69%
+15_clock_tree_trunk    clock tree  64           -0.005   -0.005   -0.022    -    -                insertion 237.6 ps, not adopted
+16_hold_by_class       hold        64           0.029    0.000    0.009     0    -                88 hold buffers in routed repair
+17_views               views       64           -        -        -         -    -                die 134.5 x 134.6 um
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
