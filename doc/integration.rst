@@ -166,9 +166,11 @@ them every 40 um for each net. The block's static drop is held to 2.5% of the
 supply wherever those M9 lines fall, and the drop in the core's grid adds to
 it.
 
-``clk`` and ``rp_clk`` enter at the east edge. The insertion delay of
-``clk`` is at most 150 ps at the slow corner, and you balance the block
-against its neighbours with that figure. Hold ``scan_en`` low in functional
+``clk`` and ``rp_clk`` enter at the east edge. The specification's target
+for the insertion delay of ``clk`` is 150 ps at the slow corner, which the
+layout misses. Balance the block against its neighbours with the insertion
+delay of its timing models, which "Hard macro hand-off" gives for each
+corner. Hold ``scan_en`` low in functional
 operation. ``rst_n`` and ``rp_rst_n`` can be asserted independently, and the
 outcome of each is given in the interface document.
 

@@ -669,8 +669,8 @@ Pins
 ----
 
 Signals use M1 to M7. Pins on the west and east edges are on M4 and M6, and
-pins on the north and south edges are on M5 and M7. The pins of one port are
-kept together, in the order of the ports below.
+pins on the north and south edges are on M5 and M7. The bits of each bus
+are placed in order, and the buses of one edge are interleaved.
 
 .. list-table::
    :header-rows: 1
