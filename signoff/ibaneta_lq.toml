@@ -102,3 +102,11 @@ reason = "loaded in clk before the acknowledge rises and held until the next acc
 what = "unread_input"
 names = ["rp_wdata[4]", "rp_wdata[5]", "rp_wdata[6]", "rp_wdata[7]", "rp_wdata[8]", "rp_wdata[9]", "rp_wdata[10]", "rp_wdata[11]", "rp_wdata[12]", "rp_wdata[13]", "rp_wdata[14]", "rp_wdata[15]", "rp_wdata[16]", "rp_wdata[17]", "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
 reason = "only the control register stores write data, in bits 3:0; every other register is cleared by any write, so bits 31:4 are read by nothing"
+
+# Main bench with the clock gate and bank read checks bound into the design. The checks read
+# the enable of every clock gate cell inside the design, so this bench stays out of the
+# netlist simulations.
+[[extra_bench]]
+top = "ibaneta_lq_tb"
+files = ["models/fakeregfile_32x46.v", "tb/lq_tb_pkg.sv", "tb/lq_env.sv", "tb/ibaneta_lq_tb.sv", "tb/lq_gating_check.sv"]
+plusargs = ["+test=idle +seed=21", "+test=latency +seed=22", "+test=reset +seed=23", "+test=gating +seed=24"]
