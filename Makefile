@@ -44,7 +44,7 @@ export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
 .PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state idle-ratio hold-report equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state idle-ratio hold-report gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -213,6 +213,10 @@ model:
 bench:
 	$(PYTHON) tb/run_bench.py
 
+# Clock gate checks of the extra bench, each seen failing on a copy of the RTL with one gate enable broken
+gate-check-cases:
+	$(PYTHON) tb/gate_check_cases.py --work $(BUILD)/gate_check_cases --jobs $(THREADS)
+
 # Continuous integration
 ci:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/ci_checks.sh
@@ -255,7 +259,7 @@ signoff:
 
 # Remove what this Makefile builds, and sign-off's own folders for the block
 clean:
-	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/scan_shift $(BUILD)/ci
+	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/scan_shift $(BUILD)/ci $(BUILD)/gate_check_cases
 	rm -rf $(BUILD)/signoff/$(TOP) $(BUILD)/signoff/early $(BUILD)/signoff/ci_function $(BUILD)/signoff/ci_early
 
 FORCE:

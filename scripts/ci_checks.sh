@@ -77,6 +77,7 @@ run_check "cell count" make counts
 run_check "SLVT share script rejects a bad netlist" slvt_case_fails
 run_check "idle ratio script rejects a bad pair of reports" idle_case_fails
 run_check "views check rejects a bad abstract" views_case_fails
+run_check "clock gate checks fail on broken gate enables" make gate-check-cases THREADS="$THREADS"
 run_check "reference model unit tests" python3 -m unittest discover -s model -p 'test_*.py'
 run_check "four-state reset run" python3 tb/run_bench.py --run reset --four-state --build-dir build/ci/four_state
 run_check "four-state reset run fails without the clear valid reset" \
