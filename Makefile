@@ -9,6 +9,8 @@ STAMP_DIR := $(FLOW_DIR)/stamps
 VIEW_DIR := $(BUILD)/views
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
+# Extra sign-off options for make signoff, such as --record
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
 # Sizing parameter, empty for the RTL's own default
@@ -248,13 +250,15 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(PYTHON) scripts/cell_count.py $(FLOW_DIR)/1_synth.v || status=1; \
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) hold-report || status=1; \
 	exit $$status
 
 # Remove what this Makefile builds, and sign-off's own folders for the block
