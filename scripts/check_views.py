@@ -205,9 +205,10 @@ def merged_placement(lef_paths, gds_path, cell_name, place_at):
                          f"DIEAREA ( 0 0 ) ( {400 * units} {400 * units} ) ;\nCOMPONENTS 1 ;\n"
                          f"- block {cell_name} + PLACED ( {round(place_at[0] * units)} {round(place_at[1] * units)} ) N ;\n"
                          "END COMPONENTS\nEND DESIGN\n")
+        # Give absolute paths, because the reader takes relative ones from the DEF's folder
         options = db.LoadLayoutOptions()
-        options.lefdef_config.lef_files = lef_paths
-        options.lefdef_config.macro_layout_files = [gds_path]
+        options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_paths]
+        options.lefdef_config.macro_layout_files = [os.path.abspath(gds_path)]
         layout = db.Layout()
         layout.read(def_path, options)
     found = [instance for instance in layout.top_cell().each_inst()
