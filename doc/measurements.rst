@@ -3,7 +3,7 @@ Ibaneta-LQ measurements
 =======================
 
 Every figure here was measured on the frozen RTL of commit 5b5d19e or on the
-routed layout built from it. The testbench counts latency and throughput in
+routed layout that release 1.0 built from it. The testbench counts latency and throughput in
 whole ``clk`` cycles on the RTL. Timing, power and drop come from sign-off on
 the final netlist, and the figures that rest on the register file's
 typical-only view are marked as estimates. The limits are the
@@ -50,8 +50,8 @@ each bank, and you can repeat it with the same command.
      - 4
      - 4
 
-The sign-off's bench run of the frozen RTL printed the same largest figures,
-4 and 4 cycles (runs record "Sign-off open on mutants alone").
+The bench runs of release 1.0 (runs record "Release 1.0", commit d3d10ce)
+printed the same largest figures, 4 and 4 cycles.
 
 Throughput
 ==========
@@ -65,9 +65,8 @@ window of 1,000 cycles, from 579 ns to 1,690 ns. At commit f5fd8f1
     FIGURE store_checks_per_kcycle 2000
     FIGURE snoops_per_kcycle 1000
 
-No writeback or store port was idle in the window. The sign-off's bench run
-of the frozen RTL printed the same figures over the same window (runs record
-"Sign-off open on mutants alone").
+No writeback or store port was idle in the window. The bench runs of
+release 1.0 printed the same figures over the same window.
 
 Idle power
 ==========
@@ -81,8 +80,8 @@ simulated on the final netlist without cell delays, counted over the run's
 window, so glitch power is left out. Standard-cell power is the total less
 the register files' power, which is 2 mW a macro plus what their
 typical-only Liberty states, so every power figure below is an estimate.
-The figures are those of the runs record "Idle power ratio", on the layout of
-"Sign-off from a clean checkout".
+The figures are those of ``make signoff`` for release 1.0, on the layout
+that a fresh clone of commit d3d10ce built (runs record "Release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -93,14 +92,14 @@ The figures are those of the runs record "Idle power ratio", on the layout of
      - Whole block
    * - ``+test=workload +seed=11``
      - 579 to 1,690 ns (1,000 cycles)
-     - 17.690 mW
-     - 65.098 mW
+     - 17.745 mW
+     - 65.153 mW
    * - ``+test=idle +seed=12``
      - 156 to 2,489 ns (2,100 cycles)
-     - 0.653 mW
-     - 26.200 mW
+     - 0.652 mW
+     - 26.199 mW
 
-The idle ratio is 0.653 / 17.690 = 3.69% (estimate). With the queue empty,
+The idle ratio is 0.652 / 17.745 = 3.68% (estimate). With the queue empty,
 every thread slice, bank, search pipe and retire check is behind a closed
 gate, so what remains is the clock tree up to the gates, the free-running
 registers and leakage.
@@ -108,11 +107,9 @@ registers and leakage.
 Against the limits
 ==================
 
-"Sign-off" in the table is the whole sign-off of the frozen RTL, runs record
-"Sign-off open on mutants alone", whose figures are in ``runs/signoff.csv``.
-The sign-off from a clean checkout at commit 208d558 repeated each of them
-within the record check's tolerance of 2% (2% of the period for a slack),
-runs record "Sign-off from a clean checkout".
+"Release" in the table is ``make signoff`` and the release run in a fresh
+clone of commit d3d10ce, runs record "Release 1.0", whose sign-off figures
+are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -124,24 +121,24 @@ runs record "Sign-off from a clean checkout".
    * - Setup: ``clk`` at 1.111 ns and ``rp_clk`` at 10 ns, 33 ps
        uncertainty, outside delays of 445, 500, 555 and 5,000 ps
      - no negative slack
-     - 29 ps at the slow corner (estimate)
-     - Sign-off
+     - 28 ps at the slow corner (estimate)
+     - Release
    * - Hold, 8 ps uncertainty
      - no negative slack at the slow and fast corners
-     - 5 ps at the fast corner, 37 ps at the slow corner (estimate)
-     - Sign-off
+     - 9 ps at the fast corner, 34 ps at the slow corner (estimate)
+     - Release
    * - Skew of ``clk``
      - at most 30 ps
-     - 18 ps (estimate)
-     - Sign-off
+     - 15 ps (estimate)
+     - Release
    * - Insertion delay of ``clk``
      - at most 150 ps at the slow corner
      - 238 ps (estimate), missed and pending
-     - "Clock tree and routing at 64 entries", commit d6cfd6b
+     - Release, the project's clock report
    * - SLVT share
      - at most 28% of the cells
      - 0%
-     - "Sign-off from a clean checkout"
+     - Release, the project's SLVT share script
    * - Store to clear, without contention
      - at most 5 cycles
      - 4 cycles in every bank of both threads
@@ -156,24 +153,24 @@ runs record "Sign-off from a clean checkout".
      - ``+test=workload``, commit f5fd8f1
    * - Idle ratio of standard-cell power
      - at most 15%
-     - 3.69% (estimate)
-     - "Idle power ratio"
+     - 3.68% (estimate)
+     - Release, the project's idle ratio script
    * - Static drop, with 2 mW in every register file
      - at most 2.5% on each net
      - 2.05%, 14.4 mV (estimate)
-     - Sign-off
+     - Release
    * - Die area
      - 17,900 to 18,300 um2
      - 18,102.6 um2
-     - Sign-off
+     - Release
    * - Cells after synthesis
      - at most 96,000
      - 45,518
-     - Sign-off
+     - Release
    * - Signal routing layers
      - M1 to M7
      - M2 to M7
-     - Sign-off
+     - Release
 
 The insertion delay is that of the latest register or macro clock pin at the
 slow corner, on the layout that the sign-off judged. It stays open, with its

@@ -27,4 +27,5 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 15_clock_tree_trunk    clock tree  64           -0.005   -0.005   -0.022    -    -                insertion 237.6 ps, not adopted
 16_hold_by_class       hold        64           0.029    0.000    0.009     0    -                88 hold buffers in routed repair
 17_views               views       64           -        -        -         -    -                die 134.5 x 134.6 um
+18_release_1_0         sign-off    64           0.028    0.000    0.009     0    -                7,163 um2, 51%
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
