@@ -186,8 +186,10 @@ First review
        spare at the slow corner and hold with 5 ps at the fast corner, the
        five worst ``clk`` paths end in a counter and in thread registers
        behind ``fl1_pos`` and ``rt0_valid``, none in a compare slice, and the
-       final netlist has no SLVT cell. "Sign-off from a clean checkout"
-       repeats these figures.
+       final netlist has no SLVT cell. Runs record "Release 1.0", from a
+       clean checkout after the routed repair was changed for hold: setup
+       met with 28 ps at the slow corner, hold with 9 ps at the fast
+       corner, and no SLVT cell.
 
 Second review
 =============
