@@ -88,6 +88,23 @@ GDS, which the reader takes from the folder of its temporary DEF, so the block w
 had only been run with absolute view folders before. Commit bd208e1 gives it absolute paths. It changes nothing that
 the flow or the sign-off reads, and the check then passed on the release build's views.
 
+Repeat at 34ec694
+-----------------
+
+A second fresh clone, of commit 34ec694 (the release commit's tree with the views check fixed and this record),
+ran ``bash .ci/run`` (15 of 15 checks, 12 minutes) and then ``make signoff`` without ``--record`` (54 minutes). The
+sign-off's record check compared every figure with the ``runs/signoff.csv`` that release 1.0 wrote, and the target
+exited 0, so every project check passed in the same run::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ibaneta_lq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    idle_ratio: PASS, 3.68% is at most 15%
+    check_views: PASS, 12 checks
+    hold_report: func mode, fast corner, worst hold slack 8.2 ps
+
+The cell count, SLVT share (0.00%), floorplan and scan (36 passed), scan shift (8 passed) and four-state runs gave
+the same results as the release build.
+
 Open and unchecked
 ------------------
 
