@@ -1,7 +1,13 @@
 // Ibaneta-LQ load ordering queue
 
+// The size comes from the design description's define LQ_ENTRIES_PER_THREAD where one is given (the 96-entry
+// derivative), and is 64 otherwise.
 module ibaneta_lq #(
+`ifdef LQ_ENTRIES_PER_THREAD
+  parameter int ENTRIES_PER_THREAD = `LQ_ENTRIES_PER_THREAD
+`else
   parameter int ENTRIES_PER_THREAD = 64
+`endif
 ) (
   input  logic        clk,
   input  logic        rst_n,

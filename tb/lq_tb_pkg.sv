@@ -4,9 +4,14 @@
 
 package lq_tb_pkg;
 
-  // Must equal the design's default ENTRIES_PER_THREAD. The capacity run fills each
-  // thread to this depth and reads STATUS, so a mismatch fails there.
+  // Must equal the design's ENTRIES_PER_THREAD, which both take from the design description's define
+  // LQ_ENTRIES_PER_THREAD where one is given, else 64. The capacity run fills each thread to this depth and
+  // reads STATUS, so a mismatch fails there.
+`ifdef LQ_ENTRIES_PER_THREAD
+  localparam int ENTRIES = `LQ_ENTRIES_PER_THREAD;
+`else
   localparam int ENTRIES = 64;
+`endif
   localparam int BANKS = ENTRIES / 32;
 
   // Longest wait of a word that enters a free writeback port: each other port can hold two older

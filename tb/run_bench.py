@@ -13,6 +13,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "bench")
+# Design description: design.json for the 64-entry block, design_96.json for the derivative
+DESIGN = "design.json"
 
 # Keep equal to the bench plusargs of design.json
 RUNS = [
@@ -42,14 +44,23 @@ BENCH_FILES = [
 ]
 
 
+def design_defines():
+    """The design description's defines, as the sign-off command gives them to the RTL and the bench"""
+    with open(os.path.join(ROOT, DESIGN)) as handle:
+        defines = json.load(handle).get("defines") or {}
+    if isinstance(defines, dict):
+        return [f"{name}={value}" for name, value in defines.items()]
+    return list(defines)
+
+
 def design_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, DESIGN)) as handle:
         design = json.load(handle)
     bench = design["bench"]
     if list(bench["files"]) != BENCH_FILES:
-        print("note: design.json lists other bench files than this script")
+        print(f"note: {DESIGN} lists other bench files than this script")
     if bench.get("plusargs") and list(bench["plusargs"]) != RUNS:
-        print("note: design.json lists other bench runs than this script")
+        print(f"note: {DESIGN} lists other bench runs than this script")
     files = BENCH_FILES + list(design["files"])
     # The clock-gate wrapper may instantiate the kit cell, whose model sits beside the register-file model
     cell_model = "models/ICGx1_ASAP7_75t_R.v"
@@ -91,7 +102,8 @@ def run_name(plusargs):
 def build(top, files, jobs, quick):
     obj = os.path.join(BUILD, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", top, "-Mdir", obj, "-j", str(jobs)] + files
+               "--top-module", top, "-Mdir", obj, "-j", str(jobs)] + \
+        [f"-D{define}" for define in design_defines()] + files
     if quick:
         command[1:1] = ["-CFLAGS", "-O0"]
     print("building the bench:", " ".join(command[:8]), "...", flush=True)
@@ -148,6 +160,8 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--build-dir", help="build and log folder instead of build/bench")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose files and defines to take (design_96.json for the derivative)")
     parser.add_argument("--patch", help="with --four-state: run on a copy of the design with this patch applied")
     parser.add_argument("--expect-fail", action="store_true",
                         help="with --four-state: pass only if the bench reports an error and fails the run")
@@ -155,7 +169,8 @@ def main():
                         help="compile the C++ without optimisation: faster to build, slower to run")
     args = parser.parse_args()
 
-    global BUILD
+    global BUILD, DESIGN
+    DESIGN = args.design
     if args.build_dir:
         BUILD = os.path.abspath(args.build_dir)
     os.makedirs(BUILD, exist_ok=True)
@@ -174,7 +189,7 @@ def main():
         if len(selected) != 1:
             sys.exit("--four-state needs --run")
         if args.patch:
-            with open(os.path.join(ROOT, "design.json")) as handle:
+            with open(os.path.join(ROOT, DESIGN)) as handle:
                 design_list = list(json.load(handle)["files"])
             patched = patched_copy(design_list, args.patch)
             files = [patched[design_list.index(name)] if name in design_list else name for name in files]
@@ -182,7 +197,8 @@ def main():
         with open(file_list, "w") as handle:
             handle.write("\n".join(files) + "\n")
         seed = re.search(r"\+seed=(\d+)", selected[0])
-        command = simulator_command() + ["-f", file_list, "--top", top, "--seed", seed.group(1) if seed else "1"]
+        command = simulator_command() + [f"-D{define}" for define in design_defines()]
+        command += ["-f", file_list, "--top", top, "--seed", seed.group(1) if seed else "1"]
         command += selected[0].split() + (["+trace"] if args.trace else []) + [PERIOD]
         print(" ".join(command), flush=True)
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
