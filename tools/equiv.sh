@@ -18,9 +18,15 @@ for library in $LIBS; do
     library_words+=(--lib "$library")
 done
 
+# Take the design description's defines
+define_words=()
+for define in ${DEFINES:-}; do
+    define_words+=(-D "$define")
+done
+
 # Write the reference without the scan outputs
 echo "equiv: writing the reference of $TOP"
-gatesyn ref --top "$TOP" "${library_words[@]}" --remove-port scan_out \
+gatesyn ref --top "$TOP" "${library_words[@]}" "${define_words[@]}" --remove-port scan_out \
     --findings "$real/in/ref_findings.txt" -o "$real/in/ref.v" $RTL
 
 # Copy the netlist without the scan outputs

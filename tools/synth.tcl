@@ -24,11 +24,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-set parameters {}
-foreach setting $::env(SYNTH_PARAMETERS) {
-    lappend parameters -parameter $setting
+# The design description's defines set the size, and a parameter may still override it for a sizing trial.
+set options {}
+foreach setting $::env(SYNTH_DEFINES) {
+    lappend options -define $setting
 }
-read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
+foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend options -parameter $setting
+}
+read_rtl -top $top {*}$options {*}$::env(SYNTH_RTL)
 
 # Read the constraints
 # The flow mode times the functional clocks and leaves scan_en free.

@@ -7,6 +7,7 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIB)" \
 	SYNTH_RTL="$(RTL_COPY)" \
 	SYNTH_SDC=$(SDC) \
+	SYNTH_DEFINES="$(DEFINES)" \
 	SYNTH_PARAMETERS="$(if $(ENTRIES_PER_THREAD),ENTRIES_PER_THREAD=$(ENTRIES_PER_THREAD))"
 SYNTH_RUN = $(SYNTH_ENV) gatesyn --run-record $(FLOW_DIR)/logs/1_synth.run.json tools/synth.tcl
 
@@ -21,7 +22,7 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 # Equivalence
-EQUIV_RUN = STAGES=$(FLOW_DIR)/synth_stages THREADS=$(THREADS) TOP=$(TOP) LIBS="$(SLOW_LIBS) $(MACRO_LIB)" RTL="$(RTL_COPY)" bash tools/equiv.sh
+EQUIV_RUN = STAGES=$(FLOW_DIR)/synth_stages THREADS=$(THREADS) TOP=$(TOP) DEFINES="$(DEFINES)" LIBS="$(SLOW_LIBS) $(MACRO_LIB)" RTL="$(RTL_COPY)" bash tools/equiv.sh
 
 # Simulation, four-state
 SIM_RUN = poppy sim
