@@ -3,10 +3,24 @@
 SHELL := /bin/bash
 TOP := ibaneta_lq
 BUILD := build
-FLOW_DIR := $(BUILD)/flow
+
+# Size: the 64-entry block, or the 96-entry derivative with its own design description and build folders
+SIZE ?= 64
+ifeq ($(SIZE),64)
+NAME := ibaneta_lq
+DESIGN := design.json
+SUFFIX :=
+else ifeq ($(SIZE),96)
+NAME := ibaneta_lq_96
+DESIGN := design_96.json
+SUFFIX := 96
+else
+$(error SIZE must be 64 or 96)
+endif
+FLOW_DIR := $(BUILD)/flow$(SUFFIX)
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
-VIEW_DIR := $(BUILD)/views
+VIEW_DIR := $(BUILD)/views$(SUFFIX)
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 # Extra sign-off options for make signoff, such as --record
@@ -17,7 +31,9 @@ PYTHON ?= python3
 ENTRIES_PER_THREAD ?=
 
 SDC := constraints/ibaneta_lq.sdc
-SIGNOFF_CONFIG := signoff/ibaneta_lq.toml
+SIGNOFF_CONFIG := signoff/$(NAME).toml
+POWER_CONFIG := signoff/$(NAME)_power.toml
+POWER_SOURCES := signoff/$(NAME).power.toml
 
 # Kit views
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -30,10 +46,12 @@ SLOW_LIBS := $(foreach vt,RVT LVT,\
 	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIB := $(KIT_LIB)/fakeregfile_32x46.lib
 
-# Design sources, as listed in design.json
+# Design sources and defines, as listed in the design description
 # Synthesis and the equivalence check read a copy taken when synthesis starts, so that both see the same text
 # while the sources go on changing.
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
+DEFINES := $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN)')).get('defines') or {}; \
+	print(' '.join(f'{k}={v}' for k, v in d.items()) if isinstance(d, dict) else ' '.join(d))" 2>/dev/null)
 SOURCE_COPY := $(FLOW_DIR)/sources
 RTL_COPY := $(addprefix $(SOURCE_COPY)/,$(RTL_FILES))
 
@@ -41,6 +59,7 @@ include tools/tools.mk
 
 # Settings that every layout stage reads
 export FLOW_DIR
+export FLOW_SIZE := $(SIZE)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
@@ -61,7 +80,7 @@ stamp = @$(PYTHON) scripts/stamp.py $@ $(1) $(foreach setting,$(2),--setting $(s
 LAYOUT_COMMON := flow/settings.tcl tools/tools.mk tools/layout_options.tcl
 
 $(STAMP_DIR)/1_synth: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,EPT=$(ENTRIES_PER_THREAD))
+	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,EPT=$(ENTRIES_PER_THREAD) DEFINES="$(DEFINES)")
 $(STAMP_DIR)/2_1_floorplan: FORCE
 	$(call stamp,flow/floorplan.tcl $(LAYOUT_COMMON))
 $(STAMP_DIR)/2_2_scan: FORCE
@@ -87,7 +106,7 @@ $(STAMP_DIR)/6_gds: FORCE
 synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/1_synth | $(LOG_DIR)
-	@test -n "$(RTL_FILES)" || { echo "error: no RTL files in design.json"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "error: no RTL files in $(DESIGN)"; exit 1; }
 	rm -rf $(SOURCE_COPY)
 	mkdir -p $(SOURCE_COPY)
 	cp --parents $(RTL_FILES) $(SOURCE_COPY)/
@@ -114,7 +133,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_3_pins.odb $(STAMP_DIR)/2_floorplan
 
 # Feed points of the grid for the drop analysis
 power-sources: $(FLOW_DIR)/2_floorplan.odb
-	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/feed_points.txt signoff/ibaneta_lq.power.toml
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/feed_points.txt $(POWER_SOURCES)
 
 # Placement, with the scan chains stitched after global placement
 place: $(FLOW_DIR)/3_place.odb
@@ -201,11 +220,11 @@ views-check:
 
 # Equivalence of the placed scan netlist with the RTL
 equiv: $(FLOW_DIR)/3_place.odb
-	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(BUILD)/equiv
+	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(BUILD)/equiv$(SUFFIX)
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early$(SUFFIX) -j $(SIGNOFF_JOBS)
 
 # Protocol models
 model:
@@ -226,11 +245,12 @@ ci:
 # Scan shift through every chain of the final netlist
 scan-shift: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
-		--work $(BUILD)/scan_shift --threads $(THREADS)
+		--work $(BUILD)/scan_shift$(SUFFIX) --threads $(THREADS)
 
 # Idle power of the standard cells against the sustained workload, on the final layout
 idle-ratio: $(FLOW_DIR)/6_final.gds
-	$(PYTHON) scripts/idle_ratio.py --flow $(FLOW_DIR) --out $(BUILD)/signoff/idle_ratio --jobs $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/idle_ratio.py --config $(POWER_CONFIG) --flow $(FLOW_DIR) --out $(BUILD)/signoff/idle_ratio$(SUFFIX) \
+		--jobs $(SIGNOFF_JOBS)
 
 # Hold by class at the fast corner, one mode a session
 hold-report: $(FLOW_DIR)/6_final.def
@@ -241,8 +261,9 @@ hold-report: $(FLOW_DIR)/6_final.def
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on a copy
 # whose clear valid flop has lost its reset, which must fail
 four-state:
-	$(PYTHON) tb/run_bench.py --run reset --four-state
-	$(PYTHON) tb/run_bench.py --run reset --four-state --patch tests/cases/reset_cl_valid.patch --expect-fail
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
+		--patch tests/cases/reset_cl_valid.patch --expect-fail
 
 # Full sign-off from a clean tree, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
@@ -261,9 +282,10 @@ signoff:
 	$(MAKE) hold-report || status=1; \
 	exit $$status
 
-# Remove what this Makefile builds, and sign-off's own folders for the block
+# Remove what this Makefile builds for the size, and sign-off's own folders for its level
 clean:
-	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv $(BUILD)/scan_shift $(BUILD)/ci $(BUILD)/gate_check_cases
-	rm -rf $(BUILD)/signoff/$(TOP) $(BUILD)/signoff/early $(BUILD)/signoff/ci_function $(BUILD)/signoff/ci_early
+	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv$(SUFFIX) $(BUILD)/scan_shift$(SUFFIX) $(BUILD)/four_state$(SUFFIX)
+	rm -rf $(BUILD)/signoff/$(NAME) $(BUILD)/signoff/early$(SUFFIX) $(BUILD)/signoff/idle_ratio$(SUFFIX)
+	rm -rf $(BUILD)/ci $(BUILD)/gate_check_cases $(BUILD)/signoff/ci_function $(BUILD)/signoff/ci_early
 
 FORCE:

@@ -18,10 +18,10 @@ WINDOWS = {
 }
 
 
-def measure(name, out_root, flow, jobs):
+def measure(name, config, out_root, flow, jobs):
     run, start, end = WINDOWS[name]
     out = os.path.join(out_root, name)
-    command = ["signoff", "run", CONFIG, "--only", "power", "--out", out, "-j", str(jobs),
+    command = ["signoff", "run", config, "--only", "power", "--out", out, "-j", str(jobs),
                "-D", f"flow={flow}", "-D", f"power_run={run}", "-D", f"power_from={start}", "-D", f"power_to={end}"]
     with open(os.path.join(out_root, f"{name}.log"), "w") as log:
         subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, check=False)
@@ -40,6 +40,7 @@ def cell_power(report_path):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--config", default=CONFIG, help="power configuration of the level")
     parser.add_argument("--flow", default="build/flow", help="flow folder of the final layout")
     parser.add_argument("--out", default="build/signoff/idle_ratio")
     parser.add_argument("--jobs", type=int, default=4)
@@ -55,7 +56,7 @@ def main():
         for name, (run, start, end) in WINDOWS.items():
             print(f"idle_ratio: measuring {name} power ({run}, {start} to {end})", flush=True)
         with ThreadPoolExecutor(2) as pool:
-            futures = {name: pool.submit(measure, name, options.out, options.flow, options.jobs) for name in WINDOWS}
+            futures = {name: pool.submit(measure, name, options.config, options.out, options.flow, options.jobs) for name in WINDOWS}
         workload_report, idle_report = futures["workload"].result(), futures["idle"].result()
     for path in (workload_report, idle_report):
         if not os.path.isfile(path):
