@@ -65,7 +65,7 @@ export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
 .PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state idle-ratio hold-report gate-check-cases equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -258,6 +258,10 @@ hold-report: $(FLOW_DIR)/6_final.def
 		SIGNOFF_MODE=$$mode $(PNR_RUN) -log $(LOG_DIR)/6_hold_$$mode.log flow/hold_report.tcl || exit 1; \
 	done
 
+# Worst paths from each bank toward the re-read and clear pins, at the slow corner
+bank-paths: $(FLOW_DIR)/6_final.def
+	$(PNR_RUN) -log $(LOG_DIR)/6_bank_paths.log flow/bank_paths.tcl
+
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on a copy
 # whose clear valid flop has lost its reset, which must fail
 four-state:
@@ -280,6 +284,7 @@ signoff:
 	$(MAKE) idle-ratio || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) hold-report || status=1; \
+	$(MAKE) bank-paths || status=1; \
 	exit $$status
 
 # Remove what this Makefile builds for the size, and sign-off's own folders for its level
