@@ -467,6 +467,12 @@ module ibaneta_lq_tb;
   endtask
 
   task automatic finish_run();
+    string failures [$];
+
+    // Collect the end-of-run checks of bound benches
+    foreach (end_checks[i]) end_checks[i].report(failures);
+    foreach (failures[i]) m.bench_error(failures[i]);
+
     if (m.run_longest_free_wait > FREE_PORT_WAIT) begin
       m.bench_error($sformatf("R9: a word that found its port free waited %0d cycles for its bank", m.run_longest_free_wait));
     end

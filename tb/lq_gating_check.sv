@@ -321,7 +321,10 @@ module lq_gating_check (
     endcase
   endfunction
 
+  bit failed = 1'b0;
+
   task automatic fail(string text);
+    failed = 1'b1;
     $display("BENCH FAIL gate check at edge %0d (%0.1f ns): %s", edge_count, $realtime, text);
     $fatal(1, "gate check: %s", text);
   endtask
@@ -591,20 +594,37 @@ module lq_gating_check (
     end
   end
 
-  // A run that never compared, or an idle run that never saw its gates stopped, fails
-  final begin
-    if (!started || compared == 0) begin
-      $display("BENCH FAIL gate check compared no enable");
-    end else if (test_name == "idle" && idle_closed_edges < IDLE_EDGES) begin
-      $display("BENCH FAIL gate check: slice and bank gates stopped at %0d edges of the idle run, fewer than %0d",
-               idle_closed_edges, IDLE_EDGES);
-    end
-    for (int t = 0; t < THREADS; t++) begin
-      if (read_open[t] && flush_edge[t] < read_edge[t]) begin
-        $display("BENCH FAIL gate check: thread %0d bank %0d read at edge %0d, and no request or flush followed",
-                 t, read_bank[t], read_edge[t]);
+  // Judge at the end of the run, when the bench asks
+  // The bench prints its verdict after this answer, so a failure here ends the run on BENCH FAIL.
+  bit judged = 1'b0;
+
+  class end_guards extends lq_tb_pkg::end_check;
+    virtual function void report(ref string failures[$]);
+      judged = 1'b1;
+      if (!started || compared == 0) begin
+        failures.push_back("gate check compared no enable");
+      end else if (test_name == "idle" && idle_closed_edges < IDLE_EDGES) begin
+        failures.push_back($sformatf("gate check: slice and bank gates stopped at %0d edges of the idle run, fewer than %0d",
+                                     idle_closed_edges, IDLE_EDGES));
       end
-    end
+      for (int t = 0; t < THREADS; t++) begin
+        if (read_open[t] && flush_edge[t] < read_edge[t]) begin
+          failures.push_back($sformatf("gate check: thread %0d bank %0d read at edge %0d, and no request or flush followed",
+                                       t, read_bank[t], read_edge[t]));
+        end
+      end
+    endfunction
+  endclass
+
+  initial begin
+    end_guards guards;
+    guards = new();
+    lq_tb_pkg::end_checks.push_back(guards);
+  end
+
+  // Fail a run whose bench never asked, since the guards above would then go unjudged
+  final begin
+    if (!judged && !failed) $display("BENCH FAIL gate check: the bench ended without asking for the end-of-run checks");
   end
 
 endmodule

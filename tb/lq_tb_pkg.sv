@@ -27,6 +27,15 @@ package lq_tb_pkg;
   localparam int CLEAR_TIMEOUT = 120;
   localparam int NEVER = -1000000;
 
+  // End-of-run checks of benches bound into the design
+  // The bench asks every registered check before it prints its verdict, so that such a check can fail the run
+  // without reaching into the design from the bench.
+  virtual class end_check;
+    pure virtual function void report(ref string failures[$]);
+  endclass
+
+  end_check end_checks[$];
+
   // Positions and tags
   function automatic int pos_linear(logic [7:0] position);
     return (position[7] ? ENTRIES : 0) + int'(position[6:0]);
