@@ -32,6 +32,15 @@ RUNS = [
     "+test=idle +seed=12",
 ]
 
+# Keep equal to the extra bench of the sign-off configuration
+GATE_RUNS = [
+    "+test=idle +seed=21",
+    "+test=latency +seed=22",
+    "+test=reset +seed=23",
+    "+test=gating +seed=24",
+]
+GATE_CHECK_FILE = "tb/lq_gating_check.sv"
+
 PERIOD = "+period_ns=1.111"
 
 
@@ -79,7 +88,7 @@ def simulator_command():
 
 
 def patched_copy(files, patch):
-    # Patch a copy in the build folder, so that rtl/ is never changed
+    # Patch a copy of the design and the bench in the build folder, so that neither is ever changed
     copy = os.path.join(BUILD, "patched")
     shutil.rmtree(copy, ignore_errors=True)
     for name in files:
@@ -124,6 +133,58 @@ def judge(output, returncode):
     return not any("BENCH FAIL" in line for line in lines)
 
 
+# Parts of the unknown-value check, as its first error line names them
+UNKNOWN_PARTS = {
+    "ready": ["rt", "fl", "cl", "al", "wb", "st", "sn", "rrq", "rrs"],
+    "count": ["cr0", "cr1"],
+    "rp_ack": ["rp_ack"],
+}
+
+
+def unknown_part(line):
+    """The part of the unknown-value check that an ERROR line names, or None for another error"""
+    message = line.split(": ", 1)[1] if ": " in line else ""
+    if re.match(r"unknown (rrq|cl[01]) field while", message):
+        return "field"
+    if message.startswith("rp_ack unknown at an edge of rp_clk"):
+        return "rp_ack"
+    if not message.startswith("unknown control output"):
+        return None
+    values = dict(re.findall(r"(\w+) ([01xzXZ]+)(?= |$)", message.split(": ", 1)[1]))
+    if set(values) != {name for names in UNKNOWN_PARTS.values() for name in names}:
+        sys.exit(f"cannot read the unknown-value line: {line}")
+    parts = [part for part, names in UNKNOWN_PARTS.items() if any(re.search("[xzXZ]", values[name]) for name in names)]
+    return parts[0] if len(parts) == 1 else "+".join(parts)
+
+
+def expected_failure(output, args):
+    """Whether a run failed in the way --expect-fail and its options ask, with the reason"""
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+    if not any("entries per thread" in line for line in lines):
+        return False, "the bench never started"
+    if any("watchdog expired" in line for line in lines):
+        return False, "the watchdog ended the run"
+    verdicts = [line.strip() for line in lines if "BENCH PASS" in line or "BENCH FAIL" in line]
+    if not verdicts or "BENCH FAIL" not in verdicts[-1] or lines[-1].strip() == "BENCH PASS":
+        return False, "the run does not end on BENCH FAIL"
+    if "BENCH PASS" in verdicts and not args.after_pass:
+        return False, "it printed BENCH PASS before failing"
+    failures = [line for line in lines if line.startswith("ERROR") or line.startswith("BENCH FAIL")]
+    if not failures:
+        return False, "no line starts with ERROR or BENCH FAIL"
+    errors = [line for line in lines if line.startswith("ERROR edge")]
+    if args.expect_error:
+        if not re.search(args.expect_error, failures[0]):
+            return False, f"the first failure does not match '{args.expect_error}': {failures[0]}"
+    elif not errors:
+        return False, "no ERROR line from the bench"
+    if args.expect_part:
+        part = unknown_part(errors[0]) if errors else None
+        if part != args.expect_part:
+            return False, f"the first error names part {part}, not {args.expect_part}: {errors[0] if errors else ''}"
+    return True, f"{'after BENCH PASS, ' if 'BENCH PASS' in verdicts else 'no BENCH PASS, '}ends on {verdicts[-1][:100]}"
+
+
 def run_all(binary, selected, trace):
     results = []
     total = 0.0
@@ -150,6 +211,19 @@ def run_all(binary, selected, trace):
     return all(results)
 
 
+def judge_expected(output, passed, args):
+    # Count only a failure that the bench reports, not a compile error, a crash or a time-out
+    if passed:
+        print("expected a failure that the bench reports, but the run passed")
+        return False
+    found, reason = expected_failure(output, args)
+    if not found:
+        print(f"expected a failure that the bench reports, but {reason}")
+        return False
+    print(f"the run failed as expected ({reason})")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", help="run only this test name (the value of +test)")
@@ -162,9 +236,18 @@ def main():
     parser.add_argument("--build-dir", help="build and log folder instead of build/bench")
     parser.add_argument("--design", default="design.json",
                         help="design description whose files and defines to take (design_96.json for the derivative)")
-    parser.add_argument("--patch", help="with --four-state: run on a copy of the design with this patch applied")
+    parser.add_argument("--gate-checks", action="store_true",
+                        help=f"add {GATE_CHECK_FILE} and run the extra bench's four runs")
+    parser.add_argument("--patch", help="run on a copy of the design and the bench with this patch applied")
     parser.add_argument("--expect-fail", action="store_true",
-                        help="with --four-state: pass only if the bench reports an error and fails the run")
+                        help="with --run: pass only if the bench reports an error and fails the run")
+    parser.add_argument("--expect-error", metavar="REGEX",
+                        help="with --expect-fail: the first ERROR or BENCH FAIL line must match REGEX")
+    parser.add_argument("--expect-part", choices=["ready", "count", "rp_ack", "field"],
+                        help="with --expect-fail: the first ERROR line must come from this part of the unknown-value "
+                             "check, and from no other")
+    parser.add_argument("--after-pass", action="store_true",
+                        help="with --expect-fail: accept a BENCH FAIL line that follows BENCH PASS")
     parser.add_argument("--quick-build", action="store_true",
                         help="compile the C++ without optimisation: faster to build, slower to run")
     args = parser.parse_args()
@@ -175,24 +258,29 @@ def main():
         BUILD = os.path.abspath(args.build_dir)
     os.makedirs(BUILD, exist_ok=True)
     top, files = design_files()
-    selected = RUNS
+    runs = RUNS
+    if args.gate_checks:
+        files.insert(files.index(BENCH_FILES[-1]) + 1, GATE_CHECK_FILE)
+        runs = GATE_RUNS
+    selected = runs
     if args.run:
-        selected = [plusargs for plusargs in RUNS if f"+test={args.run} " in plusargs + " "]
+        selected = [plusargs for plusargs in runs if f"+test={args.run} " in plusargs + " "]
         if not selected:
             sys.exit(f"no run named {args.run}")
         if args.seed is not None:
             selected = [f"+test={args.run} +seed={args.seed}"]
 
-    if (args.patch or args.expect_fail) and not args.four_state:
-        sys.exit("--patch and --expect-fail need --four-state")
+    if (args.expect_error or args.expect_part or args.after_pass) and not args.expect_fail:
+        sys.exit("--expect-error, --expect-part and --after-pass need --expect-fail")
+    if args.expect_fail and len(selected) != 1:
+        sys.exit("--expect-fail needs --run")
+    if args.patch and args.no_build and not args.four_state:
+        sys.exit("--patch needs a build")
+    if args.patch:
+        files = patched_copy(files, args.patch)
     if args.four_state:
         if len(selected) != 1:
             sys.exit("--four-state needs --run")
-        if args.patch:
-            with open(os.path.join(ROOT, DESIGN)) as handle:
-                design_list = list(json.load(handle)["files"])
-            patched = patched_copy(design_list, args.patch)
-            files = [patched[design_list.index(name)] if name in design_list else name for name in files]
         file_list = os.path.join(BUILD, "bench.f")
         with open(file_list, "w") as handle:
             handle.write("\n".join(files) + "\n")
@@ -207,21 +295,21 @@ def main():
         if not args.expect_fail:
             sys.exit(0 if passed else 1)
 
-        # Count only a failure that the bench reports, not a compile error, a crash or a time-out
-        lines = result.stdout.splitlines()
-        found = any(line.startswith("ERROR edge") for line in lines) and any("BENCH FAIL" in line for line in lines)
-        started = any("entries per thread" in line for line in lines)
-        watchdog = any("watchdog expired" in line for line in lines)
-        if passed or not found or not started or watchdog:
-            print("expected a failure that the bench reports, but the run " + ("passed" if passed else "failed otherwise"))
-            sys.exit(1)
-        print("the run failed as expected")
-        sys.exit(0)
+        sys.exit(0 if judge_expected(result.stdout, passed, args) else 1)
 
     binary = os.path.join(BUILD, "obj", "V" + top)
     if not args.no_build:
         binary = build(top, files, args.jobs, args.quick_build)
-    sys.exit(0 if run_all(binary, selected, args.trace) else 1)
+    if not args.expect_fail:
+        sys.exit(0 if run_all(binary, selected, args.trace) else 1)
+
+    arguments = [binary] + selected[0].split() + (["+trace"] if args.trace else []) + [PERIOD]
+    print(" ".join(arguments), flush=True)
+    result = subprocess.run(arguments, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(BUILD, run_name(selected[0]) + ".log"), "w") as log:
+        log.write(result.stdout)
+    sys.stdout.write(result.stdout)
+    sys.exit(0 if judge_expected(result.stdout, judge(result.stdout, result.returncode), args) else 1)
 
 
 if __name__ == "__main__":
