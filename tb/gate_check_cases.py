@@ -81,14 +81,18 @@ def prepare(work):
     return rtl
 
 
-def build(work, rtl, jobs):
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def build(work, rtl, jobs, design_file):
+    with open(os.path.join(ROOT, design_file)) as handle:
         design = json.load(handle)
     sources = [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
     bench = list(design["bench"]["files"]) + ["tb/lq_gating_check.sv"]
+    defines = design.get("defines") or {}
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" for name, value in defines.items()]
     obj = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(jobs),
-               "--top-module", design["bench"]["top"], "-Mdir", obj, "models/ICGx1_ASAP7_75t_R.v"] + bench + sources
+               "--top-module", design["bench"]["top"], "-Mdir", obj] + [f"-D{define}" for define in defines] + \
+        ["models/ICGx1_ASAP7_75t_R.v"] + bench + sources
     print("building the bench on the broken copy of the RTL ...", flush=True)
     start = time.time()
     with open(os.path.join(work, "build.log"), "w") as log:
@@ -107,6 +111,10 @@ def run(binary, plusargs, case, work):
     lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     failure = next((line for line in lines if line.startswith("BENCH FAIL")), "")
     passed = result.returncode == 0 and lines and lines[-1] == "BENCH PASS" and not failure
+    # The end-of-run guards reach the verdict through the bench, as one of its ERROR lines
+    guard = next((line for line in lines if line.startswith("ERROR") and "gate check" in line), "")
+    if guard and "gate check" not in failure:
+        failure = guard
     return passed, failure
 
 
@@ -115,12 +123,14 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "gate_check_cases"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose files and defines to take (design_96.json for the derivative)")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     binary = os.path.join(args.work, "obj", "Vibaneta_lq_tb")
     if not args.no_build:
-        binary = build(args.work, prepare(args.work), args.jobs)
+        binary = build(args.work, prepare(args.work), args.jobs, args.design)
 
     good = True
     for plusargs in RUNS:
