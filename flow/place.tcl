@@ -44,6 +44,25 @@ if {[runs_step stitch]} {
 if {[runs_step repair]} {
   estimate_parasitics -placement
   buffer_ports -inputs -outputs
+
+  # Keep the port buffers through every later repair
+  # Setup repair takes out buffers where that gains time, and at 96 entries it took the one on fl0_valid, which
+  # left that pin on bare logic.
+  set port_buffers 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+      }
+    }
+  }
+  puts "place: $port_buffers port buffers kept from removal"
   repair_design
   repair_timing -setup
   write_db $flow_dir/3_3_repair.odb
