@@ -18,6 +18,7 @@ foreach vt {RVT LVT} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
 }
+lappend fast_libs $lib_dir/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }

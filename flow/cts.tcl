@@ -17,12 +17,16 @@ set_wire_rc -clock -layer M5
 # The register files stay on their bank gates while the tree is built, so that the builder balances the gated macro
 # branches with the flops. Taken off and hung back on after the tree, they sat on unbuffered bank-gate nets 600 ps
 # after the flops.
+# The tree is built of SLVT buffers, which took 30 ps off the insertion delay at 96 entries, so they are allowed
+# only while it is built.
+unset_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 repair_clock_nets
+set_dont_use $dont_use_cells
 
 # Recount the port budgets from the built tree
 set ::clock_tree_built 1

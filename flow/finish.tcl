@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # Fill the rows
-# Each threshold voltage has its own implant, so the gaps take fillers of both flavors.
+# Each threshold voltage has its own implant, so the gaps take fillers of every flavor in use.
 filler_placement $fill_cells
 global_connect
 check_placement

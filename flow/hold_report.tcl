@@ -16,6 +16,7 @@ foreach vt {RVT LVT} {
     read_liberty $lib_dir/asap7sc7p5t_$view
   }
 }
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
 read_liberty $macro_lib
 read_db $flow_dir/6_final.odb
 

@@ -32,7 +32,9 @@ foreach vt {RVT LVT} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+# The SLVT buffers serve the clock tree alone, so every other step keeps them out.
+lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL}
 
 # Floorplan
 set site asap7sc7p5t
@@ -95,8 +97,8 @@ set feed_pitch 40.0
 set place_density 0.50
 
 # Clock tree
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew 30
 set hold_margin 10
 
@@ -109,7 +111,7 @@ set eco_hold_margin 10
 
 # Finishing
 set fill_cells {}
-foreach vt {R L} {
+foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

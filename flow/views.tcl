@@ -26,6 +26,7 @@ proc read_corner_libraries {tag} {
       read_liberty $lib
     }
   }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib.gz
   read_liberty $macro_lib
 }
 
