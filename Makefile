@@ -236,7 +236,19 @@ bench:
 
 # Clock gate checks of the extra bench, each seen failing on a copy of the RTL with one gate enable broken
 gate-check-cases:
-	$(PYTHON) tb/gate_check_cases.py --work $(BUILD)/gate_check_cases --jobs $(THREADS)
+	$(PYTHON) tb/gate_check_cases.py --design $(DESIGN) --work $(BUILD)/gate_check_cases$(SUFFIX) --jobs $(THREADS)
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --gate-checks --quick-build --jobs $(THREADS) \
+		--build-dir $(BUILD)/gate_guards$(SUFFIX)/no_clock --run idle --patch tests/cases/gate_guard_no_clock.patch \
+		--expect-fail --expect-error 'gate check compared no enable'
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --gate-checks --quick-build --jobs $(THREADS) \
+		--build-dir $(BUILD)/gate_guards$(SUFFIX)/idle_short --run idle --patch tests/cases/gate_guard_idle_short.patch \
+		--expect-fail --expect-error 'gate check: slice and bank gates stopped at [0-9]+ edges of the idle run'
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --gate-checks --quick-build --jobs $(THREADS) \
+		--build-dir $(BUILD)/gate_guards$(SUFFIX)/read_open --run latency --patch tests/cases/gate_guard_read_open.patch \
+		--expect-fail --expect-error 'gate check: thread [01] bank [0-9]+ read at edge [0-9]+, and no request or flush'
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --gate-checks --quick-build --jobs $(THREADS) \
+		--build-dir $(BUILD)/gate_guards$(SUFFIX)/unasked --run idle --patch tests/cases/gate_guard_unasked.patch \
+		--expect-fail --after-pass --expect-error 'BENCH FAIL gate check: the bench ended without asking'
 
 # Continuous integration
 ci:
@@ -262,12 +274,18 @@ hold-report: $(FLOW_DIR)/6_final.def
 bank-paths: $(FLOW_DIR)/6_final.def
 	$(PNR_RUN) -log $(LOG_DIR)/6_bank_paths.log flow/bank_paths.tcl
 
-# Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on a copy
-# whose clear valid flop has lost its reset, which must fail
+# Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on copies
+# with one reset broken each, which must fail in the part of the check that covers it
 four-state:
 	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state
 	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
-		--patch tests/cases/reset_cl_valid.patch --expect-fail
+		--patch tests/cases/reset_cl_valid.patch --expect-fail --expect-part ready
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
+		--patch tests/cases/reset_cr_count.patch --expect-fail --expect-part count
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
+		--patch tests/cases/reset_rp_ack.patch --expect-fail --expect-part rp_ack
+	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
+		--patch tests/cases/reset_rrq_valid.patch --expect-fail --expect-part field
 
 # Full sign-off from a clean tree, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
@@ -291,6 +309,7 @@ signoff:
 clean:
 	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv$(SUFFIX) $(BUILD)/scan_shift$(SUFFIX) $(BUILD)/four_state$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(BUILD)/signoff/early$(SUFFIX) $(BUILD)/signoff/idle_ratio$(SUFFIX)
-	rm -rf $(BUILD)/ci $(BUILD)/gate_check_cases $(BUILD)/signoff/ci_function $(BUILD)/signoff/ci_early
+	rm -rf $(BUILD)/gate_check_cases$(SUFFIX) $(BUILD)/gate_guards$(SUFFIX)
+	rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*
 
 FORCE:

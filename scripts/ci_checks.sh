@@ -5,6 +5,7 @@ set -uo pipefail
 THREADS=${THREADS:-4}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 CONFIG=signoff/ibaneta_lq.toml
+CONFIG_96=signoff/ibaneta_lq_96.toml
 passed=0
 failed=0
 failures=()
@@ -70,6 +71,10 @@ echo "ci: starting sign-off lock, design, bench, coverage and mutants in the bac
 signoff_run build/ci/function.log $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j "$SIGNOFF_JOBS" \
     > build/ci/function.out 2>&1 &
 function_job=$!
+echo "ci: starting sign-off lock, design and bench of the 96-entry derivative in the background"
+signoff_run build/ci/function96.log $CONFIG_96 --only lock,design,bench --out build/signoff/ci_function96 -j 4 \
+    > build/ci/function96.out 2>&1 &
+function96_job=$!
 
 # Flow through global placement
 run_check "synthesis" make synth THREADS="$THREADS"
@@ -82,7 +87,16 @@ run_check "reference model unit tests" python3 -m unittest discover -s model -p 
 run_check "four-state reset run" python3 tb/run_bench.py --run reset --four-state --build-dir build/ci/four_state
 run_check "four-state reset run fails without the clear valid reset" \
   python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_cl_valid.patch --expect-fail \
-  --build-dir build/ci/four_state_bad
+  --expect-part ready --build-dir build/ci/four_state_bad
+run_check "four-state reset run fails without the credit count reset" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_cr_count.patch --expect-fail \
+  --expect-part count --build-dir build/ci/four_state_bad
+run_check "four-state reset run fails without the rp_ack reset" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_rp_ack.patch --expect-fail \
+  --expect-part rp_ack --build-dir build/ci/four_state_bad
+run_check "four-state reset run fails on a re-read request over unloaded fields" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_rrq_valid.patch --expect-fail \
+  --expect-part field --build-dir build/ci/four_state_bad
 run_check "floorplan and placement" make place THREADS="$THREADS"
 run_check "placement checks" make place-checks THREADS="$THREADS"
 
@@ -96,6 +110,15 @@ run_check "sign-off early" \
 # Floorplan and scan targets
 run_check "floorplan and scan check" make floorplan-check
 
+# The 96-entry derivative through placement, with the early sign-off
+run_check "synthesis at 96 entries" make SIZE=96 synth THREADS="$THREADS"
+run_check "cell count at 96 entries" make SIZE=96 counts
+run_check "floorplan and placement at 96 entries" make SIZE=96 place THREADS="$THREADS"
+run_check "sign-off early at 96 entries" \
+    signoff_run build/ci/early96.log $CONFIG_96 --early build/flow96/3_place.def --out build/signoff/ci_early96 \
+    -j "$SIGNOFF_JOBS"
+run_check "floorplan and scan check at 96 entries" make SIZE=96 floorplan-check
+
 # Collect the background run
 function_verdict() {
     wait "$function_job"
@@ -104,6 +127,13 @@ function_verdict() {
     return $status
 }
 run_check "sign-off lock, design, bench, coverage and mutants" function_verdict
+function96_verdict() {
+    wait "$function96_job"
+    local status=$?
+    cat build/ci/function96.out
+    return $status
+}
+run_check "sign-off lock, design and bench at 96 entries" function96_verdict
 
 echo
 for name in "${failures[@]}"; do
