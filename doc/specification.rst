@@ -623,6 +623,16 @@ The floorplan script finds the macros and the bank count by query from the
 netlist. It places two columns at 64 entries, three at 96 and four at 128,
 each of six macros (runs record "Floorplan at 64 and 128 entries").
 
+At 96 entries (the derivative of ``design_96.json``) the same rules give the
+outline that the derivative's limits state. The frozen RTL synthesized at 96
+entries has 63,070 cells and 8,979.0 um2 of cells with flops at their scan
+twin's size, and its 18 macros take 1,838.6 um2. At 46% the core is 153.36 um
+square (568 rows of 2,840 sites), and the die 158.36 um square, 25,077.9 um2,
+inside the goal of 24,800 to 25,350 um2. The west strip takes 1,410.7 um2 of
+cells over 18.40 um, and three columns hold banks 0, 1 and 2 from west to
+east, each with thread 0 above thread 1 (runs record "Floorplan at 96
+entries").
+
 East of the macros, the lowest fifth of the core height (96 rows) is the
 south band with the select, allocation, retirement and clear logic. The rest
 is split down the middle into the thread 0 and thread 1 slices. The table
@@ -876,5 +886,7 @@ all: 729 in the macro columns and their channels, 1,112 in the west strip and
 Threshold voltages
 ------------------
 
-Synthesis uses LVT and RVT cells only. Timing repair may use SLVT cells, but
-the SLVT share must stay at or below 28% of the cells.
+Synthesis uses LVT and RVT cells only. The clock tree is built of SLVT
+buffers, which took 30 ps off the insertion delay at 96 entries (runs record
+"Clock tree at 96 entries"), and timing repair uses no SLVT cell. The SLVT
+share must stay at or below 28% of the cells.
