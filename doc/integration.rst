@@ -177,14 +177,53 @@ outcome of each is given in the interface document.
 Hard macro hand-off
 ===================
 
-You receive the block as a hard macro. ``make views`` writes its views from
-the final layout into ``build/views`` once ``make gds`` has run, and
-``make views-check`` reads them back as you will. The views are rebuilt from
-a checkout and are never committed. The figures in this section come from
-the views of the final database whose SHA-256 begins ``b8f1064e``, which the
-flow of commit f8466d2 built, written by the scripts of commit 0a23beb (runs
-record "Hand-off views"). ``build.txt`` in the views folder names the commit
-and the database of the views that you hold.
+You receive the block as a hard macro at one of two sizes, built from the
+same RTL. The 64-entry block is the default, and the 96-entry derivative
+takes ``design_96.json`` when you give ``SIZE=96``. Each size has its own
+flow folder and views folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries a thread
+     - Write the views
+     - Read them back
+     - Flow folder
+     - Views folder
+   * - 64
+     - ``make views``
+     - ``make views-check``
+     - ``build/flow``
+     - ``build/views``
+   * - 96
+     - ``make SIZE=96 views``
+     - ``make SIZE=96 views-check``
+     - ``build/flow96``
+     - ``build/views96``
+
+``make views`` builds the layout first if the flow folder does not hold it
+yet, and then writes the views from the final layout. ``make views-check``
+reads them back as you will and compares the slow timing model with the
+block's own timing. The views are rebuilt from a checkout and are never
+committed. ``build.txt`` in the views folder names the commit of the views
+and the SHA-256 of the database, DEF and GDS that they come from.
+
+The figures in this section come from the views of the final database whose
+SHA-256 begins ``b02839ba`` at 64 entries and ``53e3cf6c`` at 96 entries.
+Both layouts were built by the scripts of commit 8bba3c9 with four layout
+threads (``THREADS=4``), and their views were written and checked by scripts
+that have not changed since that commit. The views check passed all 12 of
+its checks on each.
+
+The register files have a typical timing view only, so every timing through
+a register file is an estimate at each corner, in the models as in the
+block's own timing. The static drop is an estimate as well, because it takes
+2 mW in each register file, as the specification sets.
+
+The file names are the same at both sizes, and so are the names of the
+cell, the abstract's macro and the libraries' cell (``ibaneta_lq``). Keep
+the views of each size in their own folder, and check ``build.txt`` to tell
+them apart.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +233,8 @@ and the database of the views that you hold.
    * - ``ibaneta_lq.gds``
      - Layout, with the kit's cell layouts merged, moved to put the die's
        corner at the origin. The register-file macros
-       (``fakeregfile_32x46``) are empty cells, because the kit has no
-       layout for them.
+       (``fakeregfile_32x46``, 12 at 64 entries and 18 at 96) are empty
+       cells, because the kit has no layout for them.
    * - ``ibaneta_lq.lef``
      - Abstract: outline, pins, supply straps and obstructions.
    * - ``ibaneta_lq_SS.lib``, ``ibaneta_lq_TT.lib``, ``ibaneta_lq_FF.lib``
@@ -214,120 +253,196 @@ and the database of the views that you hold.
 Outline and pins
 ----------------
 
-The outline is 134.492 um by 134.600 um, which is the die of the layout.
-The layout places that die at (0.038, 0.200) um, so the abstract and the GDS
-of the views are both moved to put its corner at the origin, and the
-abstract's ``FOREIGN`` statement has no offset. Every position in this
-section is in the abstract's coordinates. The block's DEF, the flow's own GDS
-and the feed point list of the drop analysis keep the layout's coordinates.
+The outline is the die of the layout, 134.492 um by 134.600 um at 64 entries
+and 158.360 um square at 96 entries. At both sizes the layout places that die
+at (0.038, 0.200) um, so the abstract and the GDS of the views are both moved
+to put its corner at the origin, and the abstract's ``FOREIGN`` statement
+has no offset. Every position in this section is in the abstract's
+coordinates. The block's DEF, the flow's own GDS and the feed point list of
+the drop analysis keep the layout's coordinates.
 
-.. list-table::
+Every edge carries the same ports at both sizes, on the same two layers,
+but the pins stand in other places:
+
+.. list-table:: Signal pins by edge
    :header-rows: 1
 
    * - Edge
-     - Layers
-     - Signal pins
-     - Span (um)
      - Ports
+     - Pins
+     - Pins on each layer, 64 entries
+     - Span, 64 entries (um)
+     - Pins on each layer, 96 entries
+     - Span, 96 entries (um)
    * - West
-     - M4, M6
-     - 600
-     - 36.2 to 104.4
      - ``wb0_``, ``wb1_``, ``wb2_``, ``rrq_``, ``rrs_``
+     - 600
+     - M4 308, M6 292
+     - 36.2 to 104.4
+     - M4 411, M6 189
+     - 44.6 to 126.1
    * - North
-     - M5, M7
-     - 86
-     - 59.7 to 120.4
      - ``sn_``, ``st0_``, ``st1_``
+     - 86
+     - M5 67, M7 19
+     - 59.7 to 120.4
+     - M5 72, M7 14
+     - 109.2 to 146.1
    * - South
-     - M5, M7
-     - 76
-     - 62.3 to 81.9
      - ``al0_``, ``al1_``, ``rt0_``, ``rt1_``, ``fl0_``, ``fl1_``,
        ``cr0_``, ``cr1_``, ``cl0_``, ``cl1_``
+     - 76
+     - M5 60, M7 16
+     - 62.3 to 81.9
+     - M5 61, M7 15
+     - 54.0 to 98.9
    * - East
-     - M4, M6
-     - 94
-     - 5.1 to 67.3
      - ``clk``, ``rst_n``, ``rp_clk``, ``rp_rst_n``, ``rp_``, ``scan_en``,
        ``scan_in``, ``scan_out``
+     - 94
+     - M4 91, M6 3
+     - 5.1 to 67.3
+     - M4 59, M6 35
+     - 5.1 to 77.3
 
-Each span counts along its edge from the outline's south-west corner.
+Each span runs from the centre of the first pin to the centre of the last,
+counted along its edge from the outline's south-west corner. At 64 entries the
+spans and the clock and reset pins are the same as in release 1.0.
 ``flow/floorplan.tcl`` sizes the die, and ``flow/pins.tcl`` puts each port on
 its edge (``pin_edges`` and the pin layers in ``flow/settings.tcl``), keeps
 the bits of every bus in index order, keeps the pins 5 um from the corners and
-lets the pin placer choose the positions. The buses of one edge interleave,
-so take each pin's position from the abstract.
+lets the pin placer choose the positions. The buses of one edge interleave, so
+take each pin's position from the abstract of the size that you build.
 
 Supply and drop
 ---------------
 
-``VDD`` and ``VSS`` are the block's M8 straps, 1.6 um wide and 10 um apart for
-each net, 13 of each, running from x = 2.5 um to 132.0 um. The ``VDD`` straps
-are centred at y = 7.1 um and every 10 um above, the ``VSS`` straps at
-y = 4.5 um and every 10 um above.
+``VDD`` and ``VSS`` are the block's M8 straps, 1.6 um wide and 10 um apart
+for each net. The ``VDD`` straps are centred at y = 7.1 um and every 10 um
+above, the ``VSS`` straps at y = 4.5 um and every 10 um above. The drop
+analysis fed the block where M9 lines cross them, with the ``VDD`` lines
+10 um and the ``VSS`` lines 30 um east of the core's west edge and then every
+40 um. Your M9 grid must cross the straps in the same way.
 
-Your M9 grid must cross the straps. The drop analysis fed the block where M9
-lines cross them, with ``VDD`` lines at x = 12.5, 52.5 and 92.5 um and
-``VSS`` lines at x = 32.5, 72.5 and 112.5 um, which is 39 points on each net.
-These are the points of ``signoff/ibaneta_lq.power.toml``, which
-``scripts/power_sources.py`` writes from the list of the grid stage, in the
-layout's coordinates (0.038 um and 0.200 um more than the abstract's). The
-block's share of the static drop is 2.5% of the supply on each net, and
-sign-off measured 2.05% (runs record "Sign-off open on mutants alone"). The
-drop in your grid down to the M9 crossings adds to it.
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - 64 entries
+     - 96 entries
+   * - Straps, from x = 2.5 um to
+     - 132.0 um
+     - 155.9 um
+   * - ``VDD`` straps, centres (um)
+     - 13, y = 7.1 to 127.1
+     - 15, y = 7.1 to 147.1
+   * - ``VSS`` straps, centres (um)
+     - 13, y = 4.5 to 124.5
+     - 16, y = 4.5 to 154.5
+   * - ``VDD`` feed lines (um)
+     - x = 12.5, 52.5 and 92.5
+     - x = 12.5, 52.5, 92.5 and 132.5
+   * - ``VSS`` feed lines (um)
+     - x = 32.5, 72.5 and 112.5
+     - x = 32.5, 72.5, 112.5 and 152.5
+   * - Feed points, ``VDD`` and ``VSS``
+     - 39 and 39
+     - 60 and 64
+   * - Static drop, share of the supply
+     - 2.05% on release 1.0's layout (runs record "Sign-off open on
+       mutants alone")
+     - 1.70% (runs record "Release 1.1")
+
+The feed points are listed in ``signoff/ibaneta_lq.power.toml`` at 64 entries
+and in ``signoff/ibaneta_lq_96.power.toml`` at 96, which
+``scripts/power_sources.py`` writes from the list of the grid stage. They are
+in the layout's coordinates (0.038 um and 0.200 um more than the abstract's).
+Each point lies on a strap of its own net. The block's share of the static
+drop is 2.5% of the supply on each net, with 2 mW in each register file, and
+the drop in your grid down to the M9 crossings adds to it.
 
 Clocks and resets
 -----------------
 
-The clocks and resets enter at the east edge:
+The clocks and resets enter at the east edge. Note that ``clk``, ``rp_clk``
+and ``rp_rst_n`` are on other layers at 96 entries than at 64.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Layer
-     - Centre, from the south corner (um)
+     - Layer, 64 entries
+     - Centre, 64 entries (um)
+     - Layer, 96 entries
+     - Centre, 96 entries (um)
    * - ``clk``
      - M4
      - 51.900
+     - M6
+     - 51.536
    * - ``rp_clk``
      - M6
      - 50.384
+     - M4
+     - 14.556
    * - ``rst_n``
      - M4
      - 36.348
+     - M4
+     - 36.636
    * - ``rp_rst_n``
      - M6
      - 34.768
+     - M4
+     - 16.092
    * - ``scan_en``
      - M4
      - 67.260
+     - M4
+     - 77.340
+
+Each centre is counted from the outline's south-east corner, up the east
+edge.
 
 The insertion delay below is the clock tree path of each timing model, from
-the clock pin to the block's flops, at an input slew of 20 ps. It contains no
-derate, so your timer applies its own. Balance your tree against these
-figures. The slow corner exceeds the specification's 150 ps target for
-``clk``, which is listed as pending. The register files' clock pins are not
-part of the clock tree path. In the block's own timing at the slow corner, with
-derates and the assumed driver, the latest clock pin is a register file's, at
-237.9 ps.
+the clock pin to the block's flops, on the rising edge at an input slew of
+20 ps. It contains no derate, so your timer applies its own. Balance your tree
+against these figures. The clock tree is built of SLVT buffers at both sizes,
+and at 64 entries it is faster than release 1.0's LVT tree, whose slow model
+gave 189.3 to 221.0 ps (runs record "Hand-off views"). The slow corner still
+exceeds the specification's 150 ps target for ``clk``, which is listed as
+pending at both sizes.
 
 .. list-table:: Insertion delay from the timing models (ps)
    :header-rows: 1
 
    * - Corner
-     - ``clk``, earliest to latest flop
-     - ``rp_clk``, earliest to latest flop
+     - ``clk``, 64 entries
+     - ``clk``, 96 entries
+     - ``rp_clk``, 64 entries
+     - ``rp_clk``, 96 entries
    * - Slow
-     - 189.3 to 221.0
-     - 100.3 to 105.6
+     - 167.8 to 197.7
+     - 191.4 to 214.2
+     - 85.3 to 90.3
+     - 90.3 to 96.2
    * - Typical
-     - 143.6 to 167.7
-     - 78.3 to 82.8
+     - 130.3 to 156.4
+     - 149.9 to 169.6
+     - 68.8 to 73.0
+     - 73.2 to 78.2
    * - Fast
-     - 117.8 to 139.7
-     - 65.2 to 69.4
+     - 110.5 to 134.2
+     - 126.8 to 145.6
+     - 59.7 to 63.7
+     - 63.8 to 68.5
+
+Each figure runs from the earliest flop to the latest. The register files'
+clock pins are not part of the clock tree path. In the block's own timing at
+the slow corner, with derates and the assumed driver, ``clk`` reaches its
+latest pin, a register, 213.6 ps after the port at 64 entries and 231.1 ps
+at 96 entries. The latest register-file clock pin is reached at 211.1 ps and
+230.4 ps.
 
 Port budgets
 ------------
@@ -336,7 +451,8 @@ The block assumes that ``BUFx4_ASAP7_75t_R`` drives every input and that
 every output drives 4 fF, as the specification's "Port budgets" sets out and
 sign-off applies. Your logic may take the outside delay below, which counts
 from the mean clock arrival at the block's registers. An input may change no
-earlier than that arrival (a minimum outside delay of 0).
+earlier than that arrival (a minimum outside delay of 0). The budgets are the
+same at both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -363,45 +479,83 @@ earlier than that arrival (a minimum outside delay of 0).
 The timing models give the same paths as arcs. Their setup checks already
 contain the block's 5% derates and no clock uncertainty. Their clock-to-output
 and clock tree delays contain no derate. Each output pin carries the
-capacitance of the block's own wire to it (0.18 to 1.67 fF), which your timer
-adds to your load. The models hold ``scan_en`` low, so it has no arc and the
-scan ports have their functional arcs only. The shift constraints are in
+capacitance of the block's own wire to it, which your timer adds to your
+load. That capacitance is 0.20 to 1.90 fF at 64 entries and 0.19 to 1.34 fF
+at 96. The models hold ``scan_en`` low, so it has no arc and the scan ports
+have their functional arcs only. The shift constraints are in
 ``ibaneta_lq_shift.sdc``.
 
 Scan
 ----
 
 Hold ``scan_en`` high to shift, with both clocks at 10 ns or slower. The clock
-gates pass the clock while ``scan_en`` is high. Each chain is stitched in one
-clock domain, from ``build/flow/scan_chains.txt``:
+gates pass the clock while ``scan_en`` is high. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]`` and is stitched in one clock domain. The
+flow folder's ``scan_chains.txt`` lists the flops of each chain:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Ports
      - Clock
-     - Flops
-     - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 5
-     - ``scan_in[n]``, ``scan_out[n]``
+     - Flops, 64 entries
+     - ``scan_out``, 64 entries
+     - Flops, 96 entries
+     - ``scan_out``, 96 entries
+   * - 0
      - ``clk``
-     - 902 each
+     - 902
      - upright
-   * - 2, 4, 6
-     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,216
+     - upright
+   * - 1
      - ``clk``
-     - 903 each
+     - 902
+     - upright
+     - 1,217
+     - inverted
+   * - 2
+     - ``clk``
+     - 903
+     - inverted
+     - 1,217
+     - inverted
+   * - 3
+     - ``clk``
+     - 902
+     - upright
+     - 1,216
+     - upright
+   * - 4
+     - ``clk``
+     - 903
+     - inverted
+     - 1,217
+     - inverted
+   * - 5
+     - ``clk``
+     - 902
+     - upright
+     - 1,217
+     - inverted
+   * - 6
+     - ``clk``
+     - 903
+     - inverted
+     - 1,217
      - inverted
    * - 7
-     - ``scan_in[7]``, ``scan_out[7]``
      - ``rp_clk``
+     - 47
+     - inverted
      - 47
      - inverted
 
 The scan flop has only a QN output, so every stage inverts its scan data,
 and a chain with an odd number of flops inverts the pattern that passes
-through it (the specification's "Scan").
+through it (the specification's "Scan"). The ``scan_out`` columns tell
+whether a chain returns the pattern on its ``scan_in`` upright or
+inverted.
 
 Keep-outs
 ---------
@@ -409,6 +563,6 @@ Keep-outs
 The abstract obstructs M1 to M8 and the threshold-voltage implant layers over
 the whole outline. Route over the block on M9 only, place none of your cells
 inside the outline, and reach each signal pin from outside the outline on the
-pin's own layer. The west edge carries 600 pins on M4 and M6 along 68 um, so
-leave the channel west of the block to their wires. The abstract has no
-antenna figures for its pins.
+pin's own layer. The west edge carries 600 pins on M4 and M6, along 68 um at
+64 entries and 82 um at 96, so leave the channel west of the block to their
+wires. The abstract has no antenna figures for its pins.
