@@ -972,6 +972,135 @@ module ibaneta_lq_tb;
     end
   endtask
 
+  // Whether a load of either thread still waits for its allocation or its writeback
+  function automatic bit loads_outstanding();
+    for (int thread = 0; thread < 2; thread++) begin
+      if (m.program_queue[thread].size() > 0) return 1'b1;
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (m.ld_live[thread][index] && m.ld_phase[thread][index] != 3) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Allocate and write back every load in the program with retirement held
+  task automatic write_back_all(string what);
+    int start;
+    int saved_pick;
+    int saved_miss;
+    saved_pick = m.pick_percent;
+    saved_miss = m.miss_percent;
+    m.rob_hold[0] = 1'b1;
+    m.rob_hold[1] = 1'b1;
+    m.pick_percent = 100;
+    m.miss_percent = 0;
+    m.auto_pipe = 1'b1;
+    start = m.edge_count;
+    while (loads_outstanding() && m.edge_count - start < 20 * ENTRIES) step();
+    m.auto_pipe = 1'b0;
+    m.pick_percent = saved_pick;
+    m.miss_percent = saved_miss;
+    if (loads_outstanding()) m.bench_error($sformatf("%s: the loads were never all written back", what));
+  endtask
+
+  // Store hits through the wide term alone: wide loads against narrow stores, or narrow loads against wide stores,
+  // with no chunk and mask overlap
+  // Each thread places all its stores ahead of its loads, on one line of its own. From the youngest load down, each
+  // load is written back at the edge at which its store is checked, so the older loads are not yet executed and the
+  // store's oldest hit is its own load. A load that misses its clear is then freed by the flush of the next older
+  // load, which the timeout check accepts, so each load must be named by a clear of its own.
+  task automatic wide_sweep_round(bit wide_load, int thread_zero_port);
+    int slot [2];
+    int port [2];
+    int stores [2][ENTRIES];
+    int loads [2][ENTRIES];
+    int index [2][ENTRIES];
+    int serial [2][ENTRIES];
+    int baseline [2];
+    int cleared [2];
+    int start;
+    slot = '{6, 9};
+    port = '{thread_zero_port, 1 - thread_zero_port};
+
+    // Place the stores, then a load at every entry
+    m.rob_hold[0] = 1'b1;
+    m.rob_hold[1] = 1'b1;
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        logic [5:0] offset;
+        logic [1:0] size;
+        offset = wide_load ? (k % 2 ? 6'd8 : 6'd0) : 6'd6;
+        size = wide_load ? (k % 2 ? 2'd1 : 2'd2) : 2'd2;
+        stores[thread][k] = m.add_store(bit'(thread), m.pool_line[slot[thread]], offset, size,
+                                        {m.random_word(), m.random_word()});
+      end
+      for (int k = 0; k < ENTRIES; k++) begin
+        logic [5:0] offset;
+        logic [1:0] size;
+        offset = wide_load ? 6'd6 : (k % 2 ? 6'd8 : 6'd0);
+        size = wide_load ? 2'd2 : (k % 2 ? 2'd1 : 2'd2);
+        loads[thread][k] = m.add_load(bit'(thread), m.pool_line[slot[thread]], offset, size);
+      end
+    end
+    start = m.edge_count;
+    while ((m.program_queue[0].size() > 0 || m.program_queue[1].size() > 0) && m.edge_count - start < 4 * ENTRIES) step();
+    for (int thread = 0; thread < 2; thread++) begin
+      m.rename_hold[thread] = 1'b1;
+      baseline[thread] = m.clear_total[thread][0];
+      for (int k = 0; k < ENTRIES; k++) begin
+        index[thread][k] = m.op_index[loads[thread][k]];
+        serial[thread][k] = index[thread][k] < 0 ? -1 : m.ld_serial[thread][index[thread][k]];
+      end
+    end
+    if (index[0][ENTRIES - 1] < 0 || index[1][ENTRIES - 1] < 0) m.bench_error("wide sweep: the loads were never all allocated");
+
+    // Write back each load and check its store at the same edge, on each thread's ports
+    for (int k = ENTRIES - 1; k >= 0 && index[0][k] >= 0 && index[1][k] >= 0; k--) begin
+      for (int thread = 0; thread < 2; thread++) begin
+        read_now(loads[thread][k]);
+        m.put_on_port(port[thread], bit'(thread), index[thread][k]);
+        check_store_now(stores[thread][k], port[thread]);
+      end
+      step();
+      if (m.wb_slot[0] || m.wb_slot[1] || m.st_slot[0] || m.st_slot[1]) begin
+        m.bench_error("wide sweep: a writeback or a store check was not accepted at once");
+      end
+    end
+    start = m.edge_count;
+    while ((m.fl_slot[0] || m.fl_slot[1] || m.edge_count - start < 8) && m.edge_count - start < 50) step();
+
+    // Require a clear of its own for every load
+    for (int thread = 0; thread < 2; thread++) begin
+      cleared[thread] = 0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (index[thread][k] >= 0 && m.ld_cleared_serial[thread][index[thread][k]] == serial[thread][k]) begin
+          cleared[thread]++;
+        end else begin
+          m.bench_error($sformatf("wide sweep: no clear for the %s load in thread %0d entry %0d, hit by a %s store on st%0d",
+                                  choose(wide_load, "wide", "narrow"), thread, index[thread][k],
+                                  choose(wide_load, "narrow", "wide"), port[thread]));
+        end
+      end
+      m.progress($sformatf("wide sweep, %s loads against %s stores on st%0d: %0d of %0d entries of thread %0d cleared, %0d clears",
+                           choose(wide_load, "wide", "narrow"), choose(wide_load, "narrow", "wide"), port[thread],
+                           cleared[thread], ENTRIES, thread, m.clear_total[thread][0] - baseline[thread]));
+    end
+
+    // Write the loads back again before any store reaches the L1, so that no snoop marks them
+    m.rename_hold[0] = 1'b0;
+    m.rename_hold[1] = 1'b0;
+    write_back_all("wide sweep, loads fetched again");
+    m.coalesce_writes = 1'b1;
+    settle();
+    m.coalesce_writes = 1'b0;
+  endtask
+
+  task automatic wide_sweep();
+    for (int wide_load = 1; wide_load >= 0; wide_load--) begin
+      for (int thread_zero_port = 0; thread_zero_port < 2; thread_zero_port++) wide_sweep_round(bit'(wide_load), thread_zero_port);
+    end
+  endtask
+
   task automatic run_ordering();
     directed_mode();
     m.pool_lines = LINES;
@@ -987,6 +1116,7 @@ module ibaneta_lq_tb;
     early_snoop(1'b1);
     own_store_before_writeback();
     snoop_during_reread();
+    wide_sweep();
     settle();
   endtask
 

@@ -217,6 +217,7 @@ class lq_env;
   int ld_freed_edge [2][ENTRIES];
   bit ld_freed_by_flush [2][ENTRIES];
   int ld_history_count [2][ENTRIES];
+  int ld_cleared_serial [2][ENTRIES];
   int ld_history_edge [2][ENTRIES][HISTORY];
   logic [63:0] ld_history_view [2][ENTRIES][HISTORY];
   int serial_counter = 0;
@@ -920,6 +921,7 @@ class lq_env;
                               tag, ld_tag[thread][sent_clear_index[thread]], sent_clear_edge[thread]));
       end
     end
+    ld_cleared_serial[thread][index] = ld_serial[thread][index];
     sent_clear_valid[thread] = 1'b1;
     sent_clear_index[thread] = index;
     sent_clear_serial[thread] = ld_serial[thread][index];
