@@ -189,7 +189,12 @@ First review
        final netlist has no SLVT cell. Runs record "Release 1.0", from a
        clean checkout after the routed repair was changed for hold: setup
        met with 28 ps at the slow corner, hold with 9 ps at the fast
-       corner, and no SLVT cell.
+       corner, and no SLVT cell. Runs record "Release 1.1", with the clock
+       tree built of SLVT buffers: setup met with 30 ps at 64 entries and
+       29 ps at 96 entries, where the compare is repeated in all 192
+       entries as this finding assumed, hold with 10 and 11 ps, and the
+       only SLVT cells are the tree's buffers (0.33% and 0.37% of the
+       cells).
 
 Second review
 =============

@@ -2,12 +2,15 @@
 Ibaneta-LQ measurements
 =======================
 
-Every figure here was measured on the frozen RTL of commit 5b5d19e or on the
-routed layout that release 1.0 built from it. The testbench counts latency and throughput in
-whole ``clk`` cycles on the RTL. Timing, power and drop come from sign-off on
-the final netlist, and the figures that rest on the register file's
-typical-only view are marked as estimates. The limits are the
-specification's.
+Every figure here was measured on the RTL and layouts of release 1.1, commit
+298bc65, at both sizes: the 64-entry block (``design.json``) and the 96-entry
+derivative (``design_96.json``). The RTL is the frozen RTL of commit 5b5d19e
+with the size taken from the design description, and its 64-entry netlist is
+byte for byte that of release 1.0. The testbench counts latency and
+throughput in whole ``clk`` cycles on the RTL. Timing, power and drop come
+from sign-off on the final netlist, and the figures that rest on the
+register file's typical-only view are marked as estimates. The limits are
+the specification's.
 
 Latency
 =======
@@ -22,51 +25,72 @@ loads that it covers to the edge at which the L1 takes the re-read on
 
 The latency run measures one store hit and one re-read in each bank of each
 thread, with no other traffic and with ``clT_ready`` and ``rrq_ready`` held
-high. It was run as ``python3 tb/run_bench.py --run latency`` in a clean
-export of commit f5fd8f1, the first commit whose bench prints a line for
-each bank, and you can repeat it with the same command.
+high. The figures are those of the sign-off's bench check in ``make
+signoff`` and ``make SIZE=96 signoff`` of release 1.1 (runs record "Release
+1.1"). You can repeat them with ``python3 tb/run_bench.py --run latency``,
+adding ``--design design_96.json`` for the derivative.
 
-.. list-table:: ``+test=latency +seed=10`` at commit f5fd8f1
+.. list-table:: ``+test=latency +seed=10``, release 1.1
    :header-rows: 1
 
    * - Thread
      - Bank
-     - Store to clear (cycles)
-     - Retirement to re-read request (cycles)
+     - Store to clear, 64 entries (cycles)
+     - Re-read request, 64 entries (cycles)
+     - Store to clear, 96 entries (cycles)
+     - Re-read request, 96 entries (cycles)
    * - 0
      - 0
+     - 4
+     - 4
      - 4
      - 4
    * - 0
      - 1
      - 4
      - 4
+     - 4
+     - 4
+   * - 0
+     - 2
+     - -
+     - -
+     - 4
+     - 4
    * - 1
      - 0
      - 4
      - 4
+     - 4
+     - 4
    * - 1
      - 1
+     - 4
+     - 4
+     - 4
+     - 4
+   * - 1
+     - 2
+     - -
+     - -
      - 4
      - 4
 
-The bench runs of release 1.0 (runs record "Release 1.0", commit d3d10ce)
-printed the same largest figures, 4 and 4 cycles.
+Each thread has two banks at 64 entries and three at 96.
 
 Throughput
 ==========
 
 The workload run presents three writebacks to distinct banks, two store
 checks and one snoop in every cycle, and counts what the block accepts in a
-window of 1,000 cycles, from 579 ns to 1,690 ns. At commit f5fd8f1
-(``python3 tb/run_bench.py --run workload``) it printed::
+window of 1,000 cycles, from 579 ns to 1,690 ns. In release 1.1 it printed
+the same figures at both sizes::
 
     FIGURE writebacks_per_kcycle 3000
     FIGURE store_checks_per_kcycle 2000
     FIGURE snoops_per_kcycle 1000
 
-No writeback or store port was idle in the window. The bench runs of
-release 1.0 printed the same figures over the same window.
+No writeback or store port was idle in the window.
 
 Idle power
 ==========
@@ -74,104 +98,123 @@ Idle power
 The idle ratio is the standard-cell power of an empty queue with the clock
 running, divided by the standard-cell power on the sustained workload.
 ``scripts/idle_ratio.py`` runs sign-off's power check twice on the final
-netlist of the frozen RTL, with the parasitics extracted from its routed
-layout, at the typical corner. The activity of each is that of the bench run
-simulated on the final netlist without cell delays, counted over the run's
-window, so glitch power is left out. Standard-cell power is the total less
-the register files' power, which is 2 mW a macro plus what their
-typical-only Liberty states, so every power figure below is an estimate.
-The figures are those of ``make signoff`` for release 1.0, on the layout
-that a fresh clone of commit d3d10ce built (runs record "Release 1.0").
+netlist, with the parasitics extracted from its routed layout, at the
+typical corner. The activity of each is that of the bench run simulated on
+the final netlist without cell delays, counted over the run's window, so
+glitch power is left out. Standard-cell power is the total less the register
+files' power, which is 2 mW a macro plus what their typical-only Liberty
+states, so every power figure below is an estimate. The figures are those
+of ``make signoff`` and ``make SIZE=96 signoff`` in the release clone.
 
 .. list-table::
    :header-rows: 1
 
    * - Bench run
      - Window
-     - Standard cells
-     - Whole block
+     - Standard cells, 64 entries
+     - Whole block, 64 entries
+     - Standard cells, 96 entries
+     - Whole block, 96 entries
    * - ``+test=workload +seed=11``
      - 579 to 1,690 ns (1,000 cycles)
-     - 17.745 mW
-     - 65.153 mW
+     - 17.858 mW
+     - 65.266 mW
+     - 24.543 mW
+     - 84.865 mW
    * - ``+test=idle +seed=12``
      - 156 to 2,489 ns (2,100 cycles)
-     - 0.652 mW
+     - 0.653 mW
      - 26.199 mW
+     - 0.767 mW
+     - 39.087 mW
 
-The idle ratio is 0.652 / 17.745 = 3.68% (estimate). With the queue empty,
-every thread slice, bank, search pipe and retire check is behind a closed
-gate, so what remains is the clock tree up to the gates, the free-running
-registers and leakage.
+The idle ratio is 3.65% at 64 entries and 3.12% at 96 entries
+(estimates). With the queue empty, every thread slice, bank, search pipe and
+retire check is behind a closed gate, so what remains is the clock tree up
+to the gates, the free-running registers and leakage.
 
 Against the limits
 ==================
 
-"Release" in the table is ``make signoff`` and the release run in a fresh
-clone of commit d3d10ce, runs record "Release 1.0", whose sign-off figures
-are in ``runs/signoff.csv``.
+"Release" in the table is ``make signoff`` (64 entries) or ``make SIZE=96
+signoff`` (96 entries) in the fresh clone of commit 298bc65, runs record
+"Release 1.1", whose sign-off figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Measured
+     - 64 entries
+     - 96 entries
      - Run
    * - Setup: ``clk`` at 1.111 ns and ``rp_clk`` at 10 ns, 33 ps
        uncertainty, outside delays of 445, 500, 555 and 5,000 ps
      - no negative slack
-     - 28 ps at the slow corner (estimate)
+     - 30 ps at the slow corner (estimate)
+     - 29 ps at the slow corner (estimate)
      - Release
    * - Hold, 8 ps uncertainty
      - no negative slack at the slow and fast corners
-     - 9 ps at the fast corner, 34 ps at the slow corner (estimate)
+     - 10 ps at the fast corner, 31 ps at the slow corner (estimate)
+     - 11 ps at the fast corner, 32 ps at the slow corner (estimate)
      - Release
    * - Skew of ``clk``
      - at most 30 ps
-     - 15 ps (estimate)
+     - 20 ps (estimate)
+     - 13 ps (estimate)
      - Release
    * - Insertion delay of ``clk``
      - at most 150 ps at the slow corner
-     - 238 ps (estimate), missed and pending
+     - 214 ps (estimate), missed and pending
+     - 231 ps (estimate), missed and pending
      - Release, the project's clock report
    * - SLVT share
      - at most 28% of the cells
-     - 0%
+     - 0.33%, the clock tree's buffers
+     - 0.37%, the clock tree's buffers
      - Release, the project's SLVT share script
    * - Store to clear, without contention
      - at most 5 cycles
      - 4 cycles in every bank of both threads
-     - ``+test=latency``, commit f5fd8f1
+     - 4 cycles in every bank of both threads
+     - Release, ``+test=latency``
    * - Retirement to re-read request, any bank
      - at most 5 cycles
      - 4 cycles in every bank of both threads
-     - ``+test=latency``, commit f5fd8f1
+     - 4 cycles in every bank of both threads
+     - Release, ``+test=latency``
    * - Writebacks, store checks and snoops per 1,000 cycles
      - at least 3,000, 2,000 and 1,000
      - 3,000, 2,000 and 1,000
-     - ``+test=workload``, commit f5fd8f1
+     - 3,000, 2,000 and 1,000
+     - Release, ``+test=workload``
    * - Idle ratio of standard-cell power
      - at most 15%
-     - 3.68% (estimate)
+     - 3.65% (estimate)
+     - 3.12% (estimate)
      - Release, the project's idle ratio script
    * - Static drop, with 2 mW in every register file
      - at most 2.5% on each net
      - 2.05%, 14.4 mV (estimate)
+     - 1.70%, 11.9 mV (estimate)
      - Release
    * - Die area
-     - 17,900 to 18,300 um2
+     - 17,900 to 18,300 um2 (64), 24,800 to 25,350 um2 (96)
      - 18,102.6 um2
+     - 25,077.9 um2
      - Release
    * - Cells after synthesis
      - at most 96,000
      - 45,518
+     - 63,052
      - Release
    * - Signal routing layers
      - M1 to M7
      - M2 to M7
+     - M2 to M7
      - Release
 
 The insertion delay is that of the latest register or macro clock pin at the
-slow corner, on the layout that the sign-off judged. It stays open, with its
-reason, in ``signoff/pending``.
+slow corner, on the layout that the sign-off judged. It stays open at both
+sizes, with its reason, in ``signoff/pending``.
