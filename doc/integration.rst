@@ -349,9 +349,8 @@ analysis fed the block where M9 lines cross them, with the ``VDD`` lines
      - 39 and 39
      - 60 and 64
    * - Static drop, share of the supply
-     - 2.05% on release 1.0's layout (runs record "Sign-off open on
-       mutants alone")
-     - 1.70% (runs record "Release 1.1")
+     - 2.05%, 14.4 mV (runs record "Release 1.1")
+     - 1.70%, 11.9 mV (runs record "Release 1.1")
 
 The feed points are listed in ``signoff/ibaneta_lq.power.toml`` at 64 entries
 and in ``signoff/ibaneta_lq_96.power.toml`` at 96, which
