@@ -28,4 +28,9 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 16_hold_by_class       hold        64           0.029    0.000    0.009     0    -                88 hold buffers in routed repair
 17_views               views       64           -        -        -         -    -                die 134.5 x 134.6 um
 18_release_1_0         sign-off    64           0.028    0.000    0.009     0    -                7,163 um2, 51%
+19_floorplan_96        final       96           0.027    0.000    0.011     0    3 gcells         11,895 um2, 51%
+20_clock_tree_96       clock tree  96           0.033    -        -0.030    -    -                insertion 243.2 ps, adopted
+21_mutant_proofs       mutants     64, 96       -        -        -         -    -                25 of 30 at 64, release
+22_release_1_1         sign-off    64           0.030    0.000    0.010     0    -                7,144 um2, 50%
+22_release_1_1         sign-off    96           0.029    0.000    0.011     0    -                9,913 um2, 51%
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
