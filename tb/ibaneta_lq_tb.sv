@@ -1101,6 +1101,83 @@ module ibaneta_lq_tb;
     end
   endtask
 
+  // Split bits held against later writebacks: each thread holds executed loads that stay inside one line, with a split
+  // load the youngest, and the split load is written back last on one port before an older store is checked. The
+  // split load is the only load that store may hit, so a clear naming any other load shows a split bit that followed
+  // the port. Each round first allocates ENTRIES - shift loads, so that the split load sits at a different entry in
+  // the second round of a port.
+  task automatic split_sweep_round(int port, int shift);
+    int stores [2];
+    int loads [2][ENTRIES];
+    int count;
+    int baseline [2];
+    int start;
+    count = ENTRIES - shift;
+
+    // Place a store, then the loads, in each thread
+    m.rob_hold[0] = 1'b1;
+    m.rob_hold[1] = 1'b1;
+    for (int thread = 0; thread < 2; thread++) begin
+      stores[thread] = m.add_store(bit'(thread), m.pool_line[20 + thread], 6'd0, 2'd3, {m.random_word(), m.random_word()});
+      for (int k = 0; k < count - 1; k++) begin
+        loads[thread][k] = m.add_load(bit'(thread), m.pool_line[22 + thread], 6'(8 * (k % 8)), 2'd3);
+      end
+      loads[thread][count - 1] = m.add_load(bit'(thread), m.pool_line[16], 6'd60, 2'd3);
+    end
+    start = m.edge_count;
+    while ((m.program_queue[0].size() > 0 || m.program_queue[1].size() > 0) && m.edge_count - start < 4 * ENTRIES) step();
+    m.rename_hold[0] = 1'b1;
+    m.rename_hold[1] = 1'b1;
+    for (int thread = 0; thread < 2; thread++) begin
+      baseline[thread] = m.clear_total[thread][0];
+      if (m.op_index[loads[thread][count - 1]] < 0) m.bench_error("split sweep: the loads were never all allocated");
+    end
+
+    // Write back the loads inside one line on every port
+    for (int k = 0; k < count - 1; k++) begin
+      for (int thread = 0; thread < 2; thread++) begin
+        if (m.op_index[loads[thread][k]] >= 0) writeback_now(loads[thread][k], (2 * k + thread) % 3);
+      end
+    end
+    start = m.edge_count;
+    while ((m.wb_slot[0] || m.wb_slot[1] || m.wb_slot[2]) && m.edge_count - start < 50) step();
+    step(2);
+
+    // Write back the split load on the port, then check the store
+    for (int thread = 0; thread < 2; thread++) begin
+      int entry;
+      int serial;
+      entry = m.op_index[loads[thread][count - 1]];
+      if (entry < 0) continue;
+      serial = m.ld_serial[thread][entry];
+      writeback_now(loads[thread][count - 1], port);
+      wait_executed(loads[thread][count - 1]);
+      step(2);
+      check_store_now(stores[thread], thread);
+      wait_checked(stores[thread]);
+      start = m.edge_count;
+      while ((m.fl_slot[0] || m.fl_slot[1] || m.edge_count - start < 8) && m.edge_count - start < 50) step();
+      if (m.clear_total[thread][0] - baseline[thread] != 1 || m.ld_cleared_serial[thread][entry] != serial) begin
+        m.bench_error($sformatf("split sweep: %0d store clears in thread %0d, expected exactly one for the split load at entry %0d on port %0d",
+                                m.clear_total[thread][0] - baseline[thread], thread, entry, port));
+      end
+      m.progress($sformatf("split sweep: thread %0d, %0d loads inside one line, split load at entry %0d written back last on port %0d",
+                           thread, count - 1, entry, port));
+    end
+
+    // Fetch the flushed loads again and let the stores drain
+    m.rename_hold[0] = 1'b0;
+    m.rename_hold[1] = 1'b0;
+    write_back_all("split sweep, loads fetched again");
+    settle();
+  endtask
+
+  task automatic split_sweep();
+    for (int port = 0; port < 3; port++) begin
+      for (int shift = 0; shift < 2; shift++) split_sweep_round(port, shift);
+    end
+  endtask
+
   task automatic run_ordering();
     directed_mode();
     m.pool_lines = LINES;
@@ -1117,6 +1194,7 @@ module ibaneta_lq_tb;
     own_store_before_writeback();
     snoop_during_reread();
     wide_sweep();
+    split_sweep();
     settle();
   endtask
 
