@@ -59,7 +59,10 @@ Mutant   Change                                                Equivalence proof
 
 The note names the one mutant set aside, number 5, whose difference shows only in scan mode. Survivor 105 does show at a port: the entry's split bit then follows every writeback of that
 port, so a store to a line that the load does not read can hit it, or a store to its second line can miss it. It is
-a survivor that needs a main-bench test (see below).
+a survivor that needs a main-bench test. Commit 88778a2, after the release, adds a split sweep to the ordering run.
+Built with the release run's mutant netlist, the ordering run fails with mutant 105 on (thread 0 entry 18, port 0:
+``cl0 tag 292 cause 0 has no reason``) and passes with every mutant off. The sweep covers an entry that turns split
+wrongly, not a split load that loses its bit.
 
 Patience
 --------
@@ -89,6 +92,7 @@ What failed or went unchecked
 -----------------------------
 
 * The 64-entry release run fails its mutants bar, 25 of 30 against 26. The 96-entry release run passes its bars.
-* Survivor 105 of the 96-entry control draw shows at a port and had no main-bench test in release 1.1.
+* Survivor 105 of the 96-entry control draw shows at a port and had no main-bench test in release 1.1. The sweep
+  added after it has not been counted by a mutants run of the sign-off.
 * No proof settled any survivor at either size, and none was tried with a larger CPU limit, which the configuration
   does not set.

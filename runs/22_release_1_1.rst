@@ -100,7 +100,8 @@ What failed or went unchecked
 
 * The 64-entry release run fails the mutants bar of the main bench, as release 1.0 did.
 * Survivor 105 of the 96-entry control draw (the write condition of ``split`` for one entry of thread 0 and one
-  writeback port stuck at 1) shows at a port and had no main-bench test in this release.
+  writeback port stuck at 1) shows at a port and had no main-bench test in this release. Commit 88778a2 adds one
+  after the release (runs record "Mutant proofs at the release bars").
 * The clock insertion delay stays pending at both sizes (213.6 and 231.1 ps against 150 ps).
 * The DRC deck read 40 of the die's 196 windows at 64 entries and 52 of 256 at 96, as the command chose. The rtl
   check rests 132 of 20,553 compare points (64) and 148 of 27,793 (96) on random cycles.
