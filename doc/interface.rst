@@ -16,6 +16,11 @@ request, and only when a flush frees its load.
 ``ENTRIES_PER_THREAD`` is written as ``N`` below. It is 64 in this design,
 and 96 and 128 are also legal.
 
+Release 1.2 adds one register field, ``CTRL[4]`` (re-read every load), to
+both sizes as an engineering change on the released layouts. This document
+describes the release 1.2 block. A release 1.1 block has no such field, and
+behaves as release 1.2 does with ``CTRL[4]`` at 0.
+
 Formats
 =======
 
@@ -383,6 +388,8 @@ bank's write slot in the next cycle. A kept writeback sets executed and
 writes the compare fields at W+1, writes the 135 payload bits into the
 entry's bank after at most four cycles of waiting for the bank, and sets
 marked when ``wbP_snooped`` is high, even if the load is the oldest by then.
+While ``CTRL[2]`` and ``CTRL[4]`` are both 1, a kept writeback sets marked
+as if ``wbP_snooped`` were high, as given in "Re-read every load".
 
 ``wbP_ready`` is low while the port's buffer holds a word that lost its bank
 to another port. With writebacks to three different banks, all three ports
@@ -507,6 +514,61 @@ After a match the check repeats while a covered load is still marked. With
 the re-read disabled (``CTRL[2]`` = 0), a marked load that would retire
 raises a clear with cause 1 and no request is sent.
 
+Re-read every load
+------------------
+
+``CTRL[4]`` lets you re-read every load before it retires, whether or not a
+search or ``wbP_snooped`` marked it. While ``CTRL[2]`` and ``CTRL[4]`` are
+both 1, every writeback presented on a west port is taken as if its
+``wbP_snooped`` were high, so a kept writeback marks its load even when the
+load is the thread's oldest. A dropped writeback marks nothing, as before.
+The retire check of "Retire check and re-read" then applies unchanged. The
+mark is cleared when the re-read starts, a search that marks the load after
+that causes another re-read, a match lets the load retire, a mismatch clears
+it with cause 1 and an uncorrectable stored word with cause 2.
+
+One load a thread is exempt: a load allocated into its thread's empty queue.
+The queue counts as empty after the retirement and the flush of the same
+edge, so a load allocated at the edge at which the queue empties is exempt
+as well, but of two loads allocated at one edge only the first. The
+exemption ends when that load leaves the head, by retirement or by a flush.
+Such a load is the oldest from its allocation on, so it has no older load to
+be ordered against, and its writeback marks it only when ``wbP_snooped`` is
+high. The exemption bounds the clears of a load whose re-read always fails (a
+split load with ``line[5:0]`` = ``6'h3f``, or a stored word with two bad
+bits). The clear of such a load at the head is followed by a flush from the
+head, so its replay is allocated into an empty queue and retires. A load that
+fails as the second load of a request needs at most one more clear, so such a
+load is cleared at most twice before it retires.
+
+With ``CTRL[2]`` at 0 the field marks nothing, because a marked load would
+then be cleared at every retirement. Marks set under the field are ordinary
+marks. When ``CTRL[4]`` or ``CTRL[2]`` is cleared, they stay until their
+loads retire or are flushed, as the following table gives. The block
+therefore behaves as release 1.1 from reset with the field at 0, or once no
+load marked under the field remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CTRL`` written while marks set under the field remain
+     - Outcome for each such load
+   * - ``0x07`` (field cleared)
+     - Re-read as usual when its retirement is requested.
+   * - ``0x13`` (re-read disabled)
+     - Cleared with cause 1 when its retirement is requested, and no request
+       is sent.
+
+Each load then waits for its own re-read, and one re-read a thread is in
+flight at a time, so retirement is bounded by the re-read round trip. With a
+retirement request seen at R, the L1 takes the re-read at R+4. A response
+taken at S lets the load retire at S+4 at the earliest, and the next load's
+request is seen one edge later. With an L1 that answers in the cycle after it
+takes the request, a thread retires at most one load in 10 cycles (100 loads
+in 1,000 cycles), and each further cycle of L1 response time adds one cycle.
+The two threads re-read side by side, so the block retires up to 200 loads
+in 1,000 cycles in this mode.
+
 Latency and throughput
 ----------------------
 
@@ -560,7 +622,7 @@ synchronized.
      - read, write
      - ``0x7``
      - [0] store check enable, [1] snoop check enable, [2] re-read enable,
-       [3] clock-gating override. Other bits read 0.
+       [3] clock-gating override, [4] re-read every load. Other bits read 0.
    * - 1
      - ``STATUS``
      - read only
@@ -667,6 +729,20 @@ Where requests meet
    * - ``STATUS`` read and a change of occupancy
      - The value is sampled in the ``clk`` cycle in which the access is
        performed. The order is free.
+   * - ``CTRL[4]`` or ``CTRL[2]`` written while writebacks flow
+     - The new value applies to every writeback accepted after the ``clk``
+       edge at which the access is performed, and the old one to every
+       writeback accepted at or before it. A writeback accepted before
+       ``rp_req`` rises sees the old value, and one accepted after ``rp_ack``
+       rises sees the new one. For those in between the order is free.
+   * - ``CTRL[4]`` or ``CTRL[2]`` cleared while loads marked under the field
+       remain
+     - The marks stay. With ``CTRL[2]`` at 1 each such load is re-read, and
+       with ``CTRL[2]`` at 0 it is cleared with cause 1 and no request, as
+       given in "Re-read every load".
+   * - Allocation into the empty queue and a writeback of that load
+     - The exemption holds from the edge after the allocation, which is the
+       first edge at which that load's writeback can be kept.
    * - Register access and a reset of ``clk``
      - ``rp_ack`` stays low until both domains are out of reset. The access
        is then performed on the reset registers, and the handshake completes.
@@ -693,8 +769,8 @@ edge that comes at least one cycle after the pin falls.
      - Effect
    * - ``rst_n`` alone
      - Both queues are emptied (head, tail and generation 0), every mark,
-       hit, clear and re-read is discarded, ``CTRL`` returns to ``0x7`` and
-       the counters to 0. Every ``clk`` ready and output valid is low and
+       hit, clear, re-read and exemption is discarded, ``CTRL`` returns to
+       ``0x7`` (``CTRL[4]`` at 0) and the counters to 0. Every ``clk`` ready and output valid is low and
        ``crT_count`` is 0. ``rp_ack`` is held low by a flag that ``rst_n``
        clears asynchronously in the ``rp_clk`` domain. A register request
        pending during the reset completes after both domains are out of
@@ -703,7 +779,8 @@ edge that comes at least one cycle after the pin falls.
      - Only the ``rp_clk`` flops are reset. ``rp_ack`` is low, and
        ``rp_rdata`` keeps its value because its flops are not reset. The
        ``clk`` side returns to idle once it sees the request low. The queue
-       and the registers are not affected.
+       and the registers are not affected, so ``CTRL[4]`` keeps its value and
+       writebacks go on being marked under it.
    * - Both
      - As for ``rst_n``, and the register port starts idle.
 
