@@ -17,10 +17,33 @@ SUFFIX := 96
 else
 $(error SIZE must be 64 or 96)
 endif
+BASE_DESIGN := $(DESIGN)
 FLOW_DIR := $(BUILD)/flow$(SUFFIX)
+VIEW_DIR := $(BUILD)/views$(SUFFIX)
+CHECK_DIR := $(BUILD)
+
+# Engineering change 1: ECO=1 edits the size's released routed database, and takes its RTL and bench from a copy of
+# the tree with the patches of eco/ applied
+ECO ?=
+BASE_FLOW_DIR := $(FLOW_DIR)
+ifeq ($(ECO),1)
+ECO_DIR := $(BUILD)/eco1
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+NAME := $(NAME)_eco1
+DESIGN := $(ECO_DIR)/$(BASE_DESIGN)
+FLOW_DIR := $(ECO_DIR)/flow$(SUFFIX)
+VIEW_DIR := $(ECO_DIR)/views$(SUFFIX)
+CHECK_DIR := $(ECO_DIR)
+SOURCE_PREFIX := $(ECO_SOURCE)/
+else ifneq ($(ECO),)
+$(error ECO must be 1 or empty)
+endif
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
-VIEW_DIR := $(BUILD)/views$(SUFFIX)
+
+# The bench runner of the tree that the level takes, with the design description named from that tree's root
+BENCH_RUN := $(PYTHON) $(SOURCE_PREFIX)tb/run_bench.py --design $(BASE_DESIGN)
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 # Extra sign-off options for make signoff, such as --record
@@ -49,8 +72,9 @@ MACRO_LIB := $(KIT_LIB)/fakeregfile_32x46.lib
 # Design sources and defines, as listed in the design description
 # Synthesis and the equivalence check read a copy taken when synthesis starts, so that both see the same text
 # while the sources go on changing.
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
-DEFINES := $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN)')).get('defines') or {}; \
+RTL_FILES := $(addprefix $(SOURCE_PREFIX),\
+	$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BASE_DESIGN)'))['files']))" 2>/dev/null))
+DEFINES := $(shell $(PYTHON) -c "import json; d = json.load(open('$(BASE_DESIGN)')).get('defines') or {}; \
 	print(' '.join(f'{k}={v}' for k, v in d.items()) if isinstance(d, dict) else ' '.join(d))" 2>/dev/null)
 SOURCE_COPY := $(FLOW_DIR)/sources
 RTL_COPY := $(addprefix $(SOURCE_COPY)/,$(RTL_FILES))
@@ -64,7 +88,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
-.PHONY: all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
+.PHONY: released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
 	eco finish gds views scan-shift four-state idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -79,7 +103,7 @@ $(LOG_DIR):
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) $(foreach setting,$(2),--setting $(setting))
 LAYOUT_COMMON := flow/settings.tcl tools/tools.mk tools/layout_options.tcl
 
-$(STAMP_DIR)/1_synth: FORCE
+$(STAMP_DIR)/1_synth: FORCE $(if $(ECO),eco-source)
 	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,EPT=$(ENTRIES_PER_THREAD) DEFINES="$(DEFINES)")
 $(STAMP_DIR)/2_1_floorplan: FORCE
 	$(call stamp,flow/floorplan.tcl $(LAYOUT_COMMON))
@@ -116,6 +140,13 @@ counts: $(FLOW_DIR)/1_synth.v
 	$(PYTHON) scripts/cell_count.py $< --json $(FLOW_DIR)/reports/synth_counts.json
 	$(PYTHON) scripts/vt_share.py $<
 
+# Patched copy of the tree, rewritten at every call; the stages that read it compare its content
+.PHONY: eco-source
+eco-source:
+	@test "$(ECO)" = 1 || { echo "eco-source: needs ECO=1"; exit 1; }
+	$(PYTHON) scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_DIR)
+
+ifneq ($(ECO),1)
 # Floorplan, scan flops, pins and power grid
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
@@ -184,6 +215,26 @@ finish: $(FLOW_DIR)/6_final.def
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_eco.odb $(STAMP_DIR)/6_final
 	$(PNR_RUN) -log $(LOG_DIR)/6_final.log flow/finish.tcl
 
+else
+# The released layout of the size, built by the frozen flow
+$(BASE_FLOW_DIR)/6_final.def:
+	$(MAKE) SIZE=$(SIZE) ECO= gds
+
+$(STAMP_DIR)/6_eco1: FORCE
+	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb flow/eco1.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
+
+# The scripted edit of the released routed database: new cells, placement, scan, routing, fill
+finish: $(FLOW_DIR)/6_final.def
+
+$(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco1 | $(LOG_DIR)
+	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco1.log flow/eco1.tcl
+
+# The floorplan and scan check on the edited layout, before fill, with the released floorplan
+floorplan-check: $(FLOW_DIR)/6_final.def
+	$(PYTHON) scripts/floorplan_check.py --floorplan $(BASE_FLOW_DIR)/2_floorplan.def \
+		--placed $(FLOW_DIR)/6_1_eco_place.def --chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
+endif
+
 # GDS, merged with the kit's cell layouts
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -220,34 +271,34 @@ views-check:
 
 # Equivalence of the placed scan netlist with the RTL
 equiv: $(FLOW_DIR)/3_place.odb
-	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(BUILD)/equiv$(SUFFIX)
+	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(CHECK_DIR)/equiv$(SUFFIX)
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early$(SUFFIX) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CHECK_DIR)/signoff/early$(SUFFIX) -j $(SIGNOFF_JOBS)
 
 # Protocol models
 model:
 	bash model/run_models.sh
 
 # Testbench, every run
-bench:
-	$(PYTHON) tb/run_bench.py
+bench: $(if $(ECO),eco-source)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/bench$(SUFFIX) --jobs $(THREADS)
 
 # Clock gate checks of the extra bench, each seen failing on a copy of the RTL with one gate enable broken
-gate-check-cases:
-	$(PYTHON) tb/gate_check_cases.py --design $(DESIGN) --work $(BUILD)/gate_check_cases$(SUFFIX) --jobs $(THREADS)
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --gate-checks --quick-build --jobs $(THREADS) \
-		--build-dir $(BUILD)/gate_guards$(SUFFIX)/no_clock --run idle --patch tests/cases/gate_guard_no_clock.patch \
+gate-check-cases: $(if $(ECO),eco-source)
+	$(PYTHON) $(SOURCE_PREFIX)tb/gate_check_cases.py --design $(BASE_DESIGN) --work $(CHECK_DIR)/gate_check_cases$(SUFFIX) --jobs $(THREADS)
+	$(BENCH_RUN) --gate-checks --quick-build --jobs $(THREADS) \
+		--build-dir $(CHECK_DIR)/gate_guards$(SUFFIX)/no_clock --run idle --patch tests/cases/gate_guard_no_clock.patch \
 		--expect-fail --expect-error 'gate check compared no enable'
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --gate-checks --quick-build --jobs $(THREADS) \
-		--build-dir $(BUILD)/gate_guards$(SUFFIX)/idle_short --run idle --patch tests/cases/gate_guard_idle_short.patch \
+	$(BENCH_RUN) --gate-checks --quick-build --jobs $(THREADS) \
+		--build-dir $(CHECK_DIR)/gate_guards$(SUFFIX)/idle_short --run idle --patch tests/cases/gate_guard_idle_short.patch \
 		--expect-fail --expect-error 'gate check: slice and bank gates stopped at [0-9]+ edges of the idle run'
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --gate-checks --quick-build --jobs $(THREADS) \
-		--build-dir $(BUILD)/gate_guards$(SUFFIX)/read_open --run latency --patch tests/cases/gate_guard_read_open.patch \
+	$(BENCH_RUN) --gate-checks --quick-build --jobs $(THREADS) \
+		--build-dir $(CHECK_DIR)/gate_guards$(SUFFIX)/read_open --run latency --patch tests/cases/gate_guard_read_open.patch \
 		--expect-fail --expect-error 'gate check: thread [01] bank [0-9]+ read at edge [0-9]+, and no request or flush'
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --gate-checks --quick-build --jobs $(THREADS) \
-		--build-dir $(BUILD)/gate_guards$(SUFFIX)/unasked --run idle --patch tests/cases/gate_guard_unasked.patch \
+	$(BENCH_RUN) --gate-checks --quick-build --jobs $(THREADS) \
+		--build-dir $(CHECK_DIR)/gate_guards$(SUFFIX)/unasked --run idle --patch tests/cases/gate_guard_unasked.patch \
 		--expect-fail --after-pass --expect-error 'BENCH FAIL gate check: the bench ended without asking'
 
 # Continuous integration
@@ -257,11 +308,11 @@ ci:
 # Scan shift through every chain of the final netlist
 scan-shift: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
-		--work $(BUILD)/scan_shift$(SUFFIX) --threads $(THREADS)
+		--work $(CHECK_DIR)/scan_shift$(SUFFIX) --threads $(THREADS)
 
 # Idle power of the standard cells against the sustained workload, on the final layout
 idle-ratio: $(FLOW_DIR)/6_final.gds
-	$(PYTHON) scripts/idle_ratio.py --config $(POWER_CONFIG) --flow $(FLOW_DIR) --out $(BUILD)/signoff/idle_ratio$(SUFFIX) \
+	$(PYTHON) scripts/idle_ratio.py --config $(POWER_CONFIG) --flow $(FLOW_DIR) --out $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX) \
 		--jobs $(SIGNOFF_JOBS)
 
 # Hold by class at the fast corner, one mode a session
@@ -276,15 +327,15 @@ bank-paths: $(FLOW_DIR)/6_final.def
 
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on copies
 # with one reset broken each, which must fail in the part of the check that covers it
-four-state:
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
+four-state: $(if $(ECO),eco-source)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/four_state$(SUFFIX) --run reset --four-state
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/four_state$(SUFFIX) --run reset --four-state \
 		--patch tests/cases/reset_cl_valid.patch --expect-fail --expect-part ready
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/four_state$(SUFFIX) --run reset --four-state \
 		--patch tests/cases/reset_cr_count.patch --expect-fail --expect-part count
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/four_state$(SUFFIX) --run reset --four-state \
 		--patch tests/cases/reset_rp_ack.patch --expect-fail --expect-part rp_ack
-	$(PYTHON) tb/run_bench.py --design $(DESIGN) --build-dir $(BUILD)/four_state$(SUFFIX) --run reset --four-state \
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/four_state$(SUFFIX) --run reset --four-state \
 		--patch tests/cases/reset_rrq_valid.patch --expect-fail --expect-part field
 
 # Full sign-off from a clean tree, then the project's own checks
@@ -293,6 +344,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	status=0; \
+	$(MAKE) released-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(PYTHON) scripts/cell_count.py $(FLOW_DIR)/1_synth.v || status=1; \
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
@@ -303,13 +355,22 @@ signoff:
 	$(MAKE) views-check || status=1; \
 	$(MAKE) hold-report || status=1; \
 	$(MAKE) bank-paths || status=1; \
+	$(if $(ECO),$(MAKE) eco-equiv-released || status=1; \)
 	exit $$status
 
+# The released routed database of the size, which the frozen flow must rebuild byte for byte
+released-check: $(BASE_FLOW_DIR)/6_final.def
+	@grep -F ' $(BASE_FLOW_DIR)/6_final.odb' eco/released_1_1.sha256 | sha256sum --check - \
+		&& echo "released-check: PASS, $(BASE_FLOW_DIR)/6_final.odb is release 1.1's" \
+		|| { echo "released-check: FAIL, $(BASE_FLOW_DIR)/6_final.odb differs from release 1.1's"; exit 1; }
+
 # Remove what this Makefile builds for the size, and sign-off's own folders for its level
+# With ECO=1 only the ECO level's folders go, and the released layout stays.
 clean:
-	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(BUILD)/equiv$(SUFFIX) $(BUILD)/scan_shift$(SUFFIX) $(BUILD)/four_state$(SUFFIX)
-	rm -rf $(BUILD)/signoff/$(NAME) $(BUILD)/signoff/early$(SUFFIX) $(BUILD)/signoff/idle_ratio$(SUFFIX)
-	rm -rf $(BUILD)/gate_check_cases$(SUFFIX) $(BUILD)/gate_guards$(SUFFIX)
-	rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*
+	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(CHECK_DIR)/equiv$(SUFFIX) $(CHECK_DIR)/scan_shift$(SUFFIX) \
+		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX)
+	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
+	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX)
+	$(if $(ECO),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:
