@@ -86,8 +86,8 @@ and reads the SDC again after the parasitics, the worst hold is 5.7 ps, so loadi
 Fixes tried
 -----------
 
-Each trial started from the shared build's placement with the flow of 860022d, in its own folder under
-``/var/cache/ibaneta_work/hold``. A control run with no change gave the shared build's DEF byte for byte. Hold is the
+Each trial started from the shared build's placement with the flow of 860022d, in a trial folder of its own outside
+the checkout. A control run with no change gave the shared build's DEF byte for byte. Hold is the
 fast corner's worst from ``flow/hold_report.tcl``, and sign-off's figures are from ``signoff run --only slack`` on the
 trial's DEF (for the control, the full sign-off of the same DEF). Insertion is the latest clk pin at the slow corner
 in the finishing stage's clock report:

@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 is commit 298bc65. It adds the 96-entry derivative beside the 64-entry block, both built from the same
 RTL, and changes the flow of both (SLVT clock tree, port buffers kept). Every step below ran in one fresh clone of
-that commit at ``/work/rel11``, with ``build`` linked to an empty folder under ``/var/cache``, on a machine with 15
+that commit, a fresh clone with ``build`` linked to an empty folder outside the checkout, on a machine with 15
 cores and 47 GB. The runs of the two levels went side by side, six jobs each.
 
 Commands
