@@ -278,8 +278,8 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CHECK_DIR)/signoff/early$(SUFFIX) -j $(SIGNOFF_JOBS)
 
 # Protocol models
-model:
-	bash model/run_models.sh
+model: $(if $(ECO),eco-source)
+	bash $(SOURCE_PREFIX)model/run_models.sh
 
 # Testbench, every run
 bench: $(if $(ECO),eco-source)

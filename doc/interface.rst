@@ -539,7 +539,12 @@ split load with ``line[5:0]`` = ``6'h3f``, or a stored word with two bad
 bits). The clear of such a load at the head is followed by a flush from the
 head, so its replay is allocated into an empty queue and retires. A load that
 fails as the second load of a request needs at most one more clear, so such a
-load is cleared at most twice before it retires.
+load is cleared at most twice before it retires. This bound holds when the
+reorder buffer asks to retire a written-back head without waiting for the
+load behind it, as an in-order retirement that retires each load as early as
+it can does. A reorder buffer that keeps asking for the exempt head together
+with the replay of the failed load behind it, and only for the pair, retires
+neither, because the replay is not exempt while the head remains.
 
 With ``CTRL[2]`` at 0 the field marks nothing, because a marked load would
 then be cleared at every retirement. Marks set under the field are ordinary
