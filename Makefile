@@ -221,7 +221,8 @@ $(BASE_FLOW_DIR)/6_final.def:
 	$(MAKE) SIZE=$(SIZE) ECO= gds
 
 $(STAMP_DIR)/6_eco1: FORCE
-	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb flow/eco1.tcl flow/corners.tcl $(SDC) $(LAYOUT_COMMON))
+	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb $(BASE_FLOW_DIR)/6_final.spef $(BASE_FLOW_DIR)/scan_chains.txt \
+		flow/eco1.tcl flow/corners.tcl flow/clock_report.tcl $(SDC) $(LAYOUT_COMMON))
 
 # The scripted edit of the released routed database: new cells, placement, scan, routing, fill
 finish: $(FLOW_DIR)/6_final.def
@@ -229,10 +230,12 @@ finish: $(FLOW_DIR)/6_final.def
 $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco1 | $(LOG_DIR)
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco1.log flow/eco1.tcl
 
-# The floorplan and scan check on the edited layout, before fill, with the released floorplan
+# The floorplan and scan check on the edited layout before fill, with the released floorplan
+# The region density target holds at global placement, so it is read from the released global placement.
 floorplan-check: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/floorplan_check.py --floorplan $(BASE_FLOW_DIR)/2_floorplan.def \
-		--placed $(FLOW_DIR)/6_1_eco_place.def --chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
+		--placed $(FLOW_DIR)/6_1_eco_place.def --density-def $(BASE_FLOW_DIR)/3_place.def \
+		--chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
 endif
 
 # GDS, merged with the kit's cell layouts

@@ -174,7 +174,9 @@ class Def:
     def read_net(self, words):
         name = unescape(words[1])
         connections = []
-        for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(words)):
+        # Take the connections ahead of the first property, since routed wires follow as coordinate pairs
+        text = " ".join(words)
+        for match in re.finditer(r"\( (\S+) (\S+) \)", text.split(" + ", 1)[0]):
             connections.append((unescape(match.group(1)), match.group(2)))
         self.nets[name] = connections
         for index, word in enumerate(words):
@@ -571,6 +573,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before placement")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--chains", required=True, help="scan chain order written by the stitch step")
+    parser.add_argument("--density-def", help="DEF at global placement whose cells the region density counts "
+                        "(default: --placed), for a layout edited after routing")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files (default: the kit's cell and macro LEFs)")
     parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if some check fails")
@@ -601,7 +605,12 @@ def main():
         check.result("cells placed", not unplaced, f"{len(placed.components) - len(unplaced)} of {len(placed.components)} placed")
         macros = check_macros(check, lef, placed, settings, row_height)
         check_macro_tracks(check, lef, placed, settings, macros)
-        check_density(check, lef, placed, settings, macros, row_height)
+        density_layout = placed
+        if arguments.density_def:
+            density_layout = Def(arguments.density_def)
+            print(f"floorplan_check: region density from {arguments.density_def}, "
+                  f"{len(density_layout.components)} components", flush=True)
+        check_density(check, lef, density_layout, settings, macros, row_height)
         check_pins(check, placed, settings)
         check_layers(check, placed, settings)
         check_scan(check, lef, placed, settings, arguments.chains)
