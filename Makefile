@@ -88,7 +88,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
-.PHONY: released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
+.PHONY: eco-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
 	eco finish gds views scan-shift four-state idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -229,6 +229,11 @@ finish: $(FLOW_DIR)/6_final.def
 
 $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco1 | $(LOG_DIR)
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco1.log flow/eco1.tcl
+
+# Picture of the edited layout with the new cells marked
+eco-image: $(FLOW_DIR)/6_final.gds
+	$(PYTHON_EXE) flow/highlight_image.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def \
+		$(FLOW_DIR)/reports/eco1_layout.png --cells 'eco1_|write_data_q\[4\]|control\[4\]|exempt_q'
 
 # The floorplan and scan check on the edited layout before fill, with the released floorplan
 # The region density target holds at global placement, so it is read from the released global placement.

@@ -260,3 +260,85 @@ A second pass over the fixed plan found five more cases.
      - Fixed in design
      - Interface, section "Retire check and re-read"
      - Bench run test=ordering, a page-crossing split load.
+
+ECO 1 review
+============
+
+The change that adds ``CTRL[4]`` (re-read every load) was reviewed in the
+same way, with the interface of release 1.1 and the plan of the change. Four
+faults were found, and the plan was fixed for each before the change was
+made. Bench runs are named by their plusargs, and their ECO parts are given
+in the testbench notes, section "Re-read every load". They and the model
+runs belong to the patched copy that make builds from ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``CTRL`` = ``0x17``, a split load with ``line[5:0]`` =
+       ``6'h3f`` is marked by the field and fails its re-read with cause 1
+       whatever the data. It is flushed from the head, and its replay at
+       the same index is marked and cleared again, for ever. A stored word
+       with two bad bits hangs the thread the same way with cause 2. In
+       release 1.1 the replay is the head and is never marked.
+     - serious
+     - A load allocated into its thread's empty queue is exempt (one flag a
+       thread), so the replay after a clear at the head retires, and a
+       failed second load needs at most one more clear. The bound needs a
+       reorder buffer that retires a written-back head without waiting for
+       the load behind it, which the interface now states.
+     - Bench run test=flush, ECO part: both loads at the head and as the
+       second load of a pair, failing when a load is cleared more than
+       twice or more than once at the head. Model runs
+       pipeline_reread_all_failing (every load retires),
+       pipeline_no_exemption (counterexample: a third clear) and
+       pipeline_reread_all_paired (counterexample with a reorder buffer
+       that only asks for the pair). Bad cases ``eco1_no_exemption`` and
+       ``eco1_exemption_stays``.
+   * - E2
+     - Release 1.1 keeps no flop for ``rp_wdata[31:4]``, since no register
+       takes those bits, so ``CTRL[4]`` has nothing to load from. The plan
+       counted one new flop and one new clock sink, and stitching by
+       nearest chain end could put a ``clk`` flop on an ``rp_clk`` chain.
+     - serious
+     - Four flops: ``write_data_q[4]`` on ``rp_clk``, ``CTRL[4]`` and the
+       two flags on ``clk``, each a new sink of its own clock and stitched
+       into a chain of its own clock. The allowance for write-data bits
+       that no register takes narrows to 31:5.
+     - The ECO levels' crossings and frozen checks, the floorplan and scan
+       check and the scan shift simulation through every chain at its new
+       length (``make ECO=1 signoff``).
+   * - E3
+     - Copying the changed registers' fan-in cones from a new synthesis
+       rebuilds each entry's tag decode, generation and flush compares
+       beside the locked originals, thousands of cells, and puts a second
+       set of loads on the writeback broadcast, the wire-bound path that
+       the requirements name as the main risk. Goals taken from two
+       syntheses' difference would measure restructuring, not the change.
+     - serious
+     - The change enters at each west port's snooped path and no entry
+       changes. The edit is an explicit change of the routed database found
+       by query, proved equal to the patched RTL and, with the field held at
+       0, to the released netlist. The goals come from the edit.
+     - The ECO levels' equiv, rtl and frozen checks, and
+       ``make ECO=1 eco-equiv-released`` with its wrong edit kept in
+       ``tests/cases/``.
+   * - E4
+     - With every executed load marked under ``0x17``, writing ``0x13``
+       makes each marked head clear with cause 1 and no request, and writing
+       ``0x07`` leaves them to be re-read, so "no effect" and "release 1.1
+       cycle for cycle" are both untrue until those marks are gone.
+     - minor
+     - The interface states that marks set under the field stay until their
+       loads retire or are flushed, with both outcomes, and that release 1.1
+       behaviour holds from reset or once no such mark remains.
+     - Bench run test=retire, ECO part: both writes in mid-traffic, with the
+       clears and re-reads of each thread counted against the interface.
+       Bad cases ``eco1_field_without_reread`` and
+       ``eco1_reread_when_disabled``.

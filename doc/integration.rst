@@ -150,6 +150,35 @@ when its load is flushed or answer it. Answer it before its thread has been
 flushed four more times, because the generation in the tag then comes round
 again and the response could match a live load.
 
+Re-read every load
+==================
+
+Release 1.2 adds ``CTRL[4]``, with which every load is re-read from the L1
+before it retires, whether or not it was marked. It is meant for bring-up,
+when you do not yet trust the marks. Write ``CTRL`` = ``0x17`` to turn it on
+and ``0x07`` to turn it off. The field marks nothing while ``CTRL[2]`` is 0.
+``CTRL`` still resets to ``0x7``, so the block behaves as release 1.1 until
+you set the field.
+
+Each load then waits for its own re-read, and one re-read a thread is in
+flight at a time. With an L1 that answers in the cycle after it takes the
+request, a thread retires at most one load in 10 cycles, and each further
+cycle of L1 response time adds one cycle a load. The testbench measured 200
+loads in 1,000 cycles for both threads together (bench run test=workload).
+
+A load whose re-read always fails (a split load at the end of a page, or a
+stored word with two bad bits) is cleared at most twice before it retires,
+because the replay that is allocated into the emptied queue is exempt. This
+holds when the reorder buffer asks to retire a written-back head without
+waiting for the load behind it. Do not hold back a completed head to retire
+it together with a younger load, or the replay of a failed younger load is
+re-read and cleared again for as long as you do.
+
+Loads that the field marked stay marked when you clear the field or
+``CTRL[2]``. With ``CTRL[2]`` still 1 they are re-read, and with ``CTRL[2]``
+at 0 each one is cleared with cause 1 when its retirement is requested.
+Write ``0x07`` rather than ``0x13`` to leave the mode without such clears.
+
 Store checks
 ============
 
@@ -179,8 +208,12 @@ Hard macro hand-off
 
 You receive the block as a hard macro at one of two sizes, built from the
 same RTL. The 64-entry block is the default, and the 96-entry derivative
-takes ``design_96.json`` when you give ``SIZE=96``. Each size has its own
-flow folder and views folder:
+takes ``design_96.json`` when you give ``SIZE=96``. Release 1.2 is the
+engineering change ECO 1 on each size's released layout, which adds
+``CTRL[4]``, and you give ``ECO=1`` for it. Take the views of release 1.2
+for a new integration. Its ports, pins, outline, clocks and power grid are
+those of release 1.1, so views of release 1.1 already in place differ only
+in timing. Each level has its own flow folder and views folder:
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +233,21 @@ flow folder and views folder:
      - ``make SIZE=96 views-check``
      - ``build/flow96``
      - ``build/views96``
+   * - 64, ECO 1 (release 1.2)
+     - ``make ECO=1 views``
+     - ``make ECO=1 views-check``
+     - ``build/eco1/flow``
+     - ``build/eco1/views``
+   * - 96, ECO 1 (release 1.2)
+     - ``make SIZE=96 ECO=1 views``
+     - ``make SIZE=96 ECO=1 views-check``
+     - ``build/eco1/flow96``
+     - ``build/eco1/views96``
 
 ``make views`` builds the layout first if the flow folder does not hold it
-yet, and then writes the views from the final layout. ``make views-check``
+yet, and then writes the views from the final layout. With ``ECO=1`` it
+builds the released layout of the size first, then the patched copy, its
+synthesis and the edit. ``make views-check``
 reads them back as you will and compares the slow timing model with the
 block's own timing. The views are rebuilt from a checkout and are never
 committed. ``build.txt`` in the views folder names the commit of the views

@@ -539,7 +539,9 @@ split load with ``line[5:0]`` = ``6'h3f``, or a stored word with two bad
 bits). The clear of such a load at the head is followed by a flush from the
 head, so its replay is allocated into an empty queue and retires. A load that
 fails as the second load of a request needs at most one more clear, so such a
-load is cleared at most twice before it retires. This bound holds when the
+load is cleared at most twice before it retires, apart from clears that
+searches or ``wbP_snooped`` cause as they would in release 1.1 (a replay
+whose writeback is snooped is marked, exempt or not). This bound holds when the
 reorder buffer asks to retire a written-back head without waiting for the
 load behind it, as an in-order retirement that retires each load as early as
 it can does. A reorder buffer that keeps asking for the exempt head together
@@ -562,7 +564,9 @@ load marked under the field remains.
      - Re-read as usual when its retirement is requested.
    * - ``0x13`` (re-read disabled)
      - Cleared with cause 1 when its retirement is requested, and no request
-       is sent.
+       is sent. The flush that follows the clear frees the younger loads of
+       the thread, whose replays the field no longer marks, so each thread
+       normally sees one such clear.
 
 Each load then waits for its own re-read, and one re-read a thread is in
 flight at a time, so retirement is bounded by the re-read round trip. With a
@@ -737,7 +741,9 @@ Where requests meet
    * - ``CTRL[4]`` or ``CTRL[2]`` written while writebacks flow
      - The new value applies to every writeback accepted after the ``clk``
        edge at which the access is performed, and the old one to every
-       writeback accepted at or before it. A writeback accepted before
+       writeback accepted at or before it. A new ``CTRL[2]`` likewise decides
+       between re-read and clear for each retire check that starts after
+       that edge. A writeback accepted before
        ``rp_req`` rises sees the old value, and one accepted after ``rp_ack``
        rises sees the new one. For those in between the order is free.
    * - ``CTRL[4]`` or ``CTRL[2]`` cleared while loads marked under the field

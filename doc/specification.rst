@@ -890,3 +890,140 @@ Synthesis uses LVT and RVT cells only. The clock tree is built of SLVT
 buffers, which took 30 ps off the insertion delay at 96 entries (runs record
 "Clock tree at 96 entries"), and timing repair uses no SLVT cell. The SLVT
 share must stay at or below 28% of the cells.
+
+ECO 1: re-read every load
+=========================
+
+Release 1.2 adds ``CTRL[4]`` to both sizes as an engineering change on the
+released routed databases of release 1.1 (the function is given in
+"Ibaneta-LQ interface", section "Re-read every load"). The frozen RTL and
+flow scripts stay as they are, so that make still rebuilds both released
+databases byte for byte. The RTL, model and testbench changes are patches in
+``eco/`` that make applies to a copy of the tree under ``build/eco1``.
+Synthesis of that copy gives the netlist that sign-off's equivalence check
+compares the edit with. The edit itself is ``flow/eco1.tcl``, which finds
+every insertion point in the released database by query and adds the
+planned cells. It copies no cone from the new synthesis, because that would
+rebuild each entry's tag decode and put a second set of loads on the
+writeback broadcast. No entry of the compare array changes.
+
+Logic
+-----
+
+The change enters at each west port's ``snooped`` path. A writeback is
+marked when ``wbP_snooped`` is high or when the forced mark applies, which
+is ``CTRL[2]`` and ``CTRL[4]`` and not the exemption of the writeback's
+load. The exemption is a compare of the writeback's tag index with the head
+of its thread, qualified by that thread's exemption flag. Each thread's flag
+is set by an allocation that lands at the head, which is the case exactly
+when the next head equals the position at which the allocation lands
+(``tail_base``). It is cleared when its load retires or is flushed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells at 64 entries
+     - Cells at 96 entries
+     - Contents
+   * - Flops
+     - 4
+     - 4
+     - ``write_data_q[4]`` on ``rp_clk``, ``control[4]`` and the two
+       threads' ``exempt_q`` on ``clk``, each a scan flop of its sibling's
+       master
+   * - Register port
+     - 7
+     - 7
+     - Input buffer of ``rp_wdata[4]``, a copy of the load gate of
+       ``CTRL[3]`` (which also resets to 0 and loads under the same write
+       enable) with two inverters, and the read-back of bit 4 at address 0
+   * - Exemption flags
+     - 112
+     - 128
+     - For each thread, buffered head bits, the next head rebuilt from
+       ``head_q`` and the retire inputs, the compare with ``tail_base`` and
+       the flag's next state
+   * - West ports
+     - 91
+     - 91
+     - For each port, buffered tag and thread bits, a compare of the tag
+       index with each thread's head, and one AO221 gate on the snooped
+       path, plus one shared gate for ``CTRL[2]`` and ``CTRL[4]``
+   * - Total
+     - 214
+     - 230
+     -
+
+The next head is rebuilt because the D inputs of ``head_q`` settle only 45
+to 60 ps before their own flops need them, since retirement reaches them
+through the adder. A compare behind them missed setup by 146 to 241 ps. The
+rebuilt head works out each bit for both values of the carry into bit 1, so
+the late retire inputs only select. The wrap logic is written for the two
+legal sizes that have been built, 64 and 96 entries, and the script stops
+on any other size. The tag and thread bits of each writeback get their own
+buffers, because without them the new loads on the writeback broadcast took
+48 ps from the ``wb2_tag`` path to ``bank_q`` and failed it at 96 entries.
+
+Placement, clocks and scan
+--------------------------
+
+Every start cell is locked while the new cells are legalized, so no start
+cell moves. Each new cell starts at the mean of its drivers and loads, and
+the legalizer places it in the nearest free site. The west-port cells stand
+3.9 to 59.9 um from the west edge at 64 entries and 4.3 to 51.6 um at 96.
+The fill is taken out before legalization and put back by the finishing
+step.
+
+``write_data_q[4]`` hangs on the clock leaf of ``write_data_q[3]``, and each
+``clk`` flop on the nearest leaf of the ungated ``clk`` tree. Each new flop
+is stitched into a chain of its own clock: ``write_data_q[4]`` into chain 7
+after ``write_data_q[3]`` (47 to 48 flops), and the three ``clk`` flops at the
+scan-in end of the shortest ``clk`` chains (chains 1, 3 and 5 at 64 entries,
+all 903 long, and chains 0 and 3 at 96, 1,217 and 1,218 long). The chains
+file of the ECO level gives the new lengths to the scan shift simulation.
+
+Routing and timing
+------------------
+
+The nets whose pins changed (305 at 64 entries and 320 at 96) are unrouted
+and routed again incrementally. The west budget of 445 ps binds the snooped
+path from ``wbP_snooped``, and the new path from ``wbP_tag`` and
+``wbP_thread`` to ``snooped_q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow timing, slow corner)
+     - 64 entries, released to ECO
+     - 96 entries, released to ECO
+   * - Worst setup slack
+     - 23.4 to 14.2 ps
+     - 26.9 to 15.5 ps
+   * - Worst hold slack (fast corner)
+     - 11.0 to 11.0 ps
+     - 10.7 to 10.0 ps
+   * - ``wbP_snooped`` to ``snooped_q``, ports 0, 1 and 2
+     - 407, 406, 422 to 361, 361, 372 ps
+     - 415, 415, 413 to 353, 345, 353 ps
+   * - ``wbP_tag`` and ``wbP_thread`` to ``snooped_q``
+     - none to 119, 109, 120 ps
+     - none to 71, 104, 81 ps
+   * - Slack at the D input of ``exempt_q``, threads 0 and 1
+     - 44.3 and 18.7 ps
+     - 15.5 and 26.0 ps
+
+The path from ``wbP_snooped`` is shorter than in the released layout, now
+that the new gate drives the load mux of ``snooped_q``. Which part of the
+path gained was not analysed. Global routing
+estimated -1.2 ps at 64 entries and 0.0 ps at 96, and the extracted routed
+wires gave positive slack at both sizes, so no repair was needed.
+
+Frozen goals
+------------
+
+The ECO levels' sign-off configurations hold the edit to these goals. Cells
+added are the edit's own count. Cells removed and moved are 0, because the
+edit removes no cell and every start cell is locked. Nets rerouted may be at
+most twice the nets that the edit unroutes (610 and 640), because the router
+also moves wires of neighbouring nets while it repairs.
