@@ -88,7 +88,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
 
-.PHONY: eco-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
+.PHONY: eco-equiv-released eco-equiv-released-bad eco-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
 	eco finish gds views scan-shift four-state idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -229,6 +229,21 @@ finish: $(FLOW_DIR)/6_final.def
 
 $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco1 | $(LOG_DIR)
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco1.log flow/eco1.tcl
+
+# The edited netlist against the released one with CTRL[4] held at 0, from reset, by holding rp_wdata[4] at 0
+eco-equiv-released: $(FLOW_DIR)/6_final.def
+	TOP=$(TOP) LIBS="$(SLOW_LIBS) $(MACRO_LIB)" THREADS=$(THREADS) bash tools/equiv_released.sh \
+		$(BASE_FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.v $(CHECK_DIR)/equiv_released$(SUFFIX)
+
+# The same proof on a wrong edit whose forced mark reads CTRL[3] in place of CTRL[4], which must show a difference
+# at the snooped registers
+eco-equiv-released-bad: $(FLOW_DIR)/6_final.def
+	mkdir -p $(CHECK_DIR)/equiv_released_bad$(SUFFIX)
+	$(PYTHON) tests/cases/eco1_mark_reads_ctrl3.py --readers eco1_reread_all \
+		$(FLOW_DIR)/6_final.v $(CHECK_DIR)/equiv_released_bad$(SUFFIX)/wrong_edit.v
+	TOP=$(TOP) LIBS="$(SLOW_LIBS) $(MACRO_LIB)" THREADS=$(THREADS) bash tools/equiv_released.sh \
+		--expect-difference 'snooped_q' $(BASE_FLOW_DIR)/6_final.v \
+		$(CHECK_DIR)/equiv_released_bad$(SUFFIX)/wrong_edit.v $(CHECK_DIR)/equiv_released_bad$(SUFFIX)/proof
 
 # Picture of the edited layout with the new cells marked
 eco-image: $(FLOW_DIR)/6_final.gds
