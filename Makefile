@@ -231,8 +231,11 @@ $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(ST
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco1.log flow/eco1.tcl
 
 # The edited netlist against the released one with CTRL[4] held at 0, from reset, by holding rp_wdata[4] at 0
+# Both netlists hold the SLVT buffers of the clock tree, so their library joins the list, the macro's still last.
+RELEASED_EQUIV_LIBS := $(SLOW_LIBS) $(KIT_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $(MACRO_LIB)
+
 eco-equiv-released: $(FLOW_DIR)/6_final.def
-	TOP=$(TOP) LIBS="$(SLOW_LIBS) $(MACRO_LIB)" THREADS=$(THREADS) bash tools/equiv_released.sh \
+	TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_released.sh \
 		$(BASE_FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.v $(CHECK_DIR)/equiv_released$(SUFFIX)
 
 # The same proof on a wrong edit whose forced mark reads CTRL[3] in place of CTRL[4], which must show a difference
@@ -241,7 +244,7 @@ eco-equiv-released-bad: $(FLOW_DIR)/6_final.def
 	mkdir -p $(CHECK_DIR)/equiv_released_bad$(SUFFIX)
 	$(PYTHON) tests/cases/eco1_mark_reads_ctrl3.py --readers eco1_reread_all \
 		$(FLOW_DIR)/6_final.v $(CHECK_DIR)/equiv_released_bad$(SUFFIX)/wrong_edit.v
-	TOP=$(TOP) LIBS="$(SLOW_LIBS) $(MACRO_LIB)" THREADS=$(THREADS) bash tools/equiv_released.sh \
+	TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_released.sh \
 		--expect-difference 'snooped_q' $(BASE_FLOW_DIR)/6_final.v \
 		$(CHECK_DIR)/equiv_released_bad$(SUFFIX)/wrong_edit.v $(CHECK_DIR)/equiv_released_bad$(SUFFIX)/proof
 
