@@ -15,6 +15,11 @@ golden=$1
 candidate=$2
 work=$3
 budget=${EQUIV_BUDGET_S:-1800}
+
+# Set the share of the budget that the search for a relation takes, where the default is too short
+if [ -n "${EQUIV_SEARCH_S:-}" ]; then
+    export EQCHECK_SEARCH_S=$EQUIV_SEARCH_S
+fi
 : "${TOP:?equiv_released: TOP is not set}" "${LIBS:?equiv_released: LIBS is not set}"
 
 # Work in the resolved folder, since the checker refuses paths through links
