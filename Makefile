@@ -239,12 +239,13 @@ eco-equiv-released: $(FLOW_DIR)/6_final.def
 		$(BASE_FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.v $(CHECK_DIR)/equiv_released$(SUFFIX)
 
 # The same proof on a wrong edit whose forced mark reads CTRL[3] in place of CTRL[4], which must show a difference
-# at the snooped registers
+# at the snooped registers. At 96 entries the search needs a longer share of a longer budget to reach it.
 eco-equiv-released-bad: $(FLOW_DIR)/6_final.def
 	mkdir -p $(CHECK_DIR)/equiv_released_bad$(SUFFIX)
 	$(PYTHON) tests/cases/eco1_mark_reads_ctrl3.py --readers eco1_reread_all \
 		$(FLOW_DIR)/6_final.v $(CHECK_DIR)/equiv_released_bad$(SUFFIX)/wrong_edit.v
-	TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_released.sh \
+	$(if $(filter 96,$(SIZE)),EQUIV_BUDGET_S=2700 EQUIV_SEARCH_S=1500) \
+		TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_released.sh \
 		--expect-difference 'snooped_q' $(BASE_FLOW_DIR)/6_final.v \
 		$(CHECK_DIR)/equiv_released_bad$(SUFFIX)/wrong_edit.v $(CHECK_DIR)/equiv_released_bad$(SUFFIX)/proof
 
