@@ -43,7 +43,7 @@ LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
 # The bench runner of the tree that the level takes, with the design description named from that tree's root
-BENCH_RUN := $(PYTHON) $(SOURCE_PREFIX)tb/run_bench.py --design $(BASE_DESIGN)
+BENCH_RUN = $(PYTHON) $(SOURCE_PREFIX)tb/run_bench.py --design $(BASE_DESIGN)
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 # Extra sign-off options for make signoff, such as --record
