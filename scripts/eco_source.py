@@ -57,11 +57,11 @@ def main():
             return 1
 
     # Replace the files that changed, and remove those that are gone
+    wanted = {path.relative_to(scratch) for path in scratch.rglob("*") if path.is_file()}
     changed = 0
-    for path in sorted(scratch.rglob("*")):
-        if not path.is_file():
-            continue
-        target = tree / path.relative_to(scratch)
+    for relative in sorted(wanted):
+        path = scratch / relative
+        target = tree / relative
         if target.is_file() and filecmp.cmp(path, target, shallow=False):
             continue
         target.parent.mkdir(parents=True, exist_ok=True)
@@ -69,7 +69,7 @@ def main():
         changed += 1
     if tree.exists():
         for path in sorted(tree.rglob("*"), reverse=True):
-            if path.is_file() and not (scratch / path.relative_to(tree)).exists() and \
+            if path.is_file() and path.relative_to(tree) not in wanted and \
                     not path.relative_to(tree).parts[0] == "build":
                 path.unlink()
     shutil.rmtree(scratch)
