@@ -382,7 +382,7 @@ signoff:
 	$(MAKE) views-check || status=1; \
 	$(MAKE) hold-report || status=1; \
 	$(MAKE) bank-paths || status=1; \
-	$(if $(ECO),$(MAKE) eco-equiv-released || status=1; \)
+	$(if $(ECO),$(MAKE) eco-equiv-released || status=1;) \
 	exit $$status
 
 # The released routed database of the size, which the frozen flow must rebuild byte for byte
