@@ -218,3 +218,64 @@ signoff`` (96 entries) in the fresh clone of commit 298bc65, runs record
 The insertion delay is that of the latest register or macro clock pin at the
 slow corner, on the layout that the sign-off judged. It stays open at both
 sizes, with its reason, in ``signoff/pending``.
+
+ECO 1 levels
+============
+
+The ECO levels ``ibaneta_lq_eco1`` and ``ibaneta_lq_96_eco1`` were measured
+by ``make ECO=1 signoff`` and ``make SIZE=96 ECO=1 signoff``, run side by side
+in one checkout at the commits of runs record "ECO 1". They take the RTL and
+the testbench of the patched copy, so the latency, throughput and coverage
+figures are those of the release 1.2 bench, whose twelve runs are those of
+release 1.1 with a part for ``CTRL[4]`` appended to nine of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 64 entries, ECO 1
+     - 96 entries, ECO 1
+   * - Store to clear, re-read request (latency run)
+     - 4 and 4 cycles
+     - 4 and 4 cycles
+   * - Writebacks, store checks and snoops per 1,000 cycles
+     - 3,000, 2,000 and 1,000
+     - 3,000, 2,000 and 1,000
+   * - Loads retired per 1,000 cycles with ``CTRL`` = ``0x17``, both threads
+       (``FIGURE reread_all_retires_per_kcycle``)
+     - 200
+     - 200
+   * - Worst setup slack, slow corner
+     - 21.3 ps
+     - 21.9 ps
+   * - Worst hold slack, fast corner
+     - 10.3 ps
+     - 9.3 ps
+   * - Skew of ``clk`` (sign-off) and insertion delay to its latest pin
+       (the finishing step's clock report)
+     - 20.5 ps and 213.9 ps
+     - 13.0 ps and 231.1 ps
+   * - Static drop
+     - 1.66%
+     - 1.44%
+   * - Idle ratio of standard-cell power
+     - 3.67%
+     - see runs record "ECO 1"
+   * - Cells added, removed and moved; nets rerouted
+     - 214, 0, 0; 355
+     - 230, 0, 0; 552
+
+The rate figure comes from the workload run's part for the field. Rename
+allocates whenever it has a credit, the load pipe writes each load back
+within two cycles, the reorder buffer asks for one load at a time as soon as
+the head has executed, and the L1 model answers each re-read in the cycle
+after it takes the request. That is the best case of "Ibaneta-LQ interface",
+section "Re-read every load", one load in 10 cycles a thread. A two-load
+retirement in this mode was not measured.
+
+The sign-off's power and drop figures are lower than those of release 1.1
+(51.0 mW against 63.5 mW at 64 entries), because sign-off takes the whole
+workload run, which now ends with the part for the field, a stretch of loads
+alone. The idle ratio reads its windows by the run's own figures, which the
+ECO part does not move, so it is comparable with release 1.1's 3.65%. Paths
+and power through the register files remain estimates.

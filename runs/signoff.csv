@@ -43,3 +43,49 @@ ibaneta_lq_96,setup_slack_ns,0.029268
 ibaneta_lq_96,synth_cells,63052
 ibaneta_lq_96,timed_endpoints,36714
 ibaneta_lq_96,wire_length_um,718434
+ibaneta_lq_96_eco1,bench_idle_end_ns,2489
+ibaneta_lq_96_eco1,bench_idle_start_ns,156
+ibaneta_lq_96_eco1,bench_reread_all_retires_per_kcycle,200
+ibaneta_lq_96_eco1,bench_reread_request_cycles,4
+ibaneta_lq_96_eco1,bench_snoops_per_kcycle,1000
+ibaneta_lq_96_eco1,bench_store_checks_per_kcycle,2000
+ibaneta_lq_96_eco1,bench_store_clear_cycles,4
+ibaneta_lq_96_eco1,bench_workload_end_ns,1690
+ibaneta_lq_96_eco1,bench_workload_start_ns,579
+ibaneta_lq_96_eco1,bench_writebacks_per_kcycle,3000
+ibaneta_lq_96_eco1,cell_area_um2,9942.98
+ibaneta_lq_96_eco1,core_area_um2,23519.3
+ibaneta_lq_96_eco1,die_area_um2,25077.9
+ibaneta_lq_96_eco1,excepted_endpoints,1208
+ibaneta_lq_96_eco1,exceptions,12
+ibaneta_lq_96_eco1,hold_slack_ns,0.009321
+ibaneta_lq_96_eco1,max_delays_ns,1.111
+ibaneta_lq_96_eco1,period_ns,1.111
+ibaneta_lq_96_eco1,power_mw,68.8749
+ibaneta_lq_96_eco1,setup_slack_ns,0.02185
+ibaneta_lq_96_eco1,synth_cells,65807
+ibaneta_lq_96_eco1,timed_endpoints,36730
+ibaneta_lq_96_eco1,wire_length_um,723831
+ibaneta_lq_eco1,bench_idle_end_ns,2489
+ibaneta_lq_eco1,bench_idle_start_ns,156
+ibaneta_lq_eco1,bench_reread_all_retires_per_kcycle,200
+ibaneta_lq_eco1,bench_reread_request_cycles,4
+ibaneta_lq_eco1,bench_snoops_per_kcycle,1000
+ibaneta_lq_eco1,bench_store_checks_per_kcycle,2000
+ibaneta_lq_eco1,bench_store_clear_cycles,4
+ibaneta_lq_eco1,bench_workload_end_ns,1690
+ibaneta_lq_eco1,bench_workload_start_ns,579
+ibaneta_lq_eco1,bench_writebacks_per_kcycle,3000
+ibaneta_lq_eco1,cell_area_um2,7173.33
+ibaneta_lq_eco1,core_area_um2,16782.2
+ibaneta_lq_eco1,die_area_um2,18102.6
+ibaneta_lq_eco1,excepted_endpoints,1208
+ibaneta_lq_eco1,exceptions,12
+ibaneta_lq_eco1,hold_slack_ns,0.01025
+ibaneta_lq_eco1,max_delays_ns,1.111
+ibaneta_lq_eco1,period_ns,1.111
+ibaneta_lq_eco1,power_mw,50.9866
+ibaneta_lq_eco1,setup_slack_ns,0.021317
+ibaneta_lq_eco1,synth_cells,45849
+ibaneta_lq_eco1,timed_endpoints,27238
+ibaneta_lq_eco1,wire_length_um,460428
