@@ -260,7 +260,7 @@ release 1.1 with a part for ``CTRL[4]`` appended to nine of them.
      - 1.44%
    * - Idle ratio of standard-cell power
      - 3.67%
-     - see runs record "ECO 1"
+     - 3.13%
    * - Cells added, removed and moved; nets rerouted
      - 214, 0, 0; 355
      - 230, 0, 0; 552

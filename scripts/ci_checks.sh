@@ -6,6 +6,8 @@ THREADS=${THREADS:-4}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 CONFIG=signoff/ibaneta_lq.toml
 CONFIG_96=signoff/ibaneta_lq_96.toml
+CONFIG_ECO=signoff/ibaneta_lq_eco1.toml
+CONFIG_96_ECO=signoff/ibaneta_lq_96_eco1.toml
 passed=0
 failed=0
 failures=()
@@ -76,6 +78,16 @@ signoff_run build/ci/function96.log $CONFIG_96 --only lock,design,bench --out bu
     > build/ci/function96.out 2>&1 &
 function96_job=$!
 
+# The ECO levels' lock, design and bench, on the patched copy of the tree
+run_check "patched copy for ECO 1" make ECO=1 eco-source
+echo "ci: starting sign-off lock, design and bench of both ECO levels in the background"
+signoff_run build/ci/function_eco.log $CONFIG_ECO --only lock,design,bench --out build/signoff/ci_function_eco -j 4 \
+    > build/ci/function_eco.out 2>&1 &
+function_eco_job=$!
+signoff_run build/ci/function96_eco.log $CONFIG_96_ECO --only lock,design,bench --out build/signoff/ci_function96_eco \
+    -j 4 > build/ci/function96_eco.out 2>&1 &
+function96_eco_job=$!
+
 # Flow through global placement
 run_check "synthesis" make synth THREADS="$THREADS"
 run_check "cell count" make counts
@@ -134,6 +146,20 @@ function96_verdict() {
     return $status
 }
 run_check "sign-off lock, design and bench at 96 entries" function96_verdict
+function_eco_verdict() {
+    wait "$function_eco_job"
+    local status=$?
+    cat build/ci/function_eco.out
+    return $status
+}
+run_check "sign-off lock, design and bench of ECO 1 at 64 entries" function_eco_verdict
+function96_eco_verdict() {
+    wait "$function96_eco_job"
+    local status=$?
+    cat build/ci/function96_eco.out
+    return $status
+}
+run_check "sign-off lock, design and bench of ECO 1 at 96 entries" function96_eco_verdict
 
 echo
 for name in "${failures[@]}"; do
