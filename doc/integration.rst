@@ -260,6 +260,19 @@ threads (``THREADS=4``), and their views were written and checked by scripts
 that have not changed since that commit. The views check passed all 12 of
 its checks on each.
 
+The ECO levels of release 1.2 were built by the scripts of commit 0246ba8
+with four layout threads, from those released databases. Their final
+databases' SHA-256 begin ``4161e5cc`` at 64 entries and ``fe68a4e9`` at 96
+entries, and a second run of the edit gave the same bytes. Their views check
+passed all 12 of its checks on each (runs record "Release 1.2"). Check
+``build.txt`` in ``build/eco1/views`` or ``build/eco1/views96`` against these
+before you take the views. The ECO levels keep the released ports, pins,
+outline and clock tree, and in that clone each ECO level's abstract was
+byte for byte its size's abstract of release 1.1. The timing models, the
+netlist, the parasitics and the GDS differ, and so do the written
+constraints, whose port delays name another register's clock pin as their
+reference.
+
 The register files have a typical timing view only, so every timing through
 a register file is an estimate at each corner, in the models as in the
 block's own timing. The static drop is an estimate as well, because it takes

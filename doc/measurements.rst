@@ -227,7 +227,9 @@ by ``make ECO=1 signoff`` and ``make SIZE=96 ECO=1 signoff``, run side by side
 in one checkout at the commits of runs record "ECO 1". They take the RTL and
 the testbench of the patched copy, so the latency, throughput and coverage
 figures are those of the release 1.2 bench, whose twelve runs are those of
-release 1.1 with a part for ``CTRL[4]`` appended to nine of them.
+release 1.1 with a part for ``CTRL[4]`` appended to nine of them. The same
+calls in one fresh clone of release 1.2, commit 0246ba8, gave the figures
+below again, within the record check's 2% (runs record "Release 1.2").
 
 .. list-table::
    :header-rows: 1

@@ -33,4 +33,10 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 21_mutant_proofs       mutants     64, 96       -        -        -         -    -                25 of 30 at 64, release
 22_release_1_1         sign-off    64           0.030    0.000    0.010     0    -                7,144 um2, 50%
 22_release_1_1         sign-off    96           0.029    0.000    0.011     0    -                9,913 um2, 51%
+23_eco1                sign-off    64           0.021    0.000    0.010     0    -                214 cells added
+23_eco1                sign-off    96           0.022    0.000    0.009     0    -                230 cells added
+24_release_1_2         sign-off    64           0.030    0.000    0.010     0    -                7,144 um2, 50%
+24_release_1_2         sign-off    96           0.029    0.000    0.011     0    -                9,913 um2, 51%
+24_release_1_2         sign-off    64, ECO 1    0.021    0.000    0.010     0    -                7,173 um2, 51%
+24_release_1_2         sign-off    96, ECO 1    0.022    0.000    0.009     0    -                9,943 um2, 51%
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
