@@ -176,6 +176,11 @@ What failed or went unchecked
 * The clock insertion delay stays pending at all four levels (213.6, 231.1, 213.9 and 231.1 ps against 150 ps).
 * ``tools/equiv.sh`` was not run on the ECO netlists here; it did not decide them in the record "ECO 1". Sign-off's
   equiv and rtl checks passed at every level.
-* The wrong-edit case of the proof against the released netlist (``make ECO=1 eco-equiv-released-bad``) is not part
-  of ``make signoff`` and was not run in this clone; its results are those of the record "ECO 1".
+* The wrong-edit case of the proof against the released netlist is not part of ``make signoff``. It ran in the same
+  clone after the release runs (``make ECO=1 eco-equiv-released-bad`` and ``make SIZE=96 ECO=1
+  eco-equiv-released-bad``, four threads, side by side with a CI run in another clone): the checker found the
+  wrong edit different in 128 s at 64 entries and in 2,144 s at 96, of its 2,700 s budget there::
+
+    equiv_released: the checker ended with exit 1 after 2144 s
+    equiv_released: PASS, the difference was found as expected
 * The DRC deck read a share of the die's windows, as the command chose, as in release 1.1.
