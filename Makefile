@@ -17,6 +17,20 @@ SUFFIX := 96
 else
 $(error SIZE must be 64 or 96)
 endif
+
+# Speed grade: GRADE=1000 builds the 96-entry block from the released RTL for clk at 1,000 MHz, in folders of its
+# own, with its own constraints and flow settings, and with the outline and pins of the released 96-entry layout
+GRADE ?=
+ifeq ($(GRADE),1000)
+ifneq ($(SIZE),96)
+$(error GRADE=1000 needs SIZE=96)
+endif
+NAME := ibaneta_lq_96_1000
+DESIGN := design_96_1000.json
+SUFFIX := 96_1000
+else ifneq ($(GRADE),)
+$(error GRADE must be 1000 or empty)
+endif
 BASE_DESIGN := $(DESIGN)
 FLOW_DIR := $(BUILD)/flow$(SUFFIX)
 VIEW_DIR := $(BUILD)/views$(SUFFIX)
@@ -39,6 +53,13 @@ SOURCE_PREFIX := $(ECO_SOURCE)/
 else ifneq ($(ECO),)
 $(error ECO must be 1 or empty)
 endif
+ifneq ($(GRADE),)
+ifneq ($(ECO),)
+$(error GRADE and ECO do not combine)
+endif
+# The released 96-entry layout, whose outline and pins the grade keeps
+BASE_FLOW_DIR := $(BUILD)/flow96
+endif
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
@@ -53,7 +74,7 @@ PYTHON ?= python3
 # Sizing parameter, empty for the RTL's own default
 ENTRIES_PER_THREAD ?=
 
-SDC := constraints/ibaneta_lq.sdc
+SDC := constraints/ibaneta_lq$(if $(GRADE),_$(GRADE)).sdc
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 POWER_CONFIG := signoff/$(NAME)_power.toml
 POWER_SOURCES := signoff/$(NAME).power.toml
@@ -87,6 +108,8 @@ export FLOW_SIZE := $(SIZE)
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export SIGNOFF_MODE := flow
+export FLOW_GRADE := $(GRADE)
+export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
 .PHONY: eco-equiv-released eco-equiv-released-bad eco-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
 	eco finish gds views scan-shift four-state idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
@@ -101,7 +124,7 @@ $(LOG_DIR):
 # A stage reruns when the content of its scripts or settings changes, not their dates, because a fresh checkout
 # gives every source a new date while the build folder is kept.
 stamp = @$(PYTHON) scripts/stamp.py $@ $(1) $(foreach setting,$(2),--setting $(setting))
-LAYOUT_COMMON := flow/settings.tcl tools/tools.mk tools/layout_options.tcl
+LAYOUT_COMMON := flow/settings.tcl tools/tools.mk tools/layout_options.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
 
 $(STAMP_DIR)/1_synth: FORCE $(if $(ECO),eco-source)
 	$(call stamp,$(DESIGN) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,EPT=$(ENTRIES_PER_THREAD) DEFINES="$(DEFINES)")
@@ -109,8 +132,8 @@ $(STAMP_DIR)/2_1_floorplan: FORCE
 	$(call stamp,flow/floorplan.tcl $(LAYOUT_COMMON))
 $(STAMP_DIR)/2_2_scan: FORCE
 	$(call stamp,flow/scan_insert.tcl $(LAYOUT_COMMON))
-$(STAMP_DIR)/2_3_pins: FORCE
-	$(call stamp,flow/pins.tcl $(LAYOUT_COMMON))
+$(STAMP_DIR)/2_3_pins: FORCE $(if $(GRADE),$(BASE_FLOW_DIR)/6_final.def)
+	$(call stamp,flow/pins.tcl $(LAYOUT_COMMON) $(if $(GRADE),$(BASE_FLOW_DIR)/2_3_pins.def))
 $(STAMP_DIR)/2_floorplan: FORCE
 	$(call stamp,flow/pdn.tcl $(LAYOUT_COMMON))
 $(STAMP_DIR)/3_place: FORCE
@@ -145,6 +168,23 @@ counts: $(FLOW_DIR)/1_synth.v
 eco-source:
 	@test "$(ECO)" = 1 || { echo "eco-source: needs ECO=1"; exit 1; }
 	$(PYTHON) scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_DIR)
+
+ifneq ($(GRADE),)
+# The released 96-entry layout, built by the released flow
+$(BASE_FLOW_DIR)/6_final.def:
+	$(MAKE) SIZE=96 GRADE= ECO= gds
+
+# Setup of the released 96-entry routed layout under the grade's constraints, failing endpoints by class; then the
+# same table for the grade's own final layout
+.PHONY: released-timing grade-timing
+released-timing: $(BASE_FLOW_DIR)/6_final.def | $(LOG_DIR)
+	GRADE_TIMING_DIR=$(BASE_FLOW_DIR) GRADE_TIMING_SDC=$(SDC) GRADE_TIMING_OUT=$(FLOW_DIR)/reports/released_timing \
+		$(PNR_RUN) -log $(LOG_DIR)/0_released_timing.log flow/grade_timing.tcl
+
+grade-timing: $(FLOW_DIR)/6_final.def
+	GRADE_TIMING_DIR=$(FLOW_DIR) GRADE_TIMING_SDC=$(SDC) GRADE_TIMING_OUT=$(FLOW_DIR)/reports/grade_timing \
+		$(PNR_RUN) -log $(LOG_DIR)/6_grade_timing.log flow/grade_timing.tcl
+endif
 
 ifneq ($(ECO),1)
 # Floorplan, scan flops, pins and power grid
@@ -392,12 +432,12 @@ released-check: $(BASE_FLOW_DIR)/6_final.def
 		|| { echo "released-check: FAIL, $(BASE_FLOW_DIR)/6_final.odb differs from release 1.1's"; exit 1; }
 
 # Remove what this Makefile builds for the size, and sign-off's own folders for its level
-# With ECO=1 only the ECO level's folders go, and the released layout stays.
+# With ECO=1 or GRADE=1000 only that level's folders go, and the released layout stays.
 clean:
 	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(CHECK_DIR)/equiv$(SUFFIX) $(CHECK_DIR)/scan_shift$(SUFFIX) \
 		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
 	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX)
-	$(if $(ECO),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
+	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:

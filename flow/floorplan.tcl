@@ -46,6 +46,12 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d instances, cell area %.1f um2 (scan flops counted), macro area %.1f um2 in %d macros" \
   [llength [$block getInsts]] $cell_area $macro_area [llength $macros]]
+# A speed grade keeps the outline of its released level
+# Its netlist is built for another clock, so the settings give the cell area that sized the released outline.
+if {[info exists outline_cell_area]} {
+  set cell_area $outline_cell_area
+  puts [format "floorplan: core sized from the released cell area, %.1f um2" $cell_area]
+}
 if {[llength $macros] == 0} {
   error "floorplan: no $macro_master instance in the netlist"
 }
@@ -181,6 +187,11 @@ foreach inst [dict keys $west_cells] {
 }
 
 # Size the channels for pin escape and hold buffers
+# A speed grade keeps the west strip of its released level, and with it the macro columns
+if {[info exists outline_west_area]} {
+  set west_area $outline_west_area
+  puts [format "floorplan: west strip sized from the released strip, %.1f um2" $west_area]
+}
 set buffer_area [master_area_um2 [$db findMaster BUFx2_ASAP7_75t_R]]
 set inputs_per_macro 0
 foreach mterm [$macro_master_obj getMTerms] {

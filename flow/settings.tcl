@@ -119,3 +119,8 @@ foreach vt {R L SL} {
 
 # Options of the layout tool
 source tools/layout_options.tcl
+
+# A speed grade's own settings, over the released ones
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/settings_$::env(FLOW_GRADE).tcl
+}
