@@ -334,7 +334,8 @@ views: $(FLOW_DIR)/6_final.gds
 .PHONY: views-check
 views-check:
 	$(PYTHON) scripts/check_views.py --views $(VIEW_DIR) --def $(FLOW_DIR)/6_final.def \
-		--ports $(FLOW_DIR)/reports/7_views_ports_SS.json --latency $(FLOW_DIR)/reports/7_views_latency_SS.rpt
+		--ports $(FLOW_DIR)/reports/7_views_ports_SS.json --latency $(FLOW_DIR)/reports/7_views_latency_SS.rpt \
+		$(if $(GRADE),--func-period $(GRADE))
 
 # Equivalence of the placed scan netlist with the RTL
 equiv: $(FLOW_DIR)/3_place.odb

@@ -342,3 +342,74 @@ runs belong to the patched copy that make builds from ``eco/``.
        clears and re-reads of each thread counted against the interface.
        Bad cases ``eco1_field_without_reread`` and
        ``eco1_reread_when_disabled``.
+
+Speed grade review
+==================
+
+The plan of the 1,000 MHz grade was reviewed with the requirements, the plan
+and the released 96-entry and 64-entry figures, and the grade's budgets were
+recomputed. Four faults were found; three changed the plan and one was kept
+with its reason. The grade first planned at 64 entries moved to 96 entries
+after G3. The specification's section "Speed grade: 1,000 MHz" gives the
+grade's budgets and plan, and the runs record "Speed grade" gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan named the clock tree as the second source of the missing
+       time, but the OCV on the unshared tree is about 10% of the insertion
+       delay, so bringing 231 ps to 150 ps returns about 8 ps of the 82 ps
+       that the paths miss at 1.000 ns, and the gate copies that the tree
+       builder made in the released trials raised the insertion delay (246
+       against 242 ps) and cost 4 ps of setup.
+     - serious
+     - The tree is only rebuilt for the period and keeps its pending row.
+       The threshold voltage is the main source: LVT first, since it has no
+       cap, then SLVT counted against 28% of the cells. The first step times
+       the released database at 1.000 ns and lists the failing endpoints by
+       class.
+     - ``make SIZE=96 GRADE=1000 released-timing`` (454 failing endpoints
+       by class, worst -75.9 ps), the same table for the grade's own layout
+       (``make SIZE=96 GRADE=1000 grade-timing``), and the final SLVT and
+       LVT shares from ``scripts/vt_share.py`` in the grade's
+       ``make signoff``.
+   * - G2
+     - The requirements explain the south delay by the distance to the
+       reorder buffer. If the outside south delay stays 555 ps at 1.000 ns,
+       the inside budget is 412 ps, and the ``rt`` path into ``head_q``,
+       which has 45 to 60 ps of slack at 900 MHz, fails by 51 to 66 ps.
+     - serious (plan kept)
+     - Interface budgets are kept as shares of the period (40%, 45% and
+       50%); the south share is already the largest for that distance, and
+       the neighbours close their own shares at the faster clock. The
+       integration guide states the grade's outside budgets as requirements
+       on the neighbours.
+     - The integration guide, section "Port budgets"; the port rows of
+       every edge in the grade's timing table, and sign-off's slack check
+       with the grade's port budgets.
+   * - G3
+     - At 64 entries the locked testbench catches 25 of 30 mutants against a
+       bar of 26, with the same RTL and bench in every release, so a
+       64-entry grade fails the release bars whatever its timing.
+     - serious
+     - The grade is built at 96 entries a thread, the requirements' own
+       structure of three banks of 32 entries and 18 macros, whose main
+       bench passes the bar (27 of 30, 20 of 20 in control logic).
+     - The grade's release run.
+   * - G4
+     - The bench runs at 1.111 ns unless it is given ``+period_ns``, so the
+       workload window of 1,000 cycles lasts 1,111 ns and the power and drop
+       figures read about 10% low for 1,000 MHz.
+     - minor
+     - The grade's design description gives ``clk`` 1.000 ns, from which
+       sign-off passes ``+period_ns=1`` to every run.
+     - The grade's sign-off: every run prints a period of 1.000 ns, the
+       workload window runs from 523 to 1,523 ns (1,000 ns), and the power
+       and drop checks read that window with 2.22 mW in each macro.

@@ -509,29 +509,47 @@ every output drives 4 fF, as the specification's "Port budgets" sets out and
 sign-off applies. Your logic may take the outside delay below, which counts
 from the mean clock arrival at the block's registers. An input may change no
 earlier than that arrival (a minimum outside delay of 0). The budgets are the
-same at both sizes.
+same at both sizes. The 1,000 MHz grade has budgets of its own, in the same
+shares of its period.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside delay (ps)
+     - Outside delay at 900 MHz (ps)
+     - Outside delay in the 1,000 MHz grade (ps)
    * - West
      - ``clk``
      - 445
+     - 400
    * - North
      - ``clk``
      - 500
+     - 450
    * - South
      - ``clk``
      - 555
+     - 500
    * - ``rp_``
      - ``rp_clk``
+     - 5,000
      - 5,000
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - half its period
+     - half its period
+
+With the 1,000 MHz grade, these budgets are requirements on the neighbours:
+each must close its own share at the faster clock, because the block's
+inside budgets (567 ps west, 517 ps north and 467 ps south, against 633, 578
+and 523 ps at 900 MHz) leave it no time to give back. The south edge keeps the
+largest share, 50%, for the distance to the reorder buffer. That wire does not
+shrink with the period, so the reorder buffer's own logic on ``rt``, ``fl``,
+``al``, ``cr`` and ``cl`` must fit 500 ps less its wire, 55 ps less than at
+900 MHz. The stores' and snoops' sources must launch within 450 ps, and the
+writeback and re-read ports within 400 ps. Scan shift stays at 100 MHz, and
+the register port keeps 5 ns against ``rp_clk``.
 
 The timing models give the same paths as arcs. Their setup checks already
 contain the block's 5% derates and no clock uncertainty. Their clock-to-output

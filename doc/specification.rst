@@ -1027,3 +1027,161 @@ added are the edit's own count. Cells removed and moved are 0, because the
 edit removes no cell and every start cell is locked. Nets rerouted may be at
 most twice the nets that the edit unroutes (610 and 640), because the router
 also moves wires of neighbouring nets while it repairs.
+
+Speed grade: 1,000 MHz
+======================
+
+A second speed grade serves cores paired with DDR5-8000 memory at the same
+synchronous ratio of one eighth, so ``clk`` runs at 1,000 MHz. The grade is
+the 96-entry block: three banks of 32 entries a thread and 18 register-file
+macros, built from the RTL of release 1.1 without ECO 1. Its sign-off level is
+``ibaneta_lq_96_1000`` and make builds it with ``make SIZE=96 GRADE=1000``.
+
+What stays fixed
+----------------
+
+- The RTL and the testbench. The RTL is release 1.1's, and the bench is the
+  one of release 1.2, so the grade is judged by the same twelve runs and the
+  same mutants bar as the released 96-entry block. A path that no change of
+  implementation closes is a finding with its path report, not an RTL
+  change.
+- The outline, pins and pin order of the released 96-entry layout: a core
+  153.36 um square, a die 158.36 um square (25,077.9 um2), the same 856 pins
+  on the same layers and in the same places. Chip integration then places
+  either grade in the same slot with the same abstract. The floorplan script
+  sizes the core and the west strip from the released cell area (8,979.0
+  um2) and strip area (1,410.7 um2), which the grade's settings give, so the
+  macro columns, channels, regions, rows, taps and power grid come out as in
+  the released floorplan. The pin script places every pin as the released
+  pin stage did. The grade's configuration holds ports, pins, pin order and
+  outline to the released routed layout with a ``[frozen]`` table.
+- Scan (eight chains, chain 7 on ``rp_clk``), clock gating, the register-port
+  crossing and its exceptions, the corners, OCV, the drivers and loads at the
+  ports, and the checks of the released levels.
+
+Budgets
+-------
+
+The requirements give the port delays as 40%, 45% and 50% of the 1.111 ns
+period. Interface budgets are kept as shares of the period, and each
+neighbour closes its own share at the faster clock, so at 1.000 ns they are
+400, 450 and 500 ps. The south edge keeps the largest share because the
+reorder buffer is far. The integration guide states these budgets as
+requirements on the neighbours (section "Port budgets").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz levels
+     - 1,000 MHz grade
+   * - ``clk`` in functional mode
+     - 1.111 ns
+     - 1.000 ns
+   * - ``clk`` in scan shift, ``rp_clk``
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 33 and 8 ps
+     - 33 and 8 ps (jitter and margin do not shrink with the period)
+   * - West outside delay and inside budget
+     - 445 and 633 ps
+     - 400 and 567 ps
+   * - North outside delay and inside budget
+     - 500 and 578 ps
+     - 450 and 517 ps
+   * - South outside delay and inside budget
+     - 555 and 523 ps
+     - 500 and 467 ps
+   * - Register port, against ``rp_clk``
+     - 5 ns
+     - 5 ns
+   * - Register-port crossings and reset wires (maximum delay, no latency)
+     - one core cycle, 1.111 ns
+     - one core cycle, 1.000 ns
+   * - Power of each register file in the drop analysis
+     - 2 mW
+     - 2.22 mW (dynamic power grows with the clock)
+
+In shift mode the functional ports keep the grade's budgets, as the
+released configurations keep theirs. The latency bounds in cycles (at most
+5 from a store to its clear and from a marked retirement to its re-read
+request), the throughput per 1,000 cycles (3,000 writebacks, 2,000 store
+checks, 1,000 snoops), the idle ratio of at most 15%, the SLVT cap of 28% of
+the cells, the 2.5% drop a rail, the skew of at most 30 ps and the insertion
+delay target of 150 ps are those of the requirements.
+
+The design description of the grade gives ``clk`` 1.000 ns, and sign-off
+adds ``+period_ns=1`` to every run of the bench and the extra bench from it
+(the first clock's period, added last). The workload window of 1,000 cycles
+then lasts 1,000 ns, and the power and drop figures are at 1,000 MHz. The
+project's own bench runner, which is locked with the bench, keeps its own
+period of 1.111 ns for ``make four-state`` and ``make bench``; those runs
+check in cycles, and the grade's power and latency figures come from the
+sign-off runs.
+
+With the released tree (231 ps of insertion delay, about 23 ps of OCV on its
+unshared part) internal paths have 1,000 - 33 - 30 - 23 = 914 ps at the slow
+corner.
+
+Where the time comes from
+-------------------------
+
+The released 96-entry routed layout, timed with the grade's constraints at
+1.000 ns (``make SIZE=96 GRADE=1000 released-timing``, runs record "Speed
+grade"), has 454 failing endpoints and a worst setup slack of -75.9 ps at the
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ps)
+   * - Internal (register to register)
+     - 270
+     - -75.9
+   * - West inputs
+     - 8
+     - -38.7
+   * - South inputs
+     - 20
+     - -17.1
+   * - North inputs, every output, east ports
+     - 0
+     -
+   * - Register file read (into the corrected-data registers)
+     - 63
+     - -49.6
+   * - Register file write (data and address pins)
+     - 88
+     - -39.4
+   * - Clock gate enables
+     - 5
+     - -31.2
+
+The main source of the missing time is the threshold voltage. In the
+released layout 85% of the cells are RVT. LVT has no cap and was about 21%
+faster in the clock-tree trials. SLVT counts against the cap of 28% of the
+cells and is kept for what LVT does not close.
+
+- Synthesis takes the grade's constraints and may pick RVT or LVT for each
+  cell, with the leakier twin priced a little larger, so LVT goes where the
+  1.000 ns clock needs it.
+- Timing repair after placement, after the clock tree and after global
+  routing swaps cells between RVT and LVT by slack. SLVT stays barred from
+  the data cells, as in the released flow, unless LVT does not close; the
+  clock tree keeps its SLVT buffers.
+- The clock tree is rebuilt on the grade's placement for the new period
+  with the released builder, buffers and skew bound. Bringing its insertion
+  delay to 150 ps would return about 8 ps of OCV, and gate copies made by
+  the builder made it worse in the released trials, so the insertion delay
+  stays a pending row with the grade's figure.
+- Hold is repaired at the fast corner with the released margin of 10 ps,
+  after the tree, after global routing and on the routed wires, since LVT
+  data cells make the fast paths faster.
+- The last violations are repaired by the scripted stage on the routed
+  database (``flow/eco.tcl``), as for the released levels.
+
+Leakage grows about tenfold for each threshold step, so the idle ratio is
+measured again at 1,000 MHz with the grade's cells.

@@ -39,7 +39,7 @@ file delete -force $report_dir/4_cts_clock.rpt
 report_clock_groups clk $report_dir/4_cts_clock.rpt
 
 # Repair setup at the slow corner and hold at both
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

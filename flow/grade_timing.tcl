@@ -1,10 +1,11 @@
 # Setup of a routed database under the 1,000 MHz grade's constraints, failing endpoints by class
 #
 # Reads the final database, netlist parasitics and constraints named by GRADE_TIMING_DIR (the flow folder of the
-# layout) and GRADE_TIMING_SDC, loads the slow corner alone, as sign-off times one corner a session, and lists every
-# endpoint whose worst setup path fails in functional mode, by class: internal, each port edge in and out, register
-# file read and write, and clock gate enables. Writes grade_timing_classes.rpt (a table), grade_timing_paths.rpt (the
-# worst path of each class) and grade_timing_endpoints.tsv (every failing endpoint) into GRADE_TIMING_OUT.
+# layout) and GRADE_TIMING_SDC, loads the slow corner alone, as sign-off times one corner a session, and sorts every
+# endpoint's worst setup path in functional mode into a class: internal, each port edge in and out, register file
+# read and write, and clock gate enables. Writes grade_timing_classes.rpt (endpoints, failing endpoints and worst
+# slack of each class), grade_timing_paths.rpt (the worst path of each class) and grade_timing_endpoints.tsv (every
+# failing endpoint) into GRADE_TIMING_OUT.
 
 source flow/settings.tcl
 foreach name {GRADE_TIMING_DIR GRADE_TIMING_SDC GRADE_TIMING_OUT} {
@@ -82,14 +83,17 @@ proc path_class {start_pin end_pin} {
   return "internal"
 }
 
-# Every failing endpoint, its worst path alone
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+# Every endpoint, its worst path alone
+# The table gives the worst slack of each class over every endpoint, and the count of those that fail.
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
 set classes {internal {input west} {output west} {input north} {output north} {input south} {output south} \
   {input east} {output east} {register file read} {register file write} {clock gate enable}}
 foreach class $classes {
   set count($class) 0
+  set all($class) 0
   set worst_of($class) ""
 }
+set failing 0
 set endpoints [open $out_dir/grade_timing_endpoints.tsv w]
 puts $endpoints "slack_ps\tclass\tstartpoint\tendpoint"
 foreach path $paths {
@@ -100,24 +104,28 @@ foreach path $paths {
   if {![info exists count($class)]} {
     error "grade_timing: class '$class' is not in the table"
   }
-  incr count($class)
+  incr all($class)
   if {$worst_of($class) eq "" || $slack < [lindex $worst_of($class) 0]} {
     set worst_of($class) [list $slack $path]
   }
-  puts $endpoints [format "%.1f\t%s\t%s\t%s" $slack $class [get_full_name $start_pin] [get_full_name $end_pin]]
+  if {$slack < 0} {
+    incr count($class)
+    incr failing
+    puts $endpoints [format "%.1f\t%s\t%s\t%s" $slack $class [get_full_name $start_pin] [get_full_name $end_pin]]
+  }
 }
 close $endpoints
 
 # Table of classes, and the worst path of each
 set table [open $out_dir/grade_timing_classes.rpt w]
 puts $table [format "# setup at the slow corner, functional mode, %s under %s" $layout_dir $grade_sdc]
-puts $table [format "# worst slack %.1f ps, %d failing endpoints" $worst [llength $paths]]
-puts $table [format "%-22s %10s %16s" class endpoints worst_slack_ps]
+puts $table [format "# worst slack %.1f ps, %d failing endpoints of %d timed" $worst $failing [llength $paths]]
+puts $table [format "%-22s %10s %10s %16s" class endpoints failing worst_slack_ps]
 set total 0
 foreach class $classes {
-  set slack_text [expr {$count($class) ? [format %.1f [lindex $worst_of($class) 0]] : "-"}]
-  puts $table [format "%-22s %10d %16s" $class $count($class) $slack_text]
-  incr total $count($class)
+  set slack_text [expr {$all($class) ? [format %.1f [lindex $worst_of($class) 0]] : "-"}]
+  puts $table [format "%-22s %10d %10d %16s" $class $all($class) $count($class) $slack_text]
+  incr total $all($class)
 }
 close $table
 if {$total != [llength $paths]} {
@@ -126,7 +134,7 @@ if {$total != [llength $paths]} {
 set report [open $out_dir/grade_timing_paths.rpt w]
 close $report
 foreach class $classes {
-  if {$count($class) == 0} {
+  if {$all($class) == 0} {
     continue
   }
   set path [lindex $worst_of($class) 1]
@@ -136,4 +144,4 @@ foreach class $classes {
   report_checks -path_delay max -from [get_property $path startpoint] -to [get_property $path endpoint] \
     -fields {fanout cap slew input_pins} -digits 1 >> $out_dir/grade_timing_paths.rpt
 }
-puts "grade_timing: [llength $paths] failing endpoints, table in $out_dir/grade_timing_classes.rpt"
+puts "grade_timing: $failing failing endpoints of [llength $paths], table in $out_dir/grade_timing_classes.rpt"

@@ -64,7 +64,7 @@ if {[runs_step repair]} {
   }
   puts "place: $port_buffers port buffers kept from removal"
   repair_design
-  repair_timing -setup
+  repair_timing -setup {*}$setup_repair_options
   write_db $flow_dir/3_3_repair.odb
 }
 

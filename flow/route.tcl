@@ -28,7 +28,7 @@ global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
 estimate_parasitics -global_routing
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

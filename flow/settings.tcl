@@ -96,6 +96,9 @@ set feed_pitch 40.0
 # Placement
 set place_density 0.50
 
+# Options of setup repair before routing, none at the released levels
+set setup_repair_options {}
+
 # Clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}

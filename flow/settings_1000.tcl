@@ -12,3 +12,9 @@ if {![info exists ::env(FLOW_REFERENCE_DIR)]} {
   error "settings_1000: FLOW_REFERENCE_DIR must name the released 96-entry flow folder"
 }
 set pin_reference_def $::env(FLOW_REFERENCE_DIR)/2_3_pins.def
+
+# Setup margin before routing
+# Without it the grade's first layout ended with 2.8 ps of setup slack on the routed wires, against 27 to 30 ps at
+# the released levels. Each repair before routing aims 20 ps (2% of the period) past zero, so that routing and
+# extraction have room.
+set setup_repair_options [list -setup_margin 20]

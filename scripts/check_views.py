@@ -501,8 +501,8 @@ def check_liberty(checks, libraries, lef):
     checks.result("liberty corners", problems, f"{count} outputs slower at each slower corner")
 
 
-def check_constraints(checks, views, top):
-    expected = {"func": (1111.0, "0"), "shift": (10000.0, "1")}
+def check_constraints(checks, views, top, func_period):
+    expected = {"func": (func_period, "0"), "shift": (10000.0, "1")}
     problems = []
     for mode, (period, scan_enable) in expected.items():
         path = os.path.join(views, f"{top}_{mode}.sdc")
@@ -699,6 +699,8 @@ def main():
     parser.add_argument("--specification", default="doc/specification.rst")
     parser.add_argument("--ports", help="port timing report of the views step (JSON)")
     parser.add_argument("--latency", help="clock latency report of the views step")
+    parser.add_argument("--func-period", type=float, default=1111.0,
+                        help="clk period of the functional constraints in ps (1000 for the 1,000 MHz grade)")
     parser.add_argument("--tolerance", type=float, default=3.0, help="ps between the model and the block's timing")
     parser.add_argument("--expect-fail", metavar="CHECKS",
                         help="comma-separated checks that must fail, for a bad case; the abstract alone is read")
@@ -728,7 +730,7 @@ def main():
                 print(f"check_views: reading {path}")
                 libraries[corner] = Liberty(path)
             check_liberty(checks, libraries, lef)
-            check_constraints(checks, arguments.views, arguments.top)
+            check_constraints(checks, arguments.views, arguments.top, arguments.func_period)
             settings = read_sign_off_settings(os.path.join(arguments.views, f"{arguments.top}_func.sdc"))
             compare_model(checks, libraries["SS"], arguments.ports, arguments.latency, settings, ports,
                           arguments.tolerance)

@@ -8,6 +8,7 @@ CONFIG=signoff/ibaneta_lq.toml
 CONFIG_96=signoff/ibaneta_lq_96.toml
 CONFIG_ECO=signoff/ibaneta_lq_eco1.toml
 CONFIG_96_ECO=signoff/ibaneta_lq_96_eco1.toml
+CONFIG_96_1000=signoff/ibaneta_lq_96_1000.toml
 passed=0
 failed=0
 failures=()
@@ -88,6 +89,12 @@ signoff_run build/ci/function96_eco.log $CONFIG_96_ECO --only lock,design,bench 
     -j 4 > build/ci/function96_eco.out 2>&1 &
 function96_eco_job=$!
 
+# The 1,000 MHz grade's lock, design and bench, whose runs take its clock period
+echo "ci: starting sign-off lock, design and bench of the 1,000 MHz grade in the background"
+signoff_run build/ci/function96_1000.log $CONFIG_96_1000 --only lock,design,bench --out build/signoff/ci_function96_1000 \
+    -j 4 > build/ci/function96_1000.out 2>&1 &
+function96_1000_job=$!
+
 # Flow through global placement
 run_check "synthesis" make synth THREADS="$THREADS"
 run_check "cell count" make counts
@@ -131,6 +138,10 @@ run_check "sign-off early at 96 entries" \
     -j "$SIGNOFF_JOBS"
 run_check "floorplan and scan check at 96 entries" make SIZE=96 floorplan-check
 
+# The 1,000 MHz grade's synthesis for its own constraints, with its counts
+run_check "synthesis of the 1,000 MHz grade" make SIZE=96 GRADE=1000 synth THREADS="$THREADS"
+run_check "cell count of the 1,000 MHz grade" make SIZE=96 GRADE=1000 counts
+
 # Collect the background run
 function_verdict() {
     wait "$function_job"
@@ -160,6 +171,13 @@ function96_eco_verdict() {
     return $status
 }
 run_check "sign-off lock, design and bench of ECO 1 at 96 entries" function96_eco_verdict
+function96_1000_verdict() {
+    wait "$function96_1000_job"
+    local status=$?
+    cat build/ci/function96_1000.out
+    return $status
+}
+run_check "sign-off lock, design and bench of the 1,000 MHz grade" function96_1000_verdict
 
 echo
 for name in "${failures[@]}"; do
