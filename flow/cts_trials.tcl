@@ -33,6 +33,14 @@ switch -- $trial {
     # Let each buffer drive a longer wire and a softer slew, to save repeaters
     lappend options -distance_between_buffers 120 -load_ratio 1.0
   }
+  tight_skew {
+    # Bound the skew at 20 ps, two thirds of the target, for the 1,000 MHz grade, where skew is a larger share
+    set options [list -max_skew 20]
+  }
+  loose_skew {
+    # Bound the skew at 40 ps, which leaves the builder more room to save buffers and levels
+    set options [list -max_skew 40]
+  }
   default {
     error "cts_trials: unknown CTS_TRIAL $trial"
   }
