@@ -281,3 +281,79 @@ workload run, which now ends with the part for the field, a stretch of loads
 alone. The idle ratio reads its windows by the run's own figures, which the
 ECO part does not move, so it is comparable with release 1.1's 3.65%. Paths
 and power through the register files remain estimates.
+
+1,000 MHz grade
+===============
+
+The grade ``ibaneta_lq_96_1000`` was measured by ``make SIZE=96 GRADE=1000
+signoff`` in the working checkout at commit 6255474 (runs record "Speed
+grade"), whose sign-off figures are in ``runs/signoff.csv``. It has the RTL
+and the testbench of release 1.1 and 1.2 at 96 entries, so the figures in
+cycles are those of a bench that sign-off runs with ``+period_ns=1``: every
+run prints a ``clk`` period of 1.000 ns, and the workload window of 1,000
+cycles runs from 523 to 1,523 ns, 1,000 ns long (against 1,111 ns at
+900 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1,000 MHz grade
+   * - Store to clear, re-read request (latency run, every bank of both
+       threads)
+     - at most 5 and 5 cycles
+     - 4 and 4 cycles
+   * - Writebacks, store checks and snoops per 1,000 cycles
+     - at least 3,000, 2,000 and 1,000
+     - 3,000, 2,000 and 1,000
+   * - Worst setup slack, slow corner, ``clk`` at 1.000 ns
+     - no negative slack
+     - 12.7 ps (estimate where a path touches a register file)
+   * - Worst hold slack, fast corner
+     - no negative slack
+     - 9.5 ps
+   * - Skew of ``clk`` (sign-off) and insertion delay to its latest pin
+       (the finishing step's clock report)
+     - 30 ps and 150 ps
+     - 15.8 ps and 235.2 ps (insertion missed, pending)
+   * - Power on the workload run, typical corner
+     - none
+     - 92.3 mW over the whole run (1,603.6 ns), of which 65.4 mW in the
+       register files (estimate)
+   * - Static drop, with 2.22 mW in every register file
+     - at most 2.5% on each net
+     - 1.90% on VDD (13.3 mV), 1.79% on VSS (12.5 mV) (estimate)
+   * - SLVT and LVT shares of the final cells
+     - SLVT at most 28%
+     - SLVT 0.37% (the clock tree's buffers), LVT 35.6%
+   * - Cells after synthesis and in the final netlist
+     - at most 96,000
+     - 63,580 and 74,496
+
+Idle power at 1,000 MHz, by the project's idle ratio script on the grade's
+final layout (estimates, as in "Idle power" above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Window
+     - Standard cells
+     - Whole block
+   * - ``+test=workload +seed=11``
+     - 523 to 1,523 ns (1,000 cycles)
+     - 28.011 mW
+     - 94.736 mW
+   * - ``+test=idle +seed=12``
+     - 154 to 2,254 ns (2,100 cycles)
+     - 0.939 mW
+     - 43.220 mW
+
+The idle ratio is 3.35%, against 3.12% for the released 96-entry block at
+900 MHz. Leakage, which does not scale with the clock, is 2.37 mW of the
+workload run in all; the grade's extra LVT cells raise the idle cells'
+share a little, and the faster clock raises the workload's switching power
+by about the clock ratio. Sign-off's power and drop checks read the whole workload
+run: 92.3 mW at 1,000 MHz, against 82.8 mW for the released 96-entry block at
+900 MHz (``runs/signoff.csv``), about the ratio of the clocks.

@@ -139,3 +139,49 @@ The bound of 30 ps does not bind (40 ps builds the same tree), and 20 ps costs 2
 and 3 ps of setup, so the stage's tree stands. On the routed layout it reaches its latest pin 235.2 ps after the
 port with 18.7 ps of spread (``6_final_clock.rpt``), and the insertion delay stays pending
 (``clock_insertion_delay_96_1000``), as review finding G1 planned.
+
+Sign-off
+--------
+
+``make SIZE=96 GRADE=1000 SIGNOFF_FLAGS=--record signoff`` at commit 6255474, in the working checkout with the
+released 96-entry layout in ``build/flow96`` (47 minutes, the flow itself about 5 of them). Its database, DEF and
+netlist were byte for byte those of the trial folder, and a fresh clone of commit c40bdc9 built the released 96-entry
+layout and then the grade from an empty build folder (``make SIZE=96 GRADE=1000 views``, 11 minutes) to the same
+database (SHA-256 ``2d6cb067``) and the same abstract. The verdict::
+
+    SIGNOFF PASS ibaneta_lq_96_1000: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures, from ``report.json``: setup +12.7 ps at the slow corner, hold +9.5 ps at the fast corner, skew 15.8 ps,
+clock slew 34.6 ps, port skew 9.9 ps; drop 1.90% on VDD and 1.79% on VSS with 2.22 mW in each macro; power 92.3 mW on
+the workload run; coverage 100% of 614 lines and 197 branches; mutants 28 of 30 (26 of 30 by the main bench alone,
+which binds at a release) and 20 of 20 in control logic. The frozen check found no change of ports, pins, pin order
+or outline against the released 96-entry routed layout, and counted 8,148 cells added, 7,352 removed, 48,660 resized
+and 66,328 moved, since the cells inside are the grade's own. The workload window ran from 523 to 1,523 ns.
+
+The command drew the grade's own mutants. Its survivors are mutant 8, bit 22 of a clear counter, as at every level,
+and mutant 24, the write condition of one thread 0 entry's byte mask inverted for one writeback port
+(``rtl/lq_compare_slice.sv``, line 329); the extra bench's gate checks catch mutants 9 and 10, which hold a bank's
+write enable and a slice enable open. No run of the locked bench shows mutant 24, and the bench may not change for
+this release, so it stays a listed weakness.
+
+The project's checks in the same call all passed: cell count (63,580 after synthesis, 74,496 in the final netlist),
+SLVT share 0.37% (LVT 35.6%), floorplan and scan 36 of 36, scan shift through all eight chains, the four-state reset
+run and its four bad cases, idle ratio 3.35% (0.939 mW idle against 28.011 mW on the workload window), views check 12
+of 12, hold by class (worst 11.0 ps, a scan shift path inside thread 1's slice; input ports 15.3 ps), the bank paths
+report (every bank's worst path toward the re-read pins at +433 ps or more and toward the clears at +63 ps or more),
+and the released 96-entry database's SHA-256. The abstract ``ibaneta_lq.lef`` of ``build/views96_1000`` is byte for
+byte that of ``build/views96``.
+
+The views check now takes the functional period from the level (``--func-period``, 1,111 ps by default). Run on the
+grade's views with the 900 MHz period, it failed as it should::
+
+    check_views: constraints: FAIL, 1 problem(s)
+      func: clk period 1000.0000, expected 1111.0
+    check_views: FAIL, constraints
+
+The released levels were rebuilt by the flow scripts of commit 6255474 in a fresh clone: ``make gds`` and ``make
+SIZE=96 gds`` gave release 1.1's databases byte for byte (``make released-check`` PASS at both sizes), since the
+grade's settings and the repair margin apply only under ``GRADE=1000``.
+
+``.ci/run`` with an empty HOME in a fresh clone of commit c40bdc9: 30 of 30 checks in 18 minutes 14 seconds, under the
+load of this sign-off and two flow runs beside it.

@@ -43,6 +43,28 @@ ibaneta_lq_96,setup_slack_ns,0.029268
 ibaneta_lq_96,synth_cells,63052
 ibaneta_lq_96,timed_endpoints,36714
 ibaneta_lq_96,wire_length_um,718434
+ibaneta_lq_96_1000,bench_idle_end_ns,2254
+ibaneta_lq_96_1000,bench_idle_start_ns,154
+ibaneta_lq_96_1000,bench_reread_request_cycles,4
+ibaneta_lq_96_1000,bench_snoops_per_kcycle,1000
+ibaneta_lq_96_1000,bench_store_checks_per_kcycle,2000
+ibaneta_lq_96_1000,bench_store_clear_cycles,4
+ibaneta_lq_96_1000,bench_workload_end_ns,1523
+ibaneta_lq_96_1000,bench_workload_start_ns,523
+ibaneta_lq_96_1000,bench_writebacks_per_kcycle,3000
+ibaneta_lq_96_1000,cell_area_um2,9969.28
+ibaneta_lq_96_1000,core_area_um2,23519.3
+ibaneta_lq_96_1000,die_area_um2,25077.9
+ibaneta_lq_96_1000,excepted_endpoints,1204
+ibaneta_lq_96_1000,exceptions,12
+ibaneta_lq_96_1000,hold_slack_ns,0.009511
+ibaneta_lq_96_1000,max_delays_ns,1
+ibaneta_lq_96_1000,period_ns,1
+ibaneta_lq_96_1000,power_mw,92.3119
+ibaneta_lq_96_1000,setup_slack_ns,0.012727
+ibaneta_lq_96_1000,synth_cells,63580
+ibaneta_lq_96_1000,timed_endpoints,36714
+ibaneta_lq_96_1000,wire_length_um,728333
 ibaneta_lq_96_eco1,bench_idle_end_ns,2489
 ibaneta_lq_96_eco1,bench_idle_start_ns,156
 ibaneta_lq_96_eco1,bench_reread_all_retires_per_kcycle,200
