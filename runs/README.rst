@@ -39,4 +39,8 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 24_release_1_2         sign-off    96           0.029    0.000    0.011     0    -                9,913 um2, 51%
 24_release_1_2         sign-off    64, ECO 1    0.021    0.000    0.010     0    -                7,173 um2, 51%
 24_release_1_2         sign-off    96, ECO 1    0.022    0.000    0.009     0    -                9,943 um2, 51%
+25_speed_grade         timing      96, 1 GHz    -0.076   -8.537   -         -    -                released layout at 1.000 ns
+25_speed_grade         final       96, 1 GHz    0.003    0.000    0.010     0    not read         first layout, 32.2% LVT
+25_speed_grade         final       96, 1 GHz    0.011    0.000    0.011     0    1 gcell          20 ps margin, 35.6% LVT
+25_speed_grade         sign-off    96, 1 GHz    0.013    0.000    0.010     0    -                9,969 um2, 51%
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
