@@ -207,7 +207,7 @@ Hard macro hand-off
 ===================
 
 You receive the block as a hard macro at one of two sizes, built from the
-same RTL. The 64-entry block is the default, and the 96-entry derivative
+same RTL, and the 96-entry size also as a 1,000 MHz grade (``GRADE=1000``). The 64-entry block is the default, and the 96-entry derivative
 takes ``design_96.json`` when you give ``SIZE=96``. Release 1.2 is the
 engineering change ECO 1 on each size's released layout, which adds
 ``CTRL[4]``, and you give ``ECO=1`` for it. Take the views of release 1.2
@@ -243,6 +243,11 @@ in timing. Each level has its own flow folder and views folder:
      - ``make SIZE=96 ECO=1 views-check``
      - ``build/eco1/flow96``
      - ``build/eco1/views96``
+   * - 96 at 1,000 MHz (release 1.3)
+     - ``make SIZE=96 GRADE=1000 views``
+     - ``make SIZE=96 GRADE=1000 views-check``
+     - ``build/flow96_1000``
+     - ``build/views96_1000``
 
 ``make views`` builds the layout first if the flow folder does not hold it
 yet, and then writes the views from the final layout. With ``ECO=1`` it
@@ -272,6 +277,16 @@ byte for byte its size's abstract of release 1.1. The timing models, the
 netlist, the parasitics and the GDS differ, and so do the written
 constraints, whose port delays name another register's clock pin as their
 reference.
+
+The 1,000 MHz grade of release 1.3 is the 96-entry block of release 1.1
+built for ``clk`` at 1.000 ns by the scripts of commit 6255474 with four
+layout threads. Its final database's SHA-256 begins ``2d6cb067``. It keeps
+the released 96-entry outline, pins and pin order, and its abstract was byte
+for byte the released 96-entry abstract (runs record "Speed grade"), so
+either grade takes the same slot. Its timing models, netlist, parasitics,
+GDS and constraints are its own: take the models of the grade that the core
+runs, and meet the grade's outside budgets in "Port budgets". Its static
+drop is judged with 2.22 mW in each register file.
 
 The register files have a typical timing view only, so every timing through
 a register file is an estimate at each corner, in the models as in the
