@@ -1185,3 +1185,19 @@ cells and is kept for what LVT does not close.
 
 Leakage grows about tenfold for each threshold step, so the idle ratio is
 measured again at 1,000 MHz with the grade's cells.
+
+Result
+------
+
+The grade's layout met every setup and hold check at every corner with the
+released outline and pins: +12.7 ps of setup at the slow corner and +9.5 ps
+of hold at the fast corner in sign-off, with 35.6% LVT and 0.37% SLVT (the
+clock tree's buffers) among the final cells. LVT closed it, so no data cell
+is SLVT. Every repair before routing aims 20 ps past zero
+(``flow/settings_1000.tcl``); without that margin the first layout kept
+2.8 ps on the routed wires. The south and west input paths bind (10.8 and
+16.2 ps in the flow's timing by class), so the neighbours' shares in the
+integration guide are what the grade rests on. The clock tree reaches its
+latest pin 235.2 ps after the port with 15.8 ps of skew, and the insertion
+delay stays pending. The runs records "Speed grade" and "Release 1.3" give
+the runs.
