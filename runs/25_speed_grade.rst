@@ -92,6 +92,10 @@ LVT share of the final cells  32.2%           35.6%
 Router violations             0               0
 ============================  ==============  ==================
 
+On the adopted layout the routed repair stage (``flow/eco.tcl``, the scripted ECO on the routed database) found
+hold at 9.8 ps against its margin of 10 ps, added 2 hold buffers, unrouted and rerouted the 4 nets around them with
+no violation, and ended at +11.0 ps setup and +11.0 ps hold.
+
 The repair after the clock tree ended at +2.8 ps against its aim of 20 ps, held by paths whose capture register's
 clock arrives early: the worst routed path, ``fl0_pos[5]`` to ``g_thread[0].u_thread.cl_cause_q[0]`` (+10.8 ps),
 carries two hold buffers (67 ps) for the fast corner, and its register's clock arrives 32 ps before the mean that the
