@@ -157,6 +157,12 @@ scripts that changed (floorplan, pins, placement, clock tree and routing) take t
 ``GRADE=1000``. Their release 1.2 verdicts stand: ``ibaneta_lq`` and ``ibaneta_lq_eco1`` FAIL on the mutants bar (25
 of 30 against 26), ``ibaneta_lq_96`` and ``ibaneta_lq_96_eco1`` PASS.
 
+After the release
+-----------------
+
+``.ci/run`` with an empty ``HOME`` on commit 7788156 (this record and the specification's result of the grade), in
+another fresh clone with nothing else running: 30 of 30 checks in 11 minutes 25 seconds.
+
 What failed or went unchecked
 -----------------------------
 
