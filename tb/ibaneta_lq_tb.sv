@@ -1178,6 +1178,168 @@ module ibaneta_lq_tb;
     end
   endtask
 
+  // Byte masks and split bits held against later writebacks
+  // Each thread renames a store just ahead of each load, so that a store's range starts at its own load. Once every
+  // load has executed, three other loads pass last on the writeback ports, with a byte mask of bytes 4 to 7 or no split.
+  // The stores are then checked from the youngest load down, and each load must be named by a clear of its own. The
+  // other loads are allocated last in the first round of a kind and first in the second, so that every entry holds a
+  // checked load in one of the two.
+  function automatic int other_load(bit split_loads, int thread, int port);
+    if (split_loads) return m.add_load(bit'(thread), m.pool_line[22 + thread], 6'(8 * port), 2'd3);
+    return m.add_load(bit'(thread), m.pool_line[12 + thread], 6'd12, 2'd2);
+  endfunction
+
+  task automatic late_writeback_round(bit split_loads, bit others_first);
+    string name;
+    int others [2][3];
+    int disjoint [2];
+    int stores [2][ENTRIES];
+    int loads [2][ENTRIES];
+    int index [2][ENTRIES];
+    int serial [2][ENTRIES];
+    bit live [2][ENTRIES];
+    int waiting [2][$];
+    int count;
+    int start;
+    name = split_loads ? "split loss sweep" : "mask sweep";
+    count = ENTRIES - 3;
+
+    // Place the other loads, the disjoint store and a store ahead of each load
+    m.rob_hold[0] = 1'b1;
+    m.rob_hold[1] = 1'b1;
+    for (int thread = 0; thread < 2; thread++) begin
+      if (others_first) for (int port = 0; port < 3; port++) others[thread][port] = other_load(split_loads, thread, port);
+      if (!split_loads) begin
+        disjoint[thread] = m.add_store(bit'(thread), m.pool_line[12 + thread], 6'd4, 2'd2, {m.random_word(), m.random_word()});
+      end
+      for (int k = 0; k < count; k++) begin
+        if (split_loads) begin
+          stores[thread][k] = m.add_store(bit'(thread), m.pool_line[20 + thread], 6'd0, 2'd3, {m.random_word(), m.random_word()});
+          loads[thread][k] = m.add_load(bit'(thread), m.pool_line[16], 6'd60, 2'd3);
+        end else begin
+          stores[thread][k] = m.add_store(bit'(thread), m.pool_line[12 + thread], 6'(k % 4), 2'd0, {m.random_word(), m.random_word()});
+          loads[thread][k] = m.add_load(bit'(thread), m.pool_line[12 + thread], 6'(k % 4), 2'd0);
+        end
+      end
+      if (!others_first) for (int port = 0; port < 3; port++) others[thread][port] = other_load(split_loads, thread, port);
+    end
+    start = m.edge_count;
+    while ((m.program_queue[0].size() > 0 || m.program_queue[1].size() > 0) && m.edge_count - start < 4 * ENTRIES) step();
+    m.rename_hold[0] = 1'b1;
+    m.rename_hold[1] = 1'b1;
+    if (m.program_queue[0].size() > 0 || m.program_queue[1].size() > 0) begin
+      m.bench_error($sformatf("%s: the loads were never all allocated", name));
+      return;
+    end
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int k = 0; k < count; k++) begin
+        index[thread][k] = m.op_index[loads[thread][k]];
+        serial[thread][k] = m.ld_serial[thread][index[thread][k]];
+      end
+    end
+
+    // Write back the checked loads on every port, then the other loads last on each port
+    for (int k = 0; k < count; k++) begin
+      for (int thread = 0; thread < 2; thread++) writeback_now(loads[thread][k], (2 * k + thread) % 3);
+    end
+    for (int port = 0; port < 3; port++) begin
+      for (int thread = 0; thread < 2; thread++) writeback_now(others[thread][port], port);
+    end
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int port = 0; port < 3; port++) wait_executed(others[thread][port]);
+    end
+    step(2);
+
+    // Check the disjoint store, which may hit no load
+    if (!split_loads) begin
+      for (int thread = 0; thread < 2; thread++) check_store_now(disjoint[thread], thread);
+      for (int thread = 0; thread < 2; thread++) wait_checked(disjoint[thread]);
+      step(8);
+    end
+
+    // Check the stores from the youngest load down, each thread on its own store port
+    for (int k = count - 1; k >= 0; k--) begin
+      for (int thread = 0; thread < 2; thread++) begin
+        live[thread][k] = m.op_index[loads[thread][k]] == index[thread][k] && m.ld_serial[thread][index[thread][k]] == serial[thread][k];
+        if (live[thread][k]) check_store_now(stores[thread][k], thread);
+      end
+      step();
+      if (m.st_slot[0] || m.st_slot[1]) m.bench_error($sformatf("%s: a store check was not accepted at once", name));
+    end
+    start = m.edge_count;
+    while ((m.fl_slot[0] || m.fl_slot[1] || m.edge_count - start < 8) && m.edge_count - start < 50) step();
+
+    // Require a clear of its own for every load
+    for (int thread = 0; thread < 2; thread++) begin
+      int cleared;
+      int freed;
+      cleared = 0;
+      freed = 0;
+      for (int k = 0; k < count; k++) begin
+        if (!live[thread][k]) freed++;
+        else if (m.ld_cleared_serial[thread][index[thread][k]] == serial[thread][k]) cleared++;
+        else if (split_loads) begin
+          m.bench_error($sformatf("%s: no clear for the split load in thread %0d entry %0d, after non-split writebacks on every port",
+                                  name, thread, index[thread][k]));
+        end else begin
+          m.bench_error($sformatf("%s: no clear for the load of byte %0d in thread %0d entry %0d, after other byte masks on every port",
+                                  name, k % 4, thread, index[thread][k]));
+        end
+      end
+      if (freed > 0) begin
+        m.bench_error($sformatf("%s: %0d loads of thread %0d were freed by a flush before their store check", name, freed, thread));
+      end
+      m.progress($sformatf("%s, other loads %s: %0d of %0d entries of thread %0d cleared", name,
+                           choose(others_first, "first", "last"), cleared, count, thread));
+    end
+
+    // Fetch the flushed operations again, each thread on its own ports
+    // A store is checked before the loads behind it execute, so that it hits none of them, and every load retires
+    // before any store reaches the L1, so that no snoop marks a split load.
+    m.rename_hold[0] = 1'b0;
+    m.rename_hold[1] = 1'b0;
+    m.rob_hold[0] = 1'b0;
+    m.rob_hold[1] = 1'b0;
+    start = m.edge_count;
+    while ((m.program_queue[0].size() > 0 || m.program_queue[1].size() > 0) && m.edge_count - start < 4 * ENTRIES) step();
+    for (int thread = 0; thread < 2; thread++) begin
+      foreach (m.rob_ops[thread][k]) begin
+        int op;
+        op = m.rob_ops[thread][k];
+        if (m.op_is_store[op] ? m.op_check_edge[op][0] == NEVER : m.ld_phase[thread][m.op_index[op]] == 0) begin
+          waiting[thread].push_back(op);
+        end
+      end
+    end
+    start = m.edge_count;
+    while ((waiting[0].size() > 0 || waiting[1].size() > 0) && m.edge_count - start < 4 * ENTRIES) begin
+      for (int thread = 0; thread < 2; thread++) begin
+        if (waiting[thread].size() > 0 && !m.op_is_store[waiting[thread][0]] && !m.st_slot[thread] && !m.wb_slot[thread]) begin
+          read_now(waiting[thread][0]);
+          m.put_on_port(thread, bit'(thread), m.op_index[waiting[thread].pop_front()]);
+        end
+        if (waiting[thread].size() > 0 && m.op_is_store[waiting[thread][0]] && !m.st_slot[thread]) begin
+          check_store_now(waiting[thread].pop_front(), thread);
+        end
+      end
+      step();
+    end
+    start = m.edge_count;
+    while ((m.occupancy(0) > 0 || m.occupancy(1) > 0) && m.edge_count - start < 4 * ENTRIES) step();
+    if (waiting[0].size() > 0 || waiting[1].size() > 0 || m.occupancy(0) > 0 || m.occupancy(1) > 0) begin
+      m.bench_error($sformatf("%s: the operations fetched again never all retired", name));
+    end
+    m.coalesce_writes = 1'b1;
+    settle();
+    m.coalesce_writes = 1'b0;
+  endtask
+
+  task automatic late_writeback_sweep();
+    for (int split_loads = 0; split_loads < 2; split_loads++) begin
+      for (int others_first = 0; others_first < 2; others_first++) late_writeback_round(bit'(split_loads), bit'(others_first));
+    end
+  endtask
+
   task automatic run_ordering();
     directed_mode();
     m.pool_lines = LINES;
@@ -1195,6 +1357,7 @@ module ibaneta_lq_tb;
     snoop_during_reread();
     wide_sweep();
     split_sweep();
+    late_writeback_sweep();
     settle();
   endtask
 
