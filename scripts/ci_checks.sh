@@ -116,6 +116,12 @@ run_check "four-state reset run fails without the rp_ack reset" \
 run_check "four-state reset run fails on a re-read request over unloaded fields" \
   python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_rrq_valid.patch --expect-fail \
   --expect-part field --build-dir build/ci/four_state_bad
+run_check "ordering run fails on a byte mask lost to a later writeback" \
+  python3 tb/run_bench.py --run ordering --four-state --patch tests/cases/mask_lost_on_port.patch --expect-fail \
+  --expect-error 'mask sweep: no clear' --build-dir build/ci/four_state_bad
+run_check "ordering run fails on a split bit lost to a later writeback" \
+  python3 tb/run_bench.py --run ordering --four-state --patch tests/cases/split_lost_on_port.patch --expect-fail \
+  --expect-error 'split loss sweep: no clear' --build-dir build/ci/four_state_bad
 run_check "floorplan and placement" make place THREADS="$THREADS"
 run_check "placement checks" make place-checks THREADS="$THREADS"
 
