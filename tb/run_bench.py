@@ -15,6 +15,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "bench")
 # Design description: design.json for the 64-entry block, design_96.json for the derivative
 DESIGN = "design.json"
+# The clk period plusarg, set from the design description
+PERIOD = None
 
 # Keep equal to the bench plusargs of design.json
 RUNS = [
@@ -41,8 +43,6 @@ GATE_RUNS = [
 ]
 GATE_CHECK_FILE = "tb/lq_gating_check.sv"
 
-PERIOD = "+period_ns=1.111"
-
 
 # Keep equal to the bench files of design.json
 BENCH_FILES = [
@@ -60,6 +60,22 @@ def design_defines():
     if isinstance(defines, dict):
         return [f"{name}={value}" for name, value in defines.items()]
     return list(defines)
+
+
+def period_plusarg():
+    """The period of the design description's first clock (clk), as the sign-off command gives it to the bench"""
+    with open(os.path.join(ROOT, DESIGN)) as handle:
+        clock = json.load(handle)["clocks"][0]
+    return f"+period_ns={clock['period_ns']:g}"
+
+
+def seed_list(text):
+    """Seeds from a list such as 1-60 or 3,21,40-45"""
+    seeds = []
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        seeds += range(int(first), int(last or first) + 1)
+    return seeds
 
 
 def design_files():
@@ -187,6 +203,7 @@ def expected_failure(output, args):
 
 def run_all(binary, selected, trace):
     results = []
+    failed = []
     total = 0.0
     for index, plusargs in enumerate(selected, 1):
         name = run_name(plusargs)
@@ -207,7 +224,11 @@ def run_all(binary, selected, trace):
                 if line.startswith("ERROR") or "BENCH FAIL" in line or line.startswith("%"):
                     print("    " + line)
         results.append(passed)
+        if not passed:
+            failed.append(name)
     print(f"{sum(results)} of {len(results)} runs passed, {total:.1f} s of simulation in all")
+    if failed:
+        print("failed: " + " ".join(failed))
     return all(results)
 
 
@@ -228,6 +249,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", help="run only this test name (the value of +test)")
     parser.add_argument("--seed", type=int, help="seed for --run")
+    parser.add_argument("--seeds", type=seed_list, metavar="LIST",
+                        help="with --run: run it once for each seed of a list such as 1-60, on one build")
     parser.add_argument("--trace", action="store_true", help="print one TRACE line per port transfer")
     parser.add_argument("--four-state", action="store_true",
                         help="run the selected run under the four-state simulator of tools/tools.mk")
@@ -252,8 +275,9 @@ def main():
                         help="compile the C++ without optimisation: faster to build, slower to run")
     args = parser.parse_args()
 
-    global BUILD, DESIGN
+    global BUILD, DESIGN, PERIOD
     DESIGN = args.design
+    PERIOD = period_plusarg()
     if args.build_dir:
         BUILD = os.path.abspath(args.build_dir)
     os.makedirs(BUILD, exist_ok=True)
@@ -269,6 +293,10 @@ def main():
             sys.exit(f"no run named {args.run}")
         if args.seed is not None:
             selected = [f"+test={args.run} +seed={args.seed}"]
+        if args.seeds:
+            selected = [f"+test={args.run} +seed={seed}" for seed in args.seeds]
+    elif args.seeds:
+        sys.exit("--seeds needs --run")
 
     if (args.expect_error or args.expect_part or args.after_pass) and not args.expect_fail:
         sys.exit("--expect-error, --expect-part and --after-pass need --expect-fail")
