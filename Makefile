@@ -112,7 +112,7 @@ export FLOW_GRADE := $(GRADE)
 export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
 .PHONY: eco-equiv-released eco-equiv-released-bad eco-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -393,6 +393,11 @@ hold-report: $(FLOW_DIR)/6_final.def
 bank-paths: $(FLOW_DIR)/6_final.def
 	$(PNR_RUN) -log $(LOG_DIR)/6_bank_paths.log flow/bank_paths.tcl
 
+# The reset run over seeds 1 to 60 on one build, failing if any seed fails
+RESET_SEEDS ?= 1-60
+reset-sweep: $(if $(ECO),eco-source)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/reset_sweep$(SUFFIX) --jobs $(THREADS) --run reset --seeds $(RESET_SEEDS)
+
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on copies
 # with one reset broken each, which must fail in the part of the check that covers it
 four-state: $(if $(ECO),eco-source)
@@ -436,7 +441,7 @@ released-check: $(BASE_FLOW_DIR)/6_final.def
 # With ECO=1 or GRADE=1000 only that level's folders go, and the released layout stays.
 clean:
 	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(CHECK_DIR)/equiv$(SUFFIX) $(CHECK_DIR)/scan_shift$(SUFFIX) \
-		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX)
+		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX) $(CHECK_DIR)/reset_sweep$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
 	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX)
 	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)

@@ -116,6 +116,27 @@ run_check "four-state reset run fails without the rp_ack reset" \
 run_check "four-state reset run fails on a re-read request over unloaded fields" \
   python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_rrq_valid.patch --expect-fail \
   --expect-part field --build-dir build/ci/four_state_bad
+run_check "reset run at seed 21" python3 tb/run_bench.py --run reset --seed 21 --four-state --build-dir build/ci/reset21
+run_check "reset run at seed 21 at 96 entries" \
+  python3 tb/run_bench.py --design design_96.json --run reset --seed 21 --four-state --build-dir build/ci/reset21_96
+run_check "reset run fails when al ready rises an edge late" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_al_ready_late.patch --expect-fail \
+  --expect-error 'R7: al[01] ready 0 3 edges after rst_n release' --build-dir build/ci/four_state_bad
+run_check "reset run fails when the register port takes its first request an edge late" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_rp_request_late.patch --expect-fail \
+  --expect-error 'R7: rp_ack 0 at rp_clk edge 7 after rp_rst_n release' --build-dir build/ci/four_state_bad
+run_check "reset run fails when CTRL[3] survives rst_n" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_ctrl_kept.patch --expect-fail \
+  --expect-error 'R7: first read after both resets returned 0000000f' --build-dir build/ci/four_state_bad
+run_check "reset run fails when rename skips the first allocation" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_guard_no_allocation.patch --expect-fail \
+  --expect-error 'R7: no allocation on al[01] 1 edges after rst_n release' --build-dir build/ci/four_state_bad
+run_check "reset run fails when the register agent starts late" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_guard_late_register_access.patch \
+  --expect-fail --expect-error 'R7: no register access on rp_req 2 rp_clk edges' --build-dir build/ci/four_state_bad
+run_check "reset run fails when the pulses of R8 go unchecked" \
+  python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_guard_unchecked_release.patch \
+  --expect-fail --expect-error 'R7: first accesses checked after 2 of 34 rst_n releases' --build-dir build/ci/four_state_bad
 run_check "floorplan and placement" make place THREADS="$THREADS"
 run_check "placement checks" make place-checks THREADS="$THREADS"
 

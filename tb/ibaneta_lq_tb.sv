@@ -245,8 +245,44 @@ module ibaneta_lq_tb;
   int rp_releases = 0;
   logic rp_rst_previous = 1'b0;
 
+  // First register access after each release of rp_rst_n
+  // The access is on rp_req from the first rp_clk edge out of reset. Its rp_ack is due at the seventh edge: two
+  // synchronizer edges, the request flop, the clk side within that cycle, two edges of the acknowledge synchronizer
+  // and the rp_ack flop.
+  localparam int RP_ACK_AFTER_RELEASE = 7;
+  bit first_register_access_on = 1'b0;
+  bit rp_first_pending = 1'b0;
+  int rp_edges_after_release = 0;
+  int rp_first_releases = 0;
+  int rp_first_checked = 0;
+
+  always @(posedge rp_rst_n) begin
+    if (first_register_access_on) begin
+      rp_first_pending = 1'b1;
+      rp_edges_after_release = 0;
+      rp_first_releases++;
+    end
+  end
+
+  function automatic void check_first_register_access();
+    rp_edges_after_release++;
+    if (rp_edges_after_release >= 2 && rp_req !== 1'b1 && rp_ack !== 1'b1) begin
+      m.bench_error($sformatf("R7: no register access on rp_req %0d rp_clk edges after rp_rst_n release",
+                              rp_edges_after_release));
+    end
+    if (rp_ack === 1'b1 || rp_edges_after_release >= RP_ACK_AFTER_RELEASE) begin
+      if (rp_ack !== 1'b1 || rp_edges_after_release != RP_ACK_AFTER_RELEASE) begin
+        m.bench_error($sformatf("R7: rp_ack %b at rp_clk edge %0d after rp_rst_n release, expected first high at %0d",
+                                rp_ack, rp_edges_after_release, RP_ACK_AFTER_RELEASE));
+      end
+      rp_first_pending = 1'b0;
+      rp_first_checked++;
+    end
+  endfunction
+
   always @(posedge rp_clk) begin
     if (rp_rst_n === 1'b1 && rp_rst_previous !== 1'b1) rp_releases++;
+    if (rp_first_pending) check_first_register_access();
     rp_rst_previous = rp_rst_n;
     if ($isunknown(rp_ack)) m.bench_error("rp_ack unknown at an edge of rp_clk");
     if (rp_ack === 1'b1 && rst_n !== 1'b1) begin
@@ -2013,8 +2049,10 @@ module ibaneta_lq_tb;
         rp_cmd_pending = 1'b1;
         wait (rp_req === 1'b1);
         #(1.0 + 0.5 * offset);
+        off_clock_edges();
         rst_n = 1'b0;
         #(pulse ? 40.0 : 5.0);
+        off_clock_edges();
         rst_n = 1'b1;
         while (!rp_cmd_done) step();
         rp_cmd_pending = 1'b0;
@@ -2032,27 +2070,76 @@ module ibaneta_lq_tb;
   task automatic reset_both_together();
     traffic_mode();
     run_traffic(300);
+
+    // Set CTRL[3], so that the read after the reset tells the reset value from the old one
+    register_write(0, 32'hf);
     #(clk_period_ns * 0.41);
     rst_n = 1'b0;
     rp_rst_n = 1'b0;
     m.progress("rst_n and rp_rst_n asserted together in mid-traffic");
     step(24);
+
+    // Queue a read of CTRL for the first rp_clk edge out of reset
+    rp_cmd_write = 1'b0;
+    rp_cmd_addr = 6'd0;
+    rp_cmd_done = 1'b0;
+    rp_cmd_pending = 1'b1;
     #(clk_period_ns * 0.29);
+    off_clock_edges();
     rst_n = 1'b1;
     rp_rst_n = 1'b1;
+    while (!rp_cmd_done) step();
+    rp_cmd_pending = 1'b0;
+    if (rp_cmd_rdata !== m.register_expected(0)) begin
+      m.bench_error($sformatf("R7: first read after both resets returned %08h", rp_cmd_rdata));
+    end
     step(10);
     run_traffic(300);
     drain(2000);
     check_counters();
   endtask
 
+  // Keep reset pins off the clock edges
+  // A pin that moves at the same instant as an edge races the edge's processes, so the bench's reset checks could
+  // see either side of it. R8's sweep is timed from rp_clk and meets a clk edge in some runs.
+  realtime clk_rise_time = 0.0;
+  realtime rp_rise_time = 0.0;
+  always @(posedge clk) clk_rise_time = $realtime;
+  always @(posedge rp_clk) rp_rise_time = $realtime;
+
+  task automatic off_clock_edges();
+    while ($realtime - clk_rise_time < 0.05 || clk_rise_time + clk_period_ns - $realtime < 0.05 ||
+           $realtime - rp_rise_time < 0.05 || rp_rise_time + 10.0 - $realtime < 0.05) begin
+      #0.1;
+    end
+  endtask
+
   task automatic run_reset();
+    int releases;
+
+    // Arm the first-access checks for every release of this run
+    releases = m.clk_releases;
+    m.first_allocation_on = 1'b1;
+    first_register_access_on = 1'b1;
+
     reset_clk_alone();
     drain(2000);
     reset_rp_alone();
     reset_both_together();
     directed_mode();
     reset_across_acknowledge();
+
+    // Let the loads allocated after the last pulse retire, then disarm
+    drain(2000);
+    m.first_allocation_on = 1'b0;
+    first_register_access_on = 1'b0;
+    if (m.first_allocations_checked != 2 * (m.clk_releases - releases) || rp_first_checked != rp_first_releases) begin
+      m.bench_error($sformatf("R7: first accesses checked after %0d of %0d rst_n releases and %0d of %0d rp_rst_n releases",
+                              m.first_allocations_checked / 2, m.clk_releases - releases, rp_first_checked,
+                              rp_first_releases));
+    end
+    m.progress($sformatf("first allocation taken at edge %0d after each of %0d rst_n releases on both threads, first register access acknowledged at rp_clk edge %0d after each of %0d rp_rst_n releases",
+                         lq_env::AL_READY_AFTER_RELEASE, m.clk_releases - releases, RP_ACK_AFTER_RELEASE, rp_first_checked));
 
     // Count the releases, the one at time zero included
     if (m.clk_releases < 35 || rp_releases < 3) begin

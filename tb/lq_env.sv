@@ -1504,6 +1504,43 @@ class lq_env;
             clears};
   endfunction
 
+  // First allocation after each release of rst_n
+  // Both threads present a load from the edge after the first edge out of reset, so that the port's first edge with
+  // ready high always meets a valid. Ready is due three edges after that first edge: two synchronizer edges, then the
+  // ready flops.
+  localparam int AL_READY_AFTER_RELEASE = 3;
+  bit first_allocation_on = 1'b0;
+  bit [1:0] first_allocation_pending = '0;
+  int first_allocations_checked = 0;
+
+  function void check_first_allocation();
+    if (!first_allocation_on) return;
+    if (edge_count == reset_release_edge) begin
+      for (int thread = 0; thread < 2; thread++) begin
+        int size;
+        size = random_below(4);
+        void'(add_load(bit'(thread), pool_line[random_below(pool_lines)], 6'(random_below(64 >> size) << size), 2'(size)));
+      end
+      first_allocation_pending = 2'b11;
+      return;
+    end
+    for (int thread = 0; thread < 2; thread++) begin
+      if (!first_allocation_pending[thread]) continue;
+      if (al_valid[thread] !== 1'b1) begin
+        bench_error($sformatf("R7: no allocation on al%0d %0d edges after rst_n release", thread,
+                              edge_count - reset_release_edge));
+      end
+      if (al_ready[thread] === 1'b1 || edge_count - reset_release_edge >= AL_READY_AFTER_RELEASE) begin
+        if (al_ready[thread] !== 1'b1 || edge_count - reset_release_edge != AL_READY_AFTER_RELEASE) begin
+          bench_error($sformatf("R7: al%0d ready %b %0d edges after rst_n release, expected first high at %0d", thread,
+                                al_ready[thread], edge_count - reset_release_edge, AL_READY_AFTER_RELEASE));
+        end
+        first_allocation_pending[thread] = 1'b0;
+        first_allocations_checked++;
+      end
+    end
+  endfunction
+
   // Level lines of the trace
   logic [6:0] last_levels = '1;
 
@@ -1572,6 +1609,7 @@ class lq_env;
       if (al_ready !== 2'b11) bench_error($sformatf("al ready %b out of reset", al_ready));
       if (fl_ready !== 2'b11) bench_error($sformatf("fl ready %b out of reset", fl_ready));
     end
+    check_first_allocation();
 
     // Credits returned for the entries freed at the previous edge
     for (int thread = 0; thread < 2; thread++) begin
@@ -1886,7 +1924,8 @@ class lq_env;
       if (workload_mode && credits[thread] < 2) stalled_by_credits[thread]++;
       if (workload_mode && rob_ops[thread].size() >= rob_limit) stalled_by_rob[thread]++;
       if (program_queue[thread].size() > 0 && !op_is_store[program_queue[thread][0]] && credits[thread] >= 1 &&
-          rob_ops[thread].size() < rob_limit && (workload_mode || !auto_program || chance(allocate_percent))) begin
+          rob_ops[thread].size() < rob_limit &&
+          (workload_mode || !auto_program || first_allocation_pending[thread] || chance(allocate_percent))) begin
         al_slot[thread] = 1'b1;
         al_slot_two[thread] = credits[thread] >= 2 && allow_two && has_second_load(bit'(thread)) &&
                               (workload_mode || !auto_program || chance(50));
