@@ -413,3 +413,96 @@ grade's budgets and plan, and the runs record "Speed grade" gives the runs.
      - The grade's sign-off: every run prints a period of 1.000 ns, the
        workload window runs from 523 to 1,523 ns (1,000 ns), and the power
        and drop checks read that window with 2.22 mW in each macro.
+
+Testbench review
+================
+
+After release 1.3 the testbench was reviewed against the release runs'
+surviving mutants and the reset run's known failure. Each surviving mutant
+was followed from its mutated point to every flop, macro pin and port that
+it reaches, and run with the main bench on the release 1.3 mutant netlist
+beside the same netlist with every mutant off. Mutants are named by their
+draw (64, 96 or grade) and number, and bench runs by their plusargs. The
+testbench notes, sections "Reset run", "Late writeback sweep" and "Surviving
+mutants", give the runs and the failing lines, and the runs record
+"Testbench" gives the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The reset run failed R7 at seed 21 (first allocation at edge 633,
+       ``al`` ready first seen at 631), and at 11 of seeds 1 to 60. The
+       queue took the first load that was offered. Rename offered loads at
+       random after the release, so no load stood on ``al`` at the first
+       edge with ready high.
+     - bench fault
+     - After every release of ``rst_n`` both ``al`` ports present a load
+       from the first edge, and ready must first rise at edge 3. After every
+       release of ``rp_rst_n`` a register access waits on ``rp_req``, and
+       ``rp_ack`` must answer at the seventh ``rp_clk`` edge with CTRL's
+       reset value. The check of release 1.1 is kept.
+     - Bench run test=reset (34 ``rst_n`` and 2 ``rp_rst_n`` releases);
+       ``make reset-sweep`` over seeds 1 to 60 at 64, 96 and the grade; CI
+       runs seed 21 and six patches that fail the new checks.
+   * - T2
+     - Grade 24: the mask of thread 0 entry 20 is loaded from writeback
+       port 2 whenever that port does not write the entry, so the load
+       misses stores to its own bytes and is hit by others. Random traffic
+       showed it at 1.111 ns (96 draw, conflict run) but not at 1.000 ns.
+     - survivor
+     - The late writeback sweep of the ordering run: at every entry of both
+       threads a 1-byte load is followed by writebacks with other masks on
+       every port, a disjoint store must hit nothing and the load's own
+       store must clear it by a clear of its own.
+     - Bench run test=ordering fails on grade 24 and on 96 24 (``cl0 tag
+       094 cause 0 has no reason``), and on
+       ``tests/cases/mask_lost_on_port.patch``; CI runs the patch.
+   * - T3
+     - A split load whose split bit a later non-split writeback on the port
+       clears misses the store that only it may hit, and the clear of an
+       older split load hides the miss.
+     - gap
+     - The same sweep with split loads and non-split later writebacks
+       requires a clear of its own for every split load.
+     - Bench run test=ordering fails on
+       ``tests/cases/split_lost_on_port.patch`` and on control mutant 105 of
+       the 96 draw; CI runs the patch.
+   * - T4
+     - 64 7 and all 9: a bank's read or write gate held open.
+     - survivor (kept)
+     - None possible at a port: the gate clocks only the ``rclk`` or
+       ``wclk`` pins of the bank's three macros, which load only with
+       ``ren_in`` or ``wen_in`` high, the nets that open the gate anyway.
+     - Listed survivor. Every main-bench run passes with identical logs and
+       traces, and ``tb/mutant_lockstep.py`` finds every output equal to the
+       netlist with every mutant off.
+   * - T5
+     - All 10: thread 0's compare slice clock held running.
+     - survivor (kept)
+     - None possible at a port: an empty slice holds no allocated, executed,
+       marked or held entry, nothing sets one while the queue is empty, and
+       the first edge after the restart reloads the search registers that
+       ran on.
+     - Listed survivor, with the same runs as T4.
+   * - T6
+     - 64 22: every read launch of thread 1 also reads bank 0.
+     - survivor (kept)
+     - None possible at a port: ``read_bank`` keeps the unmutated bank for
+       the output multiplexer, and bank 0's output is used only after a
+       launch to bank 0, which reads it again.
+     - Listed survivor, with the same runs as T4 (757 requests of thread 1
+       from bank 1 with the same fields and edges).
+   * - T7
+     - All 8: bit 22 of counter 5 (``CLEARS_T1_ECC``) stuck at 0.
+     - survivor (kept)
+     - A port shows it only after 2^22 clears of thread 1 with cause 2, at
+       8 edges a clear at best (37.3 ms of simulated time at 1.111 ns), far
+       beyond the bench's time budget, and no port presets a counter.
+     - Listed survivor.
