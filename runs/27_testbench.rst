@@ -40,10 +40,11 @@ Command                                   Seeds    Passed  Failed  Simulation, a
 ========================================  =======  ======  ======  =====================
 ``make reset-sweep``                      1 to 60  60      0       22.7 s
 ``make SIZE=96 reset-sweep``              1 to 60  60      0       67.2 s
+``make SIZE=96 GRADE=1000 reset-sweep``   1 to 60  60      0       77.3 s
 ========================================  =======  ======  ======  =====================
 
-At the grade's period, ``make SIZE=96 GRADE=1000 reset-sweep`` passed 60 of 60 with the reset run's own commit
-48d3ced (testbench notes, "Reset run"), and seeds 1 to 60 passed at all three in four-state simulation there.
+Seeds 1 to 60 also passed at all three in four-state simulation with the reset run's own commit 48d3ced
+(testbench notes, "Reset run").
 
 Survivors
 ---------
@@ -72,11 +73,14 @@ Mutant  Draws               Mutated point                                    Ans
                                                                              1.111 ns, and no port presets a counter
 ======  ==================  ===============================================  ==========================================
 
-Every survivor passes all twelve runs of the main bench on its release 1.3 mutant netlist with logs and traces equal
-to those with every mutant off, and ``tb/mutant_lockstep.py`` found every output equal to the netlist with every
-mutant off at every falling edge of both clocks (0 mismatches over 121,423 compared edges at 64 entries, 123,520 at
-96 and 130,093 at the grade). The same script, given mutants 1 and 23, which the main bench catches, failed as it
-must (``LOCKSTEP 74.437 ns clk rrq_valid mutant 0 reference 1``).
+Each survivor that stays passes all twelve runs of the main bench on its release 1.3 mutant netlist, with logs and
+traces equal to those with every mutant off, and ``tb/mutant_lockstep.py`` found every output of each equal to the
+netlist with every mutant off at every falling edge of both clocks (0 mismatches, over 121,423 compared edges a
+mutant at 64 entries, 123,520 at 96 and 130,093 at the grade). The same script, given mutants 1 and 23, which the
+main bench catches, failed as it must (``LOCKSTEP 74.437 ns clk rrq_valid mutant 0 reference 1``). On the ECO
+levels' mutant netlists of the sign-off runs below, the script found 7, 8, 9, 10 and 22 equal at every output at 64
+entries (12 runs each, 688,480 compared edges in all) and 8, 9 and 10 at 96 entries (12 runs each, 425,091 compared
+edges in all).
 
 The late writeback sweep also answers the case that the split sweep left open, a split load that loses its split
 bit, on ``tests/cases/split_lost_on_port.patch`` and on mutant 105 of release 1.1's 96-entry control draw::
