@@ -1115,10 +1115,10 @@ The design description of the grade gives ``clk`` 1.000 ns, and sign-off
 adds ``+period_ns=1`` to every run of the bench and the extra bench from it
 (the first clock's period, added last). The workload window of 1,000 cycles
 then lasts 1,000 ns, and the power and drop figures are at 1,000 MHz. The
-project's own bench runner, which is locked with the bench, keeps its own
-period of 1.111 ns for ``make four-state`` and ``make bench``; those runs
-check in cycles, and the grade's power and latency figures come from the
-sign-off runs.
+project's own bench runner takes the period from the same design
+description, so ``make SIZE=96 GRADE=1000 four-state`` and ``bench`` also run
+at 1.000 ns. Those runs check in cycles, and the grade's power and latency
+figures come from the sign-off runs.
 
 With the released tree (231 ps of insertion delay, about 23 ps of OCV on its
 unshared part) internal paths have 1,000 - 33 - 30 - 23 = 914 ps at the slow
