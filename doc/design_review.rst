@@ -300,7 +300,10 @@ runs belong to the patched copy that make builds from ``eco/``.
        pipeline_no_exemption (counterexample: a third clear) and
        pipeline_reread_all_paired (counterexample with a reorder buffer
        that only asks for the pair). Bad cases ``eco1_no_exemption`` and
-       ``eco1_exemption_stays``.
+       ``eco1_exemption_stays``. Since release 1.4 also bench run
+       test=random, ECO part: the bound judged in random traffic at every
+       re-read of such a load where the bench's reorder buffer met the
+       condition, with bad case ``eco1_replay_not_exempt``.
    * - E2
      - Release 1.1 keeps no flop for ``rp_wdata[31:4]``, since no register
        takes those bits, so ``CTRL[4]`` has nothing to load from. The plan
