@@ -196,6 +196,12 @@ Mutant  Levels                            Reason that the main bench does not ca
 
 The gate checks of the extra bench catch 7, 9, 10 and 22, but a release reads the main bench alone.
 
+After the release
+-----------------
+
+``.ci/run`` with an empty ``HOME`` on commit 854ca52 (this record, the specification's note on the grade's bench
+period and the design review's E1 row), in another fresh clone: 41 of 41 checks in 11 minutes 19 seconds.
+
 What failed or went unchecked
 -----------------------------
 
