@@ -27,6 +27,8 @@ module fakeregfile_32x46 (
       end else begin
         rdata_out <= memory[raddr_in];
       end
+    end else if (rclk) begin
+      rdata_out <= {46{1'bx}};
     end
   end
 

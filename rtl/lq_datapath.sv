@@ -435,10 +435,12 @@ module lq_datapath #(
     end
   end
 
+  // Read the word again at every edge until the rrq register takes it. The macro gives unknown data after a read
+  // clock edge with its read enable low, and the gating override and scan_en run the read clock at every edge.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_read_enable[t * BANKS + b] = read_launch[t] && target_bank[t] == SELECT_BITS'(b);
+        bank_read_enable[t * BANKS + b] = (read_launch[t] | candidate[t]) && target_bank[t] == SELECT_BITS'(b);
         bank_read_address[t * BANKS + b] = target_word[t];
       end
     end
