@@ -137,7 +137,7 @@ $(STAMP_DIR)/2_3_pins: FORCE $(if $(GRADE),$(BASE_FLOW_DIR)/6_final.def)
 $(STAMP_DIR)/2_floorplan: FORCE
 	$(call stamp,flow/pdn.tcl $(LAYOUT_COMMON))
 $(STAMP_DIR)/3_place: FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl $(SDC) $(LAYOUT_COMMON))
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_report.tcl $(SDC) $(LAYOUT_COMMON))
 $(STAMP_DIR)/4_cts: FORCE
 	$(call stamp,flow/cts.tcl flow/corners.tcl flow/clock_report.tcl $(SDC) $(LAYOUT_COMMON))
 $(STAMP_DIR)/5_route: FORCE

@@ -28,6 +28,13 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 set_dont_use $dont_use_cells
 
+# Hold the spare flops from here on, now that the tree reaches them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Recount the port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -9,8 +9,8 @@ foreach lib $slow_libs {
 read_liberty $macro_lib
 
 # Pick the step to start from
-set steps {global stitch repair detail}
-set step_inputs {global 2_floorplan stitch 3_1_global repair 3_2_stitch detail 3_3_repair}
+set steps {global stitch spares repair detail}
+set step_inputs {global 2_floorplan stitch 3_1_global spares 3_2_stitch repair 3_3_spares detail 3_4_repair}
 set start [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "global"}]
 if {[lsearch -exact $steps $start] < 0} {
   error "place: PLACE_FROM must be one of $steps"
@@ -39,6 +39,12 @@ if {[runs_step stitch]} {
   write_db $flow_dir/3_2_stitch.odb
 }
 
+# Add the spare clusters
+if {[runs_step spares]} {
+  source flow/spares.tcl
+  write_db $flow_dir/3_3_spares.odb
+}
+
 # Repair at the slow corner
 # Every switching port gets a buffer of its own, so that the block's pins see one known cell.
 if {[runs_step repair]} {
@@ -65,12 +71,17 @@ if {[runs_step repair]} {
   puts "place: $port_buffers port buffers kept from removal"
   repair_design
   repair_timing -setup {*}$setup_repair_options
-  write_db $flow_dir/3_3_repair.odb
+  write_db $flow_dir/3_4_repair.odb
 }
 
-# Legalize
+# Legalize, then hold the spares where they stand
 detailed_placement
 check_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 estimate_parasitics -placement
 
 # Report what repair saw

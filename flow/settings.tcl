@@ -96,6 +96,30 @@ set feed_pitch 40.0
 # Placement
 set place_density 0.50
 
+# Spare cells
+# Each cluster holds a whole fix of 30 gates and 4 flops, and the grid keeps every site within the radius of one.
+set spare_cluster {
+  INVx2_ASAP7_75t_R 4
+  NAND2x1_ASAP7_75t_R 4
+  NOR2x1_ASAP7_75t_R 4
+  AND2x2_ASAP7_75t_R 4
+  OR2x2_ASAP7_75t_R 3
+  AO21x1_ASAP7_75t_R 2
+  OA21x2_ASAP7_75t_R 2
+  AO22x1_ASAP7_75t_R 4
+  BUFx4_ASAP7_75t_R 3
+  SDFHx1_ASAP7_75t_R 4
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cells_per_tie 6
+set spare_clock clk
+set spare_pitch 30.0
+set spare_radius 40.0
+set spare_row_width 4.0
+set spare_clearance 1.0
+set spare_strip_depth 4.0
+set spare_search_step 0.5
+
 # Options of setup repair before routing, none at the released levels
 set setup_repair_options {}
 

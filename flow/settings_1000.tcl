@@ -18,3 +18,7 @@ set pin_reference_def $::env(FLOW_REFERENCE_DIR)/2_3_pins.def
 # the released levels. Each repair before routing aims 20 ps (2% of the period) past zero, so that routing and
 # extraction have room.
 set setup_repair_options [list -setup_margin 20]
+
+# Spare cells
+# The shorter period leaves a fix less new wire, so every site must lie nearer a cluster.
+set spare_radius 35.0
