@@ -149,7 +149,7 @@ foreach centre $centres {
   set ties {}
   for {set tie 0} {$tie < $ties_per_cluster} {incr tie} {
     set inst [odb::dbInst_create $block $tie_master ${prefix}_tie$tie]
-    set net [odb::dbNet_create $block ${prefix}_tie$tie]
+    set net [odb::dbNet_create $block ${prefix}_low$tie]
     foreach mterm [$tie_master getMTerms] {
       if {[$mterm getSigType] eq "SIGNAL"} {
         [$inst findITerm [$mterm getName]] connect $net
