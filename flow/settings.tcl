@@ -115,10 +115,10 @@ set spare_cells_per_tie 6
 set spare_clock clk
 set spare_pitch 30.0
 set spare_radius 40.0
-set spare_row_width 4.0
-set spare_clearance 1.0
+set spare_row_widths {4.0 2.0}
+set spare_clearance 0.5
 set spare_strip_depth 4.0
-set spare_search_step 0.5
+set spare_search_step 0.25
 
 # Options of setup repair before routing, none at the released levels
 set setup_repair_options {}

@@ -63,8 +63,8 @@ dict for {edge span} $edge_spans {
 }
 
 # Size one cluster
+set tie_master [$db findMaster $spare_tie]
 set cluster_cells {}
-set cluster_width 0
 foreach {master count} $spare_cluster {
   set master_db [$db findMaster $master]
   if {$master_db eq "NULL"} {
@@ -72,25 +72,51 @@ foreach {master count} $spare_cluster {
   }
   for {set index 0} {$index < $count} {incr index} {
     lappend cluster_cells $master_db
-    incr cluster_width [$master_db getWidth]
   }
 }
-set tie_master [$db findMaster $spare_tie]
 set ties_per_cluster [expr {int(ceil(double([llength $cluster_cells]) / $spare_cells_per_tie))}]
-incr cluster_width [expr {$ties_per_cluster * [$tie_master getWidth]}]
-set cluster_rows [expr {int(ceil(double($cluster_width) / round($spare_row_width * $dbu)))}]
-set half_width [expr {round($spare_row_width * $dbu / 2)}]
-set half_height [expr {$cluster_rows * $row_height / 2}]
+set cell_widths {}
+for {set tie 0} {$tie < $ties_per_cluster} {incr tie} {
+  lappend cell_widths [$tie_master getWidth]
+}
+foreach master $cluster_cells {
+  lappend cell_widths [$master getWidth]
+}
 
-proc blocked {x y} {
+# Count the rows that a row width needs, as the cells are laid out below
+proc packed_rows {widths row_width} {
+  set rows 1
+  set cursor 0
+  foreach width $widths {
+    if {$cursor + $width > $row_width && $cursor > 0} {
+      incr rows
+      set cursor 0
+    }
+    incr cursor $width
+  }
+  return $rows
+}
+
+# Shapes of a cluster, widest first
+# A cluster takes the nearest free place in any shape, the widest on a tie, so that a narrow one can stand in a
+# channel between macro columns.
+set shapes {}
+foreach row_width $spare_row_widths {
+  set width [expr {round($row_width * $dbu)}]
+  set rows [packed_rows $cell_widths $width]
+  lappend shapes [list $width $rows]
+  puts [format "spares: cluster shape %.2f um wide in %d rows" $row_width $rows]
+}
+
+proc blocked {x y half_width half_height} {
   foreach box $::keep_out {
     lassign $box x0 y0 x1 y1
-    if {$x + $::half_width > $x0 && $x - $::half_width < $x1 && $y + $::half_height > $y0 && $y - $::half_height < $y1} {
+    if {$x + $half_width > $x0 && $x - $half_width < $x1 && $y + $half_height > $y0 && $y - $half_height < $y1} {
       return 1
     }
   }
-  return [expr {$x - $::half_width < $::core_x0 || $x + $::half_width > $::core_x1 \
-    || $y - $::half_height < $::core_y0 || $y + $::half_height > $::core_y1}]
+  return [expr {$x - $half_width < $::core_x0 || $x + $half_width > $::core_x1 \
+    || $y - $half_height < $::core_y0 || $y + $half_height > $::core_y1}]
 }
 
 # Lay the grid over the core
@@ -108,14 +134,19 @@ for {set row 0} {$row < $rows} {incr row} {
     set x [expr {round($core_x0 + ($column + 0.5) * $pitch_x)}]
     set y [expr {round($core_y0 + ($row + 0.5) * $pitch_y)}]
     set best {}
-    for {set dy -$reach} {$dy <= $reach} {incr dy $step} {
-      for {set dx -$reach} {$dx <= $reach} {incr dx $step} {
-        set span [expr {abs($dx) + abs($dy)}]
-        if {$span > $reach || ($best ne {} && $span >= [lindex $best 0])} {
-          continue
-        }
-        if {![blocked [expr {$x + $dx}] [expr {$y + $dy}]]} {
-          set best [list $span [expr {$x + $dx}] [expr {$y + $dy}]]
+    foreach shape $shapes {
+      lassign $shape width shape_rows
+      set half_width [expr {$width / 2}]
+      set half_height [expr {$shape_rows * $row_height / 2}]
+      for {set dy -$reach} {$dy <= $reach} {incr dy $step} {
+        for {set dx -$reach} {$dx <= $reach} {incr dx $step} {
+          set span [expr {abs($dx) + abs($dy)}]
+          if {$span > $reach || ($best ne {} && $span >= [lindex $best 0])} {
+            continue
+          }
+          if {![blocked [expr {$x + $dx}] [expr {$y + $dy}] $half_width $half_height]} {
+            set best [list $span [expr {$x + $dx}] [expr {$y + $dy}] $width $shape_rows]
+          }
         }
       }
     }
@@ -124,12 +155,12 @@ for {set row 0} {$row < $rows} {incr row} {
         $row $column [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       continue
     }
-    lappend centres [list $row $column {*}[lrange $best 1 2]]
+    lappend centres [list $row $column {*}[lrange $best 1 end]]
   }
 }
-puts [format "spares: %d by %d grid, pitch %.2f x %.2f um, %d clusters of %d cells and %d ties in %d rows" \
+puts [format "spares: %d by %d grid, pitch %.2f x %.2f um, %d clusters of %d cells and %d ties" \
   $columns $rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] [llength $centres] [llength $cluster_cells] \
-  $ties_per_cluster $cluster_rows]
+  $ties_per_cluster]
 
 # Create and place the clusters
 # Every input is tied low through the cluster's tie cells and every output is left open. The flops take the
@@ -142,10 +173,10 @@ if {$clock_net eq "NULL"} {
 set cluster_count 0
 set cell_count 0
 foreach centre $centres {
-  lassign $centre row column x y
+  lassign $centre row column x y width shape_rows
   set prefix [format "spare_r%dc%d" $row $column]
-  set x0 [expr {$core_x0 + (($x - $half_width - $core_x0) / $site_width) * $site_width}]
-  set y0 [expr {$core_y0 + (($y - $half_height - $core_y0) / $row_height) * $row_height}]
+  set x0 [expr {$core_x0 + (($x - $width / 2 - $core_x0) / $site_width) * $site_width}]
+  set y0 [expr {$core_y0 + (($y - $shape_rows * $row_height / 2 - $core_y0) / $row_height) * $row_height}]
   set ties {}
   for {set tie 0} {$tie < $ties_per_cluster} {incr tie} {
     set inst [odb::dbInst_create $block $tie_master ${prefix}_tie$tie]
@@ -188,15 +219,15 @@ foreach centre $centres {
   set cursor $x0
   set line 0
   foreach inst $placed {
-    set width [[$inst getMaster] getWidth]
-    if {$cursor + $width > $x0 + 2 * $half_width && $cursor > $x0} {
+    set cell_width [[$inst getMaster] getWidth]
+    if {$cursor + $cell_width > $x0 + $width && $cursor > $x0} {
       set cursor $x0
       incr line
     }
     $inst setOrient [expr {(($y0 - $core_y0) / $row_height + $line) % 2 ? "MX" : "R0"}]
     $inst setLocation $cursor [expr {$y0 + $line * $row_height}]
     $inst setPlacementStatus PLACED
-    incr cursor $width
+    incr cursor $cell_width
   }
   incr cluster_count
   incr cell_count [llength $placed]
