@@ -106,9 +106,10 @@ proc port_source_net {name} {
 }
 
 # Registers by their RTL names
+# Only flops count, because the tie cells that the flow adds for a flop's pins take the flop's name with a number.
 set registers [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\$_[A-Z0-9_]+$} [unescape [$inst getName]] -> register]} {
+  if {[regexp {^(SDF|DFF)} [master_of $inst]] && [regexp {^(.*)\$_[A-Z0-9_]+$} [unescape [$inst getName]] -> register]} {
     dict set registers $register $inst
   }
 }
@@ -368,8 +369,11 @@ if {$entries ni {64 96}} {
 }
 note "entries per thread $entries"
 
-# Take the reset, active high, from the synchronizer's QN
-set reset_active [pin_net [register u_rst_sync.sync_reset_n] QN]
+# Take the reset, active high, from the synchronizer's QN through a buffer beside it
+# The flags' gates stand far from the synchronizer. Wired to its own net, they made the reset's path to rt1_ready
+# 114 ps slower on the base layout with spare cells, and it missed setup by 11 ps.
+set reset_active [gate $head_buffer eco1_reset_active [list A [pin_net [register u_rst_sync.sync_reset_n] QN]]]
+dict set beside [$block findInst eco1_reset_active] [register u_rst_sync.sync_reset_n]
 
 set exempt_flops {}
 set exempt_bits {}
