@@ -907,6 +907,15 @@ planned cells. It copies no cone from the new synthesis, because that would
 rebuild each entry's tag decode and put a second set of loads on the
 writeback broadcast. No entry of the compare array changes.
 
+With ``ECO=1``, make builds the released layout of the size if it is
+missing, makes the patched copy of the tree in ``build/eco1/src`` from the
+patches in ``eco/``, synthesizes it, runs ``flow/eco1.tcl`` on the released
+routed database and signs off the result in ``build/eco1``. ``make ECO=1
+signoff`` adds the proof against the released netlist with ``CTRL[4]`` held
+at 0 (``make ECO=1 eco-equiv-released``), and ``make ECO=1
+eco-equiv-released-bad`` shows that proof failing on a wrong edit. ``make
+ECO=1 model`` runs the patched ordering models.
+
 Logic
 -----
 
@@ -1036,6 +1045,14 @@ synchronous ratio of one eighth, so ``clk`` runs at 1,000 MHz. The grade is
 the 96-entry block: three banks of 32 entries a thread and 18 register-file
 macros, built from the RTL of release 1.1 without ECO 1. Its sign-off level is
 ``ibaneta_lq_96_1000`` and make builds it with ``make SIZE=96 GRADE=1000``.
+
+The grade is built in ``build/flow96_1000`` and ``build/views96_1000`` from
+its own constraints (``constraints/ibaneta_lq_1000.sdc``), design description
+(``design_96_1000.json``) and settings (``flow/settings_1000.tcl``). It takes
+the pins of the released 96-entry layout, so make builds that layout first
+if it is missing. ``make SIZE=96 GRADE=1000 released-timing`` times the
+released 96-entry layout under the grade's constraints by class, and ``make
+SIZE=96 GRADE=1000 grade-timing`` does the same for the grade's own layout.
 
 What stays fixed
 ----------------

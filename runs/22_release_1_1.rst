@@ -79,6 +79,17 @@ The final databases are those that the hand-off section of the integration guide
 ``b02839ba...`` at 64 entries and ``53e3cf6c...`` at 96, equal to the work builds of the same scripts at four
 threads. The SHA-256 of the GDS files differ from the work builds', and their bytes were not compared further.
 
+The pictures show the routed layouts of these two databases, at 64 entries and at 96. They were committed after the
+release commit, from this clone, and every later release rebuilt both databases byte for byte.
+
+.. image:: layout.png
+   :alt: Routed layout of release 1.1 at 64 entries a thread
+   :width: 300px
+
+.. image:: layout_96.png
+   :alt: Routed layout of release 1.1 at 96 entries a thread
+   :width: 340px
+
 Release bars
 ------------
 

@@ -176,6 +176,13 @@ report (every bank's worst path toward the re-read pins at +433 ps or more and t
 and the released 96-entry database's SHA-256. The abstract ``ibaneta_lq.lef`` of ``build/views96_1000`` is byte for
 byte that of ``build/views96``.
 
+The picture shows the grade's routed layout from this call (database ``2d6cb067``), which releases 1.3 and 1.4
+rebuilt byte for byte.
+
+.. image:: layout_96_1000.png
+   :alt: Routed layout of the 1,000 MHz grade, 96 entries a thread
+   :width: 340px
+
 The views check now takes the functional period from the level (``--func-period``, 1,111 ps by default). Run on the
 grade's views with the 900 MHz period, it failed as it should::
 

@@ -47,3 +47,66 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 27_testbench           bench       64, 96       -        -        -         -    -                27 of 30 at the grade
 28_release_1_4         sign-off    all five     -        -        -         -    -                release bars at 3 of 5
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
+
+Releases
+--------
+
+Releases are named by their commits, because the repository holds no tags. Each was built and signed off in one fresh
+clone of its commit, and its runs record gives the commands, times and verdicts. A release run counts the main bench
+alone for mutants and allows nothing open.
+
+=======  =======  ============  =========================================  ==========  ==================================
+Release  Commit   Runs record   Contents                                   CI          Release runs
+=======  =======  ============  =========================================  ==========  ==================================
+1.0      d3d10ce  Release 1.0   the 64-entry block alone                   15 of 15    FAIL at 64 (mutants)
+                                                                           in 12 min
+1.1      298bc65  Release 1.1   the 96-entry derivative beside the block   24 of 24    PASS at 96, FAIL at 64 (mutants)
+                                                                           in 22.4
+                                                                           min
+1.2      0246ba8  Release 1.2   ECO 1 (``CTRL[4]``) on both sizes          27 of 27    PASS at both 96-entry levels, FAIL
+                                                                           in 12.8     at both 64-entry levels (mutants)
+                                                                           min
+1.3      762329c  Release 1.3   the 1,000 MHz grade of the 96-entry block  30 of 30    PASS at the grade, release 1.2's
+                                                                           in 16.4     verdicts stand for the others
+                                                                           min
+1.4      3f1cb32  Release 1.4   the testbench alone                        41 of 41    PASS at both 96-entry levels and
+                                                                           in 11.4     the grade, FAIL at both 64-entry
+                                                                           min         levels (mutants)
+=======  =======  ============  =========================================  ==========  ==================================
+
+Every whole sign-off of a release (``make signoff`` and its variants) ended in SIGNOFF PASS with every project check
+passing, apart from release 1.0's views check. Every release leaves the clock insertion delay open at each of its levels. Each failing release run fails on
+the mutants bar alone, with the main bench at 25 of 30 mutants against 26.
+
+Release 1.0 is the 64-entry block alone. Its whole sign-off was SIGNOFF PASS, and its views check failed in the release clone on its own path handling, which
+commit bd208e1 fixed. It left open the mutants bar of the main bench (25 of 30 against 26) and the clock insertion
+delay (238 ps against 150 ps).
+
+Release 1.1 adds the 96-entry derivative and signs it off at the release bars. Survivor 105 of its 96-entry control
+draw shows at a port and had no main-bench test in this release. ``runs/signoff.csv``, the layout pictures
+``layout.png`` and ``layout_96.png`` and the figures of the measurement note were committed after that commit, from the
+same clone. The hand-off views are built by ``make views`` and are never committed.
+
+Release 1.2 adds ECO 1 on both sizes beside the released levels of release 1.1, which it leaves unchanged. The
+released databases are release 1.1's byte for byte, and the ECO databases' SHA-256 begin ``4161e5cc`` (64 entries)
+and ``fe68a4e9`` (96 entries). Survivor 105 of release 1.1's 96-entry control draw is caught by the ordering run.
+
+Release 1.3 adds the 1,000 MHz grade (``ibaneta_lq_96_1000``) beside the four levels of release 1.2. The grade's main
+bench caught 26 of its 30 mutants, the least that the bar allows, and 20 of 20 in control logic. The four earlier
+levels' databases were rebuilt byte for byte (SHA-256 ``b02839ba``, ``53e3cf6c``, ``4161e5cc`` and ``fe68a4e9``), and
+nothing that their sign-off reads changed, so their release runs were not repeated. The grade's database's SHA-256
+begins ``2d6cb067``. In that clone the kernel killed two of five sign-off runs that shared the machine's memory, and
+both were run again there.
+
+Release 1.4 changes the testbench of runs record "Testbench" (the reset run's first accesses, the late writeback
+sweep, the survivors' reasons and E1's bound in random traffic), with the RTL of release 1.1 and every database of
+release 1.3 byte for byte. Since the bench that every level's sign-off reads changed, the release runs of all five
+levels were made. The main bench caught 27 of 30 mutants and 20 of 20 in control logic at the 96-entry levels and the
+grade, whose survivor 24 the late writeback sweep now catches, and 25 of 30 and 20 of 20 at both 64-entry levels.
+Their survivors are 7 and 9 (a bank's read or write gate held open), 10 (thread 0's slice clock held running) and 22
+(an extra bank read), which no port can show, and 8 (bit 22 of a clear counter), which needs about four million
+clears. At most three sign-off runs ran side by side, and their peak left 6.9 GB of the machine's 47 GB free.
+
+Release 1.5 is being built. It adds spare cells to both base layouts, makes the register-file model give unknown data
+at a read clock edge with ``ren_in`` low, as the kit's model does, and keeps the bank read enable high until the
+``rrq`` register takes the word, which is the RTL fix that the new model called for.
