@@ -509,3 +509,37 @@ mutants", give the runs and the failing lines, and the runs record
        8 edges a clear at best (37.3 ms of simulated time at 1.111 ns), far
        beyond the bench's time budget, and no port presets a counter.
      - Listed survivor.
+
+Release 1.5 review
+==================
+
+After release 1.4 the deliverables were reviewed against the requirements,
+and each finding below was shown with a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H2
+     - The README has three layout pictures and about 540 lines, and its
+       table opens with "every figure below comes from release 1.2" and then
+       amends it with later releases. The deliverable asks for a short README
+       with one small picture and a table of targets against measured
+       results.
+     - minor
+     - A short README whose figures come from the latest release record,
+       each row naming its run, with the detail moved to the documents and
+       runs records.
+     - The README (195 lines, one picture, figures of runs record "Release
+       1.4"). The long targets tables, the sign-off state, the pending
+       targets and the weaknesses are in the Ibaneta-LQ status document. The
+       release history is in "Runs", section "Releases", the
+       96-entry and grade pictures are in runs records "Release 1.1" and
+       "Speed grade", and how make builds the ECO levels and the grade is in
+       the specification, sections "ECO 1: re-read every load" and "Speed
+       grade: 1,000 MHz".
