@@ -25,19 +25,19 @@ drives the new logic through a buffer of its own.
 The edit
 --------
 
-==========================  ============  ============
-Part                        64 entries    96 entries
-==========================  ============  ============
-Flops (scan, as sibling)    4             4
-Register port and read-back 7             7
-Exemption flags             112           128
-West ports                  91            91
-Cells added                 214           230
-Cells removed or moved      0             0
-Nets unrouted and rerouted  305           320
-Fill removed and put back   65,735 and    95,552 and
-                            65,678        95,488
-==========================  ============  ============
+============================  ============  ============
+Part                          64 entries    96 entries
+============================  ============  ============
+Flops (scan, as sibling)      4             4
+Register port and read-back   7             7
+Exemption flags               112           128
+West ports                    91            91
+Cells added                   214           230
+Cells removed or moved        0             0
+Nets unrouted and rerouted    305           320
+Fill removed and put back     65,735 and    95,552 and
+                              65,678        95,488
+============================  ============  ============
 
 Of the fill put back, 65,300 and 95,094 cells stand where they stood. Sign-off counts no fill as removed.
 
