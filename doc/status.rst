@@ -369,8 +369,8 @@ Weaknesses of the grade:
   its own period of 1.111 ns. It now takes the level's period from the
   design description, so the grade's four-state reset run is at 1.000 ns.
 
-ECO 1 levels
-============
+ECO 1 weaknesses
+================
 
 Weaknesses of the ECO levels, and a check that did not pass there:
 
