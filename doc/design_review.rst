@@ -535,7 +535,7 @@ and each finding below was shown with a concrete case.
      - A short README whose figures come from the latest release record,
        each row naming its run, with the detail moved to the documents and
        runs records.
-     - The README (195 lines, one picture, figures of runs record "Release
+     - The README (196 lines, one picture, figures of runs record "Release
        1.4"). The long targets tables, the sign-off state, the pending
        targets and the weaknesses are in the Ibaneta-LQ status document. The
        release history is in "Runs", section "Releases", the
