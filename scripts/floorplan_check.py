@@ -2,6 +2,7 @@
 """Floorplan and scan check"""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -189,17 +190,37 @@ def unescape(name):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, tool="floorplan_check"):
+        self.tool = tool
         self.failures = 0
         self.passes = 0
+        self.messages = []
 
     def result(self, name, ok, detail):
         status = "pass" if ok else "FAIL"
-        print(f"floorplan_check: {status} {name}: {detail}", flush=True)
+        print(f"{self.tool}: {status} {name}: {detail}", flush=True)
         if ok:
             self.passes += 1
         else:
             self.failures += 1
+            self.messages.append(f"{name}: {detail}")
+
+    def verdict(self, expect_fail, expect_errors):
+        """Exit status, inverted for a bad input, which must also fail with every expected message."""
+        print(f"{self.passes} passed, {self.failures} failed")
+        if not expect_fail:
+            return 1 if self.failures else 0
+        if not self.failures:
+            print(f"{self.tool}: the bad input passed every check")
+            return 1
+        unmatched = [pattern for pattern in expect_errors
+                     if not any(re.search(pattern, message) for message in self.messages)]
+        for pattern in unmatched:
+            print(f"{self.tool}: no failure matches '{pattern}'")
+        if unmatched:
+            return 1
+        print(f"{self.tool}: the bad input failed as it must")
+        return 0
 
 
 def core_box(layout):
@@ -244,6 +265,44 @@ def check_utilization(check, lef, layout, settings, row_height):
                  f"{value:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core at the start, target {target:.0f}%")
     aspect = (core[3] - core[1]) / (core[2] - core[0])
     check.result("outline", 0.95 <= aspect <= 1.05, f"core height over width {aspect:.3f}")
+
+
+SPARE_NAME = re.compile(r"^(spare_r(\d+)c(\d+))_(.+)$")
+
+
+def spare_mix(settings):
+    words = settings["spare_cluster"].split()
+    if len(words) % 2 or not words:
+        raise ValueError("spare_cluster: not a list of masters and counts")
+    masters = []
+    for master, count in zip(words[0::2], words[1::2]):
+        masters.extend([master] * int(count))
+    return masters
+
+
+def spare_cluster_cells(settings, prefix):
+    """Names and masters of one cluster's cells as the spare stage creates them, ties first."""
+    masters = spare_mix(settings)
+    tie_count = math.ceil(len(masters) / int(settings["spare_cells_per_tie"]))
+    cells = {f"{prefix}_tie{index}": settings["spare_tie"] for index in range(tie_count)}
+    for index, master in enumerate(masters):
+        cells[f"{prefix}_{master.split('_')[0].lower()}_{index}"] = master
+    return cells
+
+
+def spare_grid(layout, row_height, settings):
+    """Columns and rows of the spare grid over the core, counted in database units as the spare stage does."""
+    x0, y0, x1, y1 = core_box(layout)
+    units = layout.units
+    width = round(x1 * units) - round(x0 * units)
+    height = round((y1 + row_height) * units) - round(y0 * units)
+    pitch = round(float(settings["spare_pitch"]) * units)
+    return math.ceil(width / pitch), math.ceil(height / pitch)
+
+
+def spare_flops(layout):
+    return {name for name, entry in layout.components.items()
+            if entry["master"].startswith("SDF") and SPARE_NAME.match(name)}
 
 
 def macro_entries(layout, settings):
@@ -499,7 +558,7 @@ class Netlist:
         return (driver, driver_pin, 0)
 
 
-def check_scan(check, lef, layout, settings, chain_path):
+def check_scan(check, lef, layout, settings, chain_path, row_height):
     netlist = Netlist(lef, layout)
     patterns = settings["reset_sync_patterns"].split()
     scan_flops = {name for name, entry in layout.components.items() if entry["master"].startswith("SDF")}
@@ -558,8 +617,25 @@ def check_scan(check, lef, layout, settings, chain_path):
             if flops[-1] in first_stages:
                 problems.append(f"ends on synchronizer first stage {flops[-1]}")
         check.result(label, not problems, f"{len(flops)} flops on {chain['clock']}" + ("; " + "; ".join(problems[:3]) if problems else ""))
-    missing = sorted(scan_flops - set(seen))
-    check.result("every scan flop on a chain", not missing, f"{len(missing)} scan flops on no chain" + (f", first {missing[0]}" if missing else ""))
+    spares = spare_flops(layout)
+    missing = sorted(scan_flops - spares - set(seen))
+    check.result("every scan flop on a chain", not missing,
+                 f"{len(missing)} of {len(scan_flops - spares)} scan flops outside the spare clusters on no chain"
+                 + (f", first {missing[0]}" if missing else ""))
+
+    # Count the spare flops apart
+    # A spare flop stays off the chains until a fix takes it, so the plan fixes their number instead.
+    columns, rows = spare_grid(layout, row_height, settings)
+    per_cluster = sum(1 for master in spare_mix(settings) if master.startswith("SDF"))
+    wanted_spares = columns * rows * per_cluster
+    chained_spares = sorted(spares & set(seen))
+    problems = []
+    if len(spares) != wanted_spares:
+        problems.append(f"{len(spares)} spare flops, {wanted_spares} planned ({columns} x {rows} clusters of {per_cluster})")
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} on a chain, first {chained_spares[0]}")
+    check.result("spare flops off the chains", not problems,
+                 "; ".join(problems) if problems else f"{len(spares)} spare flops, none on a chain")
     on_chain_sync = sorted(set(seen) & sync_flops)
     check.result("synchronizers off the chains", not on_chain_sync, f"{len(on_chain_sync)} reset synchronizer flops on a chain")
     domains = sorted({chain["clock"] for chain in chains})
@@ -578,7 +654,11 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files (default: the kit's cell and macro LEFs)")
     parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if some check fails")
+    parser.add_argument("--expect-error", action="append", default=[], metavar="REGEX",
+                        help="with --expect-fail, a failure that must match, once for each")
     arguments = parser.parse_args()
+    if arguments.expect_error and not arguments.expect_fail:
+        parser.error("--expect-error needs --expect-fail")
 
     check = Check()
     try:
@@ -613,18 +693,11 @@ def main():
         check_density(check, lef, density_layout, settings, macros, row_height)
         check_pins(check, placed, settings)
         check_layers(check, placed, settings)
-        check_scan(check, lef, placed, settings, arguments.chains)
+        check_scan(check, lef, placed, settings, arguments.chains, row_height)
     except (OSError, KeyError, ValueError, IndexError) as error:
         check.result("inputs", False, f"could not be read: {error!r}")
 
-    print(f"{check.passes} passed, {check.failures} failed")
-    if arguments.expect_fail:
-        if check.failures:
-            print("floorplan_check: the bad input failed as it must")
-            return 0
-        print("floorplan_check: the bad input passed every check")
-        return 1
-    return 1 if check.failures else 0
+    return check.verdict(arguments.expect_fail, arguments.expect_error)
 
 
 if __name__ == "__main__":
