@@ -231,6 +231,16 @@ floorplan-check-bad:
 		--placed tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/chains.txt \
 		--settings flow/settings.tcl --expect-fail
 
+# The floorplan and scan check on a placed copy with one chained scan flop renamed into a spare cluster
+floorplan-check-spare-bad: $(FLOW_DIR)/3_place.odb
+	mkdir -p $(CHECK_DIR)/spare_bad$(SUFFIX)
+	$(PYTHON) tests/cases/spare_bad.py flop-renamed $(FLOW_DIR)/3_place.def $(CHECK_DIR)/spare_bad$(SUFFIX)/flop_renamed.def \
+		--chains $(FLOW_DIR)/scan_chains.txt --chains-out $(CHECK_DIR)/spare_bad$(SUFFIX)/flop_renamed_chains.txt
+	$(PYTHON) scripts/floorplan_check.py --floorplan $(FLOW_DIR)/2_floorplan.def \
+		--placed $(CHECK_DIR)/spare_bad$(SUFFIX)/flop_renamed.def --chains $(CHECK_DIR)/spare_bad$(SUFFIX)/flop_renamed_chains.txt \
+		--settings flow/settings.tcl --expect-fail \
+		--expect-error 'spare flops off the chains: [0-9]+ spare flops, [0-9]+ planned .*; 1 on a chain, first spare_r0c0_sdfhx1_99$$'
+
 # Clock tree
 cts: $(FLOW_DIR)/4_cts.odb
 
@@ -301,6 +311,36 @@ floorplan-check: $(FLOW_DIR)/6_final.def
 		--placed $(FLOW_DIR)/6_1_eco_place.def --density-def $(BASE_FLOW_DIR)/3_place.def \
 		--chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
 endif
+
+# Spare cells, on the final layout or with SPARE_STAGE=place on the placed one
+# An engineering change must leave every spare as the released layout had it, so ECO=1 takes the base settings.
+SPARE_STAGE ?= final
+ifeq ($(SPARE_STAGE),place)
+SPARE_DEF := $(FLOW_DIR)/3_place.def
+SPARE_INPUT := $(FLOW_DIR)/3_place.odb
+else ifeq ($(SPARE_STAGE),final)
+SPARE_DEF := $(FLOW_DIR)/6_final.def
+SPARE_INPUT := $(SPARE_DEF)
+else
+$(error SPARE_STAGE must be place or final)
+endif
+SPARE_CHECK := $(PYTHON) scripts/spare_check.py --settings flow/settings.tcl $(if $(GRADE),--settings flow/settings_$(GRADE).tcl)
+SPARE_BAD_DIR := $(CHECK_DIR)/spare_bad$(SUFFIX)/$(SPARE_STAGE)
+
+spare-check: $(SPARE_INPUT)
+	$(SPARE_CHECK) $(SPARE_DEF) --report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
+
+# The same check on a copy with one cluster removed, and on one whose spare NAND2 drives a functional net and
+# whose spare NOR2 takes a functional net on an input
+spare-check-bad: $(SPARE_INPUT)
+	mkdir -p $(SPARE_BAD_DIR)
+	$(PYTHON) tests/cases/spare_bad.py cluster-removed $(SPARE_DEF) $(SPARE_BAD_DIR)/cluster_removed.def
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/cluster_removed.def --report $(SPARE_BAD_DIR)/cluster_removed.txt --expect-fail \
+		--expect-error '^clusters: .*; 1 missing, first spare_r1c1$$'
+	$(PYTHON) tests/cases/spare_bad.py spare-used $(SPARE_DEF) $(SPARE_BAD_DIR)/spare_used.def
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/spare_used.def --report $(SPARE_BAD_DIR)/spare_used.txt --expect-fail \
+		--expect-error '^outputs open: .*; spare used: spare_r1c1_nand2x1_4 pin Y on net \S+ with [0-9]+ other pins$$' \
+		--expect-error '^inputs tied: .*; spare used: spare_r1c1_nor2x1_8 pin A on net \S+$$'
 
 # GDS, merged with the kit's cell layouts
 gds: $(FLOW_DIR)/6_final.gds
@@ -422,6 +462,8 @@ signoff:
 	$(PYTHON) scripts/cell_count.py $(FLOW_DIR)/1_synth.v || status=1; \
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) spare-check || status=1; \
+	$(MAKE) spare-check-bad || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \
@@ -443,7 +485,8 @@ clean:
 	rm -rf $(FLOW_DIR) $(VIEW_DIR) $(CHECK_DIR)/equiv$(SUFFIX) $(CHECK_DIR)/scan_shift$(SUFFIX) \
 		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX) $(CHECK_DIR)/reset_sweep$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
-	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX)
+	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX) \
+		$(CHECK_DIR)/spare_bad$(SUFFIX)
 	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:

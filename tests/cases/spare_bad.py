@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Bad spare cases from a real DEF"""
+
+import argparse
+import re
+import sys
+
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+
+
+def read_statements(path):
+    """Split a DEF into plain lines and the statements of its COMPONENTS and NETS sections."""
+    parts = []
+    section = None
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if section is None:
+            if words and words[0] in ("COMPONENTS", "NETS"):
+                section = words[0]
+            parts.append(("line", line))
+            continue
+        if words[:2] == ["END", section]:
+            section = None
+            parts.append(("line", line))
+            continue
+        statement.append(line)
+        if line.rstrip().endswith(";"):
+            text = "".join(statement)
+            parts.append((section, text.split()[1], text))
+            statement = []
+    return parts
+
+
+def write_statements(parts, path):
+    counts = {"COMPONENTS": 0, "NETS": 0}
+    for part in parts:
+        if part[0] in counts:
+            counts[part[0]] += 1
+    with open(path, "w") as out:
+        for part in parts:
+            if part[0] == "line":
+                words = part[1].split()
+                if words and words[0] in counts and len(words) == 3:
+                    out.write(f"{words[0]} {counts[words[0]]} ;\n")
+                else:
+                    out.write(part[1])
+            else:
+                out.write(part[2])
+    print(f"spare_bad: wrote {path}, {counts['COMPONENTS']} components, {counts['NETS']} nets")
+
+
+def add_connection(text, component, pin):
+    name_end = re.match(r"\s*-\s+\S+", text).end()
+    return text[:name_end] + f" ( {component} {pin} )" + text[name_end:]
+
+
+def functional_nets(parts, count):
+    """Nets between functional cells alone, away from the clocks."""
+    found = []
+    for part in parts:
+        if part[0] != "NETS" or part[1].startswith("spare_") or "clk" in part[1]:
+            continue
+        connections = CONNECTION.findall(part[2].split(" + ", 1)[0])
+        if len(connections) >= 2 and all(component != "PIN" and not component.startswith("spare_")
+                                         for component, pin in connections):
+            found.append(part[1])
+            if len(found) == count:
+                return found
+    raise ValueError("too few functional nets")
+
+
+def remove_cluster(parts, cluster):
+    prefix = cluster + "_"
+    kept = [part for part in parts if not (part[0] in ("COMPONENTS", "NETS") and part[1].startswith(prefix))]
+    removed = len(parts) - len(kept)
+    if not removed:
+        raise ValueError(f"no cells of {cluster}")
+    pattern = re.compile(r" ?\( " + re.escape(prefix) + r"\S+ \S+ \)")
+    edited = [(part[0], part[1], pattern.sub("", part[2])) if part[0] == "NETS" else part for part in kept]
+    print(f"spare_bad: removed {removed} cells and tie nets of {cluster}")
+    return edited
+
+
+def use_spares(parts, cluster):
+    output_net, input_net = functional_nets(parts, 2)
+    output = (f"{cluster}_nand2x1_4", "Y")
+    moved = (f"{cluster}_nor2x1_8", "A")
+    edited = []
+    for part in parts:
+        if part[0] == "NETS":
+            text = part[2]
+            if part[1] == output_net:
+                text = add_connection(text, *output)
+            elif part[1] == input_net:
+                text = add_connection(text, *moved)
+            elif f"( {moved[0]} {moved[1]} )" in text:
+                text = text.replace(f" ( {moved[0]} {moved[1]} )", "", 1)
+            part = (part[0], part[1], text)
+        edited.append(part)
+    print(f"spare_bad: joined {output[0]}/{output[1]} to net {output_net}, "
+          f"moved {moved[0]}/{moved[1]} onto net {input_net}")
+    return edited
+
+
+def rename_flop(parts, chains_in, chains_out, cluster):
+    lines = open(chains_in).read().splitlines(keepends=True)
+    flop = next(line.strip() for line in lines if line.startswith("  "))
+    new_name = f"{cluster}_sdfhx1_99"
+    def_name = re.sub(r"([\[\]])", r"\\\1", flop)
+    token = re.compile(r"(?<=\s)" + re.escape(def_name) + r"(?=\s)")
+    edited = []
+    hits = 0
+    for part in parts:
+        if part[0] in ("COMPONENTS", "NETS"):
+            text, count = token.subn(new_name, part[2])
+            hits += count
+            part = (part[0], new_name if part[1] == def_name else part[1], text)
+        edited.append(part)
+    if not hits:
+        raise ValueError(f"{flop} is not in the DEF")
+    with open(chains_out, "w") as out:
+        out.writelines(f"  {new_name}\n" if line.strip() == flop else line for line in lines)
+    print(f"spare_bad: renamed scan flop {flop} to {new_name} in {hits} places and on its chain")
+    return edited
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes a DEF whose spare cells break the plan.")
+    parser.add_argument("case", choices=("cluster-removed", "spare-used", "flop-renamed"))
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("out", help="bad DEF to write")
+    parser.add_argument("--cluster", default="spare_r1c1", help="the cluster to break")
+    parser.add_argument("--chains", help="scan chain order, for flop-renamed")
+    parser.add_argument("--chains-out", help="scan chain order to write, for flop-renamed")
+    arguments = parser.parse_args()
+
+    parts = read_statements(arguments.def_file)
+    if arguments.case == "cluster-removed":
+        parts = remove_cluster(parts, arguments.cluster)
+    elif arguments.case == "spare-used":
+        parts = use_spares(parts, arguments.cluster)
+    else:
+        if not arguments.chains or not arguments.chains_out:
+            parser.error("flop-renamed needs --chains and --chains-out")
+        parts = rename_flop(parts, arguments.chains, arguments.chains_out, "spare_r0c0")
+    write_statements(parts, arguments.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
