@@ -159,6 +159,11 @@ run_check "sign-off early" \
 
 # Floorplan and scan targets
 run_check "floorplan and scan check" make floorplan-check
+run_check "floorplan and scan check fails on a chained flop renamed into a spare cluster" make floorplan-check-spare-bad
+
+# Spare cells on the placed layouts
+run_check "spare cell check" make SPARE_STAGE=place spare-check
+run_check "spare cell check fails on a removed cluster and on a used spare" make SPARE_STAGE=place spare-check-bad
 
 # The 96-entry derivative through placement, with the early sign-off
 run_check "synthesis at 96 entries" make SIZE=96 synth THREADS="$THREADS"
@@ -168,6 +173,7 @@ run_check "sign-off early at 96 entries" \
     signoff_run build/ci/early96.log $CONFIG_96 --early build/flow96/3_place.def --out build/signoff/ci_early96 \
     -j "$SIGNOFF_JOBS"
 run_check "floorplan and scan check at 96 entries" make SIZE=96 floorplan-check
+run_check "spare cell check at 96 entries" make SIZE=96 SPARE_STAGE=place spare-check
 
 # The 1,000 MHz grade's synthesis for its own constraints, with its counts
 run_check "synthesis of the 1,000 MHz grade" make SIZE=96 GRADE=1000 synth THREADS="$THREADS"
