@@ -675,6 +675,39 @@ cells than global placement, and there every region stays at least
 commit 326a3d7, gave 47.3% to 50.3% (runs record "Placement at 64
 entries").
 
+Spare cells
+-----------
+
+The spare cell check reads a placed or routed DEF with the flow settings, a
+later settings file over an earlier one, and holds the spares to this plan.
+It fails if a point of the grid over the core has no cluster, if a cluster
+lacks a planned cell or tie cell, holds an extra one or one of another
+master, or if a spare is not fixed. A gate input or a flop's D, SE or SI pin
+must be on a tie net of its own cluster, driven by that cluster's tie cell
+and loading only spare inputs of that cluster. A spare flop's clock must be
+on the clock port's net before the clock tree is built and on a leaf of the
+ungated tree after it, reached from the port through buffers and inverters
+alone, and each spare output must be open. No site centre of any row may
+lie farther from the bounding box of its nearest cluster than the spare
+radius, measured as Manhattan distance. Any input that can't be read fails
+the check. The floorplan check counts the spare flops apart from the scan
+chains: none may be on a chain, and there must be as many as the grid has
+clusters times the flops of one cluster.
+
+You run the check with ``make spare-check`` on the final layout of a level,
+or with ``SPARE_STAGE=place`` on the placed one, as CI does. It lists each
+spare with its master, place and status in ``reports/spare_cells.txt`` of the
+flow folder, and prints the largest distance and its site, the number of
+clusters, and the spares' count and area with their share of all cells and
+of the standard cells (every cell but macros, fill, decap and tap cells). At
+the 1,000 MHz grade it also reads that grade's settings. At ECO 1 it reads
+the base level's settings, because the change must leave each spare as the
+released layout had it. ``make spare-check-bad`` writes one copy of the
+layout without a cluster and one in which a spare NAND2 drives a functional
+net and a spare NOR2 input sits on one, and the check must fail on those
+items by name. ``make floorplan-check-spare-bad`` renames a chained flop into
+a cluster, and the floorplan check must fail on the spare flops.
+
 Pins
 ----
 
