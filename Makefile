@@ -336,11 +336,11 @@ spare-check-bad: $(SPARE_INPUT)
 	mkdir -p $(SPARE_BAD_DIR)
 	$(PYTHON) tests/cases/spare_bad.py cluster-removed $(SPARE_DEF) $(SPARE_BAD_DIR)/cluster_removed.def
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/cluster_removed.def --report $(SPARE_BAD_DIR)/cluster_removed.txt --expect-fail \
-		--expect-error '^clusters: .*; 1 missing, first spare_r1c1$$'
+		--expect-error '^clusters: .*; [0-9]+ missing: (\S+ )*spare_r0c0( |$$)'
 	$(PYTHON) tests/cases/spare_bad.py spare-used $(SPARE_DEF) $(SPARE_BAD_DIR)/spare_used.def
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/spare_used.def --report $(SPARE_BAD_DIR)/spare_used.txt --expect-fail \
-		--expect-error '^outputs open: .*; spare used: spare_r1c1_nand2x1_4 pin Y on net \S+ with [0-9]+ other pins$$' \
-		--expect-error '^inputs tied: .*; spare used: spare_r1c1_nor2x1_8 pin A on net \S+$$'
+		--expect-error '^outputs open: .*; spare used: spare_r0c0_nand2x1_4 pin Y on net \S+ with [0-9]+ other pins$$' \
+		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nor2x1_8 pin A on net \S+$$'
 
 # GDS, merged with the kit's cell layouts
 gds: $(FLOW_DIR)/6_final.gds

@@ -40,6 +40,10 @@ def cluster_of(name):
     return match.group(1) if match else None
 
 
+def listing(names, limit=8):
+    return " ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
 def check_inventory(check, layout, settings, columns, rows):
     planned = {f"spare_r{row}c{column}" for row in range(rows) for column in range(columns)}
     spares = {name for name in layout.components if name.startswith("spare_")}
@@ -48,8 +52,8 @@ def check_inventory(check, layout, settings, columns, rows):
     extra = sorted(present - planned)
     check.result("clusters", not missing and not extra,
                  f"{len(present & planned)} of {len(planned)} on a {columns} by {rows} grid"
-                 + (f"; {len(missing)} missing, first {missing[0]}" if missing else "")
-                 + (f"; {len(extra)} off the grid, first {extra[0]}" if extra else ""))
+                 + (f"; {len(missing)} missing: {listing(missing)}" if missing else "")
+                 + (f"; {len(extra)} off the grid: {listing(extra)}" if extra else ""))
 
     # Compare every cluster with the planned mix
     wanted = {}

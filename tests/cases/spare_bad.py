@@ -86,6 +86,9 @@ def use_spares(parts, cluster):
     output_net, input_net = functional_nets(parts, 2)
     output = (f"{cluster}_nand2x1_4", "Y")
     moved = (f"{cluster}_nor2x1_8", "A")
+    names = {part[1] for part in parts if part[0] == "COMPONENTS"}
+    if output[0] not in names or moved[0] not in names:
+        raise ValueError(f"{cluster} lacks {output[0]} or {moved[0]}")
     edited = []
     for part in parts:
         if part[0] == "NETS":
@@ -130,7 +133,7 @@ def main():
     parser.add_argument("case", choices=("cluster-removed", "spare-used", "flop-renamed"))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("out", help="bad DEF to write")
-    parser.add_argument("--cluster", default="spare_r1c1", help="the cluster to break")
+    parser.add_argument("--cluster", default="spare_r0c0", help="the cluster to break")
     parser.add_argument("--chains", help="scan chain order, for flop-renamed")
     parser.add_argument("--chains-out", help="scan chain order to write, for flop-renamed")
     arguments = parser.parse_args()
@@ -143,7 +146,7 @@ def main():
     else:
         if not arguments.chains or not arguments.chains_out:
             parser.error("flop-renamed needs --chains and --chains-out")
-        parts = rename_flop(parts, arguments.chains, arguments.chains_out, "spare_r0c0")
+        parts = rename_flop(parts, arguments.chains, arguments.chains_out, arguments.cluster)
     write_statements(parts, arguments.out)
     return 0
 
