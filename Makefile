@@ -342,6 +342,18 @@ spare-check-bad: $(SPARE_INPUT)
 		--expect-error '^outputs open: .*; spare used: spare_r0c0_nand2x1_4 pin Y on net \S+ with [0-9]+ other pins$$' \
 		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nor2x1_8 pin A on net \S+$$'
 
+# One copy for each other item of the check, with its failure
+spare_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_DEF) $(SPARE_BAD_DIR)/$(1).def && \
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/$(1).def --report $(SPARE_BAD_DIR)/$(1).txt --expect-fail --expect-error '$(2)'
+
+spare-check-items: $(SPARE_INPUT)
+	mkdir -p $(SPARE_BAD_DIR)
+	$(call spare_case,wrong-master,^cluster cells: 1 of the wrong master. first spare_r0c0_invx2_0 is INVx3_ASAP7_75t_R)
+	$(call spare_case,extra-cell,^cluster cells: 1 extra. first spare_r0c0_invx2_99$$)
+	$(call spare_case,not-fixed,^spares placed and fixed: .*; 1 not fixed. first spare_r0c0_invx2_0 PLACED$$)
+	$(call spare_case,tie-shared,^tie nets: .*; tie net spare_r0c0_tie0 also reaches spare_r0c1_invx2_0/A$$)
+	$(call spare_case,gated-clock,^flop clocks: .*; spare used: spare_r0c0_sdfhx1_30 pin CLK on net \S+. (not on|which reaches \S+ before port) clk$$)
+
 # GDS, merged with the kit's cell layouts
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -464,6 +476,7 @@ signoff:
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) spare-check-bad || status=1; \
+	$(MAKE) spare-check-items || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \

@@ -164,6 +164,8 @@ run_check "floorplan and scan check fails on a chained flop renamed into a spare
 # Spare cells on the placed layouts
 run_check "spare cell check" make SPARE_STAGE=place spare-check
 run_check "spare cell check fails on a removed cluster and on a used spare" make SPARE_STAGE=place spare-check-bad
+run_check "spare cell check fails on a wrong, extra or loose cell, a shared tie and a gated clock" \
+    make SPARE_STAGE=place spare-check-items
 
 # The 96-entry derivative through placement, with the early sign-off
 run_check "synthesis at 96 entries" make SIZE=96 synth THREADS="$THREADS"

@@ -106,6 +106,46 @@ def use_spares(parts, cluster):
     return edited
 
 
+def break_item(parts, case, cluster):
+    """One small break of the plan for each of the other items of the check."""
+    components = {part[1]: part for part in parts if part[0] == "COMPONENTS"}
+    neighbour = re.sub(r"c(\d+)$", lambda match: f"c{int(match.group(1)) + 1}", cluster)
+    cell = f"{cluster}_invx2_0"
+    flop = f"{cluster}_sdfhx1_30"
+    for name in (cell, flop, f"{neighbour}_invx2_0"):
+        if name not in components:
+            raise ValueError(f"no cell {name}")
+    gate_net = None
+    if case == "gated-clock":
+        gate_net = next(part[1] for part in parts if part[0] == "NETS"
+                        and re.search(r"\( \S+ GCLK \)", part[2].split(" + ", 1)[0]))
+    edited = []
+    for part in parts:
+        if part[0] == "line":
+            edited.append(part)
+            continue
+        kind, name, text = part
+        if case == "wrong-master" and kind == "COMPONENTS" and name == cell:
+            text = text.replace(" INVx2_ASAP7_75t_R ", " INVx3_ASAP7_75t_R ", 1)
+        elif case == "extra-cell" and kind == "COMPONENTS" and name == cell:
+            text = text + text.replace(cell, f"{cluster}_invx2_99", 1)
+        elif case == "not-fixed" and kind == "COMPONENTS" and name == cell:
+            text = text.replace("+ FIXED", "+ PLACED", 1)
+        elif case == "tie-shared" and kind == "NETS":
+            if name == f"{cluster}_tie0":
+                text = add_connection(text, f"{neighbour}_invx2_0", "A")
+            elif name == f"{neighbour}_tie0":
+                text = text.replace(f" ( {neighbour}_invx2_0 A )", "", 1)
+        elif case == "gated-clock" and kind == "NETS":
+            if name == gate_net:
+                text = add_connection(text, flop, "CLK")
+            elif f"( {flop} CLK )" in text:
+                text = text.replace(f" ( {flop} CLK )", "", 1)
+        edited.append((kind, name, text))
+    print(f"spare_bad: {case} on {cluster}" + (f", {flop}/CLK onto net {gate_net}" if gate_net else ""))
+    return edited
+
+
 def rename_flop(parts, chains_in, chains_out, cluster):
     lines = open(chains_in).read().splitlines(keepends=True)
     flop = next(line.strip() for line in lines if line.startswith("  "))
@@ -130,7 +170,8 @@ def rename_flop(parts, chains_in, chains_out, cluster):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes a DEF whose spare cells break the plan.")
-    parser.add_argument("case", choices=("cluster-removed", "spare-used", "flop-renamed"))
+    parser.add_argument("case", choices=("cluster-removed", "spare-used", "flop-renamed", "wrong-master", "extra-cell",
+                                         "not-fixed", "tie-shared", "gated-clock"))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("out", help="bad DEF to write")
     parser.add_argument("--cluster", default="spare_r0c0", help="the cluster to break")
@@ -143,6 +184,8 @@ def main():
         parts = remove_cluster(parts, arguments.cluster)
     elif arguments.case == "spare-used":
         parts = use_spares(parts, arguments.cluster)
+    elif arguments.case != "flop-renamed":
+        parts = break_item(parts, arguments.case, arguments.cluster)
     else:
         if not arguments.chains or not arguments.chains_out:
             parser.error("flop-renamed needs --chains and --chains-out")
