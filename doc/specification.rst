@@ -705,7 +705,10 @@ the base level's settings, because the change must leave each spare as the
 released layout had it. ``make spare-check-bad`` writes one copy of the
 layout without a cluster and one in which a spare NAND2 drives a functional
 net and a spare NOR2 input sits on one, and the check must fail on those
-items by name. ``make floorplan-check-spare-bad`` renames a chained flop into
+items by name. ``make spare-check-items`` breaks each other item once (a
+wrong master, an extra cell, a cell not fixed, a tie net shared with another
+cluster and a flop clock behind a clock gate), and each copy must fail on
+its own item. ``make floorplan-check-spare-bad`` renames a chained flop into
 a cluster, and the floorplan check must fail on the spare flops.
 
 Pins
