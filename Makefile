@@ -351,7 +351,7 @@ spare-check-items: $(SPARE_INPUT)
 	$(call spare_case,wrong-master,^cluster cells: 1 of the wrong master. first spare_r0c0_invx2_0 is INVx3_ASAP7_75t_R)
 	$(call spare_case,extra-cell,^cluster cells: 1 extra. first spare_r0c0_invx2_99$$)
 	$(call spare_case,not-fixed,^spares placed and fixed: .*; 1 not fixed. first spare_r0c0_invx2_0 PLACED$$)
-	$(call spare_case,tie-shared,^tie nets: .*; tie net spare_r0c0_tie0 also reaches spare_r0c1_invx2_0/A$$)
+	$(call spare_case,tie-shared,^tie nets: .*; tie net spare_r0c0_low0 also reaches spare_r0c1_invx2_0/A$$)
 	$(call spare_case,gated-clock,^flop clocks: .*; spare used: spare_r0c0_sdfhx1_30 pin CLK on net \S+. (not on|which reaches \S+ before port) clk$$)
 
 # GDS, merged with the kit's cell layouts

@@ -984,11 +984,12 @@ when the next head equals the position at which the allocation lands
        ``CTRL[3]`` (which also resets to 0 and loads under the same write
        enable) with two inverters, and the read-back of bit 4 at address 0
    * - Exemption flags
-     - 112
-     - 128
+     - 113
+     - 129
      - For each thread, buffered head bits, the next head rebuilt from
        ``head_q`` and the retire inputs, the compare with ``tail_base`` and
-       the flag's next state
+       the flag's next state, and one buffer beside the reset synchronizer
+       that carries the reset to both flags
    * - West ports
      - 91
      - 91
@@ -996,8 +997,8 @@ when the next head equals the position at which the allocation lands
        index with each thread's head, and one AO221 gate on the snooped
        path, plus one shared gate for ``CTRL[2]`` and ``CTRL[4]``
    * - Total
-     - 214
-     - 230
+     - 215
+     - 231
      -
 
 The next head is rebuilt because the D inputs of ``head_q`` settle only 45
@@ -1009,6 +1010,12 @@ legal sizes that have been built, 64 and 96 entries, and the script stops
 on any other size. The tag and thread bits of each writeback get their own
 buffers, because without them the new loads on the writeback broadcast took
 48 ps from the ``wb2_tag`` path to ``bank_q`` and failed it at 96 entries.
+These are ``BUFx4`` cells, since with ``BUFx2`` the new path from
+``wb2_tag`` to ``snooped_q`` kept only 1.8 ps on the 96-entry base of
+release 1.5. The reset reaches the flags through a buffer beside its
+synchronizer, because the flags' gates stand far from it, and wired to its
+own net they made its path to ``rt1_ready`` 114 ps slower and missed setup
+by 11 ps at 64 entries (runs record "Spare cells").
 
 Placement, clocks and scan
 --------------------------

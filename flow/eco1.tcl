@@ -213,7 +213,7 @@ set and4 AND4x1_ASAP7_75t_R
 set ao21 AO21x1_ASAP7_75t_R
 set nor3 NOR3x1_ASAP7_75t_R
 set head_buffer BUFx4_ASAP7_75t_L
-set copy_buffer BUFx2_ASAP7_75t_L
+set copy_buffer BUFx4_ASAP7_75t_L
 set fast_inverter INVx1_ASAP7_75t_L
 set fast_and2 AND2x2_ASAP7_75t_L
 set fast_and4 AND4x1_ASAP7_75t_L

@@ -104,8 +104,9 @@ def check_ties(check, lef, layout, netlist, settings, clusters, cells):
             problems.append(f"{name}: {len(outputs)} outputs on {master}")
             continue
         net = netlist.net(name, outputs[0])
-        if net != name:
-            problems.append(f"{name}/{outputs[0]} on net {net}, not on net {name}")
+        wanted = re.sub(r"_tie(\d+)$", r"_low\1", name)
+        if net != wanted:
+            problems.append(f"{name}/{outputs[0]} on net {net}, not on net {wanted}")
             continue
         loads = [(component, pin) for component, pin in layout.nets[net] if (component, pin) != (name, outputs[0])]
         strangers = [f"{component}/{pin}" for component, pin in loads

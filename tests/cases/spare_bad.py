@@ -132,9 +132,9 @@ def break_item(parts, case, cluster):
         elif case == "not-fixed" and kind == "COMPONENTS" and name == cell:
             text = text.replace("+ FIXED", "+ PLACED", 1)
         elif case == "tie-shared" and kind == "NETS":
-            if name == f"{cluster}_tie0":
+            if name == f"{cluster}_low0":
                 text = add_connection(text, f"{neighbour}_invx2_0", "A")
-            elif name == f"{neighbour}_tie0":
+            elif name == f"{neighbour}_low0":
                 text = text.replace(f" ( {neighbour}_invx2_0 A )", "", 1)
         elif case == "gated-clock" and kind == "NETS":
             if name == gate_net:
