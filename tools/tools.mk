@@ -26,3 +26,6 @@ EQUIV_RUN = STAGES=$(FLOW_DIR)/synth_stages THREADS=$(THREADS) TOP=$(TOP) DEFINE
 
 # Simulation, four-state
 SIM_RUN = poppy sim
+
+# Simulation of a gate-level netlist, four-state, with the cells' timing left out
+SIM_NETLIST_RUN = poppy sim -nospecify
