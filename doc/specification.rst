@@ -240,7 +240,8 @@ the waiting request covers, the oldest marked one of them is re-read.
    * - R+2
      - The entry's three macros are read.
    * - R+3
-     - The ``rrq`` register at the west edge is loaded.
+     - The ``rrq`` register at the west edge is loaded, and the macros are
+       read again.
    * - R+4
      - The L1 takes the request.
 
@@ -250,6 +251,15 @@ measurements", section "Latency"). A word that is still held in a port register 
 delays the read until it is written. One re-read a thread is in flight at a
 time, and the ``rrq`` register serves the older request first (thread 0 on a
 tie).
+
+The bank read enable stays high from the read until the ``rrq`` register
+takes the word, so the macros are read again at every edge while the request
+waits for the register, and the word that it takes always comes from the
+read at the edge before. This is needed because the macro gives unknown data
+after a read clock edge with ``ren_in`` low, and the gating override and
+``scan_en`` open every bank read gate. A request that waits one edge for the
+other thread makes three reads of the word. A flush that cancels the re-read
+ends the reads at its edge.
 
 The response data are compared with the stored data after SEC-DED
 correction. The mark is cleared one edge after the re-read starts, so a
@@ -371,12 +381,15 @@ left edge on M4, and typical Liberty only. Write masks are tied high.
      - 45:43
      - written as zero
 
-The kit's simulation model of this macro cannot be used, so the project has
-its own (``models/fakeregfile_32x46.v``). It overwrites the addressed word
-with the masked bits, registers read data on ``rclk`` when ``ren_in`` is
-high and holds them otherwise, gives unknown data on a read of a word written
-at the same edge, and starts with every word unknown. The sign-off
-configuration names this model.
+The kit's simulation model of this macro ORs the write data into the
+addressed word instead of overwriting it, so the project has its own
+(``models/fakeregfile_32x46.v``). It overwrites the addressed word with the
+masked bits and registers read data on ``rclk`` when ``ren_in`` is high.
+After a rising ``rclk`` with ``ren_in`` low it gives unknown data, as the
+kit's model does, so a design that uses ``rdata_out`` later than the edge
+after its read fails in four-state simulation whenever the read clock runs.
+It gives unknown data on a read of a word written at the same edge, and
+starts with every word unknown. The sign-off configuration names this model.
 
 Figures that depend on the macro's timing or power rest on its typical-only
 view and are estimates.
@@ -488,7 +501,8 @@ target.
    * - Bank write clock (one for each bank)
      - The bank writes in this cycle.
    * - Bank read clock (one for each bank)
-     - The bank is read in this cycle.
+     - The thread's re-read launches its read of the bank, or the thread's
+       check holds the word for the ``rrq`` register.
    * - Retire check of thread t
      - The thread's queue holds a load, or a re-read is open.
    * - Re-read registers of the datapath

@@ -22,7 +22,7 @@ RUNS = [
 FLAGS = {
     "lq_clock_control.sv": ("  logic open_all;", ["store_open", "snoop_shut", "slice_shut", "retire_open"]),
     "lq_datapath.sv": ("  assign wb_ready = ready_q", ["port_open", "port_shut", "check_open", "read_both", "read_swap",
-                                                      "read_twice"]),
+                                                      "read_twice", "read_once"]),
     "lq_register_file.sv": ("  logic                        counter_clk;", ["counter_open"]),
 }
 
@@ -48,8 +48,9 @@ CASES = [
      ".enable      (check_state[0] != CHECK_IDLE || check_state[1] != CHECK_IDLE || gate_override),",
      ".enable      (check_state[0] != CHECK_IDLE || check_state[1] != CHECK_IDLE || gate_override || bad_check_open),"),
     ("read_both", "lq_datapath.sv",
-     "bank_read_enable[t * BANKS + b] = read_launch[t] && target_bank[t] == SELECT_BITS'(b);",
-     "bank_read_enable[t * BANKS + b] = (read_launch[t] || (bad_read_twice && t == 1 && capture[t]))"
+     "bank_read_enable[t * BANKS + b] = (read_launch[t] | candidate[t]) && target_bank[t] == SELECT_BITS'(b);",
+     "bank_read_enable[t * BANKS + b] = (read_launch[t] | (candidate[t] & ~(bad_read_once & t == 0))"
+     " | (bad_read_twice && t == 1 && check_state[t] == CHECK_SENT))"
      " && ((target_bank[t] == SELECT_BITS'(b)) != (bad_read_swap && t == 0) || (bad_read_both && t == 0));"),
     ("counter_open", "lq_register_file.sv",
      "write_strobe || !rst_sync_n || gate_override),",
@@ -57,7 +58,7 @@ CASES = [
 ]
 
 # Cases that share an edit above
-EXTRA_CASES = ["port_shut", "read_swap", "read_twice"]
+EXTRA_CASES = ["port_shut", "read_swap", "read_twice", "read_once"]
 
 
 def prepare(work):

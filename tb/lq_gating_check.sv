@@ -281,6 +281,7 @@ module lq_gating_check (
   bit read_open [THREADS];
   int read_bank [THREADS];
   int read_edge [THREADS];
+  int read_last [THREADS];
   int flush_edge [THREADS];
   bit read_blind [THREADS];
 
@@ -296,6 +297,7 @@ module lq_gating_check (
   longint opened = 0;
   longint closed = 0;
   longint reads_matched = 0;
+  longint reads_repeated = 0;
   int idle_closed_edges = 0;
 
   function automatic logic [7:0] advance(logic [7:0] position, int steps);
@@ -344,6 +346,7 @@ module lq_gating_check (
       flush_before[t] = 1'b0;
       retire_waits[t] = 0;
       read_open[t] = 1'b0;
+      read_last[t] = 0;
       flush_edge[t] = 0;
       read_blind[t] = 1'b0;
     end
@@ -479,6 +482,11 @@ module lq_gating_check (
         end else if (read_bank[thread] != bank) begin
           fail($sformatf("rrq request of thread %0d tag %03h (bank %0d), but bank %0d was read at edge %0d",
                          thread, rrq_tag, bank, read_bank[thread], read_edge[thread]));
+        end else if (read_last[thread] != edge_count - 1) begin
+          // The macro gives unknown data after a read clock edge with ren_in low, so the word that rrq takes
+          // must come from a read at the edge before.
+          fail($sformatf("rrq request of thread %0d tag %03h loaded at edge %0d, but bank %0d was last read at edge %0d",
+                         thread, rrq_tag, edge_count - 1, bank, read_last[thread]));
         end else begin
           reads_matched++;
         end
@@ -556,7 +564,7 @@ module lq_gating_check (
         end
       end
 
-      // One read a thread, and each read answered by a request or a flush
+      // One read a thread, repeated at every edge until its request or a flush
       if (override_known_off && reset_n_model) begin
         for (int t = 0; t < THREADS; t++) begin
           int reads;
@@ -570,14 +578,21 @@ module lq_gating_check (
             end
           end
           if (reads > 1) fail($sformatf("%0d banks of thread %0d read at one edge", reads, t));
-          if (reads == 1) begin
-            if (read_open[t] && flush_edge[t] < read_edge[t]) begin
+          if (reads == 1 && read_open[t] && flush_edge[t] < read_edge[t]) begin
+            if (bank != read_bank[t]) begin
+              fail($sformatf("thread %0d bank %0d read at edge %0d while bank %0d waits for the request of its read at edge %0d",
+                             t, bank, compare_edge, read_bank[t], read_edge[t]));
+            end else if (read_last[t] != compare_edge - 1) begin
               fail($sformatf("thread %0d bank %0d read again at edge %0d before a request for its read at edge %0d",
                              t, bank, compare_edge, read_edge[t]));
             end
+            read_last[t] = compare_edge;
+            reads_repeated++;
+          end else if (reads == 1) begin
             read_open[t] = 1'b1;
             read_bank[t] = bank;
             read_edge[t] = compare_edge;
+            read_last[t] = compare_edge;
             read_blind[t] = 1'b0;
           end
         end
@@ -589,8 +604,8 @@ module lq_gating_check (
       end
     end
     if (edge_count % 5000 == 0 && started) begin
-      $display("GATE CHECK edge %0d: %0d enables compared (%0d open, %0d stopped as required), %0d bank reads matched to their requests",
-               edge_count, compared, opened, closed, reads_matched);
+      $display("GATE CHECK edge %0d: %0d enables compared (%0d open, %0d stopped as required), %0d bank reads matched to their requests, %0d repeated reads",
+               edge_count, compared, opened, closed, reads_matched, reads_repeated);
     end
   end
 
