@@ -112,7 +112,7 @@ export FLOW_GRADE := $(GRADE)
 export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
 .PHONY: eco-equiv-released eco-equiv-released-bad eco-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -356,6 +356,9 @@ bench: $(if $(ECO),eco-source)
 # Clock gate checks of the extra bench, each seen failing on a copy of the RTL with one gate enable broken
 gate-check-cases: $(if $(ECO),eco-source)
 	$(PYTHON) $(SOURCE_PREFIX)tb/gate_check_cases.py --design $(BASE_DESIGN) --work $(CHECK_DIR)/gate_check_cases$(SUFFIX) --jobs $(THREADS)
+	$(BENCH_RUN) --gate-checks --four-state \
+		--build-dir $(CHECK_DIR)/gate_guards$(SUFFIX)/read_once --run latency --patch tests/cases/read_once.patch \
+		--expect-fail --expect-error 'gate check.*rrq request of thread [01] tag [0-9a-f]+ loaded at edge [0-9]+, but bank [0-9]+ was last read'
 	$(BENCH_RUN) --gate-checks --quick-build --jobs $(THREADS) \
 		--build-dir $(CHECK_DIR)/gate_guards$(SUFFIX)/no_clock --run idle --patch tests/cases/gate_guard_no_clock.patch \
 		--expect-fail --expect-error 'gate check compared no enable'
@@ -397,6 +400,20 @@ bank-paths: $(FLOW_DIR)/6_final.def
 RESET_SEEDS ?= 1-60
 reset-sweep: $(if $(ECO),eco-source)
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/reset_sweep$(SUFFIX) --jobs $(THREADS) --run reset --seeds $(RESET_SEEDS)
+
+# Every run of the main bench in four-state simulation, each at its own seed
+bench-four-state: $(if $(ECO),eco-source)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/bench_four_state$(SUFFIX) --four-state
+
+# Every run of the main bench in four-state simulation on a gate-level netlist, from X with the kit's cell models
+NETLIST ?= $(FLOW_DIR)/1_synth.v
+bench-netlist:
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/bench_netlist$(SUFFIX) --four-state --netlist $(NETLIST)
+
+# The gating run on the RTL that reads a bank once a re-read, which must lose the word to the macro's unknown data
+bench-four-state-bad: $(if $(ECO),eco-source)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/bench_four_state_bad$(SUFFIX) --run gating --four-state \
+		--patch tests/cases/read_once.patch --expect-fail --expect-error 'unknown rrq field while rrq_valid is high'
 
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on copies
 # with one reset broken each, which must fail in the part of the check that covers it

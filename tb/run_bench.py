@@ -17,6 +17,8 @@ BUILD = os.path.join(ROOT, "build", "bench")
 DESIGN = "design.json"
 # The clk period plusarg, set from the design description
 PERIOD = None
+# Simulator command of tools/tools.mk, another for a netlist
+SIMULATOR = "SIM_RUN"
 
 # Keep equal to the bench plusargs of design.json
 RUNS = [
@@ -94,13 +96,51 @@ def design_files():
     return bench["top"], files
 
 
-def simulator_command():
+def simulator_command(name="SIM_RUN"):
     with open(os.path.join(ROOT, "tools", "tools.mk")) as handle:
         for line in handle:
-            match = re.match(r"\s*SIM_RUN\s*=\s*(.+)", line)
+            match = re.match(rf"\s*{name}\s*=\s*(.+)", line)
             if match:
                 return shlex.split(match.group(1))
-    sys.exit("tools/tools.mk defines no SIM_RUN")
+    sys.exit(f"tools/tools.mk defines no {name}")
+
+
+def netlist_files(netlist):
+    """Cell models for a gate-level netlist: the kit's models, with the project's clock gate model in place of the
+    kit's, and copies renamed for every other threshold voltage that the netlist uses"""
+    kit = os.environ.get("FLOW_HOME")
+    if not kit:
+        sys.exit("--netlist needs FLOW_HOME, whose asap7 platform holds the cell models")
+    cells = os.path.join(kit, "platforms", "asap7", "verilog", "stdcell")
+    sources = sorted(os.path.join(cells, name) for name in os.listdir(cells) if re.match(r"asap7sc7p5t_.*_RVT_.*\.v$", name))
+    if len(sources) != 5:
+        sys.exit(f"expected five RVT cell model files in {cells}, found {len(sources)}")
+    with open(netlist) as handle:
+        used = set(re.findall(r"^\s*\w+_ASAP7_75t_(\w+)\s", handle.read(), re.M))
+    if not used <= {"R", "L", "SL"}:
+        sys.exit(f"{netlist} uses cells of unknown threshold voltages: {sorted(used - {'R', 'L', 'SL'})}")
+    text = []
+    modules = []
+    for source in sources:
+        with open(source) as handle:
+            content = handle.read()
+        # Drop the kit's clock gate model, which the project's model replaces
+        content, count = re.subn(r"module ICGx1_ASAP7_75t_R \(.*?\nendmodule", "", content, flags=re.S)
+        if source.endswith(("SEQ_RVT_TT_220101.v",)) and count != 1:
+            sys.exit(f"no ICGx1_ASAP7_75t_R model found in {source}")
+        text.append(content)
+        modules += re.findall(r"^module \w+_ASAP7_75t_R\b.*?^endmodule", content, flags=re.S | re.M)
+    for suffix in sorted(used - {"R"}):
+        text.append("`timescale 1ns/10ps\n`celldefine\n")
+        text += [re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", module) + "\n" for module in modules]
+        text.append("`endcelldefine\n")
+        with open(os.path.join(ROOT, "models", "ICGx1_ASAP7_75t_R.v")) as handle:
+            text.append(handle.read().replace("ICGx1_ASAP7_75t_R", f"ICGx1_ASAP7_75t_{suffix}"))
+    library = os.path.join(BUILD, "cell_models.v")
+    with open(library, "w") as handle:
+        handle.write("\n".join(text))
+    print(f"cell models for {', '.join(sorted(used))} cells in {library}", flush=True)
+    return [library, os.path.abspath(netlist)]
 
 
 def patched_copy(files, patch):
@@ -232,6 +272,46 @@ def run_all(binary, selected, trace):
     return all(results)
 
 
+def four_state_command(file_list, top, plusargs, trace):
+    seed = re.search(r"\+seed=(\d+)", plusargs)
+    command = simulator_command(SIMULATOR) + [f"-D{define}" for define in design_defines()]
+    command += ["-f", file_list, "--top", top, "--seed", seed.group(1) if seed else "1"]
+    return command + plusargs.split() + (["+trace"] if trace else []) + [PERIOD]
+
+
+def run_all_four_state(file_list, top, selected, trace):
+    # Compile and run each run on its own, since the simulator builds as it runs
+    print(" ".join(four_state_command(file_list, top, selected[0], trace)), "...", flush=True)
+    results = []
+    total = 0.0
+    for index, plusargs in enumerate(selected, 1):
+        name = run_name(plusargs)
+        start = time.time()
+        result = subprocess.run(four_state_command(file_list, top, plusargs, trace), cwd=ROOT,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        seconds = time.time() - start
+        total += seconds
+        with open(os.path.join(BUILD, name + ".four_state.log"), "w") as log:
+            log.write(result.stdout)
+        passed = judge(result.stdout, result.returncode)
+        print(f"[{index}/{len(selected)}] {name}: {'PASS' if passed else 'FAIL'} in {seconds:.1f} s, four-state",
+              flush=True)
+        if not passed:
+            errors = [line for line in result.stdout.splitlines()
+                      if line.startswith("ERROR") or "BENCH FAIL" in line or line.startswith("%")]
+            for line in errors[:3] or result.stdout.splitlines()[-3:]:
+                print("    " + line)
+            if len(errors) > 3:
+                print(f"    ... {len(errors) - 3} more error lines in {name}.four_state.log")
+        results.append((name, passed))
+    failed = [name for name, passed in results if not passed]
+    print(f"{len(results) - len(failed)} of {len(results)} runs passed in four-state simulation, "
+          f"{total:.1f} s in all")
+    if failed:
+        print("failed: " + " ".join(failed))
+    return not failed
+
+
 def judge_expected(output, passed, args):
     # Count only a failure that the bench reports, not a compile error, a crash or a time-out
     if passed:
@@ -253,7 +333,7 @@ def main():
                         help="with --run: run it once for each seed of a list such as 1-60, on one build")
     parser.add_argument("--trace", action="store_true", help="print one TRACE line per port transfer")
     parser.add_argument("--four-state", action="store_true",
-                        help="run the selected run under the four-state simulator of tools/tools.mk")
+                        help="run the selected runs, or every run, under the four-state simulator of tools/tools.mk")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--build-dir", help="build and log folder instead of build/bench")
@@ -271,11 +351,14 @@ def main():
                              "check, and from no other")
     parser.add_argument("--after-pass", action="store_true",
                         help="with --expect-fail: accept a BENCH FAIL line that follows BENCH PASS")
+    parser.add_argument("--netlist", metavar="NETLIST",
+                        help="with --four-state: run on this gate-level netlist, with the kit's cell models, in place "
+                             "of the RTL")
     parser.add_argument("--quick-build", action="store_true",
                         help="compile the C++ without optimisation: faster to build, slower to run")
     args = parser.parse_args()
 
-    global BUILD, DESIGN, PERIOD
+    global BUILD, DESIGN, PERIOD, SIMULATOR
     DESIGN = args.design
     PERIOD = period_plusarg()
     if args.build_dir:
@@ -304,18 +387,24 @@ def main():
         sys.exit("--expect-fail needs --run")
     if args.patch and args.no_build and not args.four_state:
         sys.exit("--patch needs a build")
+    if args.netlist:
+        if not args.four_state or args.gate_checks or args.patch:
+            sys.exit("--netlist needs --four-state, and takes neither --gate-checks nor --patch")
+        if not os.path.isfile(args.netlist):
+            sys.exit(f"no netlist {args.netlist}")
+        with open(os.path.join(ROOT, DESIGN)) as handle:
+            rtl = set(json.load(handle)["files"])
+        files = [name for name in files if name not in rtl] + netlist_files(args.netlist)
+        SIMULATOR = "SIM_NETLIST_RUN"
     if args.patch:
         files = patched_copy(files, args.patch)
     if args.four_state:
-        if len(selected) != 1:
-            sys.exit("--four-state needs --run")
         file_list = os.path.join(BUILD, "bench.f")
         with open(file_list, "w") as handle:
             handle.write("\n".join(files) + "\n")
-        seed = re.search(r"\+seed=(\d+)", selected[0])
-        command = simulator_command() + [f"-D{define}" for define in design_defines()]
-        command += ["-f", file_list, "--top", top, "--seed", seed.group(1) if seed else "1"]
-        command += selected[0].split() + (["+trace"] if args.trace else []) + [PERIOD]
+        if len(selected) > 1:
+            sys.exit(0 if run_all_four_state(file_list, top, selected, args.trace) else 1)
+        command = four_state_command(file_list, top, selected[0], args.trace)
         print(" ".join(command), flush=True)
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         sys.stdout.write(result.stdout)
