@@ -480,12 +480,22 @@ mutants", give the runs and the failing lines, and the runs record
    * - T4
      - 64 7 and all 9: a bank's read or write gate held open.
      - survivor (kept)
-     - None possible at a port: the gate clocks only the ``rclk`` or
-       ``wclk`` pins of the bank's three macros, which load only with
-       ``ren_in`` or ``wen_in`` high, the nets that open the gate anyway.
-     - Listed survivor. Every main-bench run passes with identical logs and
-       traces, and ``tb/mutant_lockstep.py`` finds every output equal to the
-       netlist with every mutant off.
+     - None possible at a port. The gate clocks only the ``rclk`` or
+       ``wclk`` pins of the bank's three macros. An extra ``rclk`` pulse
+       with ``ren_in`` low makes the read data unknown, as ``CTRL[3]`` does
+       in every bank, and the design uses a word only at the edge after a
+       read with ``ren_in`` high (see H1). The macros write only with
+       ``wen_in`` high, the net that opens the write gate anyway.
+     - Listed survivor. On the release 1.3 netlists with the earlier model,
+       every main-bench run passes with identical logs and traces, and
+       ``tb/mutant_lockstep.py`` finds every output equal to the netlist
+       with every mutant off. With the present model and RTL, the RTL edits
+       ``tests/cases/mutant7_read_gate_open.patch`` and
+       ``mutant9_write_gate_open.patch`` give every output equal to the RTL
+       at every edge of the twelve runs, at 64, 96 and the grade in
+       four-state simulation and at 64 in two-state simulation. The
+       two-state form fails the bench at 96 even on an unchanged copy, so
+       it is not counted there.
    * - T5
      - All 10: thread 0's compare slice clock held running.
      - survivor (kept)
@@ -509,3 +519,42 @@ mutants", give the runs and the failing lines, and the runs record
        8 edges a clear at best (37.3 ms of simulated time at 1.111 ns), far
        beyond the bench's time budget, and no port presets a counter.
      - Listed survivor.
+
+Model review
+============
+
+After release 1.4 the project's register-file model was compared with the
+kit's own model of ``fakeregfile_32x46``. The bench runs are named by their
+plusargs, and the testbench notes, section "Clock gate checks", and the
+specification, sections "Retire check" and "Memories", give the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The project's model held ``rdata_out`` at a rising ``rclk`` with
+       ``ren_in`` low, where the kit's model gives unknown data. With
+       ``CTRL[3]`` or ``scan_en`` every bank read gate is open, and the
+       ``rrq`` fields were taken from the macro output at an edge later than
+       the one after the read. With the kit's read behaviour, the gating run
+       (seed 9) fails in four-state simulation with 26 errors at 64 and 96
+       entries and at the grade, first ``unknown rrq field while rrq_valid
+       is high``, and the grade's reset run (seed 8) fails with 2.
+     - serious
+     - The model gives unknown data after a read clock edge with ``ren_in``
+       low and keeps its masked write. The bank read enable stays high while
+       the thread's check waits for the ``rrq`` register, so the word that
+       the register takes comes from the read at the edge before.
+     - ``make bench-four-state`` at 64, 96 and the grade, 12 of 12 runs
+       each, and the ECO levels' sets; ``make bench-four-state-bad``, which
+       sees the gating run fail on ``tests/cases/read_once.patch``; the
+       extra bench's read rule, with that patch failing its latency, reset
+       and gating runs; ``make bench-netlist`` on the synthesized netlists
+       of the three base levels, 12 of 12 each. CI runs the four-state sets
+       and the bad case.
