@@ -46,4 +46,5 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 26_release_1_3         sign-off    96, 1 GHz    0.013    0.000    0.010     0    -                9,969 um2, 51%
 27_testbench           bench       64, 96       -        -        -         -    -                27 of 30 at the grade
 28_release_1_4         sign-off    all five     -        -        -         -    -                release bars at 3 of 5
+29_regfile_model       bench       all five     -        -        -         -    -                four-state 12 of 12 each
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
