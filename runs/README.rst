@@ -47,6 +47,7 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 27_testbench           bench       64, 96       -        -        -         -    -                27 of 30 at the grade
 28_release_1_4         sign-off    all five     -        -        -         -    -                release bars at 3 of 5
 29_spare_check         spares      64, 96       -        -        -         -    -                clusters 25/25, 32/36
+30_regfile_model       bench       all five     -        -        -         -    -                four-state 12 of 12 each
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
 
 Releases
