@@ -505,9 +505,9 @@ signoff:
 
 # The released routed database of the size, which the frozen flow must rebuild byte for byte
 released-check: $(BASE_FLOW_DIR)/6_final.def
-	@grep -F ' $(BASE_FLOW_DIR)/6_final.odb' eco/released_1_1.sha256 | sha256sum --check - \
-		&& echo "released-check: PASS, $(BASE_FLOW_DIR)/6_final.odb is release 1.1's" \
-		|| { echo "released-check: FAIL, $(BASE_FLOW_DIR)/6_final.odb differs from release 1.1's"; exit 1; }
+	@grep -F ' $(BASE_FLOW_DIR)/6_final.odb' eco/released_1_5.sha256 | sha256sum --check - \
+		&& echo "released-check: PASS, $(BASE_FLOW_DIR)/6_final.odb is release 1.5's" \
+		|| { echo "released-check: FAIL, $(BASE_FLOW_DIR)/6_final.odb differs from release 1.5's"; exit 1; }
 
 # Remove what this Makefile builds for the size, and sign-off's own folders for its level
 # With ECO=1 or GRADE=1000 only that level's folders go, and the released layout stays.
