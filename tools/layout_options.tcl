@@ -9,3 +9,6 @@ set clock_tree_options [list -max_skew $clock_max_skew]
 # Change only the cells of failing paths on a routed design
 set eco_setup_options {-few_cells}
 set eco_hold_options {-hold_missed_only}
+
+# Swap threshold voltages alone on a routed design, with no moves and no rebuilt logic
+set swap_options {-sequence vt_swap -skip_cell_moves -skip_remap}
