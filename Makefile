@@ -133,7 +133,7 @@ $(STAMP_DIR)/2_1_floorplan: FORCE
 $(STAMP_DIR)/2_2_scan: FORCE
 	$(call stamp,flow/scan_insert.tcl $(LAYOUT_COMMON))
 $(STAMP_DIR)/2_3_pins: FORCE $(if $(GRADE),$(BASE_FLOW_DIR)/6_final.def)
-	$(call stamp,flow/pins.tcl $(LAYOUT_COMMON) $(if $(GRADE),$(BASE_FLOW_DIR)/2_3_pins.def))
+	$(call stamp,flow/pins.tcl $(LAYOUT_COMMON) $(if $(GRADE),$(BASE_FLOW_DIR)/2_3_pins.def,flow/pins_$(SIZE).def))
 $(STAMP_DIR)/2_floorplan: FORCE
 	$(call stamp,flow/pdn.tcl $(LAYOUT_COMMON))
 $(STAMP_DIR)/3_place: FORCE

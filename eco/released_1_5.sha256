@@ -1,2 +1,2 @@
-33ecf7fe1ce1f46a2c739af2577be70172914e4c083a6ec972a9ac687c2ef399  build/flow/6_final.odb
-b4f29ec12ae42603c4c248d3ba1f3d88a4ffb3536f1f5fd9e82689166eba0c7c  build/flow96/6_final.odb
+596175a4311ab213b2da0d927b6576c55f3d17c3da5974f053edf40d6c457e3d  build/flow/6_final.odb
+910555549ee4022c84f6970291b120cb80aba502ed86bbe596eda30bb6ed4233  build/flow96/6_final.odb

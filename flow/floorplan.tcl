@@ -46,8 +46,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d instances, cell area %.1f um2 (scan flops counted), macro area %.1f um2 in %d macros" \
   [llength [$block getInsts]] $cell_area $macro_area [llength $macros]]
-# A speed grade keeps the outline of its released level
-# Its netlist is built for another clock, so the settings give the cell area that sized the released outline.
+# Keep the released outline
+# The settings give the cell area that sized the released outline, since the netlist has changed since.
 if {[info exists outline_cell_area]} {
   set cell_area $outline_cell_area
   puts [format "floorplan: core sized from the released cell area, %.1f um2" $cell_area]
@@ -187,7 +187,7 @@ foreach inst [dict keys $west_cells] {
 }
 
 # Size the channels for pin escape and hold buffers
-# A speed grade keeps the west strip of its released level, and with it the macro columns
+# Keep the released west strip, and with it the macro columns
 if {[info exists outline_west_area]} {
   set west_area $outline_west_area
   puts [format "floorplan: west strip sized from the released strip, %.1f um2" $west_area]

@@ -10,7 +10,7 @@ read_db $flow_dir/2_2_scan.odb
 
 set block [ord::get_db_block]
 
-# A speed grade shares the abstract of its released level
+# Keep the pins of the released abstract
 # With a reference layout in the settings, every pin takes the layer, shape and place that the reference gives it,
 # and the stage stops if any port is left over on either side.
 if {[info exists pin_reference_def]} {

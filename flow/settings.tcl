@@ -39,6 +39,17 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL}
 # Floorplan
 set site asap7sc7p5t
 set core_utilization 0.46
+
+# Outline of the first release of each size
+# The outline, the west strip and with them the macro columns and pins stay as the frozen netlist sized them. The
+# read fix of release 1.5 changed the netlist's area, and sized from it the core came out one site narrower.
+set flow_size [expr {[info exists ::env(FLOW_SIZE)] ? $::env(FLOW_SIZE) : 64}]
+set released_outlines {64 {6483.4 1133.7} 96 {8979.0 1410.7}}
+lassign [dict get $released_outlines $flow_size] outline_cell_area outline_west_area
+
+# Pins of the first release of each size
+# The pin placer follows the netlist, so the pins are read from the release's own pin stage to keep the abstract.
+set pin_reference_def flow/pins_$flow_size.def
 set core_margin 2.5
 set macro_halo 2.0
 set macro_gap 4.0
