@@ -238,17 +238,27 @@ set compare_and4 AND4x2_ASAP7_75t_L
 set compare_or4 OR4x2_ASAP7_75t_L
 
 # Add the write-data flop
-# Bit 4 of the register port's data had no flop, so its port gets an input buffer like bit 3's.
+# Bit 4 of the register port's data had no flop, so its port gets a copy of the buffers between rp_wdata[3] and its
+# flop, the hold buffers of the base included, each beside its original.
 set write_data_template [register u_register_port.write_data_q\[3\]]
 set write_data_flop [add_flop u_register_port.write_data_q\[4\] {$_DFF_P_} $write_data_template]
 dict set beside $write_data_flop $write_data_template
-set input_template [[net_driver [pin_net $write_data_template D]] getInst]
-if {![is_buffer $input_template]} {
-  error "eco1: write_data_q\[3\] is not driven by an input buffer"
+set input_chain {}
+set net [pin_net $write_data_template D]
+while {[net_driver $net] ne "" && [is_buffer [[net_driver $net] getInst]]} {
+  set input_chain [linsert $input_chain 0 [[net_driver $net] getInst]]
+  set net [pin_net [lindex $input_chain 0] A]
 }
-set write_data_input [gate [master_of $input_template] eco1_write_data_4_input \
-  [list A [[$block findBTerm rp_wdata\[4\]] getNet]]]
-dict set beside [$block findInst eco1_write_data_4_input] $input_template
+if {[llength $input_chain] == 0 || [llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getName] ne "rp_wdata\[3\]"} {
+  error "eco1: write_data_q\[3\] is not reached from rp_wdata\[3\] through buffers alone"
+}
+set write_data_input [[$block findBTerm rp_wdata\[4\]] getNet]
+foreach template $input_chain {
+  set name [expr {$template eq [lindex $input_chain 0] ? "eco1_write_data_4_input" : "eco1_write_data_4_hold_[llength $new_cells]"}]
+  set write_data_input [gate [master_of $template] $name [list A $write_data_input]]
+  dict set beside [$block findInst $name] $template
+}
+note "write_data_q\[4\] takes rp_wdata\[4\] through [llength $input_chain] buffers, as bit 3 does"
 [$write_data_flop findITerm D] connect $write_data_input
 
 # Add the control bit
@@ -936,6 +946,33 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 time_summary final
+
+# Swap threshold voltages on late paths
+# The new logic reads late nets of the base, and a base layout built after the edit was planned can leave those
+# paths a few ps short on the extracted wires. A cell of another threshold voltage has the same footprint and pins,
+# so no cell moves, no wire changes and the extracted parasitics still hold. The database is written again after.
+set swap_margin 10
+if {[sta::worst_slack -max] < $swap_margin} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before $inst [master_of $inst]
+  }
+  set_dont_use $dont_use_cells
+  repair_timing -setup -setup_margin $swap_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_size_down -skip_last_gasp {*}$swap_options
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters_before $inst] && [dict get $masters_before $inst] ne [master_of $inst]} {
+      note "swapped [unescape [$inst getName]] from [dict get $masters_before $inst] to [master_of $inst]"
+      incr swapped
+    }
+  }
+  note "swapped $swapped cells"
+  write_db $flow_dir/6_final.odb
+  write_def $flow_dir/6_final.def
+  write_verilog $flow_dir/6_final.v
+  time_summary swapped
+}
 west_port_slacks final
 foreach flop $exempt_flops {
   set pin [sta::db_to_sta_pin [$flop findITerm D]]
