@@ -41,6 +41,36 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the clock of registers that take late inputs
+# Registers on the ungated tree see their clock well before the mean arrival that the port budgets count from. Where
+# the settings ask for it, each such register whose worst path from an input port misses setup gets one buffer on
+# its clock pin, grouped by leaf net, ahead of repair.
+if {[info exists input_skew_buffer]} {
+  set late_registers [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $input_skew_below] {
+    if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend late_registers [[$clock_pin getNet] getName] [$inst getName]/CLK
+  }
+  set skew_index 0
+  dict for {leaf pins} $late_registers {
+    set pins [lsort -unique $pins]
+    insert_buffer -buffer_cell $input_skew_buffer -load_pins [get_pins $pins] \
+      -buffer_name input_skew_$skew_index -net_name input_skew_$skew_index
+    puts "cts: [llength $pins] registers on $leaf clocked through input_skew_$skew_index"
+    incr skew_index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Report the tree before repair
 file delete -force $report_dir/4_cts_clock.rpt
 report_clock_groups clk $report_dir/4_cts_clock.rpt

@@ -22,3 +22,9 @@ set setup_repair_options [list -setup_margin 20]
 # Spare cells
 # The shorter period leaves a fix less new wire, so every site must lie nearer a cluster.
 set spare_radius 35.0
+
+# Clock of the registers behind the south inputs
+# After the tree they missed setup by up to 34 ps from south inputs, and repair before and after routing could not
+# close them, so each gets one clock buffer of delay.
+set input_skew_buffer BUFx2_ASAP7_75t_R
+set input_skew_below 0
