@@ -692,6 +692,75 @@ entries").
 Spare cells
 -----------
 
+Both base layouts carry spare cells, so that a fault found after tape-out
+can be fixed in the metal layers alone. The spares are meant for fixes that
+are not known yet, so their mix follows the kinds of change that a
+metal-only fix makes, and each cluster holds one whole fix of 30 gates and
+4 flops.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - Invert a signal
+     - 4 ``INVx2``
+   * - Gate or force an enable
+     - 4 ``NAND2x1``, 4 ``NOR2x1``, 4 ``AND2x2``, 3 ``OR2x2``, and 2
+       ``AO21x1`` and 2 ``OA21x2`` that gate and force in one cell
+   * - Select between two sources
+     - 4 ``AO22x1``, each with an inverter of the first row for the select
+       (the kit has no multiplexer cell)
+   * - Add a state bit with reset
+     - 4 ``SDFHx1``. The reset is an ``AND2`` on D, as in the design, since
+       the kit's scan flop has no reset pin.
+   * - Drive a new long net
+     - 3 ``BUFx4``
+   * - Tie the inputs low
+     - 6 ``TIELOx1``, one for six cells
+
+A cluster holds 40 cells with 4.48 um2 of area. Every gate input and the D,
+SE and SI pins of each flop are tied low through the cluster's own tie
+cells, and every output is left open. The flops' clock pins are on the
+ungated ``clk`` from the spare stage on, so the tree builder hangs them on
+the tree like any other register, and a fix that uses one finds its clock
+in place and balanced, with no new clock wire. A fix that needs a gated or
+an ``rp_clk`` flop moves that pin to a leaf of the other tree. The spare
+flops are on no scan chain, because they hold no state that a test needs
+and a chain would give their outputs loads. A fix that uses one can stitch
+it into a chain through its tied SI and SE pins. The 100 spare flops at 64
+entries (144 at 96) toggle their clock pins at every edge, which the idle
+ratio counts.
+
+A fix that puts a spare gate into a path adds the gate and two new wires of
+up to the radius R each, one from the old driver and one to the old load.
+At the slow corner an x1 gate of the kit drives 6.4 ps per fF (``NAND2x1``,
+15 ps with no load), and the router's average signal wire has 32.3 ohm and
+0.173 fF per um, so a wire of L um costs about 1.11 L + 0.0028 L\ :sup:`2`
+ps. A fix may take a tenth of the period. At 900 MHz that leaves 96 ps for
+the two wires after the gate, which gives R = 39.4 um, rounded to 40 um. At
+1,000 MHz it leaves 85 ps and R = 35 um, which the grade's settings set.
+
+The clusters stand on a grid over the core, with as many columns and rows as
+keep the pitch at most 30 um, spread evenly so that the outer ones stand
+half a pitch inside the core: 5 by 5 at 64 entries (a pitch of 25.9 um) and
+6 by 6 at 96 and at the grade (25.6 um). In the open, no site is then
+farther than one pitch from a cluster. A cluster is 4 um wide in 5 rows. It
+keeps 0.5 um clear of every macro halo and of the bands, 4 um deep, where
+the port buffers stand along each edge over the span of that edge's pins. A
+grid point that falls on a macro or a band takes the nearest free place
+within half a pitch, in the usual shape or 2 um wide in 10 rows, which fits
+the channels between macro columns. The spare stage of the placement
+script (``flow/spares.tcl``) finds the macros, the pins and the core by
+query after global placement and scan stitching, and writes
+``3_3_spares.odb``. The gates, the tie cells and the tie nets are
+``dont_touch`` from that stage on, and the flops from the clock tree on,
+because the tree builder stops on a ``dont_touch`` flop. Every spare is
+locked after legalization. Repair, the clock tree, routing, the routed
+repair stage and fill therefore leave every spare as placed, and ECO 1 uses
+none. The runs record "Spare cells" gives the counts, the shares of cells
+and of standard-cell area, and the largest distance at each level.
+
 The spare cell check reads a placed or routed DEF with the flow settings, a
 later settings file over an earlier one, and holds the spares to this plan.
 It fails if a point of the grid over the core has no cluster, if a cluster
@@ -992,9 +1061,11 @@ when the next head equals the position at which the allocation lands
        threads' ``exempt_q`` on ``clk``, each a scan flop of its sibling's
        master
    * - Register port
-     - 7
-     - 7
-     - Input buffer of ``rp_wdata[4]``, a copy of the load gate of
+     - 9
+     - 8
+     - Copies of the buffers between ``rp_wdata[3]`` and its flop (the input
+       buffer and the base's hold buffers: three at 64 entries, two at 96),
+       a copy of the load gate of
        ``CTRL[3]`` (which also resets to 0 and loads under the same write
        enable) with two inverters, and the read-back of bit 4 at address 0
    * - Exemption flags
@@ -1011,8 +1082,8 @@ when the next head equals the position at which the allocation lands
        index with each thread's head, and one AO221 gate on the snooped
        path, plus one shared gate for ``CTRL[2]`` and ``CTRL[4]``
    * - Total
-     - 215
-     - 231
+     - 217
+     - 232
      -
 
 The next head is rebuilt because the D inputs of ``head_q`` settle only 45
@@ -1030,6 +1101,16 @@ release 1.5. The reset reaches the flags through a buffer beside its
 synchronizer, because the flags' gates stand far from it, and wired to its
 own net they made its path to ``rt1_ready`` 114 ps slower and missed setup
 by 11 ps at 64 entries (runs record "Spare cells").
+
+The script works on whatever base layout make has built, so it copies what
+the base has put on the paths that it follows: the hold buffers in front of
+``write_data_q[3]`` are copied for bit 4, since without them the new flop
+missed hold by 2.7 ps at 64 entries. When the edit ends under 10 ps of setup
+slack on the extracted wires, the script swaps the threshold voltage of
+cells on the late paths (the same footprint and pins, so no cell moves and no
+wire changes) and writes the database again. On the bases of release 1.5 it
+swapped 3 cells at 64 entries (from -11.9 to +17.5 ps) and 6 at 96 (from
++6.6 to +8.0 ps), each listed in the script's log.
 
 Placement, clocks and scan
 --------------------------
