@@ -136,6 +136,15 @@ def netlist_files(netlist):
         text.append("`endcelldefine\n")
         with open(os.path.join(ROOT, "models", "ICGx1_ASAP7_75t_R.v")) as handle:
             text.append(handle.read().replace("ICGx1_ASAP7_75t_R", f"ICGx1_ASAP7_75t_{suffix}"))
+    # Stub the physical cells of a routed netlist, which have no signal pins and no model
+    with open(netlist) as handle:
+        instantiated = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", handle.read(), re.M))
+    defined = set(re.findall(r"^module (\w+)", "\n".join(text), re.M))
+    missing = sorted(instantiated - defined)
+    physical = [name for name in missing if re.match(r"(TAPCELL|FILLER|DECAP)", name)]
+    if len(physical) != len(missing):
+        sys.exit(f"{netlist} uses cells with no model: {sorted(set(missing) - set(physical))}")
+    text += [f"module {name} ();\nendmodule\n" for name in physical]
     library = os.path.join(BUILD, "cell_models.v")
     with open(library, "w") as handle:
         handle.write("\n".join(text))
