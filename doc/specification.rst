@@ -1124,10 +1124,14 @@ step.
 
 ``write_data_q[4]`` hangs on the clock leaf of ``write_data_q[3]``, and each
 ``clk`` flop on the nearest leaf of the ungated ``clk`` tree. Each new flop
-is stitched into a chain of its own clock: ``write_data_q[4]`` into chain 7
-after ``write_data_q[3]`` (47 to 48 flops), and the three ``clk`` flops at the
-scan-in end of the shortest ``clk`` chains (chains 1, 3 and 5 at 64 entries,
-all 903 long, and chains 0 and 3 at 96, 1,217 and 1,218 long). The chains
+is stitched into a chain of its own clock right behind its sibling, so that
+it drives the scan input of a flop beside it: ``write_data_q[4]`` into chain
+7 after ``write_data_q[3]`` (47 to 48 flops), ``CTRL[4]`` after
+``CTRL[3]`` and each thread's flag after that thread's ``pending_valid``. At
+64 entries these are chain 5 (903 flops) and chain 3 (904), at 96 chains 1
+(1,218) and 2 (1,219). At an end of a shortest chain, where the script of
+release 1.2 put them, the control flop on the base of release 1.5 drove a
+scan path across the die and broke the slew limit by 3 ps. The chains
 file of the ECO level gives the new lengths to the scan shift simulation.
 
 Routing and timing

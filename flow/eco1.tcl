@@ -807,34 +807,22 @@ if {!$placed} {
   error "eco1: $write_data_name is on no chain"
 }
 
-# Put each clk flop on the nearer end of a shortest clk chain
+# Put each clk flop behind its sibling on the sibling's chain
+# The new flop then drives the scan input of a flop beside it. At the end of a shortest chain, the control flop on
+# the base of release 1.5 drove a scan input across the die and broke the slew limit by 3 ps.
 foreach flop [list $control_flop {*}$exempt_flops] {
-  set shortest ""
-  foreach chain $chains {
-    if {[chain_field $chain clock] eq "clk"} {
-      set length [llength [dict get $chain members]]
-      if {$shortest eq "" || $length < $shortest} {
-        set shortest $length
-      }
-    }
-  }
-  set best ""
+  set sibling_name [unescape [[dict get $flop_siblings $flop] getName]]
+  set placed 0
   for {set number 0} {$number < [llength $chains]} {incr number} {
-    set chain [lindex $chains $number]
-    set members [dict get $chain members]
-    if {[chain_field $chain clock] ne "clk" || [llength $members] != $shortest} {
-      continue
-    }
-    foreach position [list -1 [expr {[llength $members] - 1}]] {
-      set end [flop_named [lindex $members [expr {max($position, 0)}]]]
-      set span [distance [inst_center $end] [inst_center $flop]]
-      if {$best eq "" || $span < $best_span} {
-        set best [list $number $position]
-        set best_span $span
-      }
+    set position [lsearch -exact [dict get [lindex $chains $number] members] $sibling_name]
+    if {$position >= 0} {
+      stitch $number $position $flop
+      set placed 1
     }
   }
-  stitch {*}$best $flop
+  if {!$placed} {
+    error "eco1: $sibling_name is on no chain"
+  }
 }
 
 # Write the chains
