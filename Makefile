@@ -111,7 +111,7 @@ export SIGNOFF_MODE := flow
 export FLOW_GRADE := $(GRADE)
 export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
-.PHONY: eco-equiv-released eco-equiv-released-bad eco-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
+.PHONY: eco-equiv-released eco-equiv-released-bad eco-image spare-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
 	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -329,6 +329,11 @@ SPARE_BAD_DIR := $(CHECK_DIR)/spare_bad$(SUFFIX)/$(SPARE_STAGE)
 
 spare-check: $(SPARE_INPUT)
 	$(SPARE_CHECK) $(SPARE_DEF) --report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
+
+# Picture of the final layout with every spare cell marked
+spare-image: $(FLOW_DIR)/6_final.gds
+	$(PYTHON_EXE) flow/highlight_image.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def \
+		$(FLOW_DIR)/reports/spare_layout.png --cells '^spare_'
 
 # The same check on a copy with one cluster removed, and on one whose spare NAND2 drives a functional net and
 # whose spare NOR2 takes a functional net on an input

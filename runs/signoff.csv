@@ -8,19 +8,19 @@ ibaneta_lq,bench_store_clear_cycles,4
 ibaneta_lq,bench_workload_end_ns,1690
 ibaneta_lq,bench_workload_start_ns,579
 ibaneta_lq,bench_writebacks_per_kcycle,3000
-ibaneta_lq,cell_area_um2,7144.35
+ibaneta_lq,cell_area_um2,7251.51
 ibaneta_lq,core_area_um2,16782.2
 ibaneta_lq,die_area_um2,18102.6
 ibaneta_lq,excepted_endpoints,1204
 ibaneta_lq,exceptions,12
-ibaneta_lq,hold_slack_ns,0.010034
+ibaneta_lq,hold_slack_ns,0.008533
 ibaneta_lq,max_delays_ns,1.111
 ibaneta_lq,period_ns,1.111
-ibaneta_lq,power_mw,63.4975
-ibaneta_lq,setup_slack_ns,0.030217
-ibaneta_lq,synth_cells,45518
+ibaneta_lq,power_mw,63.5267
+ibaneta_lq,setup_slack_ns,0.021795
+ibaneta_lq,synth_cells,45593
 ibaneta_lq,timed_endpoints,27222
-ibaneta_lq,wire_length_um,455934
+ibaneta_lq,wire_length_um,459807
 ibaneta_lq_96,bench_idle_end_ns,2489
 ibaneta_lq_96,bench_idle_start_ns,156
 ibaneta_lq_96,bench_reread_request_cycles,4
@@ -30,19 +30,19 @@ ibaneta_lq_96,bench_store_clear_cycles,4
 ibaneta_lq_96,bench_workload_end_ns,1690
 ibaneta_lq_96,bench_workload_start_ns,579
 ibaneta_lq_96,bench_writebacks_per_kcycle,3000
-ibaneta_lq_96,cell_area_um2,9912.68
+ibaneta_lq_96,cell_area_um2,10040.5
 ibaneta_lq_96,core_area_um2,23519.3
 ibaneta_lq_96,die_area_um2,25077.9
 ibaneta_lq_96,excepted_endpoints,1204
 ibaneta_lq_96,exceptions,12
-ibaneta_lq_96,hold_slack_ns,0.010701
+ibaneta_lq_96,hold_slack_ns,0.00925
 ibaneta_lq_96,max_delays_ns,1.111
 ibaneta_lq_96,period_ns,1.111
-ibaneta_lq_96,power_mw,82.778
-ibaneta_lq_96,setup_slack_ns,0.029268
-ibaneta_lq_96,synth_cells,63052
+ibaneta_lq_96,power_mw,83.1223
+ibaneta_lq_96,setup_slack_ns,0.01368
+ibaneta_lq_96,synth_cells,63028
 ibaneta_lq_96,timed_endpoints,36714
-ibaneta_lq_96,wire_length_um,718434
+ibaneta_lq_96,wire_length_um,708807
 ibaneta_lq_96_1000,bench_idle_end_ns,2254
 ibaneta_lq_96_1000,bench_idle_start_ns,154
 ibaneta_lq_96_1000,bench_reread_request_cycles,4
