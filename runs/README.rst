@@ -48,6 +48,7 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 28_release_1_4         sign-off    all five     -        -        -         -    -                release bars at 3 of 5
 29_spare_check         spares      64, 96       -        -        -         -    -                clusters 25/25, 32/36
 30_regfile_model       bench       all five     -        -        -         -    -                four-state 12 of 12 each
+31_spare_cells         sign-off    64, 96       0.022    0.000    0.009     0    -                1,000 and 1,440 spares
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
 
 Releases
