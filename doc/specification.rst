@@ -758,8 +758,15 @@ query after global placement and scan stitching, and writes
 because the tree builder stops on a ``dont_touch`` flop. Every spare is
 locked after legalization. Repair, the clock tree, routing, the routed
 repair stage and fill therefore leave every spare as placed, and ECO 1 uses
-none. The runs record "Spare cells" gives the counts, the shares of cells
-and of standard-cell area, and the largest distance at each level.
+none.
+
+At 64 entries the 25 clusters hold 1,000 cells with 111.9 um2, 0.81% of
+all cells of the final layout, 1.86% of its 53,658 standard cells (every
+cell but macros, fill, decap and taps) and 1.54% of their area. At 96
+entries the 36 clusters hold 1,440 cells with 161.1 um2, 0.84% of all
+cells, 1.92% of its 75,119 standard cells and 1.60% of their area. The
+largest distance from a site to its nearest cluster is 24.1 um at 64 entries
+and 23.3 um at 96 (runs record "Spare cells").
 
 The spare cell check reads a placed or routed DEF with the flow settings, a
 later settings file over an earlier one, and holds the spares to this plan.

@@ -105,10 +105,20 @@ The netlist of the RTL of release 1.1 (synthesized from a copy of the tree with 
 the gating run at the same edge as its RTL, ``ERROR edge 3753 (4169.0 ns): unknown rrq field while rrq_valid is
 high``, so the netlist runs see the fault. No netlist run found an unknown that the RTL resolves.
 
-The final netlists were not run. None of those of the main build had been written after 02:30, so none came from
-the layouts of release 1.5: ``build/flow/6_final.v`` was written at 01:46 by a layout still in progress, the 96-entry
-and grade final netlists were from the day before, and no ECO 1 final netlist existed. ``make bench-netlist NETLIST=FILE`` runs any of
-them.
+The final netlists of the layouts of release 1.5 were run later, after the bench runner gave the physical cells of
+a routed netlist (tap, fill and decap cells, which have no model) empty stubs (commit 349b61c). They were the
+netlists built in the working checkout by the scripts of commit 559d598, whose databases the release clone rebuilds:
+``make bench-netlist NETLIST=...`` at each level, from X with the kit's cell models.
+
+==============  =================  =================
+Level           Runs passed        Simulated in
+==============  =================  =================
+64              12 of 12           17.1 s
+96              12 of 12           21.6 s
+64, ECO 1       12 of 12           16.7 s
+96, ECO 1       12 of 12           22.2 s
+96, 1 GHz       12 of 12           22.2 s
+==============  =================  =================
 
 Gate checks
 -----------
