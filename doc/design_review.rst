@@ -578,3 +578,20 @@ that H1 changed.
        "Speed grade", and how make builds the ECO levels and the grade is in
        the specification, sections "ECO 1: re-read every load" and "Speed
        grade: 1,000 MHz".
+   * - H3
+     - Survivors 7, 9 and 22 of the 64-entry draw change only a register
+       file's pins while it is idle (a read or write gate held open) or add
+       a read that no output uses, which are the classes that the sign-off
+       command sets aside for a kit RAM. The command applies that rule only
+       to macros with fakeram, OpenRAM and IHP pin names, not to the kit's
+       ``fakeregfile_32x46``, and the README gave them as misses of the
+       bench.
+     - minor
+     - Where the release runs' notes show exactly such a survivor, the open
+       row's reason starts with 'tool:', quotes what the command printed,
+       and names ``tb/mutant_lockstep.py`` as the check that stands in.
+       Survivors 8 and 10 are outside those classes and keep their reasons.
+     - The README's open rows and the Ibaneta-LQ status document, section
+       "Release bars", from the notes of the release runs in runs record
+       "Release 1.5"; ``tb/mutant_lockstep.py`` (runs records "Testbench"
+       and "Register-file model").
