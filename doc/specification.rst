@@ -729,8 +729,10 @@ an ``rp_clk`` flop moves that pin to a leaf of the other tree. The spare
 flops are on no scan chain, because they hold no state that a test needs
 and a chain would give their outputs loads. A fix that uses one can stitch
 it into a chain through its tied SI and SE pins. The 100 spare flops at 64
-entries (144 at 96) toggle their clock pins at every edge, which the idle
-ratio counts.
+entries (144 at 96) toggle their clock pins at every edge: with the queue
+empty they draw about 0.23 mW at 64 entries and 0.30 mW at 96, which raised
+the idle ratio from 3.65% to 4.92% and from 3.12% to 4.30%, against the
+limit of 15%.
 
 A fix that puts a spare gate into a path adds the gate and two new wires of
 up to the radius R each, one from the old driver and one to the old load.
