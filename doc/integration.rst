@@ -258,35 +258,46 @@ block's own timing. The views are rebuilt from a checkout and are never
 committed. ``build.txt`` in the views folder names the commit of the views
 and the SHA-256 of the database, DEF and GDS that they come from.
 
-The figures in this section come from the views of the final database whose
-SHA-256 begins ``b02839ba`` at 64 entries and ``53e3cf6c`` at 96 entries.
-Both layouts were built by the scripts of commit 8bba3c9 with four layout
-threads (``THREADS=4``), and their views were written and checked by scripts
-that have not changed since that commit. The views check passed all 12 of
-its checks on each.
+The views of release 1.5 come from the final databases below, each built by
+the scripts of commit ba92004 with four layout threads (``THREADS=4``) in one
+fresh clone, where the views check passed all 12 of its checks at every level
+(runs record "Release 1.5"). Check ``build.txt`` in the views folder against
+this table before you take the views.
 
-The ECO levels of release 1.2 were built by the scripts of commit 0246ba8
-with four layout threads, from those released databases. Their final
-databases' SHA-256 begin ``4161e5cc`` at 64 entries and ``fe68a4e9`` at 96
-entries, and a second run of the edit gave the same bytes. Their views check
-passed all 12 of its checks on each (runs record "Release 1.2"). Check
-``build.txt`` in ``build/eco1/views`` or ``build/eco1/views96`` against these
-before you take the views. The ECO levels keep the released ports, pins,
-outline and clock tree, and in that clone each ECO level's abstract was
-byte for byte its size's abstract of release 1.1. The timing models, the
-netlist, the parasitics and the GDS differ, and so do the written
-constraints, whose port delays name another register's clock pin as their
-reference.
+.. list-table::
+   :header-rows: 1
 
-The 1,000 MHz grade of release 1.3 is the 96-entry block of release 1.1
-built for ``clk`` at 1.000 ns by the scripts of commit 6255474 with four
-layout threads. Its final database's SHA-256 begins ``2d6cb067``. It keeps
-the released 96-entry outline, pins and pin order, and its abstract was byte
-for byte the released 96-entry abstract (runs record "Speed grade"), so
-either grade takes the same slot. Its timing models, netlist, parasitics,
-GDS and constraints are its own: take the models of the grade that the core
-runs, and meet the grade's outside budgets in "Port budgets". Its static
-drop is judged with 2.22 mW in each register file.
+   * - Level
+     - Views folder
+     - Final database's SHA-256 begins
+   * - 64 entries
+     - ``build/views``
+     - ``596175a4``
+   * - 96 entries
+     - ``build/views96``
+     - ``91055555``
+   * - 64 entries, ECO 1
+     - ``build/eco1/views``
+     - ``57e0a4c8``
+   * - 96 entries, ECO 1
+     - ``build/eco1/views96``
+     - ``203537fa``
+   * - 96 entries, 1,000 MHz
+     - ``build/views96_1000``
+     - ``025825ff``
+
+Both sizes keep the outline, pins and pin order of release 1.4, and every
+abstract of release 1.5 is byte for byte the abstract of its size at release
+1.4, so a block of either release, either ECO level or either grade takes the
+same slot. The base layouts now carry spare cells (the specification's
+floorplan section, subsection "Spare cells"), so their timing models,
+netlists, parasitics and GDS differ from release 1.4's. The ECO levels are
+edits of the release 1.5 bases and keep their ports, pins, outline and clock
+tree. Their written constraints name another register's clock pin as the
+port delays' reference. The 1,000 MHz grade's timing models, netlist,
+parasitics, GDS and constraints are its own: take the models of the grade
+that the core runs, and meet the grade's outside budgets in "Port budgets".
+Its static drop is judged with 2.22 mW in each register file.
 
 The register files have a typical timing view only, so every timing through
 a register file is an estimate at each corner, in the models as in the

@@ -1118,8 +1118,9 @@ missed hold by 2.7 ps at 64 entries. When the edit ends under 10 ps of setup
 slack on the extracted wires, the script swaps the threshold voltage of
 cells on the late paths (the same footprint and pins, so no cell moves and no
 wire changes) and writes the database again. On the bases of release 1.5 it
-swapped 3 cells at 64 entries (from -11.9 to +17.5 ps) and 6 at 96 (from
-+6.6 to +8.0 ps), each listed in the script's log.
+swapped 3 cells at 64 entries (from -11.6 to +18.0 ps) and 6 at 96, one of
+them a new cell (from +6.5 to +7.9 ps), each listed in the script's log
+(flow timing of release 1.5's clone).
 
 Placement, clocks and scan
 --------------------------

@@ -2,11 +2,11 @@
 Ibaneta-LQ status
 =================
 
-This document gives the state of the five sign-off levels at release 1.4,
-commit 3f1cb32: every figure against the specification's targets, what the
-sign-off and the release runs decided, the targets that stay open and the
-known weaknesses of each level. The README carries a short table of the
-same release.
+This document gives the state of the five sign-off levels. Section
+"Release 1.5" gives the state at release 1.5, commit ba92004, from runs
+record "Release 1.5". The sections after it keep the state at release 1.4,
+commit 3f1cb32, with the figures of that release and its history, for
+reference. The README carries a short table of release 1.5.
 
 Levels
 ======
@@ -30,6 +30,13 @@ its period (400, 450 and 500 ps).
 
 Release 1.4 changes the testbench alone, and every database of release 1.3
 was rebuilt byte for byte.
+
+Release 1.5 rebuilds both base layouts with spare cells for metal-only
+fixes, with the outline, pins and pin order of release 1.4, and derives the
+ECO 1 levels and the grade from them again. Its register-file model gives
+unknown data after a read clock edge with ``ren_in`` low, as the kit's model
+does, and the RTL fix that this showed keeps a bank's read enable high until
+the ``rrq`` register takes the word (design review finding H1).
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +66,137 @@ was rebuilt byte for byte.
      - 1,000 MHz
      - ``make SIZE=96 GRADE=1000 signoff``
 
+Release 1.5
+===========
+
+All five levels are signed off by the whole sign-off. In one fresh clone of
+release 1.5, commit ba92004, ``make signoff``, ``make SIZE=96 signoff``,
+``make ECO=1 signoff``, ``make SIZE=96 ECO=1 signoff`` and ``make SIZE=96
+GRADE=1000 signoff`` each ended in SIGNOFF PASS with every project check
+passing (runs record "Release 1.5"). The project's own checks now include
+the spare cell check, its bad and item cases, and the floorplan check's
+count of spare flops off the chains. Both base databases are release 1.5's
+byte for byte as ``eco/released_1_5.sha256`` gives them, and both abstracts
+are release 1.4's byte for byte.
+
+.. list-table:: Release 1.5, from runs record "Release 1.5"
+   :header-rows: 1
+
+   * - Figure
+     - 64 entries
+     - 96 entries
+     - 64, ECO 1
+     - 96, ECO 1
+     - 96, 1 GHz
+   * - Setup, worst, slow corner
+     - 21.8 ps
+     - 13.7 ps
+     - 21.7 ps
+     - 11.9 ps
+     - 14.2 ps
+   * - Hold, worst, fast corner
+     - 8.5 ps
+     - 9.3 ps
+     - 9.3 ps
+     - 9.3 ps
+     - 9.2 ps
+   * - Clock skew, sign-off
+     - 16.6 ps
+     - 16.8 ps
+     - 16.0 ps
+     - 16.7 ps
+     - 41.2 ps, missed and pending
+   * - Insertion delay, latest clock pin
+     - 213.1 ps, pending
+     - 233.3 ps, pending
+     - 213.2 ps, pending
+     - 233.5 ps, pending
+     - 263.0 ps, pending
+   * - Static drop
+     - 2.04%
+     - 1.71%
+     - 1.68%
+     - 1.46%
+     - 1.88%
+   * - Idle ratio
+     - 4.92%
+     - 4.30%
+     - 4.92%
+     - 4.30%
+     - 4.70%
+   * - Cells after synthesis
+     - 45,593
+     - 63,028
+     - 45,645
+     - 65,611
+     - 63,544
+   * - Spare cells, largest distance to a cluster
+     - 1,000, 24.1 um
+     - 1,440, 23.3 um
+     - 1,000, 24.1 um
+     - 1,440, 23.3 um
+     - 1,440, 23.3 um (radius 35 um)
+   * - ECO 1 edit (added, removed, resized, moved)
+     - -
+     - -
+     - 217, 0, 3, 0
+     - 232, 0, 5, 0
+     - -
+
+The figures that release 1.4 had and that moved, and their causes, are in
+runs records "Spare cells" and "Release 1.5". In short, the spares and the
+RTL fix moved the placement, so every slack moved: hold at 64 entries fell
+from 10.0 to 8.5 ps and setup at 96 entries from 29.3 to 13.7 ps. The spare
+flops' clock pins on the ungated tree raised the idle ratio by 1.2 to 1.4
+points at every level. The grade closes setup only with clock
+buffers ahead of its late input registers, which raised its skew to 41.2 ps
+against the target of 30 ps. That target is pending
+(``clock_skew_96_1000``), as is the insertion delay at every level.
+
+At the release bars, where the main bench alone counts for mutants and
+nothing may be open, the release runs of release 1.5 pass at both 96-entry
+levels and the grade (27 of 30 mutants and 20 of 20 in control logic at
+each, survivors 8, 9 and 10) and fail at both 64-entry levels on the
+mutants bar alone (25 of 30 against 26, survivors 7, 8, 9, 10 and 27). The
+read fix moved the line of survivor 22 of earlier draws, which the draw now
+numbers 27.
+
+Survivors 7, 9 and 27 lie in the classes that the sign-off command sets
+aside for a kit RAM (design review finding H3), and their open row's reason
+starts with 'tool:'. The release run printed, for example::
+
+    survivor 7 (all): rtl/lq_clock_gate.sv:10: u_datapath.g_thread[0].g_bank[1].u_bank.u_read_gate.enable stuck
+      at 1 at pin ENA of u_datapath.g_thread[0].g_bank[1].u_bank.u_read_gate.u_cell
+    survivor 9 (all): rtl/lq_bank.sv:22: u_datapath.g_thread[0].g_bank[0].u_bank.u_data_high.write_enable stuck
+      at 1 in 'write_enable | clock_override', in the logic of u_datapath.g_thread[0].g_bank[0].u_bank.u_write_gate.enable
+    survivor 27 (all): rtl/lq_datapath.sv:443: g_thread[1].u_thread.inflight_pos_q[0] stuck at 0 in
+      'target_bank[t] == SELECT_BITS'(b)', in the logic of u_datapath.bank_read_enable
+
+and set none of them aside. Mutants 7 and 9 clock a register file's read or
+write pins with its enable low, and 27 adds a read of bank 0 that no output
+uses (testbench notes, section "Surviving mutants"). The command sets such
+mutants aside only for macros with fakeram, OpenRAM and IHP pin names, and
+``fakeregfile_32x46`` has none of them. ``tb/mutant_lockstep.py`` stands in:
+on release 1.5's 64-entry mutant netlists it found every port of 7, 8, 9,
+10 and 27 equal to the reference at every edge of all twelve runs. Survivor
+8 needs about four million clears of one thread and cause, and 10 holds a
+slice clock running, so neither lies in those classes and both keep their
+reasons.
+
+Other limits at release 1.5: the DRC deck read 40 of the die's 196 windows
+at 64 entries and 52 of 256 at 96, as the command chooses, and the rtl
+check rests 132 compare points of 20,553 (64 entries) and of 27,793 (96
+entries) on random cycles. The weaknesses of the ECO levels listed below
+still hold. The ECO script now also swaps the threshold voltage of base
+cells on late paths (3 at 64 entries, 5 at 96), so the edit is no longer
+confined to new cells and their nets.
+
+
+Release 1.4
+===========
+
 Targets
-=======
+-------
 
 The figures of the 900 MHz levels were measured by ``make signoff`` and
 ``make SIZE=96 signoff`` and then the release run of each level in one fresh
@@ -181,7 +317,7 @@ register files rest on their typical-only timing view and are estimates.
        release 1.4, against 28 and 26 of 30 in release 1.3)
 
 ECO 1 levels
-------------
+~~~~~~~~~~~~
 
 These figures come from ``make ECO=1 signoff`` and ``make SIZE=96 ECO=1
 signoff`` and the release run of each level in the same fresh clone of
@@ -248,7 +384,7 @@ throughput) read as at release 1.1.
        the main bench alone
 
 Sign-off
-========
+--------
 
 All five levels are signed off by the whole sign-off. In one fresh clone of
 release 1.4, commit 3f1cb32, ``make signoff``, ``make SIZE=96 signoff``,
@@ -269,7 +405,7 @@ released databases' SHA-256 and the proof against the released netlist with
 ``CTRL[4]`` held at 0 (runs records "Release 1.3" and "Release 1.4").
 
 Release bars
-============
+------------
 
 A release run counts the main bench alone for mutants and allows nothing
 open. The release runs of release 1.4 pass at both 96-entry levels and the
@@ -296,7 +432,7 @@ the grade's draw and a split load that loses its split bit, and fixed the
 reset run's failure at seed 21, which was the bench's.
 
 Pending targets
-===============
+---------------
 
 One target stays open at each level, in ``signoff/pending``. It is the
 clock insertion delay, ``clock_insertion_delay`` and
@@ -313,7 +449,7 @@ below the east pin, because the gate clocks thousands of registers. Timing
 closes with the tree as it is.
 
 Other limits
-============
+------------
 
 The DRC deck read 40 of the die's 196 windows at 64 entries and 52 of 256 at
 96, as the command chooses. The rtl check rests 132 of 20,553 compare points
@@ -327,7 +463,7 @@ design review is fixed in the design or in the specification, with the test
 or run that covers it.
 
 1,000 MHz grade
-===============
+---------------
 
 The grade was first signed off by the whole sign-off in the working
 checkout. ``make SIZE=96 GRADE=1000 signoff`` at commit 6255474 ended in
@@ -370,7 +506,7 @@ Weaknesses of the grade:
   design description, so the grade's four-state reset run is at 1.000 ns.
 
 ECO 1 weaknesses
-================
+----------------
 
 Weaknesses of the ECO levels, and a check that did not pass there:
 

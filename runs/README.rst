@@ -49,6 +49,7 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 29_spare_check         spares      64, 96       -        -        -         -    -                clusters 25/25, 32/36
 30_regfile_model       bench       all five     -        -        -         -    -                four-state 12 of 12 each
 31_spare_cells         sign-off    64, 96       0.022    0.000    0.009     0    -                1,000 and 1,440 spares
+32_release_1_5         sign-off    all five     -        -        -         -    -                release bars at 3 of 5
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
 
 Releases
@@ -75,6 +76,9 @@ Release  Commit   Runs record   Contents                                   CI   
 1.4      3f1cb32  Release 1.4   the testbench alone                        41 of 41    PASS at both 96-entry levels and
                                                                            in 11.4     the grade, FAIL at both 64-entry
                                                                            min         levels (mutants)
+1.5      ba92004  Release 1.5   spare cells in both bases, the kit's read  50 of 50    PASS at both 96-entry levels and
+                                behaviour in the register-file model and   in 11.5     the grade, FAIL at both 64-entry
+                                its RTL fix, ECO 1 and the grade again     min         levels (mutants)
 =======  =======  ============  =========================================  ==========  ==================================
 
 Every whole sign-off of a release (``make signoff`` and its variants) ended in SIGNOFF PASS with every project check
@@ -110,6 +114,11 @@ Their survivors are 7 and 9 (a bank's read or write gate held open), 10 (thread 
 (an extra bank read), which no port can show, and 8 (bit 22 of a clear counter), which needs about four million
 clears. At most three sign-off runs ran side by side, and their peak left 6.9 GB of the machine's 47 GB free.
 
-Release 1.5 is being built. It adds spare cells to both base layouts, makes the register-file model give unknown data
-at a read clock edge with ``ren_in`` low, as the kit's model does, and keeps the bank read enable high until the
-``rrq`` register takes the word, which is the RTL fix that the new model called for.
+Release 1.5 adds spare cells to both base layouts, with the outline and pins of release 1.4, makes the
+register-file model give unknown data at a read clock edge with ``ren_in`` low, as the kit's model does, and keeps
+the bank read enable high until the ``rrq`` register takes the word, which is the RTL fix that the new model called
+for. ECO 1 and the grade were derived again from the new bases, the ECO script with five fixes and the grade with
+clock buffers ahead of its late input registers, whose skew of 41.2 ps is pending against 30 ps. Every whole
+sign-off passed, the release runs passed at both 96-entry levels and the grade, and both 64-entry levels failed on
+the mutants bar alone, with survivors 7, 8, 9, 10 and 27, of which 7, 9 and 27 lie in the classes that the command
+sets aside for a kit RAM. At most two sign-off runs ran side by side.

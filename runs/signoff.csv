@@ -52,19 +52,19 @@ ibaneta_lq_96_1000,bench_store_clear_cycles,4
 ibaneta_lq_96_1000,bench_workload_end_ns,1523
 ibaneta_lq_96_1000,bench_workload_start_ns,523
 ibaneta_lq_96_1000,bench_writebacks_per_kcycle,3000
-ibaneta_lq_96_1000,cell_area_um2,9969.28
+ibaneta_lq_96_1000,cell_area_um2,10097.2
 ibaneta_lq_96_1000,core_area_um2,23519.3
 ibaneta_lq_96_1000,die_area_um2,25077.9
 ibaneta_lq_96_1000,excepted_endpoints,1204
 ibaneta_lq_96_1000,exceptions,12
-ibaneta_lq_96_1000,hold_slack_ns,0.009511
+ibaneta_lq_96_1000,hold_slack_ns,0.009212
 ibaneta_lq_96_1000,max_delays_ns,1
 ibaneta_lq_96_1000,period_ns,1
-ibaneta_lq_96_1000,power_mw,92.3119
-ibaneta_lq_96_1000,setup_slack_ns,0.012727
-ibaneta_lq_96_1000,synth_cells,63580
+ibaneta_lq_96_1000,power_mw,92.3974
+ibaneta_lq_96_1000,setup_slack_ns,0.014194
+ibaneta_lq_96_1000,synth_cells,63544
 ibaneta_lq_96_1000,timed_endpoints,36714
-ibaneta_lq_96_1000,wire_length_um,728333
+ibaneta_lq_96_1000,wire_length_um,694505
 ibaneta_lq_96_eco1,bench_idle_end_ns,2489
 ibaneta_lq_96_eco1,bench_idle_start_ns,156
 ibaneta_lq_96_eco1,bench_reread_all_retires_per_kcycle,200
@@ -75,19 +75,19 @@ ibaneta_lq_96_eco1,bench_store_clear_cycles,4
 ibaneta_lq_96_eco1,bench_workload_end_ns,1690
 ibaneta_lq_96_eco1,bench_workload_start_ns,579
 ibaneta_lq_96_eco1,bench_writebacks_per_kcycle,3000
-ibaneta_lq_96_eco1,cell_area_um2,9942.98
+ibaneta_lq_96_eco1,cell_area_um2,10071.6
 ibaneta_lq_96_eco1,core_area_um2,23519.3
 ibaneta_lq_96_eco1,die_area_um2,25077.9
 ibaneta_lq_96_eco1,excepted_endpoints,1208
 ibaneta_lq_96_eco1,exceptions,12
-ibaneta_lq_96_eco1,hold_slack_ns,0.009321
+ibaneta_lq_96_eco1,hold_slack_ns,0.00925
 ibaneta_lq_96_eco1,max_delays_ns,1.111
 ibaneta_lq_96_eco1,period_ns,1.111
-ibaneta_lq_96_eco1,power_mw,68.8749
-ibaneta_lq_96_eco1,setup_slack_ns,0.02185
-ibaneta_lq_96_eco1,synth_cells,65807
+ibaneta_lq_96_eco1,power_mw,69.8868
+ibaneta_lq_96_eco1,setup_slack_ns,0.011929
+ibaneta_lq_96_eco1,synth_cells,65611
 ibaneta_lq_96_eco1,timed_endpoints,36730
-ibaneta_lq_96_eco1,wire_length_um,723831
+ibaneta_lq_96_eco1,wire_length_um,714568
 ibaneta_lq_eco1,bench_idle_end_ns,2489
 ibaneta_lq_eco1,bench_idle_start_ns,156
 ibaneta_lq_eco1,bench_reread_all_retires_per_kcycle,200
@@ -98,16 +98,16 @@ ibaneta_lq_eco1,bench_store_clear_cycles,4
 ibaneta_lq_eco1,bench_workload_end_ns,1690
 ibaneta_lq_eco1,bench_workload_start_ns,579
 ibaneta_lq_eco1,bench_writebacks_per_kcycle,3000
-ibaneta_lq_eco1,cell_area_um2,7173.33
+ibaneta_lq_eco1,cell_area_um2,7281.57
 ibaneta_lq_eco1,core_area_um2,16782.2
 ibaneta_lq_eco1,die_area_um2,18102.6
 ibaneta_lq_eco1,excepted_endpoints,1208
 ibaneta_lq_eco1,exceptions,12
-ibaneta_lq_eco1,hold_slack_ns,0.01025
+ibaneta_lq_eco1,hold_slack_ns,0.009326
 ibaneta_lq_eco1,max_delays_ns,1.111
 ibaneta_lq_eco1,period_ns,1.111
-ibaneta_lq_eco1,power_mw,50.9866
-ibaneta_lq_eco1,setup_slack_ns,0.021317
-ibaneta_lq_eco1,synth_cells,45849
+ibaneta_lq_eco1,power_mw,51.7454
+ibaneta_lq_eco1,setup_slack_ns,0.02168
+ibaneta_lq_eco1,synth_cells,45645
 ibaneta_lq_eco1,timed_endpoints,27238
-ibaneta_lq_eco1,wire_length_um,460428
+ibaneta_lq_eco1,wire_length_um,464027
