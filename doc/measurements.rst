@@ -2,7 +2,17 @@
 Ibaneta-LQ measurements
 =======================
 
-Every figure here was measured on the RTL and layouts of release 1.1, commit
+At release 1.5, commit ba92004, the bench measured the same latencies at
+every level: 4 cycles from a store to its clear and 4 from a marked
+retirement to its re-read request, against bounds of 5. The idle ratio is
+4.92% at 64 entries and at its ECO level, 4.30% at 96 entries and at its ECO
+level, and 4.70% at the 1,000 MHz grade, against the limit of 15%. It rose
+by 1.2 to 1.4 points from release 1.4, because the spare flops of the new
+base layouts have their clock pins on the ungated tree (runs records "Spare
+cells" and "Release 1.5"). The rest of this note gives the measurements of
+the releases that first built each level.
+
+Every figure below was measured on the RTL and layouts of release 1.1, commit
 298bc65, at both sizes: the 64-entry block (``design.json``) and the 96-entry
 derivative (``design_96.json``). The RTL is the frozen RTL of commit 5b5d19e
 with the size taken from the design description, and its 64-entry netlist is
