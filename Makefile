@@ -36,22 +36,22 @@ FLOW_DIR := $(BUILD)/flow$(SUFFIX)
 VIEW_DIR := $(BUILD)/views$(SUFFIX)
 CHECK_DIR := $(BUILD)
 
-# Engineering change 1: ECO=1 edits the size's released routed database, and takes its RTL and bench from a copy of
-# the tree with the patches of eco/ applied
+# Engineering changes: ECO=1 or ECO=2 edits the size's released routed database, and takes its RTL and bench from a
+# copy of the tree with that change's patches of eco/ applied
 ECO ?=
 BASE_FLOW_DIR := $(FLOW_DIR)
-ifeq ($(ECO),1)
-ECO_DIR := $(BUILD)/eco1
+ifneq ($(filter 1 2,$(ECO)),)
+ECO_DIR := $(BUILD)/eco$(ECO)
 ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
-NAME := $(NAME)_eco1
+ECO_PATCHES := $(sort $(wildcard eco/eco$(ECO)_*.patch))
+NAME := $(NAME)_eco$(ECO)
 DESIGN := $(ECO_DIR)/$(BASE_DESIGN)
 FLOW_DIR := $(ECO_DIR)/flow$(SUFFIX)
 VIEW_DIR := $(ECO_DIR)/views$(SUFFIX)
 CHECK_DIR := $(ECO_DIR)
 SOURCE_PREFIX := $(ECO_SOURCE)/
 else ifneq ($(ECO),)
-$(error ECO must be 1 or empty)
+$(error ECO must be 1, 2 or empty)
 endif
 ifneq ($(GRADE),)
 ifneq ($(ECO),)
@@ -166,7 +166,7 @@ counts: $(FLOW_DIR)/1_synth.v
 # Patched copy of the tree, rewritten at every call; the stages that read it compare its content
 .PHONY: eco-source
 eco-source:
-	@test "$(ECO)" = 1 || { echo "eco-source: needs ECO=1"; exit 1; }
+	@test -n "$(ECO)" || { echo "eco-source: needs ECO=1 or ECO=2"; exit 1; }
 	$(PYTHON) scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_DIR)
 
 ifneq ($(GRADE),)
@@ -186,7 +186,7 @@ grade-timing: $(FLOW_DIR)/6_final.def
 		$(PNR_RUN) -log $(LOG_DIR)/6_grade_timing.log flow/grade_timing.tcl
 endif
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),)
 # Floorplan, scan flops, pins and power grid
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
@@ -269,6 +269,9 @@ else
 # The released layout of the size, built by the frozen flow
 $(BASE_FLOW_DIR)/6_final.def:
 	$(MAKE) SIZE=$(SIZE) ECO= gds
+endif
+
+ifeq ($(ECO),1)
 
 $(STAMP_DIR)/6_eco1: FORCE
 	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb $(BASE_FLOW_DIR)/6_final.spef $(BASE_FLOW_DIR)/scan_chains.txt \
@@ -310,6 +313,18 @@ floorplan-check: $(FLOW_DIR)/6_final.def
 	$(PYTHON) scripts/floorplan_check.py --floorplan $(BASE_FLOW_DIR)/2_floorplan.def \
 		--placed $(FLOW_DIR)/6_1_eco_place.def --density-def $(BASE_FLOW_DIR)/3_place.def \
 		--chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
+endif
+
+ifeq ($(ECO),2)
+$(STAMP_DIR)/6_eco2: FORCE
+	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb $(BASE_FLOW_DIR)/6_final.v $(BASE_FLOW_DIR)/6_final.spef \
+		flow/eco2.tcl flow/corners.tcl scripts/eco2_nets.py $(SDC) $(LAYOUT_COMMON))
+
+# The metal-only edit of the released routed database: spare cells connected, their nets routed on the lower layers
+finish: $(FLOW_DIR)/6_final.def
+
+$(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco2 | $(LOG_DIR)
+	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco2.log flow/eco2.tcl
 endif
 
 # Spare cells, on the final layout or with SPARE_STAGE=place on the placed one
