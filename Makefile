@@ -271,6 +271,10 @@ $(BASE_FLOW_DIR)/6_final.def:
 	$(MAKE) SIZE=$(SIZE) ECO= gds
 endif
 
+# Libraries of the proofs that read a released netlist
+# Both netlists hold the SLVT buffers of the clock tree, so their library joins the list, the macro's still last.
+RELEASED_EQUIV_LIBS := $(SLOW_LIBS) $(KIT_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $(MACRO_LIB)
+
 ifeq ($(ECO),1)
 
 $(STAMP_DIR)/6_eco1: FORCE
@@ -284,9 +288,6 @@ $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(ST
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco1.log flow/eco1.tcl
 
 # The edited netlist against the released one with CTRL[4] held at 0, from reset, by holding rp_wdata[4] at 0
-# Both netlists hold the SLVT buffers of the clock tree, so their library joins the list, the macro's still last.
-RELEASED_EQUIV_LIBS := $(SLOW_LIBS) $(KIT_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $(MACRO_LIB)
-
 eco-equiv-released: $(FLOW_DIR)/6_final.def
 	TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_released.sh \
 		$(BASE_FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.v $(CHECK_DIR)/equiv_released$(SUFFIX)
@@ -325,6 +326,35 @@ finish: $(FLOW_DIR)/6_final.def
 
 $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco2 | $(LOG_DIR)
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco2.log flow/eco2.tcl
+
+# The edited netlist against the released one with the write-and-event term added at the eight changed next states,
+# then against the released one alone, where exactly those eight must differ.
+# EDITED_NETLIST names another edited netlist of the size, in place of the one that the edit script writes.
+EDITED_NETLIST ?=
+ECO2_EQUIV = TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_eco2.sh
+ECO2_CHANGED := 0 32 64 96 128 160 192 193
+
+eco-equiv-released: $(BASE_FLOW_DIR)/6_final.def $(if $(EDITED_NETLIST),,$(FLOW_DIR)/6_final.def)
+	$(ECO2_EQUIV) $(BASE_FLOW_DIR)/6_final.v $(or $(EDITED_NETLIST),$(FLOW_DIR)/6_final.v) \
+		$(CHECK_DIR)/equiv_released$(SUFFIX)
+
+# The same proof on edits in new cells: a right one that must pass, one whose counter 0 term drives bit 1, and one
+# whose term lacks the reset condition. Every case runs, and the target fails if any gives the wrong answer.
+ECO2_BAD_DIR := $(CHECK_DIR)/equiv_released_bad$(SUFFIX)
+
+eco-equiv-released-bad: $(BASE_FLOW_DIR)/6_final.def
+	mkdir -p $(ECO2_BAD_DIR)
+	status=0; \
+	for flaw in none wrong-bit no-reset; do \
+		$(PYTHON) tests/cases/eco2_wrong_edit.py --flaw $$flaw $(BASE_FLOW_DIR)/6_final.v \
+			$(ECO2_BAD_DIR)/$$flaw.v || status=1; \
+	done; \
+	$(ECO2_EQUIV) $(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/none.v $(ECO2_BAD_DIR)/none || status=1; \
+	$(ECO2_EQUIV) --expect-difference 'counter\[0\]\$$' --expect-difference 'counter\[1\]\$$' \
+		$(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/wrong-bit.v $(ECO2_BAD_DIR)/wrong_bit || status=1; \
+	$(ECO2_EQUIV) $(foreach bit,$(ECO2_CHANGED),--expect-difference 'counter\[$(bit)\]\$$') \
+		$(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/no-reset.v $(ECO2_BAD_DIR)/no_reset || status=1; \
+	exit $$status
 endif
 
 # Spare cells, on the final layout or with SPARE_STAGE=place on the placed one
