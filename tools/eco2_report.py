@@ -87,7 +87,8 @@ def main():
     if arguments.equal:
         judge.need(arguments.exit == 0 and report["verdict"] == "EQUIVALENT" and report["end"] == "pass",
                    f"not proved equivalent: {report['verdict']} {report['why']}")
-        judge.need("register by register" in report["claim"], f"claim {report['claim']}")
+        if report["verdict"] == "EQUIVALENT":
+            judge.need("register by register" in report["claim"], f"claim {report['claim']}")
         collected = judge.common_checks()
         print(f"eco2_report: {collected} compare points, {report['counted']['stores'][0]} registers")
         if report["claim"]:
