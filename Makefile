@@ -317,14 +317,29 @@ endif
 
 ifeq ($(ECO),2)
 $(STAMP_DIR)/6_eco2: FORCE
-	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb $(BASE_FLOW_DIR)/6_final.v $(BASE_FLOW_DIR)/6_final.spef \
-		flow/eco2.tcl flow/corners.tcl scripts/eco2_nets.py $(SDC) $(LAYOUT_COMMON))
+	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb $(BASE_FLOW_DIR)/6_final.def $(BASE_FLOW_DIR)/6_final.v \
+		$(BASE_FLOW_DIR)/6_final.spef flow/eco2.tcl flow/eco2_route.tcl flow/eco2_finish.tcl flow/corners.tcl \
+		scripts/eco2_nets.py scripts/eco2_splice.py scripts/eco2_routes.py $(SDC) $(LAYOUT_COMMON))
 
-# The metal-only edit of the released routed database: spare cells connected, their nets routed on the lower layers
+# The metal-only edit of the released routed database: the spares connected by query, the changed nets routed on
+# M2 to M4 with every other wire held, the new wiring joined to the old, then checked against the released layout
 finish: $(FLOW_DIR)/6_final.def
 
 $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco2 | $(LOG_DIR)
-	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco2.log flow/eco2.tcl
+	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_1_eco2_edit.log flow/eco2.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/6_2_eco2_route.log flow/eco2_route.tcl
+	$(PYTHON) scripts/eco2_splice.py --edited $(FLOW_DIR)/6_1_eco2_edit.def --routed $(FLOW_DIR)/6_2_eco2_route.def \
+		--nets $(FLOW_DIR)/reports/eco2_nets.txt --taps $(FLOW_DIR)/reports/eco2_taps.txt \
+		--joins $(FLOW_DIR)/reports/eco2_joins.txt --out $(FLOW_DIR)/6_3_eco2_joined.def
+	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_3_eco2_finish.log flow/eco2_finish.tcl
+	$(PYTHON) scripts/eco2_routes.py --base $(BASE_FLOW_DIR)/6_final.def --edited $@ \
+		--nets $(FLOW_DIR)/reports/eco2_nets.txt --layers M1 M2 M3 M4 VIA12 VIA23 VIA34 \
+		--report $(FLOW_DIR)/reports/eco2_routes.txt
+
+# Picture of the edited layout with the used spares marked
+eco-image: $(FLOW_DIR)/6_final.gds
+	$(PYTHON_EXE) flow/highlight_image.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def \
+		$(FLOW_DIR)/reports/eco2_layout.png --cells "^($$(paste -sd'|' $(FLOW_DIR)/reports/eco2_spares.txt))$$"
 endif
 
 # Spare cells, on the final layout or with SPARE_STAGE=place on the placed one
