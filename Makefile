@@ -335,6 +335,13 @@ $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(ST
 	$(PYTHON) scripts/eco2_routes.py --base $(BASE_FLOW_DIR)/6_final.def --edited $@ \
 		--nets $(FLOW_DIR)/reports/eco2_nets.txt --layers M1 M2 M3 M4 VIA12 VIA23 VIA34 \
 		--report $(FLOW_DIR)/reports/eco2_routes.txt
+	cp $(BASE_FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
+
+# The floorplan and scan check on the edited layout, whose cells and chains are the released ones
+floorplan-check: $(FLOW_DIR)/6_final.def
+	$(PYTHON) scripts/floorplan_check.py --floorplan $(BASE_FLOW_DIR)/2_floorplan.def \
+		--placed $(FLOW_DIR)/6_final.def --density-def $(BASE_FLOW_DIR)/3_place.def \
+		--chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
 
 # Picture of the edited layout with the used spares marked
 eco-image: $(FLOW_DIR)/6_final.gds
