@@ -305,7 +305,7 @@ foreach edit $edits {
     note "dont_touch set on net [$tie getName]"
   }
   lappend used_spares [$inst getName]
-  lappend edit_table [list $counter [master_of $inst] [$inst getName] $cluster $cluster_distance \
+  lappend edit_table [list $counter [master_of $inst] [$inst getName] $cluster [format %.1f $cluster_distance] \
     [dict get $gate output] [join $used_inputs ", "] [$net getName] \
     [expr {[dict exists $gate drives] ? [dict get $gate drives] : ""}]]
   note [format "counter %d: %s %s (%s) inputs %s, output %s" $counter $kind [$inst getName] \
