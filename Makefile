@@ -325,6 +325,35 @@ finish: $(FLOW_DIR)/6_final.def
 
 $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco2 | $(LOG_DIR)
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco2.log flow/eco2.tcl
+
+# The edited GDS against the released one of the size, layer by layer: only M1 to M4 and V1 to V3 may change
+.PHONY: mask-report mask-report-bad mask-report-stand-in
+MASK_CHECK = $(PYTHON_EXE) scripts/mask_report.py --threads $(THREADS)
+MASK_CASE_DIR := $(CHECK_DIR)/mask_cases$(SUFFIX)
+
+mask-report: $(FLOW_DIR)/6_final.gds
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.gds --report $(FLOW_DIR)/reports/mask_report.txt
+
+# Copies of the released GDS with one standard cell moved by three sites, with an M5 and a V4 box added, and with
+# a port's M4 pin shape and label moved, each failing on the layers that it changed
+mask_case = $(PYTHON_EXE) tests/cases/mask_bad.py $(1) $(BASE_FLOW_DIR)/6_final.gds $(MASK_CASE_DIR)/$(1).gds && \
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(MASK_CASE_DIR)/$(1).gds --report $(MASK_CASE_DIR)/$(1).txt
+
+mask-report-bad: $(BASE_FLOW_DIR)/6_final.def
+	mkdir -p $(MASK_CASE_DIR)
+	$(call mask_case,cell-moved) --expect-fail --expect-error '^held layers: .* fin drawing 2/0 ' \
+		--expect-error '^held layers: .* Gate drawing 7/0 ' --expect-error '^held layers: .* Active drawing 11/0 ' \
+		--expect-error '^texts: .* M1 pin 19/251 '
+	$(call mask_case,held-added) --expect-fail \
+		--expect-error '^held layers: .*; 2 differ: V4 drawing 45/0 \(1 polygon, .*\), M5 drawing 50/0 \(1 polygon, '
+	$(call mask_case,port-pin-moved) --expect-fail --expect-error '^held layers: .*; 1 differs: M4 pin 40/251 ' \
+		--expect-error '^texts: 1 layer differs: M4 label 40/2 '
+
+# The released GDS against itself, and a stand-in for the edit with one M2 and one V1 box added, which both pass
+mask-report-stand-in: $(BASE_FLOW_DIR)/6_final.def
+	mkdir -p $(MASK_CASE_DIR)
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(BASE_FLOW_DIR)/6_final.gds --report $(MASK_CASE_DIR)/same.txt
+	$(call mask_case,edit-stand-in) --expect-changed M2 --expect-changed V1
 endif
 
 # Spare cells, on the final layout or with SPARE_STAGE=place on the placed one
@@ -536,7 +565,7 @@ clean:
 		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX) $(CHECK_DIR)/reset_sweep$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
 	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX) \
-		$(CHECK_DIR)/spare_bad$(SUFFIX)
+		$(CHECK_DIR)/spare_bad$(SUFFIX) $(CHECK_DIR)/mask_cases$(SUFFIX)
 	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:
