@@ -371,8 +371,12 @@ endif
 SPARE_CHECK := $(PYTHON) scripts/spare_check.py --settings flow/settings.tcl $(if $(GRADE),--settings flow/settings_$(GRADE).tcl)
 SPARE_BAD_DIR := $(CHECK_DIR)/spare_bad$(SUFFIX)/$(SPARE_STAGE)
 
+# At ECO 2 the edit lists the spares that it uses, and every other spare must stay as released
+SPARE_USED := $(if $(filter 2,$(ECO)),$(FLOW_DIR)/reports/eco2_spares.txt)
+
 spare-check: $(SPARE_INPUT)
-	$(SPARE_CHECK) $(SPARE_DEF) --report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
+	$(SPARE_CHECK) $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+		--report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
 
 # Picture of the final layout with every spare cell marked
 spare-image: $(FLOW_DIR)/6_final.gds
@@ -402,6 +406,28 @@ spare-check-items: $(SPARE_INPUT)
 	$(call spare_case,not-fixed,^spares placed and fixed: .*; 1 not fixed. first spare_r0c0_invx2_0 PLACED$$)
 	$(call spare_case,tie-shared,^tie nets: .*; tie net spare_r0c0_low0 also reaches spare_r0c1_invx2_0/A$$)
 	$(call spare_case,gated-clock,^flop clocks: .*; spare used: spare_r0c0_sdfhx1_30 pin CLK on net \S+. (not on|which reaches \S+ before port) clk$$)
+
+# A stand-in for a metal-only edit that puts a spare NAND2 and a spare inverter into functional paths, which passes
+# with its list of used spares and fails without it; then three wrong edits, each failing on its own item
+# At ECO 2 the stand-in starts from the released layout, whose spares are all unused.
+SPARE_CASE_DEF := $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_DEF))
+spare_used_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/$(1).def \
+	--used-out $(SPARE_BAD_DIR)/$(1)_spares.txt && \
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/$(1).def --used $(SPARE_BAD_DIR)/$(1)_spares.txt --report $(SPARE_BAD_DIR)/$(1).txt
+
+.PHONY: spare-check-used
+spare-check-used: $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_INPUT))
+	mkdir -p $(SPARE_BAD_DIR)
+	$(call spare_used_case,eco2-edit)
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/eco2-edit.def --report $(SPARE_BAD_DIR)/eco2-edit_unlisted.txt --expect-fail \
+		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nand2x1_4 pin A on net \S+ and 2 more$$' \
+		--expect-error '^outputs open: .*; spare used: spare_r0c0_nand2x1_4 pin Y on net eco2_net_0 with 1 other pins and 1 more$$'
+	$(call spare_used_case,used-unlisted) --expect-fail \
+		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nor2x1_8 pin A on net \S+$$'
+	$(call spare_used_case,listed-still-tied) --expect-fail \
+		--expect-error '^used spares: .*; still tied: spare_r0c0_nand2x1_4 pin B on net spare_r0c0_low[0-9]+$$'
+	$(call spare_used_case,listed-output-open) --expect-fail \
+		--expect-error '^used spares: .*; output open: spare_r1c1_invx2_0 pin Y$$'
 
 # GDS, merged with the kit's cell layouts
 gds: $(FLOW_DIR)/6_final.gds
@@ -543,6 +569,8 @@ signoff:
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) spare-check-bad || status=1; \
 	$(MAKE) spare-check-items || status=1; \
+	$(MAKE) spare-check-used || status=1; \
+	$(if $(filter 2,$(ECO)),$(MAKE) mask-report || status=1; $(MAKE) mask-report-bad || status=1;) \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \

@@ -170,6 +170,8 @@ run_check "spare cell check" make SPARE_STAGE=place spare-check
 run_check "spare cell check fails on a removed cluster and on a used spare" make SPARE_STAGE=place spare-check-bad
 run_check "spare cell check fails on a wrong, extra or loose cell, a shared tie and a gated clock" \
     make SPARE_STAGE=place spare-check-items
+run_check "spare cell check passes a stand-in edit with its used spares and fails on three wrong edits" \
+    make SPARE_STAGE=place spare-check-used
 
 # The 96-entry derivative through placement, with the early sign-off
 run_check "synthesis at 96 entries" make SIZE=96 synth THREADS="$THREADS"

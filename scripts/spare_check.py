@@ -92,10 +92,12 @@ def pins_of(lef, master, direction):
     return sorted(pin for pin, pin_direction in lef.directions.get(master, {}).items() if pin_direction == direction)
 
 
-def check_ties(check, lef, layout, netlist, settings, clusters, cells):
+def check_ties(check, lef, layout, netlist, settings, clusters, cells, used):
     tie_master = settings["spare_tie"]
+    touched = {cluster_of(name) for name in used}
     problems = []
     good_ties = set()
+    idle_ties = []
     for name, master in cells.items():
         if master != tie_master:
             continue
@@ -105,6 +107,11 @@ def check_ties(check, lef, layout, netlist, settings, clusters, cells):
             continue
         net = netlist.net(name, outputs[0])
         wanted = re.sub(r"_tie(\d+)$", r"_low\1", name)
+
+        # An edit may drop a tie net whose every load it used
+        if net is None and cluster_of(name) in touched:
+            idle_ties.append(name)
+            continue
         if net != wanted:
             problems.append(f"{name}/{outputs[0]} on net {net}, not on net {wanted}")
             continue
@@ -121,13 +128,16 @@ def check_ties(check, lef, layout, netlist, settings, clusters, cells):
     tie_count = sum(1 for master in cells.values() if master == tie_master)
     check.result("tie nets", not problems,
                  f"{len(good_ties)} of {tie_count} tie nets driven by their own tie cell, with only spare inputs of "
-                 "their cluster as loads" + ("; " + "; ".join(problems[:3]) if problems else ""))
+                 "their cluster as loads"
+                 + (f"; {len(idle_ties)} tie cells of used clusters on no net, first {idle_ties[0]}"
+                    if idle_ties else "")
+                 + ("; " + "; ".join(problems[:3]) if problems else ""))
 
     # Every input but the clock on a tie net of its own cluster
-    used = []
+    used_pins = []
     input_count = 0
     for name, master in sorted(cells.items()):
-        if master == tie_master:
+        if master == tie_master or name in used:
             continue
         for pin in pins_of(lef, master, "INPUT"):
             if pin == "CLK":
@@ -135,10 +145,12 @@ def check_ties(check, lef, layout, netlist, settings, clusters, cells):
             input_count += 1
             net = netlist.net(name, pin)
             if net is None or net not in good_ties or cluster_of(net) != cluster_of(name):
-                used.append(f"{name} pin {pin} on net {net}")
-    check.result("inputs tied", not used,
-                 f"{input_count - len(used)} of {input_count} spare inputs on a tie net of their cluster"
-                 + (f"; spare used: {used[0]}" + (f" and {len(used) - 1} more" if len(used) > 1 else "") if used else ""))
+                used_pins.append(f"{name} pin {pin} on net {net}")
+    kind = "inputs of unused spares" if used else "spare inputs"
+    check.result("inputs tied", not used_pins,
+                 f"{input_count - len(used_pins)} of {input_count} {kind} on a tie net of their cluster"
+                 + (f"; spare used: {used_pins[0]}" + (f" and {len(used_pins) - 1} more" if len(used_pins) > 1 else "")
+                    if used_pins else ""))
 
 
 def clock_stage(layout, netlist, clock):
@@ -152,7 +164,7 @@ def clock_stage(layout, netlist, clock):
     return "port"
 
 
-def check_clocks(check, lef, layout, netlist, settings, cells, stage):
+def check_clocks(check, lef, layout, netlist, settings, cells, stage, used):
     clock = settings["spare_clock"]
     port_net = netlist.net("PIN", clock)
     if port_net is None:
@@ -162,7 +174,8 @@ def check_clocks(check, lef, layout, netlist, settings, cells, stage):
         stage = clock_stage(layout, netlist, clock)
         print(f"spare_check: clock stage {stage}, from the loads of net {port_net}", flush=True)
     wrong = []
-    flops = sorted(name for name, master in cells.items() if "CLK" in lef.directions.get(master, {}))
+    flops = sorted(name for name, master in cells.items() if "CLK" in lef.directions.get(master, {})
+                   and name not in used)
     for name in flops:
         net = netlist.net(name, "CLK")
         if stage == "port":
@@ -175,16 +188,17 @@ def check_clocks(check, lef, layout, netlist, settings, cells, stage):
                 wrong.append(f"{name} pin CLK on net {net}, which reaches {reached} before port {clock}")
     where = f"net {port_net}" if stage == "port" else f"the tree from port {clock} through buffers and inverters"
     check.result("flop clocks", not wrong and flops,
-                 f"{len(flops) - len(wrong)} of {len(flops)} spare flops clocked from {where}"
+                 f"{len(flops) - len(wrong)} of {len(flops)} {'unused ' if used else ''}spare flops clocked from "
+                 f"{where}"
                  + (f"; spare used: {wrong[0]}" + (f" and {len(wrong) - 1} more" if len(wrong) > 1 else "")
                     if wrong else ""))
 
 
-def check_outputs(check, lef, layout, netlist, settings, cells):
-    used = []
+def check_outputs(check, lef, layout, netlist, settings, cells, used):
+    used_pins = []
     output_count = 0
     for name, master in sorted(cells.items()):
-        if master == settings["spare_tie"]:
+        if master == settings["spare_tie"] or name in used:
             continue
         for pin in pins_of(lef, master, "OUTPUT"):
             output_count += 1
@@ -193,10 +207,66 @@ def check_outputs(check, lef, layout, netlist, settings, cells):
                 continue
             others = [connection for connection in layout.nets[net] if connection != (name, pin)]
             if others:
-                used.append(f"{name} pin {pin} on net {net} with {len(others)} other pins")
-    check.result("outputs open", not used,
-                 f"{output_count - len(used)} of {output_count} spare outputs open"
-                 + (f"; spare used: {used[0]}" + (f" and {len(used) - 1} more" if len(used) > 1 else "") if used else ""))
+                used_pins.append(f"{name} pin {pin} on net {net} with {len(others)} other pins")
+    kind = "outputs of unused spares" if used else "spare outputs"
+    check.result("outputs open", not used_pins,
+                 f"{output_count - len(used_pins)} of {output_count} {kind} open"
+                 + (f"; spare used: {used_pins[0]}" + (f" and {len(used_pins) - 1} more" if len(used_pins) > 1 else "")
+                    if used_pins else ""))
+
+
+def read_used(path):
+    """Instance names of the spares that an edit uses, one a line, with # comments."""
+    names = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 1:
+            raise ValueError(f"{path} line {number}: not one instance name: {line.strip()}")
+        names.append(words[0].replace("\\", ""))
+    print(f"spare_check: read {len(names)} used spares from {path}", flush=True)
+    return names
+
+
+def check_used(check, lef, layout, netlist, settings, cells, listed):
+    """Every listed spare in the plan, off its ties on every input and driving a net from every output."""
+    tie_master = settings["spare_tie"]
+    tie_nets = {netlist.net(name, pin) for name, master in cells.items() if master == tie_master
+                for pin in pins_of(lef, master, "OUTPUT")} - {None}
+    tie_nets |= {net for net in layout.nets if re.match(r"^spare_r\d+c\d+_low\d+$", net)}
+    problems = []
+    repeated = sorted({name for name in listed if listed.count(name) > 1})
+    if repeated:
+        problems.append(f"listed twice: {listing(repeated)}")
+    strangers = sorted(name for name in set(listed) if name not in cells or cells[name] == tie_master)
+    if strangers:
+        problems.append(f"not a spare gate or flop of the plan: {listing(strangers)}")
+    tied = []
+    floating = []
+    open_outputs = []
+    for name in sorted(set(listed) - set(strangers)):
+        master = cells[name]
+        for pin in pins_of(lef, master, "INPUT"):
+            net = netlist.net(name, pin)
+            if net is None:
+                floating.append(f"{name} pin {pin}")
+            elif net in tie_nets:
+                tied.append(f"{name} pin {pin} on net {net}")
+        for pin in pins_of(lef, master, "OUTPUT"):
+            net = netlist.net(name, pin)
+            if net is None or not [connection for connection in layout.nets[net] if connection != (name, pin)]:
+                open_outputs.append(f"{name} pin {pin}")
+    for label, found in (("still tied", tied), ("input open", floating), ("output open", open_outputs)):
+        if found:
+            problems.append(f"{label}: {listing(found, 3)}")
+    touched = sorted({cluster_of(name) for name in listed if name in cells})
+    check.result("used spares", not problems,
+                 f"{len(set(listed))} listed in {len(touched)} cluster{'s' if len(touched) != 1 else ''} "
+                 f"({' '.join(touched) or 'none'})"
+                 + ("; " + "; ".join(problems) if problems else
+                    ", every input off the tie nets and every output on a net with other pins"))
+    return touched
 
 
 def cluster_boxes(lef, layout, cells):
@@ -283,6 +353,8 @@ def main():
     parser.add_argument("--clock-stage", choices=("auto", "port", "tree"), default="auto",
                         help="port: flop clocks on the clock port's net, before the clock tree; tree: on a leaf of "
                         "the tree; auto: tree if the port's net drives only buffers and inverters")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares that an edit uses, one instance name a line; every other spare must be unused")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files (default: the kit's cell and macro LEFs)")
     parser.add_argument("--expect-fail", action="store_true", help="exit 0 only if some check fails")
     parser.add_argument("--expect-error", action="append", default=[], metavar="REGEX",
@@ -294,6 +366,7 @@ def main():
     check = Check("spare_check")
     try:
         settings = read_all_settings(arguments.settings or ["flow/settings.tcl"])
+        listed = read_used(arguments.used) if arguments.used else []
         lef = Lef()
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lef_files = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
@@ -321,10 +394,12 @@ def main():
                      {name: master for name, master in spares.items() if SPARE_NAME.match(name)})
         placed = check_placement(check, layout, cells)
 
-        # Connections
-        check_ties(check, lef, layout, netlist, settings, clusters, cells)
-        check_clocks(check, lef, layout, netlist, settings, cells, arguments.clock_stage)
-        check_outputs(check, lef, layout, netlist, settings, cells)
+        # Connections, with the spares that an edit uses apart
+        used = set(listed)
+        touched = check_used(check, lef, layout, netlist, settings, cells, listed) if arguments.used else []
+        check_ties(check, lef, layout, netlist, settings, clusters, cells, used)
+        check_clocks(check, lef, layout, netlist, settings, cells, arguments.clock_stage, used)
+        check_outputs(check, lef, layout, netlist, settings, cells, used)
 
         # Reach of the clusters
         radius = float(settings["spare_radius"])
@@ -338,6 +413,19 @@ def main():
                          f"largest distance {value:.2f} um from the site at ({x:.3f}, {y:.3f}) um to {prefix}, "
                          f"limit {radius:g} um")
 
+        # Reach of the clusters that an edit left whole, a figure for the next fix that is not judged
+        complete = [prefix for prefix in clusters if prefix not in touched]
+        if arguments.used and placed and complete:
+            boxes = cluster_boxes(lef, layout, {name: master for name, master in cells.items()
+                                                if cluster_of(name) in complete})
+            value, prefix, x, y = farthest_site(layout, boxes, row_height)
+            print(f"spare_check: largest distance to a complete cluster {value:.2f} um, from the site at "
+                  f"({x:.3f}, {y:.3f}) um to {prefix}, over the {len(complete)} of {len(clusters)} clusters with no "
+                  f"cell used, {'within' if value <= radius else 'beyond'} the spare radius of {radius:g} um",
+                  flush=True)
+        elif arguments.used:
+            print("spare_check: no complete placed cluster left to measure from", flush=True)
+
         # Figures of the plan
         standard = {name: entry for name, entry in layout.components.items()
                     if lef.classes.get(entry["master"]) != "BLOCK" and entry["master"] != settings["macro_master"]
@@ -345,6 +433,9 @@ def main():
         standard_area = sum(lef.size[entry["master"]][0] * lef.size[entry["master"]][1] for entry in standard.values())
         spare_area = sum(lef.size[master][0] * lef.size[master][1] for master in spares.values())
         print(f"spare_check: {len(clusters)} clusters, {len(spares)} spare cells of {spare_area:.2f} um2", flush=True)
+        if arguments.used:
+            print(f"spare_check: {len(used)} spares used in {len(touched)} of {len(clusters)} clusters, "
+                  f"{len(complete)} complete", flush=True)
         print(f"spare_check: {100.0 * len(spares) / len(layout.components):.2f}% of the DEF's "
               f"{len(layout.components)} cells", flush=True)
         print(f"spare_check: {100.0 * len(spares) / len(standard):.2f}% of the {len(standard)} standard cells and "

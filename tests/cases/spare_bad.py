@@ -6,6 +6,7 @@ import re
 import sys
 
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+GATE_INPUT = re.compile(r"^[A-D]\d?$")
 
 
 def read_statements(path):
@@ -68,6 +69,89 @@ def functional_nets(parts, count):
             if len(found) == count:
                 return found
     raise ValueError("too few functional nets")
+
+
+def remove_connection(text, component, pin):
+    token = f" ( {component} {pin} )"
+    if token not in text:
+        raise ValueError(f"no connection {component}/{pin}")
+    return text.replace(token, "", 1)
+
+
+def eco_nets(parts, count):
+    """Functional nets that each have a load on a plain gate input, with that load."""
+    found = []
+    for part in parts:
+        if part[0] != "NETS" or part[1].startswith("spare_") or "clk" in part[1]:
+            continue
+        connections = CONNECTION.findall(part[2].split(" + ", 1)[0])
+        if len(connections) < 2 or any(component == "PIN" or component.startswith("spare_")
+                                       for component, pin in connections):
+            continue
+        load = next((connection for connection in connections if GATE_INPUT.match(connection[1])), None)
+        if load:
+            found.append((part[1], load))
+            if len(found) == count:
+                return found
+    raise ValueError("too few functional nets")
+
+
+def eco2_edit(parts, case, cluster, second_cluster, used_out):
+    """A stand-in for the metal-only edit: a NAND2 and an inverter put into functional paths.
+
+    The NAND2 takes the driver of one net on A and of another on B and drives the first net's load, and the
+    inverter takes a third net and drives that net's load. Each bad case changes one thing.
+    """
+    gate = f"{cluster}_nand2x1_4"
+    inverter = f"{second_cluster}_invx2_0"
+    extra = f"{cluster}_nor2x1_8"
+    names = {part[1] for part in parts if part[0] == "COMPONENTS"}
+    for name in (gate, inverter, extra):
+        if name not in names:
+            raise ValueError(f"no cell {name}")
+    (first_net, first_load), (second_net, _), (third_net, third_load) = eco_nets(parts, 3)
+
+    # Inputs off their ties and onto the functional nets
+    inputs = {(gate, "A"): first_net, (gate, "B"): second_net, (inverter, "A"): third_net}
+    if case == "listed-still-tied":
+        del inputs[(gate, "B")]
+    if case == "used-unlisted":
+        inputs[(extra, "A")] = second_net
+
+    # Outputs onto new nets, each with the load that it takes over
+    outputs = [("eco2_net_0", (gate, "Y"), first_net, first_load)]
+    if case != "listed-output-open":
+        outputs.append(("eco2_net_1", (inverter, "Y"), third_net, third_load))
+    moved_loads = {net: load for _, _, net, load in outputs}
+
+    edited = []
+    for part in parts:
+        if part[0] == "NETS":
+            text = part[2]
+            for (component, pin), net in inputs.items():
+                if part[1] == net:
+                    text = add_connection(text, component, pin)
+                elif f"( {component} {pin} )" in text:
+                    text = remove_connection(text, component, pin)
+            if part[1] in moved_loads:
+                text = remove_connection(text, *moved_loads[part[1]])
+            part = (part[0], part[1], text)
+        edited.append(part)
+    end = next(index for index, part in enumerate(edited)
+               if part[0] == "line" and part[1].split()[:2] == ["END", "NETS"])
+    for net, (component, pin), _, (load, load_pin) in outputs:
+        edited.insert(end, ("NETS", net, f"    - {net} ( {component} {pin} ) ( {load} {load_pin} ) + USE SIGNAL ;\n"))
+        end += 1
+    for (component, pin), net in inputs.items():
+        print(f"spare_bad: {component}/{pin} onto net {net}")
+    for net, (component, pin), old_net, (load, load_pin) in outputs:
+        print(f"spare_bad: {component}/{pin} drives new net {net} with {load}/{load_pin}, taken from net {old_net}")
+
+    # The list of used spares, as the edit writes it
+    with open(used_out, "w") as out:
+        out.write(f"# Spares used by a stand-in edit ({case})\n{gate}\n{inverter}\n")
+    print(f"spare_bad: wrote {used_out}, spares {gate} {inverter}")
+    return edited
 
 
 def remove_cluster(parts, cluster):
@@ -171,12 +255,15 @@ def rename_flop(parts, chains_in, chains_out, cluster):
 def main():
     parser = argparse.ArgumentParser(description="Writes a DEF whose spare cells break the plan.")
     parser.add_argument("case", choices=("cluster-removed", "spare-used", "flop-renamed", "wrong-master", "extra-cell",
-                                         "not-fixed", "tie-shared", "gated-clock"))
+                                         "not-fixed", "tie-shared", "gated-clock", "eco2-edit", "used-unlisted",
+                                         "listed-still-tied", "listed-output-open"))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("out", help="bad DEF to write")
     parser.add_argument("--cluster", default="spare_r0c0", help="the cluster to break")
     parser.add_argument("--chains", help="scan chain order, for flop-renamed")
     parser.add_argument("--chains-out", help="scan chain order to write, for flop-renamed")
+    parser.add_argument("--second-cluster", default="spare_r1c1", help="the other cluster that the edit cases use")
+    parser.add_argument("--used-out", help="list of used spares to write, for the edit cases")
     arguments = parser.parse_args()
 
     parts = read_statements(arguments.def_file)
@@ -184,6 +271,10 @@ def main():
         parts = remove_cluster(parts, arguments.cluster)
     elif arguments.case == "spare-used":
         parts = use_spares(parts, arguments.cluster)
+    elif arguments.case in ("eco2-edit", "used-unlisted", "listed-still-tied", "listed-output-open"):
+        if not arguments.used_out:
+            parser.error(f"{arguments.case} needs --used-out")
+        parts = eco2_edit(parts, arguments.case, arguments.cluster, arguments.second_cluster, arguments.used_out)
     elif arguments.case != "flop-renamed":
         parts = break_item(parts, arguments.case, arguments.cluster)
     else:
