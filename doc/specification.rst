@@ -803,6 +803,84 @@ cluster and a flop clock behind a clock gate), and each copy must fail on
 its own item. ``make floorplan-check-spare-bad`` renames a chained flop into
 a cluster, and the floorplan check must fail on the spare flops.
 
+After a metal-only change the check also takes the change's list of the
+spares that it uses (``--used``, one instance name a line, ``#`` starting a
+comment). A listed spare must be a gate or flop of the plan. Each of its
+inputs must be connected and off the tie nets, and each of its outputs must
+drive a net with other pins. Its clock pin is not checked, because a fix may
+move it to a leaf of the other tree, and a tie cell whose every load was
+used may be left on no net. Every spare that is not listed must be unused
+by the rules above. Note that a used flop must have its SE and SI pins
+connected too. The radius is still checked over every cluster, since a
+metal-only change keeps the cells in place. The check also prints the
+number of used spares, the clusters that they touch and the largest
+distance from a site to a cluster with none of its cells used. That last
+figure is not judged, because a fix that uses a corner cluster leaves the
+corner beyond the radius: with one cell of ``spare_r0c0`` and one of
+``spare_r1c1`` used, it is 45.2 um at 64 entries and 47.3 um at 96 (the
+stand-in edit of ``make spare-check-used`` on release 1.5's final layouts).
+
+``make ECO=2 spare-check`` reads the edit's list from
+``reports/eco2_spares.txt``. ``make spare-check-used`` writes a stand-in for
+such an edit, in which a spare NAND2 and a spare inverter are put into
+functional paths with their tie connections removed, and the check must pass
+on it with its list and fail without it. Three wrong edits follow, and each
+must fail on its own item: a spare NOR2 used but not listed, a listed NAND2
+with one input still tied, and a listed inverter whose output is open. At
+ECO 2 the stand-in starts from the released layout.
+
+Metal-only changes
+------------------
+
+A metal-only change may redraw the drawing datatype of M1 to M4 and V1 to
+V3 alone. The mask comparison reads the GDS of the change and the released
+GDS of the same size, flattens every layer and datatype that either file
+holds, and compares the merged shapes of each by XOR, in tiles of 20 um on
+four threads. It also compares the texts of every layer by string, place and
+orientation.
+
+.. list-table:: Layers at a metal-only change
+   :header-rows: 1
+
+   * - Layers
+     - GDS layer/datatype
+     - Change
+   * - M1, M2, M3, M4 drawing
+     - 19/0, 20/0, 30/0, 40/0
+     - may differ
+   * - V1, V2, V3 drawing
+     - 21/0, 25/0, 35/0
+     - may differ
+   * - Pin (251) and label (2) datatypes of every metal, M1 to M4 included
+     - 19/251, 40/2, 40/251 and so on
+     - held
+   * - Every other layer: well, fin, gate, diffusion, implants, LIG, LISD,
+       V0, SDT, threshold layers, V4, M5 and above, cell boundary and die
+     - all others
+     - held
+
+The pin and label datatypes of M1 to M4 are held because a metal-only change
+adds no port and moves no cell. They carry the block's port shapes and names
+on M4 and the kit's pin labels of each cell on M1 and M2, so a difference
+there means a moved port or cell. The comparison names the layers that
+differ with the count and area of their XOR polygons, writes a table of
+every layer, and fails on any difference outside the drawing layers above
+and on any text that differs.
+
+You run it with ``make ECO=2 mask-report``, which writes
+``reports/mask_report.txt`` in the edit's flow folder. ``make ECO=2
+mask-report-bad`` writes three copies of the released GDS, each of which
+must fail on the layers that it changes: one with a standard cell moved by
+three sites (the base layers, V0 and the cell's pin labels), one with an M5
+box and a V4 box added, and one with the M4 pin shape and label of a port
+moved by 0.192 um while its M4 drawing stays. ``make ECO=2
+mask-report-stand-in`` compares the released GDS with itself, and with a
+copy that has one M2 box and one V1 box added, and both must pass. ``make
+ECO=2 signoff`` runs the comparison and its bad copies. In those two targets
+on release 1.5's GDS, one comparison took 122 to 173 s with at most 0.69 GB
+at 64 entries (805,341 instances in the top cell), and 222 to 269 s with at
+most 0.86 GB at 96.
+
 Pins
 ----
 
