@@ -377,6 +377,35 @@ eco-equiv-released-bad: $(BASE_FLOW_DIR)/6_final.def
 	$(ECO2_EQUIV) $(foreach bit,$(ECO2_CHANGED),--expect-difference 'counter\[$(bit)\]\$$') \
 		$(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/no-reset.v $(ECO2_BAD_DIR)/no_reset || status=1; \
 	exit $$status
+
+# The edited GDS against the released one of the size, layer by layer: only M1 to M4 and V1 to V3 may change
+.PHONY: mask-report mask-report-bad mask-report-stand-in
+MASK_CHECK = $(PYTHON_EXE) scripts/mask_report.py --threads $(THREADS)
+MASK_CASE_DIR := $(CHECK_DIR)/mask_cases$(SUFFIX)
+
+mask-report: $(FLOW_DIR)/6_final.gds
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.gds --report $(FLOW_DIR)/reports/mask_report.txt
+
+# Copies of the released GDS with one standard cell moved by three sites, with an M5 and a V4 box added, and with
+# a port's M4 pin shape and label moved, each failing on the layers that it changed
+mask_case = $(PYTHON_EXE) tests/cases/mask_bad.py $(1) $(BASE_FLOW_DIR)/6_final.gds $(MASK_CASE_DIR)/$(1).gds && \
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(MASK_CASE_DIR)/$(1).gds --report $(MASK_CASE_DIR)/$(1).txt
+
+mask-report-bad: $(BASE_FLOW_DIR)/6_final.def
+	mkdir -p $(MASK_CASE_DIR)
+	$(call mask_case,cell-moved) --expect-fail --expect-error '^held layers: .* fin drawing 2/0 ' \
+		--expect-error '^held layers: .* Gate drawing 7/0 ' --expect-error '^held layers: .* Active drawing 11/0 ' \
+		--expect-error '^texts: .* M1 pin 19/251 '
+	$(call mask_case,held-added) --expect-fail \
+		--expect-error '^held layers: .*; 2 differ: V4 drawing 45/0 \(1 polygon, .*\), M5 drawing 50/0 \(1 polygon, '
+	$(call mask_case,port-pin-moved) --expect-fail --expect-error '^held layers: .*; 1 differs: M4 pin 40/251 ' \
+		--expect-error '^texts: 1 layer differs: M4 label 40/2 '
+
+# The released GDS against itself, and a stand-in for the edit with one M2 and one V1 box added, which both pass
+mask-report-stand-in: $(BASE_FLOW_DIR)/6_final.def
+	mkdir -p $(MASK_CASE_DIR)
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(BASE_FLOW_DIR)/6_final.gds --report $(MASK_CASE_DIR)/same.txt
+	$(call mask_case,edit-stand-in) --expect-changed M2 --expect-changed V1
 endif
 
 # Spare cells, on the final layout or with SPARE_STAGE=place on the placed one
@@ -394,8 +423,12 @@ endif
 SPARE_CHECK := $(PYTHON) scripts/spare_check.py --settings flow/settings.tcl $(if $(GRADE),--settings flow/settings_$(GRADE).tcl)
 SPARE_BAD_DIR := $(CHECK_DIR)/spare_bad$(SUFFIX)/$(SPARE_STAGE)
 
+# At ECO 2 the edit lists the spares that it uses, and every other spare must stay as released
+SPARE_USED := $(if $(filter 2,$(ECO)),$(FLOW_DIR)/reports/eco2_spares.txt)
+
 spare-check: $(SPARE_INPUT)
-	$(SPARE_CHECK) $(SPARE_DEF) --report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
+	$(SPARE_CHECK) $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+		--report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
 
 # Picture of the final layout with every spare cell marked
 spare-image: $(FLOW_DIR)/6_final.gds
@@ -425,6 +458,28 @@ spare-check-items: $(SPARE_INPUT)
 	$(call spare_case,not-fixed,^spares placed and fixed: .*; 1 not fixed. first spare_r0c0_invx2_0 PLACED$$)
 	$(call spare_case,tie-shared,^tie nets: .*; tie net spare_r0c0_low0 also reaches spare_r0c1_invx2_0/A$$)
 	$(call spare_case,gated-clock,^flop clocks: .*; spare used: spare_r0c0_sdfhx1_30 pin CLK on net \S+. (not on|which reaches \S+ before port) clk$$)
+
+# A stand-in for a metal-only edit that puts a spare NAND2 and a spare inverter into functional paths, which passes
+# with its list of used spares and fails without it; then three wrong edits, each failing on its own item
+# At ECO 2 the stand-in starts from the released layout, whose spares are all unused.
+SPARE_CASE_DEF := $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_DEF))
+spare_used_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/$(1).def \
+	--used-out $(SPARE_BAD_DIR)/$(1)_spares.txt && \
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/$(1).def --used $(SPARE_BAD_DIR)/$(1)_spares.txt --report $(SPARE_BAD_DIR)/$(1).txt
+
+.PHONY: spare-check-used
+spare-check-used: $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_INPUT))
+	mkdir -p $(SPARE_BAD_DIR)
+	$(call spare_used_case,eco2-edit)
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/eco2-edit.def --report $(SPARE_BAD_DIR)/eco2-edit_unlisted.txt --expect-fail \
+		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nand2x1_4 pin A on net \S+ and 2 more$$' \
+		--expect-error '^outputs open: .*; spare used: spare_r0c0_nand2x1_4 pin Y on net eco2_net_0 with 1 other pins and 1 more$$'
+	$(call spare_used_case,used-unlisted) --expect-fail \
+		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nor2x1_8 pin A on net \S+$$'
+	$(call spare_used_case,listed-still-tied) --expect-fail \
+		--expect-error '^used spares: .*; still tied: spare_r0c0_nand2x1_4 pin B on net spare_r0c0_low[0-9]+$$'
+	$(call spare_used_case,listed-output-open) --expect-fail \
+		--expect-error '^used spares: .*; output open: spare_r1c1_invx2_0 pin Y$$'
 
 # GDS, merged with the kit's cell layouts
 gds: $(FLOW_DIR)/6_final.gds
@@ -566,6 +621,8 @@ signoff:
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) spare-check-bad || status=1; \
 	$(MAKE) spare-check-items || status=1; \
+	$(MAKE) spare-check-used || status=1; \
+	$(if $(filter 2,$(ECO)),$(MAKE) mask-report || status=1; $(MAKE) mask-report-bad || status=1;) \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \
@@ -588,7 +645,7 @@ clean:
 		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX) $(CHECK_DIR)/reset_sweep$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
 	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX) \
-		$(CHECK_DIR)/spare_bad$(SUFFIX)
+		$(CHECK_DIR)/spare_bad$(SUFFIX) $(CHECK_DIR)/mask_cases$(SUFFIX)
 	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:
