@@ -426,6 +426,10 @@ SPARE_BAD_DIR := $(CHECK_DIR)/spare_bad$(SUFFIX)/$(SPARE_STAGE)
 # At ECO 2 the edit lists the spares that it uses, and every other spare must stay as released
 SPARE_USED := $(if $(filter 2,$(ECO)),$(FLOW_DIR)/reports/eco2_spares.txt)
 
+# The bad copies that show the check failing start from a layout whose spares are all unused, which at ECO 2 is
+# the released one
+SPARE_CASE_DEF := $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_DEF))
+
 spare-check: $(SPARE_INPUT)
 	$(SPARE_CHECK) $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED)) \
 		--report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
@@ -439,16 +443,16 @@ spare-image: $(FLOW_DIR)/6_final.gds
 # whose spare NOR2 takes a functional net on an input
 spare-check-bad: $(SPARE_INPUT)
 	mkdir -p $(SPARE_BAD_DIR)
-	$(PYTHON) tests/cases/spare_bad.py cluster-removed $(SPARE_DEF) $(SPARE_BAD_DIR)/cluster_removed.def
+	$(PYTHON) tests/cases/spare_bad.py cluster-removed $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/cluster_removed.def
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/cluster_removed.def --report $(SPARE_BAD_DIR)/cluster_removed.txt --expect-fail \
 		--expect-error '^clusters: .*; [0-9]+ missing: (\S+ )*spare_r0c0( |$$)'
-	$(PYTHON) tests/cases/spare_bad.py spare-used $(SPARE_DEF) $(SPARE_BAD_DIR)/spare_used.def
+	$(PYTHON) tests/cases/spare_bad.py spare-used $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/spare_used.def
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/spare_used.def --report $(SPARE_BAD_DIR)/spare_used.txt --expect-fail \
 		--expect-error '^outputs open: .*; spare used: spare_r0c0_nand2x1_4 pin Y on net \S+ with [0-9]+ other pins$$' \
 		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nor2x1_8 pin A on net \S+$$'
 
 # One copy for each other item of the check, with its failure
-spare_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_DEF) $(SPARE_BAD_DIR)/$(1).def && \
+spare_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/$(1).def && \
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/$(1).def --report $(SPARE_BAD_DIR)/$(1).txt --expect-fail --expect-error '$(2)'
 
 spare-check-items: $(SPARE_INPUT)
@@ -462,7 +466,6 @@ spare-check-items: $(SPARE_INPUT)
 # A stand-in for a metal-only edit that puts a spare NAND2 and a spare inverter into functional paths, which passes
 # with its list of used spares and fails without it; then three wrong edits, each failing on its own item
 # At ECO 2 the stand-in starts from the released layout, whose spares are all unused.
-SPARE_CASE_DEF := $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_DEF))
 spare_used_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/$(1).def \
 	--used-out $(SPARE_BAD_DIR)/$(1)_spares.txt && \
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/$(1).def --used $(SPARE_BAD_DIR)/$(1)_spares.txt --report $(SPARE_BAD_DIR)/$(1).txt
@@ -622,7 +625,7 @@ signoff:
 	$(MAKE) spare-check-bad || status=1; \
 	$(MAKE) spare-check-items || status=1; \
 	$(MAKE) spare-check-used || status=1; \
-	$(if $(filter 2,$(ECO)),$(MAKE) mask-report || status=1; $(MAKE) mask-report-bad || status=1;) \
+	$(if $(filter 2,$(ECO)),$(MAKE) mask-report || status=1; $(MAKE) mask-report-bad || status=1; $(MAKE) eco-equiv-released-bad || status=1;) \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \
