@@ -21,6 +21,16 @@ both sizes as an engineering change on the released layouts. This document
 describes the release 1.2 block. A release 1.1 block has no such field, and
 behaves as release 1.2 does with ``CTRL[4]`` at 0.
 
+ECO 2 changes one rule of the clear counters and ``ECC_CORRECTED`` as a
+metal-only change on the base layouts of release 1.5, at both sizes. A
+register write at an edge at which its counter counts leaves that edge's
+increment in the counter, where it used to leave 0. This document gives the
+ECO 2 rule. Release 1.5's databases without ECO 2 (the base levels, the ECO 1
+levels and the 1,000 MHz grade) keep the released rule, under which the write
+wins and the counter reads 0. The ECO 2 levels are edits of the base levels,
+so they have no ``CTRL[4]`` and behave as this document gives with
+``CTRL[4]`` at 0.
+
 Formats
 =======
 
@@ -444,7 +454,8 @@ does not retire before the flush.
 
 A store accepted at E raises ``clT_valid`` from E+3 at the earliest, and the
 reorder buffer can sample it at E+4. Every transfer on ``clT`` adds one to
-the counter of its thread and cause.
+the counter of its thread and cause at the next edge, so a clear transferred
+at E is counted at E+1.
 
 Retirement
 ----------
@@ -487,7 +498,9 @@ counted in ``ECC_CORRECTED`` at this read, whatever happens to the re-read
 afterwards. A flush that frees the load before the read edge (at R+1
 without a bank wait) cancels the re-read with nothing counted. A flush at
 the read edge or later cancels it with the error counted, even when the
-request never reaches ``rrq``.
+request never reaches ``rrq``. The counter takes the count at the second
+edge after the read (R+4 without a bank wait), and adds 2 when both threads
+read a word with a single-bit error at the same edge.
 
 A response on ``rrs`` is used when its thread has a re-read in flight with
 the same tag. Every other response is dropped. The stored data are decoded
@@ -618,6 +631,15 @@ The inputs must stay stable from step 1 to step 3. An access takes a few
 cycles of each clock because ``rp_req`` and the acknowledge are each
 synchronized.
 
+Call Q the first rising edge of ``rp_clk`` at which ``rp_req`` is high and the
+``rp_clk`` domain is out of reset. After a release of ``rp_rst_n`` that is the
+third edge at the earliest ("Resets"). The request then passes a two-flop
+synchronizer into ``clk``, and the block performs the access at the third
+rising edge of ``clk`` after Q. A write takes effect at that edge, and a read
+samples the register there. When a ``clk`` edge falls within the
+synchronizer's setup and hold window around Q, the access comes at the third
+or the fourth edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -640,37 +662,37 @@ synchronized.
        idle, [17] thread 1 idle.
    * - 2
      - ``CLEARS_T0_STORE``
-     - read, write clears
+     - read, write clears, events of the write's edge count
      - 0
      - Clears of thread 0 with cause 0.
    * - 3
      - ``CLEARS_T0_REREAD``
-     - read, write clears
+     - read, write clears, events of the write's edge count
      - 0
      - Clears of thread 0 with cause 1.
    * - 4
      - ``CLEARS_T0_ECC``
-     - read, write clears
+     - read, write clears, events of the write's edge count
      - 0
      - Clears of thread 0 with cause 2.
    * - 5
      - ``CLEARS_T1_STORE``
-     - read, write clears
+     - read, write clears, events of the write's edge count
      - 0
      - Clears of thread 1 with cause 0.
    * - 6
      - ``CLEARS_T1_REREAD``
-     - read, write clears
+     - read, write clears, events of the write's edge count
      - 0
      - Clears of thread 1 with cause 1.
    * - 7
      - ``CLEARS_T1_ECC``
-     - read, write clears
+     - read, write clears, events of the write's edge count
      - 0
      - Clears of thread 1 with cause 2.
    * - 8
      - ``ECC_CORRECTED``
-     - read, write clears
+     - read, write clears, events of the write's edge count
      - 0
      - Single-bit errors found when a re-read reads its stored word, as
        given in "Retire check and re-read".
@@ -681,7 +703,11 @@ synchronized.
      - Writes are ignored.
 
 The counters are 32 bits wide and wrap. Any write to a counter clears it,
-whatever the data. Writes to ``STATUS`` are ignored.
+whatever the data, and the events that the counter counts at the write's own
+edge still count. After the write the counter therefore holds the increment
+of that edge: 0 with no event, 1 for a clear, and 1 or 2 for ``ECC_CORRECTED``
+(2 when both threads count a corrected error at that edge). Writes to
+``STATUS`` are ignored.
 
 Where requests meet
 ===================
@@ -734,7 +760,9 @@ Where requests meet
    * - Re-read of an entry whose word is still buffered
      - The read waits until the word is written.
    * - Register write and a counter increment, at the same edge
-     - The write wins, and the counter reads 0.
+     - The counter reads that edge's increment (1, or 2 for
+       ``ECC_CORRECTED`` with corrected errors of both threads). A reset of
+       ``clk`` at that edge still wins, and the counter reads 0.
    * - ``STATUS`` read and a change of occupancy
      - The value is sampled in the ``clk`` cycle in which the access is
        performed. The order is free.
@@ -759,9 +787,10 @@ Where requests meet
        is then performed on the reset registers, and the handshake completes.
    * - Register access and a reset of ``rp_clk``
      - The handshake is abandoned, and ``rp_ack`` is low. A write is
-       performed if the ``clk`` side saw the request before the reset, and
-       is lost otherwise, so the order is free. Repeat the access after the
-       reset to be sure of the outcome.
+       performed at its usual ``clk`` edge if ``rp_rst_n`` fell after Q
+       (see "Register port"), and is lost if it fell before Q. Around Q
+       itself the order is free. Repeat the access after the reset to be
+       sure of the outcome.
 
 Resets
 ======
