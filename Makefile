@@ -325,6 +325,37 @@ finish: $(FLOW_DIR)/6_final.def
 
 $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco2 | $(LOG_DIR)
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco2.log flow/eco2.tcl
+
+# The bench's counter write run, whose cases meet each counter's events at chosen edges
+.PHONY: eco2-directed eco2-released-rule eco2-netlist-released-rule eco2-released-netlist
+eco2-directed: eco-source
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write$(SUFFIX) --run counter_write --four-state
+
+# The cases whose outcome ECO 2 changed, as the run lists them when it expects the other rule
+ECO2_CHANGED_CASES := counter_write: 8 of 57 cases failed: CLEARS_T0_STORE/at_event CLEARS_T0_REREAD/at_event \
+	CLEARS_T0_ECC/at_event CLEARS_T1_STORE/at_event CLEARS_T1_REREAD/at_event CLEARS_T1_ECC/at_event \
+	ECC_CORRECTED/at_event ECC_CORRECTED/two_errors$$
+ECO2_EXPECT_CHANGED = --expect-fail --expect-error '$(strip $(ECO2_CHANGED_CASES))'
+
+# The released rule must fail the ECO 2 RTL in exactly those cases, and the ECO 2 rule the released one
+eco2-released-rule: eco-source
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_released_rule$(SUFFIX) --run counter_write --four-state \
+		--plusargs +counter_rule=released $(ECO2_EXPECT_CHANGED)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_released_rtl$(SUFFIX) --run counter_write --four-state \
+		--patch tests/cases/eco2_write_clears.patch $(ECO2_EXPECT_CHANGED)
+
+# The same two on gate-level netlists: the released rule on the edited netlist, and the ECO 2 rule on the released
+# one, which checks the harness before the edit exists
+EDITED_NETLIST ?= $(FLOW_DIR)/6_final.v
+RELEASED_NETLIST ?= $(BASE_FLOW_DIR)/6_final.v
+
+eco2-netlist-released-rule: eco-source
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_netlist_released_rule$(SUFFIX) --run counter_write \
+		--four-state --netlist $(EDITED_NETLIST) --plusargs +counter_rule=released $(ECO2_EXPECT_CHANGED)
+
+eco2-released-netlist: eco-source
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_released_netlist$(SUFFIX) --run counter_write \
+		--four-state --netlist $(RELEASED_NETLIST) $(ECO2_EXPECT_CHANGED)
 endif
 
 # Spare cells, on the final layout or with SPARE_STAGE=place on the placed one
@@ -479,7 +510,7 @@ bench-four-state: $(if $(ECO),eco-source)
 
 # Every run of the main bench in four-state simulation on a gate-level netlist, from X with the kit's cell models
 NETLIST ?= $(FLOW_DIR)/1_synth.v
-bench-netlist:
+bench-netlist: $(if $(ECO),eco-source)
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/bench_netlist$(SUFFIX) --four-state --netlist $(NETLIST)
 
 # The gating run on the RTL that reads a bank once a re-read, which must lose the word to the macro's unknown data
