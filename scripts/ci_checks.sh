@@ -93,6 +93,13 @@ run_check "ECO 1 bench fails the E1 bound in random traffic on a replay that is 
   --expect-error 'E1: rrq tag .* whose re-read always fails' --quick-build --build-dir build/ci/eco1_replay_not_exempt \
   --jobs "$THREADS"
 
+# ECO 2's patched copy and the counter write run, which must fail in exactly the cases whose outcome changed when it
+# expects the released rule on the ECO 2 RTL, or the ECO 2 rule on the released RTL
+run_check "patched copy for ECO 2" make ECO=2 eco-source
+run_check "ECO 2 counter write run, 64 entries" make ECO=2 eco2-directed
+run_check "ECO 2 counter write run, 96 entries" make ECO=2 SIZE=96 eco2-directed
+run_check "ECO 2 counter write run fails in the changed cases alone under the other rule" make ECO=2 eco2-released-rule
+
 # The 1,000 MHz grade's lock, design and bench, whose runs take its clock period
 echo "ci: starting sign-off lock, design and bench of the 1,000 MHz grade in the background"
 signoff_run build/ci/function96_1000.log $CONFIG_96_1000 --only lock,design,bench --out build/signoff/ci_function96_1000 \
