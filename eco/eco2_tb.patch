@@ -33,7 +33,7 @@
  =======================  ===============================================================================================
  
  Checks
-@@ -189,6 +191,59 @@
+@@ -189,6 +191,66 @@
    store not yet written keeps a byte of its own, no later write can bring a byte back to the value that a store is
    about to write.
  
@@ -81,6 +81,13 @@
 +restores the released rule on the ECO 2 copy). Every case's outcome is independent of the counter's value before
 +it, so a failed case does not move the cases after it. ``run_bench.py --plusargs TEXT`` adds plusargs to every run
 +it selects.
++
++The run's trace passes the reference model's trace check (``python3 model/check_trace.py LOG --entries 64`` on a
++log of the run with ``--trace``) under both rules. The model accepts any counter value held within the last 128
++edges before an access's trace line, because the bench prints that line once the handshake has ended, about 80
++edges after the access. With the window of 64 edges of release 1.5 the check failed on the ``before_event`` case of
++every counter on both designs, and on the ECO 2 design also on ``at_event`` and ``two_errors`` (15 disagreements),
++because those events come more than 64 edges before the write's trace line and still count.
 +
 +The clocks drift by 1 ps in each ``rp_clk`` cycle at the 1.111 ns period, so an ``rp_clk`` edge that lies close to a
 +``clk`` edge stays close for about a hundred cycles. The bench waits for a clear phase before it holds an event, so
