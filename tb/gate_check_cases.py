@@ -128,6 +128,8 @@ def main():
                         help="design description whose files and defines to take (design_96.json for the derivative)")
     args = parser.parse_args()
 
+    # The tools run in the tree's root, which is not the current folder for a patched copy of the tree
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     binary = os.path.join(args.work, "obj", "Vibaneta_lq_tb")
     if not args.no_build:
