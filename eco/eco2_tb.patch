@@ -33,7 +33,7 @@
  =======================  ===============================================================================================
  
  Checks
-@@ -189,6 +191,66 @@
+@@ -189,6 +191,70 @@
    store not yet written keeps a byte of its own, no later write can bring a byte back to the value that a store is
    about to write.
  
@@ -71,14 +71,18 @@
 +                    edge after the release, with an event one edge before the write
 +==================  ===========================================================================  =======  ========
 +
-+That is 57 cases, eight for each counter and ``two_errors``. ``+counter_rule=released`` makes the run expect the
++That is 57 cases, eight for each counter and ``two_errors``. ``make ECO=2 eco2-directed`` runs them in four-state
++simulation, and ``make ECO=2 bench`` runs them with the twelve runs of the main bench in Verilator. ``+counter_rule=released`` makes the run expect the
 +released rule instead (the last column). The run then fails on the ECO 2 design in exactly the eight cases whose
 +outcome changed, ``at_event`` of every counter and ``two_errors``, with one error line that lists them::
 +
 +    counter_write: 8 of 57 cases failed: CLEARS_T0_STORE/at_event CLEARS_T0_REREAD/at_event ...
 +
 +and with the ECO 2 rule it fails the same way on a design without ECO 2 (``tests/cases/eco2_write_clears.patch``
-+restores the released rule on the ECO 2 copy). Every case's outcome is independent of the counter's value before
++restores the released rule on the ECO 2 copy). ``make ECO=2 eco2-released-rule`` runs both and passes only when each
++fails with exactly that list. ``make ECO=2 eco2-released-netlist RELEASED_NETLIST=FILE`` does the same for the ECO 2
++rule on a gate-level netlist without ECO 2, and ``make ECO=2 eco2-netlist-released-rule EDITED_NETLIST=FILE`` for
++the released rule on the edited netlist. Every case's outcome is independent of the counter's value before
 +it, so a failed case does not move the cases after it. ``run_bench.py --plusargs TEXT`` adds plusargs to every run
 +it selects.
 +
