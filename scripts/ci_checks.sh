@@ -96,6 +96,7 @@ run_check "ECO 1 bench fails the E1 bound in random traffic on a replay that is 
 # ECO 2's patched copy and the counter write run, which must fail in exactly the cases whose outcome changed when it
 # expects the released rule on the ECO 2 RTL, or the ECO 2 rule on the released RTL
 run_check "patched copy for ECO 2" make ECO=2 eco-source
+run_check "reference model unit tests of ECO 2" python3 -m unittest discover -s build/eco2/src/model -p 'test_*.py'
 run_check "ECO 2 counter write run, 64 entries" make ECO=2 eco2-directed
 run_check "ECO 2 counter write run, 96 entries" make ECO=2 SIZE=96 eco2-directed
 run_check "ECO 2 counter write run fails in the changed cases alone under the other rule" make ECO=2 eco2-released-rule
