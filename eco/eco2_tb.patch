@@ -33,7 +33,7 @@
  =======================  ===============================================================================================
  
  Checks
-@@ -189,6 +191,70 @@
+@@ -189,6 +191,91 @@
    store not yet written keeps a byte of its own, no later write can bring a byte back to the value that a store is
    about to write.
  
@@ -100,6 +100,27 @@
 +The reset cases cannot show a reset that fails to win over a write at its edge. ``rst_n`` lasts more than one edge
 +and also clears the clear and corrected-error flops, so a counter that took the write's increment at the edge of
 +the assertion is cleared again at the next edge, before any read. Only a proof on the netlist can show that term.
++
++The bench of commit ea8407c with the model of commit 507fbc6 gave these results on the RTL of ``eco/eco2_rtl.patch``,
++and on release 1.5's routed netlist of each size, given with ``NETLIST``:
++
++=================================================================  =====================================================
++Command                                                            Result, 64 and 96 entries
++=================================================================  =====================================================
++``make ECO=2 bench``                                               13 of 13 runs pass at each size
++``make ECO=2 bench-four-state``                                    13 of 13 runs pass at each size
++``make ECO=2 four-state``                                          Passes at each size, the four bad patches failing
++``make ECO=2 reset-sweep``                                         60 of 60 seeds pass (64 entries only)
++``make ECO=2 gate-check-cases``                                    Every case caught, every run clean (64 entries only)
++``make ECO=2 model``                                               14 models pass
++``make ECO=2 eco2-released-rule``                                  Both runs fail with exactly the eight changed cases
++``make ECO=2 bench-netlist`` on release 1.5's netlist              12 of 13 pass, ``counter_write`` fails with exactly
++                                                                   the eight changed cases
++``python3 tb/run_bench.py --patch eco/eco2_rtl.patch``, release    12 of 12 runs pass at each size
++1.5's bench on the ECO 2 RTL
++=================================================================  =====================================================
++
++The trace of each of the thirteen runs in four-state simulation at 64 entries passes the model's trace check.
 +
  Crossbar wait bound
  -------------------
