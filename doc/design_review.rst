@@ -595,3 +595,77 @@ that H1 changed.
        "Release bars", from the notes of the release runs in runs record
        "Release 1.5"; ``tb/mutant_lockstep.py`` (runs records "Testbench"
        and "Register-file model").
+
+ECO 2 review
+============
+
+The plan of ECO 2 was reviewed with the requirements, the register file's
+RTL, the register port of the interface and the spare plan of the
+specification, and cases were worked through the change. The function held
+(one event gives 1, two corrected errors give 2, a write alone gives 0, the
+reset still wins, the counter clock gate already opens on a write, and scan
+shift does not use D). Each finding below was fixed in the plan before the
+edit was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The spare gates, tie cells and tie nets are ``dont_touch`` from the
+       spare stage on, and the layout database refuses to connect or
+       disconnect a pin of a ``dont_touch`` instance or net, so the edit
+       would stop at its first spare.
+     - serious
+     - The edit lifts ``dont_touch`` on the listed spares and their tie
+       nets alone, connects, and sets it again.
+     - The edit's log at both sizes (``logs/6_1_eco2_edit.log``, lines
+       ``dont_touch lifted from`` and ``dont_touch set on``), and the spare
+       check of the edited layout with the edit's list, which finds every
+       other spare unused (runs record "ECO 2").
+   * - I2
+     - The 40 um radius allows one spare gate between two wires; an AND2
+       and then an OR2 in series cost about 126 ps against the 111 ps that
+       the plan allows.
+     - minor
+     - One AO21 a bit where the nets exist; a chain of two gates shows its
+       slack at the slow corner.
+     - The slack of the eight D pins before and after, at both corners
+       (specification, section "ECO 2", "Timing", and runs record "ECO 2"):
+       at least 280.6 ps of setup with the chains.
+   * - I3
+     - The netlist may hold no write condition apart from the reset and no
+       sum bit for ``ECC_CORRECTED``, and the spares have no XOR, so the
+       estimate of 16 gates can reach about 25.
+     - minor
+     - The term enters ahead of the reset gate, and the cells are counted
+       from the routed netlist before the edit.
+     - The edit table of the specification against the edited layout: 18
+       spares at each size, the count that the spare check of the edited
+       layout gives.
+   * - I4
+     - A mask report that accepts layers "at or below the held boundary"
+       passes a new V4 via and an M5 jog onto a trunk, where M5 and above
+       must be held exactly.
+     - minor
+     - The allowed set is exactly M1 to M4 and V1 to V3, V4 is held in the
+       ``[frozen]`` table, and any other layer that differs fails the
+       report.
+     - ``make ECO=2 mask-report`` on the edited GDS at both sizes, and
+       ``make ECO=2 mask-report-bad``, whose copy with an M5 and a V4 box
+       added fails on exactly those two layers.
+   * - I5
+     - The interface would still say that any write clears a counter and
+       give each counter's access as "write clears", while the new rule and
+       the patched RTL give 1 for a write at an event's edge.
+     - minor
+     - Every statement of the old outcome changes, in the interface and in
+       the RTL comment of the patch.
+     - The interface, sections "Register port" and "Where requests meet", and
+       the patched bench's run ``counter_write`` with its cases for all
+       seven counters (``make ECO=2 eco2-directed``).

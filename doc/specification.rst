@@ -1448,3 +1448,260 @@ integration guide are what the grade rests on. The clock tree reaches its
 latest pin 235.2 ps after the port with 15.8 ps of skew, and the insertion
 delay stays pending. The runs records "Speed grade" and "Release 1.3" give
 the runs.
+
+ECO 2: a clearing write keeps the events of its edge
+====================================================
+
+Release 1.6 changes one rule of the clear counters as a metal-only
+engineering change on release 1.5's routed databases of both sizes: a
+write to a counter at an edge at which that counter also counts leaves it
+at that edge's increment (the function is given in "Ibaneta-LQ
+interface", section "Register port"). Release 1.5 goes to masks, so the
+change is made with the spare cells of release 1.5 and nothing else. No
+cell is added, removed, moved or resized, fill included, and only the
+metal and via masks from M1 to M4 and V1 to V3 change. The released RTL,
+bench and scripts stay as they are, so that make still rebuilds release
+1.5's databases byte for byte. The RTL, model and bench changes are the
+patches ``eco/eco2_*.patch``, which make applies to a copy under
+``build/eco2``, and synthesis of that copy gives the netlist that
+sign-off's equivalence check compares the edit with. ECO 1 is not part of
+ECO 2: both start from release 1.5.
+
+With ``ECO=2``, make builds the released layout of the size if it is
+missing, makes the patched copy, synthesizes it, and runs the edit in
+three steps on the released routed database. ``make ECO=2 signoff`` adds
+the proof against the released netlist, the mask comparison and the spare
+check of the used spares, each with its bad cases.
+
+Logic
+-----
+
+In the RTL the write case of ``lq_register_file`` loads the increment in
+place of zero. In the netlist it is a term ORed onto the next state of
+bit 0 of each of the seven counters and of bit 1 of ``ECC_CORRECTED``,
+eight flops (``counter[0]``, ``[32]``, ``[64]``, ``[96]``, ``[128]``,
+``[160]``, ``[192]`` and ``[193]``). Each term is the counter's write
+condition with the reset inactive, and the increment bit: the clear event
+of the counter's thread and cause, or for ``ECC_CORRECTED`` the sum
+(``ecc0 ^ ecc1``, bit 0) and the carry (``ecc0 & ecc1``, bit 1) of the two
+corrected-error flags.
+
+Synthesis merged the reset and the write into one gate on each D input
+(for example an OA211 that takes the counter bit, the event and the
+inverted clear condition), so the netlist holds no write condition apart
+from the reset, and no sum bit. The term therefore carries the reset
+condition itself, which puts it ahead of the reset gate: with the reset
+asserted the term is 0 and the merged gate gives 0, so the reset still
+wins. The nets that the terms need are found by their function, not by
+name (``scripts/eco2_nets.py``). The script evaluates every gate of the
+released netlist over 8,192 patterns of the register states, biased
+toward writes to the counters, and lists each net whose value equals a
+wanted function or its complement: the reset, each counter's clear
+condition (write or reset), each event, and the two corrected-error
+flags. It then plans the gates of each term from the spare cluster's
+kinds and checks each planned term against the new next state over the
+same patterns.
+
+.. list-table:: Gates of each term
+   :header-rows: 1
+
+   * - Term
+     - Gates
+     - Function
+   * - Counters 0 to 5, bit 0
+     - One NOR2 or AND2 and one AO21
+     - The NOR2 (inverted reset and inverted event) or AND2 (reset inactive
+       and event) joins two factors, and the AO21 ANDs them with the clear
+       condition and ORs the released next state on B
+   * - ``ECC_CORRECTED``, both bits
+     - One AND2
+     - Write condition: clear condition and reset inactive
+   * - ``ECC_CORRECTED``, bit 0
+     - One NAND2, one OA21 and one AO21
+     - Sum of the two flags from their inverted flop outputs, then the term
+   * - ``ECC_CORRECTED``, bit 1
+     - One NOR2 and one AO21
+     - Carry of the two flags from their inverted flop outputs, then the
+       term
+
+That is 18 gates at either size, within the count of 8 to about 25 that
+the plan gives for a netlist without those nets, and no spare flop. The
+clear condition enters the AO21 directly because it is the latest of the
+three factors, so a two-gate chain only ever carries the reset and the
+event. Where a cluster's two AO21 cells are taken, an AO22 with both B
+inputs on the released next state stands in for one, which is the same
+function in one gate, so that every term comes from the nearest cluster.
+
+Edit table
+----------
+
+The edit takes each counter's spares from the cluster nearest its flops
+that still holds every cell of its term, within the plan's radius of
+40 um. Distances are from the cluster's centre to the mean of the
+counter's flops. The table gives the D net that becomes the AO21's B
+input, and the nets that each term reads (release 1.6's edit, flow
+reports ``reports/eco2_edit.txt``).
+
+.. list-table:: Edit table at 64 entries a thread
+   :header-rows: 1
+
+   * - Register (counter)
+     - Released D net
+     - Nets read
+     - Spares (cluster, distance)
+   * - ``counter[0]`` (0)
+     - ``_19756_``
+     - reset ``net3572``, event ``_01232_``, clear ``_19743_``
+     - NOR2 ``nor2x1_10``, AO21 ``ao21x1_19`` (r2c4, 3.9 um)
+   * - ``counter[32]`` (1)
+     - ``_18201_``
+     - reset ``net3556``, event ``net62``, clear ``_18200_``
+     - AND2 ``and2x2_12``, AO21 ``ao21x1_20`` (r2c4, 2.3 um)
+   * - ``counter[64]`` (2)
+     - ``_19762_``
+     - reset ``net3556``, event ``_09699_``, clear ``net2004``
+     - AND2 ``and2x2_13``, AO22 ``ao22x1_23`` (r2c4, 2.9 um)
+   * - ``counter[96]`` (3)
+     - ``_18235_``
+     - reset ``net3572``, event ``_01235_``, clear ``net1999``
+     - NOR2 ``nor2x1_11``, AO22 ``ao22x1_24`` (r2c4, 8.6 um)
+   * - ``counter[128]`` (4)
+     - ``_18267_``
+     - reset ``net3572``, event ``_01236_``, clear ``_18266_``
+     - NOR2 ``nor2x1_8``, AO22 ``ao22x1_25`` (r2c4, 10.3 um)
+   * - ``counter[160]`` (5)
+     - ``_18301_``
+     - reset ``net3556``, event ``_09700_``, clear ``_18300_``
+     - AND2 ``and2x2_14``, AO22 ``ao22x1_26`` (r2c4, 10.5 um)
+   * - ``counter[192]`` and ``[193]`` (6)
+     - ``_18334_``, ``_18335_``
+     - clear ``_18333_``, reset ``net3556``, flags ``net67`` and
+       ``_01239_``
+     - AND2 ``and2x2_12``, NAND2 ``nand2x1_4``, OA21 ``oa21x2_21``, AO21
+       ``ao21x1_19`` (bit 0), NOR2 ``nor2x1_10``, AO21 ``ao21x1_20``
+       (bit 1) (r1c4, 16.8 um)
+
+.. list-table:: Edit table at 96 entries a thread
+   :header-rows: 1
+
+   * - Register (counter)
+     - Released D net
+     - Nets read
+     - Spares (cluster, distance)
+   * - ``counter[0]`` (0)
+     - ``_031456_``
+     - reset ``net6098``, event ``_001236_``, clear ``net2469``
+     - NOR2 ``nor2x1_10``, AO21 ``ao21x1_19`` (r0c0, 7.0 um)
+   * - ``counter[32]`` (1)
+     - ``_031519_``
+     - reset ``net6098``, event ``_001237_``, clear ``net2470``
+     - NOR2 ``nor2x1_11``, AO21 ``ao21x1_20`` (r0c0, 7.1 um)
+   * - ``counter[64]`` (2)
+     - ``_030315_``
+     - reset ``net6098``, event ``_001238_``, clear ``net2449``
+     - NOR2 ``nor2x1_8``, AO22 ``ao22x1_23`` (r0c0, 3.9 um)
+   * - ``counter[96]`` (3)
+     - ``_031488_``
+     - reset ``net6098``, event ``_001239_``, clear ``net2515``
+     - NOR2 ``nor2x1_9``, AO22 ``ao22x1_24`` (r0c0, 4.2 um)
+   * - ``counter[128]`` (4)
+     - ``_010427_``
+     - reset ``net4210``, event ``_001240_``, clear ``net2451``
+     - NOR2 ``nor2x1_10``, AO21 ``ao21x1_19`` (r1c0, 18.6 um)
+   * - ``counter[160]`` (5)
+     - ``_010677_``
+     - reset ``net4210``, event ``_001241_``, clear ``_010675_``
+     - NOR2 ``nor2x1_11``, AO21 ``ao21x1_20`` (r1c0, 17.6 um)
+   * - ``counter[192]`` and ``[193]`` (6)
+     - ``_010728_``, ``_010731_``
+     - clear ``net2454``, reset ``net4159``, flags ``_001242_`` and
+       ``_001243_``
+     - AND2 ``and2x2_12``, NAND2 ``nand2x1_4``, OA21 ``oa21x2_21``, AO22
+       ``ao22x1_23`` (bit 0), NOR2 ``nor2x1_8``, AO22 ``ao22x1_24``
+       (bit 1) (r1c0, 17.3 um)
+
+Spare names carry the cluster's prefix (``spare_r2c4_nor2x1_10`` and so
+on). The reset net of a NOR2 is inverted (reset asserted), that of an AND2
+is not, and the events of a NOR2 are the flops' inverted outputs.
+
+Method
+------
+
+``flow/eco2.tcl`` reads release 1.5's routed database and checks its
+SHA-256 through ``make released-check``. It picks the spares and nets as
+above, and makes the connections. The spares, tie cells and tie nets are
+``dont_touch`` from the spare stage on, and the database refuses to
+connect a pin of either, so the script lifts ``dont_touch`` on each used
+spare and the tie nets of its inputs alone, removes the tie connections
+of the used inputs, connects them and the output, and sets ``dont_touch``
+again. Each step is a line in its log. A flop's D pin moves from the
+released next-state net to the new AO21's output, and the released net
+now ends on the AO21's B input.
+
+The nets that lost a pin (each flop's released D net and the tie nets) are
+unrouted and routed whole. A net that only gains loads keeps its released
+wiring, held layers included: its new loads form a net of their own in the
+routing step, which ends on one segment of its M2 to M4 wire, the nearest
+to them. ``flow/eco2_route.tcl`` reads the edited DEF into a scratch design
+and makes every other wire a special wire of its net, which the router takes
+as a fixed obstacle, so no other net moves. It routes on M2 to M4 alone.
+``scripts/eco2_splice.py`` adds each tap's wire to the wire of its net and
+drops the wire that the router lays over the joined segment, which the old
+wire already holds. ``flow/eco2_finish.tcl`` reads the joined DEF, restores
+``dont_touch`` and locked places from the edited database, counts the
+router's rule violations and antenna violations on the joined wiring (both
+must be 0), writes the final database, DEF and netlist, and times both
+corners on the extracted wires. ``scripts/eco2_routes.py`` then compares the
+final DEF with the released one: cells, pins and supply wiring unchanged,
+only the nets that the edit names changed, and their changes on M1 to M4
+and V1 to V3 alone.
+
+Each step writes its database or DEF (``6_1_eco2_edit.odb``,
+``6_2_eco2_route.def``, ``6_3_eco2_joined.def`` and ``6_final.odb``). The
+edit repeats byte for byte at four threads (two runs at 64 entries gave
+the same final database, DEF and netlist).
+
+Timing
+------
+
+Every D pin kept over 280 ps of setup slack, so the two-gate chains have
+ample time. Hold at the D pins rose, since the new paths are longer. The
+worst slack of the whole layout moved by under 3.1 ps.
+
+.. list-table:: Slack at the eight D pins, released to ECO 2 (flow timing)
+   :header-rows: 1
+
+   * - Figure
+     - 64 entries
+     - 96 entries
+   * - Setup at the slow corner, least of the eight
+     - 394.0 to 313.5 ps
+     - 474.7 to 280.6 ps
+   * - Hold at the fast corner, least of the eight
+     - 49.7 to 60.4 ps
+     - 35.1 to 50.1 ps
+   * - Worst setup slack of the layout
+     - 21.1 to 18.1 ps
+     - 12.9 to 13.3 ps
+   * - Worst hold slack of the layout
+     - 8.1 to 9.3 ps
+     - 10.2 to 10.2 ps
+
+The first edit took its counters from clusters up to 30 um away and
+loaded the weak inverter that drives counter 5's carry chain with a long
+tap, which cost 25 ps on that chain and missed setup by 3.7 ps at 64
+entries. The AO22 stand-in keeps every term in the nearest clusters, and
+the nets of each role are picked by distance from the spare.
+
+Frozen goals
+------------
+
+The ECO 2 levels' sign-off configurations hold the edit to these goals.
+Cells added, removed, moved and resized are 0, because the edit only
+connects cells that are there. Nets rerouted may be at most the nets that
+the edit names: 51 at 64 entries and 52 at 96 (18 new nets from the spare
+outputs, the eight released D nets, the tie nets of the used inputs and
+the nets that gain loads). The ``[frozen]`` table keeps ports, pins, pin
+order, outline, base layers and clock tree. Its ``layers`` key names the
+layers whose wiring must stay as released, which are V4 and every layer
+above, so that wiring may change on M1 to M4 and V1 to V3 alone.

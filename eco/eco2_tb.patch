@@ -1,27 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -65,7 +65,8 @@
-       "+test=gating +seed=9",
-       "+test=latency +seed=10",
-       "+test=workload +seed=11",
--      "+test=idle +seed=12"
-+      "+test=idle +seed=12",
-+      "+test=counter_write +seed=13"
-     ]
-   },
-   "spec": "doc/specification.rst",
---- a/design_96.json
-+++ b/design_96.json
-@@ -65,7 +65,8 @@
-       "+test=gating +seed=9",
-       "+test=latency +seed=10",
-       "+test=workload +seed=11",
--      "+test=idle +seed=12"
-+      "+test=idle +seed=12",
-+      "+test=counter_write +seed=13"
-     ]
-   },
-   "spec": "doc/specification.rst",
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -138,6 +138,8 @@
@@ -422,7 +398,15 @@
  ]
  
  # Keep equal to the extra bench of the sign-off configuration
-@@ -363,6 +364,8 @@
+@@ -42,6 +43,7 @@
+     "+test=latency +seed=22",
+     "+test=reset +seed=23",
+     "+test=gating +seed=24",
++    "+test=counter_write +seed=25",
+ ]
+ GATE_CHECK_FILE = "tb/lq_gating_check.sv"
+ 
+@@ -363,6 +365,8 @@
      parser.add_argument("--netlist", metavar="NETLIST",
                          help="with --four-state: run on this gate-level netlist, with the kit's cell models, in place "
                               "of the RTL")
@@ -431,7 +415,7 @@
      parser.add_argument("--quick-build", action="store_true",
                          help="compile the C++ without optimisation: faster to build, slower to run")
      args = parser.parse_args()
-@@ -389,6 +392,8 @@
+@@ -389,6 +393,8 @@
              selected = [f"+test={args.run} +seed={seed}" for seed in args.seeds]
      elif args.seeds:
          sys.exit("--seeds needs --run")

@@ -111,14 +111,16 @@ reason = "only the control register stores write data, in bits 3:0; a write to a
 [[extra_bench]]
 top = "ibaneta_lq_tb"
 files = ["build/eco2/src/models/fakeregfile_32x46.v", "build/eco2/src/tb/lq_tb_pkg.sv", "build/eco2/src/tb/lq_env.sv", "build/eco2/src/tb/ibaneta_lq_tb.sv", "build/eco2/src/tb/lq_gating_check.sv"]
-plusargs = ["+test=idle +seed=21", "+test=latency +seed=22", "+test=reset +seed=23", "+test=gating +seed=24"]
+plusargs = ["+test=idle +seed=21", "+test=latency +seed=22", "+test=reset +seed=23", "+test=gating +seed=24", "+test=counter_write +seed=25"]
 
 # The released routed database, and what the metal-only edit keeps of it
+# The layers key names the layers whose wires, vias and fill must stay as released: every one from V4 up, so that
+# only M1 to M4 and V1 to V3 may change.
 [frozen]
 start = "build/flow96/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
-reason = "ECO 2 connects spare cells of the released layout and routes only the nets of its edit table on M1 to M4; V4, M5 and every layer above stay as released"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 2 connects spare cells of the released layout and routes only the nets of its edit table on M1 to M4 and V1 to V3, so the wiring of every layer from V4 up is held exactly as released"
 
 # Goals from the edit table, derived in the specification's section "ECO 2"
 [[goal]]
