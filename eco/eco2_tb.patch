@@ -1,27 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -65,7 +65,8 @@
-       "+test=gating +seed=9",
-       "+test=latency +seed=10",
-       "+test=workload +seed=11",
--      "+test=idle +seed=12"
-+      "+test=idle +seed=12",
-+      "+test=counter_write +seed=13"
-     ]
-   },
-   "spec": "doc/specification.rst",
---- a/design_96.json
-+++ b/design_96.json
-@@ -65,7 +65,8 @@
-       "+test=gating +seed=9",
-       "+test=latency +seed=10",
-       "+test=workload +seed=11",
--      "+test=idle +seed=12"
-+      "+test=idle +seed=12",
-+      "+test=counter_write +seed=13"
-     ]
-   },
-   "spec": "doc/specification.rst",
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -138,6 +138,8 @@
@@ -29,11 +5,11 @@
  ``+test=idle``           Reset, empty queue, clock running and the register port quiet for 2,100 cycles between
                           ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``.
 +``+test=counter_write``  ECO 2: a write to each of the seven counters placed against that counter's own event at chosen
-+                         edges, and against both resets (see "Counter write run").
++                         edges, and against both resets (see "Counter write run"). Selected by name only.
  =======================  ===============================================================================================
  
  Checks
-@@ -189,6 +191,91 @@
+@@ -189,6 +191,94 @@
    store not yet written keeps a byte of its own, no later write can bring a byte back to the value that a store is
    about to write.
  
@@ -71,8 +47,10 @@
 +                    edge after the release, with an event one edge before the write
 +==================  ===========================================================================  =======  ========
 +
-+That is 57 cases, eight for each counter and ``two_errors``. ``make ECO=2 eco2-directed`` runs them in four-state
-+simulation, and ``make ECO=2 bench`` runs them with the twelve runs of the main bench in Verilator. ``+counter_rule=released`` makes the run expect the
++That is 57 cases, eight for each counter and ``two_errors``. ``make ECO=2 eco2-directed`` runs them in Verilator and
++in four-state simulation. The run is not in the design description's list of runs, because the sign-off's design
++check accepts at most twelve runs there (``fail bench/runs: 13 runs (at most 12)``), so ``make bench`` does not run
++it and ``--run counter_write`` selects it. ``+counter_rule=released`` makes the run expect the
 +released rule instead (the last column). The run then fails on the ECO 2 design in exactly the eight cases whose
 +outcome changed, ``at_event`` of every counter and ``two_errors``, with one error line that lists them::
 +
@@ -102,7 +80,8 @@
 +the assertion is cleared again at the next edge, before any read. Only a proof on the netlist can show that term.
 +
 +The bench of commit ea8407c with the model of commit 507fbc6 gave these results on the RTL of ``eco/eco2_rtl.patch``,
-+and on release 1.5's routed netlist of each size, given with ``NETLIST``:
++and on release 1.5's routed netlist of each size, given with ``NETLIST``. At that commit ``counter_write`` was the
++thirteenth run of the design description's list, so ``make bench`` and ``make bench-netlist`` ran it:
 +
 +=================================================================  =====================================================
 +Command                                                            Result, 64 and 96 entries
@@ -414,15 +393,19 @@
      finish_run();
 --- a/tb/run_bench.py
 +++ b/tb/run_bench.py
-@@ -34,6 +34,7 @@
-     "+test=latency +seed=10",
-     "+test=workload +seed=11",
+@@ -36,6 +36,11 @@
      "+test=idle +seed=12",
-+    "+test=counter_write +seed=13",
  ]
  
++# Directed runs outside the sign-off's list, which --run selects by name
++DIRECTED_RUNS = [
++    "+test=counter_write +seed=13",
++]
++
  # Keep equal to the extra bench of the sign-off configuration
-@@ -363,6 +364,8 @@
+ GATE_RUNS = [
+     "+test=idle +seed=21",
+@@ -363,6 +368,8 @@
      parser.add_argument("--netlist", metavar="NETLIST",
                          help="with --four-state: run on this gate-level netlist, with the kit's cell models, in place "
                               "of the RTL")
@@ -431,7 +414,17 @@
      parser.add_argument("--quick-build", action="store_true",
                          help="compile the C++ without optimisation: faster to build, slower to run")
      args = parser.parse_args()
-@@ -389,6 +392,8 @@
+@@ -380,7 +387,8 @@
+         runs = GATE_RUNS
+     selected = runs
+     if args.run:
+-        selected = [plusargs for plusargs in runs if f"+test={args.run} " in plusargs + " "]
++        selected = [plusargs for plusargs in runs + ([] if args.gate_checks else DIRECTED_RUNS)
++                    if f"+test={args.run} " in plusargs + " "]
+         if not selected:
+             sys.exit(f"no run named {args.run}")
+         if args.seed is not None:
+@@ -389,6 +397,8 @@
              selected = [f"+test={args.run} +seed={seed}" for seed in args.seeds]
      elif args.seeds:
          sys.exit("--seeds needs --run")
