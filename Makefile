@@ -329,6 +329,7 @@ $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(ST
 # The bench's counter write run, whose cases meet each counter's events at chosen edges
 .PHONY: eco2-directed eco2-released-rule eco2-netlist-released-rule eco2-released-netlist
 eco2-directed: eco-source
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write$(SUFFIX) --run counter_write --quick-build --jobs $(THREADS)
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write$(SUFFIX) --run counter_write --four-state
 
 # The cases whose outcome ECO 2 changed, as the run lists them when it expects the other rule
