@@ -327,7 +327,7 @@ $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(ST
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco2.log flow/eco2.tcl
 
 # The bench's counter write run, whose cases meet each counter's events at chosen edges
-.PHONY: eco2-directed eco2-released-rule eco2-netlist-released-rule eco2-released-netlist
+.PHONY: eco2-directed eco2-released-rule eco2-netlist eco2-netlist-released-rule eco2-released-netlist
 eco2-directed: eco-source
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write$(SUFFIX) --run counter_write --quick-build --jobs $(THREADS)
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write$(SUFFIX) --run counter_write --four-state
@@ -345,10 +345,14 @@ eco2-released-rule: eco-source
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_released_rtl$(SUFFIX) --run counter_write --four-state \
 		--patch tests/cases/eco2_write_clears.patch $(ECO2_EXPECT_CHANGED)
 
-# The same two on gate-level netlists: the released rule on the edited netlist, and the ECO 2 rule on the released
-# one, which checks the harness before the edit exists
+# On gate-level netlists: the run on the edited netlist, the released rule there, and the ECO 2 rule on the released
+# netlist, which checks the harness before the edit exists
 EDITED_NETLIST ?= $(FLOW_DIR)/6_final.v
 RELEASED_NETLIST ?= $(BASE_FLOW_DIR)/6_final.v
+
+eco2-netlist: eco-source
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_netlist$(SUFFIX) --run counter_write --four-state \
+		--netlist $(EDITED_NETLIST)
 
 eco2-netlist-released-rule: eco-source
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_netlist_released_rule$(SUFFIX) --run counter_write \
