@@ -271,6 +271,10 @@ $(BASE_FLOW_DIR)/6_final.def:
 	$(MAKE) SIZE=$(SIZE) ECO= gds
 endif
 
+# Libraries of the proofs that read a released netlist
+# Both netlists hold the SLVT buffers of the clock tree, so their library joins the list, the macro's still last.
+RELEASED_EQUIV_LIBS := $(SLOW_LIBS) $(KIT_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $(MACRO_LIB)
+
 ifeq ($(ECO),1)
 
 $(STAMP_DIR)/6_eco1: FORCE
@@ -284,9 +288,6 @@ $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(ST
 	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco1.log flow/eco1.tcl
 
 # The edited netlist against the released one with CTRL[4] held at 0, from reset, by holding rp_wdata[4] at 0
-# Both netlists hold the SLVT buffers of the clock tree, so their library joins the list, the macro's still last.
-RELEASED_EQUIV_LIBS := $(SLOW_LIBS) $(KIT_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $(MACRO_LIB)
-
 eco-equiv-released: $(FLOW_DIR)/6_final.def
 	TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_released.sh \
 		$(BASE_FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.v $(CHECK_DIR)/equiv_released$(SUFFIX)
@@ -317,14 +318,94 @@ endif
 
 ifeq ($(ECO),2)
 $(STAMP_DIR)/6_eco2: FORCE
-	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb $(BASE_FLOW_DIR)/6_final.v $(BASE_FLOW_DIR)/6_final.spef \
-		flow/eco2.tcl flow/corners.tcl scripts/eco2_nets.py $(SDC) $(LAYOUT_COMMON))
+	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb $(BASE_FLOW_DIR)/6_final.def $(BASE_FLOW_DIR)/6_final.v \
+		$(BASE_FLOW_DIR)/6_final.spef flow/eco2.tcl flow/eco2_route.tcl flow/eco2_finish.tcl flow/corners.tcl \
+		scripts/eco2_nets.py scripts/eco2_splice.py scripts/eco2_routes.py $(SDC) $(LAYOUT_COMMON))
 
-# The metal-only edit of the released routed database: spare cells connected, their nets routed on the lower layers
+# The metal-only edit of the released routed database: the spares connected by query, the changed nets routed on
+# M2 to M4 with every other wire held, the new wiring joined to the old, then checked against the released layout
 finish: $(FLOW_DIR)/6_final.def
 
 $(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco2 | $(LOG_DIR)
-	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_eco2.log flow/eco2.tcl
+	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_1_eco2_edit.log flow/eco2.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/6_2_eco2_route.log flow/eco2_route.tcl
+	$(PYTHON) scripts/eco2_splice.py --edited $(FLOW_DIR)/6_1_eco2_edit.def --routed $(FLOW_DIR)/6_2_eco2_route.def \
+		--nets $(FLOW_DIR)/reports/eco2_nets.txt --taps $(FLOW_DIR)/reports/eco2_taps.txt \
+		--joins $(FLOW_DIR)/reports/eco2_joins.txt --out $(FLOW_DIR)/6_3_eco2_joined.def
+	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_3_eco2_finish.log flow/eco2_finish.tcl
+	$(PYTHON) scripts/eco2_routes.py --base $(BASE_FLOW_DIR)/6_final.def --edited $@ \
+		--nets $(FLOW_DIR)/reports/eco2_nets.txt --layers M1 M2 M3 M4 VIA12 VIA23 VIA34 \
+		--report $(FLOW_DIR)/reports/eco2_routes.txt
+	cp $(BASE_FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
+
+# The floorplan and scan check on the edited layout, whose cells and chains are the released ones
+floorplan-check: $(FLOW_DIR)/6_final.def
+	$(PYTHON) scripts/floorplan_check.py --floorplan $(BASE_FLOW_DIR)/2_floorplan.def \
+		--placed $(FLOW_DIR)/6_final.def --density-def $(BASE_FLOW_DIR)/3_place.def \
+		--chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
+
+# Picture of the edited layout with the used spares marked
+eco-image: $(FLOW_DIR)/6_final.gds
+	$(PYTHON_EXE) flow/highlight_image.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def \
+		$(FLOW_DIR)/reports/eco2_layout.png --cells "^($$(paste -sd'|' $(FLOW_DIR)/reports/eco2_spares.txt))$$"
+
+# The edited netlist against the released one with the write-and-event term added at the eight changed next states,
+# then against the released one alone, where exactly those eight must differ.
+# EDITED_NETLIST names another edited netlist of the size, in place of the one that the edit script writes.
+EDITED_NETLIST ?=
+ECO2_EQUIV = TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_eco2.sh
+ECO2_CHANGED := 0 32 64 96 128 160 192 193
+
+eco-equiv-released: $(BASE_FLOW_DIR)/6_final.def $(if $(EDITED_NETLIST),,$(FLOW_DIR)/6_final.def)
+	$(ECO2_EQUIV) $(BASE_FLOW_DIR)/6_final.v $(or $(EDITED_NETLIST),$(FLOW_DIR)/6_final.v) \
+		$(CHECK_DIR)/equiv_released$(SUFFIX)
+
+# The same proof on edits in new cells: a right one that must pass, one whose counter 0 term drives bit 1, and one
+# whose term lacks the reset condition. Every case runs, and the target fails if any gives the wrong answer.
+ECO2_BAD_DIR := $(CHECK_DIR)/equiv_released_bad$(SUFFIX)
+
+eco-equiv-released-bad: $(BASE_FLOW_DIR)/6_final.def
+	mkdir -p $(ECO2_BAD_DIR)
+	status=0; \
+	for flaw in none wrong-bit no-reset; do \
+		$(PYTHON) tests/cases/eco2_wrong_edit.py --flaw $$flaw $(BASE_FLOW_DIR)/6_final.v \
+			$(ECO2_BAD_DIR)/$$flaw.v || status=1; \
+	done; \
+	$(ECO2_EQUIV) $(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/none.v $(ECO2_BAD_DIR)/none || status=1; \
+	$(ECO2_EQUIV) --expect-difference 'counter\[0\]\$$' --expect-difference 'counter\[1\]\$$' \
+		$(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/wrong-bit.v $(ECO2_BAD_DIR)/wrong_bit || status=1; \
+	$(ECO2_EQUIV) $(foreach bit,$(ECO2_CHANGED),--expect-difference 'counter\[$(bit)\]\$$') \
+		$(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/no-reset.v $(ECO2_BAD_DIR)/no_reset || status=1; \
+	exit $$status
+
+# The edited GDS against the released one of the size, layer by layer: only M1 to M4 and V1 to V3 may change
+.PHONY: mask-report mask-report-bad mask-report-stand-in
+MASK_CHECK = $(PYTHON_EXE) scripts/mask_report.py --threads $(THREADS)
+MASK_CASE_DIR := $(CHECK_DIR)/mask_cases$(SUFFIX)
+
+mask-report: $(FLOW_DIR)/6_final.gds
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.gds --report $(FLOW_DIR)/reports/mask_report.txt
+
+# Copies of the released GDS with one standard cell moved by three sites, with an M5 and a V4 box added, and with
+# a port's M4 pin shape and label moved, each failing on the layers that it changed
+mask_case = $(PYTHON_EXE) tests/cases/mask_bad.py $(1) $(BASE_FLOW_DIR)/6_final.gds $(MASK_CASE_DIR)/$(1).gds && \
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(MASK_CASE_DIR)/$(1).gds --report $(MASK_CASE_DIR)/$(1).txt
+
+mask-report-bad: $(BASE_FLOW_DIR)/6_final.def
+	mkdir -p $(MASK_CASE_DIR)
+	$(call mask_case,cell-moved) --expect-fail --expect-error '^held layers: .* fin drawing 2/0 ' \
+		--expect-error '^held layers: .* Gate drawing 7/0 ' --expect-error '^held layers: .* Active drawing 11/0 ' \
+		--expect-error '^texts: .* M1 pin 19/251 '
+	$(call mask_case,held-added) --expect-fail \
+		--expect-error '^held layers: .*; 2 differ: V4 drawing 45/0 \(1 polygon, .*\), M5 drawing 50/0 \(1 polygon, '
+	$(call mask_case,port-pin-moved) --expect-fail --expect-error '^held layers: .*; 1 differs: M4 pin 40/251 ' \
+		--expect-error '^texts: 1 layer differs: M4 label 40/2 '
+
+# The released GDS against itself, and a stand-in for the edit with one M2 and one V1 box added, which both pass
+mask-report-stand-in: $(BASE_FLOW_DIR)/6_final.def
+	mkdir -p $(MASK_CASE_DIR)
+	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(BASE_FLOW_DIR)/6_final.gds --report $(MASK_CASE_DIR)/same.txt
+	$(call mask_case,edit-stand-in) --expect-changed M2 --expect-changed V1
 
 # The bench's counter write run, whose cases meet each counter's events at chosen edges
 .PHONY: eco2-directed eco2-released-rule eco2-netlist eco2-netlist-released-rule eco2-released-netlist
@@ -347,16 +428,15 @@ eco2-released-rule: eco-source
 
 # On gate-level netlists: the run on the edited netlist, the released rule there, and the ECO 2 rule on the released
 # netlist, which checks the harness before the edit exists
-EDITED_NETLIST ?= $(FLOW_DIR)/6_final.v
 RELEASED_NETLIST ?= $(BASE_FLOW_DIR)/6_final.v
 
 eco2-netlist: eco-source
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_netlist$(SUFFIX) --run counter_write --four-state \
-		--netlist $(EDITED_NETLIST)
+		--netlist $(or $(EDITED_NETLIST),$(FLOW_DIR)/6_final.v)
 
 eco2-netlist-released-rule: eco-source
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_netlist_released_rule$(SUFFIX) --run counter_write \
-		--four-state --netlist $(EDITED_NETLIST) --plusargs +counter_rule=released $(ECO2_EXPECT_CHANGED)
+		--four-state --netlist $(or $(EDITED_NETLIST),$(FLOW_DIR)/6_final.v) --plusargs +counter_rule=released $(ECO2_EXPECT_CHANGED)
 
 eco2-released-netlist: eco-source
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_released_netlist$(SUFFIX) --run counter_write \
@@ -378,8 +458,16 @@ endif
 SPARE_CHECK := $(PYTHON) scripts/spare_check.py --settings flow/settings.tcl $(if $(GRADE),--settings flow/settings_$(GRADE).tcl)
 SPARE_BAD_DIR := $(CHECK_DIR)/spare_bad$(SUFFIX)/$(SPARE_STAGE)
 
+# At ECO 2 the edit lists the spares that it uses, and every other spare must stay as released
+SPARE_USED := $(if $(filter 2,$(ECO)),$(FLOW_DIR)/reports/eco2_spares.txt)
+
+# The bad copies that show the check failing start from a layout whose spares are all unused, which at ECO 2 is
+# the released one
+SPARE_CASE_DEF := $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_DEF))
+
 spare-check: $(SPARE_INPUT)
-	$(SPARE_CHECK) $(SPARE_DEF) --report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
+	$(SPARE_CHECK) $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+		--report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
 
 # Picture of the final layout with every spare cell marked
 spare-image: $(FLOW_DIR)/6_final.gds
@@ -390,16 +478,16 @@ spare-image: $(FLOW_DIR)/6_final.gds
 # whose spare NOR2 takes a functional net on an input
 spare-check-bad: $(SPARE_INPUT)
 	mkdir -p $(SPARE_BAD_DIR)
-	$(PYTHON) tests/cases/spare_bad.py cluster-removed $(SPARE_DEF) $(SPARE_BAD_DIR)/cluster_removed.def
+	$(PYTHON) tests/cases/spare_bad.py cluster-removed $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/cluster_removed.def
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/cluster_removed.def --report $(SPARE_BAD_DIR)/cluster_removed.txt --expect-fail \
 		--expect-error '^clusters: .*; [0-9]+ missing: (\S+ )*spare_r0c0( |$$)'
-	$(PYTHON) tests/cases/spare_bad.py spare-used $(SPARE_DEF) $(SPARE_BAD_DIR)/spare_used.def
+	$(PYTHON) tests/cases/spare_bad.py spare-used $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/spare_used.def
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/spare_used.def --report $(SPARE_BAD_DIR)/spare_used.txt --expect-fail \
 		--expect-error '^outputs open: .*; spare used: spare_r0c0_nand2x1_4 pin Y on net \S+ with [0-9]+ other pins$$' \
 		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nor2x1_8 pin A on net \S+$$'
 
 # One copy for each other item of the check, with its failure
-spare_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_DEF) $(SPARE_BAD_DIR)/$(1).def && \
+spare_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/$(1).def && \
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/$(1).def --report $(SPARE_BAD_DIR)/$(1).txt --expect-fail --expect-error '$(2)'
 
 spare-check-items: $(SPARE_INPUT)
@@ -409,6 +497,27 @@ spare-check-items: $(SPARE_INPUT)
 	$(call spare_case,not-fixed,^spares placed and fixed: .*; 1 not fixed. first spare_r0c0_invx2_0 PLACED$$)
 	$(call spare_case,tie-shared,^tie nets: .*; tie net spare_r0c0_low0 also reaches spare_r0c1_invx2_0/A$$)
 	$(call spare_case,gated-clock,^flop clocks: .*; spare used: spare_r0c0_sdfhx1_30 pin CLK on net \S+. (not on|which reaches \S+ before port) clk$$)
+
+# A stand-in for a metal-only edit that puts a spare NAND2 and a spare inverter into functional paths, which passes
+# with its list of used spares and fails without it; then three wrong edits, each failing on its own item
+# At ECO 2 the stand-in starts from the released layout, whose spares are all unused.
+spare_used_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/$(1).def \
+	--used-out $(SPARE_BAD_DIR)/$(1)_spares.txt && \
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/$(1).def --used $(SPARE_BAD_DIR)/$(1)_spares.txt --report $(SPARE_BAD_DIR)/$(1).txt
+
+.PHONY: spare-check-used
+spare-check-used: $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_INPUT))
+	mkdir -p $(SPARE_BAD_DIR)
+	$(call spare_used_case,eco2-edit)
+	$(SPARE_CHECK) $(SPARE_BAD_DIR)/eco2-edit.def --report $(SPARE_BAD_DIR)/eco2-edit_unlisted.txt --expect-fail \
+		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nand2x1_4 pin A on net \S+ and 2 more$$' \
+		--expect-error '^outputs open: .*; spare used: spare_r0c0_nand2x1_4 pin Y on net eco2_net_0 with 1 other pins and 1 more$$'
+	$(call spare_used_case,used-unlisted) --expect-fail \
+		--expect-error '^inputs tied: .*; spare used: spare_r0c0_nor2x1_8 pin A on net \S+$$'
+	$(call spare_used_case,listed-still-tied) --expect-fail \
+		--expect-error '^used spares: .*; still tied: spare_r0c0_nand2x1_4 pin B on net spare_r0c0_low[0-9]+$$'
+	$(call spare_used_case,listed-output-open) --expect-fail \
+		--expect-error '^used spares: .*; output open: spare_r1c1_invx2_0 pin Y$$'
 
 # GDS, merged with the kit's cell layouts
 gds: $(FLOW_DIR)/6_final.gds
@@ -550,6 +659,8 @@ signoff:
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) spare-check-bad || status=1; \
 	$(MAKE) spare-check-items || status=1; \
+	$(MAKE) spare-check-used || status=1; \
+	$(if $(filter 2,$(ECO)),$(MAKE) mask-report || status=1; $(MAKE) mask-report-bad || status=1; $(MAKE) eco-equiv-released-bad || status=1;) \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \
@@ -572,7 +683,7 @@ clean:
 		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX) $(CHECK_DIR)/reset_sweep$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
 	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX) \
-		$(CHECK_DIR)/spare_bad$(SUFFIX)
+		$(CHECK_DIR)/spare_bad$(SUFFIX) $(CHECK_DIR)/mask_cases$(SUFFIX)
 	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:
