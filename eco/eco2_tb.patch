@@ -9,7 +9,7 @@
  =======================  ===============================================================================================
  
  Checks
-@@ -189,6 +191,94 @@
+@@ -189,6 +191,98 @@
    store not yet written keeps a byte of its own, no later write can bring a byte back to the value that a store is
    about to write.
  
@@ -100,6 +100,10 @@
 +=================================================================  =====================================================
 +
 +The trace of each of the thirteen runs in four-state simulation at 64 entries passes the model's trace check.
++
++On the netlists that the ECO 2 edit script wrote at both sizes (``6_final.v``, SHA-256 beginning ``086d2d18`` at 64
++entries and ``d31bbc9b`` at 96), the bench of commit 68e4b03 passes all 57 cases (``make ECO=2 eco2-netlist``), and
++under the released rule fails with exactly the eight changed cases (``make ECO=2 eco2-netlist-released-rule``).
 +
  Crossbar wait bound
  -------------------
