@@ -248,6 +248,16 @@ in timing. Each level has its own flow folder and views folder:
      - ``make SIZE=96 GRADE=1000 views-check``
      - ``build/flow96_1000``
      - ``build/views96_1000``
+   * - 64, ECO 2 (release 1.6)
+     - ``make ECO=2 views``
+     - ``make ECO=2 views-check``
+     - ``build/eco2/flow``
+     - ``build/eco2/views``
+   * - 96, ECO 2 (release 1.6)
+     - ``make SIZE=96 ECO=2 views``
+     - ``make SIZE=96 ECO=2 views-check``
+     - ``build/eco2/flow96``
+     - ``build/eco2/views96``
 
 ``make views`` builds the layout first if the flow folder does not hold it
 yet, and then writes the views from the final layout. With ``ECO=1`` it
@@ -298,6 +308,44 @@ port delays' reference. The 1,000 MHz grade's timing models, netlist,
 parasitics, GDS and constraints are its own: take the models of the grade
 that the core runs, and meet the grade's outside budgets in "Port budgets".
 Its static drop is judged with 2.22 mW in each register file.
+
+Release 1.6 to masks
+--------------------
+
+Release 1.6 is ECO 2 at both sizes: a register write at an edge at which its
+counter counts leaves that edge's increment in the counter (the interface,
+section "Register port"). It is a metal-only change of the base databases of
+release 1.5, which went to masks, made with their spare cells. Every cell,
+the fill included, stands where release 1.5 has it, so the base layers and
+the masks from V4 up are release 1.5's, and only the masks of M1, M2, M3, M4,
+V1, V2 and V3 are made again. The mask comparison of each level
+(``reports/mask_report.txt`` in its flow folder) lists the layers that
+differ: M2, M3, M4, V1, V2 and V3 at both sizes. M1 drawing, the pin and
+label layers and every other layer are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database to masks
+     - SHA-256 begins
+     - Masks made again
+   * - 64 entries, ECO 2
+     - ``build/eco2/flow/6_final.odb``, ``6_final.gds``
+     - ``947a45e5`` (database), ``86877259`` (GDS)
+     - M2 to M4, V1 to V3
+   * - 96 entries, ECO 2
+     - ``build/eco2/flow96/6_final.odb``, ``6_final.gds``
+     - ``43bcc226`` (database), ``f4de9bfb`` (GDS)
+     - M2 to M4, V1 to V3
+
+Take the views of release 1.6 from ``build/eco2/views`` and
+``build/eco2/views96``. Their ports, pins and outline are release 1.5's,
+and their timing models, netlist and parasitics differ only by the edit.
+The ECO 1 levels and the 1,000 MHz grade are separate products and stay
+release 1.5's databases, with the released counter rule. ``eco/released_1_5.sha256`` gives the full
+SHA-256 of the two base databases that the edit starts from, and ``make
+ECO=2 released-check`` compares the rebuilt base with it.
 
 The register files have a typical timing view only, so every timing through
 a register file is an estimate at each corner, in the models as in the

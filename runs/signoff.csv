@@ -111,3 +111,25 @@ ibaneta_lq_eco1,setup_slack_ns,0.02168
 ibaneta_lq_eco1,synth_cells,45645
 ibaneta_lq_eco1,timed_endpoints,27238
 ibaneta_lq_eco1,wire_length_um,464027
+ibaneta_lq_eco2,bench_idle_end_ns,2489
+ibaneta_lq_eco2,bench_idle_start_ns,156
+ibaneta_lq_eco2,bench_reread_request_cycles,4
+ibaneta_lq_eco2,bench_snoops_per_kcycle,1000
+ibaneta_lq_eco2,bench_store_checks_per_kcycle,2000
+ibaneta_lq_eco2,bench_store_clear_cycles,4
+ibaneta_lq_eco2,bench_workload_end_ns,1690
+ibaneta_lq_eco2,bench_workload_start_ns,579
+ibaneta_lq_eco2,bench_writebacks_per_kcycle,3000
+ibaneta_lq_eco2,cell_area_um2,7251.51
+ibaneta_lq_eco2,core_area_um2,16782.2
+ibaneta_lq_eco2,die_area_um2,18102.6
+ibaneta_lq_eco2,excepted_endpoints,1204
+ibaneta_lq_eco2,exceptions,12
+ibaneta_lq_eco2,hold_slack_ns,0.008534
+ibaneta_lq_eco2,max_delays_ns,1.111
+ibaneta_lq_eco2,period_ns,1.111
+ibaneta_lq_eco2,power_mw,63.5272
+ibaneta_lq_eco2,setup_slack_ns,0.021726
+ibaneta_lq_eco2,synth_cells,45587
+ibaneta_lq_eco2,timed_endpoints,27222
+ibaneta_lq_eco2,wire_length_um,460178
