@@ -661,6 +661,7 @@ signoff:
 	$(MAKE) spare-check-items || status=1; \
 	$(MAKE) spare-check-used || status=1; \
 	$(if $(filter 2,$(ECO)),$(MAKE) mask-report || status=1; $(MAKE) mask-report-bad || status=1; $(MAKE) eco-equiv-released-bad || status=1;) \
+	$(if $(filter 2,$(ECO)),$(MAKE) eco2-netlist || status=1; $(MAKE) eco2-netlist-released-rule || status=1;) \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \

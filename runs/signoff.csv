@@ -88,6 +88,28 @@ ibaneta_lq_96_eco1,setup_slack_ns,0.011929
 ibaneta_lq_96_eco1,synth_cells,65611
 ibaneta_lq_96_eco1,timed_endpoints,36730
 ibaneta_lq_96_eco1,wire_length_um,714568
+ibaneta_lq_96_eco2,bench_idle_end_ns,2489
+ibaneta_lq_96_eco2,bench_idle_start_ns,156
+ibaneta_lq_96_eco2,bench_reread_request_cycles,4
+ibaneta_lq_96_eco2,bench_snoops_per_kcycle,1000
+ibaneta_lq_96_eco2,bench_store_checks_per_kcycle,2000
+ibaneta_lq_96_eco2,bench_store_clear_cycles,4
+ibaneta_lq_96_eco2,bench_workload_end_ns,1690
+ibaneta_lq_96_eco2,bench_workload_start_ns,579
+ibaneta_lq_96_eco2,bench_writebacks_per_kcycle,3000
+ibaneta_lq_96_eco2,cell_area_um2,10040.5
+ibaneta_lq_96_eco2,core_area_um2,23519.3
+ibaneta_lq_96_eco2,die_area_um2,25077.9
+ibaneta_lq_96_eco2,excepted_endpoints,1204
+ibaneta_lq_96_eco2,exceptions,12
+ibaneta_lq_96_eco2,hold_slack_ns,0.00925
+ibaneta_lq_96_eco2,max_delays_ns,1.111
+ibaneta_lq_96_eco2,period_ns,1.111
+ibaneta_lq_96_eco2,power_mw,83.1224
+ibaneta_lq_96_eco2,setup_slack_ns,0.013472
+ibaneta_lq_96_eco2,synth_cells,63237
+ibaneta_lq_96_eco2,timed_endpoints,36714
+ibaneta_lq_96_eco2,wire_length_um,709268
 ibaneta_lq_eco1,bench_idle_end_ns,2489
 ibaneta_lq_eco1,bench_idle_start_ns,156
 ibaneta_lq_eco1,bench_reread_all_retires_per_kcycle,200
