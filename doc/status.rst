@@ -2,9 +2,10 @@
 Ibaneta-LQ status
 =================
 
-This document gives the state of the five sign-off levels. Section
-"Release 1.5" gives the state at release 1.5, commit ba92004, from runs
-record "Release 1.5". The sections after it keep the state at release 1.4,
+This document gives the state of the seven sign-off levels. Section "ECO 2"
+gives the state of the two levels that release 1.6 adds, from runs record
+"ECO 2". Section "Release 1.5" gives the state at release 1.5, commit
+ba92004, from runs record "Release 1.5". The sections after it keep the state at release 1.4,
 commit 3f1cb32, with the figures of that release and its history, for
 reference. The README carries a short table of release 1.5.
 
@@ -65,6 +66,51 @@ the ``rrq`` register takes the word (design review finding H1).
      - 96
      - 1,000 MHz
      - ``make SIZE=96 GRADE=1000 signoff``
+   * - ``ibaneta_lq_eco2``
+     - 64
+     - 900 MHz
+     - ``make ECO=2 signoff``
+   * - ``ibaneta_lq_96_eco2``
+     - 96
+     - 900 MHz
+     - ``make SIZE=96 ECO=2 signoff``
+
+Release 1.6 makes ECO 2 at both sizes: a register write at an edge at which
+its counter counts leaves that edge's increment, as a metal-only change of
+release 1.5's base layouts with their spare cells. The ECO 1 levels and the
+grade stay release 1.5's.
+
+ECO 2
+=====
+
+Both ECO 2 levels end in SIGNOFF PASS with 29 checks passed in ``make
+ECO=2 signoff`` and ``make SIZE=96 ECO=2 signoff`` with ``--record`` in the
+working checkout (runs record "ECO 2"). At 64 entries every project check
+passed as well. No cell is added, removed, moved or resized, 51 and 52 nets
+are rerouted (the goals' bounds), and the mask comparison finds M2 to M4
+and V1 to V3 changed and every other layer, M1 included, the same. The
+proof against release 1.5's netlist passes at both sizes, and the patched
+bench's 57 counter write cases pass on the edited netlists in four-state
+simulation and fail under the released rule in exactly the eight changed
+cases.
+
+These stay open or were not judged:
+
+- Release 1.6 from one fresh clone is running at the time of this writing
+  (commit 0cf644e); its verdicts, the release bars of the ECO 2 levels
+  among them, are not yet recorded.
+- The clock insertion delay of both ECO 2 levels is their base's (213.1
+  and 233.3 ps against 150 ps), since a metal-only change keeps the tree.
+- After the edit the east corner of each die lies up to 48.49 um (64) and
+  47.30 um (96) from a cluster that still has every cell of the plan, beyond
+  the 40 um radius. The spare check prints that figure and does not judge
+  it.
+- Four of the eight terms at each size use an AO22 with both B inputs on the
+  released next state in place of an AO21, because the nearest clusters hold
+  two AO21 cells each.
+- The counter write run is outside the design description's twelve runs,
+  so sign-off's gate simulation does not run it; ``make ECO=2 signoff`` runs
+  it on the edited netlist.
 
 Release 1.5
 ===========

@@ -50,6 +50,8 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 30_regfile_model       bench       all five     -        -        -         -    -                four-state 12 of 12 each
 31_spare_cells         sign-off    64, 96       0.022    0.000    0.009     0    -                1,000 and 1,440 spares
 32_release_1_5         sign-off    all five     -        -        -         -    -                release bars at 3 of 5
+33_eco2                sign-off    64, ECO 2    0.022    0.000    0.009     0    -                18 spares, 51 nets
+33_eco2                sign-off    96, ECO 2    0.013    0.000    0.009     0    -                18 spares, 52 nets
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
 
 Releases
