@@ -85,8 +85,8 @@ ECO 2
 
 Both ECO 2 levels end in SIGNOFF PASS with 29 checks passed in ``make
 ECO=2 signoff`` and ``make SIZE=96 ECO=2 signoff`` with ``--record`` in the
-working checkout (runs record "ECO 2"). At 64 entries every project check
-passed as well. No cell is added, removed, moved or resized, 51 and 52 nets
+working checkout (runs record "ECO 2"), and every project check passed at
+both sizes. No cell is added, removed, moved or resized, 51 and 52 nets
 are rerouted (the goals' bounds), and the mask comparison finds M2 to M4
 and V1 to V3 changed and every other layer, M1 included, the same. The
 proof against release 1.5's netlist passes at both sizes, and the patched

@@ -6,8 +6,8 @@ their spare cells. The specification, section "ECO 2: a clearing write keeps the
 logic, the edit table and the method. The figures below come from ``make ECO=2 signoff`` and ``make SIZE=96 ECO=2
 signoff`` with ``--record`` in the working checkout at commit bf8e262, whose sign-off configurations, flow and
 patched bench are those of commit 0cf644e, and from the edit's own reports in ``build/eco2/flow*/reports``. Both
-levels end in SIGNOFF PASS, 29 checks passed each. Every project check passed at 64 entries; the 96-entry run's
-project checks are listed below.
+levels end in SIGNOFF PASS, 29 checks passed each, and every project check passed at both sizes (idle ratio 4.92% and
+4.30%).
 
 Edit table
 ----------
