@@ -110,8 +110,11 @@ answers::
 
 The patched bench's counter write run passed all 57 cases on the edited netlist in four-state simulation at both
 sizes, and under the released rule failed in exactly the eight changed cases (``make ECO=2 eco2-netlist`` and
-``eco2-netlist-released-rule``). Release 1.5's bench, all 12 runs, passes on the ECO 2 RTL at both sizes, since none
-of its runs writes a counter at an event's edge.
+``eco2-netlist-released-rule``). Release 1.5's bench, all 12 runs, passes on the edited netlist
+in four-state simulation at both sizes (``tb/run_bench.py --four-state --netlist`` of the released tree, 12 of 12 in
+33.5 s at 64 entries), and on the ECO 2 RTL, since none of its runs writes a counter at an event's edge. The cases
+in which the released rule fails are therefore those of the counter write run above, exactly the eight whose outcome
+changed: ``at_event`` of each of the seven counters and ``two_errors`` of ``ECC_CORRECTED``.
 
 .. image:: layout_eco2.png
    :alt: Routed layout at 64 entries, ECO 2, the used spares marked
