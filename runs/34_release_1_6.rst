@@ -1,0 +1,54 @@
+Release 1.6
+===========
+
+Release 1.6 is commit 0cf644e. It adds ECO 2 at both sizes, the metal-only change of release 1.5's base layouts in
+which a counter write keeps the events of its edge (runs record "ECO 2"). The ECO 1 levels and the 1,000 MHz grade are
+separate products and stay release 1.5's databases, and make rebuilds them, and both bases, from this commit. Every step
+runs in one fresh clone of that commit, with ``build`` linked to an empty folder outside the checkout, on a machine
+with 15 cores and 47 GB, with layout at four threads (``THREADS=4``). The ECO 2 levels' figures had been recorded in
+the working checkout (runs record "ECO 2"), so every call compares with ``runs/signoff.csv`` as committed.
+
+This record is written while the release runs, and gives the verdicts that had ended at the time of writing. The
+rows marked "running" or "not started" are open.
+
+Commands
+--------
+
+.. code-block:: text
+
+    HOME= bash .ci/run
+    make ECO=2 signoff
+    make SIZE=96 ECO=2 signoff
+    signoff run signoff/NAME.toml --release --out build/signoff/release_NAME -j 8     (each level)
+    make signoff
+    make SIZE=96 signoff
+    make ECO=1 signoff
+    make SIZE=96 ECO=1 signoff
+    make SIZE=96 GRADE=1000 signoff
+
+``.ci/run`` ran alone. At most two of the other calls run at once. The ECO 2 levels go first and build the base
+layouts that they start from; the base levels' ``make signoff`` cleans and rebuilds those layouts, so it runs with
+nothing else, and the ECO 1 levels and the grade follow it.
+
+=========================================  =====  =======  ===========
+Run                                        Start  Minutes  Exit status
+=========================================  =====  =======  ===========
+``.ci/run``                                21:27  31.6     0
+``make ECO=2 signoff``                     21:59  61.0     0
+``make SIZE=96 ECO=2 signoff``             21:59  running
+Release runs, base levels' and ECO 1's     -      not started
+``make signoff`` of the five other levels  -      not started
+=========================================  =====  =======  ===========
+
+Continuous integration passed 58 of 58 checks with an empty ``HOME``. It took 31.6 minutes, against 11.5 at release
+1.5, because both ECO 2 levels' sign-off in the working checkout ran on the same machine during it.
+
+ECO 2 levels
+------------
+
+``make ECO=2 signoff`` ended in SIGNOFF PASS (29 passed; not applicable: lock, antenna, rebuilt, levels, faults),
+and every project check passed: the released-database check, the proof against the released netlist and its wrong
+edits, the mask comparison and its bad copies, the spare checks with the edit's list, the counter write run on the
+edited netlist under both rules, the idle ratio (4.92%) and the rest. The lock check has nothing to judge in a clone
+outside the project's own folder, as in CI. The final database is byte for byte the one of the working checkout
+(SHA-256 ``947a45e5``), on the base of release 1.5 (``596175a4``).
