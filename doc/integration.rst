@@ -331,13 +331,19 @@ label layers and every other layer are the same.
      - SHA-256 begins
      - Masks made again
    * - 64 entries, ECO 2
-     - ``build/eco2/flow/6_final.odb``, ``6_final.gds``
-     - ``947a45e5`` (database), ``86877259`` (GDS)
+     - ``build/eco2/flow/6_final.odb``, ``6_final.def``
+     - ``947a45e5`` (database), ``b128ee0d`` (DEF)
      - M2 to M4, V1 to V3
    * - 96 entries, ECO 2
-     - ``build/eco2/flow96/6_final.odb``, ``6_final.gds``
-     - ``43bcc226`` (database), ``f4de9bfb`` (GDS)
+     - ``build/eco2/flow96/6_final.odb``, ``6_final.def``
+     - ``43bcc226`` (database), ``4653d68c`` (DEF)
      - M2 to M4, V1 to V3
+
+The GDS is written from the DEF with the kit's cell layouts, and its
+structure headers carry the time at which it was written, so two builds of
+the same database give GDS files that differ in those bytes alone. Check
+the database and DEF against this table, and the GDS with the mask
+comparison.
 
 Take the views of release 1.6 from ``build/eco2/views`` and
 ``build/eco2/views96``. Their ports, pins and outline are release 1.5's,
