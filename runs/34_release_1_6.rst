@@ -35,8 +35,10 @@ Run                                        Start  Minutes  Exit status
 =========================================  =====  =======  ===========
 ``.ci/run``                                21:27  31.6     0
 ``make ECO=2 signoff``                     21:59  61.0     0
-``make SIZE=96 ECO=2 signoff``             21:59  running
-Release runs, base levels' and ECO 1's     -      not started
+``make SIZE=96 ECO=2 signoff``             21:59  81.9     0
+Release run of ``ibaneta_lq_eco2``         23:21  running
+Release run of ``ibaneta_lq_96_eco2``      23:21  running
+Release runs of the five other levels      -      not started
 ``make signoff`` of the five other levels  -      not started
 =========================================  =====  =======  ===========
 
@@ -52,3 +54,7 @@ edits, the mask comparison and its bad copies, the spare checks with the edit's 
 edited netlist under both rules, the idle ratio (4.92%) and the rest. The lock check has nothing to judge in a clone
 outside the project's own folder, as in CI. The final database is byte for byte the one of the working checkout
 (SHA-256 ``947a45e5``), on the base of release 1.5 (``596175a4``).
+
+``make SIZE=96 ECO=2 signoff`` ended in SIGNOFF PASS as well (29 passed; the same five not applicable), with every
+project check passing (idle ratio 4.30%). Its final database and DEF are the working checkout's (``43bcc226`` and
+``4653d68c``), on the base of release 1.5 (``91055555``).
