@@ -96,9 +96,11 @@ cases.
 
 These stay open or were not judged:
 
-- Release 1.6 from one fresh clone is running at the time of this writing
-  (commit 0cf644e); its verdicts, the release bars of the ECO 2 levels
-  among them, are not yet recorded.
+- In the fresh clone of release 1.6 (commit 0cf644e) both ECO 2 levels
+  pass the whole sign-off with every project check. At the release bars the
+  96-entry level passes and the 64-entry one fails on the mutants bar alone
+  (25 of 30 against 26, release 1.5's survivors 7, 8, 9, 10 and 27). The
+  five other levels of that clone were still running when this was written.
 - The clock insertion delay of both ECO 2 levels is their base's (213.1
   and 233.3 ps against 150 ps), since a metal-only change keeps the tree.
 - After the edit the east corner of each die lies up to 48.49 um (64) and

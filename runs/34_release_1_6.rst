@@ -36,10 +36,11 @@ Run                                        Start  Minutes  Exit status
 ``.ci/run``                                21:27  31.6     0
 ``make ECO=2 signoff``                     21:59  61.0     0
 ``make SIZE=96 ECO=2 signoff``             21:59  81.9     0
-Release run of ``ibaneta_lq_eco2``         23:21  running
-Release run of ``ibaneta_lq_96_eco2``      23:21  running
+Release run of ``ibaneta_lq_eco2``         23:21  27.3     1
+Release run of ``ibaneta_lq_96_eco2``      23:21  33.6     0
+``make signoff``, ``make SIZE=96 signoff`` 23:55  running
 Release runs of the five other levels      -      not started
-``make signoff`` of the five other levels  -      not started
+ECO 1 and grade ``make signoff``           -      not started
 =========================================  =====  =======  ===========
 
 Continuous integration passed 58 of 58 checks with an empty ``HOME``. It took 31.6 minutes, against 11.5 at release
@@ -58,3 +59,17 @@ outside the project's own folder, as in CI. The final database is byte for byte 
 ``make SIZE=96 ECO=2 signoff`` ended in SIGNOFF PASS as well (29 passed; the same five not applicable), with every
 project check passing (idle ratio 4.30%). Its final database and DEF are the working checkout's (``43bcc226`` and
 ``4653d68c``), on the base of release 1.5 (``91055555``).
+
+Release runs of the ECO 2 levels
+--------------------------------
+
+At the release bars, which count the main bench alone for mutants and allow nothing open, the 96-entry ECO 2 level
+passes (27 of 30 mutants, 20 of 20 in control logic) and the 64-entry one fails on the mutants bar alone (25 of 30
+against 26, 20 of 20 in control logic)::
+
+    SIGNOFF FAIL ibaneta_lq_eco2 (not signed off): 28 passed; failed: mutants; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ibaneta_lq_96_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The survivors are release 1.5's at each size, with the same lines: 7, 8, 9, 10 and 27 at 64 entries, and 8, 9 and
+10 at 96. The change of ECO 2 reaches none of them. The README's open rows for 7, 9 and 27 (tool:) and for 8 and 10
+apply to the 64-entry ECO 2 level as they do to the base level.
