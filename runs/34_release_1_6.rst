@@ -38,7 +38,8 @@ Run                                        Start  Minutes  Exit status
 ``make SIZE=96 ECO=2 signoff``             21:59  81.9     0
 Release run of ``ibaneta_lq_eco2``         23:21  27.3     1
 Release run of ``ibaneta_lq_96_eco2``      23:21  33.6     0
-``make signoff``, ``make SIZE=96 signoff`` 23:55  running
+``make signoff``                           23:55  running
+``make SIZE=96 signoff``                   23:55  running
 Release runs of the five other levels      -      not started
 ECO 1 and grade ``make signoff``           -      not started
 =========================================  =====  =======  ===========
@@ -73,3 +74,11 @@ against 26, 20 of 20 in control logic)::
 The survivors are release 1.5's at each size, with the same lines: 7, 8, 9, 10 and 27 at 64 entries, and 8, 9 and
 10 at 96. The change of ECO 2 reaches none of them. The README's open rows for 7, 9 and 27 (tool:) and for 8 and 10
 apply to the 64-entry ECO 2 level as they do to the base level.
+
+Base levels
+-----------
+
+In ``make signoff`` and ``make SIZE=96 signoff`` the sign-off command itself ended in SIGNOFF PASS at both base
+levels (28 passed each; not applicable: lock, frozen, antenna, rebuilt, levels, faults), on databases that the
+released-database check compares with release 1.5's. Their project checks, the ECO 1 levels, the grade and the release
+runs of those five levels had not ended when this record was last written, at 00:48.
