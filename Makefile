@@ -112,7 +112,7 @@ export FLOW_GRADE := $(GRADE)
 export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
 .PHONY: eco-equiv-released eco-equiv-released-bad eco-image spare-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths macro-checks macro-checks-bad gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -613,6 +613,25 @@ hold-report: $(FLOW_DIR)/6_final.def
 bank-paths: $(FLOW_DIR)/6_final.def
 	$(PNR_RUN) -log $(LOG_DIR)/6_bank_paths.log flow/bank_paths.tcl
 
+# The register file's setup and hold checks with their 10% margin, at both corners
+macro-checks: $(FLOW_DIR)/6_final.def
+	for corner in slow fast; do \
+		SIGNOFF_MODE=func CHECK_CORNER=$$corner $(PNR_RUN) -log $(LOG_DIR)/6_macro_checks_$$corner.log \
+			flow/macro_checks.tcl || exit 1; \
+	done
+
+# The same check on constraints without the check derate, which must fail
+MACRO_BAD_DIR := $(CHECK_DIR)/macro_checks_bad$(SUFFIX)
+macro-checks-bad: $(FLOW_DIR)/6_final.def
+	mkdir -p $(MACRO_BAD_DIR)
+	grep -v -e '-cell_check' $(SDC) > $(MACRO_BAD_DIR)/no_check_derate.sdc
+	if SIGNOFF_MODE=func CHECK_CORNER=fast FLOW_SDC=$(MACRO_BAD_DIR)/no_check_derate.sdc $(PNR_RUN) \
+			-log $(MACRO_BAD_DIR)/macro_checks.log flow/macro_checks.tcl; then \
+		echo "macro-checks-bad: FAIL, the check passed constraints without the check derate"; exit 1; \
+	fi
+	grep -q 'macro_checks: FAIL fast corner, library hold time 50.00 ps' $(MACRO_BAD_DIR)/macro_checks.log \
+		&& echo "macro-checks-bad: PASS, the check failed on constraints without the check derate"
+
 # The reset run over seeds 1 to 60 on one build, failing if any seed fails
 RESET_SEEDS ?= 1-60
 reset-sweep: $(if $(ECO),eco-source)
@@ -668,6 +687,8 @@ signoff:
 	$(MAKE) views-check || status=1; \
 	$(MAKE) hold-report || status=1; \
 	$(MAKE) bank-paths || status=1; \
+	$(MAKE) macro-checks || status=1; \
+	$(MAKE) macro-checks-bad || status=1; \
 	$(if $(ECO),$(MAKE) eco-equiv-released || status=1;) \
 	exit $$status
 
@@ -684,7 +705,7 @@ clean:
 		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX) $(CHECK_DIR)/reset_sweep$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
 	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX) \
-		$(CHECK_DIR)/spare_bad$(SUFFIX) $(CHECK_DIR)/mask_cases$(SUFFIX)
+		$(CHECK_DIR)/spare_bad$(SUFFIX) $(CHECK_DIR)/mask_cases$(SUFFIX) $(MACRO_BAD_DIR)
 	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:

@@ -48,9 +48,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Register file macro
-# The macro has a typical view only, so it gets 10% at every corner in place of the 5% of the cells.
+# The macro has a typical view only, so its delays get 10% at every corner in place of the 5% of the cells, and its
+# setup and hold checks grow by 10%. A cell delay derate leaves the checks as the view gives them.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
