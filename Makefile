@@ -36,11 +36,13 @@ FLOW_DIR := $(BUILD)/flow$(SUFFIX)
 VIEW_DIR := $(BUILD)/views$(SUFFIX)
 CHECK_DIR := $(BUILD)
 
-# Engineering changes: ECO=1 or ECO=2 edits the size's released routed database, and takes its RTL and bench from a
-# copy of the tree with that change's patches of eco/ applied
+# Engineering change: ECO=1 edits the size's base routed database, and takes its RTL and bench from a copy of the
+# tree with that change's patches of eco/ applied
+# ECO 2 is a metal-only edit of release 1.5's layouts, which the current base layouts replace. Its patches and
+# scripts stay in eco/, flow/, scripts/ and tools/, and they run at commit 0cf644e.
 ECO ?=
 BASE_FLOW_DIR := $(FLOW_DIR)
-ifneq ($(filter 1 2,$(ECO)),)
+ifeq ($(ECO),1)
 ECO_DIR := $(BUILD)/eco$(ECO)
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/eco$(ECO)_*.patch))
@@ -50,8 +52,10 @@ FLOW_DIR := $(ECO_DIR)/flow$(SUFFIX)
 VIEW_DIR := $(ECO_DIR)/views$(SUFFIX)
 CHECK_DIR := $(ECO_DIR)
 SOURCE_PREFIX := $(ECO_SOURCE)/
+else ifeq ($(ECO),2)
+$(error ECO 2 edits release 1.5's layouts and runs at commit 0cf644e)
 else ifneq ($(ECO),)
-$(error ECO must be 1, 2 or empty)
+$(error ECO must be 1 or empty)
 endif
 ifneq ($(GRADE),)
 ifneq ($(ECO),)
@@ -111,7 +115,7 @@ export SIGNOFF_MODE := flow
 export FLOW_GRADE := $(GRADE)
 export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
-.PHONY: eco-equiv-released eco-equiv-released-bad eco-image spare-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
+.PHONY: eco-equiv-released eco-equiv-released-bad eco-image spare-image base-check base-sums all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
 	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths macro-checks macro-checks-bad gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -166,7 +170,7 @@ counts: $(FLOW_DIR)/1_synth.v
 # Patched copy of the tree, rewritten at every call; the stages that read it compare its content
 .PHONY: eco-source
 eco-source:
-	@test -n "$(ECO)" || { echo "eco-source: needs ECO=1 or ECO=2"; exit 1; }
+	@test -n "$(ECO)" || { echo "eco-source: needs ECO=1"; exit 1; }
 	$(PYTHON) scripts/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_DIR)
 
 ifneq ($(GRADE),)
@@ -316,133 +320,6 @@ floorplan-check: $(FLOW_DIR)/6_final.def
 		--chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
 endif
 
-ifeq ($(ECO),2)
-$(STAMP_DIR)/6_eco2: FORCE
-	$(call stamp,$(BASE_FLOW_DIR)/6_final.odb $(BASE_FLOW_DIR)/6_final.def $(BASE_FLOW_DIR)/6_final.v \
-		$(BASE_FLOW_DIR)/6_final.spef flow/eco2.tcl flow/eco2_route.tcl flow/eco2_finish.tcl flow/corners.tcl \
-		scripts/eco2_nets.py scripts/eco2_splice.py scripts/eco2_routes.py $(SDC) $(LAYOUT_COMMON))
-
-# The metal-only edit of the released routed database: the spares connected by query, the changed nets routed on
-# M2 to M4 with every other wire held, the new wiring joined to the old, then checked against the released layout
-finish: $(FLOW_DIR)/6_final.def
-
-$(FLOW_DIR)/6_final.def: $(BASE_FLOW_DIR)/6_final.def $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/6_eco2 | $(LOG_DIR)
-	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_1_eco2_edit.log flow/eco2.tcl
-	$(PNR_RUN) -log $(LOG_DIR)/6_2_eco2_route.log flow/eco2_route.tcl
-	$(PYTHON) scripts/eco2_splice.py --edited $(FLOW_DIR)/6_1_eco2_edit.def --routed $(FLOW_DIR)/6_2_eco2_route.def \
-		--nets $(FLOW_DIR)/reports/eco2_nets.txt --taps $(FLOW_DIR)/reports/eco2_taps.txt \
-		--joins $(FLOW_DIR)/reports/eco2_joins.txt --out $(FLOW_DIR)/6_3_eco2_joined.def
-	ECO_BASE_DIR=$(BASE_FLOW_DIR) $(PNR_RUN) -log $(LOG_DIR)/6_3_eco2_finish.log flow/eco2_finish.tcl
-	$(PYTHON) scripts/eco2_routes.py --base $(BASE_FLOW_DIR)/6_final.def --edited $@ \
-		--nets $(FLOW_DIR)/reports/eco2_nets.txt --layers M1 M2 M3 M4 VIA12 VIA23 VIA34 \
-		--report $(FLOW_DIR)/reports/eco2_routes.txt
-	cp $(BASE_FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
-
-# The floorplan and scan check on the edited layout, whose cells and chains are the released ones
-floorplan-check: $(FLOW_DIR)/6_final.def
-	$(PYTHON) scripts/floorplan_check.py --floorplan $(BASE_FLOW_DIR)/2_floorplan.def \
-		--placed $(FLOW_DIR)/6_final.def --density-def $(BASE_FLOW_DIR)/3_place.def \
-		--chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
-
-# Picture of the edited layout with the used spares marked
-eco-image: $(FLOW_DIR)/6_final.gds
-	$(PYTHON_EXE) flow/highlight_image.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def \
-		$(FLOW_DIR)/reports/eco2_layout.png --cells "^($$(paste -sd'|' $(FLOW_DIR)/reports/eco2_spares.txt))$$"
-
-# The edited netlist against the released one with the write-and-event term added at the eight changed next states,
-# then against the released one alone, where exactly those eight must differ.
-# EDITED_NETLIST names another edited netlist of the size, in place of the one that the edit script writes.
-EDITED_NETLIST ?=
-ECO2_EQUIV = TOP=$(TOP) LIBS="$(RELEASED_EQUIV_LIBS)" THREADS=$(THREADS) bash tools/equiv_eco2.sh
-ECO2_CHANGED := 0 32 64 96 128 160 192 193
-
-eco-equiv-released: $(BASE_FLOW_DIR)/6_final.def $(if $(EDITED_NETLIST),,$(FLOW_DIR)/6_final.def)
-	$(ECO2_EQUIV) $(BASE_FLOW_DIR)/6_final.v $(or $(EDITED_NETLIST),$(FLOW_DIR)/6_final.v) \
-		$(CHECK_DIR)/equiv_released$(SUFFIX)
-
-# The same proof on edits in new cells: a right one that must pass, one whose counter 0 term drives bit 1, and one
-# whose term lacks the reset condition. Every case runs, and the target fails if any gives the wrong answer.
-ECO2_BAD_DIR := $(CHECK_DIR)/equiv_released_bad$(SUFFIX)
-
-eco-equiv-released-bad: $(BASE_FLOW_DIR)/6_final.def
-	mkdir -p $(ECO2_BAD_DIR)
-	status=0; \
-	for flaw in none wrong-bit no-reset; do \
-		$(PYTHON) tests/cases/eco2_wrong_edit.py --flaw $$flaw $(BASE_FLOW_DIR)/6_final.v \
-			$(ECO2_BAD_DIR)/$$flaw.v || status=1; \
-	done; \
-	$(ECO2_EQUIV) $(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/none.v $(ECO2_BAD_DIR)/none || status=1; \
-	$(ECO2_EQUIV) --expect-difference 'counter\[0\]\$$' --expect-difference 'counter\[1\]\$$' \
-		$(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/wrong-bit.v $(ECO2_BAD_DIR)/wrong_bit || status=1; \
-	$(ECO2_EQUIV) $(foreach bit,$(ECO2_CHANGED),--expect-difference 'counter\[$(bit)\]\$$') \
-		$(BASE_FLOW_DIR)/6_final.v $(ECO2_BAD_DIR)/no-reset.v $(ECO2_BAD_DIR)/no_reset || status=1; \
-	exit $$status
-
-# The edited GDS against the released one of the size, layer by layer: only M1 to M4 and V1 to V3 may change
-.PHONY: mask-report mask-report-bad mask-report-stand-in
-MASK_CHECK = $(PYTHON_EXE) scripts/mask_report.py --threads $(THREADS)
-MASK_CASE_DIR := $(CHECK_DIR)/mask_cases$(SUFFIX)
-
-mask-report: $(FLOW_DIR)/6_final.gds
-	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.gds --report $(FLOW_DIR)/reports/mask_report.txt
-
-# Copies of the released GDS with one standard cell moved by three sites, with an M5 and a V4 box added, and with
-# a port's M4 pin shape and label moved, each failing on the layers that it changed
-mask_case = $(PYTHON_EXE) tests/cases/mask_bad.py $(1) $(BASE_FLOW_DIR)/6_final.gds $(MASK_CASE_DIR)/$(1).gds && \
-	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(MASK_CASE_DIR)/$(1).gds --report $(MASK_CASE_DIR)/$(1).txt
-
-mask-report-bad: $(BASE_FLOW_DIR)/6_final.def
-	mkdir -p $(MASK_CASE_DIR)
-	$(call mask_case,cell-moved) --expect-fail --expect-error '^held layers: .* fin drawing 2/0 ' \
-		--expect-error '^held layers: .* Gate drawing 7/0 ' --expect-error '^held layers: .* Active drawing 11/0 ' \
-		--expect-error '^texts: .* M1 pin 19/251 '
-	$(call mask_case,held-added) --expect-fail \
-		--expect-error '^held layers: .*; 2 differ: V4 drawing 45/0 \(1 polygon, .*\), M5 drawing 50/0 \(1 polygon, '
-	$(call mask_case,port-pin-moved) --expect-fail --expect-error '^held layers: .*; 1 differs: M4 pin 40/251 ' \
-		--expect-error '^texts: 1 layer differs: M4 label 40/2 '
-
-# The released GDS against itself, and a stand-in for the edit with one M2 and one V1 box added, which both pass
-mask-report-stand-in: $(BASE_FLOW_DIR)/6_final.def
-	mkdir -p $(MASK_CASE_DIR)
-	$(MASK_CHECK) $(BASE_FLOW_DIR)/6_final.gds $(BASE_FLOW_DIR)/6_final.gds --report $(MASK_CASE_DIR)/same.txt
-	$(call mask_case,edit-stand-in) --expect-changed M2 --expect-changed V1
-
-# The bench's counter write run, whose cases meet each counter's events at chosen edges
-.PHONY: eco2-directed eco2-released-rule eco2-netlist eco2-netlist-released-rule eco2-released-netlist
-eco2-directed: eco-source
-	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write$(SUFFIX) --run counter_write --quick-build --jobs $(THREADS)
-	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write$(SUFFIX) --run counter_write --four-state
-
-# The cases whose outcome ECO 2 changed, as the run lists them when it expects the other rule
-ECO2_CHANGED_CASES := counter_write: 8 of 57 cases failed: CLEARS_T0_STORE/at_event CLEARS_T0_REREAD/at_event \
-	CLEARS_T0_ECC/at_event CLEARS_T1_STORE/at_event CLEARS_T1_REREAD/at_event CLEARS_T1_ECC/at_event \
-	ECC_CORRECTED/at_event ECC_CORRECTED/two_errors$$
-ECO2_EXPECT_CHANGED = --expect-fail --expect-error '$(strip $(ECO2_CHANGED_CASES))'
-
-# The released rule must fail the ECO 2 RTL in exactly those cases, and the ECO 2 rule the released one
-eco2-released-rule: eco-source
-	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_released_rule$(SUFFIX) --run counter_write --four-state \
-		--plusargs +counter_rule=released $(ECO2_EXPECT_CHANGED)
-	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_released_rtl$(SUFFIX) --run counter_write --four-state \
-		--patch tests/cases/eco2_write_clears.patch $(ECO2_EXPECT_CHANGED)
-
-# On gate-level netlists: the run on the edited netlist, the released rule there, and the ECO 2 rule on the released
-# netlist, which checks the harness before the edit exists
-RELEASED_NETLIST ?= $(BASE_FLOW_DIR)/6_final.v
-
-eco2-netlist: eco-source
-	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_netlist$(SUFFIX) --run counter_write --four-state \
-		--netlist $(or $(EDITED_NETLIST),$(FLOW_DIR)/6_final.v)
-
-eco2-netlist-released-rule: eco-source
-	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_netlist_released_rule$(SUFFIX) --run counter_write \
-		--four-state --netlist $(or $(EDITED_NETLIST),$(FLOW_DIR)/6_final.v) --plusargs +counter_rule=released $(ECO2_EXPECT_CHANGED)
-
-eco2-released-netlist: eco-source
-	$(BENCH_RUN) --build-dir $(CHECK_DIR)/counter_write_released_netlist$(SUFFIX) --run counter_write \
-		--four-state --netlist $(RELEASED_NETLIST) $(ECO2_EXPECT_CHANGED)
-endif
-
 # Spare cells, on the final layout or with SPARE_STAGE=place on the placed one
 # An engineering change must leave every spare as the released layout had it, so ECO=1 takes the base settings.
 SPARE_STAGE ?= final
@@ -458,15 +335,11 @@ endif
 SPARE_CHECK := $(PYTHON) scripts/spare_check.py --settings flow/settings.tcl $(if $(GRADE),--settings flow/settings_$(GRADE).tcl)
 SPARE_BAD_DIR := $(CHECK_DIR)/spare_bad$(SUFFIX)/$(SPARE_STAGE)
 
-# At ECO 2 the edit lists the spares that it uses, and every other spare must stay as released
-SPARE_USED := $(if $(filter 2,$(ECO)),$(FLOW_DIR)/reports/eco2_spares.txt)
-
-# The bad copies that show the check failing start from a layout whose spares are all unused, which at ECO 2 is
-# the released one
-SPARE_CASE_DEF := $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_DEF))
+# The bad copies that show the check failing start from a layout whose spares are all unused
+SPARE_CASE_DEF := $(SPARE_DEF)
 
 spare-check: $(SPARE_INPUT)
-	$(SPARE_CHECK) $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	$(SPARE_CHECK) $(SPARE_DEF) \
 		--report $(FLOW_DIR)/reports/spare_cells$(if $(filter place,$(SPARE_STAGE)),_place).txt
 
 # Picture of the final layout with every spare cell marked
@@ -500,13 +373,12 @@ spare-check-items: $(SPARE_INPUT)
 
 # A stand-in for a metal-only edit that puts a spare NAND2 and a spare inverter into functional paths, which passes
 # with its list of used spares and fails without it; then three wrong edits, each failing on its own item
-# At ECO 2 the stand-in starts from the released layout, whose spares are all unused.
 spare_used_case = $(PYTHON) tests/cases/spare_bad.py $(1) $(SPARE_CASE_DEF) $(SPARE_BAD_DIR)/$(1).def \
 	--used-out $(SPARE_BAD_DIR)/$(1)_spares.txt && \
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/$(1).def --used $(SPARE_BAD_DIR)/$(1)_spares.txt --report $(SPARE_BAD_DIR)/$(1).txt
 
 .PHONY: spare-check-used
-spare-check-used: $(if $(filter 2,$(ECO)),$(BASE_FLOW_DIR)/6_final.def,$(SPARE_INPUT))
+spare-check-used: $(SPARE_INPUT)
 	mkdir -p $(SPARE_BAD_DIR)
 	$(call spare_used_case,eco2-edit)
 	$(SPARE_CHECK) $(SPARE_BAD_DIR)/eco2-edit.def --report $(SPARE_BAD_DIR)/eco2-edit_unlisted.txt --expect-fail \
@@ -670,7 +542,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	status=0; \
-	$(MAKE) released-check || status=1; \
+	$(MAKE) base-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(PYTHON) scripts/cell_count.py $(FLOW_DIR)/1_synth.v || status=1; \
 	$(PYTHON) scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
@@ -679,8 +551,6 @@ signoff:
 	$(MAKE) spare-check-bad || status=1; \
 	$(MAKE) spare-check-items || status=1; \
 	$(MAKE) spare-check-used || status=1; \
-	$(if $(filter 2,$(ECO)),$(MAKE) mask-report || status=1; $(MAKE) mask-report-bad || status=1; $(MAKE) eco-equiv-released-bad || status=1;) \
-	$(if $(filter 2,$(ECO)),$(MAKE) eco2-netlist || status=1; $(MAKE) eco2-netlist-released-rule || status=1;) \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) idle-ratio || status=1; \
@@ -692,11 +562,18 @@ signoff:
 	$(if $(ECO),$(MAKE) eco-equiv-released || status=1;) \
 	exit $$status
 
-# The released routed database of the size, which the frozen flow must rebuild byte for byte
-released-check: $(BASE_FLOW_DIR)/6_final.def
-	@grep -F ' $(BASE_FLOW_DIR)/6_final.odb' eco/released_1_5.sha256 | sha256sum --check - \
-		&& echo "released-check: PASS, $(BASE_FLOW_DIR)/6_final.odb is release 1.5's" \
-		|| { echo "released-check: FAIL, $(BASE_FLOW_DIR)/6_final.odb differs from release 1.5's"; exit 1; }
+# The base routed database of the size, which ECO 1 edits and which the flow must rebuild byte for byte
+base-check: $(BASE_FLOW_DIR)/6_final.def
+	@grep -F ' $(BASE_FLOW_DIR)/6_final.odb' eco/base_layouts.sha256 | sha256sum --check - \
+		&& echo "base-check: PASS, $(BASE_FLOW_DIR)/6_final.odb is the recorded base layout" \
+		|| { echo "base-check: FAIL, $(BASE_FLOW_DIR)/6_final.odb differs from the recorded base layout"; exit 1; }
+
+# Record the base routed databases of both sizes, after a change to the base RTL or layout
+base-sums:
+	$(MAKE) SIZE=64 ECO= GRADE= gds
+	$(MAKE) SIZE=96 ECO= GRADE= gds
+	{ echo "# SHA-256 of the base routed databases, written by make base-sums"; \
+		sha256sum $(BUILD)/flow/6_final.odb $(BUILD)/flow96/6_final.odb; } > eco/base_layouts.sha256
 
 # Remove what this Makefile builds for the size, and sign-off's own folders for its level
 # With ECO=1 or GRADE=1000 only that level's folders go, and the released layout stays.

@@ -8,8 +8,6 @@ CONFIG=signoff/ibaneta_lq.toml
 CONFIG_96=signoff/ibaneta_lq_96.toml
 CONFIG_ECO=signoff/ibaneta_lq_eco1.toml
 CONFIG_96_ECO=signoff/ibaneta_lq_96_eco1.toml
-CONFIG_ECO2=signoff/ibaneta_lq_eco2.toml
-CONFIG_96_ECO2=signoff/ibaneta_lq_96_eco2.toml
 CONFIG_96_1000=signoff/ibaneta_lq_96_1000.toml
 passed=0
 failed=0
@@ -94,21 +92,6 @@ run_check "ECO 1 bench fails the E1 bound in random traffic on a replay that is 
   python3 build/eco1/src/tb/run_bench.py --run random --patch tests/cases/eco1_replay_not_exempt.patch --expect-fail \
   --expect-error 'E1: rrq tag .* whose re-read always fails' --quick-build --build-dir build/ci/eco1_replay_not_exempt \
   --jobs "$THREADS"
-
-# ECO 2's patched copy and the counter write run, which must fail in exactly the cases whose outcome changed when it
-# expects the released rule on the ECO 2 RTL, or the ECO 2 rule on the released RTL
-run_check "patched copy for ECO 2" make ECO=2 eco-source
-echo "ci: starting sign-off lock, design and bench of both ECO 2 levels in the background"
-signoff_run build/ci/function_eco2.log $CONFIG_ECO2 --only lock,design,bench --out build/signoff/ci_function_eco2 -j 4 \
-    > build/ci/function_eco2.out 2>&1 &
-function_eco2_job=$!
-signoff_run build/ci/function96_eco2.log $CONFIG_96_ECO2 --only lock,design,bench --out build/signoff/ci_function96_eco2 \
-    -j 4 > build/ci/function96_eco2.out 2>&1 &
-function96_eco2_job=$!
-run_check "reference model unit tests of ECO 2" python3 -m unittest discover -s build/eco2/src/model -p 'test_*.py'
-run_check "ECO 2 counter write run, 64 entries" make ECO=2 eco2-directed
-run_check "ECO 2 counter write run, 96 entries" make ECO=2 SIZE=96 eco2-directed
-run_check "ECO 2 counter write run fails in the changed cases alone under the other rule" make ECO=2 eco2-released-rule
 
 # The 1,000 MHz grade's lock, design and bench, whose runs take its clock period
 echo "ci: starting sign-off lock, design and bench of the 1,000 MHz grade in the background"
@@ -233,20 +216,6 @@ function96_eco_verdict() {
     return $status
 }
 run_check "sign-off lock, design and bench of ECO 1 at 96 entries" function96_eco_verdict
-function_eco2_verdict() {
-    wait "$function_eco2_job"
-    local status=$?
-    cat build/ci/function_eco2.out
-    return $status
-}
-run_check "sign-off lock, design and bench of ECO 2 at 64 entries" function_eco2_verdict
-function96_eco2_verdict() {
-    wait "$function96_eco2_job"
-    local status=$?
-    cat build/ci/function96_eco2.out
-    return $status
-}
-run_check "sign-off lock, design and bench of ECO 2 at 96 entries" function96_eco2_verdict
 function96_1000_verdict() {
     wait "$function96_1000_job"
     local status=$?
