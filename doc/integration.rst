@@ -85,8 +85,8 @@ load to retire before it took the clear would deadlock.
 
 After taking a clear, flush the thread from the named load: ``flT_pos`` is
 the ``{wrap, index}`` of the clear's tag. The load is then executed again.
-Drop a clear whose generation is older than the thread's current one,
-because a flush at the edge of its transfer has already removed its load.
+Drop a clear whose tag is not the tag of a load that you still hold, because
+a flush at the edge of its transfer has already removed its load.
 
 Flushes
 -------

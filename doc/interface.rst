@@ -512,10 +512,9 @@ and compared with ``rrs_data``.
    * - Result
      - Outcome
    * - Equal (after correcting a single-bit error)
-     - The load can retire. Its mark was cleared when the re-read started.
-       If a search marked the load again after that, the mark stays and the
-       load is re-read again, because the L1 may have read its data before
-       that search.
+     - The load can retire. Its mark was cleared at R+2. If a search marked
+       the load again from R+2 on, the mark stays and the load is re-read
+       again, because the L1 may have read its data before that search.
    * - Different
      - Clear with cause 1.
    * - Uncorrectable stored word
@@ -536,9 +535,9 @@ both 1, every writeback presented on a west port is taken as if its
 ``wbP_snooped`` were high, so a kept writeback marks its load even when the
 load is the thread's oldest. A dropped writeback marks nothing, as before.
 The retire check of "Retire check and re-read" then applies unchanged. The
-mark is cleared when the re-read starts, a search that marks the load after
-that causes another re-read, a match lets the load retire, a mismatch clears
-it with cause 1 and an uncorrectable stored word with cause 2.
+mark is cleared at R+2, a search that marks the load from then on causes
+another re-read, a match lets the load retire, a mismatch clears it with
+cause 1 and an uncorrectable stored word with cause 2.
 
 One load a thread is exempt: a load allocated into its thread's empty queue.
 The queue counts as empty after the retirement and the flush of the same
@@ -746,7 +745,8 @@ Where requests meet
        load. Otherwise it stays until ``clT_ready`` is high.
    * - Clear transfer and a flush that frees its load, at the same edge
      - The transfer completes, because valid and ready were high at the
-       edge. The reorder buffer drops it by its generation.
+       edge. The reorder buffer drops it, because its tag no longer names a
+       live load.
    * - Re-read and a flush that frees its load
      - The re-read is cancelled. A request not yet taken is withdrawn one
        cycle after the flush, and every later response is dropped.
@@ -755,8 +755,8 @@ Where requests meet
    * - Writebacks to one bank at one edge
      - The bank writes one word a cycle: buffered words first (oldest, then
        lowest port), then new words (lowest port). Nothing is lost, and a
-       word that enters a free port waits at most four cycles (three in
-       every reachable case).
+       word waits at most four cycles. Four is reached when three words
+       for one bank enter at one edge and three more at the next.
    * - Re-read of an entry whose word is still buffered
      - The read waits until the word is written.
    * - Register write and a counter increment, at the same edge
@@ -825,6 +825,7 @@ edge that comes at least one cycle after the pin falls.
      - As for ``rst_n``, and the register port starts idle.
 
 The synchronizer releases its domain two edges after the pin rises, and the
-ready flops are loaded at the following edge. After ``rst_n`` rises, the
-queue accepts a transfer at the first edge at which the port's ready is high.
-No control output is unknown after reset.
+ready flops are loaded at the following edge, except ``wbP_ready``, which is
+high from the release. After ``rst_n`` rises, the queue accepts a transfer at
+the first edge at which the port's ready is high. No control output is
+unknown after reset.

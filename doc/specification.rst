@@ -236,7 +236,7 @@ the waiting request covers, the oldest marked one of them is re-read.
    * - R
      - ``rt`` valid is seen with a marked load, and ``rt`` ready is low.
    * - R+1
-     - The bank read is decided and registered.
+     - The re-read starts, and the bank read is decided and registered.
    * - R+2
      - The entry's three macros are read.
    * - R+3
@@ -282,9 +282,12 @@ empty or drains in this cycle, and otherwise stays in the input register.
 empty at the start of the next cycle. No word is lost. Each other port can
 hold two older words for the same bank (one buffered, one held in its input
 register), so a word that enters a free port waits behind at most four
-words. A search of every reachable state of this rule (the testbench's
-crossbar bound search) finds three cycles as the longest wait that can
-actually occur.
+words. A search of every reachable state of this rule over two banks (the
+testbench's crossbar bound search) finds four cycles as the longest wait of
+any word, so the bound of four holds and is reached. When three words for one
+bank enter ports 0 to 2 at one edge and three more enter at the next, the
+last word, on port 2, loses at four edges and is written at the fifth edge
+after its acceptance. A re-read of its entry waits for that write.
 
 A writeback that the queue drops (its tag is stale, or a flush at the same
 edge frees its entry) is loaded into its input register like any other and
