@@ -504,6 +504,11 @@ Clocks and resets
 The clocks and resets enter at the east edge. Note that ``clk``, ``rp_clk``
 and ``rp_rst_n`` are on other layers at 96 entries than at 64.
 
+Keep ``clk`` running while ``rst_n`` is low. The ``clk`` side of the register
+port is cleared only at ``clk`` edges, so with ``clk`` stopped ``rp_ack`` can
+rise while the ``clk`` domain is still in reset, with read data from before
+the reset or for a write that the reset has undone.
+
 .. list-table::
    :header-rows: 1
 

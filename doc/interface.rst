@@ -828,4 +828,4 @@ The synchronizer releases its domain two edges after the pin rises, and the
 ready flops are loaded at the following edge, except ``wbP_ready``, which is
 high from the release. After ``rst_n`` rises, the queue accepts a transfer at
 the first edge at which the port's ready is high. No control output is
-unknown after reset.
+unknown after reset. Keep ``clk`` running while ``rst_n`` is low.
