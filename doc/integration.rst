@@ -30,9 +30,10 @@ Tags and flushes
 
 Write every load back exactly once, with the tag that rename gave it, on any
 of the three ports, and no earlier than the edge after its allocation. Cancel
-every load that a flush frees before its writeback. The queue drops a writeback whose generation is stale, but the
-generation has only two bits, so a writeback that survives four flushes would
-land on an unrelated load.
+every load that a flush frees before its writeback. Withdraw a waiting
+writeback whose load a flush frees. The queue drops a writeback whose
+generation is stale, but the generation has only two bits, so a writeback
+that survives four flushes would land on an unrelated load.
 
 Store-queue search at writeback
 -------------------------------

@@ -8,10 +8,13 @@ The register port is the exception. It uses a four-phase handshake on
 ``rp_clk``.
 
 Every output is driven from a flop, and the only logic after that flop is the
-gate of its domain's reset. Ready therefore never depends on valid in the
-same cycle, and no path runs from an input to an output. A sender holds valid
-and its fields stable until the transfer. The queue withdraws only a re-read
-request, and only when a flush frees its load.
+gate of its domain's reset. Ready therefore never depends on valid in the same
+cycle, and no path runs from an input to an output. A sender holds valid and
+its fields stable until the transfer, with two exceptions on the west edge.
+``wbP_snooped`` is the first. The load pipe raises it while a writeback waits,
+and its value at the transfer counts. The second is a waiting writeback whose
+load a flush frees, which the load pipe withdraws. The queue withdraws only a
+re-read request and a clear, and only when a flush frees its load.
 
 ``ENTRIES_PER_THREAD`` is written as ``N`` below. It is 64 in this design,
 and 96 and 128 are also legal.
@@ -384,8 +387,10 @@ At an edge where ``flT_valid`` and ``flT_ready`` are high, the entries from
 ``flT_pos`` to the tail are freed, the tail is set to ``flT_pos``, and the
 generation advances. The generation advances even when nothing is freed. The
 flush also cancels the thread's clear if it names a freed load, and the
-thread's re-read if its load is freed. ``flT_pos`` must lie between the head
-(after any retirement at the same edge) and the tail.
+thread's re-read if its load is freed. ``clT_valid`` falls at the flush's
+edge, unless a candidate that names an older load replaces the clear at that
+edge. ``flT_pos`` must lie between the head (after any retirement at the same
+edge) and the tail.
 
 Writeback
 ---------
@@ -427,17 +432,19 @@ executed entry is hit as follows.
    * - Snoop, ``sn_local`` = 0
      - Both threads
      - ``line[11:0]`` equal, or split
-     - Marked, unless the entry is its thread's head when the mark is
-       written (E+2).
+     - Marked, unless the entry is its thread's head before any retirement
+       at E+2.
    * - Snoop, ``sn_local`` = 1
      - The thread other than ``sn_thread``
      - ``line[11:0]`` equal, or split
-     - Marked, unless the entry is its thread's head when the mark is
-       written (E+2).
+     - Marked, unless the entry is its thread's head before any retirement
+       at E+2.
 
 A store that crosses a line is checked once for each line. With the store
 check disabled (``CTRL[0]`` = 0) a store hits nothing, and with the snoop
-check disabled (``CTRL[1]`` = 0) a snoop marks nothing.
+check disabled (``CTRL[1]`` = 0) a snoop marks nothing. A new ``CTRL[0]`` or
+``CTRL[1]`` applies to every search accepted at or after the ``clk`` edge at
+which the access is performed.
 
 Clears
 ------
@@ -447,9 +454,9 @@ and a re-read result of mismatch or uncorrectable error. The oldest candidate
 is loaded into the clear register, and ``clT_valid`` rises. A held clear
 (valid high, ready low) is replaced only by a candidate that names an older
 load. A candidate that names the same load or a younger one is dropped,
-because the flush that the held clear causes also covers it. After a clear
-has transferred, candidates that name its load or a younger one are dropped
-until the flush arrives. A load that a store hit, or whose re-read failed,
+because the flush that the held clear causes also covers it. After a clear has
+transferred, candidates that name its load or a younger one are dropped until
+a flush frees that load. A load that a store hit, or whose re-read failed,
 does not retire before the flush.
 
 A store accepted at E raises ``clT_valid`` from E+3 at the earliest, and the
@@ -482,10 +489,14 @@ Retire check and re-read
 
 When ``rtT_valid`` is seen at R with a marked load among the loads that the
 request covers (the head, and the next load when ``rtT_two`` is high), the
-oldest marked one is re-read. ``rrq_valid`` rises at R+3, and an L1 that is
-ready takes the request at R+4. The request carries the load's thread, tag,
-line, offset, size and rob as they were written back. When both threads
-have a request waiting, the older one goes first (thread 0 on a tie).
+oldest marked one is re-read. A mark written at R counts for a request seen at
+R, unless ready lets that request retire at R+1. A check that waits for its
+thread's re-read in flight starts as if its request were seen at the edge at
+which that re-read ends, which is two edges after its response is taken (S+2)
+or the edge of the flush that cancels it. ``rrq_valid`` rises at R+3, and an
+L1 that is ready takes the request at R+4. The request carries the load's
+thread, tag, line, offset, size and rob as they were written back. When both
+threads have a request waiting, the older one goes first (thread 0 on a tie).
 
 When a flush at F frees the load of a waiting request, ``rrq_valid`` stays
 high until F+1 and then falls without a transfer. An L1 that takes the
@@ -524,7 +535,10 @@ and compared with ``rrs_data``.
 
 After a match the check repeats while a covered load is still marked. With
 the re-read disabled (``CTRL[2]`` = 0), a marked load that would retire
-raises a clear with cause 1 and no request is sent.
+raises a clear with cause 1 and no request is sent. A mismatch or an
+uncorrectable word raises ``clT_valid`` two edges after the response is taken
+(S+2), and a check with ``CTRL[2]`` at 0 two edges after its request is seen
+(R+2).
 
 Re-read every load
 ------------------
@@ -635,9 +649,11 @@ Call Q the first rising edge of ``rp_clk`` at which ``rp_req`` is high and the
 third edge at the earliest ("Resets"). The request then passes a two-flop
 synchronizer into ``clk``, and the block performs the access at the third
 rising edge of ``clk`` after Q. A write takes effect at that edge, and a read
-samples the register there. When a ``clk`` edge falls within the
-synchronizer's setup and hold window around Q, the access comes at the third
-or the fourth edge.
+returns the value that the register holds before that edge. When a ``clk``
+edge falls within the synchronizer's setup and hold window around Q, the
+access comes at the third or the fourth edge. At the specification's clock
+periods, ``rp_ack`` rises at the third ``rp_clk`` edge after Q and falls at
+the fourth ``rp_clk`` edge at which ``rp_req`` is low.
 
 .. list-table::
    :header-rows: 1
