@@ -30,9 +30,10 @@ Tags and flushes
 
 Write every load back exactly once, with the tag that rename gave it, on any
 of the three ports, and no earlier than the edge after its allocation. Cancel
-every load that a flush frees before its writeback. The queue drops a writeback whose generation is stale, but the
-generation has only two bits, so a writeback that survives four flushes would
-land on an unrelated load.
+every load that a flush frees before its writeback. Withdraw a waiting
+writeback whose load a flush frees. The queue drops a writeback whose
+generation is stale, but the generation has only two bits, so a writeback
+that survives four flushes would land on an unrelated load.
 
 Store-queue search at writeback
 -------------------------------
@@ -85,8 +86,8 @@ load to retire before it took the clear would deadlock.
 
 After taking a clear, flush the thread from the named load: ``flT_pos`` is
 the ``{wrap, index}`` of the clear's tag. The load is then executed again.
-Drop a clear whose generation is older than the thread's current one,
-because a flush at the edge of its transfer has already removed its load.
+Drop a clear whose tag is not the tag of a load that you still hold, because
+a flush at the edge of its transfer has already removed its load.
 
 Flushes
 -------
@@ -503,6 +504,11 @@ Clocks and resets
 
 The clocks and resets enter at the east edge. Note that ``clk``, ``rp_clk``
 and ``rp_rst_n`` are on other layers at 96 entries than at 64.
+
+Keep ``clk`` running while ``rst_n`` is low. The ``clk`` side of the register
+port is cleared only at ``clk`` edges, so with ``clk`` stopped ``rp_ack`` can
+rise while the ``clk`` domain is still in reset, with read data from before
+the reset or for a write that the reset has undone.
 
 .. list-table::
    :header-rows: 1
