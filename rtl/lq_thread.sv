@@ -106,6 +106,7 @@ module lq_thread #(
   logic       ok_1;
   logic       ok_2;
   logic       ok_3;
+  logic [3:0] flush_at;
   logic       rt_ready_next;
 
   logic       marked_0;
@@ -218,9 +219,9 @@ module lq_thread #(
   end
 
   // Hand the flush to the slice one edge later
-  // Head, tail, generation, credits, the clear and the re-read act on the flush at once. The slice clears its entries
-  // one edge later, so the flush position never decodes into every entry straight from the pins. Until then the
-  // slice hides the flushed entries from retirement and writebacks, and the clear select skips them.
+  // Head, tail, generation, credits, rt ready, the clear and the re-read act on the flush at once. The slice clears its
+  // entries one edge later, so the flush position never decodes into every entry straight from the pins. Until then
+  // the slice hides the flushed entries from retirement and writebacks, and the clear select skips them.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       flush_taken <= 1'b0;
@@ -279,13 +280,22 @@ module lq_thread #(
     end
   end
 
+  // Locate this edge's flush among the four oldest entries
+  // Ready must leave out the entries that the flush frees, because the slice clears them one edge later and a load
+  // allocated at this edge lands in them. The flush position lies between head and tail, so past the head its index
+  // alone locates it.
+  assign flush_at[0] = flush_fire & (fl_pos == head_q);
+  assign flush_at[1] = flush_fire & (fl_pos[6:0] == head_plus_1[6:0]);
+  assign flush_at[2] = flush_fire & (fl_pos[6:0] == head_plus_2);
+  assign flush_at[3] = flush_fire & (fl_pos[6:0] == head_plus_3);
+
   // Decide rt ready for the next edge
   // After a transfer the next request is unknown, so two loads are assumed.
   always_comb begin
     if (retire_fire) begin
-      rt_ready_next = rt_two ? (ok_2 & ok_3) : (ok_1 & ok_2);
+      rt_ready_next = rt_two ? (ok_2 & ok_3 & ~|flush_at) : (ok_1 & ok_2 & ~|flush_at[2:0]);
     end else begin
-      rt_ready_next = ok_0 & (ok_1 | (rt_valid & ~rt_two));
+      rt_ready_next = ok_0 & ~flush_at[0] & ((ok_1 & ~flush_at[1]) | (rt_valid & ~rt_two));
     end
   end
 
