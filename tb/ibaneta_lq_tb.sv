@@ -1784,9 +1784,142 @@ module ibaneta_lq_tb;
     if (m.flush_at_full == 0) m.bench_error("the irritator never flushed a full queue");
   endtask
 
+  // Empty the thread with its tail at a chosen index
+  task automatic move_tail(bit thread, int index);
+    int filler;
+    while (int'(m.tail_pos[thread][6:0]) != index) begin
+      new_load(thread, 12, 6'd0, 2'd3, filler);
+      writeback_now(filler, 0);
+    end
+    settle();
+  endtask
+
+  // Retirement after a flush that frees the second of two settled loads, with a load allocated into its entry at the
+  // flush edge and a request for both at the next edge. With 'transfer' an older load retires at the flush edge, so
+  // ready comes from the request assumed after a transfer.
+  task automatic flush_under_ready(bit thread, bit transfer, bit at_wrap);
+    int first;
+    int load_a;
+    int load_b;
+    int index;
+    int flush_edge;
+    int wb_edge;
+    string what;
+    what = $sformatf("thread %0d: flush of the second load%s%s", thread, choose(transfer, " at a retirement", ""),
+                     choose(at_wrap, " across the last index", ""));
+    if (at_wrap) move_tail(thread, ENTRIES - (transfer ? 2 : 1));
+    m.rob_hold[thread] = 1'b1;
+    if (transfer) new_load(thread, 14, 6'd0, 2'd3, first);
+    new_load(thread, 18, 6'd0, 2'd3, load_a);
+    new_load(thread, 20, 6'd8, 2'd3, load_b);
+    if (transfer) writeback_now(first, 2);
+    writeback_now(load_a, 0);
+    writeback_now(load_b, 1);
+    if (transfer) wait_executed(first);
+    wait_executed(load_a);
+    wait_executed(load_b);
+    step(8);
+
+    // Flush from the second load and allocate one load at the same edge
+    index = m.op_index[load_b];
+    if (transfer) begin
+      m.rt_slot[thread] = 1'b1;
+      m.rt_slot_two[thread] = 1'b0;
+      m.rt_slot_edge[thread] = m.edge_count + 1;
+    end
+    m.fl_slot[thread] = 1'b1;
+    m.fl_slot_pos[thread] = m.slot_pos(thread, index);
+    m.fl_slot_seq[thread] = m.op_seq[load_b];
+    m.fl_slot_edge[thread] = m.edge_count;
+    m.al_slot[thread] = 1'b1;
+    m.al_slot_two[thread] = 1'b0;
+    step();
+    flush_edge = m.edge_count;
+    if (m.last_flush_edge[thread] != flush_edge || m.op_index[load_b] != index) begin
+      m.bench_error($sformatf("%s: flush and allocation not taken together at edge %0d", what, flush_edge));
+    end
+    if (transfer && m.op_state[first] != 9) m.bench_error($sformatf("%s: the oldest load did not retire at the flush", what));
+
+    // Ask for both at the next edge, and write the new load back later
+    m.rt_slot[thread] = 1'b1;
+    m.rt_slot_two[thread] = 1'b1;
+    m.rt_slot_edge[thread] = m.edge_count + 1;
+    step(6);
+    if (m.op_state[load_a] == 9) m.bench_error($sformatf("%s: retired before the new load was written back", what));
+    writeback_now(load_b, 0);
+    wait_executed(load_b);
+    wb_edge = m.ld_wb_edge[thread][index];
+    wait_retired(load_b, 40);
+    if (m.op_state[load_a] != 9) m.bench_error($sformatf("%s: the pair did not retire together", what));
+    m.progress($sformatf("%s: flush at edge %0d, new load written back at %0d, pair retired at %0d", what, flush_edge,
+                         wb_edge, m.last_retire_edge[thread]));
+    m.rob_hold[thread] = 1'b0;
+    settle();
+  endtask
+
+  // A request for two held with ready low across a flush, three edges after both loads were written back, that frees
+  // the second. The replay is allocated into the freed entry, and the held request retires the first load and the
+  // replay together once the replay has settled.
+  task automatic flush_under_held_request(bit thread, bit at_wrap);
+    int load_a;
+    int load_b;
+    int index;
+    int wb_edge;
+    int replay_edge;
+    string what;
+    what = $sformatf("thread %0d: flush under a held request%s", thread, choose(at_wrap, " across the last index", ""));
+    if (at_wrap) move_tail(thread, ENTRIES - 1);
+    m.rob_hold[thread] = 1'b1;
+    new_load(thread, 18, 6'd0, 2'd3, load_a);
+    new_load(thread, 20, 6'd8, 2'd3, load_b);
+    index = m.op_index[load_b];
+    writeback_now(load_a, 0);
+    writeback_now(load_b, 1);
+    wait_executed(load_a);
+    wait_executed(load_b);
+    wb_edge = m.ld_wb_edge[thread][index];
+    if (m.ld_wb_edge[thread][m.op_index[load_a]] != wb_edge || m.edge_count != wb_edge) begin
+      m.bench_error($sformatf("%s: the two writebacks were not taken at one edge", what));
+    end
+
+    // Hold the request from W+1 and flush from the second load at W+3
+    m.rt_keep_on_flush[thread] = 1'b1;
+    m.rt_slot[thread] = 1'b1;
+    m.rt_slot_two[thread] = 1'b1;
+    m.rt_slot_edge[thread] = m.edge_count + 1;
+    step(2);
+    m.fl_slot[thread] = 1'b1;
+    m.fl_slot_pos[thread] = m.slot_pos(thread, index);
+    m.fl_slot_seq[thread] = m.op_seq[load_b];
+    m.fl_slot_edge[thread] = m.edge_count;
+    step();
+    if (m.last_flush_edge[thread] != wb_edge + 3) m.bench_error($sformatf("%s: flush not taken at W+3", what));
+
+    // Rename allocates the replay, which is written back a few edges later
+    while (m.op_index[load_b] < 0 && m.edge_count - wb_edge < 20) step();
+    if (m.op_index[load_b] != index) m.bench_error($sformatf("%s: the replay did not land in the freed entry", what));
+    step(6);
+    if (m.op_state[load_a] == 9) m.bench_error($sformatf("%s: retired before the replay was written back", what));
+    writeback_now(load_b, 0);
+    wait_executed(load_b);
+    replay_edge = m.ld_wb_edge[thread][index];
+    wait_retired(load_b, 40);
+    if (m.op_state[load_a] != 9) m.bench_error($sformatf("%s: the pair did not retire together", what));
+    m.progress($sformatf("%s: written back at %0d, flush at %0d, replay written back at %0d, pair retired at %0d", what,
+                         wb_edge, m.last_flush_edge[thread], replay_edge, m.last_retire_edge[thread]));
+    m.rt_keep_on_flush[thread] = 1'b0;
+    m.rob_hold[thread] = 1'b0;
+    settle();
+  endtask
+
   task automatic run_flush();
     directed_mode();
     m.pool_lines = LINES;
+    for (int at_wrap = 0; at_wrap < 2; at_wrap++) begin
+      flush_under_ready(1'b0, 1'b0, bit'(at_wrap));
+      flush_under_ready(1'b0, 1'b1, bit'(at_wrap));
+      flush_under_held_request(1'b0, bit'(at_wrap));
+    end
     stale_writeback(1'b0);
     stale_writeback(1'b1);
     stale_response();

@@ -230,6 +230,8 @@ class lq_env;
   int expected_cr [2];
   int tso_floor [2];
   int last_retire_edge [2];
+  int last_flush_edge [2];
+  logic [7:0] last_flush_pos [2];
 
   // Pending mark checks, resolved two edges after the snoop
   int mark_check_edge [$];
@@ -243,6 +245,7 @@ class lq_env;
   bit rt_slot [2];
   bit rt_slot_two [2];
   int rt_slot_edge [2];
+  bit rt_keep_on_flush [2];
   bit fl_slot [2];
   logic [7:0] fl_slot_pos [2];
   int fl_slot_seq [2];
@@ -811,7 +814,9 @@ class lq_env;
       sent_clear_valid[thread] = 1'b0;
       held_clear_valid[thread] = 1'b0;
       rt_slot[thread] = 1'b0;
+      rt_keep_on_flush[thread] = 1'b0;
       fl_slot[thread] = 1'b0;
+      last_flush_edge[thread] = NEVER;
       st_slot[thread] = 1'b0;
       cl_hold[thread] = 0;
       last_retire_edge[thread] = edge_count;
@@ -1125,6 +1130,8 @@ class lq_env;
     end
     tail_pos[thread] = position;
     generation[thread] = generation[thread] + 2'd1;
+    last_flush_edge[thread] = edge_count;
+    last_flush_pos[thread] = position;
     count_fl++;
 
     // Rewind the ROB: everything from the boundary is fetched again
@@ -1151,8 +1158,8 @@ class lq_env;
     end
     for (int k = undone.size() - 1; k >= 0; k--) program_queue[thread].push_front(undone[k]);
 
-    // Withdraw a retirement that covers a freed load
-    if (rt_slot[thread]) begin
+    // Withdraw a retirement that covers a freed load, unless a directed case holds it
+    if (rt_slot[thread] && !rt_keep_on_flush[thread]) begin
       int covered;
       covered = rt_slot_two[thread] ? 2 : 1;
       if (pos_distance(head_pos[thread], position) < covered) rt_slot[thread] = 1'b0;
@@ -1712,6 +1719,15 @@ class lq_env;
         if (take_cl != 0) flush_with[8]++;
         if (cl_valid[thread] && !cl_ready[thread]) flush_with[9]++;
         if (occupancy(thread) >= ENTRIES - 2) flush_at_full++;
+      end
+    end
+
+    // No retirement one edge after a flush may cover an entry that the flush freed
+    for (int thread = 0; thread < 2; thread++) begin
+      if (rt_valid[thread] === 1'b1 && rt_ready[thread] === 1'b1 && last_flush_edge[thread] == edge_count - 1 &&
+          pos_distance(head_pos[thread], last_flush_pos[thread]) < (rt_two[thread] ? 2 : 1)) begin
+        bench_error($sformatf("rt%0d ready one edge after the flush from %02h, for a request of %0d from head %02h",
+                              thread, last_flush_pos[thread], rt_two[thread] ? 2 : 1, head_pos[thread]));
       end
     end
 
