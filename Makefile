@@ -112,7 +112,7 @@ export FLOW_GRADE := $(GRADE)
 export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
 .PHONY: eco-equiv-released eco-equiv-released-bad eco-image spare-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad ready-flush-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -631,6 +631,13 @@ bench-netlist: $(if $(ECO),eco-source)
 bench-four-state-bad: $(if $(ECO),eco-source)
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/bench_four_state_bad$(SUFFIX) --run gating --four-state \
 		--patch tests/cases/read_once.patch --expect-fail --expect-error 'unknown rrq field while rrq_valid is high'
+
+# The flush run on the RTL whose rt ready ignores the flush of its own edge, which must fail at the edge after the
+# first flush
+ready-flush-bad: $(if $(ECO),eco-source)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/ready_flush_bad$(SUFFIX) --run flush --four-state \
+		--patch tests/cases/ready_ignores_flush.patch --expect-fail \
+		--expect-error 'rt0 ready one edge after the flush from 01, for a request of 2 from head 00'
 
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on copies
 # with one reset broken each, which must fail in the part of the check that covers it
