@@ -462,11 +462,14 @@ Retirement
 
 At an edge R where ``rtT_valid`` and ``rtT_ready`` are high, one load (two
 when ``rtT_two`` is high) retires from the head, and its entries are freed.
-``rtT_ready`` is registered. Its next value is computed from registered state
-and, when no transfer happens at the current edge, from the waiting request.
-With no request waiting, or right after a transfer, a request for two loads
-is assumed, so a lone load can see ready rise only after its request for one
-has been presented. Ready is low when any load that the request would retire
+``rtT_ready`` is registered. Its next value is computed from registered
+state, from the flush of the current edge and, when no transfer happens at
+the current edge, from the waiting request. An entry that the flush frees
+counts as not allocated for that value, even when a load is allocated into
+it at the same edge. With no request waiting, or right after a transfer, a
+request for two loads is assumed, so a lone load can see ready rise only
+after its request for one has been presented. Ready is low when any load
+that the request would retire
 
 - is not allocated or not executed,
 - is marked, or is being re-read,
