@@ -633,11 +633,11 @@ bench-four-state-bad: $(if $(ECO),eco-source)
 		--patch tests/cases/read_once.patch --expect-fail --expect-error 'unknown rrq field while rrq_valid is high'
 
 # The flush run on the RTL whose rt ready ignores the flush of its own edge, which must fail at the edge after the
-# first flush
+# flush of the first ready case
 ready-flush-bad: $(if $(ECO),eco-source)
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/ready_flush_bad$(SUFFIX) --run flush --four-state \
 		--patch tests/cases/ready_ignores_flush.patch --expect-fail \
-		--expect-error 'rt0 ready one edge after the flush from 01, for a request of 2 from head 00'
+		--expect-error 'rt0 ready one edge after the flush from [0-9a-f]+, for a request of 2 from head [0-9a-f]+'
 
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on copies
 # with one reset broken each, which must fail in the part of the check that covers it

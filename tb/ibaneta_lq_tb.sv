@@ -1915,11 +1915,6 @@ module ibaneta_lq_tb;
   task automatic run_flush();
     directed_mode();
     m.pool_lines = LINES;
-    for (int at_wrap = 0; at_wrap < 2; at_wrap++) begin
-      flush_under_ready(1'b0, 1'b0, bit'(at_wrap));
-      flush_under_ready(1'b0, 1'b1, bit'(at_wrap));
-      flush_under_held_request(1'b0, bit'(at_wrap));
-    end
     stale_writeback(1'b0);
     stale_writeback(1'b1);
     stale_response();
@@ -1933,6 +1928,11 @@ module ibaneta_lq_tb;
       cancel_waiting_reread(bit'(thread), 1'b1, 1'b0, 1'b0);
       cancel_waiting_reread(bit'(thread), 1'b0, 1'b1, 1'b0);
       cancel_waiting_reread(bit'(thread), 1'b0, 1'b1, 1'b1);
+    end
+    for (int at_wrap = 0; at_wrap < 2; at_wrap++) begin
+      flush_under_ready(1'b0, 1'b0, bit'(at_wrap));
+      flush_under_ready(1'b0, 1'b1, bit'(at_wrap));
+      flush_under_held_request(1'b0, bit'(at_wrap));
     end
     flush_irritator();
     check_counters();
