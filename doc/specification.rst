@@ -215,8 +215,9 @@ Retirement
 ----------
 
 Retirement takes up to two loads a thread a cycle from the head. ``rt`` ready
-is a flop, loaded from registered state and the waiting request. Its next
-value is low when any load that would retire is not executed, is marked or
+is a flop, loaded from registered state, the flush of the current edge and
+the waiting request. Its next value is low when any load that would retire
+is freed by that flush, is not executed, is marked or
 being re-read, is held (hit by a store or failed its re-read), or was written
 back fewer than four cycles before. A search accepted at or before R-4 is therefore honoured by a
 retirement at R, and a load written back at W retires no earlier than W+4.
