@@ -122,13 +122,17 @@ module lq_register_port (
     end
   end
 
+  // Load the read data without the flag, so that rdata_q is whole at every edge at which rp_ack_q rises. rst_n
+  // clears the flag asynchronously, and a flop that sees it fall at its edge can go either way.
   always_ff @(posedge rp_clk) begin
-    if (ack_seen & rp_flag_n & request_q & !rp_ack_q) begin
+    if (ack_seen & request_q & !rp_ack_q) begin
       rdata_q <= read_data_q;
     end
   end
 
-  assign rp_ack = rp_ack_q & rp_rst_sync_n & rp_flag_n;
+  // Gate rp_ack with rp_rst_n alone. The flag clears rp_ack_q at the next rp_clk edge, so a reset of clk never moves
+  // rp_ack between edges.
+  assign rp_ack = rp_ack_q & rp_rst_sync_n;
   assign rp_rdata = rdata_q;
 
 endmodule
