@@ -241,6 +241,7 @@ module ibaneta_lq_tb;
   bit rp_hold_req_in_reset = 1'b0;
   int rp_ack_rises_in_reset = 0;
   logic rp_ack_previous = 1'b0;
+  logic rst_n_at_rp_edge = 1'b0;
 
   int rp_releases = 0;
   logic rp_rst_previous = 1'b0;
@@ -285,10 +286,12 @@ module ibaneta_lq_tb;
     if (rp_first_pending) check_first_register_access();
     rp_rst_previous = rp_rst_n;
     if ($isunknown(rp_ack)) m.bench_error("rp_ack unknown at an edge of rp_clk");
-    if (rp_ack === 1'b1 && rst_n !== 1'b1) begin
+    // rp_ack may still be high at the first edge after rst_n falls, and must be low from the next
+    if (rp_ack === 1'b1 && rst_n !== 1'b1 && rst_n_at_rp_edge !== 1'b1) begin
       rp_ack_rises_in_reset++;
-      m.bench_error("rp_ack high while rst_n is low");
+      m.bench_error("rp_ack high while rst_n is low since the rp_clk edge before");
     end
+    rst_n_at_rp_edge = rst_n;
     if (rp_rst_n !== 1'b1) begin
       if (rp_ack !== 1'b0) m.bench_error("rp_ack high while rp_rst_n is low");
       if (!rp_hold_req_in_reset) begin
@@ -2277,6 +2280,81 @@ module ibaneta_lq_tb;
     end
   endtask
 
+  // rp_ack moves only at rising edges of rp_clk, and when rp_rst_n is asserted
+  always @(rp_ack) begin
+    if ($realtime > 0.0 && rp_rst_n === 1'b1 && $realtime != rp_rise_time) begin
+      m.bench_error($sformatf("rp_ack moved to %b between rp_clk edges, %0.2f ns after the edge at %0.2f ns", rp_ack,
+                              $realtime - rp_rise_time, rp_rise_time));
+    end
+  end
+
+  // rst_n asserted while rp_ack is high, at eight points of an rp_clk cycle, for a read and a write, first in the
+  // cycle in which rp_req is still high and then in the one after the agent has dropped it
+  task automatic reset_with_acknowledge_high();
+    int cases = 0;
+    for (int write = 0; write < 2; write++) begin
+      for (int request_low = 0; request_low < 2; request_low++) begin
+        for (int point = 0; point < 8; point++) begin
+          string name;
+          int wait_edges;
+          realtime fall_time;
+
+          // Start an access with CTRL at 0xf, and wait for rp_ack
+          register_write(0, 32'hf);
+          rp_cmd_write = bit'(write);
+          rp_cmd_addr = 6'd0;
+          rp_cmd_wdata = 32'hb;
+          rp_cmd_done = 1'b0;
+          rp_cmd_pending = 1'b1;
+          @(posedge rp_ack);
+          if (request_low) @(posedge rp_clk);
+
+          // Assert rst_n at the chosen point of this rp_clk cycle
+          #(0.7 + 1.2 * point);
+          off_clock_edges();
+          name = $sformatf("%s with rp_req %s, %0.2f ns into the cycle", write ? "write" : "read",
+                           request_low ? "low" : "high", $realtime - rp_rise_time);
+          if (rp_ack !== 1'b1 || rp_req !== bit'(!request_low)) begin
+            m.bench_error($sformatf("rp_ack %b rp_req %b before rst_n fell, %s", rp_ack, rp_req, name));
+          end
+          rst_n = 1'b0;
+          fall_time = $realtime;
+
+          // rp_ack keeps its value up to the next edge
+          @(posedge rp_clk);
+          if (rp_ack !== 1'b1) begin
+            m.bench_error($sformatf("rp_ack %b at the first rp_clk edge after rst_n fell, expected 1, %s", rp_ack,
+                                    name));
+          end
+          // Hold rst_n for 40 ns, so that the clk side sees rp_req low before it leaves reset
+          #(40.0 - ($realtime - fall_time));
+          off_clock_edges();
+          rst_n = 1'b1;
+
+          // The handshake completes, and a read returns CTRL from before the reset
+          wait_edges = 0;
+          while (!rp_cmd_done && wait_edges < 200) begin
+            step();
+            wait_edges++;
+          end
+          rp_cmd_pending = 1'b0;
+          if (!rp_cmd_done || rp_req !== 1'b0 || rp_ack !== 1'b0) begin
+            m.bench_error($sformatf("handshake open after rst_n fell with rp_ack high, %s", name));
+          end else if (!write && rp_cmd_rdata !== 32'hf) begin
+            m.bench_error($sformatf("read returned %08h after rst_n fell with rp_ack high, expected 0000000f, %s",
+                                    rp_cmd_rdata, name));
+          end
+
+          // The reset has returned CTRL to 0x7, and the port takes the next access
+          step(8);
+          register_check(0);
+          cases++;
+        end
+      end
+    end
+    m.progress($sformatf("rst_n asserted with rp_ack high in %0d accesses, rp_ack kept to the next rp_clk edge", cases));
+  endtask
+
   task automatic run_reset();
     int releases;
 
@@ -2311,6 +2389,8 @@ module ibaneta_lq_tb;
     end
     m.progress($sformatf("rst_n released %0d times, rp_rst_n %0d times (once together): control outputs known at every edge from the first after each release",
                          m.clk_releases, rp_releases));
+
+    reset_with_acknowledge_high();
   endtask
 
   // Same traffic with the gating override cleared, then set; outputs compared cycle by cycle
