@@ -112,7 +112,7 @@ export FLOW_GRADE := $(GRADE)
 export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
 .PHONY: eco-equiv-released eco-equiv-released-bad eco-image spare-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state rp-ack-between-edges bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -644,6 +644,12 @@ four-state: $(if $(ECO),eco-source)
 		--patch tests/cases/reset_rp_ack.patch --expect-fail --expect-part rp_ack
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/four_state$(SUFFIX) --run reset --four-state \
 		--patch tests/cases/reset_rrq_valid.patch --expect-fail --expect-part field
+
+# The reset run on the register port with its old rp_ack, gated after the flop by the flag that rst_n clears, which
+# must fail where rst_n drops rp_ack between two rp_clk edges
+rp-ack-between-edges: $(if $(ECO),eco-source)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/four_state$(SUFFIX) --run reset --four-state \
+		--patch tests/cases/rp_ack_between_edges.patch --expect-fail --expect-error 'rp_ack moved to 0 between rp_clk edges'
 
 # Full sign-off from a clean tree, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.

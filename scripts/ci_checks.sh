@@ -156,6 +156,7 @@ run_check "reset run fails when al ready rises an edge late" \
 run_check "reset run fails when the register port takes its first request an edge late" \
   python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_rp_request_late.patch --expect-fail \
   --expect-error 'R7: rp_ack 0 at rp_clk edge 7 after rp_rst_n release' --build-dir build/ci/four_state_bad
+run_check "reset run fails when rst_n drops rp_ack between rp_clk edges" make rp-ack-between-edges
 run_check "reset run fails when CTRL[3] survives rst_n" \
   python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_ctrl_kept.patch --expect-fail \
   --expect-error 'R7: first read after both resets returned 0000000f' --build-dir build/ci/four_state_bad
