@@ -783,8 +783,17 @@ Where requests meet
      - The exemption holds from the edge after the allocation, which is the
        first edge at which that load's writeback can be kept.
    * - Register access and a reset of ``clk``
-     - ``rp_ack`` stays low until both domains are out of reset. The access
-       is then performed on the reset registers, and the handshake completes.
+     - If ``rp_ack`` is not yet high, it stays low until both domains are
+       out of reset. The access is then performed on the reset registers,
+       and the handshake completes. If ``rp_ack`` is already high, the access
+       was performed before the reset. ``rp_ack`` then falls at an ``rp_clk``
+       edge as given in "Resets", and a master that samples it high completes
+       the handshake (a read returns the value from before the reset). When
+       ``rst_n`` falls near the edge at which ``rp_ack`` rises, either
+       outcome can occur. A write can also be performed again on the reset
+       registers if ``rst_n`` is released before the ``clk`` side has seen
+       ``rp_req`` fall, so repeat a write after the reset to be sure of its
+       outcome.
    * - Register access and a reset of ``rp_clk``
      - The handshake is abandoned, and ``rp_ack`` is low. A write is
        performed at its usual ``clk`` edge if ``rp_rst_n`` fell after Q
@@ -797,8 +806,9 @@ Resets
 
 A port accepts nothing from the moment its domain's reset is asserted at the
 pin until the first edge at which its ready is high again after the reset
-has ended. Readies, output valids and ``rp_ack`` are forced low through the
-reset synchronizer's asynchronous path. In the layout this path is bounded to
+has ended. Readies and output valids are forced low through the reset
+synchronizer's asynchronous path, and ``rp_ack`` is forced low in the same way
+by ``rp_rst_n`` alone. In the layout this path is bounded to
 one core cycle (1.111 ns), so a transfer is certain to be refused at every
 edge that comes at least one cycle after the pin falls.
 
@@ -811,10 +821,14 @@ edge that comes at least one cycle after the pin falls.
      - Both queues are emptied (head, tail and generation 0), every mark,
        hit, clear, re-read and exemption is discarded, ``CTRL`` returns to
        ``0x7`` (``CTRL[4]`` at 0) and the counters to 0. Every ``clk`` ready and output valid is low and
-       ``crT_count`` is 0. ``rp_ack`` is held low by a flag that ``rst_n``
-       clears asynchronously in the ``rp_clk`` domain. A register request
-       pending during the reset completes after both domains are out of
-       reset. Rename restarts with N credits for each thread.
+       ``crT_count`` is 0. ``rst_n`` clears a flag in the ``rp_clk`` domain
+       asynchronously, and the flag holds ``rp_ack`` low until both domains
+       are out of reset, from the first rising edge of ``rp_clk`` at least
+       one core cycle after the pin falls, or from the edge before. ``rp_ack``
+       changes only at ``rp_clk`` edges, so an ``rp_ack`` that is high when
+       ``rst_n`` falls stays high until one of those edges. A register request
+       not yet acknowledged completes after both domains are out of reset.
+       Rename restarts with N credits for each thread.
    * - ``rp_rst_n`` alone
      - Only the ``rp_clk`` flops are reset. ``rp_ack`` is low, and
        ``rp_rdata`` keeps its value because its flops are not reset. The
