@@ -198,6 +198,13 @@ module lq_gating_check (
   bit rp_to_control = 1'b0;
   bit rp_control_bit = 1'b0;
   bit rp_closed = 1'b0;
+  bit rp_reset_in_write = 1'b0;
+
+  // A write whose rp_ack is high when rst_n falls was performed before the reset, which clears CTRL, and a short
+  // reset can let the clk side perform it again. Its acknowledge then leaves CTRL[3] unknown.
+  always @(negedge rst_n) begin
+    if (rp_phase != RP_IDLE) rp_reset_in_write = 1'b1;
+  end
 
   always @(posedge rp_clk) begin
     case (rp_phase)
@@ -206,6 +213,7 @@ module lq_gating_check (
           rp_phase = RP_BUSY;
           rp_to_control = rp_addr == 6'd0;
           rp_control_bit = rp_wdata[3];
+          rp_reset_in_write = 1'b0;
         end
       end
       RP_BUSY: begin
@@ -389,7 +397,8 @@ module lq_gating_check (
     if (rp_phase == RP_ABANDONED) write_abandoned = 1'b1;
     if (rp_phase == RP_ACKED && !write_acked) begin
       write_acked = 1'b1;
-      if (rp_to_control) override_state = rp_control_bit ? OVERRIDE_ON : OVERRIDE_OFF;
+      if (rp_to_control && rp_reset_in_write) override_state = OVERRIDE_UNKNOWN;
+      else if (rp_to_control) override_state = rp_control_bit ? OVERRIDE_ON : OVERRIDE_OFF;
     end
     if (rp_closed) begin
       rp_closed = 1'b0;
