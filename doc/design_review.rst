@@ -112,8 +112,8 @@ First review
        ``rp_clk``), so transfers are accepted and then lost.
      - serious
      - Reset synchronizers assert asynchronously and release synchronously,
-       off the scan chains, and their output gates every ready, output valid
-       and ``rp_ack``.
+       off the scan chains, and their output gates every ready and output
+       valid. ``rp_rst_n``'s synchronizer gates ``rp_ack``.
      - Bench run test=reset, each reset alone in mid-traffic with every valid
        held high and the reset asserted and released mid-cycle, the first
        allocation at the first edge with ready, and the bench's reset check
@@ -123,11 +123,14 @@ First review
        and ``rp_ack`` rises 20 ns later while ``rst_n`` is still low,
        returning reset data.
      - serious
-     - ``rst_n`` clears asynchronously a flag in the ``rp_clk`` domain that
-       holds ``rp_ack`` low until both domains are out of reset. The
-       ``rp_clk`` read-data register is not reset.
+     - ``rst_n`` clears asynchronously a flag in the ``rp_clk`` domain, which
+       clears ``rp_ack`` at the next ``rp_clk`` edge and holds it low until
+       both domains are out of reset. The ``rp_clk`` read-data register is
+       not reset.
      - Bench run test=reset, ``rst_n`` pulses of 5 ns and 40 ns swept
-       across the acknowledge of a register read.
+       across the acknowledge of a register read, and ``rst_n`` asserted at
+       eight points of the ``rp_clk`` cycle while ``rp_ack`` is high, with
+       the check that ``rp_ack`` moves only at ``rp_clk`` edges.
    * - R9
      - Ports 0 and 1 write thread 0 bank 0 every cycle, and port 2's
        buffered word loses every time under lowest-port-first.

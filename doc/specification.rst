@@ -97,8 +97,8 @@ register port are shared.
      - The reset synchronizers of ``clk`` and ``rp_clk``.
    * - ``u_rp_flag_sync``
      - ``lq_reset_sync``
-     - The flag that holds ``rp_ack`` low while ``clk`` is in reset,
-       cleared by ``rst_n`` and released on ``rp_clk``.
+     - The flag that clears ``rp_ack`` at the next ``rp_clk`` edge while
+       ``clk`` is in reset, cleared by ``rst_n`` and released on ``rp_clk``.
 
 Bank ``b`` of thread ``t`` is ``u_datapath.g_thread[t].g_bank[b].u_bank``
 (``lq_bank``). It contains the three ``lq_regfile`` wrappers ``u_line``,
@@ -444,8 +444,10 @@ reset) once the synchronized acknowledge is seen. The address, write flag and
 data are stable for at least two cycles of the capturing clock before the
 synchronized control that qualifies them is seen.
 
-``rst_n`` also clears asynchronously a flag in the ``rp_clk`` domain that
-holds ``rp_ack`` low until both domains are out of reset. The flag is a third
+``rst_n`` also clears asynchronously a flag in the ``rp_clk`` domain. The
+``rp_ack`` flop takes the flag at the next ``rp_clk`` edge, so ``rp_ack``
+falls at that edge and stays low until both domains are out of reset, and
+``rp_ack`` itself is gated by ``rp_rst_n`` alone. The flag is a third
 ``lq_reset_sync`` and is set again two ``rp_clk`` edges after ``rst_n``
 rises.
 
@@ -473,8 +475,8 @@ paths inside one clock.
      - The bus is stable for two cycles of the capturing clock before its
        synchronized qualifier is seen.
    * - ``rst_n`` and ``rp_rst_n`` to the asynchronous pins of their
-       synchronizers, and through them to the gated readies, valids and
-       ``rp_ack``
+       synchronizers, and through them to the gated readies and valids, to
+       ``rp_ack`` (``rp_rst_n``) and to the ``rp_ack`` flop (``rst_n``)
      - Maximum delay of one core cycle without clock latency, no hold check
      - Assertion is asynchronous. Release is synchronized, and the
        synchronizer output is timed as ordinary data into the domain's
