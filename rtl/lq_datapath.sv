@@ -399,6 +399,7 @@ module lq_datapath #(
   logic [THREADS-1:0]                    split_at_page_end;
 
   logic [THREADS-1:0]                    candidate;
+  logic [THREADS-1:0]                    offer;
   logic [THREADS-1:0]                    take;
   logic                                  thread1_first;
   logic                                  rrq_valid_q;
@@ -410,6 +411,9 @@ module lq_datapath #(
   logic [9:0]                            response_tag;
   logic [63:0]                           response_data;
   logic [THREADS-1:0]                    response_match;
+  logic [THREADS-1:0]                    answer_in;
+  logic [THREADS-1:0]                    answer_owed;
+  logic [THREADS-1:0]                    cancel_taken;
   logic [THREADS-1:0]                    done_q;
   logic [THREADS-1:0]                    corrected_q;
   logic                                  check_clk;
@@ -480,23 +484,38 @@ module lq_datapath #(
   end
 
   // Share the re-read request register, oldest request first and thread 0 on a tie
+  // A thread that owes the L1 an answer to a cancelled request offers nothing until that answer is in, so the L1
+  // has at most one unanswered request of a thread and the next answer is always known to be stale or not. The
+  // bank read goes on at every edge meanwhile.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       candidate[t] = check_state[t] == CHECK_READ && !rd_cancel[t];
+      offer[t] = candidate[t] && !answer_owed[t];
     end
     rrq_free = !rrq_valid_q | rrq_ready | rd_cancel[rrq_thread];
-    take[1] = rrq_free & candidate[1] & (!candidate[0] | thread1_first);
-    take[0] = rrq_free & candidate[0] & (!candidate[1] | !thread1_first);
+    take[1] = rrq_free & offer[1] & (!offer[0] | thread1_first);
+    take[0] = rrq_free & offer[0] & (!offer[1] | !thread1_first);
   end
 
   assign rrs_ready = rrs_ready_q & rst_sync_n;
   assign rrq_valid = rrq_valid_q & rst_sync_n;
 
   // Match a response to the request of its thread
+  // The L1 answers the requests of a thread in the order that it took them, so an answer that arrives while one is
+  // owed to a cancelled request is that answer, whatever its tag.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      response_match[t] = response_valid && response_thread == 1'(t) && check_state[t] == CHECK_SENT
+      answer_in[t] = response_valid && response_thread == 1'(t);
+      response_match[t] = answer_in[t] && !answer_owed[t] && check_state[t] == CHECK_SENT
         && response_tag == rd_tag[t] && !rd_cancel[t];
+    end
+  end
+
+  // Note a cancelled request that the L1 took before the cancel, or takes at the last edge that shows it
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      cancel_taken[t] = rd_cancel[t] && check_state[t] == CHECK_SENT
+        && (rrq_ready || !(rrq_valid_q && rrq_thread == 1'(t))) && !answer_in[t];
     end
   end
 
@@ -508,6 +527,8 @@ module lq_datapath #(
       rrq_valid_q <= 1'b0;
       rrs_ready_q <= 1'b0;
       response_valid <= 1'b0;
+      response_thread <= 1'b0;
+      answer_owed <= '0;
       done_q <= '0;
       corrected_q <= '0;
       capture <= '0;
@@ -538,14 +559,24 @@ module lq_datapath #(
           endcase
         end
       end
-      if (candidate[0] != candidate[1]) begin
-        thread1_first <= candidate[1];
-      end else if (!candidate[0]) begin
+      if (offer[0] != offer[1]) begin
+        thread1_first <= offer[1];
+      end else if (!offer[0]) begin
         thread1_first <= 1'b0;
       end
       rrq_valid_q <= (rrq_valid_q & !rrq_free) | take[0] | take[1];
       rrs_ready_q <= 1'b1;
       response_valid <= rrs_valid & rrs_ready;
+      if (rrs_valid & rrs_ready) begin
+        response_thread <= rrs_thread;
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        if (cancel_taken[t]) begin
+          answer_owed[t] <= 1'b1;
+        end else if (answer_in[t]) begin
+          answer_owed[t] <= 1'b0;
+        end
+      end
       done_q <= response_match;
       for (int t = 0; t < THREADS; t++) begin
         corrected_q[t] <= capture[t] && single_error[t];
@@ -558,7 +589,8 @@ module lq_datapath #(
   assign rr_tag = rd_tag;
 
   // One gate for the retire-check registers. A response that arrives with no check in flight
-  // is dropped, so its data register need not load then.
+  // is dropped, so its tag and data registers need not load then. Its thread register runs on clk,
+  // because it settles an owed answer with no check in flight.
   lq_clock_gate u_check_gate (
     .clk         (clk),
     .enable      (check_state[0] != CHECK_IDLE || check_state[1] != CHECK_IDLE || gate_override),
@@ -587,7 +619,6 @@ module lq_datapath #(
       rrq_rob <= thread_word[take[1]][ROB_LOW +: 9];
     end
     if (rrs_valid & rrs_ready) begin
-      response_thread <= rrs_thread;
       response_tag <= rrs_tag;
       response_data <= rrs_data;
     end
