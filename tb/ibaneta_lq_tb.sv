@@ -1613,6 +1613,7 @@ module ibaneta_lq_tb;
     m.response_tag.push_front(tag);
     m.response_data.push_front({m.random_word(), m.random_word()});
     m.response_data_edge.push_front(m.edge_count);
+    m.response_serial.push_front(lq_env::UNASKED);
   endtask
 
   // R6: a late re-read response with the old tag while the new load's own re-read is in flight
@@ -1648,6 +1649,101 @@ module ibaneta_lq_tb;
     settle();
     expect_clears(1'b0, 2, baseline_ecc, 1, "R6 uncorrectable clear before the stale response");
     expect_clears(1'b0, 1, baseline_mismatch, 0, "R6 stale re-read response with the old generation");
+  endtask
+
+  // Four flushes bring thread 0's generation round, so the replay of a flushed load returns to its entry with its
+  // tag. The L1 takes the flushed load's withdrawn re-read request at F+1 and answers it ten cycles later, which must
+  // not confirm the replay, while the replay's own request waits untaken. With the L1 ready from F+7 the answer comes
+  // fifteen cycles after the take instead, later than the replay's request would be taken if it were offered.
+  task automatic stale_answer(bit own_taken);
+    int load;
+    int index;
+    int start;
+    int flush_edge;
+    int requests;
+    int own_edge;
+    int answer_edge;
+    logic [9:0] old_tag;
+    new_load(0, 18, 6'd0, 2'd3, load);
+    index = m.op_index[load];
+    old_tag = m.ld_tag[0][index];
+    m.op_force_snooped[load] = 1'b1;
+    m.rob_hold[0] = 1'b1;
+    writeback_now(load, 0);
+    wait_executed(load);
+    m.op_force_snooped[load] = 1'b0;
+
+    // Flush three times at the tail, freeing nothing
+    for (int k = 0; k < 3; k++) begin
+      m.fl_slot[0] = 1'b1;
+      m.fl_slot_pos[0] = m.tail_pos[0];
+      m.fl_slot_seq[0] = m.next_seq[0];
+      m.fl_slot_edge[0] = m.edge_count;
+      while (m.fl_slot[0]) step();
+    end
+
+    // Ask to retire the load while the L1 is not ready
+    m.rrq_ready_level = 1'b0;
+    m.rt_slot[0] = 1'b1;
+    m.rt_slot_two[0] = 1'b0;
+    m.rt_slot_edge[0] = m.edge_count + 1;
+    start = m.edge_count;
+    while (!(rrq_valid === 1'b1 && rrq_thread === 1'b0 && rrq_tag === old_tag) && m.edge_count - start < 20) step();
+    if (rrq_valid !== 1'b1) m.bench_error("stale answer case: no re-read request appeared");
+    step(2);
+
+    // Flush from the load, with its replay allocated at the same edge
+    m.fl_slot[0] = 1'b1;
+    m.fl_slot_pos[0] = old_tag[7:0];
+    m.fl_slot_seq[0] = m.op_seq[load];
+    m.fl_slot_edge[0] = m.edge_count;
+    m.al_slot[0] = 1'b1;
+    m.al_slot_two[0] = 1'b0;
+    step();
+    flush_edge = m.edge_count;
+    if (m.op_index[load] != index || m.ld_tag[0][index] != old_tag) begin
+      m.bench_error($sformatf("stale answer case: the replay took tag %03h, not the flushed load's %03h",
+                              m.ld_tag[0][index], old_tag));
+    end
+
+    // Take the withdrawn request at F+1 and answer it later
+    m.response_latency_min = own_taken ? 14 : 9;
+    m.response_latency_max = m.response_latency_min;
+    m.rrq_ready_level = 1'b1;
+    requests = m.count_rrq;
+    step();
+    m.rrq_ready_level = 1'b0;
+    if (m.count_rrq != requests + 1) m.bench_error("stale answer case: the L1 did not take the withdrawn request at F+1");
+
+    // Write the replay back marked, and ask to retire it at F+7
+    m.op_force_snooped[load] = 1'b1;
+    writeback_now(load, 0);
+    wait_executed(load);
+    m.op_force_snooped[load] = 1'b0;
+    while (m.edge_count < flush_edge + 6) step();
+    m.rt_slot[0] = 1'b1;
+    m.rt_slot_two[0] = 1'b0;
+    m.rt_slot_edge[0] = m.edge_count + 1;
+    m.rrq_ready_level = own_taken;
+
+    // Watch the stale answer and the replay's own request, with the L1 ready from F+40 at the latest
+    requests = m.count_rrq;
+    own_edge = -1;
+    answer_edge = -1;
+    while (m.op_state[load] != 9 && m.edge_count - flush_edge < 200) begin
+      if (m.edge_count >= flush_edge + 40) m.rrq_ready_level = 1'b1;
+      step();
+      if (answer_edge < 0 && m.stale_answers(1'b0) == 0) answer_edge = m.edge_count;
+      if (own_edge < 0 && m.count_rrq != requests) own_edge = m.edge_count;
+    end
+    if (m.op_state[load] != 9) m.bench_error("stale answer case: the replay never retired");
+    else if (own_edge < 0) m.bench_error("stale answer case: the replay retired before the L1 took its own request");
+    m.rob_hold[0] = 1'b0;
+    settle();
+    if (own_edge < 0) return;
+    m.progress($sformatf("stale answer, L1 %s: withdrawn request taken at F+1 (F = edge %0d), its answer taken at F+%0d, the replay's own request taken at F+%0d and the replay retired",
+                         choose(own_taken, "ready from F+7", "ready from F+40"), flush_edge, answer_edge - flush_edge,
+                         own_edge - flush_edge));
   endtask
 
   // A flush frees a load whose re-read request waits in the rrq register; its late response is dropped.
@@ -1787,6 +1883,8 @@ module ibaneta_lq_tb;
   task automatic run_flush();
     directed_mode();
     m.pool_lines = LINES;
+    stale_answer(1'b0);
+    stale_answer(1'b1);
     stale_writeback(1'b0);
     stale_writeback(1'b1);
     stale_response();

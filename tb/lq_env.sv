@@ -124,7 +124,6 @@ class lq_env;
   bit coalesce_writes = 1'b0;
   bit check_crossbar = 1'b1;
   bit tso_expect_violation = 1'b0;
-  bit send_stale_responses = 1'b1;
   int allocate_percent = 60;
   int retire_percent = 70;
   int pick_percent = 40;
@@ -214,6 +213,7 @@ class lq_env;
   int ld_rr_edge [2][ENTRIES];
   bit ld_rr_inflight [2][ENTRIES];
   logic [9:0] ld_old_tag [2][ENTRIES];
+  int ld_old_op [2][ENTRIES];
   int ld_freed_edge [2][ENTRIES];
   bit ld_freed_by_flush [2][ENTRIES];
   int ld_history_count [2][ENTRIES];
@@ -279,6 +279,9 @@ class lq_env;
   logic [9:0] response_tag [$];
   logic [63:0] response_data [$];
   int response_data_edge [$];
+  int response_serial [$];
+  localparam int UNASKED = -2;
+  int rrs_slot_serial = 0;
   int cl_hold [2];
   int rrq_hold = 0;
 
@@ -734,6 +737,7 @@ class lq_env;
   function void free_slot(bit thread, int index, bit by_flush);
     ld_live[thread][index] = 1'b0;
     ld_old_tag[thread][index] = ld_tag[thread][index];
+    ld_old_op[thread][index] = ld_op[thread][index];
     ld_old_single_error[thread][index] = ld_single_error[thread][index];
     ld_freed_edge[thread][index] = edge_count;
     ld_freed_by_flush[thread][index] = by_flush;
@@ -742,18 +746,6 @@ class lq_env;
       if (wb_slot[port] && !wb_slot_frozen[port] && wb_slot_thread[port] == int'(thread) &&
           wb_slot_index[port] == index && wb_slot_serial[port] == ld_serial[thread][index]) begin
         wb_slot[port] = 1'b0;
-      end
-    end
-    if (by_flush) begin
-      for (int k = response_due.size() - 1; k >= 0; k--) begin
-        if (response_thread[k] == thread && response_tag[k] == ld_tag[thread][index] &&
-            !(send_stale_responses && chance(50))) begin
-          response_due.delete(k);
-          response_thread.delete(k);
-          response_tag.delete(k);
-          response_data.delete(k);
-          response_data_edge.delete(k);
-        end
       end
     end
     freed_now[thread]++;
@@ -832,6 +824,7 @@ class lq_env;
     response_tag.delete();
     response_data.delete();
     response_data_edge.delete();
+    response_serial.delete();
     mark_check_edge.delete();
     mark_check_thread.delete();
     mark_check_index.delete();
@@ -950,15 +943,24 @@ class lq_env;
     thread = int'(rrq_thread);
     index = int'(rrq_tag[6:0]);
     count_rrq++;
+
+    // A request withdrawn by a flush can still be taken, and is answered like any other. The new load at its entry
+    // may carry the same tag, but cannot be asked for this soon.
+    if (index < ENTRIES && ld_old_tag[thread][index] == rrq_tag && ld_freed_by_flush[thread][index] &&
+        ld_freed_edge[thread][index] >= edge_count - 2) begin
+      schedule_response(bit'(thread), rrq_tag, 1'b0, -1, ld_old_op[thread][index]);
+      return;
+    end
     if (index >= ENTRIES || !ld_live[thread][index] || ld_tag[thread][index] != rrq_tag) begin
-      if (index < ENTRIES && ld_old_tag[thread][index] == rrq_tag && ld_freed_by_flush[thread][index] &&
-          ld_freed_edge[thread][index] >= edge_count - 2) begin
-        if (send_stale_responses) schedule_response(bit'(thread), rrq_tag, 1'b0);
-        return;
-      end
       bench_error($sformatf("rrq tag %03h thread %0d names no load in the queue (retired or stale)", rrq_tag,
                             thread));
       return;
+    end
+
+    // A thread owes the L1 no answer to a cancelled request when its next request is taken
+    if (stale_answers(bit'(thread)) > 0) begin
+      bench_error($sformatf("rrq tag %03h thread %0d taken while %0d answers to cancelled requests of the thread are owed",
+                            rrq_tag, thread, stale_answers(bit'(thread))));
     end
     op = ld_op[thread][index];
     if (rrq_line !== op_line[op] || rrq_offset !== op_offset[op] || rrq_size !== op_size[op] ||
@@ -1000,21 +1002,17 @@ class lq_env;
       if (latency > reread_request_largest) reread_request_largest = latency;
       if (latency > reread_request_bank[thread][bank_of(index)]) reread_request_bank[thread][bank_of(index)] = latency;
     end
-    schedule_response(bit'(thread), rrq_tag, chance(response_corrupt_percent));
+    schedule_response(bit'(thread), rrq_tag, chance(response_corrupt_percent), ld_serial[thread][index],
+                      ld_op[thread][index]);
   endfunction
 
   int rrq_thread_order [$];
 
-  // The L1 reads the data when it takes the request, before this edge's snoop changes memory
-  function void schedule_response(bit thread, logic [9:0] tag, bit corrupt);
-    int index;
+  // The L1 reads the data when it takes the request, before this edge's snoop changes memory. Every request taken
+  // is answered once, in the order taken, and the serial names the load whose re-read the answer belongs to.
+  function void schedule_response(bit thread, logic [9:0] tag, bit corrupt, int serial, int op);
     logic [63:0] data;
-    index = int'(tag[6:0]);
-    if (index < ENTRIES && ld_live[thread][index] && ld_tag[thread][index] == tag) begin
-      data = load_view(thread, ld_op[thread][index]);
-    end else begin
-      data = {random_word(), random_word()};
-    end
+    data = load_view(thread, op);
     if (corrupt) data[7:0] = ~data[7:0];
     response_due.push_back(edge_count + response_latency_min +
                            random_below(response_latency_max - response_latency_min + 1));
@@ -1022,6 +1020,30 @@ class lq_env;
     response_tag.push_back(tag);
     response_data.push_back(data);
     response_data_edge.push_back(edge_count - 1);
+    response_serial.push_back(serial);
+  endfunction
+
+  // Answers still owed for requests whose load a flush freed. A directed test may also send a response that answers
+  // no request (serial UNASKED), which is not owed.
+  function int stale_answers(bit thread);
+    int count;
+    count = 0;
+    for (int k = 0; k < response_due.size(); k++) begin
+      if (response_thread[k] == thread && response_serial[k] != UNASKED && !serial_live(thread, response_serial[k])) begin
+        count++;
+      end
+    end
+    if (rrs_slot && rrs_slot_thread == thread && rrs_slot_serial != UNASKED && !serial_live(thread, rrs_slot_serial)) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  function bit serial_live(bit thread, int serial);
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (ld_live[thread][index] && ld_serial[thread][index] == serial) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Order check: the load's data must be the view at some time no earlier than the previous load's
@@ -1283,7 +1305,7 @@ class lq_env;
     index = int'(rrs_slot_tag[6:0]);
     rrs_slot = 1'b0;
     if (index >= ENTRIES || !ld_live[thread][index] || ld_tag[thread][index] != rrs_slot_tag ||
-        !ld_rr_inflight[thread][index]) begin
+        ld_serial[thread][index] != rrs_slot_serial || !ld_rr_inflight[thread][index]) begin
       return;
     end
     ld_rr_inflight[thread][index] = 1'b0;
@@ -2119,11 +2141,13 @@ class lq_env;
       rrs_slot_tag = tag;
       rrs_slot_data = response_data[0];
       rrs_slot_data_edge = response_data_edge[0];
+      rrs_slot_serial = response_serial[0];
       void'(response_due.pop_front());
       void'(response_thread.pop_front());
       void'(response_tag.pop_front());
       void'(response_data.pop_front());
       void'(response_data_edge.pop_front());
+      void'(response_serial.pop_front());
     end
 
     // Snoop port: local store writes, remote writes, evictions and snoops that miss
