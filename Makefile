@@ -112,7 +112,7 @@ export FLOW_GRADE := $(GRADE)
 export FLOW_REFERENCE_DIR := $(if $(GRADE),$(BASE_FLOW_DIR))
 
 .PHONY: eco-equiv-released eco-equiv-released-bad eco-image spare-image released-check all synth counts floorplan place place-checks floorplan-check floorplan-check-bad power-sources cts route \
-	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
+	eco finish gds views scan-shift four-state bench-four-state bench-four-state-bad reread-stale-bad bench-netlist reset-sweep idle-ratio hold-report bank-paths gate-check-cases equiv early signoff ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -632,6 +632,12 @@ bench-four-state-bad: $(if $(ECO),eco-source)
 	$(BENCH_RUN) --build-dir $(CHECK_DIR)/bench_four_state_bad$(SUFFIX) --run gating --four-state \
 		--patch tests/cases/read_once.patch --expect-fail --expect-error 'unknown rrq field while rrq_valid is high'
 
+# The flush run on the datapath that matched a re-read response by thread and tag alone, which must let the answer to
+# a withdrawn request confirm the replay that took its load's tag
+reread-stale-bad: $(if $(ECO),eco-source)
+	$(BENCH_RUN) --build-dir $(CHECK_DIR)/reread_stale_bad$(SUFFIX) --run flush \
+		--patch tests/cases/reread_stale_answer.patch --expect-fail --expect-error 'rt0 retired marked tag [0-9a-f]{3} without a re-read'
+
 # Four-state simulation of the reset run, in which no control output may stay unknown, then the same run on copies
 # with one reset broken each, which must fail in the part of the check that covers it
 four-state: $(if $(ECO),eco-source)
@@ -684,7 +690,7 @@ clean:
 		$(CHECK_DIR)/four_state$(SUFFIX) $(CHECK_DIR)/bench$(SUFFIX) $(CHECK_DIR)/reset_sweep$(SUFFIX)
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
 	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX) \
-		$(CHECK_DIR)/spare_bad$(SUFFIX) $(CHECK_DIR)/mask_cases$(SUFFIX)
+		$(CHECK_DIR)/spare_bad$(SUFFIX) $(CHECK_DIR)/mask_cases$(SUFFIX) $(CHECK_DIR)/reread_stale_bad$(SUFFIX)
 	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:

@@ -129,6 +129,7 @@ run_check "four-state main bench, 64 entries" make bench-four-state
 run_check "four-state main bench, 96 entries" make SIZE=96 bench-four-state
 run_check "four-state main bench, 1,000 MHz grade" make SIZE=96 GRADE=1000 bench-four-state
 run_check "four-state gating run fails on a single bank read a re-read" make bench-four-state-bad
+run_check "flush run fails when a stale re-read answer confirms a replay" make reread-stale-bad
 run_check "four-state reset run fails without the clear valid reset" \
   python3 tb/run_bench.py --run reset --four-state --patch tests/cases/reset_cl_valid.patch --expect-fail \
   --expect-part ready --build-dir build/ci/four_state_bad
