@@ -143,12 +143,18 @@ the last line of its page (``rrq_line[5:0]`` = ``6'h3f``) still gets an
 answer, but its data are ignored and the load is cleared, so the L1 never has
 to translate the next page.
 
-``rrq_valid`` can fall without a transfer one cycle after a flush frees the
-load, and the request can still be taken in that cycle. A response to a
-cancelled re-read is dropped, so you can either cancel an accepted re-read
-when its load is flushed or answer it. Answer it before its thread has been
-flushed four more times, because the generation in the tag then comes round
-again and the response could match a live load.
+Answer every request that you take exactly once, and answer the requests
+of one thread in the order in which you took them. The two threads' answers
+may be interleaved in any order. Never drop a request that you took, even
+when its load is flushed. ``rrq_valid`` can fall without a transfer one cycle
+after a flush frees the load, and the request can still be taken in that
+cycle. Such a request is answered like any other.
+
+The queue follows the handshake on ``rrq``, so it knows which of the
+requests that you took belong to cancelled re-reads, and it drops their
+answers whatever their tags. While such an answer is owed, the thread
+presents no new request, so your answer must not wait for a later request
+of the same thread to be taken.
 
 Re-read every load
 ==================

@@ -488,8 +488,10 @@ line, offset, size and rob as they were written back. When both threads
 have a request waiting, the older one goes first (thread 0 on a tie).
 
 When a flush at F frees the load of a waiting request, ``rrq_valid`` stays
-high until F+1 and then falls without a transfer. An L1 that takes the
-request at F+1 gets a response dropped, because the re-read is cancelled.
+high until F+1 and then falls without a transfer. This holds too for a
+request that enters ``rrq`` at F. A request that the L1 takes at F+1 or
+earlier must still be answered, and that answer is dropped, because the
+re-read is cancelled.
 
 The re-read reads the load's stored word at R+2. While a word for the same
 entry still waits in a writeback port, the read is made at the edge after
@@ -502,9 +504,16 @@ request never reaches ``rrq``. The counter takes the count at the second
 edge after the read (R+4 without a bank wait), and adds 2 when both threads
 read a word with a single-bit error at the same edge.
 
-A response on ``rrs`` is used when its thread has a re-read in flight with
-the same tag. Every other response is dropped. The stored data are decoded
-and compared with ``rrs_data``.
+The L1 answers every request that it takes once, and the requests of a
+thread in the order in which it took them. A response on ``rrs`` therefore
+answers the oldest request of its thread that was taken and not yet answered.
+If that request belongs to a cancelled re-read, the response is dropped,
+whatever its tag. A thread that is owed such an answer presents no new
+request until it arrives, so the L1 never holds more than one unanswered
+request of a thread. Any other response is
+used when its thread has a re-read in flight with the same tag, and dropped
+when it does not. The stored data are decoded and compared with
+``rrs_data``.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +758,9 @@ Where requests meet
        edge. The reorder buffer drops it by its generation.
    * - Re-read and a flush that frees its load
      - The re-read is cancelled. A request not yet taken is withdrawn one
-       cycle after the flush, and every later response is dropped.
+       cycle after the flush. The answer to a request that the L1 took at
+       F+1 or earlier is dropped when it arrives, and the thread presents no
+       new request before that answer.
    * - Re-read response and a flush that frees its load, at the same edge
      - The response is dropped.
    * - Writebacks to one bank at one edge
