@@ -527,11 +527,11 @@ module lq_datapath #(
       rrq_valid_q <= 1'b0;
       rrs_ready_q <= 1'b0;
       response_valid <= 1'b0;
-      response_thread <= 1'b0;
-      answer_owed <= '0;
       done_q <= '0;
       corrected_q <= '0;
       capture <= '0;
+      response_thread <= 1'b0;
+      answer_owed <= '0;
     end else begin
       capture <= read_launch;
       for (int t = 0; t < THREADS; t++) begin
