@@ -165,6 +165,9 @@ class ThreadState:
         self.cl_ready = False
         self.wait_start = None
         self.reread_wait = 0
+        # answers that the L1 owes for requests of cancelled re-reads, and the edge at which each tag was flushed
+        self.owed = 0
+        self.flushed_tags = {}
 
     # positions are kept linear, 0 .. 2 * entries - 1
     def span(self):
@@ -439,11 +442,19 @@ class LoadQueueModel:
     def take_reread_request(self, fields):
         thread = fields["thread"]
         state = self.threads[thread]
+        # A request withdrawn by a flush at F can still be taken at F+1 and is answered. A load allocated at F
+        # may carry the same tag, but it cannot be asked for this soon.
+        if self.edge_number - state.flushed_tags.get(fields["tag"], -2) <= 1:
+            state.owed += 1
+            return
         linear, entry = state.entry_by_tag(fields["tag"])
         if entry is None:
-            # a request withdrawn by a flush can still be taken one edge later
+            self.report(f"rrq tag {fields['tag']:x} names no live load")
             return
         self.checked["re-read requests"] += 1
+        if state.owed:
+            self.report(f"rrq tag {fields['tag']:x} taken while {state.owed} answers to cancelled requests "
+                        f"of thread {thread} are owed")
         if entry.writeback is None:
             self.report(f"rrq tag {fields['tag']:x} for a load that is not written back")
             return
@@ -465,6 +476,10 @@ class LoadQueueModel:
 
     def take_reread_response(self, fields):
         state = self.threads[fields["thread"]]
+        # The L1 answers a thread's requests in the order taken, so an owed answer comes first
+        if state.owed:
+            state.owed -= 1
+            return
         _, entry = state.entry_by_tag(fields["tag"])
         if entry is None or entry.reread_edge is None or entry.reread_done:
             return
@@ -560,8 +575,13 @@ class LoadQueueModel:
             self.report(f"fl{thread} pos {pos:x} lies outside the live loads")
             return
         freed = state.count() - state.distance(start)
+        state.flushed_tags = {tag: edge for tag, edge in state.flushed_tags.items() if edge >= self.edge_number - 1}
         for offset in range(state.distance(start), state.count()):
             entry = state.slots.pop(state.at(offset), None)
+            if entry is not None:
+                state.flushed_tags[entry.tag] = self.edge_number
+                if entry.reread_edge is not None and not entry.reread_done:
+                    state.owed += 1
             # A re-read that the flush cancels at or after its read edge counts a corrected error that no request shows
             if (entry is not None and entry.writeback is not None and entry.reread_edge is None
                     and state.rt_valid and entry.ever_marked

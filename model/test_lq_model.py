@@ -345,6 +345,46 @@ class FlushTest(unittest.TestCase):
         self.assertEqual(sequence.run(script), [])
         self.assertEqual(sequence.model.threads[0].slots, {})
 
+    def stale_answer_script(self):
+        # A marked, three flushes at the tail, then the flush from A with its replay B at the same edge. The
+        # generation is round again, so B takes A's tag. The L1 takes A's withdrawn request at F+1 = 13.
+        request = {"thread": 0, "tag": tag(0), "line": 0x1234, "offset": 0, "size": 3, "rob": 1}
+        return request, {
+            1: [("al0", {"n": 1, "tag0": tag(0)})],
+            3: [writeback(0, tag(0), data=0x77, snooped=1, line=0x1234)],
+            4: [("fl0", {"pos": 1})],
+            5: [("fl0", {"pos": 1})],
+            6: [("fl0", {"pos": 1})],
+            12: [("fl0", {"pos": 0}), ("al0", {"n": 1, "tag0": tag(0)})],
+            13: [("cr0", {"count": 1}), ("rrq", request)],
+            14: [writeback(0, tag(0), data=0x77, snooped=1, line=0x1234)],
+            23: [("rrs", {"thread": 0, "tag": tag(0), "data": 0x77})],
+        }
+
+    def test_answer_to_a_withdrawn_request_is_dropped(self):
+        print("answer to a withdrawn request after four flushes")
+        request, script = self.stale_answer_script()
+        script[26] = [("rrq", request)]
+        script[29] = [("rrs", {"thread": 0, "tag": tag(0), "data": 0x77})]
+        script[33] = [("rt0", {"n": 1})]
+        script[34] = [("cr0", {"count": 1})]
+        self.assertEqual(Sequence().run(script), [])
+
+        # Retiring on the stale answer alone leaves the replay marked
+        _, script = self.stale_answer_script()
+        script[27] = [("rt0", {"n": 1})]
+        script[28] = [("cr0", {"count": 1})]
+        findings = Sequence().run(script)
+        self.assertTrue(any("retires marked" in text for text in findings), findings)
+
+    def test_request_while_an_answer_is_owed_is_reported(self):
+        print("request taken while an answer to a cancelled request is owed")
+        request, script = self.stale_answer_script()
+        script[20] = [("rrq", request)]
+        findings = Sequence().run(script)
+        self.assertIn("edge 20: rrq tag 0 taken while 1 answers to cancelled requests of thread 0 are owed",
+                      findings)
+
     def test_flush_cancels_a_pending_clear_duty(self):
         print("flush frees a store-hit load")
         script = {

@@ -57,8 +57,8 @@ type
     reread_gen : gen_t;
     reread_data : value_t;
     stale_writeback : array [slot_t] of stale_t;
-    stale_response : stale_t;
-    stale_response_slot : slot_t;
+    withdrawn : boolean;
+    stale_response : boolean;
   end;
 
 var
@@ -278,7 +278,7 @@ begin
     endif;
   endfor;
 
-  -- The load pipe and the L1 must drop a late message before the 2-bit
+  -- The load pipe must drop a late writeback before the 2-bit
   -- generation comes round to its tag again.
   for j : slot_t do
     if thread[t].stale_writeback[j].valid then
@@ -297,24 +297,19 @@ begin
       undefine thread[t].clear_cause;
     endif;
   endif;
+  -- The L1 answers every request that it took. A request not yet taken is
+  -- withdrawn, and the L1 may still take it before it goes.
   if thread[t].reread != RR_IDLE then
     if thread[t].reread_slot >= s then
       if thread[t].reread = RR_RESPONSE then
-        thread[t].stale_response.valid := true;
-        thread[t].stale_response.gen := thread[t].reread_gen;
-        thread[t].stale_response_slot := thread[t].reread_slot;
+        thread[t].stale_response := true;
+      else
+        thread[t].withdrawn := true;
       endif;
       thread[t].reread := RR_IDLE;
       undefine thread[t].reread_slot;
       undefine thread[t].reread_gen;
       undefine thread[t].reread_data;
-    endif;
-  endif;
-  if thread[t].stale_response.valid then
-    if thread[t].stale_response.gen = thread[t].gen & BUG_KEEP_LATE_MESSAGES = 0 then
-      thread[t].stale_response.valid := false;
-      undefine thread[t].stale_response.gen;
-      undefine thread[t].stale_response_slot;
     endif;
   endif;
 end;
@@ -342,7 +337,7 @@ begin
         endif;
       endif;
     endfor;
-    if thread[t].stale_response.valid then
+    if thread[t].stale_response | thread[t].withdrawn then
       return false;
     endif;
     for s : slot_t do
@@ -368,7 +363,8 @@ ruleset scenario : scenario_t; first : addr_t do
       thread[t].gen := 0;
       thread[t].clear_valid := false;
       thread[t].reread := RR_IDLE;
-      thread[t].stale_response.valid := false;
+      thread[t].withdrawn := false;
+      thread[t].stale_response := false;
       for s : slot_t do
         thread[t].stale_writeback[s].valid := false;
       endfor;
@@ -559,6 +555,8 @@ ruleset t : thread_t do
     & !thread[t].op[thread[t].retire].store_hit
     & !(thread[t].clear_valid & thread[t].clear_slot = thread[t].retire)
     & thread[t].reread = RR_IDLE
+    & !thread[t].withdrawn
+    & !thread[t].stale_response
   ==>
   begin
     thread[t].reread := RR_REQUEST;
@@ -620,16 +618,28 @@ ruleset t : thread_t do
     undefine thread[t].reread_data;
   end;
 
-  rule "stale re-read response arrives"
-    thread[t].stale_response.valid
+  rule "L1 takes a withdrawn re-read request"
+    thread[t].withdrawn
   ==>
   begin
-    if thread[t].stale_response.gen = thread[t].op[thread[t].stale_response_slot].gen then
-      error "stale re-read response carries the tag of a live load";
-    endif;
-    thread[t].stale_response.valid := false;
-    undefine thread[t].stale_response.gen;
-    undefine thread[t].stale_response_slot;
+    thread[t].withdrawn := false;
+    thread[t].stale_response := true;
+  end;
+
+  rule "withdrawn re-read request falls"
+    thread[t].withdrawn
+  ==>
+  begin
+    thread[t].withdrawn := false;
+  end;
+
+  -- The queue knows from the handshake that this answer is owed to a
+  -- cancelled request, and drops it whatever its tag.
+  rule "answer to a cancelled re-read arrives"
+    thread[t].stale_response
+  ==>
+  begin
+    thread[t].stale_response := false;
   end;
 endruleset;
 

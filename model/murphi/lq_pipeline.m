@@ -373,7 +373,7 @@ begin
     undefine rr_gen;
   endif;
   if west = 10 then
-    -- the tag no longer matches, so the queue drops it
+    -- an answer owed to a cancelled re-read, which the queue drops whatever its tag
     stale_rrs := false;
   endif;
 
@@ -473,7 +473,9 @@ begin
     case RR_READ:
       rr_state := RR_LOAD;
     case RR_LOAD:
-      rr_state := RR_REQUEST;
+      if !stale_rrs then
+        rr_state := RR_REQUEST;
+      endif;
     case RR_REQUEST:
       rr_state := RR_WAIT;
   endswitch;
@@ -568,7 +570,11 @@ begin
           undefine clear_gen;
         endif;
         if rr_state != RR_IDLE & rr_index = j then
-          if rr_state = RR_WAIT then
+          -- the L1 takes a request that is still shown, and answers every request that it took
+          if rr_state = RR_REQUEST | rr_state = RR_WAIT then
+            if stale_rrs then
+              error "two answers owed to cancelled re-reads";
+            endif;
             stale_rrs := true;
           endif;
           rr_state := RR_IDLE;
