@@ -324,8 +324,12 @@ design follows them:
   older store reached the L1 could retire with the old value.
 - The load pipe replays a load whose writeback finds an executed older store
   of its thread whose value it did not take.
-- A late writeback or re-read response is dropped by the load pipe or the L1
-  before its thread's 2-bit generation comes round to its tag again.
+- A late writeback is dropped by the load pipe before its thread's 2-bit
+  generation comes round to its tag again.
+- The L1 answers every re-read request that it takes, in the order taken for
+  each thread. The queue drops the answer to a request that a flush cancelled
+  after the L1 took it, whatever its tag, and offers no new request of that
+  thread until that answer is in.
 
 The message model applies the head rule when the snoop is accepted, while
 the queue applies it at E+2. That difference is argued, not checked: a load
