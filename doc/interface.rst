@@ -24,16 +24,6 @@ both sizes as an engineering change on the released layouts. This document
 describes the release 1.2 block. A release 1.1 block has no such field, and
 behaves as release 1.2 does with ``CTRL[4]`` at 0.
 
-ECO 2 changes one rule of the clear counters and ``ECC_CORRECTED`` as a
-metal-only change on the base layouts of release 1.5, at both sizes. A
-register write at an edge at which its counter counts leaves that edge's
-increment in the counter, where it used to leave 0. This document gives the
-ECO 2 rule. Release 1.5's databases without ECO 2 (the base levels, the ECO 1
-levels and the 1,000 MHz grade) keep the released rule, under which the write
-wins and the counter reads 0. The ECO 2 levels are edits of the base levels,
-so they have no ``CTRL[4]`` and behave as this document gives with
-``CTRL[4]`` at 0.
-
 Formats
 =======
 
@@ -689,37 +679,37 @@ the fourth ``rp_clk`` edge at which ``rp_req`` is low.
        idle, [17] thread 1 idle.
    * - 2
      - ``CLEARS_T0_STORE``
-     - read, write clears, events of the write's edge count
+     - read, write clears
      - 0
      - Clears of thread 0 with cause 0.
    * - 3
      - ``CLEARS_T0_REREAD``
-     - read, write clears, events of the write's edge count
+     - read, write clears
      - 0
      - Clears of thread 0 with cause 1.
    * - 4
      - ``CLEARS_T0_ECC``
-     - read, write clears, events of the write's edge count
+     - read, write clears
      - 0
      - Clears of thread 0 with cause 2.
    * - 5
      - ``CLEARS_T1_STORE``
-     - read, write clears, events of the write's edge count
+     - read, write clears
      - 0
      - Clears of thread 1 with cause 0.
    * - 6
      - ``CLEARS_T1_REREAD``
-     - read, write clears, events of the write's edge count
+     - read, write clears
      - 0
      - Clears of thread 1 with cause 1.
    * - 7
      - ``CLEARS_T1_ECC``
-     - read, write clears, events of the write's edge count
+     - read, write clears
      - 0
      - Clears of thread 1 with cause 2.
    * - 8
      - ``ECC_CORRECTED``
-     - read, write clears, events of the write's edge count
+     - read, write clears
      - 0
      - Single-bit errors found when a re-read reads its stored word, as
        given in "Retire check and re-read".
@@ -731,10 +721,7 @@ the fourth ``rp_clk`` edge at which ``rp_req`` is low.
 
 The counters are 32 bits wide and wrap. Any write to a counter clears it,
 whatever the data, and the events that the counter counts at the write's own
-edge still count. After the write the counter therefore holds the increment
-of that edge: 0 with no event, 1 for a clear, and 1 or 2 for ``ECC_CORRECTED``
-(2 when both threads count a corrected error at that edge). Writes to
-``STATUS`` are ignored.
+edge are lost. Writes to ``STATUS`` are ignored.
 
 Where requests meet
 ===================
@@ -790,9 +777,7 @@ Where requests meet
    * - Re-read of an entry whose word is still buffered
      - The read waits until the word is written.
    * - Register write and a counter increment, at the same edge
-     - The counter reads that edge's increment (1, or 2 for
-       ``ECC_CORRECTED`` with corrected errors of both threads). A reset of
-       ``clk`` at that edge still wins, and the counter reads 0.
+     - The write wins, and the counter reads 0.
    * - ``STATUS`` read and a change of occupancy
      - The value is sampled in the ``clk`` cycle in which the access is
        performed. The order is free.
