@@ -1462,11 +1462,13 @@ the runs.
 ECO 2: a clearing write keeps the events of its edge
 ====================================================
 
-Release 1.6 changes one rule of the clear counters as a metal-only
+ECO 2 changes one rule of the clear counters as a metal-only
 engineering change on release 1.5's routed databases of both sizes: a
 write to a counter at an edge at which that counter also counts leaves it
-at that edge's increment (the function is given in "Ibaneta-LQ
-interface", section "Register port"). Release 1.5 goes to masks, so the
+at that edge's increment, where the interface's rule leaves 0. The edit
+and its checks run at commit 0cf644e. The layouts built from the current
+RTL, which replace release 1.5's, do not contain it, and make no longer
+builds it. Release 1.5 goes to masks, so the
 change is made with the spare cells of release 1.5 and nothing else. No
 cell is added, removed, moved or resized, fill included, and only the
 metal and via masks from M1 to M4 and V1 to V3 change. The released RTL,
