@@ -756,7 +756,8 @@ proc flop_named {name} {
 
 # Stitch a flop in after a member, or ahead of the first one with position -1
 # Buffers on the way to the next member stay where they are, so the new flop takes over the first pin that the chain
-# reaches from the member.
+# reaches from the member. The walk back stops at a net with other loads, because repair can share one buffer
+# between the scan path and the member's functional loads, and moving that buffer's input would move them too.
 proc stitch {chain_number position flop} {
   set chain [lindex $::chains $chain_number]
   set members [dict get $chain members]
@@ -777,15 +778,22 @@ proc stitch {chain_number position flop} {
       set sink [[flop_named [lindex $members [expr {$position + 1}]]] findITerm SI]
     }
     for {set depth 0} {[$sink getNet] ne $member_net} {incr depth} {
+      if {[llength [net_loads [$sink getNet]]] > 1} {
+        break
+      }
       set driver [net_driver [$sink getNet]]
       if {$depth > 32 || $driver eq "" || ![is_buffer [$driver getInst]]} {
         error "eco1: chain $chain_number does not run from $flop_name's neighbour through buffers alone"
       }
       set sink [[$driver getInst] findITerm A]
     }
+    set source [$sink getNet]
+    if {[logic_net $source] ne $member_net} {
+      error "eco1: chain $chain_number does not run from $flop_name's neighbour through buffers alone"
+    }
     $sink disconnect
     $sink connect $output
-    [$flop findITerm SI] connect $member_net
+    [$flop findITerm SI] connect $source
     set members [linsert $members [expr {$position + 1}] $flop_name]
   }
   dict set chain members $members
