@@ -357,8 +357,30 @@ set address_low [gate $and3 eco1_read_address_low [list A [lindex $address_n 0] 
   C [lindex $address_n 2]]]
 set address_high [gate $and4 eco1_read_control_4 [list A [lindex $address_n 3] B [lindex $address_n 4] \
   C [lindex $address_n 5] D $control_bit]]
+
+# Find the enable net that the load gate shares with bit 5
+# Where the value shares a product with it, that product already loads only at an access. Where the enable shares a
+# product with the register's own output instead, it holds the register, so the new term must carry its inverse.
+set enable_pins {}
+foreach iterm [$read_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] in $shared} {
+    lappend enable_pins $iterm
+  }
+}
+set enable_groups [lsort -unique [lmap iterm $enable_pins {string index [[$iterm getMTerm] getName] 0}]]
+set value_group [string index [[$value_pin getMTerm] getName] 0]
+if {$value_group ni $enable_groups && [llength $enable_groups] != 1} {
+  error "eco1: the load gate of read_data_q\[4\] shares pins in groups $enable_groups with bit 5, one group expected"
+}
 $value_pin disconnect
-$value_pin connect [gate $ao21 eco1_read_data_4 [list A1 $address_low A2 $address_high B $value_net]]
+if {$value_group in $enable_groups} {
+  $value_pin connect [gate $ao21 eco1_read_data_4 [list A1 $address_low A2 $address_high B $value_net]]
+} else {
+  set load [gate $inverter eco1_read_load [list A [[lindex $enable_pins 0] getNet]]]
+  $value_pin connect [gate AO32x1_ASAP7_75t_R eco1_read_data_4 [list A1 $address_low A2 $address_high A3 $load \
+    B1 $value_net B2 $value_net]]
+  note "read_data_q\[4\] is held by its enable, so the read-back term carries the enable's inverse"
+}
 
 # Add the exemption flag of each thread
 # The D nets of head_q come too late for a compare, since retirement reaches them through the adder, so the next
