@@ -88,8 +88,10 @@ function_eco_job=$!
 signoff_run build/ci/function96_eco.log $CONFIG_96_ECO --only lock,design,bench --out build/signoff/ci_function96_eco \
     -j 4 > build/ci/function96_eco.out 2>&1 &
 function96_eco_job=$!
+# At seed 1 the check of a re-read for a load that no snoop could have marked sees this design first, so the
+# case runs at seed 2, where the E1 bound does.
 run_check "ECO 1 bench fails the E1 bound in random traffic on a replay that is not exempt" \
-  python3 build/eco1/src/tb/run_bench.py --run random --patch tests/cases/eco1_replay_not_exempt.patch --expect-fail \
+  python3 build/eco1/src/tb/run_bench.py --run random --seed 2 --patch tests/cases/eco1_replay_not_exempt.patch --expect-fail \
   --expect-error 'E1: rrq tag .* whose re-read always fails' --quick-build --build-dir build/ci/eco1_replay_not_exempt \
   --jobs "$THREADS"
 
