@@ -52,6 +52,11 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 32_release_1_5         sign-off    all five     -        -        -         -    -                release bars at 3 of 5
 33_eco2                sign-off    64, ECO 2    0.022    0.000    0.009     0    -                18 spares, 51 nets
 33_eco2                sign-off    96, ECO 2    0.013    0.000    0.009     0    -                18 spares, 52 nets
+35_rtl_repairs         sign-off    64           0.021    0.000    0.011     0    -                7,303 um2, 51%
+35_rtl_repairs         sign-off    96           0.033    0.000    0.010     0    -                10,370 um2, 53%
+35_rtl_repairs         sign-off    64, ECO 1    0.014    0.000    0.012     0    -                45,193 cells
+35_rtl_repairs         sign-off    96, ECO 1    0.031    0.000    0.010     0    -                64,654 cells
+35_rtl_repairs         sign-off    96, 1 GHz    0.023    0.000    0.001     0    -                10,424 um2, 53%
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
 
 Releases

@@ -75,18 +75,19 @@ ibaneta_lq_96_eco1,bench_store_clear_cycles,4
 ibaneta_lq_96_eco1,bench_workload_end_ns,1690
 ibaneta_lq_96_eco1,bench_workload_start_ns,579
 ibaneta_lq_96_eco1,bench_writebacks_per_kcycle,3000
-ibaneta_lq_96_eco1,cell_area_um2,10401.1
+ibaneta_lq_96_eco1,cell_area_um2,10401.2
 ibaneta_lq_96_eco1,core_area_um2,23519.3
 ibaneta_lq_96_eco1,die_area_um2,25077.9
 ibaneta_lq_96_eco1,excepted_endpoints,1208
 ibaneta_lq_96_eco1,exceptions,12
-ibaneta_lq_96_eco1,hold_slack_ns,0.010199
+ibaneta_lq_96_eco1,hold_slack_ns,0.010194
 ibaneta_lq_96_eco1,max_delays_ns,1.111
 ibaneta_lq_96_eco1,period_ns,1.111
-ibaneta_lq_96_eco1,setup_slack_ns,0.026612
+ibaneta_lq_96_eco1,power_mw,70.4575
+ibaneta_lq_96_eco1,setup_slack_ns,0.030609
 ibaneta_lq_96_eco1,synth_cells,64654
 ibaneta_lq_96_eco1,timed_endpoints,36738
-ibaneta_lq_96_eco1,wire_length_um,736798
+ibaneta_lq_96_eco1,wire_length_um,736809
 ibaneta_lq_96_eco2,bench_idle_end_ns,2489
 ibaneta_lq_96_eco2,bench_idle_start_ns,156
 ibaneta_lq_96_eco2,bench_reread_request_cycles,4
