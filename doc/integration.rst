@@ -214,13 +214,11 @@ Hard macro hand-off
 ===================
 
 You receive the block as a hard macro at one of two sizes, built from the
-same RTL, and the 96-entry size also as a 1,000 MHz grade (``GRADE=1000``). The 64-entry block is the default, and the 96-entry derivative
-takes ``design_96.json`` when you give ``SIZE=96``. Release 1.2 is the
-engineering change ECO 1 on each size's released layout, which adds
-``CTRL[4]``, and you give ``ECO=1`` for it. Take the views of release 1.2
-for a new integration. Its ports, pins, outline, clocks and power grid are
-those of release 1.1, so views of release 1.1 already in place differ only
-in timing. Each level has its own flow folder and views folder:
+same RTL, and the 96-entry size also as a 1,000 MHz grade (``GRADE=1000``).
+The 64-entry block is the default, and the 96-entry derivative takes
+``design_96.json`` when you give ``SIZE=96``. ECO 1 is an engineering
+change on each size's base layout, which adds ``CTRL[4]``, and you give
+``ECO=1`` for it. Each level has its own flow folder and views folder:
 
 .. list-table::
    :header-rows: 1
@@ -240,46 +238,34 @@ in timing. Each level has its own flow folder and views folder:
      - ``make SIZE=96 views-check``
      - ``build/flow96``
      - ``build/views96``
-   * - 64, ECO 1 (release 1.2)
+   * - 64, ECO 1
      - ``make ECO=1 views``
      - ``make ECO=1 views-check``
      - ``build/eco1/flow``
      - ``build/eco1/views``
-   * - 96, ECO 1 (release 1.2)
+   * - 96, ECO 1
      - ``make SIZE=96 ECO=1 views``
      - ``make SIZE=96 ECO=1 views-check``
      - ``build/eco1/flow96``
      - ``build/eco1/views96``
-   * - 96 at 1,000 MHz (release 1.3)
+   * - 96 at 1,000 MHz
      - ``make SIZE=96 GRADE=1000 views``
      - ``make SIZE=96 GRADE=1000 views-check``
      - ``build/flow96_1000``
      - ``build/views96_1000``
-   * - 64, ECO 2 (release 1.6)
-     - ``make ECO=2 views``
-     - ``make ECO=2 views-check``
-     - ``build/eco2/flow``
-     - ``build/eco2/views``
-   * - 96, ECO 2 (release 1.6)
-     - ``make SIZE=96 ECO=2 views``
-     - ``make SIZE=96 ECO=2 views-check``
-     - ``build/eco2/flow96``
-     - ``build/eco2/views96``
 
 ``make views`` builds the layout first if the flow folder does not hold it
 yet, and then writes the views from the final layout. With ``ECO=1`` it
-builds the released layout of the size first, then the patched copy, its
+builds the base layout of the size first, then the patched copy, its
 synthesis and the edit. ``make views-check``
 reads them back as you will and compares the slow timing model with the
 block's own timing. The views are rebuilt from a checkout and are never
 committed. ``build.txt`` in the views folder names the commit of the views
 and the SHA-256 of the database, DEF and GDS that they come from.
 
-The views of release 1.5 come from the final databases below, each built by
-the scripts of commit ba92004 with four layout threads (``THREADS=4``) in one
-fresh clone, where the views check passed all 12 of its checks at every level
-(runs record "Release 1.5"). Check ``build.txt`` in the views folder against
-this table before you take the views.
+The current layouts carry the RTL repairs of runs record "RTL repairs and
+new layouts" and replace release 1.5's. They have not been released. Their
+final databases, built with four layout threads (``THREADS=4``), are these:
 
 .. list-table::
    :header-rows: 1
@@ -289,76 +275,34 @@ this table before you take the views.
      - Final database's SHA-256 begins
    * - 64 entries
      - ``build/views``
-     - ``596175a4``
+     - ``a706ec2d``
    * - 96 entries
      - ``build/views96``
-     - ``91055555``
+     - ``4b949fca``
    * - 64 entries, ECO 1
      - ``build/eco1/views``
-     - ``57e0a4c8``
+     - ``79ba5f10``
    * - 96 entries, ECO 1
      - ``build/eco1/views96``
-     - ``203537fa``
+     - ``dbc8eee9``
    * - 96 entries, 1,000 MHz
      - ``build/views96_1000``
-     - ``025825ff``
+     - ``c0e2df1a``
 
-Both sizes keep the outline, pins and pin order of release 1.4, and every
-abstract of release 1.5 is byte for byte the abstract of its size at release
-1.4, so a block of either release, either ECO level or either grade takes the
-same slot. The base layouts now carry spare cells (the specification's
-floorplan section, subsection "Spare cells"), so their timing models,
-netlists, parasitics and GDS differ from release 1.4's. The ECO levels are
-edits of the release 1.5 bases and keep their ports, pins, outline and clock
-tree. Their written constraints name another register's clock pin as the
-port delays' reference. The 1,000 MHz grade's timing models, netlist,
-parasitics, GDS and constraints are its own: take the models of the grade
-that the core runs, and meet the grade's outside budgets in "Port budgets".
-Its static drop is judged with 2.22 mW in each register file.
+Both sizes keep the outline, pins and pin order of release 1.4, so a block
+of either size, ECO level or grade takes the same slot. The base layouts
+carry spare cells (the specification's floorplan section, subsection "Spare
+cells"). The ECO levels are edits of the base layouts and keep their ports,
+pins, outline and clock tree. Their written constraints name another
+register's clock pin as the port delays' reference. The 1,000 MHz grade's
+timing models, netlist, parasitics, GDS and constraints are its own: take
+the models of the grade that the core runs, and meet the grade's outside
+budgets in "Port budgets". Its static drop is judged with 2.22 mW in each
+register file.
 
-Release 1.6 to masks
---------------------
-
-Release 1.6 is ECO 2 at both sizes: a register write at an edge at which its
-counter counts leaves that edge's increment in the counter (the interface,
-section "Register port"). It is a metal-only change of the base databases of
-release 1.5, which went to masks, made with their spare cells. Every cell,
-the fill included, stands where release 1.5 has it, so the base layers and
-the masks from V4 up are release 1.5's, and only the masks of M1, M2, M3, M4,
-V1, V2 and V3 are made again. The mask comparison of each level
-(``reports/mask_report.txt`` in its flow folder) lists the layers that
-differ: M2, M3, M4, V1, V2 and V3 at both sizes. M1 drawing, the pin and
-label layers and every other layer are the same.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Database to masks
-     - SHA-256 begins
-     - Masks made again
-   * - 64 entries, ECO 2
-     - ``build/eco2/flow/6_final.odb``, ``6_final.def``
-     - ``947a45e5`` (database), ``b128ee0d`` (DEF)
-     - M2 to M4, V1 to V3
-   * - 96 entries, ECO 2
-     - ``build/eco2/flow96/6_final.odb``, ``6_final.def``
-     - ``43bcc226`` (database), ``4653d68c`` (DEF)
-     - M2 to M4, V1 to V3
-
-The GDS is written from the DEF with the kit's cell layouts, and its
-structure headers carry the time at which it was written, so two builds of
-the same database give GDS files that differ in those bytes alone. Check
-the database and DEF against this table, and the GDS with the mask
-comparison.
-
-Take the views of release 1.6 from ``build/eco2/views`` and
-``build/eco2/views96``. Their ports, pins and outline are release 1.5's,
-and their timing models, netlist and parasitics differ only by the edit.
-The ECO 1 levels and the 1,000 MHz grade are separate products and stay
-release 1.5's databases, with the released counter rule. ``eco/released_1_5.sha256`` gives the full
-SHA-256 of the two base databases that the edit starts from, and ``make
-ECO=2 released-check`` compares the rebuilt base with it.
+ECO 2, a metal-only edit of release 1.5's layouts in which a counter write
+keeps the events of its edge, is not part of the current layouts. Its
+scripts run at commit 0cf644e.
 
 The register files have a typical timing view only, so every timing through
 a register file is an estimate at each corner, in the models as in the

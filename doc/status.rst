@@ -2,12 +2,13 @@
 Ibaneta-LQ status
 =================
 
-This document gives the state of the seven sign-off levels. Section "ECO 2"
-gives the state of the two levels that release 1.6 adds, from runs record
-"ECO 2". Section "Release 1.5" gives the state at release 1.5, commit
-ba92004, from runs record "Release 1.5". The sections after it keep the state at release 1.4,
-commit 3f1cb32, with the figures of that release and its history, for
-reference. The README carries a short table of release 1.5.
+This document gives the state of the five sign-off levels that make
+builds. Section "RTL repairs" gives the state of the current layouts, from
+runs record "RTL repairs and new layouts". Section "ECO 2" gives the state
+of the two ECO 2 levels at commit 0cf644e, which make no longer builds.
+Section "Release 1.5" gives the state at release 1.5, commit ba92004, and
+the sections after it keep the state at release 1.4, commit 3f1cb32, for
+reference. The README carries a short table of the current layouts.
 
 Levels
 ======
@@ -66,22 +67,91 @@ the ``rrq`` register takes the word (design review finding H1).
      - 96
      - 1,000 MHz
      - ``make SIZE=96 GRADE=1000 signoff``
-   * - ``ibaneta_lq_eco2``
-     - 64
-     - 900 MHz
-     - ``make ECO=2 signoff``
-   * - ``ibaneta_lq_96_eco2``
-     - 96
-     - 900 MHz
-     - ``make SIZE=96 ECO=2 signoff``
 
-Release 1.6 makes ECO 2 at both sizes: a register write at an edge at which
-its counter counts leaves that edge's increment, as a metal-only change of
-release 1.5's base layouts with their spare cells. The ECO 1 levels and the
-grade stay release 1.5's.
+The current layouts carry three RTL repairs and the register file's check
+margin, and every level was laid out again from that RTL.
+
+ECO 2 makes a register write at an edge at which its counter counts leave
+that edge's increment, as a metal-only change of release 1.5's base layouts
+with their spare cells (levels ``ibaneta_lq_eco2`` and
+``ibaneta_lq_96_eco2``). It runs at commit 0cf644e and is not part of the
+current layouts.
+
+RTL repairs
+===========
+
+The RTL repairs ``rtT_ready`` at the edge after a flush, the use of answers
+to cancelled re-reads, and ``rp_ack`` at a reset of ``clk`` alone, and both
+SDCs give the register file's checks their 10% margin. Each repair has
+directed cases in the main bench and a bad case that must fail.
+
+Four levels end in SIGNOFF PASS with every project check passing. The grade ends in SIGNOFF PASS from the sign-off command, and the project's floorplan check fails on its utilization. The 96-entry ECO 1 level needed two fixes of the edit script before it passed (runs record "RTL repairs and new layouts").
+
+.. list-table:: Current layouts, from runs record "RTL repairs and new layouts"
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Project checks
+     - Setup
+     - Hold
+     - Final database
+   * - ``ibaneta_lq``
+     - SIGNOFF PASS, 28 passed
+     - all pass
+     - 21.1 ps
+     - 10.6 ps
+     - ``a706ec2d``
+   * - ``ibaneta_lq_96``
+     - SIGNOFF PASS, 28 passed
+     - all pass
+     - 33.3 ps
+     - 10.2 ps
+     - ``4b949fca``
+   * - ``ibaneta_lq_eco1``
+     - SIGNOFF PASS, 29 passed
+     - all pass
+     - 13.9 ps
+     - 11.6 ps
+     - ``79ba5f10``
+   * - ``ibaneta_lq_96_eco1``
+     - SIGNOFF PASS, 29 passed
+     - all pass
+     - 30.6 ps
+     - 10.2 ps
+     - ``dbc8eee9``
+   * - ``ibaneta_lq_96_1000``
+     - SIGNOFF PASS, 28 passed
+     - floorplan check fails (utilization 47.1%)
+     - 22.7 ps
+     - 1.0 ps
+     - ``c0e2df1a``
+
+These stay open or were not judged:
+
+- The grade's cells fill 47.1% of the released core at the start, against
+  46% with 1% either way. Synthesis of the repaired RTL gave about 2,800
+  more cells at 96 entries, base and grade alike, with a different mapping
+  of the same logic, and the cause was not traced.
+- The grade's hold slack fell to 1.0 ps (9.2 ps at release 1.5).
+- No fresh clone built all five levels, and no release run was made, so the
+  mutants bar of the release is not judged on the repaired RTL. ``make
+  signoff``'s mutant check, which counts both benches, passed 29 of 30.
+- The Murphi pipeline model computes ready without the flush of its own
+  edge, and its reorder buffer cannot present a request at the edge after a
+  flush, so it does not reach the first repair's cases. The message model
+  never frees a load with a re-read in flight, so it does not reach the
+  second repair's.
+- The flush run's older case ``stale_response`` can write the flushed load
+  back a second time before its flush, which the bench passes and the trace
+  check of the reference model reports.
 
 ECO 2
 =====
+
+The figures of this section are those of commit 0cf644e and its base,
+release 1.5.
+
 
 Both ECO 2 levels end in SIGNOFF PASS with 29 checks passed in ``make
 ECO=2 signoff`` and ``make SIZE=96 ECO=2 signoff`` with ``--record`` in the
