@@ -156,7 +156,12 @@ ps, insertion delay from the project's clock report.
 Synthesis of the repaired RTL gave about 2,800 more cells at 96 entries,
 base and grade alike, and about 100 fewer at 64. The cell types show a
 different mapping (3,489 against 1,855 OA21, 2,720 against 3,513 AO332 at
-the grade) rather than new logic, and the cause was not traced further.
+the grade) rather than new logic. The grade's synthesis with one repair taken
+out at a time gave 65,414 cells without the ready repair, 65,273 without the
+re-read repair and 64,310 without the ``rp_ack`` repair, against 65,970 with
+all three and 62,958 with none (logic cells, without the macros), so no one
+repair accounts for the growth. The ``rp_ack`` repair removes logic, yet
+taking it out still leaves 1,352 cells more than the old RTL.
 
 The calls took 27 minutes (64), 39 (96), 25 (64 ECO 1), 37 (96 ECO 1) and
 52 (grade), at most three side by side with ``-j 8`` or ``-j 4``.
