@@ -200,6 +200,17 @@ the gate shares with bit 5 and, where it sits with the output, builds the
 term as an AO32 with the enable's inverse. Neither change alters the 64-entry
 edit, which is byte for byte the same (``79ba5f10``), so its sign-off stands.
 
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 22ddc96 passed 54
+of 54 checks in 20 minutes 20 seconds, beside the 64-entry release run. An
+earlier CI run of 5696b9f failed one check, the ECO 1 bad case of the E1
+bound: at seed 1 the check of a re-read for a load that no snoop could have
+marked caught that design first (``rrq tag 105 thread 1 for a load that no
+snoop could have marked``). The case now runs at seed 2, where the E1 bound
+fires first, as it does at seeds 3 and 4.
+
 Open
 ----
 
