@@ -134,9 +134,11 @@ These stay open or were not judged:
   more cells at 96 entries, base and grade alike, with a different mapping
   of the same logic, and the cause was not traced.
 - The grade's hold slack fell to 1.0 ps (9.2 ps at release 1.5).
-- No fresh clone built all five levels, and no release run was made, so the
-  mutants bar of the release is not judged on the repaired RTL. ``make
-  signoff``'s mutant check, which counts both benches, passed 29 of 30.
+- No single fresh clone built all five levels. At the release bars the
+  96-entry level, its ECO 1 level and the grade pass (27 of 30 mutants, 20
+  of 20 in control logic), the 64-entry level fails on the mutants bar alone
+  (25 of 30, survivors 7, 8, 9, 10 and 27), and the 64-entry ECO 1 level's
+  release run is not recorded.
 - The Murphi pipeline model computes ready without the flush of its own
   edge, and its reorder buffer cannot present a request at the edge after a
   flush, so it does not reach the first repair's cases. The message model

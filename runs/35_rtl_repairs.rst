@@ -200,6 +200,46 @@ the gate shares with bit 5 and, where it sits with the output, builds the
 term as an AO32 with the enable's inverse. Neither change alters the 64-entry
 edit, which is byte for byte the same (``79ba5f10``), so its sign-off stands.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on the layouts above, each with
+its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Mutants, main bench
+     - Control mutants
+     - Survivors
+   * - ``ibaneta_lq``
+     - SIGNOFF FAIL (mutants alone)
+     - 25 of 30
+     - 20 of 20
+     - 7, 8, 9, 10, 27
+   * - ``ibaneta_lq_96``
+     - SIGNOFF PASS, 29 passed
+     - 27 of 30, 1 set aside
+     - 20 of 20
+     - 8, 9, 10
+   * - ``ibaneta_lq_96_eco1``
+     - SIGNOFF PASS, 30 passed
+     - 27 of 30, 1 set aside
+     - 20 of 20
+     - 8, 9, 10
+   * - ``ibaneta_lq_96_1000``
+     - SIGNOFF PASS, 29 passed
+     - 27 of 30, 1 set aside
+     - 20 of 20
+     - 8, 9, 10
+
+The 64-entry survivors are release 1.5's, and the command again set none of
+7, 9 and 27 aside (``survivor 27 (all): rtl/lq_datapath.sv:447:
+g_thread[1].u_thread.inflight_pos_q[0] stuck at 0``). The 64-entry ECO 1
+level's release run had not finished when this record was written.
+
 CI
 --
 
@@ -220,5 +260,7 @@ Open
   Sign-off itself passed the grade (SIGNOFF PASS, 28 checks).
 - The grade's hold slack is 1.0 ps at the fast corner, against 9.2 ps at
   release 1.5.
-- No release run (``--release``) was made, so the mutants bar at the
-  release has not been judged on the new RTL.
+- The 64-entry level fails the mutants bar at the release (25 of 30 against
+  26), and the 64-entry ECO 1 level's release run is not recorded here.
+- No single fresh clone built all five levels, so the layouts are not a
+  release.
