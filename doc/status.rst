@@ -136,9 +136,8 @@ These stay open or were not judged:
 - The grade's hold slack fell to 1.0 ps (9.2 ps at release 1.5).
 - No single fresh clone built all five levels. At the release bars the
   96-entry level, its ECO 1 level and the grade pass (27 of 30 mutants, 20
-  of 20 in control logic), the 64-entry level fails on the mutants bar alone
-  (25 of 30, survivors 7, 8, 9, 10 and 27), and the 64-entry ECO 1 level's
-  release run is not recorded.
+  of 20 in control logic), and both 64-entry levels fail on the mutants bar
+  alone (25 of 30, survivors 7, 8, 9, 10 and 27).
 - The Murphi pipeline model computes ready without the flush of its own
   edge, and its reorder buffer cannot present a request at the edge after a
   flush, so it does not reach the first repair's cases. The message model

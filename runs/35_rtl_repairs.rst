@@ -219,6 +219,11 @@ its own ``--out``:
      - 25 of 30
      - 20 of 20
      - 7, 8, 9, 10, 27
+   * - ``ibaneta_lq_eco1``
+     - SIGNOFF FAIL (mutants alone)
+     - 25 of 30
+     - 20 of 20
+     - 7, 8, 9, 10, 27
    * - ``ibaneta_lq_96``
      - SIGNOFF PASS, 29 passed
      - 27 of 30, 1 set aside
@@ -237,9 +242,7 @@ its own ``--out``:
 
 The 64-entry survivors are release 1.5's, and the command again set none of
 7, 9 and 27 aside (``survivor 27 (all): rtl/lq_datapath.sv:447:
-g_thread[1].u_thread.inflight_pos_q[0] stuck at 0``). The 64-entry ECO 1
-level's release run had not finished when this record was written.
-
+g_thread[1].u_thread.inflight_pos_q[0] stuck at 0``). 
 CI
 --
 
@@ -260,7 +263,7 @@ Open
   Sign-off itself passed the grade (SIGNOFF PASS, 28 checks).
 - The grade's hold slack is 1.0 ps at the fast corner, against 9.2 ps at
   release 1.5.
-- The 64-entry level fails the mutants bar at the release (25 of 30 against
-  26), and the 64-entry ECO 1 level's release run is not recorded here.
+- Both 64-entry levels fail the mutants bar at the release (25 of 30
+  against 26).
 - No single fresh clone built all five levels, so the layouts are not a
   release.
