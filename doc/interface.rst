@@ -514,7 +514,9 @@ answers the oldest request of its thread that was taken and not yet answered.
 If that request belongs to a cancelled re-read, the response is dropped,
 whatever its tag. A thread that is owed such an answer presents no new
 request until it arrives, so the L1 never holds more than one unanswered
-request of a thread. Any other response is
+request of a thread. A request that waited for that answer raises
+``rrq_valid`` at S+2 at the earliest, where S is the edge at which the
+answer is taken. Any other response is
 used when its thread has a re-read in flight with the same tag, and dropped
 when it does not. The stored data are decoded and compared with
 ``rrs_data``.
@@ -618,7 +620,8 @@ Latency and throughput
    * - Store accepted to clear sampled, without contention
      - 4 cycles
      - 5 cycles
-   * - Marked load's retirement seen to re-read request taken, any bank
+   * - Marked load's retirement seen to re-read request taken, any bank,
+       without contention
      - 4 cycles
      - 5 cycles
    * - Writebacks to distinct banks

@@ -1110,24 +1110,24 @@ share must stay at or below 28% of the cells.
 ECO 1: re-read every load
 =========================
 
-Release 1.2 adds ``CTRL[4]`` to both sizes as an engineering change on the
-released routed databases of release 1.1 (the function is given in
-"Ibaneta-LQ interface", section "Re-read every load"). The frozen RTL and
-flow scripts stay as they are, so that make still rebuilds both released
-databases byte for byte. The RTL, model and testbench changes are patches in
+ECO 1 adds ``CTRL[4]`` to both sizes as an engineering change on the
+current base layout of each size, the routed database that make builds
+from the base RTL (the function is given in "Ibaneta-LQ interface", section
+"Re-read every load"). The base RTL and flow scripts stay as they are. The
+RTL, model and testbench changes are patches in
 ``eco/`` that make applies to a copy of the tree under ``build/eco1``.
 Synthesis of that copy gives the netlist that sign-off's equivalence check
 compares the edit with. The edit itself is ``flow/eco1.tcl``, which finds
-every insertion point in the released database by query and adds the
+every insertion point in the base database by query and adds the
 planned cells. It copies no cone from the new synthesis, because that would
 rebuild each entry's tag decode and put a second set of loads on the
 writeback broadcast. No entry of the compare array changes.
 
-With ``ECO=1``, make builds the released layout of the size if it is
+With ``ECO=1``, make builds the base layout of the size if it is
 missing, makes the patched copy of the tree in ``build/eco1/src`` from the
-patches in ``eco/``, synthesizes it, runs ``flow/eco1.tcl`` on the released
+patches in ``eco/``, synthesizes it, runs ``flow/eco1.tcl`` on the base
 routed database and signs off the result in ``build/eco1``. ``make ECO=1
-signoff`` adds the proof against the released netlist with ``CTRL[4]`` held
+signoff`` adds the proof against the base netlist with ``CTRL[4]`` held
 at 0 (``make ECO=1 eco-equiv-released``), and ``make ECO=1
 eco-equiv-released-bad`` shows that proof failing on a wrong edit. ``make
 ECO=1 model`` runs the patched ordering models.
@@ -1283,7 +1283,7 @@ Speed grade: 1,000 MHz
 A second speed grade serves cores paired with DDR5-8000 memory at the same
 synchronous ratio of one eighth, so ``clk`` runs at 1,000 MHz. The grade is
 the 96-entry block: three banks of 32 entries a thread and 18 register-file
-macros, built from the RTL of release 1.1 without ECO 1. Its sign-off level is
+macros, built from the base RTL without ECO 1. Its sign-off level is
 ``ibaneta_lq_96_1000`` and make builds it with ``make SIZE=96 GRADE=1000``.
 
 The grade is built in ``build/flow96_1000`` and ``build/views96_1000`` from
@@ -1297,9 +1297,9 @@ SIZE=96 GRADE=1000 grade-timing`` does the same for the grade's own layout.
 What stays fixed
 ----------------
 
-- The RTL and the testbench. The RTL is release 1.1's, and the bench is the
-  one of release 1.2, so the grade is judged by the same twelve runs and the
-  same mutants bar as the released 96-entry block. A path that no change of
+- The RTL and the testbench. The RTL is the base levels' RTL, and the bench
+  is theirs too, so the grade is judged by the same twelve runs and the same
+  mutants bar as the 96-entry base. A path that no change of
   implementation closes is a finding with its path report, not an RTL
   change.
 - The outline, pins and pin order of the released 96-entry layout: a core
@@ -1468,8 +1468,8 @@ write to a counter at an edge at which that counter also counts leaves it
 at that edge's increment, where the interface's rule leaves 0. The edit
 and its checks run at commit 0cf644e. The layouts built from the current
 RTL, which replace release 1.5's, do not contain it, and make no longer
-builds it. Release 1.5 goes to masks, so the
-change is made with the spare cells of release 1.5 and nothing else. No
+builds it. The change is made with the spare cells of release 1.5 and
+nothing else. No
 cell is added, removed, moved or resized, fill included, and only the
 metal and via masks from M1 to M4 and V1 to V3 change. The released RTL,
 bench and scripts stay as they are, so that make still rebuilds release
