@@ -57,6 +57,8 @@ Run                    Stage       EPT          WNS      TNS      Hold WNS  DRC 
 35_rtl_repairs         sign-off    64, ECO 1    0.014    0.000    0.012     0    -                45,193 cells
 35_rtl_repairs         sign-off    96, ECO 1    0.031    0.000    0.010     0    -                64,654 cells
 35_rtl_repairs         sign-off    96, 1 GHz    0.023    0.000    0.001     0    -                10,424 um2, 53%
+36_grade_utilization   synthesis   96           -        -        -         -    -                65,846 against 63,156 cells
+36_grade_utilization   floorplan   all three    -        -        -         -    -                3 attempts, none lands
 =====================  ==========  ===========  =======  =======  ========  ===  ===============  ======================
 
 Releases
