@@ -130,9 +130,13 @@ Four levels end in SIGNOFF PASS with every project check passing. The grade ends
 These stay open or were not judged:
 
 - The grade's cells fill 47.1% of the released core at the start, against
-  46% with 1% either way. Synthesis of the repaired RTL gave about 2,800
-  more cells at 96 entries, base and grade alike, with a different mapping
-  of the same logic, and the cause was not traced.
+  46% with 1% either way, so the grade is not signed off. Synthesis builds
+  the compare slices' field writes in forms up to 1,800 cells a slice apart,
+  chosen by the text of the whole design, and the repairs moved both slices
+  to the larger form. The two attempts that mend that source bring the
+  grade to 45.1% and the 64-entry base to 44.6% and 44.7%, below its band;
+  the build command at high effort keeps every level in band but leaves the
+  source as it is (runs record "Grade utilization"). None was adopted.
 - The grade's hold slack fell to 1.0 ps (9.2 ps at release 1.5).
 - No single fresh clone built all five levels. At the release bars the
   96-entry level, its ECO 1 level and the grade pass (27 of 30 mutants, 20
