@@ -183,12 +183,31 @@ released 64-entry outline, sized at 46% from a netlist that held part of
 that logic, then starts at 44.6% to 44.7%. Attempt 3 keeps every level in
 band but does not mend the source: at high effort the old RTL, the
 ``rdata_q`` variant and the current RTL still give 61,427, 62,323 and 63,271
-cells. ``attempt.sh`` was run once more on attempt 2 to check the script and
-printed ``SIZE=64: floorplan_check: FAIL utilization: 44.6%``.
+cells. ``attempt.sh`` was run once more on attempt 2 to check the script: it
+printed the same three lines (44.6% FAIL, 45.1%, 45.1%) and exited 1.
+``tools/trials/synth_trial.sh`` exits non-zero on a commit that does not
+exist, and ``slice_cones.py`` on a file without slice registers.
 
 The floorplan check passed its other 36 items at every level of every
 attempt, and no attempt went past placement: none was routed, timed or
 signed off.
+
+Release run of the 64-entry level, tried again
+----------------------------------------------
+
+The open mutant row of both 64-entry levels starts with 'tool:', so the
+release run was tried again with the same sign-off command (version 1.6d)
+in a fresh clone of commit f126c8c, after ``make views`` and ``make
+base-check`` (PASS: the routed database is the recorded ``a706ec2d``):
+``signoff run signoff/ibaneta_lq.toml --release -j 4`` with its own
+``--out`` ended ``SIGNOFF FAIL ibaneta_lq (not signed off): 27 passed;
+failed: mutants``, 25 of 30 caught, with survivors 7, 8, 9, 10 and 27 and
+none set aside, as before::
+
+    note: survivor 7 (all): rtl/lq_clock_gate.sv:10: u_datapath.g_thread[0].g_bank[1].u_bank.u_read_gate.enable
+      stuck at 1 at pin ENA of u_datapath.g_thread[0].g_bank[1].u_bank.u_read_gate.u_cell
+
+The 64-entry ECO 1 level was not tried again.
 
 What stays open
 ---------------
