@@ -11,13 +11,14 @@ and the one that keeps every level in band leaves the source as it is. No
 RTL, constraint, setting or layout of the build changed, and the grade stays
 pending.
 
-Every synthesis below is ``tools/trials/synth_trial.sh`` at commit 065b53d
-(96 entries and ``constraints/ibaneta_lq.sdc`` unless the row says
+Every synthesis below is ``tools/trials/synth_trial.sh`` (96 entries and ``constraints/ibaneta_lq.sdc`` unless the row says
 otherwise), on the RTL of commit 9e155a0 (before the repairs) or f126c8c
 (after them, the current RTL), with the figure of its last note (cells,
 registers and the register-file macros included; the README counts cells
-without the macros, 18 fewer at 96 entries and 12 at 64). The same inputs
-give the same netlist at any thread count.
+without the macros, 18 fewer at 96 entries and 12 at 64). The figures were
+taken with a scratch copy of that script before it was committed in
+065b53d; the committed script gives the same 65,846 cells for f126c8c. The
+same inputs give the same netlist at any thread count.
 
 Where the cells went
 --------------------
@@ -134,10 +135,12 @@ run (48 of 54 operators followed), left the count unchanged.
 Attempts
 --------
 
-Each attempt is a patch that ``runs/36_grade_utilization/attempt.sh PATCH
-WORK`` applies to a work tree of commit 065b53d; it runs ``make
-floorplan-check`` at 64 entries, 96 entries and the grade and prints each
-utilization line. Synthesis cells are those of the work tree's flow.
+Each attempt is a patch applied to a work tree of commit f126c8c, whose
+RTL, constraints and flow later commits of this record leave as they are;
+``make floorplan-check`` ran at 64 entries, 96 entries and the grade.
+``runs/36_grade_utilization/attempt.sh PATCH WORK`` repeats that on the
+current commit and prints each utilization line. Synthesis cells are those
+of the work tree's flow.
 
 .. list-table::
    :header-rows: 1
