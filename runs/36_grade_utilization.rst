@@ -212,6 +212,13 @@ none set aside, as before::
 
 The 64-entry ECO 1 level was not tried again.
 
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of commit ea739bb passed 54
+of 54 checks in 22 minutes 57 seconds. The later commits of this record
+change only this file.
+
 What stays open
 ---------------
 
