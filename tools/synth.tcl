@@ -54,7 +54,10 @@ if {[llength $clock_gates]} {
 puts "synth: [llength $clock_gates] clock gate instances kept"
 
 # Build the netlist
-synthesize -stages $out_dir/synth_stages -removed $report_dir/synth_removed.txt
+# High effort: at the default effort the bit stage builds the compare slices' field writes in forms up to 1,800 cells
+# a slice apart, chosen by the text of the whole design, which put the 1,000 MHz grade above its band of starting
+# utilization (runs record "Grade utilization").
+synthesize -effort high -stages $out_dir/synth_stages -removed $report_dir/synth_removed.txt
 
 # Write the reports
 report_results > $report_dir/synth_results.txt
