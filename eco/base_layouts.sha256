@@ -1,3 +1,3 @@
 # SHA-256 of the base routed databases, written by make base-sums
-a706ec2de9d6aab56b17a88f247a11fdb8cdf432303f86bf48a9d25ca97ca4cc  build/flow/6_final.odb
-4b949fca475a4fd4488e4741639c94914648741d13565d25dccf901a111e0d80  build/flow96/6_final.odb
+5daa14077b2d487304985f8294d9746af4d457ec39b29db1ee5999ac282203b1  build/flow/6_final.odb
+681db8fdda81781137c2d80214e6f7d87949b980c82960a7bf929ca7253eaedd  build/flow96/6_final.odb
