@@ -139,7 +139,10 @@ Each attempt is a patch applied to a work tree of commit f126c8c, whose
 RTL, constraints and flow later commits of this record leave as they are;
 ``make floorplan-check`` ran at 64 entries, 96 entries and the grade.
 ``runs/36_grade_utilization/attempt.sh PATCH WORK`` repeats that on the
-current commit and prints each utilization line. Synthesis cells are those
+commit that it is run at and prints each utilization line. The figures
+of this record need commit 710f047 or earlier: from commit 61b7fd8 on,
+``tools/synth.tcl`` builds at high effort, so the RTL patches are then
+synthesized at high effort and the effort patch no longer applies. Synthesis cells are those
 of the work tree's flow.
 
 .. list-table::
