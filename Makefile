@@ -426,6 +426,21 @@ views-check:
 		--ports $(FLOW_DIR)/reports/7_views_ports_SS.json --latency $(FLOW_DIR)/reports/7_views_latency_SS.rpt \
 		$(if $(GRADE),--func-period $(GRADE))
 
+# The same check on three spoiled copies of the port timing report, each of which must stop it with its own error
+.PHONY: views-check-bad
+views-check-bad:
+	$(PYTHON) tests/cases/views_arrivals_bad.py $(FLOW_DIR)/reports/7_views_ports_SS.json $(CHECK_DIR)/views_bad$(SUFFIX)
+	@for case in missing:'no precise arrivals' shifted:'precise arrival .* in the JSON path' \
+			renamed:'precise arrivals at .*elsewhere/D'; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		$(PYTHON) scripts/check_views.py --views $(VIEW_DIR) --def $(FLOW_DIR)/6_final.def \
+			--ports $(CHECK_DIR)/views_bad$(SUFFIX)/ports_$$name.json --latency $(FLOW_DIR)/reports/7_views_latency_SS.rpt \
+			$(if $(GRADE),--func-period $(GRADE)) > $(CHECK_DIR)/views_bad$(SUFFIX)/$$name.log 2>&1 \
+			&& { echo "views-check-bad: FAIL, the $$name case passed"; exit 1; }; \
+		grep -E "check_views: ERROR, .*$$expected" $(CHECK_DIR)/views_bad$(SUFFIX)/$$name.log \
+			|| { echo "views-check-bad: FAIL, the $$name case did not stop on '$$expected'"; exit 1; }; \
+	done; echo "views-check-bad: PASS, 3 spoiled reports stopped the check"
+
 # Equivalence of the placed scan netlist with the RTL
 equiv: $(FLOW_DIR)/3_place.odb
 	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(CHECK_DIR)/equiv$(SUFFIX)
@@ -602,7 +617,7 @@ clean:
 	rm -rf $(BUILD)/signoff/$(NAME) $(CHECK_DIR)/signoff/early$(SUFFIX) $(CHECK_DIR)/signoff/idle_ratio$(SUFFIX)
 	rm -rf $(CHECK_DIR)/gate_check_cases$(SUFFIX) $(CHECK_DIR)/gate_guards$(SUFFIX) \
 		$(CHECK_DIR)/spare_bad$(SUFFIX) $(CHECK_DIR)/mask_cases$(SUFFIX) $(MACRO_BAD_DIR) \
-		$(CHECK_DIR)/reread_stale_bad$(SUFFIX) $(CHECK_DIR)/ready_flush_bad$(SUFFIX)
+		$(CHECK_DIR)/reread_stale_bad$(SUFFIX) $(CHECK_DIR)/ready_flush_bad$(SUFFIX) $(CHECK_DIR)/views_bad$(SUFFIX)
 	$(if $(ECO)$(GRADE),,rm -rf $(BUILD)/ci $(BUILD)/signoff/ci_function* $(BUILD)/signoff/ci_early*)
 
 FORCE:

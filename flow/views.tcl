@@ -133,7 +133,28 @@ if {$step eq "layout"} {
         set separator ","
       }
     }
-    puts $report "\]\}"
+    # The JSON report gives times to four significant figures, so a port whose external delay puts its arrival near
+    # 5 ns (rp_clk's inputs) reads to 1 ps only. The worst path of each input is written again from the timer's own
+    # figures, in the time unit of the libraries (ps), and the check takes its arrivals from there.
+    puts $report "\], \"input_arrivals\": \{"
+    set separator ""
+    foreach port [get_ports -filter "direction == input"] {
+      set name [get_full_name $port]
+      set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        continue
+      }
+      set points [get_property [lindex $ends 0] points]
+      set figures {}
+      foreach point [list [lindex $points 0] [lindex $points end]] {
+        set pin [string map {\\ \\\\ \" \\\"} [get_full_name [get_property $point pin]]]
+        lappend figures "\"$pin\": [get_property $point arrival]"
+      }
+      set escaped [string map {\\ \\\\ \" \\\"} $name]
+      puts $report "$separator\"$escaped\": \{[join $figures {, }]\}"
+      set separator ","
+    }
+    puts $report "\}\}"
     close $report
     report_clock_latency -digits 2 > $report_dir/7_views_latency_$tag.rpt
     puts "views: wrote $report_file"

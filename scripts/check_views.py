@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import json
+import math
 import os
 import re
 import sys
@@ -530,6 +531,35 @@ def point_arrival(points, pin):
     raise ValueError(f"timing report: no point at {pin}")
 
 
+def json_rounding(value):
+    """largest error of a time that the JSON report gives to four significant figures"""
+    if value == 0.0:
+        return 0.0
+    return 0.5 * 10.0 ** (math.floor(math.log10(abs(value))) - 3)
+
+
+def precise_arrivals(report, port, path):
+    """(port arrival, data end) in ps of an input's worst path from the timer's own figures
+
+    The JSON report gives four significant figures, which is 1 ps at rp_clk's inputs near 5 ns, so the views step
+    writes the first and last point of each input's worst path again. Each figure must name the same pins as the JSON
+    path and agree with it to the JSON's own rounding, or the input fails."""
+    arrivals = (report.get("input_arrivals") or {}).get(port)
+    if not arrivals:
+        raise ValueError(f"{port}: no precise arrivals in the timing report")
+    pins = list(arrivals)
+    json_end = path["source_path"][-1]
+    if len(pins) != 2 or pins[0] != port or pins[1] != json_end["pin"]:
+        raise ValueError(f"{port}: precise arrivals at {', '.join(pins)}, the JSON path runs from {port} to "
+                         f"{json_end['pin']}")
+    json_port = point_arrival(path["source_path"], port)[0]
+    for pin, json_value in ((port, json_port), (json_end["pin"], json_end["arrival"] * 1e12)):
+        if abs(arrivals[pin] - json_value) > json_rounding(json_value) + 1e-6:
+            raise ValueError(f"{port}: precise arrival {arrivals[pin]:.3f} ps at {pin} against {json_value:.3f} ps "
+                             f"in the JSON path")
+    return arrivals[port], arrivals[json_end["pin"]]
+
+
 def flat_figures(report):
     """{port: figures in ps} from the worst path of each port in the block's own timing"""
     figures = {}
@@ -545,8 +575,8 @@ def flat_figures(report):
                 if not clock_points or path.get("target_clock") is None:
                     continue
                 clock_port = clock_points[0]["pin"]
-                port_arrival, port_slew = point_arrival(path["source_path"], port)
-                data_end = path["source_path"][-1]["arrival"] * 1e12
+                port_slew = point_arrival(path["source_path"], port)[1]
+                port_arrival, data_end = precise_arrivals(report, port, path)
                 clock_arrival, clock_slew = clock_points[0]["arrival"] * 1e12, clock_points[0]["slew"] * 1e12
                 capture = clock_points[-1]["arrival"] * 1e12
                 figures[port] = {
