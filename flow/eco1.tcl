@@ -552,15 +552,22 @@ foreach port {0 1 2} {
   # Put the gate between the snooped input and the load mux of snooped_q
   set thread [input_copy [port_logic_net wb${port}_thread] ${name}_thread]
   set thread_n [gate $fast_inverter ${name}_thread_n [list A $thread]]
+  # Synthesis may tie the input to more than one pin of the mux cell (an AO32 with A2 and A3 both on it), so every
+  # pin moves to the gate, and all must belong to one cell.
   set snooped [port_logic_net wb${port}_snooped]
   set loads [net_loads $snooped]
-  if {[llength $loads] != 1} {
-    error "eco1: wb${port}_snooped reaches [llength $loads] pins, 1 expected"
+  set load_cells [lsort -unique [lmap load $loads {[$load getInst] getName}]]
+  if {[llength $load_cells] != 1} {
+    error "eco1: wb${port}_snooped reaches [llength $load_cells] cells, 1 expected"
   }
-  set snooped_pin [lindex $loads 0]
-  $snooped_pin disconnect
-  $snooped_pin connect [gate $fast_ao221 ${name}_snooped [list A1 $thread A2 [lindex $forced 1] \
+  foreach load $loads {
+    $load disconnect
+  }
+  set gated [gate $fast_ao221 ${name}_snooped [list A1 $thread A2 [lindex $forced 1] \
     B1 $thread_n B2 [lindex $forced 0] C $snooped]]
+  foreach load $loads {
+    $load connect $gated
+  }
 }
 
 # Placement
