@@ -1158,13 +1158,15 @@ when the next head equals the position at which the allocation lands
        threads' ``exempt_q`` on ``clk``, each a scan flop of its sibling's
        master
    * - Register port
+     - 7
      - 9
-     - 8
      - Copies of the buffers between ``rp_wdata[3]`` and its flop (the input
-       buffer and the base's hold buffers: three at 64 entries, two at 96),
+       buffer and the base's hold buffers: none at 64 entries, one at 96),
        a copy of the load gate of
        ``CTRL[3]`` (which also resets to 0 and loads under the same write
-       enable) with two inverters, and the read-back of bit 4 at address 0
+       enable) with two inverters, the read-back of bit 4 at address 0
+       (three gates), and at 96 entries an inverter of the read data's load
+       enable
    * - Exemption flags
      - 113
      - 129
@@ -1179,8 +1181,8 @@ when the next head equals the position at which the allocation lands
        index with each thread's head, and one AO221 gate on the snooped
        path, plus one shared gate for ``CTRL[2]`` and ``CTRL[4]``
    * - Total
-     - 217
-     - 232
+     - 215
+     - 233
      -
 
 The next head is rebuilt because the D inputs of ``head_q`` settle only 45

@@ -124,7 +124,7 @@ reason = "ECO 1 adds four flops, each a new sink of its own clock tree: write_da
 # Goals from the edit, derived in the specification's section "ECO 1: re-read every load"
 [[goal]]
 figure = "cells_added"
-max = 232
+max = 233
 
 [[goal]]
 figure = "cells_removed"
