@@ -264,8 +264,10 @@ committed. ``build.txt`` in the views folder names the commit of the views
 and the SHA-256 of the database, DEF and GDS that they come from.
 
 The current layouts carry the RTL repairs of runs record "RTL repairs and
-new layouts" and replace release 1.5's. They have not been released. Their
-final databases, built with four layout threads (``THREADS=4``), are these:
+new layouts", are built from the high-effort synthesis of runs record
+"High-effort synthesis and new layouts" and replace release 1.5's. They have
+not been released. Their final databases, built with four layout threads
+(``THREADS=4``), are these:
 
 .. list-table::
    :header-rows: 1
@@ -275,19 +277,19 @@ final databases, built with four layout threads (``THREADS=4``), are these:
      - Final database's SHA-256 begins
    * - 64 entries
      - ``build/views``
-     - ``a706ec2d``
+     - ``5daa1407``
    * - 96 entries
      - ``build/views96``
-     - ``4b949fca``
+     - ``681db8fd``
    * - 64 entries, ECO 1
      - ``build/eco1/views``
-     - ``79ba5f10``
+     - ``12743dfa``
    * - 96 entries, ECO 1
      - ``build/eco1/views96``
-     - ``dbc8eee9``
+     - ``a72e4b25``
    * - 96 entries, 1,000 MHz
      - ``build/views96_1000``
-     - ``c0e2df1a``
+     - ``421d399e``
 
 Both sizes keep the outline, pins and pin order of release 1.4, so a block
 of either size, ECO level or grade takes the same slot. The base layouts

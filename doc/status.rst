@@ -3,8 +3,9 @@ Ibaneta-LQ status
 =================
 
 This document gives the state of the five sign-off levels that make
-builds. Section "RTL repairs" gives the state of the current layouts, from
-runs record "RTL repairs and new layouts". Section "ECO 2" gives the state
+builds. Section "Current layouts" gives the state of the current layouts,
+from runs records "RTL repairs and new layouts" and "High-effort synthesis
+and new layouts". Section "ECO 2" gives the state
 of the two ECO 2 levels at commit 0cf644e, which make no longer builds.
 Section "Release 1.5" gives the state at release 1.5, commit ba92004, and
 the sections after it keep the state at release 1.4, commit 3f1cb32, for
@@ -14,7 +15,7 @@ Levels
 ======
 
 The block and the derivative are built from one RTL. The block has 64 loads
-a thread, 12 register-file macros and about 45,500 cells, the size whose
+a thread, 12 register-file macros and about 44,000 cells, the size whose
 first synthesis came nearest the cell estimate. The derivative has the 96
 loads a thread of the plan in three banks of 32, 18 register-file macros and
 about 63,000 cells, and is built from ``design_96.json``.
@@ -77,17 +78,20 @@ with their spare cells (levels ``ibaneta_lq_eco2`` and
 ``ibaneta_lq_96_eco2``). It runs at commit 0cf644e and is not part of the
 current layouts.
 
-RTL repairs
-===========
+Current layouts
+===============
 
 The RTL repairs ``rtT_ready`` at the edge after a flush, the use of answers
 to cancelled re-reads, and ``rp_ack`` at a reset of ``clk`` alone, and both
 SDCs give the register file's checks their 10% margin. Each repair has
-directed cases in the main bench and a bad case that must fail.
+directed cases in the main bench and a bad case that must fail. Synthesis
+builds at high effort, which keeps every level inside 46% with 1% either way
+of its locked core at the start (45.1% at 64 entries, 46.2% at 96 entries
+and 46.6% for the grade).
 
-Four levels end in SIGNOFF PASS with every project check passing. The grade ends in SIGNOFF PASS from the sign-off command, and the project's floorplan check fails on its utilization. The 96-entry ECO 1 level needed two fixes of the edit script before it passed (runs record "RTL repairs and new layouts").
+All five levels end in SIGNOFF PASS with every project check passing.
 
-.. list-table:: Current layouts, from runs record "RTL repairs and new layouts"
+.. list-table:: Current layouts, from runs record "High-effort synthesis and new layouts"
    :header-rows: 1
 
    * - Level
@@ -99,49 +103,42 @@ Four levels end in SIGNOFF PASS with every project check passing. The grade ends
    * - ``ibaneta_lq``
      - SIGNOFF PASS, 28 passed
      - all pass
-     - 21.1 ps
-     - 10.6 ps
-     - ``a706ec2d``
+     - 22.0 ps
+     - 9.3 ps
+     - ``5daa1407``
    * - ``ibaneta_lq_96``
      - SIGNOFF PASS, 28 passed
      - all pass
-     - 33.3 ps
-     - 10.2 ps
-     - ``4b949fca``
+     - 28.8 ps
+     - 9.6 ps
+     - ``681db8fd``
    * - ``ibaneta_lq_eco1``
      - SIGNOFF PASS, 29 passed
      - all pass
-     - 13.9 ps
-     - 11.6 ps
-     - ``79ba5f10``
+     - 20.8 ps
+     - 9.3 ps
+     - ``12743dfa``
    * - ``ibaneta_lq_96_eco1``
      - SIGNOFF PASS, 29 passed
      - all pass
-     - 30.6 ps
-     - 10.2 ps
-     - ``dbc8eee9``
+     - 19.0 ps
+     - 9.1 ps
+     - ``a72e4b25``
    * - ``ibaneta_lq_96_1000``
-     - SIGNOFF PASS, 28 passed
-     - floorplan check fails (utilization 47.1%)
-     - 22.7 ps
-     - 1.0 ps
-     - ``c0e2df1a``
+     - SIGNOFF PASS, 29 passed
+     - all pass
+     - 18.8 ps
+     - 9.4 ps
+     - ``421d399e``
 
 These stay open or were not judged:
 
-- The grade's cells fill 47.1% of the released core at the start, against
-  46% with 1% either way, so the grade is not signed off. Synthesis builds
-  the compare slices' field writes in forms up to 1,800 cells a slice apart,
-  chosen by the text of the whole design, and the repairs moved both slices
-  to the larger form. The two attempts that mend that source bring the
-  grade to 45.1% and the 64-entry base to 44.6% and 44.7%, below its band;
-  the build command at high effort keeps every level in band but leaves the
-  source as it is (runs record "Grade utilization"). None was adopted.
-- The grade's hold slack fell to 1.0 ps (9.2 ps at release 1.5).
 - No single fresh clone built all five levels. At the release bars the
-  96-entry level, its ECO 1 level and the grade pass (27 of 30 mutants, 20
-  of 20 in control logic), and both 64-entry levels fail on the mutants bar
-  alone (25 of 30, survivors 7, 8, 9, 10 and 27).
+  96-entry level, its ECO 1 level and the grade pass (27 of 30 mutants, 20 of 20 in
+  control logic), and both 64-entry levels fail on the mutants bar alone
+  (25 of 30, survivors 7, 8, 9, 10 and 27).
+- The grade's skew is 34.0 ps against 30 ps, and the insertion delay is
+  220.5 to 248.3 ps against 150 ps at every level (``signoff/pending``).
 - The Murphi pipeline model computes ready without the flush of its own
   edge, and its reorder buffer cannot present a request at the edge after a
   flush, so it does not reach the first repair's cases. The message model
